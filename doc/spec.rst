@@ -557,8 +557,7 @@ selected by epoch parity. A slot is released as soon as the last lane
 of the last tracking pass of its millisecond has read its start state
 out, or at once when its millisecond completes while ``CONTROL.TRACK``
 is 0. Each slot holds, for every channel, carrier phase, carrier rate,
-code phase, code rate, Gold state and the enable bit, plus the slot's
-epoch number. It is written only in epoch steps and read by
+code phase, code rate, Gold state and the enable bit. It is written only in epoch steps and read by
 ``pass_ctrl`` for the tracking passes and by ``fll`` for the carrier
 rate of the replayed millisecond.
 

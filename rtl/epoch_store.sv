@@ -10,15 +10,12 @@ module epoch_store (
   input  logic         cap_valid,
   input  logic [2:0]   cap_ch,
   input  logic         cap_slot,
-  input  logic [31:0]  cap_epoch,
   input  logic         cap_enable,
   input  logic [147:0] cap_state,
 
   input  logic         es_rd_slot,
   input  logic [2:0]   es_rd_ch,
   output logic [147:0] es_rd_state,
-  output logic         es_rd_enable,
-  output logic [31:0]  es_rd_epoch,
 
   input  logic         es_release,
   input  logic         es_release_slot,
@@ -37,7 +34,6 @@ module epoch_store (
 
   // word: enable on bit 148, start state below
   logic [WORD_WIDTH-1:0] word [SLOTS][CHANNELS];
-  logic [31:0]           slot_epoch [SLOTS];
   logic                  capture_start;
 
   assign capture_start = cap_valid && (cap_ch == 3'd0);
@@ -46,9 +42,6 @@ module epoch_store (
   // Slots
   // ------------------------------------------------------------------
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
-    logic        epoch_clk;
-    logic [31:0] epoch;
-
     for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_channel
       logic                  word_clk;
       logic [WORD_WIDTH-1:0] value;
@@ -70,23 +63,6 @@ module epoch_store (
 
       assign word[slot][channel] = value;
     end
-
-    clock_gate u_epoch_gate (
-      .clk         (clk),
-      .enable      (capture_start && (cap_slot == 1'(slot))),
-      .test_enable (scan_en),
-      .gated_clk   (epoch_clk)
-    );
-
-    always_ff @(posedge epoch_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        epoch <= '0;
-      end else begin
-        epoch <= cap_epoch;
-      end
-    end
-
-    assign slot_epoch[slot] = epoch;
   end
 
   // ------------------------------------------------------------------
@@ -136,7 +112,6 @@ module epoch_store (
   // pass_ctrl port
   logic [WORD_WIDTH-1:0] pass_slot_word [SLOTS];
   logic [WORD_WIDTH-1:0] pass_word;
-  logic [31:0]           pass_epoch;
   logic [3:0]            pass_addr;
   logic [3:0]            pass_addr_q;
   logic                  pass_load;
@@ -147,7 +122,6 @@ module epoch_store (
   end
 
   assign pass_word  = pass_slot_word[es_rd_slot];
-  assign pass_epoch = slot_epoch[es_rd_slot];
   assign pass_addr  = {es_rd_slot, es_rd_ch};
   assign pass_load  = (pass_addr != pass_addr_q) || captured;
 
@@ -168,13 +142,9 @@ module epoch_store (
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      es_rd_enable <= 1'b0;
-      es_rd_state  <= '0;
-      es_rd_epoch  <= '0;
+      es_rd_state <= '0;
     end else begin
-      es_rd_enable <= pass_word[148];
-      es_rd_state  <= pass_word[147:0];
-      es_rd_epoch  <= pass_epoch;
+      es_rd_state <= pass_word[147:0];
     end
   end
 
@@ -224,7 +194,7 @@ module epoch_store (
   // ------------------------------------------------------------------
   // the gated output registers match an ungated one
   a_pass_read : assert property (@(posedge clk) disable iff (!rst_n)
-    1'b1 |=> {es_rd_enable, es_rd_state, es_rd_epoch} == $past({pass_word, pass_epoch}));
+    1'b1 |=> es_rd_state == $past(pass_word[147:0]));
 
   a_fll_read : assert property (@(posedge clk) disable iff (!rst_n)
     1'b1 |=> {es_fll_enable, es_fll_rate} == $past(fll_word));

@@ -238,7 +238,6 @@ module gnss_acq #(
     logic         cap_valid;
     logic [2:0]   cap_ch;
     logic         cap_slot;
-    logic [31:0]  cap_epoch;
     logic         cap_enable;
     logic [147:0] cap_state;
     logic [7:0]   ch_running;
@@ -279,7 +278,6 @@ module gnss_acq #(
         .cap_valid       (cap_valid),
         .cap_ch          (cap_ch),
         .cap_slot        (cap_slot),
-        .cap_epoch       (cap_epoch),
         .cap_enable      (cap_enable),
         .cap_state       (cap_state),
         .ch_running      (ch_running)
@@ -304,14 +302,11 @@ module gnss_acq #(
         .cap_valid       (cap_valid),
         .cap_ch          (cap_ch),
         .cap_slot        (cap_slot),
-        .cap_epoch       (cap_epoch),
         .cap_enable      (cap_enable),
         .cap_state       (cap_state),
         .es_rd_slot      (es_rd_slot),
         .es_rd_ch        (es_rd_ch),
         .es_rd_state     (es_rd_state),
-        .es_rd_enable    (),
-        .es_rd_epoch     (),
         .es_release      (es_release),
         .es_release_slot (es_release_slot),
         .es_fll_slot     (es_fll_slot),

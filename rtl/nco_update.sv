@@ -42,7 +42,6 @@ module nco_update (
   output logic         cap_valid,
   output logic [2:0]   cap_ch,
   output logic         cap_slot,
-  output logic [31:0]  cap_epoch,
   output logic         cap_enable,
   output logic [147:0] cap_state,
 
@@ -114,9 +113,9 @@ module nco_update (
     end
   end
 
-  // Epoch number of the sequence under way
-  logic        epoch_clk;
-  logic [31:0] epoch_number;
+  // Parity of the epoch under way, which picks the slot
+  logic epoch_clk;
+  logic epoch_parity;
 
   clock_gate u_epoch_gate (
     .clk         (clk),
@@ -127,9 +126,9 @@ module nco_update (
 
   always_ff @(posedge epoch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      epoch_number <= '0;
+      epoch_parity <= 1'b0;
     end else begin
-      epoch_number <= smp_epoch_count;
+      epoch_parity <= smp_epoch_count[0];
     end
   end
 
@@ -475,8 +474,7 @@ module nco_update (
     end
   end
 
-  assign cap_epoch = epoch_number;
-  assign cap_slot  = epoch_number[0];
+  assign cap_slot = epoch_parity;
 
   // ------------------------------------------------------------------
   // Assertions

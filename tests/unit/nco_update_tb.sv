@@ -60,15 +60,12 @@ module nco_update_tb;
   logic         cap_valid;
   logic [2:0]   cap_ch;
   logic         cap_slot;
-  logic [31:0]  cap_epoch;
   logic         cap_enable;
   logic [147:0] cap_state;
 
   logic         es_rd_slot;
   logic [2:0]   es_rd_ch;
   logic [147:0] es_rd_state;
-  logic         es_rd_enable;
-  logic [31:0]  es_rd_epoch;
   logic         es_release;
   logic         es_release_slot;
   logic         es_fll_slot;
@@ -142,7 +139,6 @@ module nco_update_tb;
     .cap_valid       (cap_valid),
     .cap_ch          (cap_ch),
     .cap_slot        (cap_slot),
-    .cap_epoch       (cap_epoch),
     .cap_enable      (cap_enable),
     .cap_state       (cap_state),
     .ch_running      (ch_running)
@@ -155,14 +151,11 @@ module nco_update_tb;
     .cap_valid       (cap_valid),
     .cap_ch          (cap_ch),
     .cap_slot        (cap_slot),
-    .cap_epoch       (cap_epoch),
     .cap_enable      (cap_enable),
     .cap_state       (cap_state),
     .es_rd_slot      (es_rd_slot),
     .es_rd_ch        (es_rd_ch),
     .es_rd_state     (es_rd_state),
-    .es_rd_enable    (es_rd_enable),
-    .es_rd_epoch     (es_rd_epoch),
     .es_release      (es_release),
     .es_release_slot (es_release_slot),
     .es_fll_slot     (es_fll_slot),
@@ -229,12 +222,10 @@ module nco_update_tb;
   nco_state_t  captured      [EPOCHS][CHANNELS];
   logic        captured_on   [EPOCHS][CHANNELS];
   logic [148:0] store_word   [2][CHANNELS];
-  logic [31:0] store_epoch   [2];
   logic        store_released [2];
 
   // expectations for the next cycle
-  logic [148:0] expect_read_word;
-  logic [31:0]  expect_read_epoch;
+  logic [147:0] expect_read_word;
   logic [32:0]  expect_fll_word;
   logic         expect_track_late;
 
@@ -363,8 +354,8 @@ module nco_update_tb;
       if (channel != next_capture) begin
         fail($sformatf("capture of channel %0d, expected %0d", channel, next_capture));
       end
-      if (cap_epoch != 32'(expected_epoch) || cap_slot != expected_epoch[0]) begin
-        fail($sformatf("capture epoch %0d slot %0d, expected %0d", cap_epoch, cap_slot, expected_epoch));
+      if (cap_slot != expected_epoch[0]) begin
+        fail($sformatf("capture slot %0d in epoch %0d", cap_slot, expected_epoch));
       end
       if (state != expected_capture[next_capture] || cap_enable != expected_enable[next_capture]) begin
         fail($sformatf("capture of channel %0d: %h enable %0d, expected %h enable %0d", channel,
@@ -417,9 +408,8 @@ module nco_update_tb;
       cycle <= cycle + 1;
     end else begin
       // registered outputs of the store
-      if ({es_rd_enable, es_rd_state} != expect_read_word || es_rd_epoch != expect_read_epoch) begin
-        fail($sformatf("epoch store read port: %h %h %h, expected %h %h", es_rd_enable, es_rd_state,
-                       es_rd_epoch, expect_read_word, expect_read_epoch));
+      if (es_rd_state != expect_read_word) begin
+        fail($sformatf("epoch store read port: %h, expected %h", es_rd_state, expect_read_word));
       end
       if ({es_fll_enable, es_fll_rate} != expect_fll_word) begin
         fail("epoch store fll port");
@@ -538,15 +528,11 @@ module nco_update_tb;
       end
 
       // epoch store: reads see the store before this cycle's capture
-      expect_read_word  = store_word[es_rd_slot][es_rd_ch];
-      expect_read_epoch = store_epoch[es_rd_slot];
+      expect_read_word  = store_word[es_rd_slot][es_rd_ch][147:0];
       expect_fll_word   = {store_word[es_fll_slot][es_fll_ch][148], store_word[es_fll_slot][es_fll_ch][63:32]};
       expect_track_late = cap_valid && (cap_ch == 3'd0) && !store_released[cap_slot];
       if (cap_valid) begin
         store_word[cap_slot][cap_ch] = {cap_enable, cap_state};
-        if (cap_ch == 3'd0) begin
-          store_epoch[cap_slot] = cap_epoch;
-        end
       end
       for (int slot = 0; slot < 2; slot++) begin
         if (cap_valid && cap_slot == 1'(slot)) begin
@@ -805,14 +791,12 @@ module nco_update_tb;
       ref_pending[slot] = 1'b0;
     end
     for (int slot = 0; slot < 2; slot++) begin
-      store_epoch[slot]    = '0;
       store_released[slot] = 1'b1;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         store_word[slot][channel] = '0;
       end
     end
     expect_read_word  = '0;
-    expect_read_epoch = '0;
     expect_fll_word   = '0;
     expect_track_late = 1'b0;
 
