@@ -51,6 +51,7 @@ SCAN_FLOPS = set(SCAN_TWINS.values())
 FLOP_PATTERN = re.compile(r"^sg13g2_s?df")
 BUFFER_PATTERN = re.compile(r"^sg13g2_buf_\d+$")
 INVERTER_PATTERN = re.compile(r"^sg13g2_inv_\d+$")
+TIE_PATTERN = re.compile(r"^sg13g2_tie(hi|lo)$")
 MODULE_PATTERN = re.compile(r"^(gen_lane\[\d+\]\.u_corr_lane|u_\w+)\.")
 CLOCK_GATE = "sg13g2_slgcp_1"
 
@@ -531,8 +532,10 @@ def check_regions(checks, layout, core):
         if not checks.expect(len(group) == 1 and group[0]["members"], "%s has no group of cells" % name):
             continue
         prefix = LANE_PREFIX.format(k)
+        # Tie cells take their load's name and the region where they stand
         strays = [m for m in group[0]["members"]
-                  if MODULE_PATTERN.match(m) and not m.startswith(prefix)]
+                  if MODULE_PATTERN.match(m) and not m.startswith(prefix)
+                  and not TIE_PATTERN.match(layout.components[m]["master"])]
         checks.expect(not strays, "%s holds cells of other modules, such as %s" % (name, strays[:1]))
     checks.expect(max(widths) - min(widths) <= 0.02 * max(widths), "lane columns differ in width: %s" % widths)
 

@@ -32,7 +32,34 @@ proc load_constraints {sdc_file} {
   global rc_file dont_use_cells
   read_sdc $sdc_file
   source $rc_file
+  kit_via_resistance
   set_dont_use $dont_use_cells
+}
+
+# Via resistance of the technology LEF
+# The platform's wire settings give every via a tenth of the kit's
+# resistance, which sign-off's extraction takes from the LEF. On long
+# routed nets the flow then read half of sign-off's slew, so the LEF's
+# values are put back.
+proc kit_via_resistance {} {
+  global tech_lef
+  set handle [open $tech_lef r]
+  set layer ""
+  set cut 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $handle
 }
 
 # Signals and clocks stay on Metal5 and below

@@ -12,6 +12,17 @@ set netlist_cells [cell_names]
 load_modes
 limit_routing_layers
 
+# Group of the loads of a net, if they share one
+proc load_group {inst net} {
+  set groups {}
+  foreach term [$net getITerms] {
+    if {[$term getInst] ne $inst} {
+      dict set groups [[$term getInst] getGroup] 1
+    }
+  }
+  return [expr {[dict size $groups] == 1 ? [lindex [dict keys $groups] 0] : "NULL"}]
+}
+
 # Centre of the loads of a net, less half the cell's size
 proc load_centre {inst net} {
   set x 0
@@ -37,18 +48,30 @@ proc load_centre {inst net} {
 # Placement leaves a gate where its enable logic pulls it, up to hundreds of
 # microns from its registers, and the gate's weak output then adds 0.5 ns
 # to the whole gated branch and breaks the slew limit. Each gate goes to
-# the centre of its loads, before the tree and again after it.
+# the centre of its loads, before the tree and again after it. A gate whose
+# registers all lie in one region joins its group, or legalization holds it
+# outside the region, as far as 400 um from them.
 proc move_clock_gates {} {
   global clock_gate_cell
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-      set place [load_centre $inst [[$inst findITerm GCLK] getNet]]
-      if {[llength $place]} {
-        $inst setLocation {*}$place
-        incr moved
-      }
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+      continue
     }
+    set net   [[$inst findITerm GCLK] getNet]
+    set place [load_centre $inst $net]
+    if {![llength $place]} {
+      continue
+    }
+    set group [load_group $inst $net]
+    if {$group ne "NULL" && $group ne [$inst getGroup]} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      $group addInst $inst
+    }
+    $inst setLocation {*}$place
+    incr moved
   }
   return $moved
 }

@@ -14,6 +14,7 @@ proc load_modes {} {
   read_sdc -mode func $func_sdc
   read_sdc -mode shift $shift_sdc
   source $rc_file
+  kit_via_resistance
   set_dont_use $dont_use_cells
   define_scene func_slow  -mode func  -liberty $slow_libs
   define_scene func_fast  -mode func  -liberty $fast_libs

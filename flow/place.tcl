@@ -37,6 +37,60 @@ if {[llength $placer_buffers]} {
   remove_buffers {*}$placer_buffers
 }
 
+# Constants behind the placer's inverters
+# The placer also leaves inverter chains on nets that synthesis ties to a
+# constant, such as the fixed address bits of a register-file write port.
+# The timer gives a constant no slew, but sign-off reads 1.3 ns on them, so
+# each such inverter becomes a tie cell of the opposite level.
+set tie_levels [dict create [lindex $tie_low 0] 0 [lindex $tie_high 0] 1]
+set tie_cells  [dict create 0 $tie_low 1 $tie_high]
+set block [ord::get_db_block]
+set folded 0
+set found 1
+while {$found} {
+  set found 0
+  set inverters {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $netlist_cells [$inst getName]] && [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]} {
+      lappend inverters $inst
+    }
+  }
+  foreach inst $inverters {
+    set input_net [[$inst findITerm A] getNet]
+    set level ""
+    foreach iterm [$input_net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [dict exists $tie_levels [$master getName]]} {
+        set level [dict get $tie_levels [$master getName]]
+        set tie [$iterm getInst]
+      }
+    }
+    if {$level eq ""} {
+      continue
+    }
+    lassign [dict get $tie_cells [expr {1 - $level}]] master_name pin
+    set output [$inst findITerm Y]
+    set output_net [$output getNet]
+    lassign [$inst getLocation] x y
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set constant [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${name}_constant"]
+    $constant setLocation $x $y
+    $constant setPlacementStatus PLACED
+    [$constant findITerm $pin] connect $output_net
+    if {[llength [$input_net getITerms]] == 1} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $input_net
+    }
+    incr folded
+    set found 1
+  }
+}
+puts "Inverters behind tie cells folded into tie cells: $folded"
+
+# Scan chains
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 
 # Ports

@@ -54,6 +54,13 @@ set dont_use_cells {
   sg13g2_einvn_*
 }
 
+# Scan chains, stitched after global placement; a chain that passes from
+# hclk flops to clk flops does so through a lockup latch
+set scan_chain_count  8
+set scan_clocks       {clk hclk}
+set scan_lockup_clock hclk
+set scan_lockup_cell  sg13g2_dllrq_1
+
 set tie_low         {sg13g2_tielo L_LO}
 set tie_high        {sg13g2_tiehi L_HI}
 

@@ -93,3 +93,8 @@ reason = "the synchronized compute reset clears this hclk flag asynchronously so
 what   = "unread_input"
 names  = ["hburst", "hprot", "htrans[0]"]
 reason = "AHB-Lite burst and protection signals are ignored, and a single-transfer slave treats SEQ like NONSEQ"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from hclk flops to clk flops, transparent while hclk is low"
