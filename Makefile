@@ -8,6 +8,7 @@
 
 include tools/tools.mk
 include verify.mk
+include sims.mk
 
 BUILD_DIR   ?= build/gnss_acq
 DESIGN_JSON ?= design.json
