@@ -97,6 +97,7 @@
 
   bit          engine_active   = 1'b0;
   int          unknown_reads   = 0;
+  bit          unknown_allowed = 1'b0;
   int          engine_present  = -1;
   int          engine_data     = -1;
   int          engine_next     = 0;
@@ -181,7 +182,8 @@
             res_cycles[engine_data] = int'(engine_cycle) - engine_started[engine_data];
             // the first read that returns unknown data is reported, the
             // rest are counted and reported once at the end
-            if (op_sel[engine_data] && !op_write[engine_data] && !hresp && $isunknown(hrdata)) begin
+            if (op_sel[engine_data] && !op_write[engine_data] && !hresp && $isunknown(hrdata)
+                && !unknown_allowed) begin
               if (unknown_reads == 0) begin
                 fail($sformatf("read of %04h returned unknown data %h", op_addr[engine_data], hrdata));
               end

@@ -63,6 +63,7 @@
   localparam int SCHED_FIT_CONTROL = 19;
   localparam int SCHED_POLY        = 20;
   localparam int SCHED_FLAGS       = 24;
+  localparam int SCHED_BLOCK_SHIFT = 25;
   localparam int SCHED_VALID       = 63;
   localparam int SCHED_EARLY       = 62;
 

@@ -30,6 +30,7 @@ module gnss_acq_tb;
   int    fit_sum_count = 9;
   int    loop_two      = 2;
   int    loop_three    = 3;
+  int    prn_count     = 32;
 
   // ------------------------------------------------------------------
   // Ports of the design

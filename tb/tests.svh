@@ -132,6 +132,10 @@
       reg_write(R_POLY_C2, sched_word(epoch, SCHED_POLY + 3)[31:0]);
       reg_write(R_POLY_COMMIT, 32'h1);
     end
+    entry = sched_word(epoch, SCHED_BLOCK_SHIFT);
+    if (entry[SCHED_VALID]) begin
+      reg_write(R_FIT_BLOCK_SHIFT, entry[31:0]);
+    end
     if (ms_position(epoch) > SAMPLES_PER_MS - 100) begin
       fail($sformatf("ms %0d: firmware writes ran into the next epoch (position %0d)", epoch, ms_position(epoch)));
     end
@@ -319,15 +323,19 @@
   // lock, while a search runs from millisecond 2 and every slot is read.
   // In millisecond 2 the half-word buffering is checked, the firmware
   // stops reading until the slot ring is full and stops the search, and
-  // a last search then runs across epoch 3 to the end of the run.
+  // a last search then runs across epochs 3 and 4. The replay of
+  // millisecond 3 and the passes on d = 4 read the last sample SRAM. A
+  // compute reset ends the run with the search still going.
   task automatic run_workload();
-    budget_us = 4500.0;
+    budget_us = 5500.0;
     setup_case("workload");
     perf_on = 1'b1;
     power_on_reset();
     program_setup();
+    spare_words(1'b0);
     stream_start();
     play(0, epochs - 1);
+    spare_words(1'b1);
     report_d_field();
     read_perf();
     report_perf();
@@ -338,6 +346,45 @@
     end
     $display("tracked ms %0d, acquisition slots checked %0d of %0d read, trim changes %0d",
              tracked_ms, acq_checked, host_read_slots, trim_changes);
+    reset_in_search();
+  endtask
+
+  // a compute reset with the last search still running
+  task automatic reset_in_search();
+    logic [31:0] status;
+    logic [31:0] done_count;
+    reg_read(R_STATUS, status);
+    reg_read(R_ACQ_DONE_COUNT, done_count);
+    if (!status[0] || done_count == 32'h0) begin
+      fail($sformatf("no search under way before the reset: STATUS %08h, ACQ_DONE_COUNT %0d", status,
+                     done_count));
+    end
+    compute_reset(200.0);
+    transfer_after_reset("after a reset during a search");
+    check_reset_state("after a reset during a search");
+  endtask
+
+  // No unit writes corr_ram0 at the fit's addresses, so the words there
+  // keep whatever they held before the stream, which may be unknown.
+  logic [63:0] spare_before [18];
+
+  task automatic spare_words(input bit compare);
+    unknown_allowed = 1'b1;
+    word_list_clear();
+    for (int i = 0; i < fit_sum_count; i++) begin
+      word_list_add(0, FIT_LIVE_ADDR + i);
+      word_list_add(0, FIT_COPY_ADDR + i);
+    end
+    word_list_read();
+    unknown_allowed = 1'b0;
+    group_start();
+    for (int i = 0; i < 2 * fit_sum_count; i++) begin
+      if (compare) begin
+        group_check($sformatf("word %0d", list_word[i]), list_data[i], spare_before[i]);
+      end
+      spare_before[i] = list_data[i];
+    end
+    group_end("corr_ram0 at the fit's addresses");
   endtask
 
   task automatic workload_hook(input int epoch, input int stage);
@@ -414,6 +461,7 @@
       fail("ACQ_OVERRUN set again after the ring was drained");
     end
     reg_write(R_IRQ_STATUS, 32'hFF);
+    check_perf_clear();
 
     // START with STOP while idle starts a search and ignores the stop;
     // while busy it gets ERROR and its stop is not applied either
@@ -446,6 +494,20 @@
     if (!status[IRQ_ACQ_DONE]) begin
       fail("ACQ_DONE not set after a STOP of a running search");
     end
+  endtask
+
+  // No pass runs after a STOP while held, so both performance registers
+  // keep their values until the firmware writes PERF_PASS.
+  task automatic check_perf_clear();
+    logic [31:0] dump_cycles;
+    expect_read(R_PERF_PASS, 32'(2046 + 2 * lanes), "PERF_PASS after an IRQ_STATUS write");
+    reg_read(R_PERF_DUMP, dump_cycles);
+    if (dump_cycles == 32'h0) begin
+      fail("PERF_DUMP 0 after an IRQ_STATUS write");
+    end
+    reg_write(R_PERF_PASS, 32'hFFFF_FFFF);
+    expect_read(R_PERF_PASS, 32'h0, "PERF_PASS after a write");
+    expect_read(R_PERF_DUMP, 32'h0, "PERF_DUMP after a write of PERF_PASS");
   endtask
 
   // ------------------------------------------------------------------
@@ -880,6 +942,11 @@
     read_identity();
     build_reg_table();
     check_reg_table();
+    for (int prn = 0; prn < prn_count; prn++) begin
+      reg_write(R_ACQ_PRN, 32'(prn));
+      expect_read(R_ACQ_PRN, 32'(prn), "ACQ_PRN read back");
+    end
+    reg_write(R_ACQ_PRN, 32'h0);
     check_unlisted_offsets();
     check_decode_errors();
     check_bus_sequences();
@@ -1070,6 +1137,65 @@
     expect_read(R_RESULT_WRITE, 32'h0, {what, ": RESULT_WRITE"});
     expect_read(R_TRIM, 32'h0, {what, ": TRIM"});
     expect_read(R_IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS"});
+    expect_read(R_STATUS, 32'h0, {what, ": STATUS"});
+    expect_read(R_ACQ_DONE_COUNT, 32'h0, {what, ": ACQ_DONE_COUNT"});
+    expect_read(R_RESULT_READ, 32'h0, {what, ": RESULT_READ"});
+    expect_read(R_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE"});
+    expect_read(R_CH_FLL, 32'h0, {what, ": CH_FLL"});
+    expect_read(R_PERF_PASS, 32'h0, {what, ": PERF_PASS"});
+    expect_read(R_PERF_DUMP, 32'h0, {what, ": PERF_DUMP"});
+    expect_read(R_FIT_BLOCK, 32'h0, {what, ": FIT_BLOCK"});
+  endtask
+
+  // rst_n falls one hclk cycle before the address phase is taken, so
+  // the bus side sees the reset in the transfer's first data cycle.
+  task automatic reset_at_take();
+    logic [31:0] value;
+    logic        error;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    stream_on = 1'b0;
+    rst_n     = 1'b0;
+    @(posedge hclk);
+    ahb_read(R_ID, value, error);
+    if (!error) begin
+      fail($sformatf("read taken as the compute reset is seen got OKAY with %08h", value));
+    end
+    #(200.0);
+    rst_n = 1'b1;
+    transfer_after_reset("after a reset seen at a transfer's start");
+    check_reset_state("after a reset seen at a transfer's start");
+  endtask
+
+  // In scan mode rst_n reaches the units past their synchronizers. The
+  // mode is changed only while the reset is low.
+  task automatic scan_mode_reset();
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    wait_hclk(2);
+    scan_mode = 1'b1;
+    wait_hclk(2);
+    expect_reset_errors("reset held in scan mode");
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    transfer_after_reset("after a reset in scan mode");
+    check_reset_state("after a reset in scan mode");
+    reg_write(R_CONTROL, 32'h1);
+    expect_read(R_CONTROL, 32'h1, "CONTROL in scan mode");
+
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    wait_hclk(2);
+    scan_mode = 1'b0;
+    wait_hclk(2);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    rst_n = 1'b1;
+    transfer_after_reset("after leaving scan mode");
+    check_reset_state("after leaving scan mode");
   endtask
 
   task automatic run_reset_compute();
@@ -1123,6 +1249,9 @@
     compute_reset(clk_period);
     transfer_after_reset("after a one-cycle pulse on an idle bus");
     check_reset_state("after a one-cycle pulse on an idle bus");
+
+    reset_at_take();
+    scan_mode_reset();
 
     // the block comes back from the stream's first sample
     setup_case("reset");

@@ -42,7 +42,7 @@ P = {name: index for index, name in enumerate(PARAMS)}
 
 SCHED_STRIDE = 32
 SCHED_CARRIER, SCHED_CODE, SCHED_TEMP, SCHED_LOCKED, SCHED_ENABLE, SCHED_FIT_CONTROL, \
-    SCHED_POLY, SCHED_FLAGS = 0, 8, 16, 17, 18, 19, 20, 24
+    SCHED_POLY, SCHED_FLAGS, SCHED_BLOCK_SHIFT = 0, 8, 16, 17, 18, 19, 20, 24, 25
 VALID = 1 << 63
 EARLY = 1 << 62
 
@@ -97,6 +97,7 @@ class Millisecond:
     fit_control: int = None
     poly: tuple = None
     hold_sweep: int = None
+    block_shift: int = None
 
 
 @dataclass
@@ -132,6 +133,7 @@ class Plan:
     setup_fit: int = None
     setup_poly: tuple = None
     carrier_offset: tuple = (0.0,) * CHANNELS
+    start_override: dict = field(default_factory=dict)
     phase_reads: bool = True
     prompt_peak: int = 0xFF
     irq_enable: int = IRQ_EPOCH
@@ -150,7 +152,8 @@ class Plan:
             satellite = self.sky[channel % len(self.sky)]
             state = synth.replica_state(satellite, 0)
             rate = hz(satellite.doppler + self.carrier_offset[channel])
-            states.append(state.with_(carrier_rate=rate))
+            state = state.with_(carrier_rate=rate)
+            states.append(state.with_(**self.start_override.get(channel, {})))
         return states
 
     def predicted(self):
@@ -193,6 +196,8 @@ def model_schedule(plan):
             schedule.enable(epoch + 1, action.enable)
         if action.poly is not None:
             schedule.poly(epoch + 1, *action.poly)
+        if action.block_shift is not None:
+            schedule.fit_block_shift(epoch + 1, action.block_shift)
         if action.fit_control is not None:
             if action.fit_control & 1:
                 schedule.fit_clear(epoch + 1)
@@ -311,6 +316,8 @@ def sched_rows(plan):
             row[SCHED_POLY + 1:SCHED_POLY + 4] = [value & MASK32 for value in action.poly]
         if action.hold_sweep is not None:
             row[SCHED_FLAGS] = 1 | action.hold_sweep << 8
+        if action.block_shift is not None:
+            row[SCHED_BLOCK_SHIFT] = VALID | action.block_shift
         rows += row
     return rows
 
@@ -487,9 +494,11 @@ def acquisition_search(count, start_ms, mode, passes_checked, first_d, candidate
 
 
 def case_workload():
-    plan = Plan("workload", epochs=4, control=CONTROL_TRACK | CONTROL_FIT, fll=0x0F,
-                fll_shift=8, fll_limit=60000, locked=0xFF,
-                setup_poly=(0x0000_0100, 0x0003_0000, 0x0000_8000),
+    # The loop limit clamps the first updates of channels 0 and 1, one in
+    # each direction. Blocks of two milliseconds end after ms 1 and ms 3.
+    plan = Plan("workload", epochs=5, control=CONTROL_TRACK | CONTROL_FIT, fll=0x0F,
+                fll_shift=8, fll_limit=10000, locked=0xFF, fit_block_shift=1, setup_fit=1,
+                fit_check=True, setup_poly=(0x0000_0100, 0x0003_0000, 0x0000_8000),
                 carrier_offset=(60.0, -45.0, 30.0, -25.0, 0.0, 0.0, 0.0, 0.0))
     rate_walk(plan, 0, plan.epochs)
     for action in plan.ms:
@@ -503,6 +512,8 @@ def case_workload():
     plan.action(2).early.add(0)
     plan.action(2).carrier[1] = hz(plan.sky[1].doppler - 7.0)
     temp_walk(plan, 0, plan.epochs)
+    # the last polynomial saturates the trim word low
+    plan.action(3).poly = (0xFFF0_0000, 0, 0)
     plan.search = acquisition_search(0xFFFF, 2, 1, 150, 2, 3)
     return plan
 
@@ -519,21 +530,31 @@ def case_fit():
     plan.action(1).fit_control = 0
     plan.action(1).locked = 0xFB
     plan.action(2).hold_sweep = 0
+    # a block length written without a clear waits for the next one
+    plan.action(0).block_shift = 3
     return plan
 
 
 def case_registers():
-    # the first satellite is strong enough to saturate its prompt sum
+    # The first satellite is strong enough to saturate its prompt sum. With
+    # noise seed 3 the prompt I sum of millisecond 0 ends on a saturating
+    # add of an odd term, which tells 32767 from a limit with bit 0 lost.
     sky = (replace(SKY[0], cn0=76.0),) + SKY[1:]
-    plan = Plan("registers", epochs=2, sky=sky, enable=0x01, prompt_peak=0x01, setup_fit=1,
+    plan = Plan("registers", epochs=2, sky=sky, seed=3, enable=0x01, prompt_peak=0x01, setup_fit=1,
                 setup_poly=(0xFFFF_FF00, 0x0001_0000, 0))
+    # Stopped channel 5 crosses a carrier octant after 64 samples, so that
+    # its sums depend on bit 10 of the start phase. A code rate of 1.5
+    # chips a sample steps its Gold state on consecutive samples.
+    plan.start_override[5] = {"carrier_phase": 0x1FFF_FC00, "carrier_rate": 16,
+                              "code_rate": 0xC000_0000}
     plan.action(0).enable = 0x00
     plan.action(0).fit_control = 1
     return plan
 
 
 def case_reset():
-    return Plan("reset", epochs=2, setup_poly=(0x0001_2345, 0, 0))
+    # the polynomial saturates the trim word high
+    return Plan("reset", epochs=2, setup_poly=(0x0010_0000, 0, 0))
 
 
 CASES = {
