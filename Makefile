@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack route-estimate clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -130,6 +130,15 @@ loop-slack: $(B)/placed.odb
 	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack.log 2>&1 || { tail -20 $(LOGS)/loop_slack.log; exit 1; }
 	@cat $(B)/update_loop.rpt | head -6
 
+# The same on the routed layout, with the parasitics that sign-off extracted
+# for each corner (SIGNOFF_OUT names its folder)
+SIGNOFF_OUT ?= build/signoff/gnss_acq
+loop-slack-routed: $(B)/final.odb
+	LAYOUT=$(B)/final.odb CLOCK_TREE_BUILT=1 REPORT=$(B)/update_loop_routed.rpt \
+	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack_routed.log 2>&1 || { tail -20 $(LOGS)/loop_slack_routed.log; exit 1; }
+	@head -6 $(B)/update_loop_routed.rpt
+
 # Trial global route and slacks at both corners
 route-estimate: $(B)/placed.odb
 	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/route_estimate.tcl > $(LOGS)/route_estimate.log 2>&1 || { tail -20 $(LOGS)/route_estimate.log; exit 1; }
@@ -141,3 +150,7 @@ flow-ci: place check-floorplan loop-slack
 
 clean:
 	rm -rf $(B)
+
+# Hand-off views and the full sign-off run, which use the stage macros
+include views.mk
+include signoff.mk

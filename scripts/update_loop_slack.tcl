@@ -2,8 +2,9 @@
 # update_loop_slack.tcl
 # Worst slack of the NCO update loop alone
 # ------------------------------------------------------------------
-# LAYOUT names a database (.odb) or a DEF; SPEF, if set, holds parasitics
-# for every corner, else wires are estimated from the placement. REPORT
+# LAYOUT names a database (.odb) or a DEF; SPEF_SLOW and SPEF_FAST, if set,
+# hold the parasitics of each corner, SPEF those of both, else wires are
+# estimated from the placement. REPORT
 # names the output, by default update_loop.rpt beside the layout. Set
 # CLOCK_TREE_BUILT=1 on a layout with a clock tree, so that clocks are
 # propagated and port budgets follow the tree.
@@ -31,7 +32,10 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
 load_constraints $func_sdc
 limit_routing_layers
 
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+} elseif {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
