@@ -176,3 +176,35 @@ proc join_regions {kept} {
   }
   return $moved
 }
+
+# Buffers and inverters that drive nothing, taken out until none is left;
+# the tie folding and the scan swap leave some behind
+proc remove_unloaded_repeaters {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    set unloaded {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+      set net [$output getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend unloaded [list $inst $net]
+      }
+    }
+    foreach entry $unloaded {
+      lassign $entry inst net
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}

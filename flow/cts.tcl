@@ -204,6 +204,7 @@ repair_design -case_ports -slew_margin $repair_slew_margin -max_wire_length $rep
 
 # Legal placement
 add_supply_connections
+puts "Buffers and inverters that drove nothing, removed: [remove_unloaded_repeaters]"
 puts "Added cells given the group of their place: [join_regions $netlist_cells]"
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

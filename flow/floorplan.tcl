@@ -57,8 +57,17 @@ set b  [expr {-2.0 * ($mx + $r * $my)}]
 set c  [expr {4.0 * $mx * $my - $core_target}]
 set die_height_target [expr {(-$b + sqrt($b * $b - 4.0 * $r * $c)) / (2.0 * $r)}]
 
-set rows  [expr {int(round(($die_height_target - 2.0 * $my) / $row_height))}]
-set sites [expr {int(round(($r * $die_height_target - 2.0 * $mx) / $site_width))}]
+set computed_rows  [expr {int(round(($die_height_target - 2.0 * $my) / $row_height))}]
+set computed_sites [expr {int(round(($r * $die_height_target - 2.0 * $mx) / $site_width))}]
+
+# The frozen outline stands from RTL freeze on; the one computed from this
+# netlist is reported beside it
+set rows  $computed_rows
+set sites $computed_sites
+if {[info exists frozen_rows]} {
+  set rows  $frozen_rows
+  set sites $frozen_sites
+}
 set die_x2  [expr {$sites * $site_width + 2.0 * $mx}]
 set die_y2  [expr {$rows * $row_height + 2.0 * $my}]
 
@@ -87,6 +96,8 @@ puts $report [format "%-28s %12.3f" "target utilization" $target_utilization]
 puts $report [format "%-28s %12.1f" "core target (um2)" $core_target]
 puts $report [format "%-28s %12d" "rows" $rows]
 puts $report [format "%-28s %12d" "sites per row" $sites]
+puts $report [format "%-28s %12d" "rows, this netlist" $computed_rows]
+puts $report [format "%-28s %12d" "sites, this netlist" $computed_sites]
 puts $report [format "%-28s %12.3f" "die width (um)" $die_width]
 puts $report [format "%-28s %12.3f" "die height (um)" $die_height]
 puts $report [format "%-28s %12.4f" "die aspect ratio" [expr {$die_width / $die_height}]]

@@ -87,6 +87,7 @@ while {$found} {
   }
 }
 puts "Inverters behind tie cells folded into tie cells: $folded"
+puts "Buffers and inverters that drove nothing, removed: [remove_unloaded_repeaters]"
 
 # Scan chains
 source flow/scan_stitch.tcl

@@ -66,11 +66,18 @@ if {$overflow || [worst_slack -max -scene func_slow] < $groute_least_slack} {
 }
 
 # Repair on the global routes
+# The repairs from here on work to a slew limit below the SDC's.
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $routed_max_slew [current_design]
+}
+set_mode func
 global_route -start_incremental
 repair_design -case_ports -slew_margin $repair_slew_margin -max_wire_length $repair_wire_length
 repair_timing -setup -setup_margin $groute_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $groute_hold_margin
 repair_design -case_ports -slew_margin $repair_slew_margin -max_wire_length $repair_wire_length
+puts "Buffers and inverters that drove nothing, removed: [remove_unloaded_repeaters]"
 puts "Added cells given the group of their place: [join_regions $netlist_cells]"
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
@@ -103,8 +110,7 @@ extract_parasitics -for_timing
 scene_slacks $report "clock repair"
 
 # Repair on extracted wires
-# Sign-off's extraction read 0.2 ns less setup slack than this one, and
-# slews up to 0.3 ns over the limit on nets that met it here.
+# Sign-off's extraction read 0.2 ns less setup slack than this one.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -design_args [list -case_ports -slew_margin $repair_slew_margin] -route_args $route_args
 add_supply_connections

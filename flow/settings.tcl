@@ -74,6 +74,12 @@ set die_aspect_ratio   4.0
 set core_margin_x      10.08
 set core_margin_y      11.34
 
+# Outline fixed at RTL freeze, as scripts/outline.py computes it from the
+# frozen netlist: the cells that enter placement (the scan swap takes out
+# 27 of synthesis's) and the SRAMs at 52%
+set frozen_rows        243
+set frozen_sites       7816
+
 # Routing tracks, on the cells' grid
 set track_x_pitch   0.48
 set track_y_pitch   0.42
@@ -192,9 +198,8 @@ set cts_hold_buffer_percent 30
 # Slew kept in hand by every repair after the tree, in percent of the limit:
 # sign-off's extraction gives some nets half as much slew again
 set repair_slew_margin      35
-# Longest unbuffered wire: sign-off read 0.85 ns of slew on a 2.4 mm wire
-# to which this flow gave 0.32 ns. At 500 um repair cut 5,100 wires and
-# lost 1 ns of setup; under 1,472 um the wires grow slower.
+# Longest unbuffered wire: at 500 um repair cut 5,100 wires and lost 1 ns
+# of setup, and at 900 um 0.4 ns.
 set repair_wire_length      1500
 
 # ------------------------------------------------------------------
@@ -224,11 +229,18 @@ set droute_time_limit    5400
 set rcx_rules            $platform_dir/rcx_patterns.rules
 
 # Repair on extracted wires keeps margins against sign-off's own
-# extraction: setup read 0.2 ns less there, and hold at the fast corner
-# up to 0.13 ns less
-set routed_setup_margin  0.25
+# extraction: its slow corner puts 12% more capacitance on every wire, so
+# setup read 0.35 to 0.55 ns less there on the long dump paths, and hold
+# at the fast corner up to 0.13 ns less
+set routed_setup_margin  0.5
 set routed_hold_margin   0.15
 set routed_clock_slew    0.45
+
+# Slew limit of the repairs on routes, below the SDC's 0.6 ns: sign-off's
+# slow corner puts 12% more capacitance on every wire than the flow's
+# extraction, and a buffer of 8 drove 950 um at 0.59 ns here and 0.68 ns
+# there.
+set routed_max_slew      0.52
 
 # ------------------------------------------------------------------
 # Finish
