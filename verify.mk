@@ -13,8 +13,8 @@ CI_BUILD_DIR   ?= build/gnss_acq
 CI_THREADS     ?= 4
 SIGNOFF_CONFIG ?= signoff/gnss_acq.toml
 
-# Sign-off checks of the sources alone
-SOURCE_CHECKS  ?= lock,design,bench,mutants
+# Sign-off checks of the sources alone; coverage from RTL freeze on
+SOURCE_CHECKS  ?= lock,design,bench,mutants,coverage
 
 # Last layout of the CI flow, proved against the RTL
 EQUIV_STAGE    ?= placed

@@ -113,6 +113,96 @@ scene_slacks $report "clock repair"
 # Sign-off's extraction read 0.2 ns less setup slack than this one.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -design_args [list -case_ports -slew_margin $repair_slew_margin] -route_args $route_args
+
+# Long wires over the slew limit
+# Repair on routes sizes a driver but splits no wire, and a scan_en branch
+# of 900 um stayed at 0.54 ns here and 0.62 ns at sign-off. Each load that
+# still misses the limit gets a buffer of its own halfway from its driver,
+# and the touched nets are routed again.
+proc pin_place {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc split_slow_wires {} {
+  global long_wire_buffer
+  with_output_to_variable text { report_check_types -max_slew -violators -scene func_slow }
+  set loads {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    } else {
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+        lappend loads $load
+      }
+    }
+  }
+  set count 0
+  foreach load [lsort -unique $loads] {
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    lassign [pin_place $driver] x1 y1
+    lassign [pin_place $load] x2 y2
+    insert_buffer -load_pins $load -buffer_cell $long_wire_buffer \
+      -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -buffer_name long_wire -net_name long_wire
+    incr count
+  }
+  return $count
+}
+
+# Places of every cell, so that the wires of the cells that legalization
+# moves can be taken up and routed again
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+extract_parasitics -for_timing
+set before [cell_places]
+global_route -start_incremental
+set split [split_slow_wires]
+puts "Loads given a buffer of their own on long wires: $split"
+if {$split} {
+  puts "Added cells given the group of their place: [join_regions $netlist_cells]"
+  detailed_placement -max_displacement $max_displacement
+  set rerouted {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets routed again: [dict size $rerouted]"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_args -verbose 1
+} else {
+  global_route -end_incremental
+}
 add_supply_connections
 save_stage routed
 

@@ -241,6 +241,7 @@ set routed_clock_slew    0.45
 # extraction, and a buffer of 8 drove 950 um at 0.59 ns here and 0.68 ns
 # there.
 set routed_max_slew      0.52
+set long_wire_buffer     sg13g2_buf_4
 
 # ------------------------------------------------------------------
 # Finish
