@@ -16,7 +16,8 @@ SIGNOFF_RECORD   ?= --record
 SIGNOFF_ACCEPT   ?= PASS
 SIGNOFF_STEPS     = $(LOGS)/signoff_steps.txt
 
-signoff_make = $(verify_make) BUILD_DIR=$(BUILD_DIR) THREADS=$(SIGNOFF_THREADS)
+# The flow keeps its own thread count, since its results follow it
+signoff_make = $(verify_make) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
 
 .PHONY: signoff
 
