@@ -134,7 +134,7 @@ proc split_slow_wires {} {
       continue
     }
     set pin [get_pins $name]
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       continue
     }
     if {[get_property $pin direction] eq "input"} {
