@@ -21,26 +21,27 @@ following table.
      - File
      - Contents
    * - layout
-     - ``build/views/gnss_acq.gds``
-     - GDS of the block, SRAMs and cells included
+     - ``build/gnss_acq/final.gds``
+     - GDS of the block, SRAMs and cells included (``make gds``)
    * - abstract
-     - ``build/views/gnss_acq.lef``
+     - ``build/gnss_acq/views/gnss_acq.lef``
      - outline, pins, obstructions on Metal1 to TopMetal1
    * - timing, slow
-     - ``build/views/gnss_acq_slow.lib``
+     - ``build/gnss_acq/views/gnss_acq_slow.lib``
      - 1.08 V, 125 C, from a session with the slow corner alone
    * - timing, fast
-     - ``build/views/gnss_acq_fast.lib``
+     - ``build/gnss_acq/views/gnss_acq_fast.lib``
      - 1.32 V, -40 C, from a session with the fast corner alone
    * - netlist
-     - ``build/views/gnss_acq.v``
-     - the sign-off netlist, with scan
+     - ``build/gnss_acq/views/gnss_acq.v``, ``gnss_acq_pg.v``
+     - the sign-off netlist with scan, without and with supply pins
    * - parasitics
-     - ``build/views/gnss_acq_CORNER.spef``
+     - ``build/gnss_acq/views/gnss_acq_slow.spef``, ``gnss_acq_fast.spef``
      - extracted from the final layout, one file for each corner
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the block's own constraints by mode
+     - ``build/gnss_acq/views/gnss_acq_func.sdc``, ``gnss_acq_shift.sdc``
+     - the block's constraints by mode as the timer reads them; the
+       sources are ``constraints/func.sdc`` and ``constraints/shift.sdc``
 
 Each timing view is written in a session of its own, because with
 several corners loaded the fast view would take the slow corner's
@@ -99,8 +100,21 @@ the chip's budget, because the two drops add.
 6. Test
 =======
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. In
-``scan_mode`` the compute reset comes straight from ``rst_n``. A chain
-that crosses from ``clk`` to ``hclk`` does so through a lockup latch.
-The chain lengths and order are written by the flow into
-``build/gnss_acq/scan_chains.txt``.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,668
+or 1,669 flops each. In ``scan_mode`` the compute reset comes straight
+from ``rst_n``. A chain that passes from ``hclk`` flops to ``clk`` flops
+does so through a lockup latch. The flow writes the chain order into
+``build/gnss_acq/scan_chains.tsv``, one row for each flop or latch from
+``scan_in`` to ``scan_out``, which is the input for pattern generation.
+``make scan-sim`` shifts patterns through every chain of the final
+netlist.
+
+7. Changes after RTL freeze
+===========================
+
+The RTL and the outline were frozen at the commits that the
+specification's Section 14 names. A later change is made as an ECO: a
+script on the frozen design's routed database, with any RTL or test
+change as a patch that the build applies to a copy, so that ``make``
+still rebuilds the frozen database from the committed files. Each ECO
+has its own sign-off configuration with the same limits.

@@ -557,9 +557,9 @@ selected by epoch parity. A slot is released as soon as the last lane
 of the last tracking pass of its millisecond has read its start state
 out, or at once when its millisecond completes while ``CONTROL.TRACK``
 is 0. Each slot holds, for every channel, carrier phase, carrier rate,
-code phase, code rate, Gold state and the enable bit. It is written only in epoch steps and read by
-``pass_ctrl`` for the tracking passes and by ``fll`` for the carrier
-rate of the replayed millisecond.
+code phase, code rate, Gold state and the enable bit. It is written
+only in epoch steps and read by ``pass_ctrl`` for the tracking passes
+and by ``fll`` for the carrier rate of the replayed millisecond.
 
 ``pass_ctrl`` sends the next pass's start state to the lanes over a
 148-bit load field of the broadcast pipeline during the preceding
@@ -848,10 +848,23 @@ chip's budget.
 ---------
 
 Full scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced
-in length and stitched by location after the first placement, each
-starting and ending near the west edge. A chain that changes clock
-domain does so through a lockup latch. The scan ports stand in the RTL
-with outputs tied low, and the flow connects them.
+in length and stitched by location after the first global placement.
+The scan flops are cut by height into eight bands of equal count. Each
+chain runs east along the upper half of its band and back west along
+the lower half, so that it starts and ends at the west edge, and the
+northernmost band takes the chain whose ports lie furthest north.
+Within a chain the ``hclk`` flops come first, so a chain changes clock
+domain at most once, through a lockup latch (``sg13g2_dllrq_1``,
+transparent while ``hclk`` is low). The second stage of each
+synchronizer follows its first stage, and no chain or domain segment
+ends on a first stage. The scan ports stand in the RTL with outputs
+tied low, and the flow connects them. It writes the chain order to
+``scan_chains.tsv`` in the build folder, which the scan shift
+simulation (``make scan-sim``) and the target check read.
+
+In shift mode ``scan_en`` opens every clock gate and selects the scan
+input of every flop. ``scan_en`` and ``scan_mode`` are buffered at their
+ports and reach their loads through buffer trees that the flow builds.
 
 13. Size and lane count
 =======================
@@ -870,3 +883,50 @@ serve the eight channels each millisecond.
 
 The figures of the current design, each with the run that measured it,
 are kept in the README's table of targets and in ``runs/``.
+
+14. RTL freeze and outline
+==========================
+
+The RTL was frozen at commit ``87715ae``. A later change to the RTL is
+made as an ECO on the frozen design's routed database and leaves the
+outline as it is.
+
+The outline was fixed from the synthesized netlist of the frozen RTL by
+``scripts/outline.py``, in the build of run ``sc9`` (record
+``runs/08_scan_and_slew.rst``). The cells that enter placement are the
+netlist's 53,460 less the 27 tie cells and buffers that the scan swap
+takes out, with every flip-flop at its scan twin's area. The area is
+solved for a 4:1 die at 52% utilization with the core inset by 10.08 um
+at the sides and 11.34 um at top and bottom, and rounded to whole rows
+and sites. The flow's settings hold the result (``frozen_rows``,
+``frozen_sites``), and the floorplan builds it whatever netlist it is
+given. The figures are given in the following table.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard-cell area entering placement
+     - 1,236,296 um2
+   * - SRAM area (six macros)
+     - 559,083 um2
+   * - rows x sites
+     - 243 x 7,816
+   * - core
+     - 3751.68 x 918.54 um, 3,446,068 um2
+   * - die
+     - 3771.84 x 941.22 um, 3,550,131 um2
+   * - aspect ratio
+     - 4.007
+   * - starting utilization
+     - 52.1%
+
+``checks/targets_check.py`` holds the final layout to this outline and
+to the other floorplan and scan targets that the sign-off command does
+not measure: starting utilization within one row and one site column of
+52%, the aspect ratio within the floorplan's rounding, pin sides, SRAM
+orientations, the scan chains (eight, within 1% of each other in
+length, each starting and ending within the westmost lane column, a
+lockup latch at each clock change and nowhere else) and the routing
+layers.

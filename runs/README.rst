@@ -40,3 +40,9 @@ clocks; ``hold_ns`` is then the worst fast-corner hold after repair,
 ``overflow`` counts the gcells over the capacity that the layer
 adjustments leave, and ``drc`` the router's violations. Cells are
 counted without fill, and ``n/a`` marks a figure that was not kept.
+
+The runs ``sc1`` to ``sc9`` are read the same way. They are the builds
+of record 08, which went on to the sign-off command's electrical, slack
+and clock checks; their sign-off figures are in that record.
+``signoff.csv`` holds the main figures of each full sign-off run that
+was recorded, as the sign-off command writes them.

@@ -13,3 +13,12 @@ be1.7,gds,0.576,0.000,0.150,2092,0,2053761,77959
 be2.1,global route,-0.742,-82.718,-0.039,2764,n/a,n/a,81503
 be2.2,gds,0.552,0.000,0.150,3388,0,2080599,80704
 gnss_acq,gds,0.253,0.000,0.129,3388,0,2080599,80704
+sc1,gds,0.734,0.000,0.150,2573,0,n/a,n/a
+sc2,gds,0.494,0.000,0.150,2913,0,n/a,n/a
+sc3,gds,0.640,0.000,0.150,2630,0,n/a,n/a
+sc4,gds,0.640,0.000,0.150,2630,0,n/a,n/a
+sc5,gds,0.311,0.000,0.150,2745,0,n/a,n/a
+sc6,gds,0.551,0.000,0.150,2630,0,n/a,n/a
+sc7,gds,0.352,0.000,0.150,n/a,0,n/a,n/a
+sc8,gds,0.608,0.000,0.150,n/a,0,n/a,n/a
+sc9,gds,0.569,0.000,0.146,2028,0,2091293,72089
