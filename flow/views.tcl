@@ -30,9 +30,24 @@ set ::port_drivers 0
 read_sdc $func_sdc
 
 # Parasitics
+# The kit's extraction rules hold one model, and sign-off spreads the wire
+# capacitance by 12% up at the slow corner and down at the fast one. The
+# views take the same spread, by the capacitance unit of the SPEF.
+set rc_spread {slow 1.12 fast 0.88 typ 1.0}
 set_extraction_rules_file $rcx_rules
 extract_parasitics
-write_spef ${stem}_$corner.spef
+write_spef $build_dir/views_nominal_$corner.spef
+set handle [open $build_dir/views_nominal_$corner.spef r]
+set text [read $handle]
+close $handle
+set unit "*C_UNIT [dict get $rc_spread $corner] PF"
+if {![regsub {\*C_UNIT 1 PF} $text $unit text]} {
+  error "no capacitance unit of 1 PF in the extracted SPEF"
+}
+set handle [open ${stem}_$corner.spef w]
+puts -nonewline $handle $text
+close $handle
+file delete $build_dir/views_nominal_$corner.spef
 read_spef ${stem}_$corner.spef
 
 # Timing model
