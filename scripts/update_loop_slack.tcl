@@ -63,10 +63,12 @@ foreach pin [all_registers -clock_pins] {
     lappend starts $pin
   }
 }
+# The loop closes at the register file's write registers and entries, so
+# the other registers of the update (staged rates, Gold states) are no ends.
 set ends {}
 foreach pin [all_registers -data_pins] {
-  set name [get_full_name $pin]
-  if {[in_loop $name] && [regexp {/D$} $name]} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {[string match {u_nco_rf.*} $name] && [regexp {/D$} $name]} {
     lappend ends $pin
   }
 }
