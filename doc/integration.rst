@@ -61,7 +61,9 @@ bus order of the interface specification.
 TopMetal2 is free over the whole block for the chip's own routing and
 power. The block's supply pins are its TopMetal1 straps, ``VDD`` and
 ``VSS``, which the chip joins from TopMetal2 with vias along their
-length. No signal of the block uses a layer above Metal5.
+length. No signal of the block uses a layer above Metal5. The block draws no
+metal or active fill, so the chip's fill must bring its area to the
+kit's density rules.
 
 3. Clocks and resets
 ====================

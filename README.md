@@ -13,48 +13,87 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed layout of run `gnss_acq` at commit
-`d73af03`: the SRAM rows along the north and south edges with their pin
-strips (blue), the six lanes in columns either side of the hub (green).
+The picture shows the placed layout of run `sc9` (commit `f492bc0`): the
+SRAM rows along the north and south edges with their pin strips (blue),
+the six lanes in columns either side of the hub (large green region).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size, and
-the block has been taken through clock trees, routing and a GDS. The
-first sign-off run (commit `d73af03`, record `runs/07_first_signoff.rst`)
-ended SIGNOFF FAIL: slack, routing, placement, grid, power, IR drop,
-equivalence and the constraint checks passed, while slew at 17 pins,
-clock slew at 8 pins, the unstitched scan ports, and the fit bench run
-failed. LVS passed. The fit run was fixed in the next commit and has not
-been through a full sign-off again. Mutants catch 70% of 30 (at least
-85% needed); gate simulation, coverage and DRC have not been judged. Every open item is listed in `signoff/pending`.
+The block is **signed off**: the full sign-off run at commit `f492bc0`
+(record `runs/09_full_signoff.rst`) gave SIGNOFF PASS, and `make
+signoff`, which rebuilt the block from the committed files and ran the
+views and the project's own scripts around that run, passed all seven of
+its steps. The pending list is empty. The hand-off views (GDS, LEF,
+slow and fast Liberty, SPEF, netlist and SDC) are built by `make gds`
+and `make views`; the integration notes describe them.
+
+The RTL is frozen at commit `87715ae`, and the outline was fixed from
+its netlist (specification, Section 14). Every item that is still open
+stands in `signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that measured it; the runs are recorded in
 `runs/`. Sign-off figures come from the sign-off command on the routed
-block with extracted parasitics.
+block with extracted parasitics, in the full run of record
+`runs/09_full_signoff.rst` at commit `f492bc0`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.253 ns (sign-off) | `gnss_acq`, `d73af03` |
-| Hold, slow and fast corners | met | +0.427 ns slow, +0.129 ns fast (sign-off) | `gnss_acq`, `d73af03` |
-| Fabric clock | 20 ns | met in sign-off slack | `gnss_acq`, `d73af03` |
-| Scan shift, 25 MHz | met | setup +17.8 ns, hold +0.129 ns (sign-off) | `gnss_acq`, `d73af03` |
-| Update loop slack, reported alone | both corners | setup +0.706 ns slow, hold +0.169 ns fast, routed, extracted | `gnss_acq`, `d73af03` |
-| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc | `gnss_acq`, `d73af03` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `sc9`, `f492bc0` |
+| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.137 ns | `sc9`, `f492bc0` |
+| Hold, slow and fast corners | met | +0.371 ns slow, +0.135 ns fast | `sc9`, `f492bc0` |
+| Fabric clock | 20 ns | met in sign-off slack | `sc9`, `f492bc0` |
+| Scan shift, 25 MHz | met | setup +18.19 ns, hold +0.135 ns | `sc9`, `f492bc0` |
+| Update loop slack, reported alone | both corners | setup +0.496 ns slow, hold +0.201 ns fast | `sc9`, `make loop-slack-routed` |
+| Placed timing (flow, ideal clocks) | within 5% of the period | WNS +0.622 ns | `sc9` |
+| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc; port-register skew 0.140 ns | `sc9`, `f492bc0` |
 | Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`) | bench `workload` |
 | Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload` |
-| Host read cost per pass | reported | 257 hclk cycles | bench `workload` |
-| Placed standard cells | about 31,000 planned | 72,386 placed, 80,704 routed (plan corrected to about 70,000) | `gnss_acq`, `d73af03` |
+| Host read cost per pass | reported | 256 hclk cycles | bench `workload` |
+| Standard cells | about 31,000 placed planned | 53,460 synthesized, 72,089 placed, 82,271 routed (plan corrected to about 70,000 placed) | `sc9` |
 | Lanes (`NUM_LANES`) | 6 to 8 | 6, nearest to the planned size | specification, Section 13 |
-| Outline | 4:1, 52% starting utilization | 3773.3 x 945.0 um (3.99:1), 51.9% | `gnss_acq`, `d73af03` |
-| Static IR drop | 3% per rail | 0.07% (sign-off, fed at the TopMetal1 pins) | `gnss_acq`, `d73af03` |
-| Slew and capacitance | within limits | 17 pins over 0.6 ns slew | `gnss_acq`, `d73af03` |
-| Scan | eight chains | flops swapped, chains not stitched | |
-| LVS | clean | 10 of 10 items passed (sign-off) | `gnss_acq`, `d73af03` |
-| DRC | clean | not judged: run unfinished; the decks that finished wrote no marker | `gnss_acq`, `d73af03` |
-| Routing | no violation | 0 router violations, no antenna violation | `gnss_acq`, `d73af03` |
+| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.1% | `sc9`, `scripts/outline.py` |
+| Pins | south, north, west by group | as required | `sc9`, target check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `sc9`, target check |
+| Static IR drop | 3% per rail | 0.066% VDD, 0.067% VSS | `sc9`, `f492bc0` |
+| Power, workload run | reported | 30.1 mW at the typical corner | `sc9`, `f492bc0` |
+| Slew, capacitance, fan-out | within limits | worst slew 0.532 ns (0.6), clock slew 67.9 ps (150) | `sc9`, `f492bc0` |
+| Scan | eight balanced chains, lockup latches | 8 chains of 1,668 or 1,669 flops, 2 lockup latches, shift simulated | `sc9`, `make scan-sim` |
+| No unknown output after reset | four-state run | none, RTL and final netlist | `make reset-x-sim` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 85% | `sc9`, `f492bc0` |
+| Coverage | 90% of lines and branches | 99.1%, 98.3% | `sc9`, `f492bc0` |
+| Gate simulation | bench on both netlists | passed from three random starts and all ones | `sc9`, `f492bc0` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules (density not checked) | `sc9`, `f492bc0` |
+
+## Verification
+
+The top-level testbench has four runs (workload, fit, registers,
+reset_compute), 20.4 s together in the sign-off command's simulator,
+with expected values from the bit-exact Python model in `model/`. Unit
+benches cover every unit. Six mutants survive the benches, all of them
+changes that no port shows with the stimulus the block can receive:
+a rate commit that repeats its value (`nco_update`), the reset
+synchronizer of `sample_bcast` leaving reset a cycle early while its
+inputs still hold reset values, an `fll` port address that never steps
+from an odd channel to the even one below it without a capture, an extra
+ring read at the end of a pass that the prefetch overwrites
+(`pass_ctrl`), a broadcast `last` flag that matters only with gaps in a
+pass, and an `fll` channel index that is read only in its tracking
+states. Known weaknesses of the benches: the G2 start states of PRNs
+other than PRN 3 are evaluated but not compared at the ports, the
+saturation mutant of `corr_acc` is caught by one chosen noise seed, and
+the check that spare correlation-SRAM words stay untouched tells a change
+apart only in two-state simulation.
+
+Own scripts cover what the sign-off command does not measure:
+`checks/targets_check.py` (utilization, outline, pin sides, SRAM
+orientation, scan chains, routing layers), `scripts/outline.py` (the
+frozen outline from the netlist), `make scan-sim` (a shift through every
+chain of the final netlist) and `make reset-x-sim` (a four-state run in
+which no output may be unknown after reset, on the RTL and the final
+netlist). `make signoff` rebuilds the block from a clean checkout to GDS
+and runs the views, the sign-off command and these scripts.
 
 ## Layout of the repository
 
@@ -63,19 +102,19 @@ block with extracted parasitics.
 | `doc/` | specification with floorplan and clocking, interface specification, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model in Python |
-| `tb/`, `tests/` | top-level testbench, its case images and their generator, unit benches |
+| `tb/`, `tests/` | top-level testbench, its case images and their generator, unit benches, scan and reset simulations |
 | `constraints/` | SDC by mode, clock and interface |
-| `flow/`, `scripts/` | layout stages and scripts |
-| `checks/` | floorplan and scan check of the placed design |
+| `flow/`, `scripts/` | layout stages, views and scripts |
+| `checks/` | floorplan and target checks of the placed and final layouts |
 | `tools/` | every command of the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | record of each layout run and the table of runs |
+| `runs/` | record of each layout run, the table of runs and the recorded sign-off figures |
 
 ## Tools
 
 The project needs the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`,
-Verilator, OpenROAD for pictures, KLayout, Python 3.11 with NumPy, and
+Verilator, OpenROAD and OpenSTA, KLayout, Python 3.11 with NumPy, and
 the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS from `signoff`
 counts as signed off.
 
@@ -85,10 +124,10 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow
-through placement with the floorplan check, the equivalence check of
-the placed netlist, the early sign-off run on the placed DEF, the model
-tests, the unit benches, and the top-level bench at eight lanes. It took
-about 8 minutes here. Mutants are not in it yet (see `signoff/pending`).
-`make gds` builds the routed block and its GDS, and
-`signoff run signoff/gnss_acq.toml` runs the full sign-off.
+It runs the sign-off command's lock, design, bench, mutants and coverage
+checks, the flow through placement with the floorplan check, the
+equivalence check of the placed netlist, the early sign-off run on the
+placed DEF, the model tests, the unit benches, and the top-level bench
+at eight lanes. It passed 8 of 8 steps in about 12 minutes here.
+`make gds` builds the routed block and its GDS, `make views` the
+hand-off views, and `make signoff` the whole sign-off.
