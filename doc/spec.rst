@@ -833,6 +833,19 @@ broadcast and the load field cross up to 1.6 mm, so they are
 registered at most every 800 um and equalized to one latency. The
 last broadcast register sits inside each lane.
 
+Both clock trees start at their pins on the west edge. Each clock gate
+is placed at the centre of its registers, and joins their placement
+region where they share one, so the gated branches start beside their
+loads. The tree builder then clusters the sinks by place, at most eight
+to a driver because the cells' fan-out limit of 8 holds on clock nets
+too, and balances the branches to a skew bound of 0.35 ns. The SRAM
+clock pins hang on leaves of the register tree. After the tree the
+constraints are read again, so that port budgets count from the mean
+arrival at the port registers, and timing is repaired. In the signed-off
+layout the mean arrival at the registers is 2.33 ns for ``clk`` and
+1.02 ns for ``hclk`` at the slow corner, and the port registers lie
+within 0.14 ns of the mean (run ``sc9``).
+
 12.3 Routing and power
 ----------------------
 
