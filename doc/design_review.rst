@@ -100,7 +100,7 @@ first within each review.
      - Hold repaired at both corners, with delay cells budgeted at the
        SRAM pin edges.
      - hold in sign-off at both corners: +0.371 ns slow, +0.135 ns fast
-       (run ``sc9``, record 09)
+       (run ``sc9``)
    * - D1
      - The epoch step writes both phases through ports 0 and 1, so a
        rate commit on port 1 in that step displaces the code phase or

@@ -109,10 +109,11 @@ hold; the slew column gives the pins over 0.6 ns at the slow corner
 with the worst in ns; n/r means not run. Without the long-wire step,
 the build of ``sc9`` left one pin at 0.618 ns, the scan_en branch that
 the step then buffered. ``sc9`` went on to the full sign-off run of
-record 09.
+the record *Run sc9: full sign-off of the routed block*.
 
 5. Not checked
 ==============
 
 The runs judged only the checks named above. The full sign-off, with
-DRC, gate simulation and mutants, follows in record 09.
+DRC, gate simulation and mutants, follows in the record
+*Run sc9: full sign-off of the routed block*.

@@ -42,7 +42,7 @@ adjustments leave, and ``drc`` the router's violations. Cells are
 counted without fill, and ``n/a`` marks a figure that was not kept.
 
 The runs ``sc1`` to ``sc9`` are read the same way. They are the builds
-of record 08, which went on to the sign-off command's electrical, slack
+of their record, which went on to the sign-off command's electrical, slack
 and clock checks; their sign-off figures are in that record.
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.

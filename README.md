@@ -20,7 +20,7 @@ the six lanes in columns either side of the hub (large green region).
 ## Status
 
 The block is **signed off**: the full sign-off run at commit `f492bc0`
-(record `runs/09_full_signoff.rst`) gave SIGNOFF PASS, and `make
+(run record *Run sc9: full sign-off of the routed block*) gave SIGNOFF PASS, and `make
 signoff`, which rebuilt the block from the committed files and ran the
 views and the project's own scripts around that run, passed all seven of
 its steps. The pending list is empty. The hand-off views (GDS, LEF,
@@ -35,8 +35,8 @@ stands in `signoff/pending`.
 
 Each figure names the run that measured it; the runs are recorded in
 `runs/`. Sign-off figures come from the sign-off command on the routed
-block with extracted parasitics, in the full run of record
-`runs/09_full_signoff.rst` at commit `f492bc0`.
+block with extracted parasitics, in the full run of the run record
+*Run sc9: full sign-off of the routed block* at commit `f492bc0`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
