@@ -905,15 +905,16 @@ made as an ECO on the frozen design's routed database and leaves the
 outline as it is.
 
 The outline was fixed from the synthesized netlist of the frozen RTL by
-``scripts/outline.py``, in the build of run ``sc9`` (run record *Runs sc1 to sc9:
-scan chains, slew and setup at sign-off*). The cells that enter
-placement are the netlist's 53,460 less the 27 tie cells and buffers that the scan swap
-takes out, with every flip-flop at its scan twin's area. The area is
-solved for a 4:1 die at 52% utilization with the core inset by 10.08 um
-at the sides and 11.34 um at top and bottom, and rounded to whole rows
-and sites. The flow's settings hold the result (``frozen_rows``,
-``frozen_sites``), and the floorplan builds it whatever netlist it is
-given. The figures are given in the following table.
+``scripts/outline.py``, in the build of run ``sc9`` (run record *Runs
+sc1 to sc9: scan chains, slew and setup at sign-off*). The cells that
+enter placement are the netlist's 53,460 less the 27 tie cells and
+buffers that the scan swap takes out, with every flip-flop at its scan
+twin's area. The area is solved for a 4:1 die at 52% utilization with
+the core inset by 10.08 um at the sides and 11.34 um at top and bottom,
+and rounded to whole rows and sites. The flow's settings hold the result
+(``frozen_rows``, ``frozen_sites``), and the floorplan builds it
+whatever netlist it is given. The figures are given in the following
+table.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1

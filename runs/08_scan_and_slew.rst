@@ -108,8 +108,8 @@ Slacks are in ns, at the slow corner for setup and the fast corner for
 hold; the slew column gives the pins over 0.6 ns at the slow corner
 with the worst in ns; n/r means not run. Without the long-wire step,
 the build of ``sc9`` left one pin at 0.618 ns, the scan_en branch that
-the step then buffered. ``sc9`` went on to the full sign-off run of
-the record *Run sc9: full sign-off of the routed block*.
+the step then buffered. ``sc9`` went on to the full sign-off run of the
+record *Run sc9: full sign-off of the routed block*.
 
 5. Not checked
 ==============

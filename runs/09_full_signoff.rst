@@ -7,10 +7,11 @@
 Run sc9: full sign-off of the routed block
 ============================================
 
-``make signoff`` ran at commit ``f492bc0`` in ``build/gnss_acq``, with the
-layout of ``sc9`` (record *Runs sc1 to sc9: scan chains, slew and setup at sign-off*), which it rebuilt from the committed files
-and found unchanged. It ran the flow to GDS, the hand-off views, the
-sign-off command in full with ``--record`` (``-j 10``, output in
+``make signoff`` ran at commit ``f492bc0`` in ``build/gnss_acq``, with
+the layout of ``sc9`` (record *Runs sc1 to sc9: scan chains, slew and
+setup at sign-off*), which it rebuilt from the committed files and found
+unchanged. It ran the flow to GDS, the hand-off views, the sign-off
+command in full with ``--record`` (``-j 10``, output in
 ``build/signoff/full``), the target check, the outline script and both
 simulations. The flow ran at 8 threads, as for every run of that record.
 
@@ -114,8 +115,9 @@ netlist.
 2. Compared with the first sign-off
 ===================================
 
-The changes since the record *Run gnss_acq: first sign-off of the routed block* are given in
-the record of the runs sc1 to sc9 and the commits between. The figures of both full runs are compared below.
+The changes since the record *Run gnss_acq: first sign-off of the routed
+block* are given in the record of the runs sc1 to sc9 and the commits
+between. The figures of both full runs are compared below.
 
 ======================  ===============  ===============
 Figure                  d73af03          f492bc0
