@@ -112,6 +112,19 @@ check passed 15 of 15 items (starting utilization 52.1%, aspect ratio
 west edge), and the scan shift passed all eight chains of the final
 netlist.
 
+A second ``make signoff`` at commit ``755397b``, after changes to the
+views script, the update-loop report and the documents only, ran without
+``--record``. It rebuilt the same layout, and the sign-off command gave
+SIGNOFF PASS again, with the record check among the 30 that passed:
+
+::
+
+   PASS  drc          3 of 3 items passed, 3574 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gnss_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its main figures equal those of the first run.
+
 2. Compared with the first sign-off
 ===================================
 

@@ -20,10 +20,12 @@ the six lanes in columns either side of the hub (large green region).
 ## Status
 
 The block is **signed off**: the full sign-off run at commit `f492bc0`
-(run record *Run sc9: full sign-off of the routed block*) gave SIGNOFF PASS, and `make
-signoff`, which rebuilt the block from the committed files and ran the
-views and the project's own scripts around that run, passed all seven of
-its steps. The pending list is empty. The hand-off views (GDS, LEF,
+(run record *Run sc9: full sign-off of the routed block*) gave SIGNOFF
+PASS, and `make signoff`, which rebuilt the block from the committed
+files and ran the views and the project's own scripts around that run,
+passed all seven of its steps. A second `make signoff` at `755397b`
+rebuilt the same layout and passed again, its figures within 2% of the
+recorded ones in `runs/signoff.csv`. The pending list is empty. The hand-off views (GDS, LEF,
 slow and fast Liberty, SPEF, netlist and SDC) are built by `make gds`
 and `make views`; the integration notes describe them.
 
