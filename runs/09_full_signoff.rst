@@ -151,7 +151,9 @@ DRC                     not finished     0 markers
 The sign-off command did not check metal density, since the block draws
 no metal fill; the integration notes leave fill to the chip. The
 typical corner has no hand-off view, because the flow loads the slow
-and fast libraries only. The scan shift simulation has no delays, so
+and fast libraries only. The clock trees are the tree builder's
+within the flow's bounds (clusters of eight, a skew bound of 0.35 ns,
+gates at their registers); no trunk to the hub is drawn by hand. The scan shift simulation has no delays, so
 the shift timing rests on the sign-off command's shift mode. The
 mutants that survive are listed in the README with the reason that no
 port shows them.

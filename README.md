@@ -92,7 +92,8 @@ Own scripts cover what the sign-off command does not measure:
 `checks/targets_check.py` (utilization, outline, pin sides, SRAM
 orientation, scan chains, routing layers), `scripts/outline.py` (the
 frozen outline from the netlist), `make scan-sim` (a shift through every
-chain of the final netlist) and `make reset-x-sim` (a four-state run in
+chain of the final netlist, without delays, so that a missing lockup
+latch is caught by its netlist check and not by the shift) and `make reset-x-sim` (a four-state run in
 which no output may be unknown after reset, on the RTL and the final
 netlist). `make signoff` rebuilds the block from a clean checkout to GDS
 and runs the views, the sign-off command and these scripts.
