@@ -73,3 +73,8 @@ max = 2080
 [[goal]]
 figure = "bench_max_dump_cycles"
 max = 20
+
+# Outline fixed at RTL freeze: 3771.84 x 941.22 um, 4:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3550200
