@@ -936,6 +936,17 @@ table.
    * - starting utilization
      - 52.1%
 
+The outline stays fixed when the netlist changes without an RTL change.
+The first such change came with the SRAM timing views: the flow platform's
+copies state the read-data load limit in farads in a library of pF units,
+so it read as zero, and synthesis and the layout steps now take the kit's
+own views, which give 64 fF. The netlist of the same RTL then has 52,704
+standard cells (756 fewer) and 1,232,304 um2 entering placement, which
+starts at 52.0% in the frozen outline. ``scripts/outline.py`` holds the
+floorplan to the frozen rows and sites and the netlist's starting
+utilization in them to 52% within half a point, and reports the outline
+that the netlist alone would give (243 x 7,808).
+
 ``checks/targets_check.py`` holds the final layout to this outline and
 to the other floorplan and scan targets that the sign-off command does
 not measure: starting utilization within one row and one site column of

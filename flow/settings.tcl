@@ -17,17 +17,20 @@ set func_sdc        constraints/func.sdc
 set shift_sdc       constraints/shift.sdc
 
 # Views of the kit as the flow platform packages them, the same files that
-# sign-off reads
+# sign-off reads. The SRAM timing views are the kit's own: the platform's
+# copies give the read-data load limit of 64 fF in farads (6.4e-14) in a
+# library of pF units, where it reads as zero.
 set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_master     RM_IHPSG13_1P_256x64_c2_bm_bist
 
 set tech_lef        $platform_dir/lef/sg13g2_tech.lef
 set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef        $platform_dir/lef/$sram_master.lef
 set slow_libs       [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                          $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+                          $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs       [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                          $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+                          $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
 set rc_file         $platform_dir/setRC.tcl
 
 set site            CoreSite

@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from floorplan_check import Unreadable, read_lef_sizes, read_settings  # noqa: E402
 
 AREA_TOLERANCE_UM2 = 0.01
+UTILIZATION_TOLERANCE = 0.005
 
 
 # ------------------------------------------------------------------
@@ -282,6 +283,28 @@ def main():
         "cell area (um2)": area_step,
         "SRAM area (um2)": AREA_TOLERANCE_UM2,
     }
+
+    # Frozen outline
+    # From RTL freeze on, the floorplan keeps the frozen rows and sites,
+    # and the netlist of the day must start at the target utilization in
+    # them; the outline that it would give alone is only reported.
+    if "frozen_rows" in settings:
+        frozen = {"rows": int(settings["frozen_rows"]), "sites per row": int(settings["frozen_sites"])}
+        computed = {
+            "rows": frozen["rows"],
+            "sites per row": frozen["sites per row"],
+            "utilization": (placed_area + sram_area) / floorplan["core area (um2)"],
+            "cell area (um2)": placed_area,
+            "SRAM area (um2)": sram_area,
+        }
+        floorplan["utilization"] = float(settings["target_utilization"])
+        limits = {
+            "rows": 0,
+            "sites per row": 0,
+            "utilization": UTILIZATION_TOLERANCE,
+            "cell area (um2)": area_step,
+            "SRAM area (um2)": AREA_TOLERANCE_UM2,
+        }
     failed = 0
     print()
     print("%-26s %14s %14s %12s %12s" % ("against " + args.report, "netlist", "floorplan", "difference", "limit"))
@@ -290,7 +313,7 @@ def main():
         verdict = "PASS" if abs(difference) <= limit + 1e-9 else "FAIL"
         failed += verdict == "FAIL"
         print("%s %-21s %14.3f %14.3f %12.3f %12.3f" % (verdict, key, computed[key], floorplan[key], difference, limit))
-    print("info %-21s %14s %14s" % ("rows x sites, netlist",
+    print("info %-21s %14s %14s" % ("rows x sites, netlist alone",
                                     "%d x %d" % (whole["rows"], whole["sites per row"]),
                                     "%d x %d" % (floorplan["rows"], floorplan["sites per row"])))
     print("outline: %d passed, %d failed" % (len(limits) - failed, failed))

@@ -22,8 +22,12 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # Memories
+# The kit's own timing views, which state the read-data load limit of
+# 64 fF in pF; the flow platform's copies write it in farads (6.4e-14),
+# which reads as zero in a library of pF units.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Scan is added after synthesis
 [[inserted]]
@@ -46,11 +50,6 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-
-# SRAM read data
-[[timing.macro_pin]]
-name   = ["*u_macro/A_DOUT*"]
-reason = "the SRAM Liberty writes the A_DOUT limit of 64 fF in farads (6.4e-14) in a library of pF units, so it reads as zero and no cell meets it"
 
 # ------------------------------------------------------------------
 # Clock-domain crossings
