@@ -23,10 +23,15 @@ TIMER_RUN    ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
 VIEW_SHARED  := $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)_pg.v \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
+VIEW_COPIES  := $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME)_scan_chains.tsv
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib $(VIEWS)/$(VIEW_NAME)_$(corner).spef) \
-                $(VIEW_SHARED)
+                $(VIEW_SHARED) $(VIEW_COPIES)
+VIEW_RECORDS := $(B)/views_built
+MANIFEST     := $(VIEWS)/MANIFEST.tsv
 
+record_views  = python3 scripts/views_manifest.py record --records $(VIEW_RECORDS)
 check_views   = python3 checks/targets_check.py views --views $(VIEWS) --name $(VIEW_NAME) --def $(B)/final.def \
+                --gds $(B)/final.gds --chains $(B)/scan_chains.tsv --scratch $(B)/views_readback \
                 --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" --timer "$(TIMER_RUN)"
 
 .PHONY: views check-views
@@ -39,20 +44,46 @@ views check-views: THREADS = $(VIEW_THREADS)
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,views_$(corner),$(VIEW_INPUTS),$(PNR) -version)))
 
+# The slow session also writes the shared views, so it records them
 $(VIEWS)/$(VIEW_NAME)_%.lib: $(B)/views_%.inputs
 	$(call stage_run,views_$*,$@,VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl)
+	@$(record_views) $@ $(VIEWS)/$(VIEW_NAME)_$*.spef $(if $(filter slow,$*),$(VIEW_SHARED))
 
 $(VIEWS)/$(VIEW_NAME)_%.spef: $(VIEWS)/$(VIEW_NAME)_%.lib ;
 
 $(VIEW_SHARED): $(VIEWS)/$(VIEW_NAME)_slow.lib ;
 
+# Layout and scan order, as the flow wrote them
+$(VIEWS)/$(VIEW_NAME).gds: $(B)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+	@$(record_views) $@
+
+$(VIEWS)/$(VIEW_NAME)_scan_chains.tsv: $(B)/scan_chains.tsv
+	@mkdir -p $(VIEWS)
+	cp $< $@
+	@$(record_views) $@
+
+# ------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------
+# Every file of the folder with its size, SHA-256 and the commit that built
+# it; a file without a build record, or changed since, stops the manifest.
+
+# Earlier builds kept the session reports and the read-back files in the
+# views folder; they are taken out, since they name installed paths.
+$(MANIFEST): $(VIEW_FILES) scripts/views_manifest.py
+	rm -rf $(VIEWS)/readback $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).rpt)
+	python3 scripts/views_manifest.py write --views $(VIEWS) --records $(VIEW_RECORDS)
+
 # ------------------------------------------------------------------
 # Read back
 # ------------------------------------------------------------------
-# The abstract against the die and ports of the final DEF, and each model
-# in a fresh timer session, where the fast one must give the shorter arc
+# The abstract against the die and ports of the final DEF, each model in a
+# fresh timer session, where the fast one must give the shorter arc, and
+# the manifest against the files
 
-views: $(VIEW_FILES)
+views: $(MANIFEST)
 	$(check_views)
 
 check-views:

@@ -6,6 +6,7 @@
 
 import argparse
 import fnmatch
+import hashlib
 import os
 import re
 import shlex
@@ -612,8 +613,7 @@ def check_views(results, args, settings):
                           % (model["library"], model["cell"], model["nominal"]["nom_voltage"],
                              model["nominal"]["nom_temperature"], kit["nom_voltage"], kit["nom_temperature"],
                              len(model["pins"]), len(signal_ports), "; " + "; ".join(problems) if problems else ""))
-            delays[corner] = arc_delay(args.timer, "%s_%s.lib" % (stem, corner), args.name,
-                                       os.path.join(args.views, "readback"))
+            delays[corner] = arc_delay(args.timer, "%s_%s.lib" % (stem, corner), args.name, args.scratch)
             results.check("read back %s" % corner, delays[corner] > 0,
                           "%s -> %s %.4f ns in a fresh timer session" % (ARC_FROM, ARC_TO, delays[corner]))
         except (Unreadable, OSError, subprocess.SubprocessError) as error:
@@ -654,8 +654,166 @@ def check_views(results, args, settings):
             drivers = len(re.findall(r"^set_driving_cell", text, re.M))
             results.check("constraints %s" % mode, len(clocks) >= 1 and drivers > 0,
                           "clocks %s, %d driving cells" % (", ".join("%s %s ns" % c for c in clocks), drivers))
+            check_ports_constrained(results, mode, text, signal_ports, {c[0] for c in clocks})
         except OSError as error:
             results.cannot("constraints %s" % mode, error)
+
+    check_copies(results, args, stem, layout)
+    check_standalone(results, args.views)
+    check_manifest(results, args.views, expected_views(args))
+
+
+def expected_views(args):
+    corners = args.corners.split()
+    return (["%s.gds" % args.name, "%s.lef" % args.name, "%s.v" % args.name, "%s_pg.v" % args.name,
+             "%s_scan_chains.tsv" % args.name]
+            + ["%s_%s.lib" % (args.name, c) for c in corners] + ["%s_%s.spef" % (args.name, c) for c in corners]
+            + ["%s_%s.sdc" % (args.name, m) for m in args.modes.split()])
+
+
+def check_ports_constrained(results, mode, text, signal_ports, clocks):
+    """Every data port has a delay, a case value or a bound of its own in the mode."""
+    named = set()
+    for command in re.finditer(r"^(set_input_delay|set_output_delay|set_case_analysis|set_max_delay)\b(.*)",
+                               text.replace("\\\n", " "), re.M):
+        named |= set(re.findall(r"get_ports \{([^}]+)\}", command.group(2)))
+    free = sorted(signal_ports - clocks - named)
+    results.check("ports constrained %s" % mode, not free,
+                  "%d data ports with a delay, case value or bound%s" % (len(signal_ports - clocks - set(free)),
+                                                                          "; none on %s" % shown(free) if free else ""))
+
+
+def check_copies(results, args, stem, layout):
+    """Layout and scan order in the views, as the flow wrote them."""
+    name = "layout %s.gds" % args.name
+    try:
+        if file_sha256(stem + ".gds") != file_sha256(args.gds):
+            results.check(name, False, "differs from %s" % args.gds)
+        else:
+            with open(stem + ".gds", "rb") as handle:
+                head = handle.read(6)
+                handle.seek(0)
+                structure = struct_record(args.name)
+                found = False
+                tail = b""
+                for block in iter(lambda: handle.read(1 << 24), b""):
+                    if structure in tail + block:
+                        found = True
+                        break
+                    tail = block[-len(structure):]
+            results.check(name, head[2:4] == b"\x00\x02" and found,
+                          "%s GDS header, structure %s %s, same as %s"
+                          % ("a" if head[2:4] == b"\x00\x02" else "no", args.name,
+                             "found" if found else "missing", args.gds))
+    except OSError as error:
+        results.cannot(name, error)
+
+    name = "scan order"
+    try:
+        if file_sha256(stem + "_scan_chains.tsv") != file_sha256(args.chains):
+            results.check(name, False, "differs from %s" % args.chains)
+        else:
+            chains = read_chains(stem + "_scan_chains.tsv")
+            rows = [r for rows in chains.values() for r in rows]
+            unknown = sorted(r[0] for r in rows if r[0] not in layout.components)
+            results.check(name, len(chains) == CHAIN_COUNT and not unknown,
+                          "%d chains, %d flops and latches%s, same as %s"
+                          % (len(chains), len(rows), "; not in the DEF: %s" % shown(unknown) if unknown else "",
+                             args.chains))
+    except (Unreadable, OSError) as error:
+        results.cannot(name, error)
+
+
+def struct_record(name):
+    text = name.encode() + (b"\x00" if len(name) % 2 else b"")
+    return (4 + len(text)).to_bytes(2, "big") + b"\x06\x06" + text
+
+
+def file_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# A view names no file of this machine, since the chip team reads it
+# elsewhere, and an SDC sources nothing.
+INSTALLED_PATH = re.compile(rb"(?<![\w.\]/-])/(?:opt|usr|var|etc|home|work|tmp|root|nix|mnt|srv)/[\w.+-]")
+SDC_READS = re.compile(r"^\s*(source|read_sdc|include)\b", re.M)
+
+
+def check_standalone(results, views):
+    names = sorted(n for n in os.listdir(views) if n != MANIFEST_NAME)
+    hits = []
+    for name in names:
+        path = os.path.join(views, name)
+        if not os.path.isfile(path):
+            hits.append("%s is not a file" % name)
+            continue
+        with open(path, "rb") as handle:
+            tail = b""
+            for block in iter(lambda: handle.read(1 << 24), b""):
+                match = INSTALLED_PATH.search(tail + block)
+                if match:
+                    hits.append("%s names %s" % (name, (tail + block)[match.start():match.start() + 40]
+                                                 .split()[0].decode(errors="replace")))
+                    break
+                tail = block[-64:]
+        if name.endswith(".sdc"):
+            with open(path) as handle:
+                for match in SDC_READS.finditer(handle.read()):
+                    hits.append("%s: %s" % (name, match.group(1)))
+    results.check("views stand alone", bool(names) and not hits,
+                  "%d files, no installed path, no SDC that reads another%s"
+                  % (len(names), "; " + shown(hits) if hits else ""))
+
+
+MANIFEST_NAME = "MANIFEST.tsv"
+MANIFEST_HEADER = ["file", "bytes", "sha256", "commit", "tree"]
+
+
+def check_manifest(results, views, expected):
+    name = "manifest"
+    path = os.path.join(views, MANIFEST_NAME)
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        if not lines or lines[0].split("\t") != MANIFEST_HEADER:
+            raise Unreadable("%s: header is not %s" % (path, "\\t".join(MANIFEST_HEADER)))
+        listed = {}
+        for number, line in enumerate(lines[1:], 2):
+            fields = line.split("\t")
+            if len(fields) != 5 or not fields[1].isdigit() or not re.fullmatch(r"[0-9a-f]{64}", fields[2]) \
+                    or not re.fullmatch(r"[0-9a-f]{40}", fields[3]) or fields[4] not in ("clean", "dirty") \
+                    or fields[0] in listed or os.path.basename(fields[0]) != fields[0]:
+                raise Unreadable("%s:%d: cannot read '%s'" % (path, number, line))
+            listed[fields[0]] = fields[1:]
+        present = {n for n in os.listdir(views) if n != MANIFEST_NAME}
+        wrong = []
+        for file, (size, digest, commit, tree) in sorted(listed.items()):
+            where = os.path.join(views, file)
+            if not os.path.isfile(where):
+                wrong.append("%s listed, not present" % file)
+            elif os.path.getsize(where) != int(size):
+                wrong.append("%s is %d bytes, listed %s" % (file, os.path.getsize(where), size))
+            elif file_sha256(where) != digest:
+                wrong.append("%s SHA-256 %s, listed %s" % (file, file_sha256(where)[:12], digest[:12]))
+        wrong += ["%s not listed" % n for n in sorted(present - set(listed))]
+        wrong += ["view %s missing" % n for n in expected if n not in listed]
+        commits = sorted({fields[2] for fields in listed.values()})
+        unknown = [c for c in commits if subprocess.run(["git", "cat-file", "-e", c + "^{commit}"],
+                                                        capture_output=True).returncode != 0]
+        wrong += ["commit %s not in the repository" % c[:12] for c in unknown]
+        results.check(name, bool(listed) and not wrong,
+                      "%d files listed, commits %s; %s"
+                      % (len(listed), ", ".join(c[:12] for c in commits),
+                         shown(wrong, 4) if wrong else "every expected view present, sizes and SHA-256 as listed"))
+        dirty = sorted(f for f, fields in listed.items() if fields[3] == "dirty")
+        if dirty:
+            results.info("views from a changed tree", shown(dirty))
+    except (Unreadable, OSError) as error:
+        results.cannot(name, error)
 
 
 def pin_directions(path):
@@ -714,6 +872,9 @@ def main():
     views.add_argument("--corners", required=True, help="corners, with spaces")
     views.add_argument("--modes", default="func shift", help="modes, with spaces")
     views.add_argument("--timer", required=True, help="timer command that runs a Tcl script")
+    views.add_argument("--gds", required=True, help="GDS of the final layout")
+    views.add_argument("--chains", required=True, help="scan chain report")
+    views.add_argument("--scratch", required=True, help="folder for the read-back files")
     args = parser.parse_args()
 
     results = Results()

@@ -54,7 +54,9 @@ read_spef ${stem}_$corner.spef
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top ${stem}_$corner.lib
 
 # Slacks of the session
-set report [open ${stem}_$corner.rpt w]
+# The report stays beside the views, not among them, since it names the
+# installed libraries.
+set report [open $build_dir/views_$corner.rpt w]
 puts $report [format "%-12s %s" "corner" $corner]
 puts $report [format "%-12s %s" "libraries" [set ${corner}_libs]]
 puts $report [format "%-12s %8.3f" "setup" [worst_slack -max]]
