@@ -89,4 +89,29 @@ views: $(MANIFEST)
 check-views:
 	$(check_views)
 
+# ------------------------------------------------------------------
+# Boundary timing
+# ------------------------------------------------------------------
+# The port budgets on each corner's model under a scratch top, against the
+# block timed flat from its netlist, SPEF and SDC, one session each
+
+INTEGRATION_DIR    ?= $(B)/integration
+INTEGRATION_REPORT := $(B)/integration_timing.rpt
+
+.PHONY: integration-timing
+integration-timing: THREADS = $(VIEW_THREADS)
+integration-timing: $(MANIFEST)
+	@rm -rf $(INTEGRATION_DIR) && mkdir -p $(INTEGRATION_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  for side in block top; do \
+	    echo "integration-timing: $$side $$corner"; \
+	    SIDE=$$side VIEW_CORNER=$$corner VIEWS=$(VIEWS) SCRATCH=$(INTEGRATION_DIR) SPEF= \
+	      $(TIMER_RUN) scripts/integration_timing.tcl > $(INTEGRATION_DIR)/$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(INTEGRATION_DIR)/$${side}_$$corner.log; exit 1; }; \
+	    ! grep -q '^Error' $(INTEGRATION_DIR)/$${side}_$$corner.log || { grep '^Error' $(INTEGRATION_DIR)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/integration_table.py --folder $(INTEGRATION_DIR) --corners "$(VIEW_CORNERS)" \
+	  --report $(INTEGRATION_REPORT)
+
 .DEFAULT_GOAL := $(views_default_goal)
