@@ -89,6 +89,11 @@ views: $(MANIFEST)
 check-views:
 	$(check_views)
 
+# Pin tables of the integration notes, from the final DEF
+.PHONY: pin-table
+pin-table: $(B)/final.def
+	python3 scripts/pin_table.py --def $< --out doc/integration_pins.rst
+
 # ------------------------------------------------------------------
 # Boundary timing
 # ------------------------------------------------------------------
