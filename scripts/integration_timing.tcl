@@ -87,7 +87,7 @@ if {$side eq "top"} {
 
   # Clocks at the block's pins, with the block's periods, uncertainty and
   # derates. The model's arcs are written without the derates, so the top
-  # keeps them: without, the outputs read 0.10 to 0.17 ns better than flat.
+  # keeps them: without, the outputs read 0.04 to 0.17 ns better than flat.
   set handle [open $func_sdc r]
   set text [read $handle]
   close $handle
@@ -153,7 +153,7 @@ if {$side eq "top"} {
   close $report
 
   # Latency to the block's registers, as the model gives it
-  report_clock_latency -include_internal_latency > $scratch/top_${corner}_latency.rpt
+  report_clock_latency -include_internal_latency -digits 3 > $scratch/top_${corner}_latency.rpt
 } else {
   # ------------------------------------------------------------------
   # Block, flat from its views
@@ -204,5 +204,5 @@ if {$side eq "top"} {
     puts $latency [join [list $clock $pin $early $late] "\t"]
   }
   close $latency
-  report_clock_latency > $scratch/block_${corner}_latency.rpt
+  report_clock_latency -digits 3 > $scratch/block_${corner}_latency.rpt
 }
