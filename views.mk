@@ -23,10 +23,15 @@ TIMER_RUN    ?= sta -no_init -no_splash -threads $(THREADS) -exit
 
 VIEW_SHARED  := $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)_pg.v \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
+VIEW_COPIES  := $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME)_scan_chains.tsv
 VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).lib $(VIEWS)/$(VIEW_NAME)_$(corner).spef) \
-                $(VIEW_SHARED)
+                $(VIEW_SHARED) $(VIEW_COPIES)
+VIEW_RECORDS := $(B)/views_built
+MANIFEST     := $(VIEWS)/MANIFEST.tsv
 
+record_views  = python3 scripts/views_manifest.py record --records $(VIEW_RECORDS)
 check_views   = python3 checks/targets_check.py views --views $(VIEWS) --name $(VIEW_NAME) --def $(B)/final.def \
+                --gds $(B)/final.gds --chains $(B)/scan_chains.tsv --scratch $(B)/views_readback \
                 --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" --timer "$(TIMER_RUN)"
 
 .PHONY: views check-views
@@ -39,23 +44,79 @@ views check-views: THREADS = $(VIEW_THREADS)
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_inputs,views_$(corner),$(VIEW_INPUTS),$(PNR) -version)))
 
+# The slow session also writes the shared views, so it records them
 $(VIEWS)/$(VIEW_NAME)_%.lib: $(B)/views_%.inputs
 	$(call stage_run,views_$*,$@,VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl)
+	@$(record_views) $@ $(VIEWS)/$(VIEW_NAME)_$*.spef $(if $(filter slow,$*),$(VIEW_SHARED))
 
 $(VIEWS)/$(VIEW_NAME)_%.spef: $(VIEWS)/$(VIEW_NAME)_%.lib ;
 
 $(VIEW_SHARED): $(VIEWS)/$(VIEW_NAME)_slow.lib ;
 
+# Layout and scan order, as the flow wrote them
+$(VIEWS)/$(VIEW_NAME).gds: $(B)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+	@$(record_views) $@
+
+$(VIEWS)/$(VIEW_NAME)_scan_chains.tsv: $(B)/scan_chains.tsv
+	@mkdir -p $(VIEWS)
+	cp $< $@
+	@$(record_views) $@
+
+# ------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------
+# Every file of the folder with its size, SHA-256 and the commit that built
+# it; a file without a build record, or changed since, stops the manifest.
+
+# Earlier builds kept the session reports and the read-back files in the
+# views folder; they are taken out, since they name installed paths.
+$(MANIFEST): $(VIEW_FILES) scripts/views_manifest.py
+	rm -rf $(VIEWS)/readback $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).rpt)
+	python3 scripts/views_manifest.py write --views $(VIEWS) --records $(VIEW_RECORDS)
+
 # ------------------------------------------------------------------
 # Read back
 # ------------------------------------------------------------------
-# The abstract against the die and ports of the final DEF, and each model
-# in a fresh timer session, where the fast one must give the shorter arc
+# The abstract against the die and ports of the final DEF, each model in a
+# fresh timer session, where the fast one must give the shorter arc, and
+# the manifest against the files
 
-views: $(VIEW_FILES)
+views: $(MANIFEST)
 	$(check_views)
 
 check-views:
 	$(check_views)
+
+# Pin tables of the integration notes, from the final DEF
+.PHONY: pin-table
+pin-table: $(B)/final.def
+	python3 scripts/pin_table.py --def $< --out doc/integration_pins.rst
+
+# ------------------------------------------------------------------
+# Boundary timing
+# ------------------------------------------------------------------
+# The port budgets on each corner's model under a scratch top, against the
+# block timed flat from its netlist, SPEF and SDC, one session each
+
+INTEGRATION_DIR    ?= $(B)/integration
+INTEGRATION_REPORT := $(B)/integration_timing.rpt
+
+.PHONY: integration-timing
+integration-timing: THREADS = $(VIEW_THREADS)
+integration-timing: $(MANIFEST)
+	@rm -rf $(INTEGRATION_DIR) && mkdir -p $(INTEGRATION_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  for side in block top; do \
+	    echo "integration-timing: $$side $$corner"; \
+	    SIDE=$$side VIEW_CORNER=$$corner VIEWS=$(VIEWS) SCRATCH=$(INTEGRATION_DIR) SPEF= \
+	      $(TIMER_RUN) scripts/integration_timing.tcl > $(INTEGRATION_DIR)/$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(INTEGRATION_DIR)/$${side}_$$corner.log; exit 1; }; \
+	    ! grep -q '^Error' $(INTEGRATION_DIR)/$${side}_$$corner.log || { grep '^Error' $(INTEGRATION_DIR)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/integration_table.py --folder $(INTEGRATION_DIR) --corners "$(VIEW_CORNERS)" \
+	  --report $(INTEGRATION_REPORT)
 
 .DEFAULT_GOAL := $(views_default_goal)
