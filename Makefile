@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -138,6 +138,17 @@ loop-slack-routed: $(B)/final.odb
 	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack_routed.log 2>&1 || { tail -20 $(LOGS)/loop_slack_routed.log; exit 1; }
 	@head -6 $(B)/update_loop_routed.rpt
+
+# Endpoint slacks of the final layout on the flow's parasitics against those
+# of a sign-off run (CORRELATION_SPEF names its folder); RC_VIEW=single
+# takes one extraction for every scene, as the flow did before
+CORRELATION_SPEF ?= build/so_rc/parasitics
+RC_VIEW          ?= corner
+slack-correlation: $(B)/final.odb
+	LAYOUT=$(B)/final.odb SIGNOFF_SPEF=$(CORRELATION_SPEF) RC_VIEW=$(RC_VIEW) TABLE=$(B)/slack_correlation.tsv \
+	  $(PNR_RUN) scripts/slack_correlation.tcl > $(LOGS)/slack_correlation.log 2>&1 || { tail -20 $(LOGS)/slack_correlation.log; exit 1; }
+	python3 scripts/slack_correlation.py $(B)/slack_correlation.tsv > $(B)/slack_correlation.rpt
+	@cat $(B)/slack_correlation.rpt
 
 # Trial global route and slacks at both corners
 route-estimate: $(B)/placed.odb

@@ -228,6 +228,10 @@ set droute_end_iter      64
 set droute_time_limit    5400
 set rcx_rules            $platform_dir/rcx_patterns.rules
 
+# Wire capacitance of each corner over the one model of the rules, as
+# sign-off scales its SPEF
+set rc_corner_scale      {slow 1.12 fast 0.88}
+
 # Repair on extracted wires keeps margins against sign-off's own
 # extraction: its slow corner puts 12% more capacitance on every wire, so
 # setup read 0.35 to 0.55 ns less there on the long dump paths, and hold
