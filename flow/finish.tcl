@@ -29,8 +29,7 @@ write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_pg.v
 
 # Timing on extracted wires
-set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing
+corner_parasitics
 set report $build_dir/final_timing.rpt
 set handle [open $report w]
 scene_slacks $handle "final"

@@ -101,17 +101,27 @@ puts $report [format "%-16s %d nets" "antennas left" [check_antennas]]
 set route_args [list -droute_end_iter $droute_end_iter -droute_time_limit $droute_time_limit]
 detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_args -verbose 1
 set_extraction_rules_file $rcx_rules
-extract_parasitics -for_timing
+corner_parasitics
 scene_slacks $report "detailed route"
 
+# Limits on extracted wires
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $extracted_max_slew [current_design]
+}
+set_mode func
+
 # Clock nets on extracted wires
-repair_clock_tree -max_slew $routed_clock_slew -rounds 3 -route_args $route_args
-extract_parasitics -for_timing
+# The clock and routed repairs extract by themselves, with one set of
+# parasitics for every scene, so they get the slow corner's capacitance.
+set repair_extraction [list -ext_model_file [scaled_rules [dict get $rc_corner_scale slow] $build_dir/rules_slow.rules]]
+repair_clock_tree -max_slew $routed_clock_slew -rounds 3 -route_args $route_args -extract_args $repair_extraction
+corner_parasitics
 scene_slacks $report "clock repair"
 
 # Repair on extracted wires
-# Sign-off's extraction read 0.2 ns less setup slack than this one.
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args $repair_extraction \
   -design_args [list -case_ports -slew_margin $repair_slew_margin] -route_args $route_args
 
 # Long wires over the slew limit
@@ -171,7 +181,7 @@ proc cell_places {} {
   return $places
 }
 
-extract_parasitics -for_timing
+corner_parasitics
 set before [cell_places]
 global_route -start_incremental
 set split [split_slow_wires]
@@ -218,7 +228,7 @@ puts $report [format "%-16s %d" "router violations" $violations]
 puts $report [format "%-16s %d nets" "antennas" [check_antennas -report_file $build_dir/route_antennas.rpt]]
 
 # Timing on extracted wires
-extract_parasitics -for_timing
+corner_parasitics
 scene_slacks $report "routed repair"
 close $report
 

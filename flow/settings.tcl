@@ -195,8 +195,10 @@ set cts_setup_margin        0.25
 set cts_hold_margin         0.10
 set cts_hold_buffer_percent 30
 
-# Slew kept in hand by every repair after the tree, in percent of the limit:
-# sign-off's extraction gives some nets half as much slew again
+# Slew kept in hand by every repair after the tree, in percent of the limit.
+# On extracted wires the residual to sign-off is 3% of the limit, but the
+# same margin steers the repairs on global-route estimates, where sign-off's
+# extraction gave some nets half as much slew again.
 set repair_slew_margin      35
 # Longest unbuffered wire: at 500 um repair cut 5,100 wires and lost 1 ns
 # of setup, and at 900 um 0.4 ns.
@@ -232,19 +234,23 @@ set rcx_rules            $platform_dir/rcx_patterns.rules
 # sign-off scales its SPEF
 set rc_corner_scale      {slow 1.12 fast 0.88}
 
-# Repair on extracted wires keeps margins against sign-off's own
-# extraction: its slow corner puts 12% more capacitance on every wire, so
-# setup read 0.35 to 0.55 ns less there on the long dump paths, and hold
-# at the fast corner up to 0.13 ns less
-set routed_setup_margin  0.5
-set routed_hold_margin   0.15
+# Margins of the repair on extracted wires, which times with the slow
+# corner's capacitance. Over the 100 worst endpoints of each scene the flow
+# read setup at most 0.013 ns and hold at most 0.010 ns better than
+# sign-off, so 0.05 ns covers both with room for the spread.
+set routed_setup_margin  0.05
+set routed_hold_margin   0.05
 set routed_clock_slew    0.45
 
-# Slew limit of the repairs on routes, below the SDC's 0.6 ns: sign-off's
-# slow corner puts 12% more capacitance on every wire than the flow's
-# extraction, and a buffer of 8 drove 950 um at 0.59 ns here and 0.68 ns
-# there.
+# Slew limit of the repairs on global routes, below the SDC's 0.6 ns: their
+# estimates carry no corner, and sign-off's slow corner puts 12% more
+# capacitance on every wire. A buffer of 8 drove 950 um at 0.59 ns here and
+# 0.68 ns there.
 set routed_max_slew      0.52
+
+# Slew limit on extracted wires: with the corner parasitics the flow read
+# at most 0.015 ns less slew than sign-off, and the limit keeps twice that.
+set extracted_max_slew   0.57
 set long_wire_buffer     sg13g2_buf_4
 
 # ------------------------------------------------------------------
