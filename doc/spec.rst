@@ -879,6 +879,84 @@ In shift mode ``scan_en`` opens every clock gate and selects the scan
 input of every flop. ``scan_en`` and ``scan_mode`` are buffered at their
 ports and reach their loads through buffer trees that the flow builds.
 
+12.5 Timing margins
+-------------------
+
+Sign-off extracts the routed block once, with the kit's extraction rules
+(a single model) and the via resistance of the technology LEF, and scales
+the wire capacitance of that extraction by the SPEF's capacitance unit:
+1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast one.
+Resistance is not scaled. From the detailed route on, the flow times its
+layout the same way: it extracts once with the same rules and via
+resistance and reads the scaled copy of each corner into the functional
+and shift scenes of that corner. The clock-tree repair and the repair on
+extracted wires extract by themselves and give one extraction to every
+scene, so they are given the rules with every capacitance scaled by 1.12.
+Setup at the slow corner then reads as at sign-off, and on the layout of
+run ``sc9`` hold at the fast corner read 0.003 ns less than with that
+corner's own parasitics. The repairs on global routes work on estimates
+without a corner.
+
+The routed margins cover the residual, the largest amount by which the
+flow reads a better value than sign-off at the same endpoint. It is taken
+over the 100 worst setup endpoints and the 100 worst hold endpoints of
+each scene and the 100 pins nearest the slew limit at the slow corner
+(``make slack-correlation``), with sign-off's parasitics of the same
+layout. The residuals and the resulting settings are given in the
+following table, in ns unless marked.
+
+.. list-table:: Routed margins and their residuals
+   :header-rows: 1
+
+   * - Setting
+     - Before
+     - Residual, one extraction, ``sc9``
+     - Residual, corner parasitics, ``sc9``
+     - Residual, corner parasitics, ``rc1``
+     - Now
+   * - setup margin, slow corner
+     - 0.5
+     - 0.433
+     - 0.013
+     - 0.013
+     - 0.05
+   * - hold margin, fast corner
+     - 0.15
+     - 0.028
+     - 0.010
+     - 0.007
+     - 0.05
+   * - slew limit on extracted wires
+     - 0.52
+     - 0.067
+     - 0.015
+     - 0.015
+     - 0.57
+   * - slew limit on global routes
+     - 0.52
+     - not measured
+     - not measured
+     - not measured
+     - 0.52
+   * - repair slew margin (% of the limit)
+     - 35
+     - not measured
+     - 3 on extracted wires
+     - 3 on extracted wires
+     - 35
+
+The setup and hold margins keep 0.05 ns, four to five times the largest
+residual, for the spread between layouts. The slew limit on extracted
+wires keeps 0.03 ns below the 0.6 ns limit, twice the residual. The
+correlation does not reach the estimates of the global routes, so the
+slew limit and the slew margin of the repairs there keep their values.
+At other endpoints the flow reads setup up to 0.10 ns worse than
+sign-off, because its extraction gives about 1% more wire capacitance in
+all and 3% more on the mean net. With these settings, run ``rc1`` passed
+sign-off's slack, electrical and clock checks with setup slack +0.142 ns
+at the slow corner, hold slack +0.070 ns at the fast corner and a worst
+slew of 0.561 ns.
+
 13. Size and lane count
 =======================
 

@@ -46,3 +46,7 @@ of their record, which went on to the sign-off command's electrical, slack
 and clock checks; their sign-off figures are in that record.
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.
+
+From ``rc1`` on, the flow's slacks after the detailed route are read on
+the parasitics of each corner (specification, Section 12.5); the earlier
+runs read one extraction at every corner.
