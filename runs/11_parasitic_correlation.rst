@@ -52,9 +52,9 @@ with the fast SPEF.
 
 Two steps still cannot take parasitics by corner, and stand-ins serve:
 
-- ``repair_clock_tree`` and ``repair_routed_timing`` time every scene with
-  the slow corner's capacitance, so fast-corner setup and hold are read
-  with 1.12 in place of 0.88.
+- The clock-tree repair and the routed repair time every scene with the
+  slow corner's capacitance, so fast-corner setup and hold are read with
+  1.12 in place of 0.88.
 - The repairs on global routes work on estimates, which carry no corner.
 
 3. Correlation

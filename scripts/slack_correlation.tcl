@@ -41,12 +41,14 @@ proc signoff_parasitics {} {
 }
 
 proc flow_parasitics {} {
-  global rc_view rcx_rules
+  global rc_view rcx_rules build_dir
   if {$rc_view eq "corner"} {
     corner_parasitics
   } else {
-    set_extraction_rules_file $rcx_rules
-    extract_parasitics -for_timing
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/parasitics_single.spef
+    read_spef $build_dir/parasitics_single.spef
+    file delete $build_dir/parasitics_single.spef
   }
 }
 
