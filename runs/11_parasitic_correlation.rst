@@ -162,6 +162,12 @@ the parasitics of each corner. The sign-off report of ``rc1``:
    PASS  clocks       16 of 16 items passed, 234 s
    figures: period_ns=7.142 setup_slack_ns=0.14232 hold_slack_ns=0.070169
 
+On ``rc1`` the target check passed 15 of 15 items, and the update loop
+reported alone (``make loop-slack-routed`` with the parasitics of
+``build/so_rc``) has +0.497 ns of setup slack at the slow corner and
++0.201 ns of hold slack at the fast corner (+0.496 and +0.201 ns on
+``sc9``).
+
 6. Checks of the correlation script
 ===================================
 
@@ -175,8 +181,8 @@ endpoint that the flow did not time), and a table without its hold rows
 7. Not checked
 ==============
 
-Only the sign-off command's slack, electrical and clock checks ran on
-``rc1``; the full sign-off (DRC, LVS, gate simulation, mutants and the
+Only the sign-off command's slack, electrical and clock checks, the
+target check and the update-loop report ran on ``rc1``; the full sign-off (DRC, LVS, gate simulation, mutants and the
 rest) was not run. The typical corner has no scene in the flow and was
 not correlated. The estimates of the global routes were not correlated.
 The routed repair prices most nets roughly (selective extraction) and
