@@ -61,6 +61,29 @@ proc endpoints {names} {
   return $objects
 }
 
+# Drivers that sign-off's files leave without parasitics
+# A net that a file lacks keeps what was read before, so every driver of a
+# load must be in the files; the unread input ports have none.
+proc check_annotation {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "no count of partly annotated drivers in the annotation report"
+  }
+  if {$partial} {
+    error "$partial drivers are only partly in the sign-off parasitics"
+  }
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [endpoints [list $name]]] -filter "direction==input"]
+    if {[llength $loads]} {
+      error "$name drives [llength $loads] loads and has no sign-off parasitics"
+    }
+  }
+}
+
 # Worst slack of each endpoint among the given pins, or of the whole scene
 proc endpoint_slacks {scene side {pins {}}} {
   set options [list -path_delay $side -scenes $scene -endpoint_path_count 1 -group_path_count 100000 -sort_by_slack]
@@ -104,6 +127,7 @@ proc pin_slews {pins} {
 # ------------------------------------------------------------------
 
 signoff_parasitics
+check_annotation
 set chosen {}
 foreach scene $scenes {
   foreach {check side} {setup max hold min} {
