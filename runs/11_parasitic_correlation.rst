@@ -174,9 +174,12 @@ reported alone (``make loop-slack-routed`` with the parasitics of
 The script was seen to fail on bad inputs, each with exit code 1 (2 from
 make): a missing layout, a missing sign-off parasitics folder (``make
 slack-correlation CORRELATION_SPEF=build/so_missing/parasitics``), a
-missing table, a table with one flow slack replaced by ``none`` (an
-endpoint that the flow did not time), and a table without its hold rows
-(an empty list).
+slow-corner SPEF with one net of two loads taken out (the driver is
+named), a missing table, a table with one flow slack replaced by
+``none`` (an endpoint that the flow did not time), and a table without
+its hold rows (an empty list). Sign-off's files leave 8 drivers without
+parasitics, the unread inputs ``hburst``, ``hprot`` and ``htrans[0]``,
+which drive no load.
 
 7. Not checked
 ==============
