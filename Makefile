@@ -141,7 +141,8 @@ loop-slack-routed: $(B)/final.odb
 
 # Endpoint slacks of the final layout on the flow's parasitics against those
 # of a sign-off run (CORRELATION_SPEF names its folder); RC_VIEW=single
-# takes one extraction for every scene, as the flow did before
+# takes one extraction for every scene, as the flow did before, and
+# RC_VIEW=estimate the estimates of a new global route
 CORRELATION_SPEF ?= build/so_rc/parasitics
 RC_VIEW          ?= corner
 slack-correlation: $(B)/final.odb

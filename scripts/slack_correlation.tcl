@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------
 # LAYOUT names the final database, SIGNOFF_SPEF the parasitics folder of a
 # sign-off run, TABLE the output. RC_VIEW is corner for the flow's
-# parasitics of each corner, single for one extraction in every scene.
+# parasitics of each corner, single for one extraction in every scene,
+# estimate for the estimates of a new global route.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -23,8 +24,8 @@ foreach file [concat $layout [dict values $spef_files]] {
     error "missing input $file"
   }
 }
-if {$rc_view ni {corner single}} {
-  error "RC_VIEW must be corner or single, not $rc_view"
+if {$rc_view ni {corner single estimate}} {
+  error "RC_VIEW must be corner, single or estimate, not $rc_view"
 }
 
 read_db $layout
@@ -41,9 +42,16 @@ proc signoff_parasitics {} {
 }
 
 proc flow_parasitics {} {
-  global rc_view rcx_rules build_dir
+  global rc_view rcx_rules build_dir route_adjustments
   if {$rc_view eq "corner"} {
     corner_parasitics
+  } elseif {$rc_view eq "estimate"} {
+    limit_routing_layers
+    foreach {layers adjustment} $route_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
   } else {
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build_dir/parasitics_single.spef
