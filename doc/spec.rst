@@ -936,20 +936,22 @@ following table, in ns unless marked.
      - 0.52
      - not measured
      - not measured
-     - not measured
+     - 0.286 on estimates
      - 0.52
    * - repair slew margin (% of the limit)
      - 35
      - not measured
      - 3 on extracted wires
-     - 3 on extracted wires
+     - 3 on extracted wires, 48 on estimates
      - 35
 
 The setup and hold margins keep 0.05 ns, four to five times the largest
 residual, for the spread between layouts. The slew limit on extracted
 wires keeps 0.03 ns below the 0.6 ns limit, twice the residual. The
-correlation does not reach the estimates of the global routes, so the
-slew limit and the slew margin of the repairs there keep their values.
+estimates of a new global route of ``rc1`` read slew at the same pins
+39% below sign-off on average and 0.286 ns below at worst, where
+sign-off reads 0.561 ns, so the slew limit and the slew margin of the
+repairs on global routes keep their values.
 At other endpoints the flow reads setup up to 0.10 ns worse than
 sign-off, because its extraction gives about 1% more wire capacitance in
 all and 3% more on the mean net. With these settings, run ``rc1`` passed

@@ -123,8 +123,13 @@ The margins were set from the ``sc9`` corner column before the build and
 held on ``rc1``; their derivation is in the specification, Section 12.5.
 Setup and hold margins went to 0.05 ns, and the slew limit on extracted
 wires to 0.57 ns. The slew limit of the global-route repairs (0.52 ns)
-and the repair slew margin (35%) were kept, because the correlation does
-not cover estimates.
+and the repair slew margin (35%) were kept. On the estimates of a new
+global route of ``rc1`` (``make slack-correlation RC_VIEW=estimate``)
+the flow read slew at the 100 pins 0.179 ns below sign-off on average
+and 0.286 ns below at worst (0.275 against 0.561 ns at
+``load_slew40106/A``), and setup up to 1.69 ns better, so those repairs
+still need both. The estimates take the via resistance of the
+platform's wire settings, a tenth of the LEF's, and no corner.
 
 5. Figures
 ==========
@@ -187,7 +192,8 @@ which drive no load.
 Only the sign-off command's slack, electrical and clock checks, the
 target check and the update-loop report ran on ``rc1``; the full sign-off (DRC, LVS, gate simulation, mutants and the
 rest) was not run. The typical corner has no scene in the flow and was
-not correlated. The estimates of the global routes were not correlated.
+not correlated. The estimates were correlated on a new global route of
+the final layout, not on the global route that the flow repaired.
 The routed repair prices most nets roughly (selective extraction) and
 read a hold slack of +0.089 ns where the corner parasitics read +0.073 ns
 at the fast corner. The hand-off views keep their own capacitance spread,
