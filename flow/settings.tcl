@@ -197,8 +197,8 @@ set cts_hold_buffer_percent 30
 
 # Slew kept in hand by every repair after the tree, in percent of the limit.
 # On extracted wires the residual to sign-off is 3% of the limit, but the
-# same margin steers the repairs on global-route estimates, where sign-off's
-# extraction gave some nets half as much slew again.
+# same margin steers the repairs on global-route estimates, where sign-off
+# read up to twice the estimated slew.
 set repair_slew_margin      35
 # Longest unbuffered wire: at 500 um repair cut 5,100 wires and lost 1 ns
 # of setup, and at 900 um 0.4 ns.
@@ -243,9 +243,7 @@ set routed_hold_margin   0.05
 set routed_clock_slew    0.45
 
 # Slew limit of the repairs on global routes, below the SDC's 0.6 ns: their
-# estimates carry no corner, and sign-off's slow corner puts 12% more
-# capacitance on every wire. A buffer of 8 drove 950 um at 0.59 ns here and
-# 0.68 ns there.
+# estimates carry no corner and read up to 0.29 ns less slew than sign-off.
 set routed_max_slew      0.52
 
 # Slew limit on extracted wires: with the corner parasitics the flow read
