@@ -66,9 +66,9 @@ compares each of the 100 worst setup and hold endpoints of every scene
 (chosen on sign-off's parasitics) and the 100 pins nearest the slew limit
 at the slow corner. Both timings use the flow's constraints, in which
 ``scan_en`` is left free. The router's timing with sign-off's SPEF gave
-the worst figures of sign-off's own report within 0.002 ns: +0.1409 against +0.1423 ns
-setup at the slow corner, +0.0703 against +0.0702 ns hold at the fast
-corner, 0.5609 against 0.5609 ns slew (``rc1``).
+the worst figures of sign-off's own report within 0.002 ns: +0.1409
+against +0.1423 ns setup at the slow corner, +0.0703 against +0.0702 ns
+hold at the fast corner, 0.5609 against 0.5609 ns slew (``rc1``).
 
 The differences, flow less sign-off, are given in the following table.
 ``sc9`` with one extraction is the flow before the change (script run
@@ -87,9 +87,9 @@ hold, func fast     +0.008 0.007 +0.028   +0.002 0.002 +0.010   +0.002 0.002 +0.
 slew, slow (min)    -0.047 0.007 -0.067   -0.002 0.005 -0.015   -0.003 0.005 -0.015
 ==================  ====================  ====================  ====================
 
-Values are in ns over 100 endpoints each; max is the largest difference
-in the flow's favour (for slew the most negative, where the flow reads
-less). The shift scenes at hold equal the functional ones, because the
+Values are in ns over 100 endpoints each. The last value of each column
+is the largest difference in the flow's favour, for slew the most
+negative, where the flow reads less. The shift scenes at hold equal the functional ones, because the
 flow's constraints time the same paths in both.
 
 The largest differences and their causes:
@@ -157,7 +157,9 @@ route stage run time (s)                        74          112
 ==============================================  ==========  ==========
 
 The flow's slacks of ``sc9`` are on one extraction, those of ``rc1`` on
-the parasitics of each corner. The sign-off report of ``rc1``:
+the parasitics of each corner. A second build after the comments of the
+settings were changed gave a routed and a final DEF equal byte for byte
+to those of ``rc1``. The sign-off report of ``rc1``:
 
 ::
 
@@ -190,8 +192,8 @@ which drive no load.
 ==============
 
 Only the sign-off command's slack, electrical and clock checks, the
-target check and the update-loop report ran on ``rc1``; the full sign-off (DRC, LVS, gate simulation, mutants and the
-rest) was not run. The typical corner has no scene in the flow and was
+target check and the update-loop report ran on ``rc1``. The full
+sign-off (DRC, LVS, gate simulation, mutants and the rest) was not run. The typical corner has no scene in the flow and was
 not correlated. The estimates were correlated on a new global route of
 the final layout, not on the global route that the flow repaired.
 The routed repair prices most nets roughly (selective extraction) and
