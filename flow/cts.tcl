@@ -125,15 +125,36 @@ proc restore_regions {saved} {
 puts "Clock gates moved to their registers: [move_clock_gates]"
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
+
+# Designed structure, while the regions still name the sinks' places
+if {$clock_structure eq "designed"} {
+  source flow/clock_structure.tcl
+  foreach port {clk hclk} {
+    puts "Trunk nodes of $port: [ck::build $port]"
+  }
+  puts "Taps: [dict size $ck::taps], structure cells: [llength $ck::made]"
+}
 set regions [lift_regions]
 
 # Clock trees
 # Both trees start at their ports on the west edge. The cells' fan-out limit
 # of 8 holds on clock nets too, so sink clusters are no larger. Tree cells
 # drive part of their load limit only, as a reserve for routed wires.
+# With the designed structure (clock_structure designed) the trunk,
+# branches and taps are built first, by flow/clock_structure.tcl, and the
+# builder builds only the leaf clusters under the tap nets and the gates'
+# output nets.
 set_cts_config -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr \
   -sink_buffer_max_cap_derate $cts_cap_derate
-clock_tree_synthesis -max_skew $cts_max_skew -no_inverters
+if {$clock_structure eq "designed"} {
+  set leaf_nets [ck::leaf_nets]
+  puts "Nets for the tree builder: [llength $leaf_nets]"
+  clock_tree_synthesis -clk_nets $leaf_nets -max_skew $cts_max_skew -no_inverters
+} elseif {$clock_structure eq "builder"} {
+  clock_tree_synthesis -max_skew $cts_max_skew -no_inverters
+} else {
+  error "clock_structure is $clock_structure: builder or designed"
+}
 report_cts -out_file $build_dir/cts.rpt
 
 puts "Clock gates moved to their first tree cells: [move_clock_gates]"
@@ -176,6 +197,25 @@ detailed_placement -max_displacement $max_displacement
 # Constraints with the tree
 reload_modes
 estimate_parasitics -placement
+
+# Designed structure: taps padded to the latest, then kept as they are
+if {$clock_structure eq "designed"} {
+  set handle [open $build_dir/cts_taps.rpt w]
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    lassign [ck::balance $round $handle] spread added
+    if {!$added} {
+      break
+    }
+  }
+  lassign [ck::balance $round $handle 0] spread added
+  close $handle
+  puts "Tap difference after padding: [format %.3f $spread] ns"
+  puts "Trunk and branch nets with the trunk rule: [ck::trunk_rule]"
+  puts "Structure cells kept: [ck::keep]"
+  puts "Added cells given the group of their place: [join_regions $netlist_cells]"
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+}
 set report [open $build_dir/cts_timing.rpt w]
 scene_slacks $report "tree"
 

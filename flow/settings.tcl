@@ -195,6 +195,39 @@ set cts_setup_margin        0.25
 set cts_hold_margin         0.10
 set cts_hold_buffer_percent 30
 
+# Structure of the clocks: "builder", the tree builder's trees from the
+# clock ports, or "designed", a trunk from each port to the hub, branches
+# to a tap in each region and the builder under the taps alone
+# (flow/clock_structure.tcl). Figures in runs/10_clock_structure.rst.
+set clock_structure         designed
+if {[info exists ::env(CLOCK_STRUCTURE)]} {
+  set clock_structure $::env(CLOCK_STRUCTURE)
+}
+# Trunk and branch buffers stand no further apart than the step (um)
+set clock_trunk_step        600.0
+set clock_trunk_cell        sg13g2_buf_16
+set clock_branch_cell       sg13g2_buf_8
+set clock_tap_cell          sg13g2_buf_16
+# Branches that one trunk node or splitter drives; a node with more gets
+# splitters of the trunk cell
+set clock_splitter_fanout   4
+# Tiles of the hub along x, each with a tap for its gates and one for its
+# registers
+set clock_hub_tiles         4
+# Units near the west edge, outside every region, whose branches leave the
+# trunk where it passes them, by unit prefix
+set clock_trunk_units {
+  fe_decim {u_fe_decim. u_reset_sync_fe_decim.}
+  host_if  {u_host_if. u_reset_sync_host_if.}
+}
+# Taps of registers, and gates on taps of gates, that come earlier than
+# the latest by more than the tolerance get pad buffers, the pad delay
+# (ns, slow corner) taken at first and then measured, over up to the rounds
+set clock_pad_cell          sg13g2_buf_2
+set clock_pad_delay         0.10
+set clock_balance_tolerance 0.04
+set clock_balance_rounds    4
+
 # Slew kept in hand by every repair after the tree, in percent of the limit:
 # sign-off's extraction gives some nets half as much slew again
 set repair_slew_margin      35
