@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate clock-report clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -138,6 +138,25 @@ loop-slack-routed: $(B)/final.odb
 	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack_routed.log 2>&1 || { tail -20 $(LOGS)/loop_slack_routed.log; exit 1; }
 	@head -6 $(B)/update_loop_routed.rpt
+
+# Clock trees of a routed layout at the slow, fast and typical corners:
+# insertion delay and skew at every register and SRAM clock pin, by
+# region, the tree's cells, wire and power. CLOCK_SPEF names the folder of
+# sign-off's parasitics for the layout.
+CLOCK_LAYOUT ?= $(B)/final.odb
+CLOCK_SPEF   ?= build/so_clock/parasitics
+CLOCK_REPORT ?= $(B)/clock_report.rpt
+CLOCK_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
+clock-report: | $(LOGS)
+	@rm -f $(CLOCK_REPORT)
+	@for entry in $(CLOCK_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  LAYOUT=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF)/$${entry#*:}.spef CORNER=$$corner REPORT=$(CLOCK_REPORT).$$corner \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 \
+	    || { tail -3 $(LOGS)/clock_report_$$corner.log; echo "clock-report: failed at the $$corner corner"; exit 1; }; \
+	done
+	@cat $(foreach entry,$(CLOCK_CORNERS),$(CLOCK_REPORT).$(firstword $(subst :, ,$(entry)))) > $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)
 
 # Trial global route and slacks at both corners
 route-estimate: $(B)/placed.odb
