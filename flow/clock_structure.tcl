@@ -347,6 +347,44 @@ proc ck::leaf_nets {} {
   return $nets
 }
 
+# Fan-out of the builder's roots
+# The builder keeps the fan-out limit below a root but not at it: a tap
+# with 92 sinks drove 13 leaf buffers. Loads of a tap or gate over the
+# limit are split, by place along x, among buffers at their centres.
+proc ck::split_roots {nets limit} {
+  global clock_branch_cell
+  set block [ord::get_db_block]
+  set split 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend loads [list [lindex [centre [$term getInst]] 0] $term]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set i 0} {$i < [llength $loads]} {incr i $size} {
+      set terms [lmap entry [lrange $loads $i [expr {$i + $size - 1}]] {lindex $entry 1}]
+      lassign [terms_centre $terms] x y
+      foreach term $terms {
+        $term disconnect
+      }
+      set out [buffer $clock_branch_cell root $x $y $net]
+      foreach term $terms {
+        $term connect $out
+      }
+    }
+    incr split
+  }
+  return $split
+}
+
 # Clock pins of registers and SRAMs below a net, through buffers and gates
 proc ck::leaves {net} {
   set found {}

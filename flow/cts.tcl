@@ -150,6 +150,7 @@ if {$clock_structure eq "designed"} {
   set leaf_nets [ck::leaf_nets]
   puts "Nets for the tree builder: [llength $leaf_nets]"
   clock_tree_synthesis -clk_nets $leaf_nets -max_skew $cts_max_skew -no_inverters
+  puts "Tree roots split to the fan-out limit: [ck::split_roots $leaf_nets $cts_cluster_size]"
 } elseif {$clock_structure eq "builder"} {
   clock_tree_synthesis -max_skew $cts_max_skew -no_inverters
 } else {
