@@ -59,8 +59,9 @@ set_timing_derate -late 1.0
 
 set block [ord::get_db_block]
 
-# Region of a clock pin's cell: the pin strip of an SRAM, the region of
-# its group, a unit by the prefixes of the clock section, or rest
+# Region of a clock pin's cell: the pin strip of an SRAM (its clock pin is
+# also listed alone), the region of its group, a unit by the prefixes of
+# the clock section, or rest
 proc region_of {inst} {
   global strip_prefix clock_trunk_units
   set name [string map {\\ {}} [$inst getName]]
@@ -163,6 +164,7 @@ foreach port {clk hclk} {
     error "clock_report: $port reaches no clock pin"
   }
   set arrivals {}
+  set sram_lines {}
   set missing {}
   set srams 0
   foreach term $terms {
@@ -176,6 +178,7 @@ foreach port {clk hclk} {
     }
     if {[[$inst getMaster] isBlock]} {
       incr srams
+      lappend sram_lines [format "%-5s SRAM clock pin %-40s %8.3f" $port [string map {\\ {}} $name] $arrival]
     }
     dict lappend arrivals [region_of $inst] $arrival
     dict lappend arrivals "all" $arrival
@@ -208,6 +211,9 @@ foreach port {clk hclk} {
     }
     lassign [stats [dict get $arrivals $region]] n low mean high skew
     puts $handle [format "%-5s %-22s %6d %8.3f %8.3f %8.3f %8.3f" $port $region $n $low $mean $high $skew]
+  }
+  foreach line $sram_lines {
+    puts $handle $line
   }
   puts $handle ""
   dict set power_clocks $port $nets
