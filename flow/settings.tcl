@@ -195,10 +195,17 @@ set cts_setup_margin        0.25
 set cts_hold_margin         0.10
 set cts_hold_buffer_percent 30
 
-# Structure of the clocks: "builder", the tree builder's trees from the
-# clock ports, or "designed", a trunk from each port to the hub, branches
-# to a tap in each region and the builder under the taps alone
-# (flow/clock_structure.tcl). Figures in runs/10_clock_structure.rst.
+# Structure of the clocks: "designed", a trunk from each port to the hub,
+# branches to a tap in each region, taps padded to one arrival and the
+# builder under the taps alone (flow/clock_structure.tcl); or "builder",
+# the tree builder's trees from the ports. At sign-off, designed (run ck3)
+# gave setup +0.142 ns slow, hold +0.138 ns fast, a mean clk arrival of
+# 2.58 ns with 0.30 ns between all its clock pins, and 23.7 mW of clock
+# power at typical by the clock report's vectorless count; builder (ck1,
+# the layout of sc9) +0.137 ns, +0.135 ns, 2.33 ns, 0.76 ns and 14.6 mW.
+# Designed wins on setup by 5 ps only, and costs 1,163 pad buffers.
+# CLOCK_STRUCTURE in the environment overrides the setting
+# (runs/10_clock_structure.rst).
 set clock_structure         designed
 if {[info exists ::env(CLOCK_STRUCTURE)]} {
   set clock_structure $::env(CLOCK_STRUCTURE)

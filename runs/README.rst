@@ -46,3 +46,8 @@ of their record, which went on to the sign-off command's electrical, slack
 and clock checks; their sign-off figures are in that record.
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.
+
+The runs ``ck1`` to ``ck3`` (record *Runs ck1 to ck3: a designed clock
+structure against the builder's trees*) are read the same way, with
+``area_um2`` the final report's design area; ``ck1`` is the builder's
+layout of ``sc9`` rebuilt, ``ck2`` and ``ck3`` the designed structure.

@@ -22,3 +22,6 @@ sc6,gds,0.551,0.000,0.150,2630,0,n/a,n/a
 sc7,gds,0.352,0.000,0.150,n/a,0,n/a,n/a
 sc8,gds,0.608,0.000,0.150,n/a,0,n/a,n/a
 sc9,gds,0.569,0.000,0.146,2028,0,2091293,72089
+ck1,gds,0.569,0.000,0.146,2028,0,2091308,72089
+ck2,gds,0.505,0.000,0.150,2805,0,2151736,72089
+ck3,gds,0.526,0.000,0.150,3126,0,2165718,72089
