@@ -833,18 +833,27 @@ broadcast and the load field cross up to 1.6 mm, so they are
 registered at most every 800 um and equalized to one latency. The
 last broadcast register sits inside each lane.
 
-Both clock trees start at their pins on the west edge. Each clock gate
-is placed at the centre of its registers, and joins their placement
-region where they share one, so the gated branches start beside their
-loads. The tree builder then clusters the sinks by place, at most eight
-to a driver because the cells' fan-out limit of 8 holds on clock nets
-too, and balances the branches to a skew bound of 0.35 ns. The SRAM
-clock pins hang on leaves of the register tree. After the tree the
+Each clock has a designed structure (``flow/clock_structure.tcl``,
+setting ``clock_structure``). A trunk of buffers of 16, at most 600 um
+apart, runs from the clock pin on the west edge to the centre of the
+hub, and spines run west and east from there. Each region has a tap for
+its registers and one for its clock gates: each lane, four tiles of the
+hub, each SRAM pin strip with its SRAM's clock pin, ``fe_decim`` and
+``host_if``, whose branches leave the trunk near the west edge and are
+balanced by delay. Each clock gate is placed at the centre of its
+registers. The tree builder clusters the sinks under the taps and the
+gates' outputs alone, at most eight to a driver because the cells'
+fan-out limit of 8 holds on clock nets too. Taps and gates that come
+early are then padded with buffers until the mean arrivals of their
+registers at the slow corner lie within 0.1 ns. After the tree the
 constraints are read again, so that port budgets count from the mean
-arrival at the port registers, and timing is repaired. In the signed-off
-layout the mean arrival at the registers is 2.33 ns for ``clk`` and
-1.02 ns for ``hclk`` at the slow corner, and the port registers lie
-within 0.14 ns of the mean (run ``sc9``).
+arrival at the port registers, and timing is repaired. With this
+structure the mean arrival at the registers is 2.58 ns for ``clk`` and
+1.15 ns for ``hclk`` at the slow corner, all 13,229 ``clk`` pins lie
+within 0.30 ns, and the port registers within 0.12 ns of the mean (run
+``ck3``); the builder's trees from the pins, the setting's other value,
+gave 2.33 and 1.02 ns and 0.76 ns (run ``ck1``). ``make clock-report``
+reports the trees of a routed layout.
 
 12.3 Routing and power
 ----------------------
