@@ -15,9 +15,11 @@
 # registers, SRAM clock pins and clock gates of one region (a lane, a tile
 # of the hub, a pin strip with its SRAM, a trunk unit), gates and plain
 # registers on taps of their own. Registers and gates outside every region
-# join the nearest tap of their kind. The tree builder then builds the leaf clusters under the
-# tap nets and the gates' output nets only, and short branches are padded
-# with buffers before their tap until every tap's registers arrive
+# join the nearest tap of their kind. The tree builder then builds the
+# leaf clusters under the tap nets and the gates' output nets only, and
+# its roots are split to the fan-out limit. Last, taps of registers are
+# padded with buffers before their tap buffer, and the gates on taps of
+# gates before their clock pins, until the registers of each arrive
 # together at the slow corner: balanced by delay, not by length.
 
 namespace eval ck {
@@ -152,7 +154,8 @@ proc ck::group_sinks {net} {
     append key [expr {[is_gate $inst] ? "/gates" : "/registers"}]
     dict lappend groups $key $term
   }
-  # Registers outside every region join the tap nearest them
+  # Registers and gates outside every region join the nearest tap of
+  # their kind
   set centres {}
   dict for {key terms} $groups {
     dict set centres $key [terms_centre $terms]

@@ -92,6 +92,11 @@ choices above:
   buffers of 8 in their place, the first round needed 1,572 pads, and
   setup after the tree's repair fell from +0.363 to +0.171 ns; the trial
   was dropped.
+- Delay cells (``sg13g2_dlygate4sd3_1``, about 0.55 ns) for the bulk of
+  each pad took the place of 234 pad buffers only (47 delay cells and
+  882 buffers in place of 1,163 buffers), since most units lacked less
+  than one of them, and setup after the tree's repair read +0.148 ns;
+  the trial was dropped.
 
 What sets the arrival of everything is the slowest gated branch: the
 gates of ``epoch_store`` (149 registers each, spread over 900 um, five
@@ -186,6 +191,10 @@ ns, or the range of means and of skews over the lanes or strips.
    port_skew/func/slow_1p08V_125C/clk: 0.11253 ns (at most 0.5), mean 2.577; 0 of 51 port registers over
    slew/func/typ_1p20V_25C: 54.61 ps (at most 150); 0 of 13350 pins over
 
+After the record's settings comments were written, ``make gds`` from
+the committed files rebuilt the DEF of ``ck3`` byte for byte, so the
+sign-off figures hold for the committed default.
+
 ``ck1`` was not signed off again: its DEF is that of ``sc9``, whose
 figures come from the full run at ``f492bc0`` (record *Run sc9: full
 sign-off of the routed block*).
@@ -242,6 +251,13 @@ cell area, 1,100 more congested gcells, and about 9 mW more clock power
 by the vectorless count. What it buys is 0.30 ns in place of 0.76 ns
 between all ``clk`` pins, SRAM clock pins with their registers, and a
 ``host_if`` spread of 0.19 in place of 0.51 ns.
+
+By cells, at the typical corner with the report's activity, the designed
+structure's clock power is 4.1 mW in the pads, 3.1 mW in the trunk,
+spines, branches, taps and root splitters, 15.8 mW in the builder's leaf
+trees (13.9 mW in the builder's whole trees of ``ck1``) and 0.8 mW in
+the gates (0.7 mW). Under the taps the builder chose 1,003 buffers of
+16 and 1,462 of 8, where its own trees have 126 and 1,211.
 
 7. Not checked
 ==============
