@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -64,7 +64,7 @@ $(eval $(call stage_inputs,floorplan,$(B)/synth.v flow/floorplan.tcl $(FLOW_BASE
 $(eval $(call stage_inputs,scan,$(B)/floorplan.odb flow/scan_swap.tcl $(FLOW_BASE),$(PNR) -version))
 $(eval $(call stage_inputs,pdn,$(B)/scan.odb flow/pdn.tcl $(FLOW_BASE),$(PNR) -version))
 $(eval $(call stage_inputs,place,$(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
-$(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
+$(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/clock_structure.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version && echo "CLOCK_STRUCTURE=$$$${CLOCK_STRUCTURE:-}"))
 $(eval $(call stage_inputs,route,$(B)/cts.odb flow/route.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,finish,$(B)/routed.odb flow/finish.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,gds,$(B)/final.def scripts/stream_gds.py flow/settings.tcl $(KIT_GDS),$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
@@ -150,6 +150,25 @@ slack-correlation: $(B)/final.odb
 	  $(PNR_RUN) scripts/slack_correlation.tcl > $(LOGS)/slack_correlation.log 2>&1 || { tail -20 $(LOGS)/slack_correlation.log; exit 1; }
 	python3 scripts/slack_correlation.py $(B)/slack_correlation.tsv > $(B)/slack_correlation.rpt
 	@cat $(B)/slack_correlation.rpt
+
+# Clock trees of a routed layout at the slow, fast and typical corners:
+# insertion delay and skew at every register and SRAM clock pin, by
+# region, the tree's cells, wire and power. CLOCK_SPEF names the folder of
+# sign-off's parasitics for the layout.
+CLOCK_LAYOUT ?= $(B)/final.odb
+CLOCK_SPEF   ?= build/so_clock/parasitics
+CLOCK_REPORT ?= $(B)/clock_report.rpt
+CLOCK_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
+clock-report: | $(LOGS)
+	@rm -f $(CLOCK_REPORT)
+	@for entry in $(CLOCK_CORNERS); do \
+	  corner=$${entry%%:*}; \
+	  LAYOUT=$(CLOCK_LAYOUT) SPEF=$(CLOCK_SPEF)/$${entry#*:}.spef CORNER=$$corner REPORT=$(CLOCK_REPORT).$$corner \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(LOGS)/clock_report_$$corner.log 2>&1 \
+	    || { tail -3 $(LOGS)/clock_report_$$corner.log; echo "clock-report: failed at the $$corner corner"; exit 1; }; \
+	done
+	@cat $(foreach entry,$(CLOCK_CORNERS),$(CLOCK_REPORT).$(firstword $(subst :, ,$(entry)))) > $(CLOCK_REPORT)
+	@cat $(CLOCK_REPORT)
 
 # Trial global route and slacks at both corners
 route-estimate: $(B)/placed.odb

@@ -50,3 +50,8 @@ was recorded, as the sign-off command writes them.
 From ``rc1`` on, the flow's slacks after the detailed route are read on
 the parasitics of each corner (specification, Section 12.5); the earlier
 runs read one extraction at every corner.
+
+The runs ``ck1`` to ``ck3`` (record *Runs ck1 to ck3: a designed clock
+structure against the builder's trees*) are read the same way, with
+``area_um2`` the final report's design area; ``ck1`` is the builder's
+layout of ``sc9`` rebuilt, ``ck2`` and ``ck3`` the designed structure.
