@@ -54,7 +54,8 @@
   "bench": {
     "top": "gnss_acq_tb",
     "files": [
-      "tb/gnss_acq_tb.sv"
+      "tb/gnss_acq_tb.sv",
+      "tb/rule_checks.sv"
     ],
     "inc": [
       "tb"
