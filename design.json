@@ -68,7 +68,8 @@
       "+test=workload",
       "+test=fit",
       "+test=registers",
-      "+test=reset_compute"
+      "+test=reset_compute",
+      "+test=directed"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -8,17 +8,19 @@
   localparam int          CASE_VERSION = 1;
 
   // sections
-  localparam int S_PARAM     = 0;
-  localparam int S_STREAM    = 1;
-  localparam int S_CHAN_INIT = 2;
-  localparam int S_SCHED     = 3;
-  localparam int S_CH_EXP    = 4;
-  localparam int S_TRACK_EXP = 5;
-  localparam int S_ACQ_EXP   = 6;
-  localparam int S_FIT_EXP   = 7;
-  localparam int S_FIT_COPY  = 8;
-  localparam int S_TRIM_EXP  = 9;
-  localparam int SECTIONS    = 16;
+  localparam int S_PARAM        = 0;
+  localparam int S_STREAM       = 1;
+  localparam int S_CHAN_INIT    = 2;
+  localparam int S_SCHED        = 3;
+  localparam int S_CH_EXP       = 4;
+  localparam int S_TRACK_EXP    = 5;
+  localparam int S_ACQ_EXP      = 6;
+  localparam int S_FIT_EXP      = 7;
+  localparam int S_FIT_COPY     = 8;
+  localparam int S_TRIM_EXP     = 9;
+  localparam int S_PRN_EXP      = 10;
+  localparam int S_PROMPT_LIMIT = 11;
+  localparam int SECTIONS       = 16;
 
   // parameters
   localparam int P_EPOCHS            = 0;
@@ -170,6 +172,21 @@
 
   function automatic int acq_first_d(input int pass);
     return int'(case_word(S_ACQ_EXP, pass * acq_stride())[31:0]);
+  endfunction
+
+  // one single-pass search a PRN, laid out as an acquisition pass
+  function automatic logic [63:0] prn_expected(input int prn_index, input int candidate, input int word);
+    return case_word(S_PRN_EXP, prn_index * acq_stride() + 1 + candidate * ACQ_CAND_WORDS + word);
+  endfunction
+
+  function automatic int prn_first_d(input int prn_index);
+    return int'(case_word(S_PRN_EXP, prn_index * acq_stride())[31:0]);
+  endfunction
+
+  // channel c's prompt I at +limit, I at -limit, Q at +limit, Q at -limit
+  // on bits 4c to 4c + 3
+  function automatic logic [31:0] prompt_limits(input int epoch);
+    return case_word(S_PROMPT_LIMIT, epoch)[31:0];
   endfunction
 
   function automatic logic [63:0] fit_expected(input int epoch, input int word);

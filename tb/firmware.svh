@@ -284,6 +284,9 @@
       end
     end
     group_end($sformatf("tracking sums of ms %0d", epoch));
+    if (has_section(S_PROMPT_LIMIT)) begin
+      check_prompt_limits(epoch);
+    end
     for (int c = 0; c < channel_count; c++) begin
       for (int w = 0; w < word_count; w++) begin
         words[w] = list_data[4 * c + w];
@@ -300,6 +303,34 @@
       end
     end
     tracked_ms++;
+  endtask
+
+  // Prompt sums at the accumulator limits, from the words that
+  // check_tracking has just read
+  task automatic check_prompt_limits(input int epoch);
+    logic [31:0] flags;
+    logic [3:0]  channel_flags;
+    logic [3:0]  reached;
+    logic [15:0] i_sum;
+    logic [15:0] q_sum;
+    flags   = prompt_limits(epoch);
+    reached = '0;
+    for (int c = 0; c < channel_count; c++) begin
+      channel_flags = flags[4 * c +: 4];
+      i_sum = list_data[4 * c + 2][15:0];
+      q_sum = list_data[4 * c + 2][31:16];
+      if ((channel_flags[0] && i_sum !== 16'h7FFF) || (channel_flags[1] && i_sum !== 16'h8000) ||
+          (channel_flags[2] && q_sum !== 16'h7FFF) || (channel_flags[3] && q_sum !== 16'h8000)) begin
+        fail($sformatf("ms %0d channel %0d: prompt I %04h, Q %04h, expected at the limits %b", epoch, c, i_sum, q_sum,
+                       channel_flags));
+      end else begin
+        reached |= channel_flags;
+      end
+    end
+    if (reached != 4'hF) begin
+      fail($sformatf("ms %0d: prompt sums saturated at %b of the four limits (I high, I low, Q high, Q low)", epoch,
+                     reached));
+    end
   endtask
 
   // ------------------------------------------------------------------

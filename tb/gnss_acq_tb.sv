@@ -165,6 +165,7 @@ module gnss_acq_tb;
       "fit":            selected = 2;
       "registers":      selected = 3;
       "reset_compute":  selected = 4;
+      "directed":       selected = 5;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -201,6 +202,14 @@ module gnss_acq_tb;
       @(selected);
     end
     run_reset_compute();
+    finish_run();
+  end
+
+  initial begin
+    while (selected != 5) begin
+      @(selected);
+    end
+    run_directed();
     finish_run();
   end
 

@@ -255,6 +255,7 @@
     case (test_name)
       "workload":     workload_hook(epoch, stage);
       "registers":    if (epoch == 1 && stage == 0) fabric_episodes();
+      "directed":     if (epoch == 2 && stage == 1) prn_sweep(epoch);
       default: ;
     endcase
   endtask
@@ -1007,6 +1008,99 @@
     // channel 0, stopped at epoch 1, takes a phase write again
     reg_write(nco_addr(0, 0), 32'h0BAD_CAFE);
     expect_read(nco_addr(0, 0), 32'h0BAD_CAFE, "carrier phase of a stopped channel");
+  endtask
+
+  // ------------------------------------------------------------------
+  // directed
+  // ------------------------------------------------------------------
+  // A stream of PRN 1 without noise saturates every channel's prompt sum,
+  // on I or Q and high or low by the channel's carrier octant. A fit
+  // clear follows the points of millisecond 1. In millisecond 2 one
+  // single-pass search a PRN runs, for ACQ_PRN 0 to 31, each slot matched
+  // against the model's sums for that PRN.
+  int prn_first_seen = -1;
+  int prn_last_seen  = -1;
+
+  task automatic check_prn_slot(input int prn_index);
+    logic [63:0] peak;
+    int          slot;
+    int          d_field;
+    int          candidate;
+    int          peak_word;
+
+    slot = acq_read_index % 8;
+    corr_read(0, 64 + slot, peak);
+    word_list_clear();
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int w = 0; w < word_count; w++) begin
+        word_list_add(lane / half_lanes, 128 + 16 * slot + 4 * (lane % half_lanes) + w);
+      end
+    end
+    word_list_read();
+
+    // the stream repeats every millisecond, so only the d field tells
+    // the candidates apart
+    d_field   = int'(peak[63:51]) + 2;
+    candidate = d_field - prn_first_d(prn_index);
+    if (candidate < 0 || candidate >= int'(case_param(P_ACQ_NCAND))) begin
+      fail($sformatf("ACQ_PRN %0d: peak word %016h names d = %0d, outside the model's d = %0d to %0d", prn_index, peak,
+                     d_field, prn_first_d(prn_index), prn_first_d(prn_index) + int'(case_param(P_ACQ_NCAND)) - 1));
+      return;
+    end
+    if (prn_first_seen < 0) begin
+      prn_first_seen = d_field;
+    end
+    prn_last_seen = d_field;
+
+    peak_word = (lanes == 6) ? 32 : 33;
+    group_start();
+    group_check("peak word", peak, prn_expected(prn_index, candidate, peak_word));
+    for (int lane = 0; lane < lanes; lane++) begin
+      for (int w = 0; w < word_count; w++) begin
+        group_check($sformatf("lane %0d word %0d", lane, w), list_data[4 * lane + w],
+                    prn_expected(prn_index, candidate, 4 * lane + w));
+      end
+    end
+    group_end($sformatf("search of ACQ_PRN %0d (PRN %0d, d = %0d)", prn_index, prn_index + 1, d_field));
+  endtask
+
+  task automatic prn_sweep(input int epoch);
+    logic [31:0] write_index;
+    logic [31:0] status;
+    player_busy = 1'b1;
+    for (int prn_index = 0; prn_index < prn_count; prn_index++) begin
+      reg_write(R_ACQ_PRN, 32'(prn_index));
+      reg_write(R_ACQ_START, 32'h1);
+      wait_result_write(acq_read_index + 1, 100.0, write_index);
+      check_prn_slot(prn_index);
+      acq_read_index = (acq_read_index + 1) & 15;
+      reg_write(R_RESULT_READ, 32'(acq_read_index));
+      reg_read(R_STATUS, status);
+      if (status[0]) begin
+        fail($sformatf("ACQ_PRN %0d: ACQ_BUSY still set after the search's one pass", prn_index));
+      end
+    end
+    expect_read(R_ACQ_DONE_COUNT, 32'h1, "ACQ_DONE_COUNT after the last single-pass search");
+    $display("PRN sweep: %0d searches on d = %0d to %0d, ended at position %0d", prn_count, prn_first_seen,
+             prn_last_seen, ms_position(epoch));
+    if (ms_position(epoch) > SAMPLES_PER_MS - 150) begin
+      fail($sformatf("ms %0d: the PRN sweep ran to position %0d", epoch, ms_position(epoch)));
+    end
+    player_busy = 1'b0;
+  endtask
+
+  task automatic run_directed();
+    budget_us = 4500.0;
+    setup_case("directed");
+    power_on_reset();
+    program_setup();
+    spare_words(1'b0);
+    stream_start();
+    play(0, epochs);
+    spare_words(1'b1);
+    if (prn_last_seen < 0) begin
+      fail("the PRN sweep did not run");
+    end
   endtask
 
   // ------------------------------------------------------------------

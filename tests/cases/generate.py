@@ -29,7 +29,7 @@ MAGIC = 0x474E_5353_4341_5345
 VERSION = 1
 SECTIONS = 16
 S_PARAM, S_STREAM, S_CHAN_INIT, S_SCHED, S_CH_EXP, S_TRACK_EXP, S_ACQ_EXP, \
-    S_FIT_EXP, S_FIT_COPY, S_TRIM_EXP = range(10)
+    S_FIT_EXP, S_FIT_COPY, S_TRIM_EXP, S_PRN_EXP, S_PROMPT_LIMIT = range(12)
 
 PARAMS = (
     "EPOCHS", "STREAM_SAMPLES", "CH_ENABLE", "CH_FLL", "FLL_SHIFT", "FLL_LIMIT", "CONTROL",
@@ -52,6 +52,7 @@ ACQ_CAND_WORDS = 34
 FIT_STRIDE = 32
 FIT_COPY_STRIDE = 16
 TRIM_STRIDE = 4
+PRNS = 32
 NEVER = MASK32
 
 CONTROL_TRACK = 1
@@ -138,6 +139,9 @@ class Plan:
     prompt_peak: int = 0xFF
     irq_enable: int = IRQ_EPOCH
     fit_check: bool = False
+    clean: bool = False
+    prn_sweep: bool = False
+    limits: bool = False
     search: Search = None
     ms: list = field(default_factory=list)
 
@@ -322,23 +326,63 @@ def sched_rows(plan):
     return rows
 
 
+def clean_codes(satellites, milliseconds):
+    """fe_data codes of the satellites alone, every component at magnitude 3."""
+    count = milliseconds * MS * 8
+    samples = sum(synth.satellite_samples(satellite, 0, count, 1.0) for satellite in satellites)
+    return synth.quantize(samples, 0.0)
+
+
+def acq_config(search, prn):
+    return passes.AcqConfig(prn=prn, carrier_base=search.base, carrier_step=search.step,
+                            code_rate=search.code_rate, offset=search.offset, count=search.count)
+
+
+def candidate_block(found, q, d):
+    block = []
+    for sums in found.sums:
+        block += passes.sum_words(sums)
+    six = passes.peak(found.sums[:6], 6)
+    block += [passes.peak_word(*six, found.offset, q, d), found.peak_word]
+    assert len(block) == ACQ_CAND_WORDS
+    return block
+
+
 def acq_section(plan, decimated):
     search = plan.search
-    config = passes.AcqConfig(prn=search.prn, carrier_base=search.base, carrier_step=search.step,
-                              code_rate=search.code_rate, offset=search.offset, count=search.count)
+    config = acq_config(search, search.prn)
     words = []
     for q in range(search.passes):
         words.append(search.first_d)
         for d in range(search.first_d, search.first_d + search.candidates):
-            found = passes.acq_pass(decimated, config, q, d, 0, 8)
-            block = []
-            for sums in found.sums:
-                block += passes.sum_words(sums)
-            six = passes.peak(found.sums[:6], 6)
-            block += [passes.peak_word(*six, found.offset, q, d), found.peak_word]
-            assert len(block) == ACQ_CAND_WORDS
-            words += block
+            words += candidate_block(passes.acq_pass(decimated, config, q, d, 0, 8), q, d)
     return words
+
+
+def prn_section(plan, decimated):
+    """One single-pass search for each PRN, ACQ_PRN 0 to 31."""
+    search = plan.search
+    words = []
+    for prn in range(1, PRNS + 1):
+        config = acq_config(search, prn)
+        words.append(search.first_d)
+        for d in range(search.first_d, search.first_d + search.candidates):
+            words += candidate_block(passes.acq_pass(decimated, config, 0, d, 0, 8), 0, d)
+    return words
+
+
+def prompt_limits(result, epochs):
+    """Per tracked ms, four flags a channel for a prompt I or Q sum at a limit."""
+    rows = []
+    for epoch in range(epochs):
+        tracked = result.tracking.get(epoch)
+        row = 0
+        for channel in range(CHANNELS):
+            i, q = tracked.sums[channel][4] if tracked else (0, 0)
+            flags = (i == 32767) | (i == -32768) << 1 | (q == 32767) << 2 | (q == -32768) << 3
+            row |= flags << (4 * channel)
+        rows.append(row)
+    return rows
 
 
 def build(plan, lanes=8):
@@ -346,7 +390,10 @@ def build(plan, lanes=8):
     needed = plan.epochs + 3
     if search is not None and search.passes:
         needed = max(needed, search.first_d + search.candidates + 1)
-    codes = synth.generate_ms(plan.sky, needed, plan.seed)
+    if plan.clean:
+        codes = clean_codes(plan.sky, needed)
+    else:
+        codes = synth.generate_ms(plan.sky, needed, plan.seed)
     decimated = decim.decimate(codes)
     temps = plan.temps()
     result, snapshots = run_model(decimated, model_schedule(plan), temps, lanes)
@@ -446,6 +493,10 @@ def build(plan, lanes=8):
 
     if search is not None and search.passes:
         image.put(S_ACQ_EXP, acq_section(plan, decimated))
+    if plan.prn_sweep:
+        image.put(S_PRN_EXP, prn_section(plan, decimated))
+    if plan.limits:
+        image.put(S_PROMPT_LIMIT, prompt_limits(result, plan.epochs))
     image.put(S_PARAM, params)
     return image, result
 
@@ -557,7 +608,44 @@ def case_reset():
     return Plan("reset", epochs=2, setup_poly=(0x0010_0000, 0, 0))
 
 
+def case_directed():
+    # PRN 1 alone, without noise, at 45 degrees of carrier and no Doppler,
+    # so that every component reaches the filter at magnitude 3. Chip edges
+    # lie 0.3 chip after a decimated sample's window starts, and both
+    # samples of a chip then decimate to +7 or -8 on I and Q. Channel c
+    # rotates in octant c: each prompt term of the saturating component is
+    # 21 or 24, and 2,046 of them pass 32,767 by a third, so octants 0 and
+    # 1 saturate I high, 4 and 5 I low, 6 and 7 Q high, 2 and 3 Q low.
+    target = synth.Satellite(prn=1, code_delay=-0.3, doppler=0.0, cn0=50.0, carrier_phase=0.125,
+                             code_doppler=False)
+    plan = Plan("directed", epochs=3, sky=(target,), clean=True, prn_sweep=True, limits=True,
+                prompt_peak=0, control=CONTROL_TRACK | CONTROL_FIT, locked=0xFF, fit_block_shift=0,
+                setup_fit=1, fit_check=True)
+    for channel in range(CHANNELS):
+        plan.start_override[channel] = {"carrier_phase": channel << 29 | 1 << 28}
+    # Millisecond 1 adds a point for every channel, and the clear written
+    # in millisecond 2 must then zero the live sums in corr_ram1.
+    plan.action(2).fit_control = 1
+    delay = synth.best_delay(target, 0)
+    plan.search = Search(prn=target.prn, base=hz(-750.0), step=hz(250.0), offset=(delay - 4) % MS,
+                         count=1, mode=2, first_d=2, candidates=3)
+    return plan
+
+
+def check_directed(result, image):
+    fit_rows = image.sections[S_FIT_EXP]
+    assert fit_rows[1 * FIT_STRIDE] == CHANNELS, "ms 1 adds %d points" % fit_rows[1 * FIT_STRIDE]
+    assert fit_rows[2 * FIT_STRIDE:2 * FIT_STRIDE + 9] == [0] * 9, "live sums after the clear"
+    limits = image.sections[S_PROMPT_LIMIT]
+    for row in limits:
+        for channel in range(CHANNELS):
+            expected = (1, 1, 8, 8, 2, 2, 4, 4)[channel]
+            assert (row >> (4 * channel)) & 15 == expected, \
+                "channel %d prompt flags %x" % (channel, (row >> (4 * channel)) & 15)
+
+
 CASES = {
+    "directed": case_directed,
     "workload": case_workload,
     "fit": case_fit,
     "registers": case_registers,
@@ -573,7 +661,9 @@ def main():
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
     for name in arguments.names:
         plan = CASES[name]()
-        image, _ = build(plan)
+        image, result = build(plan)
+        if name == "directed":
+            check_directed(result, image)
         count = image.write(Path(arguments.out) / ("%s.hex" % name), "case %s" % name)
         print("%-12s %7d words" % (name, count))
 
