@@ -54,8 +54,7 @@
   "bench": {
     "top": "gnss_acq_tb",
     "files": [
-      "tb/gnss_acq_tb.sv",
-      "tb/rule_checks.sv"
+      "tb/gnss_acq_tb.sv"
     ],
     "inc": [
       "tb"

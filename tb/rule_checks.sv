@@ -2,9 +2,8 @@
 // rule_checks.sv
 // Internal rules of the RTL, bound into its modules
 // ------------------------------------------------------------------
-// These checkers see rules that no port shows. A bind names a module
-// of the RTL, so on a netlist, where that module is not instantiated,
-// the simulator builds the bench without the checker.
+// The sign-off bench may not bind into the design, so these checkers
+// are built only by tests/rules/rules_sim.sh, with the RTL.
 `timescale 1ns/1ps
 
 // ------------------------------------------------------------------
