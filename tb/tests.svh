@@ -366,10 +366,15 @@
   endtask
 
   // No unit writes corr_ram0 at the fit's addresses, so the words there
-  // keep whatever they held before the stream, which may be unknown.
+  // keep whatever they held before the stream, which may be unknown. A
+  // write of the starting value cannot be told here: zeros where the
+  // simulator starts memories at zero, unknown data in a four-state run.
+  // The directed run's fit clear shows a clear sent to corr_ram0 at
+  // corr_ram1 instead.
   logic [63:0] spare_before [18];
 
   task automatic spare_words(input bit compare);
+    int unknown;
     unknown_allowed = 1'b1;
     word_list_clear();
     for (int i = 0; i < fit_sum_count; i++) begin
@@ -386,6 +391,12 @@
       spare_before[i] = list_data[i];
     end
     group_end("corr_ram0 at the fit's addresses");
+    unknown = 0;
+    for (int i = 0; i < 2 * fit_sum_count; i++) begin
+      unknown += int'($isunknown(list_data[i]));
+    end
+    $display("corr_ram0 at the fit's addresses: %0d of %0d words unknown %s the stream", unknown,
+             2 * fit_sum_count, compare ? "after" : "before");
   endtask
 
   task automatic workload_hook(input int epoch, input int stage);
