@@ -16,9 +16,11 @@ counts against the floorplan, timing budgets across boundaries and
 corners, clock and power plans, and the design's own hazards. A second
 review of the plan added the cases D1 to D6. Each fault below was
 shown with a failing case, and the specification was fixed as stated.
-The last column names the testbench run (``+test=NAME``), unit bench
-or sign-off run that covers the case. A case whose cover does not exist
-yet is marked open.
+The last column names the check that shows the fixed design at work:
+a run of the top-level testbench (``+test=NAME``) with the task or the
+failure message that makes the check, a unit bench in ``tests/unit``,
+a rule checker bound by ``tests/rules/rules_sim.sh``, or a sign-off
+check. A case that no check shows is marked open.
 
 2. Findings
 ===========
@@ -43,7 +45,12 @@ first within each review.
      - high
      - Two start-state slots per channel by epoch parity, released after
        the last tracking pass loads; a 148-bit load field.
-     - ``tracking``
+     - ``workload``: ``check_tracking`` ("tracking sums of ms N") on
+       eight channels whose rates change every millisecond, and
+       ``epoch_checks`` ("TRACK_LATE set"); ``registers``:
+       ``check_tracking`` on stopped channel 5, whose sums depend on bit
+       10 of its start phase and whose Gold state steps on consecutive
+       samples; ``epoch_store`` unit bench
    * - R2
      - One fit point per channel per millisecond, with ``y`` near 2^31
        and ``T`` up to 4,095, fills a 56-bit ``Ty`` sum in well under a
@@ -51,7 +58,10 @@ first within each review.
      - high
      - Error averaged over blocks of 1,024 ms, ``t`` counted in blocks,
        ``T`` centred on 2048, a stated window and a sticky overflow bit.
-     - model tests; ``fll`` unit bench; ``fit`` (short blocks)
+     - model tests (``test_fit``); ``fll`` unit bench (every expected
+       ``FIT_OVERFLOW`` seen); ``fit``: ``check_fit`` ("fit live sums
+       after ms N", "IRQ_STATUS.FIT_OVERFLOW") with one-millisecond
+       blocks
    * - R3
      - A reset of one domain corrupts AHB transfers: a transfer in the
        first cycle after ``hresetn`` is lost behind an extra synchronizer,
@@ -60,7 +70,12 @@ first within each review.
      - ``hresetn`` used as delivered, crossing registers without reset,
        copy at the second synchronizer stage, ERROR for a transfer that
        meets the compute reset.
-     - ``reset_compute``, ``reset_fabric``
+     - ``reset_compute``: ``transfer_under_reset`` ("OKAY with ...,
+       expected ERROR"), ``expect_reset_errors`` and
+       ``transfer_after_reset`` ("first read after the reset gave");
+       ``registers``: ``fabric_episodes`` ("first read after a fabric
+       reset in a read", "first read after the fabric reset in a
+       launched write")
    * - R4
      - 256 words hold about 11 passes, and draining every sum through a
        one-in-flight crossing takes most of the bus. A 56-bit value read
@@ -69,29 +84,43 @@ first within each review.
      - Result-slot ring with a read index, hold on full and an overrun
        bit; a peak word per pass; 64-bit crossings; a block copy of the
        fit sums; coefficient shadows with one commit.
-     - ``acquisition``, ``workload``
+     - ``workload``: ``check_slot`` ("pass N in slot S"),
+       ``overrun_and_stop`` ("ACQ_OVERRUN not set with the slot ring
+       full", "RESULT_WRITE while the ring is full"),
+       ``check_half_buffer`` ("buffered second half") and ``check_fit``
+       ("fit copy of block count N"); ``registers``: ``check_trim``
+       ("TRIM in ms N") after two commits before one epoch step
    * - R5
      - A rate written mid-millisecond makes the live NCO run two rates
        in one millisecond while its replay runs one, so the next replay
        starts off and the loop sees the correction twice.
      - medium
      - Rate writes staged and committed only at epochs.
-     - ``tracking``, ``fll``
+     - ``workload``: ``mid_actions`` ("carrier rate after a staged
+       write"), ``check_channels`` ("ms N channel C carrier rate") and
+       ``early_actions`` ("early rate writes landed after the tracking
+       passes"); ``nco_update`` unit bench (``check_continuity``, "did
+       not run on one rate"); rule checker ``a_commit_once``
    * - R6
      - Six or seven lanes leave channels 6 and 7 untracked, and a fixed
        four-and-four dump split no longer holds.
      - medium
      - ``ceil(8 / NUM_LANES)`` tracking passes, results indexed by
        channel, lanes split evenly between the correlation SRAMs.
-     - every bench run at ``NUM_LANES`` = 6, the chosen value, and at 8
-       by ``scripts/bench_lanes.sh``
+     - ``check_tracking`` in every run with tracking, which reads
+       channel ``c`` from the SRAM that ``NUM_LANES`` gives, at
+       ``NUM_LANES`` = 6, the chosen value, and at 8 by
+       ``scripts/bench_lanes.sh``
    * - R7
      - A four-stage dump writes the last word at cycle 20, and any host
        or ``fll`` access in the window pushes it to 21.
      - medium
      - Three-stage dump (last word at cycle 19), a dump window with
        absolute priority, last broadcast register inside each lane.
-     - ``workload`` (``FIGURE dump_cycles``); ``dump_path`` unit bench
+     - ``workload``: ``report_perf`` ("dump cycles N above the limit
+       of 20", ``FIGURE dump_cycles``); ``registers``:
+       ``fabric_episodes``, reads across a dump window; ``dump_path``
+       unit bench
    * - R8
      - SRAM inputs need 1.05 ns of hold at the slow corner against about
        0.3 to 0.46 ns of clock-to-output, so hundreds of pins fail hold
@@ -99,8 +128,8 @@ first within each review.
      - low
      - Hold repaired at both corners, with delay cells budgeted at the
        SRAM pin edges.
-     - hold in sign-off at both corners: +0.371 ns slow, +0.135 ns fast
-       (run ``sc9``)
+     - sign-off timing check, hold at both corners: +0.371 ns slow,
+       +0.135 ns fast (run ``sc9``)
    * - D1
      - The epoch step writes both phases through ports 0 and 1, so a
        rate commit on port 1 in that step displaces the code phase or
@@ -109,7 +138,10 @@ first within each review.
      - high
      - Staged rates are committed through port 1 in the idle cycles
        before the epoch step, which reads and captures the new rates.
-     - ``tracking``, ``fll``
+     - ``workload``: ``check_channels`` ("ms N channel C carrier rate")
+       and ``check_tracking`` with the loop on channels 0 to 3 and
+       firmware writes before and after its update; ``nco_update`` unit
+       bench; rule checker ``a_commit_once``
    * - D2
      - Two status registers in one 64-bit word: a poll of the second
        half is answered from the buffer and never changes, so firmware
@@ -118,7 +150,11 @@ first within each review.
      - Control, status and register-file reads always cross. A buffered
        correlation-SRAM half answers one read only and is invalidated
        by any other transfer, error or reset.
-     - ``registers``
+     - ``registers``: ``check_pair_reads`` (``check_moving_entry``,
+       "no match within steps") and ``check_epoch_pair`` ("EPOCH_COUNT
+       and COMPLETE_MS did not both move while polled as a pair");
+       ``workload``: ``check_half_buffer`` ("high half read again gives
+       pass")
    * - D3
      - After firmware applies a trim correction, later fit points are
        measured with it, so the sums mix two corrections and give a false
@@ -126,7 +162,9 @@ first within each review.
      - high
      - Each point adds the block's mean trim word times ``TRIM_GAIN``,
        so every point describes the untrimmed oscillator.
-     - ``fit``; model tests
+     - ``fit``: ``check_fit`` ("fit live sums after ms N") with
+       ``TRIM_GAIN`` set and a trim word that changes; model tests
+       (``test_point_from_rates_and_trim``)
    * - D4
      - After a short fabric reset, the compute side finishes an old read
        and raises its acknowledge, which completes the next transfer
@@ -134,7 +172,8 @@ first within each review.
      - high
      - A compute-side busy level through a synchronizer that resets to
        busy; the first transfer after ``hresetn`` waits until it is low.
-     - ``reset_fabric``; ``host_if`` unit bench
+     - ``registers``: ``fabric_episodes`` ("first read after a fabric
+       reset in a read"); ``host_if`` unit bench
    * - D5
      - A compute reset of one ``clk`` cycle rises and falls between two
        ``hclk`` edges, so ``host_if`` never sees it and both sides wait
@@ -142,7 +181,10 @@ first within each review.
      - high
      - The compute reset sets a flag asynchronously that is cleared only
        after ``host_if`` has seen it and ended the transfer with ERROR.
-     - ``reset_compute``; ``host_if`` unit bench
+     - ``reset_compute``: the one-cycle pulses, in
+       ``transfer_after_reset`` and ``check_reset_state`` ("after the
+       one-cycle pulse in a read", "after a one-cycle pulse on an idle
+       bus"); ``host_if`` unit bench
    * - D6
      - The block copy of the fit sums is overwritten while firmware
        reads its 18 halves, so one solution mixes two blocks.
@@ -150,4 +192,6 @@ first within each review.
      - ``FIT_CONTROL.HOLD`` stops copy updates; a hold set during a copy
        takes effect when the copy ends; ``FIT_MISSED`` counts skipped
        copies.
-     - ``fit``; ``fll`` unit bench
+     - ``fit``: ``hold_sweep`` ("copy held but FIT_MISSED went from",
+       "STATUS.FIT_HOLD still 0 long after HOLD was set") and
+       ``check_fit`` ("FIT_COPY_BLOCK after ms N"); ``fll`` unit bench
