@@ -374,7 +374,8 @@
   logic [63:0] spare_before [18];
 
   task automatic spare_words(input bit compare);
-    int unknown;
+    int    unknown;
+    string when;
     unknown_allowed = 1'b1;
     word_list_clear();
     for (int i = 0; i < fit_sum_count; i++) begin
@@ -395,8 +396,9 @@
     for (int i = 0; i < 2 * fit_sum_count; i++) begin
       unknown += int'($isunknown(list_data[i]));
     end
+    when = compare ? "after" : "before";
     $display("corr_ram0 at the fit's addresses: %0d of %0d words unknown %s the stream", unknown,
-             2 * fit_sum_count, compare ? "after" : "before");
+             2 * fit_sum_count, when);
   endtask
 
   task automatic workload_hook(input int epoch, input int stage);
