@@ -70,23 +70,62 @@ block with extracted parasitics, in the full run of the run record
 
 ## Verification
 
-The top-level testbench has four runs (workload, fit, registers,
-reset_compute), 20.4 s together in the sign-off command's simulator,
-with expected values from the bit-exact Python model in `model/`. Unit
-benches cover every unit. Six mutants survive the benches, all of them
-changes that no port shows with the stimulus the block can receive:
-a rate commit that repeats its value (`nco_update`), the reset
-synchronizer of `sample_bcast` leaving reset a cycle early while its
-inputs still hold reset values, an `fll` port address that never steps
-from an odd channel to the even one below it without a capture, an extra
-ring read at the end of a pass that the prefetch overwrites
-(`pass_ctrl`), a broadcast `last` flag that matters only with gaps in a
-pass, and an `fll` channel index that is read only in its tracking
-states. Known weaknesses of the benches: the G2 start states of PRNs
-other than PRN 3 are evaluated but not compared at the ports, the
-saturation mutant of `corr_acc` is caught by one chosen noise seed, and
-the check that spare correlation-SRAM words stay untouched tells a change
-apart only in two-state simulation.
+The top-level testbench has five runs (workload, fit, registers,
+reset_compute, directed), 28.2 s together in the sign-off command's
+simulator (the runs' wall times in its bench check at commit `cc3f54e`,
+7.4 s of them for the directed run), with expected values from the
+bit-exact Python model in `model/`. The directed run plays PRN 1
+without noise, so that every channel's prompt sum saturates by
+construction, on I and on Q in both directions. It clears the fit after
+a millisecond of points and then searches each of the 32 PRNs in one
+pass, with the peak word and the sums compared with the model's. Unit
+benches cover every unit. The runs reach 99.1% of the RTL's lines and
+98.3% of its branches (coverage check at `d04fdb3`). All five passed on
+the synthesized netlist from one random start, and the directed run
+from all ones too, built by hand as the sign-off's gate-level check
+builds it (at `e80f97d`); the whole gate-level check was not run.
+
+Five rules that no port shows are checked by assertions in
+`tb/rule_checks.sv`, bound into `reset_sync`, `nco_update`, `pass_ctrl`,
+`sample_bcast` and `fll`. The sign-off's design check counts a bind in
+the bench as reaching inside the design, so `tests/rules/rules_sim.sh`
+builds the checkers into the top-level bench on the RTL and runs every
+run. They take no part in the sign-off's mutant, coverage or gate-level
+checks, and `make ci` does not run the script yet.
+
+Six mutants survive the sign-off's mutant check, which caught 90% of 30
+and 85% of 20 (mutants check at commit `13a4b8e`). None of them changes
+a port with the stimulus the block can receive, and the sign-off
+simulates its mutants with the top-level bench alone, so they stay
+survivors there. Each fails the test in the following table, which
+gives the sign-off's mutant number, when it is applied by hand to a copy
+of the RTL.
+
+| Mutant | Change | Test that fails on it |
+|---|---|---|
+| 4 | `nco_update` commits a staged rate again at every later epoch step | rule `a_commit_once`, every run |
+| 17 | the reset synchronizer of `sample_bcast` releases one edge early | rule `a_release_two_edges`, every run |
+| 30 | the `fll` port of `epoch_store` keeps its word on a step from an odd channel to the even one below | `epoch_store` unit bench, and the `nco_update` unit bench, which drives that port at random; `fll` never makes the step |
+| 90 | `pass_ctrl` reads one ring word past the end of a pass | rule `a_reads_in_pass`, every run |
+| 91 | `last` of the eastern lanes stuck at 1 | rule `a_last_of_pass`, every run |
+| 97 | `fll` moves its epoch-store address outside the tracking states | rule `a_address_at_channel`, runs with fit blocks |
+
+Known weaknesses of the benches:
+
+- The rule checkers run on the RTL only. The simulator drops a bind to a
+  module that is missing without a message, so the script fails when a
+  checker is not found in the built model.
+- The check that spare words of `corr_ram0` stay untouched compares them
+  with their own starting value, so a write of that value is not seen:
+  zeros in the sign-off's runs, which start memories at zero, and
+  unknown data in a four-state run. A known write is seen in four-state
+  simulation too, as two changed copies of the RTL showed in the team's
+  four-state simulator. A clear sent to `corr_ram0`, which passes the
+  workload run, is caught by the directed run's fit check.
+- The directed stream repeats every millisecond, so its PRN searches
+  tell the candidate milliseconds apart by the peak word's `d` field
+  alone, and each PRN is searched at one code offset.
+- The epoch-store mutant is caught by unit benches alone.
 
 Own scripts cover what the sign-off command does not measure:
 `checks/targets_check.py` (utilization, outline, pin sides, SRAM
