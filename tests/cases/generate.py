@@ -610,12 +610,13 @@ def case_reset():
 
 def case_directed():
     # PRN 1 alone, without noise, at 45 degrees of carrier and no Doppler,
-    # so that every component reaches the filter at magnitude 3. Chip edges
-    # lie 0.3 chip after a decimated sample's window starts, and both
-    # samples of a chip then decimate to +7 or -8 on I and Q. Channel c
-    # rotates in octant c: each prompt term of the saturating component is
-    # 21 or 24, and 2,046 of them pass 32,767 by a third, so octants 0 and
-    # 1 saturate I high, 4 and 5 I low, 6 and 7 Q high, 2 and 3 Q low.
+    # so that every component reaches the filter at magnitude 3. With a
+    # code delay of -0.3 chip, chip m covers inputs 16m - 4 to 16m + 11, so
+    # both of its decimated samples take at least 53 of the 64 tap weights
+    # from it and decimate to +7 or -8 on I and Q. Channel c rotates in
+    # octant c: each prompt term of the saturating component is 21 or 24,
+    # and 2,046 of them make at least 42,966, so octants 0 and 1 saturate
+    # I high, 4 and 5 I low, 6 and 7 Q high, 2 and 3 Q low.
     target = synth.Satellite(prn=1, code_delay=-0.3, doppler=0.0, cn0=50.0, carrier_phase=0.125,
                              code_doppler=False)
     plan = Plan("directed", epochs=3, sky=(target,), clean=True, prn_sweep=True, limits=True,
