@@ -80,10 +80,9 @@ construction, on I and on Q in both directions. It clears the fit after
 a millisecond of points and then searches each of the 32 PRNs in one
 pass, with the peak word and the sums compared with the model's. Unit
 benches cover every unit. The runs reach 99.1% of the RTL's lines and
-98.3% of its branches (coverage check at `d04fdb3`). All five passed on
-the synthesized netlist from one random start, and the directed run
-from all ones too, built by hand as the sign-off's gate-level check
-builds it (at `e80f97d`); the whole gate-level check was not run.
+98.3% of its branches (coverage check at `d04fdb3`). All five pass on
+the synthesized and the final netlist of the signed-off layout, from
+three random starts and from all ones (gate-level check at `f64be71`).
 
 Five rules that no port shows are checked by assertions in
 `tb/rule_checks.sv`, bound into `reset_sync`, `nco_update`, `pass_ctrl`,
