@@ -116,11 +116,12 @@ Known weaknesses of the benches:
   checker is not found in the built model.
 - The check that spare words of `corr_ram0` stay untouched compares them
   with their own starting value, so a write of that value is not seen:
-  zeros in the sign-off's runs, which start memories at zero, and
+  zeros in the sign-off's bench check, which starts memories at zero, and
   unknown data in a four-state run. A known write is seen in four-state
   simulation too, as two changed copies of the RTL showed in the team's
   four-state simulator. A clear sent to `corr_ram0`, which passes the
-  workload run, is caught by the directed run's fit check.
+  workload run from a zero start, is caught by the directed run's fit
+  check.
 - The directed stream repeats every millisecond, so its PRN searches
   tell the candidate milliseconds apart by the peak word's `d` field
   alone, and each PRN is searched at one code offset.
