@@ -94,6 +94,7 @@ ci:
 	step model     $(ci_make) model-test; \
 	step unit      $(ci_make) unit-bench; \
 	step lanes     $(ci_make) bench-lanes; \
+	step rules     env THREADS=$(CI_THREADS) tests/rules/rules_sim.sh $(CI_OUT)/rules; \
 	echo "==== summary"; \
 	cat $(CI_OUT)/steps.txt; \
 	steps=$$(wc -l < $(CI_OUT)/steps.txt); \
