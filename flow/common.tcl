@@ -178,8 +178,9 @@ proc join_regions {kept} {
 }
 
 # Buffers and inverters that drive nothing, taken out until none is left;
-# the tie folding and the scan swap leave some behind
+# the tie folding and the scan swap leave some behind. Spares are kept.
 proc remove_unloaded_repeaters {} {
+  global spare_prefix
   set block [ord::get_db_block]
   set removed 0
   set found 1
@@ -187,7 +188,8 @@ proc remove_unloaded_repeaters {} {
     set found 0
     set unloaded {}
     foreach inst [$block getInsts] {
-      if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+      if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+          || [string match ${spare_prefix}* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]

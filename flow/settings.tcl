@@ -178,6 +178,15 @@ set port_buffer        sg13g2_buf_4
 set max_displacement   200
 set setup_margin       0.05
 
+# Spare gates, in clusters of the mix below, one cluster to each tile of
+# at most the pitch on a side that holds enough of a place's cells
+set spare_prefix       spare_
+set spare_cluster      {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_buf_2 1}
+set spare_regions      {lane_* hub}
+set spare_modules      {host_if u_host_if. fe_decim u_fe_decim.}
+set spare_pitch        320
+set spare_least_cells  50
+
 # ------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------
