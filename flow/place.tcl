@@ -92,6 +92,9 @@ puts "Buffers and inverters that drove nothing, removed: [remove_unloaded_repeat
 # Scan chains
 source flow/scan_stitch.tcl
 
+# Spare gates
+source flow/spare_cells.tcl
+
 estimate_parasitics -placement
 
 # Ports
@@ -126,6 +129,7 @@ detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
+fix_spares $build_dir/spare_cells.tsv
 
 # Report
 # Clocks are still ideal; the slow corner carries the derates and the

@@ -1,0 +1,208 @@
+# ------------------------------------------------------------------
+# spare_cells.tcl
+# Spare gates for metal-only changes
+# ------------------------------------------------------------------
+# Sourced by place.tcl after the scan stitch, so that repair and legal
+# placement see the spares; place.tcl fixes them and writes their list
+# once they are legal.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------
+# Places
+# ------------------------------------------------------------------
+# Each place is a box and the cells that fill it: a lane or the hub by its
+# region and group, host_if and fe_decim by their prefix.
+proc microns_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+
+set places {}
+foreach region [$block getRegions] {
+  set name [$region getName]
+  set wanted 0
+  foreach pattern $spare_regions {
+    if {[string match $pattern $name]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set points {}
+  foreach inst [[lindex [$region getGroups] 0] getInsts] {
+    lappend points [microns_of $inst]
+  }
+  lappend places [list $name [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $points]
+}
+
+# The outer 5% of a module's cells on each side are left out of its box:
+# the placer strands a few of them hundreds of microns from the rest.
+foreach {name prefix} $spare_modules {
+  set points {}
+  foreach inst [instances_under $prefix] {
+    lappend points [microns_of $inst]
+  }
+  set count [llength $points]
+  if {!$count} {
+    error "no cells under $prefix for the spares of $name"
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set low  [expr {$count / 20}]
+  set high [expr {$count - 1 - $count / 20}]
+  lappend places [list $name [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high] $points]
+}
+
+set place_names [lmap place $places {lindex $place 0}]
+foreach pattern $spare_regions {
+  if {![llength [lsearch -all -glob $place_names $pattern]]} {
+    error "no placement region matches $pattern for the spares"
+  }
+}
+
+# ------------------------------------------------------------------
+# Cluster spots
+# ------------------------------------------------------------------
+# A place is cut into tiles of at most the pitch on each side, and each
+# tile that holds enough of the place's cells gets one cluster, at the
+# median of those cells.
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set spots {}
+foreach place $places {
+  lassign $place name x1 y1 x2 y2 points
+  set columns [expr {max(1, int(ceil(($x2 - $x1) / $spare_pitch)))}]
+  set rows    [expr {max(1, int(ceil(($y2 - $y1) / $spare_pitch)))}]
+  set width   [expr {($x2 - $x1) / $columns}]
+  set height  [expr {($y2 - $y1) / $rows}]
+  set tiles {}
+  foreach point $points {
+    lassign $point x y
+    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
+      continue
+    }
+    set column [expr {min($columns - 1, int(($x - $x1) / $width))}]
+    set row    [expr {min($rows - 1, int(($y - $y1) / $height))}]
+    dict lappend tiles "$row $column" $point
+  }
+  set index 0
+  foreach key [lsort -dictionary [dict keys $tiles]] {
+    set members [dict get $tiles $key]
+    if {[llength $members] < $spare_least_cells} {
+      continue
+    }
+    set x [median [lmap point $members {lindex $point 0}]]
+    set y [median [lmap point $members {lindex $point 1}]]
+    lappend spots [list $name $index $x $y]
+    incr index
+  }
+}
+
+# ------------------------------------------------------------------
+# Spares and their ties
+# ------------------------------------------------------------------
+# Each gate gets a tie-low cell of its own in the row above, on a net named
+# after the gate. The legalizer then takes both to free sites.
+proc row_at {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+proc put_on_row {inst x y} {
+  set row [row_at $x $y]
+  if {$row eq "NULL"} {
+    error "no row at [microns $x] [microns $y] for [$inst getName]"
+  }
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSpacing]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$row_x + (($x - $row_x) / $site) * $site}] $row_y
+  $inst setPlacementStatus PLACED
+}
+
+lassign $tie_low tie_name tie_pin
+set tie_master [$db findMaster $tie_name]
+if {$tie_master eq "NULL"} {
+  error "no tie cell $tie_name"
+}
+set row_height_dbu [dbu $row_height]
+
+set spare_list {}
+foreach spot $spots {
+  lassign $spot place index x y
+  set gates {}
+  foreach {master_name count} $spare_cluster {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      lappend gates $master_name
+    }
+  }
+  set masters [lmap master_name $gates {$db findMaster $master_name}]
+  set span 0
+  foreach master $masters {
+    incr span [$master getWidth]
+  }
+  set cursor [expr {[dbu $x] - $span / 2}]
+  set y_dbu  [dbu $y]
+
+  set kinds {}
+  foreach master_name $gates master $masters {
+    regexp {^sg13g2_(.+)_\d+$} $master_name -> kind
+    dict incr kinds $kind
+    set name "${spare_prefix}${place}_${index}_${kind}_[dict get $kinds $kind]"
+    set gate [odb::dbInst_create $block $master $name]
+    set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
+    set net  [odb::dbNet_create $block ${name}_tie]
+    put_on_row $gate $cursor $y_dbu
+    put_on_row $tie $cursor [expr {$y_dbu + $row_height_dbu}]
+    [$tie findITerm $tie_pin] connect $net
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      }
+    }
+    set_dont_touch [get_cells [list $name ${name}_tie]]
+    set_dont_touch [get_nets ${name}_tie]
+    lappend spare_list [list $name $master_name $place]
+    incr cursor [$master getWidth]
+  }
+}
+puts "Spare gates: [llength $spare_list] in [llength $spots] clusters"
+
+# ------------------------------------------------------------------
+# List
+# ------------------------------------------------------------------
+# Once legal, the spares and their ties are fixed: later legalization
+# moved some of them by a few microns, and the list must hold for the
+# final layout. It gives the lower-left corner of each spare in microns.
+proc fix_spares {file} {
+  global spare_list
+  set block [ord::get_db_block]
+  set handle [open $file w]
+  puts $handle [join {name kind x y place} "\t"]
+  foreach spare $spare_list {
+    lassign $spare name master_name place
+    set inst [$block findInst $name]
+    set tie  [$block findInst ${name}_tie]
+    if {$inst eq "NULL" || $tie eq "NULL"} {
+      close $handle
+      error "spare $name or its tie is gone"
+    }
+    $inst setPlacementStatus FIRM
+    $tie setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts $handle [join [list $name $master_name [format %.3f [microns $x]] [format %.3f [microns $y]] $place] "\t"]
+  }
+  close $handle
+}
