@@ -108,8 +108,10 @@ foreach place $places {
 # ------------------------------------------------------------------
 # Spares and their ties
 # ------------------------------------------------------------------
-# Each gate gets a tie-low cell of its own in the row above, on a net named
-# after the gate. The legalizer then takes both to free sites.
+# Each gate gets a tie-low cell of its own in the row above, with a net
+# named after the gate. The legalizer then takes both to free sites. The
+# net's name differs from the tie's, since the sign-off netlist reader
+# refuses a cell and a net of one name.
 proc row_at {x y} {
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
@@ -163,7 +165,7 @@ foreach spot $spots {
     set name "${spare_prefix}${place}_${index}_${kind}_[dict get $kinds $kind]"
     set gate [odb::dbInst_create $block $master $name]
     set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
-    set net  [odb::dbNet_create $block ${name}_tie]
+    set net  [odb::dbNet_create $block ${name}_tie_net]
     put_on_row $gate $cursor $y_dbu
     put_on_row $tie $cursor [expr {$y_dbu + $row_height_dbu}]
     [$tie findITerm $tie_pin] connect $net
@@ -173,7 +175,7 @@ foreach spot $spots {
       }
     }
     set_dont_touch [get_cells [list $name ${name}_tie]]
-    set_dont_touch [get_nets ${name}_tie]
+    set_dont_touch [get_nets ${name}_tie_net]
     lappend spare_list [list $name $master_name $place]
     incr cursor [$master getWidth]
   }
