@@ -120,3 +120,42 @@ script on the frozen design's routed database, with any RTL or test
 change as a patch that the build applies to a copy, so that ``make``
 still rebuilds the frozen database from the committed files. Each ECO
 has its own sign-off configuration with the same limits.
+
+8. Spare cells
+==============
+
+The block holds 248 spare gates for metal-only changes, in 31 clusters
+over the lanes, the hub, ``host_if`` and ``fe_decim``, as the
+specification's Section 12.5 describes. The placement stage lists them
+in ``build/gnss_acq/spare_cells.tsv``, one row for each gate, with the
+columns given in the following table.
+
+.. list-table:: Spare cell list
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - name
+     - instance, ``spare_<place>_<cluster>_<kind>_<n>`` (for example
+       ``spare_hub_3_nand2_1``)
+   * - kind
+     - cell, such as ``sg13g2_nand2_2``
+   * - x, y
+     - lower-left corner in um, as in the final layout
+   * - place
+     - ``lane_0`` to ``lane_5``, ``hub``, ``host_if`` or ``fe_decim``
+
+The inputs of each spare are held low by a tie cell of its own,
+``<name>_tie``, over the net ``<name>_tie_net``. The output (``Y``, or
+``X`` for the multiplexer and the buffer) is left open. To use a spare,
+a change cuts the gate's inputs from its tie net and joins them and the
+output to the new nets, in metal and vias alone. The tie cell stays in
+place with its output open. The gates of a cluster lie within 35 um
+of each other, so a change that needs several gates takes them from the
+cluster nearest to its logic.
+
+Spares and their ties are fixed and under dont_touch, so an ECO's repair
+leaves the unused ones as they are. The database refuses to disconnect
+a pin of a dont_touch net, so an ECO script lifts the mark from the
+gate, its tie cell and its tie net (``unset_dont_touch``) before it
+rewires them.

@@ -879,6 +879,85 @@ In shift mode ``scan_en`` opens every clock gate and selects the scan
 input of every flop. ``scan_en`` and ``scan_mode`` are buffered at their
 ports and reach their loads through buffer trees that the flow builds.
 
+12.5 Spare cells
+----------------
+
+Spare gates are placed for metal-only changes, in clusters of eight
+cells of drive strength 2, so that one cluster can invert, gate, select
+or buffer a signal. Flip-flops are left out, because the clock tree
+builder stops on a flip-flop that it may not change. A cluster holds the
+cells in the following table.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - In the block
+   * - ``sg13g2_inv_2``
+     - 2
+     - 62
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 62
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 62
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 31
+   * - ``sg13g2_buf_2``
+     - 1
+     - 31
+
+The clusters are placed after the first global placement, in each lane
+region, in the hub region and over the cells of ``host_if`` and
+``fe_decim``. Each place is cut into tiles of at most 320 um on a side,
+and every tile that holds at least 50 of the place's cells takes one
+cluster at the median position of those cells. The tiles of a module
+cover the middle 90% of its cells in each direction.
+
+The pitch sets the count. At 320 um no point of the logic band between
+the SRAM rows lies more than 222 um from a spare, and no point of the
+die more than 377 um, at the south edge below the middle SRAM. That
+gives 248 gates, three for every thousand of the 82,472 routed cells,
+which is the usual allowance for metal-only changes (run ``sp1``,
+commit ``76fcd54``). The clusters are listed by place in the following
+table.
+
+.. list-table:: Spare clusters by place (run ``sp1``)
+   :header-rows: 1
+
+   * - Place
+     - Found by
+     - Clusters
+     - Gates
+   * - ``lane_0`` to ``lane_5``
+     - placement region
+     - 2 each
+     - 16 each
+   * - hub
+     - placement region
+     - 12
+     - 96
+   * - ``host_if``
+     - cells under ``u_host_if.``
+     - 6
+     - 48
+   * - ``fe_decim``
+     - cells under ``u_fe_decim.``
+     - 1
+     - 8
+   * - total
+     -
+     - 31
+     - 248
+
+Each gate has a tie-low cell of its own in the next row, which holds all
+of its inputs low, and its output is left open. Gates and ties are kept
+under dont_touch, so that no repair sizes or removes them, and they are
+fixed once legal placement has put them on free sites.
+
 13. Size and lane count
 =======================
 
