@@ -141,20 +141,24 @@ if {$tie_master eq "NULL"} {
 }
 set row_height_dbu [dbu $row_height]
 
+set gates {}
+foreach {master_name count} $spare_cluster {
+  for {set copy 0} {$copy < $count} {incr copy} {
+    lappend gates $master_name
+  }
+}
+set masters [lmap master_name $gates {$db findMaster $master_name}]
+if {"NULL" in $masters} {
+  error "a spare cell of $spare_cluster is not in the library"
+}
+set span 0
+foreach master $masters {
+  incr span [$master getWidth]
+}
+
 set spare_list {}
 foreach spot $spots {
   lassign $spot place index x y
-  set gates {}
-  foreach {master_name count} $spare_cluster {
-    for {set copy 0} {$copy < $count} {incr copy} {
-      lappend gates $master_name
-    }
-  }
-  set masters [lmap master_name $gates {$db findMaster $master_name}]
-  set span 0
-  foreach master $masters {
-    incr span [$master getWidth]
-  }
   set cursor [expr {[dbu $x] - $span / 2}]
   set y_dbu  [dbu $y]
 
@@ -186,8 +190,7 @@ puts "Spare gates: [llength $spare_list] in [llength $spots] clusters"
 # List
 # ------------------------------------------------------------------
 # Once legal, the spares and their ties are fixed: later legalization
-# moved some of them by a few microns, and the list must hold for the
-# final layout. It gives the lower-left corner of each spare in microns.
+# moved some of them, and the list must hold for the final layout. It gives the lower-left corner of each spare in microns.
 proc fix_spares {file} {
   global spare_list
   set block [ord::get_db_block]
