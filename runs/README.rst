@@ -44,5 +44,12 @@ counted without fill, and ``n/a`` marks a figure that was not kept.
 The runs ``sc1`` to ``sc9`` are read the same way. They are the builds
 of their record, which went on to the sign-off command's electrical, slack
 and clock checks; their sign-off figures are in that record.
+
+The run ``sp1`` is read the same way and has no record of its own. It
+adds the spare cells to the layout of ``sc9``, and went on to the
+sign-off command's structure, equivalence, slack, electrical and LVS
+checks, all of which passed (setup +0.227 ns at the slow corner, hold
++0.115 ns at the fast one).
+
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.
