@@ -17,17 +17,20 @@ set func_sdc        constraints/func.sdc
 set shift_sdc       constraints/shift.sdc
 
 # Views of the kit as the flow platform packages them, the same files that
-# sign-off reads
+# sign-off reads. The SRAM timing views are the kit's own: the platform's
+# copies give the read-data load limit of 64 fF in farads (6.4e-14) in a
+# library of pF units, where it reads as zero.
 set platform_dir    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sram_master     RM_IHPSG13_1P_256x64_c2_bm_bist
 
 set tech_lef        $platform_dir/lef/sg13g2_tech.lef
 set cell_lef        $platform_dir/lef/sg13g2_stdcell.lef
 set sram_lef        $platform_dir/lef/$sram_master.lef
 set slow_libs       [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                          $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+                          $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs       [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                          $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+                          $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
 set rc_file         $platform_dir/setRC.tcl
 
 set site            CoreSite
@@ -204,8 +207,10 @@ set cts_setup_margin        0.25
 set cts_hold_margin         0.10
 set cts_hold_buffer_percent 30
 
-# Slew kept in hand by every repair after the tree, in percent of the limit:
-# sign-off's extraction gives some nets half as much slew again
+# Slew kept in hand by every repair after the tree, in percent of the limit.
+# On extracted wires the residual to sign-off is 3% of the limit, but the
+# same margin steers the repairs on global-route estimates, where sign-off
+# read up to twice the estimated slew.
 set repair_slew_margin      35
 # Longest unbuffered wire: at 500 um repair cut 5,100 wires and lost 1 ns
 # of setup, and at 900 um 0.4 ns.
@@ -237,19 +242,25 @@ set droute_end_iter      64
 set droute_time_limit    5400
 set rcx_rules            $platform_dir/rcx_patterns.rules
 
-# Repair on extracted wires keeps margins against sign-off's own
-# extraction: its slow corner puts 12% more capacitance on every wire, so
-# setup read 0.35 to 0.55 ns less there on the long dump paths, and hold
-# at the fast corner up to 0.13 ns less
-set routed_setup_margin  0.5
-set routed_hold_margin   0.15
+# Wire capacitance of each corner over the one model of the rules, as
+# sign-off scales its SPEF
+set rc_corner_scale      {slow 1.12 fast 0.88}
+
+# Margins of the repair on extracted wires, which times with the slow
+# corner's capacitance. Over the 100 worst endpoints of each scene the flow
+# read setup at most 0.013 ns and hold at most 0.010 ns better than
+# sign-off, so 0.05 ns covers both with room for the spread.
+set routed_setup_margin  0.05
+set routed_hold_margin   0.05
 set routed_clock_slew    0.45
 
-# Slew limit of the repairs on routes, below the SDC's 0.6 ns: sign-off's
-# slow corner puts 12% more capacitance on every wire than the flow's
-# extraction, and a buffer of 8 drove 950 um at 0.59 ns here and 0.68 ns
-# there.
+# Slew limit of the repairs on global routes, below the SDC's 0.6 ns: their
+# estimates carry no corner and read up to 0.29 ns less slew than sign-off.
 set routed_max_slew      0.52
+
+# Slew limit on extracted wires: with the corner parasitics the flow read
+# at most 0.015 ns less slew than sign-off, and the limit keeps twice that.
+set extracted_max_slew   0.57
 set long_wire_buffer     sg13g2_buf_4
 
 # ------------------------------------------------------------------

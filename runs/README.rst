@@ -53,3 +53,7 @@ checks, all of which passed (setup +0.227 ns at the slow corner, hold
 
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.
+
+From ``rc1`` on, the flow's slacks after the detailed route are read on
+the parasitics of each corner (specification, Section 12.5); the earlier
+runs read one extraction at every corner.
