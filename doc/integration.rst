@@ -590,7 +590,7 @@ has its own sign-off configuration with the same limits.
 8. Spare cells
 ==============
 
-The block holds 248 spare gates for metal-only changes, in 31 clusters
+The block holds 256 spare gates for metal-only changes, in 32 clusters
 over the lanes, the hub, ``host_if`` and ``fe_decim``, as the
 specification's Section 12.6 describes. The placement stage lists them
 in ``build/gnss_acq/spare_cells.tsv``, one row for each gate, with the

@@ -976,19 +976,19 @@ cells in the following table.
      - In the block
    * - ``sg13g2_inv_2``
      - 2
-     - 62
+     - 64
    * - ``sg13g2_nand2_2``
      - 2
-     - 62
+     - 64
    * - ``sg13g2_nor2_2``
      - 2
-     - 62
+     - 64
    * - ``sg13g2_mux2_2``
      - 1
-     - 31
+     - 32
    * - ``sg13g2_buf_2``
      - 1
-     - 31
+     - 32
 
 The clusters are placed after the first global placement, in each lane
 region, in the hub region and over the cells of ``host_if`` and
@@ -998,14 +998,14 @@ cluster at the median position of those cells. The tiles of a module
 cover the middle 90% of its cells in each direction.
 
 The pitch sets the count. At 320 um no point of the logic band between
-the SRAM rows lies more than 222 um from a spare, and no point of the
-die more than 377 um, at the south edge below the middle SRAM. That
-gives 248 gates, three for every thousand of the 82,472 routed cells,
-which is the usual allowance for metal-only changes (run ``sp1``,
-commit ``76fcd54``). The clusters are listed by place in the following
+the SRAM rows lies more than 219 um from a spare, and no point of the
+die more than 369 um, at the south edge below the middle SRAM. That
+gives 256 gates, three for every thousand of the 79,190 routed cells,
+which is the usual allowance for metal-only changes (run ``sp2``,
+commit ``04c23d4``). The clusters are listed by place in the following
 table.
 
-.. list-table:: Spare clusters by place (run ``sp1``)
+.. list-table:: Spare clusters by place (run ``sp2``)
    :header-rows: 1
 
    * - Place
@@ -1022,16 +1022,16 @@ table.
      - 96
    * - ``host_if``
      - cells under ``u_host_if.``
-     - 6
-     - 48
+     - 7
+     - 56
    * - ``fe_decim``
      - cells under ``u_fe_decim.``
      - 1
      - 8
    * - total
      -
-     - 31
-     - 248
+     - 32
+     - 256
 
 Each gate has a tie-low cell of its own in the next row, which holds all
 of its inputs low, and its output is left open. Gates and ties are kept

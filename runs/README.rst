@@ -45,11 +45,12 @@ The runs ``sc1`` to ``sc9`` are read the same way. They are the builds
 of their record, which went on to the sign-off command's electrical, slack
 and clock checks; their sign-off figures are in that record.
 
-The run ``sp1`` is read the same way and has no record of its own. It
-adds the spare cells to the layout of ``sc9``, and went on to the
-sign-off command's structure, equivalence, slack, electrical and LVS
-checks, all of which passed (setup +0.227 ns at the slow corner, hold
-+0.115 ns at the fast one).
+The runs ``sp1`` and ``sp2`` are read the same way and have no record of
+their own. Both add the spare cells: ``sp1`` to the flow of ``sc9``, and
+``sp2`` to the flow with the parasitics of each corner of ``rc1``. The
+sign-off command's structure, equivalence, slack, electrical, placement,
+routing, antenna, grid and LVS checks passed on both. Setup slack at the slow corner was +0.227 ns and +0.340 ns,
+and hold slack at the fast corner +0.115 ns and +0.078 ns.
 
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.

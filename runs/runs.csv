@@ -24,3 +24,4 @@ sc8,gds,0.608,0.000,0.150,n/a,0,n/a,n/a
 sc9,gds,0.569,0.000,0.146,2028,0,2091293,72089
 rc1,gds,0.121,0.000,0.073,2028,0,2053528,72089
 sp1,gds,0.562,0.000,0.148,1858,0,2094568,72840
+sp2,gds,0.322,0.000,0.080,1363,0,2056346,71894
