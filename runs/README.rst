@@ -49,8 +49,9 @@ The runs ``sp1`` and ``sp2`` are read the same way and have no record of
 their own. Both add the spare cells: ``sp1`` to the flow of ``sc9``, and
 ``sp2`` to the flow with the parasitics of each corner of ``rc1``. The
 sign-off command's structure, equivalence, slack, electrical, placement,
-routing, antenna, grid and LVS checks passed on both. Setup slack at the slow corner was +0.227 ns and +0.340 ns,
-and hold slack at the fast corner +0.115 ns and +0.078 ns.
+routing, antenna, grid and LVS checks passed on both. Setup slack at
+the slow corner was +0.227 ns and +0.340 ns, and hold slack at the fast
+corner +0.115 ns and +0.078 ns.
 
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.
