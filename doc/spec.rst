@@ -1009,12 +1009,12 @@ cover the middle 90% of its cells in each direction.
 The pitch sets the count. At 320 um no point of the logic band between
 the SRAM rows lies more than 219 um from a spare, and no point of the
 die more than 369 um, at the south edge below the middle SRAM. That
-gives 256 gates, three for every thousand of the 79,190 routed cells,
-which is the usual allowance for metal-only changes (run ``sp2``,
-commit ``04c23d4``). The clusters are listed by place in the following
+gives 256 gates, three for every thousand of the 80,407 routed cells,
+which is the usual allowance for metal-only changes (run ``sp3``,
+commit ``7f00ce5``). The clusters are listed by place in the following
 table.
 
-.. list-table:: Spare clusters by place (run ``sp2``)
+.. list-table:: Spare clusters by place (run ``sp3``)
    :header-rows: 1
 
    * - Place

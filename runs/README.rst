@@ -45,13 +45,14 @@ The runs ``sc1`` to ``sc9`` are read the same way. They are the builds
 of their record, which went on to the sign-off command's electrical, slack
 and clock checks; their sign-off figures are in that record.
 
-The runs ``sp1`` and ``sp2`` are read the same way and have no record of
-their own. Both add the spare cells: ``sp1`` to the flow of ``sc9``, and
-``sp2`` to the flow with the parasitics of each corner of ``rc1``. The
-sign-off command's structure, equivalence, slack, electrical, placement,
-routing, antenna, grid and LVS checks passed on both. Setup slack at
-the slow corner was +0.227 ns and +0.340 ns, and hold slack at the fast
-corner +0.115 ns and +0.078 ns.
+The runs ``sp1`` to ``sp3`` are read the same way and have no record of
+their own. Each adds the spare cells to the flow of its day: ``sp1`` to
+that of ``sc9``, ``sp2`` to the flow with the parasitics of each corner
+of ``rc1``, and ``sp3`` to that flow with the designed clock structure.
+The sign-off command's structure, equivalence, slack, electrical,
+placement, routing, antenna, grid and LVS checks passed on all three.
+Setup slack at the slow corner was +0.227, +0.340 and +0.364 ns, and
+hold slack at the fast corner +0.115, +0.078 and +0.062 ns.
 
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.

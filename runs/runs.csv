@@ -28,3 +28,4 @@ ck3,gds,0.526,0.000,0.150,3126,0,2165718,72089
 rc1,gds,0.121,0.000,0.073,2028,0,2053528,72089
 sp1,gds,0.562,0.000,0.148,1858,0,2094568,72840
 sp2,gds,0.322,0.000,0.080,1363,0,2056346,71894
+sp3,gds,0.278,0.000,0.072,3804,0,2106266,71894
