@@ -968,6 +968,85 @@ sign-off's slack, electrical and clock checks with setup slack +0.142 ns
 at the slow corner, hold slack +0.070 ns at the fast corner and a worst
 slew of 0.561 ns.
 
+12.6 Spare cells
+----------------
+
+Spare gates are placed for metal-only changes, in clusters of eight
+cells of drive strength 2, so that one cluster can invert, gate, select
+or buffer a signal. Flip-flops are left out, because the clock tree
+builder stops on a flip-flop that it may not change. A cluster holds the
+cells in the following table.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - In the block
+   * - ``sg13g2_inv_2``
+     - 2
+     - 64
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 64
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 64
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 32
+   * - ``sg13g2_buf_2``
+     - 1
+     - 32
+
+The clusters are placed after the first global placement, in each lane
+region, in the hub region and over the cells of ``host_if`` and
+``fe_decim``. Each place is cut into tiles of at most 320 um on a side,
+and every tile that holds at least 50 of the place's cells takes one
+cluster at the median position of those cells. The tiles of a module
+cover the middle 90% of its cells in each direction.
+
+The pitch sets the count. At 320 um no point of the logic band between
+the SRAM rows lies more than 219 um from a spare, and no point of the
+die more than 369 um, at the south edge below the middle SRAM. That
+gives 256 gates, three for every thousand of the 80,407 routed cells,
+which is the usual allowance for metal-only changes (run ``sp3``,
+commit ``7f00ce5``). The clusters are listed by place in the following
+table.
+
+.. list-table:: Spare clusters by place (run ``sp3``)
+   :header-rows: 1
+
+   * - Place
+     - Found by
+     - Clusters
+     - Gates
+   * - ``lane_0`` to ``lane_5``
+     - placement region
+     - 2 each
+     - 16 each
+   * - hub
+     - placement region
+     - 12
+     - 96
+   * - ``host_if``
+     - cells under ``u_host_if.``
+     - 7
+     - 56
+   * - ``fe_decim``
+     - cells under ``u_fe_decim.``
+     - 1
+     - 8
+   * - total
+     -
+     - 32
+     - 256
+
+Each gate has a tie-low cell of its own in the next row, which holds all
+of its inputs low, and its output is left open. Gates and ties are kept
+under dont_touch, so that no repair sizes or removes them, and they are
+fixed once legal placement has put them on free sites.
+
 13. Size and lane count
 =======================
 
