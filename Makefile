@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed path-classes route-estimate clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -138,6 +138,22 @@ loop-slack-routed: $(B)/final.odb
 	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack_routed.log 2>&1 || { tail -20 $(LOGS)/loop_slack_routed.log; exit 1; }
 	@head -6 $(B)/update_loop_routed.rpt
+
+# Classes of the worst sign-off endpoints, on the parasitics that sign-off
+# extracted, one mode and corner in each session
+path-classes: $(B)/final.odb
+	@mkdir -p $(B)/path_classes
+	@rm -f $(B)/path_classes.rpt $(B)/path_classes/*
+	@for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  LAYOUT=$(B)/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef CORNER=$$corner MODE=$$mode \
+	    REPORT=$(B)/path_classes/$${mode}_$$corner.rpt $(PNR_RUN) scripts/path_classes.tcl \
+	    > $(LOGS)/path_classes_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/path_classes_$${mode}_$$corner.log; echo "path-classes: $$mode $$corner failed"; exit 1; }; \
+	done; done
+	@cat $(B)/path_classes/func_slow.rpt $(B)/path_classes/func_fast.rpt \
+	  $(B)/path_classes/shift_slow.rpt $(B)/path_classes/shift_fast.rpt > $(B)/path_classes.rpt
+	@grep -h "worst endpoints" $(B)/path_classes/*.rpt
 
 # Trial global route and slacks at both corners
 route-estimate: $(B)/placed.odb
