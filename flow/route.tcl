@@ -30,6 +30,28 @@ proc congestion {file} {
   return [list $edges $excess]
 }
 
+# Router's own overflow, per layer and in total, from the last final
+# congestion report in a global route's messages
+proc router_overflow {text} {
+  set layers {}
+  set table 0
+  foreach line [split $text "\n"] {
+    if {[string match "*Final congestion report*" $line]} {
+      set layers {}
+      set table 1
+    } elseif {$table && [regexp {^(\S+)\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> layer total]} {
+      dict set layers $layer $total
+      if {$layer eq "Total"} {
+        set table 0
+      }
+    }
+  }
+  if {![dict exists $layers Total]} {
+    error "the global route printed no final congestion report"
+  }
+  return $layers
+}
+
 set report [open $build_dir/route_timing.rpt w]
 
 # ------------------------------------------------------------------
@@ -45,14 +67,17 @@ file delete $congestion_file
 # Overflow
 # The layer adjustments hold back capacity from the router's count; a
 # route is refused only where the wires want more than the free tracks.
-set overflow [catch {global_route -congestion_report_file $congestion_file} message]
+set overflow [catch {tee -variable groute_text [list global_route -verbose -congestion_report_file $congestion_file]} message]
 if {$overflow} {
   puts "Global route refused: $message"
-  global_route -allow_congestion -congestion_report_file $congestion_file
+  tee -variable groute_text [list global_route -verbose -allow_congestion -congestion_report_file $congestion_file]
 }
 lassign [congestion $congestion_file] edges excess
-puts $report [format "%-16s congested gcells %d, tracks over adjusted capacity %d, overflow %s" \
-  "global route" $edges $excess [expr {$overflow ? "yes" : "none"}]]
+set router [router_overflow $groute_text]
+set by_layer [join [lmap {layer total} $router {expr {$layer eq "Total" || $total == 0 ? [continue] : "$layer $total"}}] ", "]
+puts $report [format "%-16s congested gcells %d, tracks over adjusted capacity %d, overflow %s, router overflow %d (%s)" \
+  "global route" $edges $excess [expr {$overflow ? "yes" : "none"}] [dict get $router Total] \
+  [expr {$by_layer eq "" ? "no layer" : $by_layer}]]
 
 estimate_parasitics -global_routing
 scene_slacks $report "global route"
