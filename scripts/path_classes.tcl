@@ -144,6 +144,7 @@ proc path_figures {check} {
 
   set logic 0
   set repeaters 0
+  set branching 0
   set logic_delay 0.0
   set repeater_delay 0.0
   set wire 0.0
@@ -158,6 +159,9 @@ proc path_figures {check} {
         if {[is_repeater [point_value $point cell]]} {
           incr repeaters
           set repeater_delay [expr {$repeater_delay + $delay}]
+          if {[point_value $point fanout] > 1} {
+            incr branching
+          }
         } elseif {![is_macro [point_value $point cell]]} {
           incr logic
           set logic_delay [expr {$logic_delay + $delay}]
@@ -180,18 +184,19 @@ proc path_figures {check} {
     skew [expr {1e9 * ($capture_latency - $launch_latency)}] \
     start_out [expr {1e9 * $start_out}] \
     logic $logic logic_delay [expr {1e9 * $logic_delay}] \
-    repeaters $repeaters repeater_delay [expr {1e9 * $repeater_delay}] \
+    repeaters $repeaters branching $branching repeater_delay [expr {1e9 * $repeater_delay}] \
     wire $wire reach $reach slew [expr {1e9 * $slew}]]
 }
 
 # Cause of a path, by the first rule that holds
-# A long buffered wire carries a repeater every few hundred microns, while
-# a buffer tree puts many repeaters on a short reach, so the distance per
-# repeater tells the two apart.
+# Repeaters of which a third or more drive other loads too are a buffer
+# tree strung along the path; repeaters that only carry a long wire count
+# under the wire.
 proc path_cause {figures side} {
   dict with figures {}
+  set chain [expr {$repeaters >= 12 && 3 * $branching >= $repeaters}]
   if {$side eq "max"} {
-    if {$repeaters >= 12 && $reach / $repeaters < 100.0} {
+    if {$chain} {
       return "buffer chain"
     }
     if {$start_out > 0.0 && $start_out >= 0.5 * $data_delay} {
@@ -211,7 +216,7 @@ proc path_cause {figures side} {
   if {$skew >= 0.2} {
     return "skew"
   }
-  if {$repeaters >= 12 && $reach / $repeaters < 100.0} {
+  if {$chain} {
     return "buffer chain"
   }
   return "short path"
@@ -231,7 +236,7 @@ set failed 0
 foreach {side check_name} {max setup min hold} {
   set json_file [file rootname $::env(REPORT)]_$check_name.json
   report_checks -path_delay $side -group_path_count $endpoint_count -endpoint_path_count 1 \
-    -sort_by_slack -format json -fields {slew capacitance} > $json_file
+    -sort_by_slack -format json -fields {slew capacitance fanout} > $json_file
   set handle [open $json_file r]
   set text [read $handle]
   close $handle
