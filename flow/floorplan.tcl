@@ -337,12 +337,67 @@ proc row_edge {y direction} {
   return [expr {$core_y1 + $rows * $row_height}]
 }
 
+# Logic in front of registers, back to the nearest registers, within a
+# prefix; clock, reset and scan pins are not followed
+proc cells_in_front {registers prefix} {
+  set found {}
+  set nets {}
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK RESET_B SET_B}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      if {[dict exists $found $inst] || [is_register $inst] || [[$inst getMaster] isBlock]
+          || ![string equal -length [string length $prefix] $prefix $name]} {
+        continue
+      }
+      dict set found $inst 1
+      lappend nets {*}[pin_nets $inst in]
+    }
+  }
+  return [dict keys $found]
+}
+
+# Cones of the strips that take them; a cell in front of both SRAMs stays
+# free
+set cones {}
+set cone_count {}
+foreach name $strip_cone_srams {
+  set registers {}
+  foreach cell [sram_pin_cells [$block findInst $name]] {
+    if {[is_register $cell]} {
+      lappend registers $cell
+    }
+  }
+  set cone [cells_in_front $registers $strip_cone_prefix]
+  dict set cones $name $cone
+  foreach cell $cone {
+    dict incr cone_count $cell
+  }
+}
+
 # Each strip spans its SRAM and reaches into the band from the halo's edge
 set region_y1 $band_y1
 set region_y2 $band_y2
 foreach name [concat $north_row $south_row] {
   set sram  [$block findInst $name]
   set cells [sram_pin_cells $sram]
+  if {[dict exists $cones $name]} {
+    set own [lmap cell [dict get $cones $name] {expr {[dict get $cone_count $cell] == 1 ? $cell : [continue]}}]
+    puts "Cells in front of the registers of $name: [llength $own]"
+    set cells [lsort -unique [concat $cells $own]]
+  }
   set box   [$sram getBBox]
   set x1    [microns [$box xMin]]
   set x2    [microns [$box xMax]]
@@ -366,14 +421,14 @@ if {[llength $unregistered]} {
 # A region is as wide as its cells need at the region density, centred on
 # a column of the band inside the strips. Regions are closed to other
 # cells, so the rest of each column stays free for them.
-proc region_width {insts} {
-  global region_y1 region_y2 region_density
-  return [expr {[group_area $insts] / $region_density / ($region_y2 - $region_y1)}]
+proc region_width {insts density} {
+  global region_y1 region_y2
+  return [expr {[group_area $insts] / $density / ($region_y2 - $region_y1)}]
 }
 
-proc make_region {name centre limit insts} {
+proc make_region {name centre limit insts density} {
   global region_y1 region_y2
-  set width [region_width $insts]
+  set width [region_width $insts $density]
   if {$width > $limit} {
     error "region $name needs [format %.1f $width] um of a [format %.1f $limit] um column"
   }
@@ -383,12 +438,17 @@ proc make_region {name centre limit insts} {
 }
 
 # Hub at the centre, in a column as wide as it needs and the lane gap
+# Cells that a strip holds stay there, and SRAMs have their rows
 set hub_members {}
 foreach prefix $hub_prefixes {
-  lappend hub_members {*}[instances_under $prefix]
+  foreach inst [instances_under $prefix] {
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend hub_members $inst
+    }
+  }
 }
-set hub_column [expr {[region_width $hub_members] + 2.0 * $lane_gap}]
-make_region hub $centre $hub_column $hub_members
+set hub_column [expr {[region_width $hub_members $region_density] + 2.0 * $lane_gap}]
+make_region hub $centre $hub_column $hub_members $region_density
 
 # Lanes, counted in the netlist
 set lane_count 0
@@ -408,7 +468,7 @@ for {set k 0} {$k < $lane_count} {incr k} {
   } else {
     set middle [expr {$centre + $hub_column / 2.0 + ($k - $half + 0.5) * $column}]
   }
-  make_region lane_$k $middle [expr {$column - $lane_gap}] [instances_under [format $lane_prefix $k]]
+  make_region lane_$k $middle [expr {$column - $lane_gap}] [instances_under [format $lane_prefix $k]] $region_density
 }
 close $region_report
 

@@ -37,6 +37,39 @@ if {[llength $placer_buffers]} {
   remove_buffers {*}$placer_buffers
 }
 
+# Reset synchronizers in the middle of their loads
+foreach prefix $centred_resets {
+  set cells [instances_under $prefix]
+  set x1 1e12
+  set y1 1e12
+  set x2 -1e12
+  set y2 -1e12
+  foreach inst $cells {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] in $cells} {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set x1 [expr {min($x1, [$box xMin])}]
+        set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+      }
+    }
+  }
+  if {$x2 < $x1} {
+    error "no loads of the synchronizer $prefix"
+  }
+  foreach inst $cells {
+    $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+  }
+  puts [format "Synchronizer %s moved to %.1f %.1f um" $prefix [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]]
+}
+
 # Constants behind the placer's inverters
 # The placer also leaves inverter chains on nets that synthesis ties to a
 # constant, such as the fixed address bits of a register-file write port.
