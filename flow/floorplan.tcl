@@ -447,8 +447,8 @@ foreach prefix $hub_prefixes {
     }
   }
 }
-set hub_column [expr {[region_width $hub_members $region_density] + 2.0 * $lane_gap}]
-make_region hub $centre $hub_column $hub_members $region_density
+set hub_column [expr {[region_width $hub_members $hub_density] + 2.0 * $lane_gap}]
+make_region hub $centre $hub_column $hub_members $hub_density
 
 # Lanes, counted in the netlist
 set lane_count 0

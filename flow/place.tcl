@@ -12,6 +12,23 @@ load_libraries slow
 load_constraints $func_sdc
 limit_routing_layers
 
+# Padding of the read multiplexers
+set padded {}
+foreach inst [instances_under $padded_prefix] {
+  set master [[$inst getMaster] getName]
+  foreach pattern $padded_masters {
+    if {[string match $pattern $master]} {
+      lappend padded [$inst getName]
+      break
+    }
+  }
+}
+if {![llength $padded]} {
+  error "no cells of $padded_masters under $padded_prefix to pad"
+}
+set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
+puts "Cells padded by $padding_sites sites each side: [llength $padded]"
+
 # Global placement
 set options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven} {

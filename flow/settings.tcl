@@ -132,6 +132,11 @@ set lane_prefix         {gen_lane[%d].}
 set lane_gap            20.0
 set region_density      0.60
 
+# The hub is planned at a lower density than the lanes: at 0.60, repair
+# buffers filled it to 0.65, past the placer's target, and left no room to
+# spread the register file, over which the global route overflowed.
+set hub_density         0.48
+
 # Hub at the centre, between the middle SRAMs, with the reset synchronizer
 # of each of its units and the first stage of the broadcast. The broadcast's
 # half stages are left out, so that their stages can spread along the lanes.
@@ -196,6 +201,13 @@ set setup_margin       0.05
 # loads, so that the tree that repair builds reaches both ends alike; the
 # placer, which weighs a net by its pin count, left them at one end.
 set centred_resets     {u_reset_sync_sample_ring. u_reset_sync_dump_path.}
+
+# Read multiplexers of the register file get room on each side: its four
+# read ports put four and-or gates on every entry bit, and their wires
+# overflowed Metal3 and Metal5 across the file.
+set padded_prefix      u_nco_rf.
+set padded_masters     {sg13g2_a22oi_* sg13g2_a221oi_* sg13g2_nand4_*}
+set padding_sites      6
 
 # ------------------------------------------------------------------
 # Clock trees
