@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed path-classes route-estimate clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed path-classes congestion-map route-estimate clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -138,6 +138,11 @@ loop-slack-routed: $(B)/final.odb
 	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack_routed.log 2>&1 || { tail -20 $(LOGS)/loop_slack_routed.log; exit 1; }
 	@head -6 $(B)/update_loop_routed.rpt
+
+# Gcells over capacity in the first global route, drawn over the regions
+CONGESTION_MAP ?= doc/images/congestion.png
+congestion-map: $(B)/routed.odb
+	python3 scripts/congestion_map.py $(B)/groute_congestion_first.rpt $(B)/regions.rpt $(B)/outline.rpt $(CONGESTION_MAP)
 
 # Classes of the worst sign-off endpoints, on the parasitics that sign-off
 # extracted, one mode and corner in each session

@@ -74,6 +74,14 @@ if {$overflow} {
 }
 lassign [congestion $congestion_file] edges excess
 set router [router_overflow $groute_text]
+
+# The repairs' incremental routes write the congestion file again, so the
+# first route's is kept for the congestion map
+set first_congestion $build_dir/groute_congestion_first.rpt
+file delete $first_congestion
+if {[file exists $congestion_file]} {
+  file copy $congestion_file $first_congestion
+}
 set by_layer [join [lmap {layer total} $router {expr {$layer eq "Total" || $total == 0 ? [continue] : "$layer $total"}}] ", "]
 puts $report [format "%-16s congested gcells %d, tracks over adjusted capacity %d, overflow %s, router overflow %d (%s)" \
   "global route" $edges $excess [expr {$overflow ? "yes" : "none"}] [dict get $router Total] \
