@@ -94,7 +94,7 @@ proc pin_group {pin} {
   set pin [string map {\\ {}} $pin]
   if {![regexp {^(.*)/([^/]+)$} $pin -> instance port]} {
     regsub {(\[\d+\])+$} $pin {} bus
-    return "port $bus"
+    return $bus
   }
   regsub {\$_.*$} $instance {} register
   if {$register ne $instance} {
