@@ -207,7 +207,7 @@ set centred_resets     {u_reset_sync_sample_ring. u_reset_sync_dump_path.}
 # overflowed Metal3 and Metal5 across the file.
 set padded_prefix      u_nco_rf.
 set padded_masters     {sg13g2_a22oi_* sg13g2_a221oi_* sg13g2_nand4_*}
-set padding_sites      6
+set padding_sites      12
 
 # ------------------------------------------------------------------
 # Clock trees
