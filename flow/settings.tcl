@@ -204,10 +204,11 @@ set centred_resets     {u_reset_sync_sample_ring. u_reset_sync_dump_path.}
 
 # Read multiplexers of the register file get room on each side: its four
 # read ports put four and-or gates on every entry bit, and their wires
-# overflowed Metal3 and Metal5 across the file.
+# overflowed Metal3 and Metal5 across the file. At 12 sites the global
+# repair strung the sample ring's reset through 60 buffers round the file.
 set padded_prefix      u_nco_rf.
 set padded_masters     {sg13g2_a22oi_* sg13g2_a221oi_* sg13g2_nand4_*}
-set padding_sites      12
+set padding_sites      8
 
 # ------------------------------------------------------------------
 # Clock trees
