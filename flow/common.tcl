@@ -123,7 +123,7 @@ proc cell_names {} {
 # counts as part of its strip. Cells of the netlist (those in kept) keep
 # the groups that the floorplan gave them.
 proc join_regions {kept} {
-  global north_row south_row strip_prefix sram_halo_y
+  global north_row south_row strip_prefix sram_halo_y tie_low tie_high
   set block [ord::get_db_block]
   set areas {}
   foreach region [$block getRegions] {
@@ -160,6 +160,20 @@ proc join_regions {kept} {
       if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
         set target $group
         break
+      }
+    }
+    # A tie cell takes its load's name, so it takes its load's group too:
+    # beside a free reset synchronizer at a region's edge it had joined the
+    # region.
+    foreach tie [list $tie_low $tie_high] {
+      lassign $tie master pin
+      if {[[$inst getMaster] getName] eq $master && [set net [[$inst findITerm $pin] getNet]] ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            set target [[$iterm getInst] getGroup]
+            break
+          }
+        }
       }
     }
     set current [$inst getGroup]

@@ -369,7 +369,7 @@ proc cells_in_front {registers prefix} {
   return [dict keys $found]
 }
 
-# Cones of the strips that take them; a cell in front of both SRAMs stays
+# Cones of the SRAMs that take them; a cell in front of both SRAMs stays
 # free
 set cones {}
 set cone_count {}
@@ -387,32 +387,39 @@ foreach name $strip_cone_srams {
   }
 }
 
-# Each strip spans its SRAM and reaches into the band from the halo's edge
+# Each strip spans its SRAM and reaches into the band from the halo's edge.
+# The logic in front of a strip's registers lies in a region of the same
+# width beyond it, so that the strip keeps to its depth.
 set region_y1 $band_y1
 set region_y2 $band_y2
 foreach name [concat $north_row $south_row] {
   set sram  [$block findInst $name]
-  set cells [sram_pin_cells $sram]
-  if {[dict exists $cones $name]} {
-    set own [lmap cell [dict get $cones $name] {expr {[dict get $cone_count $cell] == 1 ? $cell : [continue]}}]
-    puts "Cells in front of the registers of $name: [llength $own]"
-    set cells [lsort -unique [concat $cells $own]]
-  }
   set box   [$sram getBBox]
   set x1    [microns [$box xMin]]
   set x2    [microns [$box xMax]]
-  set depth [expr {[group_area $cells] / $strip_density / ($x2 - $x1)}]
   regexp {([^.]+)\.u_macro$} $name -> wrapper
-  if {$name in $north_row} {
-    set y2 $band_y2
-    set y1 [row_edge [expr {$y2 - $depth}] down]
-    set region_y2 [expr {min($region_y2, $y1)}]
-  } else {
-    set y1 $band_y1
-    set y2 [row_edge [expr {$y1 + $depth}] up]
-    set region_y1 [expr {max($region_y1, $y2)}]
+  set parts [list $strip_prefix$wrapper [sram_pin_cells $sram]]
+  if {[dict exists $cones $name]} {
+    set own [lmap cell [dict get $cones $name] {expr {[dict get $cone_count $cell] == 1 ? $cell : [continue]}}]
+    puts "Cells in front of the registers of $name: [llength $own]"
+    lappend parts $front_prefix$wrapper $own
   }
-  add_region $strip_prefix$wrapper $x1 $y1 $x2 $y2 $cells
+  set edge [expr {$name in $north_row ? $band_y2 : $band_y1}]
+  foreach {region cells} $parts {
+    set depth [expr {[group_area $cells] / $strip_density / ($x2 - $x1)}]
+    if {$name in $north_row} {
+      set y2 $edge
+      set y1 [row_edge [expr {$y2 - $depth}] down]
+      set edge $y1
+      set region_y2 [expr {min($region_y2, $y1)}]
+    } else {
+      set y1 $edge
+      set y2 [row_edge [expr {$y1 + $depth}] up]
+      set edge $y2
+      set region_y1 [expr {max($region_y1, $y2)}]
+    }
+    add_region $region $x1 $y1 $x2 $y2 $cells
+  }
 }
 if {[llength $unregistered]} {
   puts $region_report "SRAM pins without a register: [lsort -unique $unregistered]"

@@ -54,6 +54,52 @@ if {[llength $placer_buffers]} {
   remove_buffers {*}$placer_buffers
 }
 
+# Nearest place to a point outside the regions of other groups, looked
+# for across each region edge and then across the next one
+proc free_place {x y group} {
+  set boxes {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[lindex [$region getGroups] 0] eq $group} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set step [dbu 1.0]
+  set places [list [list $x $y]]
+  for {set round 0} {$round < 3} {incr round} {
+    set best {}
+    set next {}
+    foreach place $places {
+      lassign $place px py
+      set inside {}
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$px >= $x1 && $px < $x2 && $py >= $y1 && $py < $y2} {
+          set inside $box
+          break
+        }
+      }
+      if {$inside eq ""} {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+          set best [list $px $py $distance]
+        }
+        continue
+      }
+      lassign $inside x1 y1 x2 y2
+      lappend next [list [expr {$x1 - $step}] $py] [list [expr {$x2 + $step}] $py] \
+        [list $px [expr {$y1 - $step}]] [list $px [expr {$y2 + $step}]]
+    }
+    if {$best ne ""} {
+      return [lrange $best 0 1]
+    }
+    set places $next
+  }
+  error "no place outside the regions near [microns $x] [microns $y] um"
+}
+
 # Reset synchronizers in the middle of their loads
 foreach prefix $centred_resets {
   set cells [instances_under $prefix]
@@ -81,10 +127,11 @@ foreach prefix $centred_resets {
   if {$x2 < $x1} {
     error "no loads of the synchronizer $prefix"
   }
+  lassign [free_place [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [[lindex $cells 0] getGroup]] x y
   foreach inst $cells {
-    $inst setLocation [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+    $inst setLocation $x $y
   }
-  puts [format "Synchronizer %s moved to %.1f %.1f um" $prefix [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]]
+  puts [format "Synchronizer %s moved to %.1f %.1f um" $prefix [microns $x] [microns $y]]
 }
 
 # Constants behind the placer's inverters

@@ -116,13 +116,15 @@ set sram_pin_buses      {A_DOUT A_DIN A_ADDR A_MEN A_WEN A_REN}
 set strip_prefix        pins_
 set strip_density       0.50
 
-# The strips of the correlation SRAMs also hold the logic in front of their
-# input registers (the dump word, peak and FLL multiplexers), back to the
-# nearest registers and within the dump path. Left free, the multiplexers of
-# the west SRAM were placed by those of the east one, and the lane words ran
-# 5,300 um to reach registers 700 um away.
+# The logic in front of the correlation SRAMs' input registers (the dump
+# word, peak and FLL multiplexers), back to the nearest registers and within
+# the dump path, lies in a region of its own just beyond each strip, at the
+# strip density. Left free, the multiplexers of the west SRAM were placed by
+# those of the east one, and the lane words ran 5,300 um to reach registers
+# 700 um away.
 set strip_cone_srams    {u_dump_path.u_corr_ram0.u_macro u_dump_path.u_corr_ram1.u_macro}
 set strip_cone_prefix   u_dump_path.
+set front_prefix        front_
 
 # Lanes: one region each, centred on equal columns either side of the hub.
 # A region is as wide as its cells need at the region density, and the hub
@@ -134,22 +136,22 @@ set region_density      0.60
 
 # The hub is planned at a lower density than the lanes: at 0.60, repair
 # buffers filled it to 0.65, past the placer's target, and left no room to
-# spread the register file, over which the global route overflowed.
-set hub_density         0.48
+# spread the register file, over which the global route overflowed. Below
+# 0.49 the lanes no longer fit their columns.
+set hub_density         0.49
 
 # Hub at the centre, between the middle SRAMs, with the reset synchronizer
 # of each of its units and the first stage of the broadcast. The broadcast's
 # half stages are left out, so that their stages can spread along the lanes.
-# The synchronizers of the sample ring and the dump path, whose registers
-# span the die, stand in the hub too, and so does the dump path's logic
-# outside the strips (sequencer, peak search, read select). Left free, they
-# sat at the east end: a reset ran 3,000 um through 30 buffers to the west
-# strips, and the west SRAM's read data 4,800 um to the FLL.
+# The dump path's logic outside its SRAMs' regions (sequencer, peak search,
+# read select) and its reset synchronizer stand in the hub too. Left free,
+# they sat by the east SRAM, and the west SRAM's read data ran 4,800 um to
+# the FLL.
 set hub_prefixes {
   u_nco_rf. u_nco_update. u_epoch_store. u_pass_ctrl. u_fll. u_trim_eval.
   u_reset_sync_nco_rf. u_reset_sync_nco_update. u_reset_sync_epoch_store.
   u_reset_sync_pass_ctrl. u_reset_sync_fll. u_reset_sync_trim_eval.
-  u_reset_sync_sample_ring. u_reset_sync_dump_path. u_dump_path.
+  u_reset_sync_dump_path. u_dump_path.
   u_sample_bcast.hub_ u_sample_bcast.u_hub_load_gate.
 }
 
@@ -198,8 +200,10 @@ set max_displacement   200
 set setup_margin       0.05
 
 # Synchronizers whose resets span the die start from the middle of their
-# loads, so that the tree that repair builds reaches both ends alike; the
-# placer, which weighs a net by its pin count, left them at one end.
+# loads, or the nearest place outside the regions that are closed to them,
+# so that the tree that repair builds reaches both ends alike. The placer,
+# which weighs a net by its pin count, left the sample ring's at the east
+# end, and its recovery path ran 3,000 um through 30 buffers.
 set centred_resets     {u_reset_sync_sample_ring. u_reset_sync_dump_path.}
 
 # Read multiplexers of the register file get room on each side: its four
