@@ -52,14 +52,14 @@ def read_regions(path):
 
 def read_congestion(path):
     pattern = re.compile(
-        r"capacity:(\d+) usage:(\d+).*?\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)")
+        r"congestion:(\d+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)")
     entries = []
     with open(path) as handle:
         text = handle.read()
     count = text.count("violation type:")
     for match in pattern.finditer(text):
-        excess = int(match.group(2)) - int(match.group(1))
-        box = tuple(float(value) for value in match.group(3, 4, 5, 6))
+        excess = int(match.group(1))
+        box = tuple(float(value) for value in match.group(2, 3, 4, 5))
         entries.append((excess, box))
     if len(entries) != count:
         sys.exit(f"{path}: {count} entries, {len(entries)} read")
@@ -101,7 +101,8 @@ def main():
         row2 = min(height, max(row1 + 1, height - int(y1 / SCALE)))
         return row1, row2, column1, column2
 
-    # Tracks over capacity (usage less capacity) per gcell, both directions
+    # Router's overflow per gcell (its congestion figure, the tracks over each
+    # layer's share, which the total usage less capacity can hide)
     excess = np.zeros((height, width), dtype=np.int32)
     for value, box in entries:
         row1, row2, column1, column2 = pixels(*box)
