@@ -44,5 +44,11 @@ counted without fill, and ``n/a`` marks a figure that was not kept.
 The runs ``sc1`` to ``sc9`` are read the same way. They are the builds
 of their record, which went on to the sign-off command's electrical, slack
 and clock checks; their sign-off figures are in that record.
+
+The runs ``pc1`` onwards are read the same way, and ``overflow`` there
+counts the gcells of the first global route's congestion file. A run
+stopped at global route (``groute``) gives the slacks of that route,
+before repair, and its hold slack at the fast corner before hold repair.
+
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.

@@ -22,3 +22,20 @@ sc6,gds,0.551,0.000,0.150,2630,0,n/a,n/a
 sc7,gds,0.352,0.000,0.150,n/a,0,n/a,n/a
 sc8,gds,0.608,0.000,0.150,n/a,0,n/a,n/a
 sc9,gds,0.569,0.000,0.146,2028,0,2091293,72089
+pc1,route,0.569,0.000,0.146,2028,0,n/a,72089
+pc2,gds,0.511,0.000,0.150,1658,0,n/a,71839
+pc3,route,0.417,0.000,0.149,735,0,n/a,72361
+pc4,route,0.611,0.000,0.150,564,0,n/a,72225
+pc5,route,0.664,0.000,0.150,453,0,n/a,71885
+pc6,route,0.523,0.000,0.150,271,0,n/a,70301
+pc7,gds,0.523,0.000,0.150,271,0,n/a,70301
+pc8,route,0.541,0.000,0.150,231,0,n/a,70251
+pc9,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+pc10,route,-2.132,-653.446,0.065,102,0,n/a,70256
+pc11,gds,0.541,0.000,0.150,231,0,n/a,70251
+pc12,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+pc13,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+pc14,placed,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+pc15,gds,0.616,0.000,0.150,614,0,n/a,70374
+pc16,groute,-10.628,-445.394,-0.208,1476,n/a,n/a,71648
+pc17,groute,-0.740,-2.055,-0.037,445,n/a,n/a,70518
