@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed path-classes congestion-map route-estimate clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -139,6 +139,13 @@ loop-slack-routed: $(B)/final.odb
 	  $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack_routed.log 2>&1 || { tail -20 $(LOGS)/loop_slack_routed.log; exit 1; }
 	@head -6 $(B)/update_loop_routed.rpt
 
+# Trial global route and slacks at both corners
+route-estimate: $(B)/placed.odb
+	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/route_estimate.tcl > $(LOGS)/route_estimate.log 2>&1 || { tail -20 $(LOGS)/route_estimate.log; exit 1; }
+	@cat $(B)/route_estimate.rpt
+
+.PHONY: path-classes congestion-map
+
 # Gcells over capacity in the first global route, drawn over the regions
 CONGESTION_MAP ?= doc/images/congestion.png
 congestion-map: $(B)/routed.odb
@@ -159,11 +166,6 @@ path-classes: $(B)/final.odb
 	@cat $(B)/path_classes/func_slow.rpt $(B)/path_classes/func_fast.rpt \
 	  $(B)/path_classes/shift_slow.rpt $(B)/path_classes/shift_fast.rpt > $(B)/path_classes.rpt
 	@grep -h "worst endpoints" $(B)/path_classes/*.rpt
-
-# Trial global route and slacks at both corners
-route-estimate: $(B)/placed.odb
-	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/route_estimate.tcl > $(LOGS)/route_estimate.log 2>&1 || { tail -20 $(LOGS)/route_estimate.log; exit 1; }
-	@cat $(B)/route_estimate.rpt
 
 # Constraints and placement against the sign-off limits, before routing
 
