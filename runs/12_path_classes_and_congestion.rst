@@ -1,18 +1,18 @@
 .. ------------------------------------------------------------------
 .. 12_path_classes_and_congestion.rst
-.. Runs pc1 to pc17: worst path classes and congestion
+.. Runs pc1 to pc18: worst path classes and congestion
 .. ------------------------------------------------------------------
 
 ======================================================
-Runs pc1 to pc17: worst path classes and congestion
+Runs pc1 to pc18: worst path classes and congestion
 ======================================================
 
 These runs sorted the worst endpoints of sign-off into classes, fixed
 the worst classes at their cause in the floorplan and placement, and
 took the global route's overflow over the register file down. ``pc1`` is
 the route stage of the ``sc9`` layout run again with the new congestion
-line. ``pc2``, ``pc7``, ``pc11`` and ``pc13`` to ``pc15`` ran in
-``build/gnss_acq`` from the files of the branch, the others each in a
+line. ``pc2``, ``pc7``, ``pc11``, ``pc13`` to ``pc15`` and ``pc18`` ran
+in ``build/gnss_acq`` from the files of the branch, the others each in a
 build folder of their own from a copy of them with the change of their
 row. Every run but
 ``pc1`` started from synthesis, and all ran with 4 threads. ``pc2``,
@@ -239,12 +239,16 @@ over the adjusted capacity still has free tracks, so the stage's
 2.1 Cause
 ---------
 
-In ``pc1`` the overflow lay in a column over the register file
-(x 1,940 to 2,290 um) across the whole band, horizontal on Metal3 and
-Metal5, with a weaker column in the west lanes. Within the column it fell
-in stripes 37.8 um apart, under the TopMetal1 straps, whose via stacks
-down to the rails take horizontal tracks at every row: the gcells there
-had a capacity of 19 or 20 tracks against 22 to 24 elsewhere. The hub
+The congestion file of ``pc1`` was overwritten before it was drawn, so
+the map of ``pc1`` was taken from a global route of its clock-tree layout
+run alone with the stage's layer adjustments (3,112 tracks of router
+overflow). There the overflow lay in a column over the register file
+(x 1,940 to 2,290 um) across the whole band, with 2,664 of the tracks
+between x 2,000 and 2,400 um, nearly all horizontal (Metal3 and Metal5),
+and a weaker column in the west lanes. Within the column it fell in stripes 37.8 um apart, under the
+TopMetal1 straps, whose via stacks down to the rails take horizontal
+tracks at every row. In ``pc7`` the gcells over capacity under the
+straps had 19 or 20 tracks, those between them 22 to 24. The hub
 was placed at 0.63 to 0.70 everywhere, past the placer's target of 0.62,
 because the repair buffers filled a region planned at 0.60. The register
 file was no denser than the rest of the hub, but its four read ports put
@@ -292,6 +296,8 @@ pc15   tie cells with their load    826     575     177     614     0.556   0.61
 pc16   register file in a column    1,780   1,163   443     1,476   n/a     n/a
        of its own at 0.55
 pc17   ``pc15``, padding 12         606     336     116     445     n/a     n/a
+pc18   hub at 0.60 with room for    2,002   1,387   497     1,243   n/a     n/a
+       the padding
 =====  ===========================  ======  ======  ======  ======  ======  ======
 
 Six runs stopped early. The floorplan of ``pc9``, ``pc12`` and ``pc13``
@@ -312,7 +318,8 @@ register file, but the global repair strung the sample ring's reset
 through some 60 buffers round it and setup missed by 2.1 ns, and with the
 changes of ``pc15`` the same padding (``pc17``) stopped at global route.
 A column of its own for the register file (``pc16``) packed it too
-tightly.
+tightly, and a hub at the lanes' density with room for the padding
+(``pc18``, stopped after global route) gave 2,002 tracks.
 
 The map of ``pc15`` is shown below. Its overflow lies in the column at the
 west edge of the register file (x 2,130 to 2,290 um, 547 tracks
@@ -347,6 +354,28 @@ the least overflow that routed clean, failed it on five counts: the west
 correlation strip at 46.4 um, and the sample ring's synchronizer in the
 hub while its unit has no region.
 
+The update loop alone (``make loop-slack-routed`` on the ``pc15`` SPEF)
+has 0.715 ns of setup slack at the slow corner and 0.218 ns of hold at
+the fast one, against 0.496 and 0.201 ns for ``sc9``.
+
+The target check of the final layout failed 1 of its 15 items on
+``pc15``, as listed below.
+
+::
+
+   FAIL scan chain ends west  farthest end 815.0 um from the west edge,
+                              limit 228.7 um; chain 7
+                              u_host_if.u_host_bus.buffer_data[0]$_DFF_PN0_
+
+The limit lies halfway between the first two lane regions, which the
+wider hub moved west (from 326.5 to 228.7 um). The host interface has no
+region. In ``pc15`` a tenth of its cells lay east of x 3,100 um, and in
+``pc18`` some 550 of them, most of them configuration registers
+(``gen_pred_rate``, ``gen_poly``, ``u_acq_*``), east of x 2,000 um. In
+``sc9`` nine tenths of the host interface lay west of x 975 um. A hub at 0.60
+(``pc18``) did not bring them back, so the hub's width is not the whole
+cause, and the cause was not found.
+
 4. Not done and not checked
 ===========================
 
@@ -354,6 +383,9 @@ hub while its unit has no region.
   of a global route without overflow was not met.
 * The new worst setup class, the east SRAM's read data into the host's
   response register, was found but not fixed.
+* The target check fails on ``pc15``: scan chain 7 ends 815 um from the
+  west edge, past the limit of 228.7 um. ``make signoff`` would fail
+  its targets step on this layout.
 * The classes are taken from 50 endpoints of each list. The cause rules
   are thresholds on the worst path of a class and were read against the
   paths of ``pc1``, ``pc2``, ``pc7``, ``pc11`` and ``pc15`` only.
@@ -361,5 +393,3 @@ hub while its unit has no region.
   on the signed-off runs. Equivalence, the simulations of the final
   netlist, DRC, LVS, IR drop, antennas and the other checks were not run
   on them, and ``make ci`` was not run on the branch.
-* The update-loop slack (``make loop-slack-routed``) and the target check
-  were not run on ``pc15``.
