@@ -1,17 +1,17 @@
 .. ------------------------------------------------------------------
 .. 12_path_classes_and_congestion.rst
-.. Runs pc1 to pc18: worst path classes and congestion
+.. Runs pc1 to pc19: worst path classes and congestion
 .. ------------------------------------------------------------------
 
 ======================================================
-Runs pc1 to pc18: worst path classes and congestion
+Runs pc1 to pc19: worst path classes and congestion
 ======================================================
 
 These runs sorted the worst endpoints of sign-off into classes, fixed
 the worst classes at their cause in the floorplan and placement, and
 took the global route's overflow over the register file down. ``pc1`` is
 the route stage of the ``sc9`` layout run again with the new congestion
-line. ``pc2``, ``pc7``, ``pc11``, ``pc13`` to ``pc15`` and ``pc18`` ran
+line. ``pc2``, ``pc7``, ``pc11``, ``pc13`` to ``pc15``, ``pc18`` and ``pc19`` ran
 in ``build/gnss_acq`` from the files of the branch, the others each in a
 build folder of their own from a copy of them with the change of their
 row. Every run but
@@ -298,6 +298,8 @@ pc16   register file in a column    1,780   1,163   443     1,476   n/a     n/a
 pc17   ``pc15``, padding 12         606     336     116     445     n/a     n/a
 pc18   hub at 0.60 with room for    2,002   1,387   497     1,243   n/a     n/a
        the padding
+pc19   ``pc15``, hub up to the      4,673   3,151   1,060   2,581   n/a     n/a
+       middle strip
 =====  ===========================  ======  ======  ======  ======  ======  ======
 
 Six runs stopped early. The floorplan of ``pc9``, ``pc12`` and ``pc13``
@@ -373,8 +375,13 @@ region. In ``pc15`` a tenth of its cells lay east of x 3,100 um, and in
 ``pc18`` some 550 of them, most of them configuration registers
 (``gen_pred_rate``, ``gen_poly``, ``u_acq_*``), east of x 2,000 um. In
 ``sc9`` nine tenths of the host interface lay west of x 975 um. A hub at 0.60
-(``pc18``) did not bring them back, so the hub's width is not the whole
-cause, and the cause was not found.
+(``pc18``) did not bring them back. The fronts leave a free gap 22.7 um
+high between the hub and the middle north strip, and 637 cells of the
+host interface stood in it east of x 1,000 um in ``pc15``. A hub reaching
+up to that strip (``pc19``) emptied the gap but still left 626 cells east
+of x 1,500 um (878 in ``pc15``), took placed setup from 0.790 to 0.186 ns and
+gave 4,673 tracks of overflow, so it was stopped after global route and
+dropped. The cause of the spread was not found.
 
 4. Not done and not checked
 ===========================

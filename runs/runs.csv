@@ -40,3 +40,4 @@ pc15,gds,0.616,0.000,0.150,614,0,n/a,70374
 pc16,groute,-10.628,-445.394,-0.208,1476,n/a,n/a,71648
 pc17,groute,-0.740,-2.055,-0.037,445,n/a,n/a,70518
 pc18,groute,0.198,0.000,-0.057,1243,n/a,n/a,72151
+pc19,groute,0.007,0.000,-0.205,2581,n/a,n/a,71175
