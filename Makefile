@@ -175,6 +175,29 @@ route-estimate: $(B)/placed.odb
 	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/route_estimate.tcl > $(LOGS)/route_estimate.log 2>&1 || { tail -20 $(LOGS)/route_estimate.log; exit 1; }
 	@cat $(B)/route_estimate.rpt
 
+.PHONY: path-classes congestion-map
+
+# Gcells over capacity in the first global route, drawn over the regions
+CONGESTION_MAP ?= doc/images/congestion.png
+congestion-map: $(B)/routed.odb
+	python3 scripts/congestion_map.py $(B)/groute_congestion_first.rpt $(B)/regions.rpt $(B)/outline.rpt $(CONGESTION_MAP)
+
+# Classes of the worst sign-off endpoints, on the parasitics that sign-off
+# extracted, one mode and corner in each session
+path-classes: $(B)/final.odb
+	@mkdir -p $(B)/path_classes
+	@rm -f $(B)/path_classes.rpt $(B)/path_classes/*
+	@for mode in func shift; do for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  LAYOUT=$(B)/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef CORNER=$$corner MODE=$$mode \
+	    REPORT=$(B)/path_classes/$${mode}_$$corner.rpt $(PNR_RUN) scripts/path_classes.tcl \
+	    > $(LOGS)/path_classes_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/path_classes_$${mode}_$$corner.log; echo "path-classes: $$mode $$corner failed"; exit 1; }; \
+	done; done
+	@cat $(B)/path_classes/func_slow.rpt $(B)/path_classes/func_fast.rpt \
+	  $(B)/path_classes/shift_slow.rpt $(B)/path_classes/shift_fast.rpt > $(B)/path_classes.rpt
+	@grep -h "worst endpoints" $(B)/path_classes/*.rpt
+
 # Constraints and placement against the sign-off limits, before routing
 
 flow-ci: place check-floorplan loop-slack

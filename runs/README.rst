@@ -54,6 +54,11 @@ placement, routing, antenna, grid and LVS checks passed on all three.
 Setup slack at the slow corner was +0.227, +0.340 and +0.364 ns, and
 hold slack at the fast corner +0.115, +0.078 and +0.062 ns.
 
+The runs ``pc1`` onwards are read the same way, and ``overflow`` there
+counts the gcells of the first global route's congestion file. A run
+stopped at global route (``groute``) gives the slacks of that route,
+before repair, and its hold slack at the fast corner before hold repair.
+
 ``signoff.csv`` holds the main figures of each full sign-off run that
 was recorded, as the sign-off command writes them.
 
