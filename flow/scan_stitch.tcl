@@ -83,6 +83,15 @@ foreach row [lsort -integer -decreasing -index 1 $port_rows] {
   lappend chains_north_first [lindex $row 0]
 }
 
+# Out along the upper half of a set of flops and back along the lower half
+proc out_and_back {members} {
+  set members [lsort -integer -decreasing -index 2 $members]
+  set middle  [expr {[llength $members] / 2}]
+  set outward [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$middle - 1}]]]
+  set inward  [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
+  return [concat $outward $inward]
+}
+
 set by_height [lsort -integer -decreasing -index 2 $flops]
 set total     [llength $by_height]
 set order     [dict create]
@@ -90,22 +99,20 @@ for {set band 0} {$band < $chain_count} {incr band} {
   set first [expr {($total * $band) / $chain_count}]
   set last  [expr {($total * ($band + 1)) / $chain_count - 1}]
   set members [lrange $by_height $first $last]
-  set middle  [expr {[llength $members] / 2}]
-  set outward [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$middle - 1}]]]
-  set inward  [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
-  set sequence [concat $outward $inward]
 
-  # hclk flops lead, so a chain changes clock at most once
+  # hclk flops lead, so a chain changes clock at most once. Each clock's
+  # flops go out and back on their own: the hclk flops of a band may all
+  # lie in one half of it, and a chain then started at their east end.
   set leading {}
   set trailing {}
-  foreach flop $sequence {
+  foreach flop $members {
     if {[lindex $flop 3] eq $scan_lockup_clock} {
       lappend leading $flop
     } else {
       lappend trailing $flop
     }
   }
-  dict set order [lindex $chains_north_first $band] [list $leading $trailing]
+  dict set order [lindex $chains_north_first $band] [list [out_and_back $leading] [out_and_back $trailing]]
 }
 
 # Synchronizers

@@ -209,6 +209,12 @@ set setup_margin       0.05
 # end, and its recovery path ran 3,000 um through 30 buffers.
 set centred_resets     {u_reset_sync_sample_ring. u_reset_sync_dump_path.}
 
+# Reset nets with at least this many flop resets get a buffer tree before
+# repair, groups of at most the cells' fan-out limit of 8
+set reset_tree_least_fanout 64
+set reset_tree_group        8
+set reset_tree_cell         sg13g2_buf_4
+
 # Read multiplexers of the register file get room on each side: its four
 # read ports put four and-or gates on every entry bit, and their wires
 # overflowed Metal3 and Metal5 across the file. At 12 sites the global
@@ -254,7 +260,7 @@ set cts_hold_buffer_percent 30
 # Designed wins on setup by 5 ps only, and costs 1,163 pad buffers (run
 # record "Runs ck1 to ck3"). CLOCK_STRUCTURE in the environment overrides
 # the setting, and the tree stage counts it among its inputs.
-set clock_structure         designed
+set clock_structure         builder
 if {[info exists ::env(CLOCK_STRUCTURE)]} {
   set clock_structure $::env(CLOCK_STRUCTURE)
 }
