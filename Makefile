@@ -68,6 +68,7 @@ $(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/modes.tcl $(FLO
 $(eval $(call stage_inputs,route,$(B)/cts.odb flow/route.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,finish,$(B)/routed.odb flow/finish.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,gds,$(B)/final.def scripts/stream_gds.py flow/settings.tcl $(KIT_GDS),$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
+$(eval $(call stage_inputs,fill,$(B)/merged.gds scripts/fill_gds.py flow/settings.tcl,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
 $(eval $(call stage_inputs,picture,$(B)/placed.def scripts/placed_picture.tcl $(FLOW_BASE),$(VIEWER) -version))
 
 # ------------------------------------------------------------------
@@ -108,10 +109,14 @@ $(B)/final.odb: $(B)/finish.inputs
 	$(call stage_run,finish,$@,$(PNR_RUN) flow/finish.tcl)
 $(B)/final.def $(B)/final.v: $(B)/final.odb
 
-# GDS from the final DEF and the kit's cell and SRAM layouts
+# GDS from the final DEF and the kit's cell and SRAM layouts, then the
+# block's own metal and active fill, which makes the GDS that sign-off reads
 gds: $(B)/final.gds
-$(B)/final.gds: $(B)/gds.inputs
+$(B)/merged.gds: $(B)/gds.inputs
 	$(call stage_run,gds,$@,$(PYTHON_EXE) scripts/stream_gds.py $(B)/final.def $@)
+
+$(B)/final.gds: $(B)/fill.inputs
+	$(call stage_run,fill,$@,$(PYTHON_EXE) scripts/fill_gds.py --threads $(THREADS) $(B)/merged.gds $@)
 
 picture: $(PICTURE)
 $(PICTURE): $(B)/picture.inputs
