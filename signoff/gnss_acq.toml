@@ -21,6 +21,11 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Layout decks
+# The GDS carries the block's own fill, so the kit's density rules run too.
+[decks]
+density = true
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
