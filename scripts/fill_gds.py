@@ -157,7 +157,14 @@ def fill_layer(job):
             second = (grid(tile, pitch, side, half - pitch // 2) & inside) - keep_out - first.sized(units(space))
             result += first + second.sized(-width).sized(width)
 
+    # The opening keeps every filler wide in square measure only, and can
+    # leave two fillers of one grid cell a sliver apart. Fillers under the
+    # rules' width or space, measured as the decks do, are dropped.
     result.merge()
+    narrow = result.width_check(units(least)).polygons(1)
+    close = result.space_check(units(space)).polygons(1)
+    result = result.not_interacting(narrow + close)
+
     out = db.Layout()
     out.dbu = dbu
     cell = out.create_cell(top_name)
