@@ -120,3 +120,99 @@ script on the frozen design's routed database, with any RTL or test
 change as a patch that the build applies to a copy, so that ``make``
 still rebuilds the frozen database from the committed files. Each ECO
 has its own sign-off configuration with the same limits.
+
+8. Metal density and fill
+=========================
+
+The block carries its own fill on Activ, Metal1 to Metal5 and
+TopMetal1. The GDS stage (``make gds``) streams the routed block to
+``merged.gds`` and then adds the kit's filler shapes (datatype 22) to
+its top cell, which gives ``final.gds`` (``scripts/fill_gds.py``). The
+free area of each layer is cut into fillers on a fixed grid, at most
+5 um square (8 um on TopMetal1). Each filler keeps the rules' spacing
+from the drawn shapes and pins of its layer, 0.42 um on Metal1 to
+Metal5 (MFil.c) and 3 um on TopMetal1 (TM1Fil.c), and the same spacing
+from the block's edge. Activ fillers keep 1.1 um from every cell
+outline (AFil.c), so none lies over a cell. No filler lies over an
+SRAM. The fillers are floating.
+
+The densities were measured with the kit's density rules over the
+block's outline (3771.84 x 941.22 um), globally and in the 18 windows
+of 800 x 800 um that a 400 um step gives. They are listed in the
+following table, each limit as global and window value.
+
+.. list-table:: Density by layer, % (run ``fd1``)
+   :header-rows: 1
+
+   * - Layer
+     - Minimum
+     - Maximum
+     - Without fill
+     - Lowest window without fill
+     - With fill
+   * - Activ
+     - 35 / 25
+     - 55 / 65
+     - 34.06
+     - no window under 25
+     - 37.81
+   * - GatPoly
+     - 15 / none
+     - none
+     - 21.92
+     - not ruled
+     - 21.92
+   * - Metal1
+     - 35 / 25
+     - 60 / 75
+     - 28.27
+     - no window under 25
+     - 49.07
+   * - Metal2
+     - 35 / 25
+     - 60 / 75
+     - 12.58
+     - 8.83
+     - 45.97
+   * - Metal3
+     - 35 / 25
+     - 60 / 75
+     - 20.70
+     - 17.62
+     - 40.52
+   * - Metal4
+     - 35 / 25
+     - 60 / 75
+     - 14.87
+     - 10.82
+     - 51.11
+   * - Metal5
+     - 35 / 25
+     - 60 / 75
+     - 19.37
+     - 15.32
+     - 35.40
+   * - TopMetal1
+     - 25 / none
+     - 70 / none
+     - 5.64
+     - not ruled
+     - 31.53
+   * - TopMetal2
+     - 25 / none
+     - 70 / none
+     - 0.00
+     - not ruled
+     - 0.00 (not filled)
+
+With fill no window of Activ or of Metal1 to Metal5 lies outside its
+limits, and TM2.c is the only density rule that the block breaks.
+GatPoly is above its minimum without fill. TopMetal2 carries nothing of
+the block, so the chip must bring it to the minimum of TM2.c (25%) with
+its own routing, grid and fill, over the block too. Chip fill around the
+block must keep its own spacing rules to the block's shapes at the
+edge.
+
+The timing views and the parasitics are extracted from the routed
+database, which holds no fill, so they leave out the capacitance of the
+fillers to the wires beside them.
