@@ -22,3 +22,4 @@ sc6,gds,0.551,0.000,0.150,2630,0,n/a,n/a
 sc7,gds,0.352,0.000,0.150,n/a,0,n/a,n/a
 sc8,gds,0.608,0.000,0.150,n/a,0,n/a,n/a
 sc9,gds,0.569,0.000,0.146,2028,0,2091293,72089
+fd1,gds,n/a,n/a,n/a,n/a,n/a,n/a,n/a
