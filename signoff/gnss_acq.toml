@@ -21,6 +21,11 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# Layout decks
+# The GDS carries the block's own fill, so the kit's density rules run too.
+[decks]
+density = true
+
 # Memories
 # The kit's own timing views, which state the read-data load limit of
 # 64 fF in pF; the flow platform's copies write it in farads (6.4e-14),
