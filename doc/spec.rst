@@ -875,9 +875,13 @@ The scan flops are cut by height into eight bands of equal count. Each
 chain runs east along the upper half of its band and back west along
 the lower half, so that it starts and ends at the west edge, and the
 northernmost band takes the chain whose ports lie furthest north.
-Within a chain the ``hclk`` flops come first, so a chain changes clock
-domain at most once, through a lockup latch (``sg13g2_dllrq_1``,
-transparent while ``hclk`` is low). The second stage of each
+The ``hclk`` flops of a band lie in ``host_if``, at the mouth of the
+north-west channel, well east of the west edge. They form one segment of
+their own, with the same out-and-back order, which the chain enters where
+its outward run of ``clk`` flops reaches them, so that both ends of the
+chain stay at the west edge. Such a chain changes clock twice, each time
+through a lockup latch (``sg13g2_dllrq_1``) that is transparent while the
+launching clock is low. The second stage of each
 synchronizer follows its first stage, and no chain or domain segment
 ends on a first stage. The scan ports stand in the RTL with outputs
 tied low, and the flow connects them. It writes the chain order to

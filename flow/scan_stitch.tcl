@@ -63,7 +63,8 @@ foreach inst [$block getInsts] {
 # The flops are cut by height into as many bands of equal count as there
 # are chains. A chain runs east along the upper half of its band and back
 # west along the lower half, so it starts and ends at the west edge. The
-# north band takes the chain whose ports lie furthest north.
+# north band takes the chain whose ports lie furthest north. A band's hclk
+# flops form a segment of their own.
 set chain_count [llength [get_ports {scan_in[*]}]]
 if {$chain_count != $scan_chain_count} {
   error "$chain_count scan inputs, $scan_chain_count chains expected"
@@ -81,38 +82,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set chains_north_first {}
 foreach row [lsort -integer -decreasing -index 1 $port_rows] {
   lappend chains_north_first [lindex $row 0]
-}
-
-# Out along the upper half of a set of flops and back along the lower half
-proc out_and_back {members} {
-  set members [lsort -integer -decreasing -index 2 $members]
-  set middle  [expr {[llength $members] / 2}]
-  set outward [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$middle - 1}]]]
-  set inward  [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
-  return [concat $outward $inward]
-}
-
-set by_height [lsort -integer -decreasing -index 2 $flops]
-set total     [llength $by_height]
-set order     [dict create]
-for {set band 0} {$band < $chain_count} {incr band} {
-  set first [expr {($total * $band) / $chain_count}]
-  set last  [expr {($total * ($band + 1)) / $chain_count - 1}]
-  set members [lrange $by_height $first $last]
-
-  # hclk flops lead, so a chain changes clock at most once. Each clock's
-  # flops go out and back on their own: the hclk flops of a band may all
-  # lie in one half of it, and a chain then started at their east end.
-  set leading {}
-  set trailing {}
-  foreach flop $members {
-    if {[lindex $flop 3] eq $scan_lockup_clock} {
-      lappend leading $flop
-    } else {
-      lappend trailing $flop
-    }
-  }
-  dict set order [lindex $chains_north_first $band] [list [out_and_back $leading] [out_and_back $trailing]]
 }
 
 # Synchronizers
@@ -144,10 +113,65 @@ proc keep_synchronizers {segment} {
       lappend result [dict get $seconds $partner]
     }
   }
+  # A segment that would end on a first stage ends on the last flop that
+  # belongs to no synchronizer instead
   if {[llength $result] > 1 && [string match {*.stage1*} [instance_name [lindex $result end]]]} {
-    set result [linsert [lrange $result 0 end-1] end-1 [lindex $result end]]
+    for {set index [expr {[llength $result] - 2}]} {$index >= 0} {incr index -1} {
+      set name [instance_name [lindex $result $index]]
+      if {![string match {*.stage1*} $name] && ![string match {*.stage2*} $name]} {
+        set result [concat [lreplace $result $index $index] [list [lindex $result $index]]]
+        break
+      }
+    }
   }
   return $result
+}
+
+# Out along the upper half of a set of flops and back along the lower half
+proc out_and_back {members} {
+  set members [lsort -integer -decreasing -index 2 $members]
+  set middle  [expr {[llength $members] / 2}]
+  set outward [lsort -integer -increasing -index 1 [lrange $members 0 [expr {$middle - 1}]]]
+  set inward  [lsort -integer -decreasing -index 1 [lrange $members $middle end]]
+  return [concat $outward $inward]
+}
+
+set by_height [lsort -integer -decreasing -index 2 $flops]
+set total     [llength $by_height]
+set order     [dict create]
+for {set band 0} {$band < $chain_count} {incr band} {
+  set first [expr {($total * $band) / $chain_count}]
+  set last  [expr {($total * ($band + 1)) / $chain_count - 1}]
+  set members [lrange $by_height $first $last]
+
+  # The hclk flops of a band (host_if, at the mouth of the north-west
+  # channel) are taken as one segment where the clk flops' outward run
+  # reaches them, so that both ends of the chain stay at the west edge; the
+  # chain then changes clock twice, each time through a lockup latch.
+  set host {}
+  set compute {}
+  foreach flop $members {
+    if {[lindex $flop 3] eq $scan_lockup_clock} {
+      lappend host $flop
+    } else {
+      lappend compute $flop
+    }
+  }
+  set compute [keep_synchronizers [out_and_back $compute]]
+  if {![llength $host]} {
+    dict set order [lindex $chains_north_first $band] [list $compute]
+    continue
+  }
+  set host_west [tcl::mathfunc::min {*}[lmap flop $host {lindex $flop 1}]]
+  set split 0
+  while {$split < [llength $compute] / 2 && [lindex $compute $split 1] < $host_west} {
+    incr split
+  }
+  while {$split > 0 && [string match {*.stage1*} [instance_name [lindex $compute [expr {$split - 1}]]]]} {
+    incr split -1
+  }
+  dict set order [lindex $chains_north_first $band] \
+    [list [lrange $compute 0 [expr {$split - 1}]] [out_and_back $host] [lrange $compute $split end]]
 }
 
 # ------------------------------------------------------------------
@@ -174,25 +198,25 @@ set lockup_tie ""
 set report_rows {}
 set lockups 0
 dict for {chain segments} $order {
-  lassign $segments leading trailing
-  set leading  [keep_synchronizers $leading]
-  set trailing [keep_synchronizers $trailing]
-
   set previous [$block findNet "scan_in\[$chain\]"]
   if {$previous eq "NULL"} {
     error "no net on scan_in\[$chain\]"
   }
   set position 0
-  set flops_before 0
-  foreach segment [list $leading $trailing] {
+  set last_flop ""
+  set latch_index 0
+  foreach segment $segments {
+    set segment [keep_synchronizers $segment]
     if {![llength $segment]} {
       continue
     }
 
     # Lockup latch, transparent while the launching clock is low
-    if {$flops_before > 0} {
-      set last [lindex $leading end 0]
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+    if {$last_flop ne "" && [lindex $last_flop 3] ne [lindex $segment 0 3]} {
+      set last [lindex $last_flop 0]
+      set latch_name "scan_lockup_${chain}_$latch_index"
+      incr latch_index
+      set latch [odb::dbInst_create $block $lockup_master $latch_name]
       lassign [$last getLocation] x y
       $latch setLocation $x $y
       $latch setPlacementStatus PLACED
@@ -206,9 +230,9 @@ dict for {chain segments} $order {
       [$latch findITerm RESET_B] connect $lockup_tie
       [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
-      set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      set previous [odb::dbNet_create $block "${latch_name}_q"]
       [$latch findITerm Q] connect $previous
-      lappend report_rows [list $chain $position "scan_lockup_$chain" lockup $scan_lockup_clock]
+      lappend report_rows [list $chain $position $latch_name lockup [lindex $last_flop 3]]
       incr position
       incr lockups
     }
@@ -221,7 +245,7 @@ dict for {chain segments} $order {
       set previous [output_net $inst]
       lappend report_rows [list $chain $position [instance_name $flop] flop [lindex $flop 3]]
       incr position
-      incr flops_before
+      set last_flop $flop
     }
   }
 

@@ -139,9 +139,12 @@ set region_density      0.60
 
 # The hub is planned at a lower density than the lanes: at 0.60, repair
 # buffers filled it to 0.65, past the placer's target, and left no room to
-# spread the register file, over which the global route overflowed. Below
-# 0.49 the lanes no longer fit their columns.
-set hub_density         0.49
+# spread the register file, over which the global route overflowed. At
+# 0.49 the hub took the lane columns' spare room, and host_if, which has no
+# region, was spread along the north SRAM halo up to the east end; the
+# router's overflow was 1,308 tracks and sign-off setup +0.135 ns, against
+# 1,090 and +0.492 ns at 0.55 and 1,924 and +0.663 ns at 0.60.
+set hub_density         0.55
 
 # Hub at the centre, between the middle SRAMs, with the reset synchronizer
 # of each of its units and the first stage of the broadcast. The broadcast's
@@ -149,12 +152,16 @@ set hub_density         0.49
 # The dump path's logic outside its SRAMs' regions (sequencer, peak search,
 # read select) and its reset synchronizer stand in the hub too. Left free,
 # they sat by the east SRAM, and the west SRAM's read data ran 4,800 um to
-# the FLL.
+# the FLL. The host's response registers, which take read data from both
+# correlation SRAMs, stand there as well: beside host_if the east SRAM's
+# read data crossed 2,800 um in one clk cycle and was the worst setup path
+# at sign-off (+0.169 ns, against +0.362 ns in the hub).
 set hub_prefixes {
   u_nco_rf. u_nco_update. u_epoch_store. u_pass_ctrl. u_fll. u_trim_eval.
   u_reset_sync_nco_rf. u_reset_sync_nco_update. u_reset_sync_epoch_store.
   u_reset_sync_pass_ctrl. u_reset_sync_fll. u_reset_sync_trim_eval.
   u_reset_sync_dump_path. u_dump_path.
+  u_host_if.u_host_regs.response_data
   u_sample_bcast.hub_ u_sample_bcast.u_hub_load_gate.
 }
 

@@ -166,12 +166,13 @@ def check(chains, cells, drivers):
             before = elements[position - 1]
             here = elements[position]
             if here[1] == "lockup":
-                after = elements[position + 1]
-                if (before[1:3], here[2], after[1:3]) != (("flop", "hclk"), "hclk", ("flop", "clk")):
-                    faults.append(f"{here[3]}: chain {chain} position {position}: lockup latch not on hclk "
-                                  f"between an hclk flop and a clk flop")
-            if (before[2], here[2]) == ("hclk", "clk") and before[1] == "flop" and here[1] == "flop":
-                faults.append(f"{here[3]}: chain {chain} position {position}: hclk to clk with no lockup latch")
+                after = elements[position + 1] if position + 1 < len(elements) else (None, None, None, None)
+                if before[1] != "flop" or after[1] != "flop" or before[2] == after[2] or here[2] != before[2]:
+                    faults.append(f"{here[3]}: chain {chain} position {position}: lockup latch not on the "
+                                  f"launching flop's clock between flops of two clocks")
+            if before[1] == "flop" and here[1] == "flop" and before[2] != here[2]:
+                faults.append(f"{here[3]}: chain {chain} position {position}: {before[2]} to {here[2]} "
+                              f"with no lockup latch")
 
     listed = {name for elements in chains.values() for name, _, _, _ in elements}
     left = sorted(name for name, (cell, _) in cells.items() if STATE_CELL.match(cell) and name not in listed)
