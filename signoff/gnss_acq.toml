@@ -26,8 +26,7 @@ sdc  = ["constraints/shift.sdc"]
 # kit's density rules are not run here: their TopMetal2 rule (TM2.c) needs
 # 25% on a layer that the block leaves to the chip, and the deck has no
 # other switch. The run record "Run fd1: metal density and fill of the
-# block" gives the
-# densities that the rules found with the fill.
+# block" gives the densities that the rules found with the fill.
 [decks]
 density = false
 
