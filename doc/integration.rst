@@ -160,9 +160,10 @@ bus order of the interface specification.
 TopMetal2 is free over the whole block for the chip's own routing and
 power. The block's supply pins are its TopMetal1 straps, ``VDD`` and
 ``VSS``, which the chip joins from TopMetal2 with vias along their
-length. No signal of the block uses a layer above Metal5. The block draws no
-metal or active fill, so the chip's fill must bring its area to the
-kit's density rules.
+length. No signal of the block uses a layer above Metal5. The block
+carries its own fill on Activ, Metal1 to Metal5 and TopMetal1, and the
+chip's fill must bring TopMetal2 over the block to the kit's density
+rules (Section 9).
 
 2.1 Signal pins
 ---------------

@@ -833,27 +833,26 @@ broadcast and the load field cross up to 1.6 mm, so they are
 registered at most every 800 um and equalized to one latency. The
 last broadcast register sits inside each lane.
 
-Each clock has a designed structure (``flow/clock_structure.tcl``,
-setting ``clock_structure``). A trunk of buffers of 16, at most 600 um
-apart, runs from the clock pin on the west edge to the centre of the
-hub, and spines run west and east from there. Each region has a tap for
-its registers and one for its clock gates: each lane, four tiles of the
-hub, each SRAM pin strip with its SRAM's clock pin, ``fe_decim`` and
-``host_if``, whose branches leave the trunk near the west edge and are
-balanced by delay. Each clock gate is placed at the centre of its
-registers. The tree builder clusters the sinks under the taps and the
-gates' outputs alone, at most eight to a driver because the cells'
-fan-out limit of 8 holds on clock nets too. Taps and gates that come
-early are then padded with buffers until the mean arrivals of their
-registers at the slow corner lie within 0.1 ns. After the tree the
-constraints are read again, so that port budgets count from the mean
-arrival at the port registers, and timing is repaired. With this
-structure the mean arrival at the registers is 2.58 ns for ``clk`` and
-1.15 ns for ``hclk`` at the slow corner, all 13,229 ``clk`` pins lie
-within 0.30 ns, and the port registers within 0.12 ns of the mean (run
-``ck3``); the builder's trees from the pins, the setting's other value,
-gave 2.33 and 1.02 ns and 0.76 ns (run ``ck1``). ``make clock-report``
-reports the trees of a routed layout.
+Each clock has a tree from its pin on the west edge, built by the tree
+builder with sink clusters of at most eight, because the cells' fan-out
+limit of 8 holds on clock nets too, and a skew bound of 0.35 ns. Each
+clock gate is placed at the centre of its registers and joins their
+region. After the tree the constraints are read again, so that port
+budgets count from the mean arrival at the port registers, and timing
+is repaired. The flow also holds a designed structure
+(``flow/clock_structure.tcl``, setting ``clock_structure``): a trunk of
+buffers of 16, at most 600 um apart, from the clock pin to the centre
+of the hub with spines west and east, a tap for the registers and one
+for the clock gates of each region (each lane, four tiles of the hub,
+each SRAM pin strip with its SRAM's clock pin, ``fe_decim`` and
+``host_if``), the builder under the taps alone, and taps padded until
+their registers' mean arrivals lie within 0.1 ns. On the flow of
+``sc9`` it brought all 13,229 ``clk`` pins within 0.30 ns against
+0.76 ns, at a mean arrival of 2.58 against 2.33 ns (runs ``ck1`` and
+``ck3``), but on the merged flow it signed off with less setup margin
+and two to four times the router's overflow (record *Runs it1 to ex5
+and cl1*), so the builder's trees are used. ``make clock-report``
+reports the trees of a routed layout by region.
 
 12.3 Routing and power
 ----------------------
@@ -881,7 +880,8 @@ their own, with the same out-and-back order, which the chain enters where
 its outward run of ``clk`` flops reaches them, so that both ends of the
 chain stay at the west edge. Such a chain changes clock twice, each time
 through a lockup latch (``sg13g2_dllrq_1``) that is transparent while the
-launching clock is low. The second stage of each
+launching clock is low. A synchronizer's second stage is taken into the band of its first
+stage. The second stage of each
 synchronizer follows its first stage, and no chain or domain segment
 ends on a first stage. The scan ports stand in the RTL with outputs
 tied low, and the flow connects them. It writes the chain order to

@@ -138,11 +138,44 @@ proc out_and_back {members} {
 
 set by_height [lsort -integer -decreasing -index 2 $flops]
 set total     [llength $by_height]
-set order     [dict create]
+set bands     {}
+set band_of   [dict create]
 for {set band 0} {$band < $chain_count} {incr band} {
   set first [expr {($total * $band) / $chain_count}]
   set last  [expr {($total * ($band + 1)) / $chain_count - 1}]
   set members [lrange $by_height $first $last]
+  foreach flop $members {
+    dict set band_of [instance_name $flop] $band
+  }
+  lappend bands $members
+}
+
+# A synchronizer's second stage joins the band of its first stage, so that
+# no band holds a first stage without the stage after it
+set moved 0
+for {set band 0} {$band < $chain_count} {incr band} {
+  foreach flop [lindex $bands $band] {
+    set partner [string map {.stage1 .stage2} [instance_name $flop]]
+    if {![string match {*.stage1*} [instance_name $flop]] || ![dict exists $band_of $partner]} {
+      continue
+    }
+    set other [dict get $band_of $partner]
+    if {$other == $band} {
+      continue
+    }
+    set others [lindex $bands $other]
+    set index [lsearch -exact [lmap item $others {instance_name $item}] $partner]
+    lset bands $band [concat [lindex $bands $band] [list [lindex $others $index]]]
+    lset bands $other [lreplace $others $index $index]
+    dict set band_of $partner $band
+    incr moved
+  }
+}
+puts "Synchronizer second stages moved to their first stage's band: $moved"
+
+set order [dict create]
+for {set band 0} {$band < $chain_count} {incr band} {
+  set members [lindex $bands $band]
 
   # The hclk flops of a band (host_if, at the mouth of the north-west
   # channel) are taken as one segment where the clk flops' outward run

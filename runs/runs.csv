@@ -49,3 +49,14 @@ pc17,groute,-0.740,-2.055,-0.037,445,n/a,n/a,70518
 pc18,groute,0.198,0.000,-0.057,1243,n/a,n/a,72151
 pc19,groute,0.007,0.000,-0.205,2581,n/a,n/a,71175
 fd1,gds,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+it1,gds,0.288,0.000,0.079,1262,0,2053441,71370
+it2,gds,0.280,0.000,0.068,3335,0,2103602,71370
+it3,gds,0.085,0.000,0.060,2199,0,2133817,71485
+it4,gds,0.141,0.000,0.066,923,0,2061699,71485
+it5,gds,0.093,0.000,0.071,934,0,2074896,72605
+it6,gds,0.131,0.000,0.065,2031,0,2138972,72605
+ex1,gds,0.464,0.000,0.066,981,0,2089268,73817
+ex2,gds,0.621,0.000,0.078,1469,0,2071271,73102
+ex3,gds,0.135,0.000,0.070,900,0,2092620,73813
+ex4,gds,0.086,0.000,0.078,2914,0,2173767,73813
+ex5,gds,0.351,0.000,0.064,1524,0,2084966,73531

@@ -89,8 +89,8 @@ Five rules that no port shows are checked by assertions in
 `sample_bcast` and `fll`. The sign-off's design check counts a bind in
 the bench as reaching inside the design, so `tests/rules/rules_sim.sh`
 builds the checkers into the top-level bench on the RTL and runs every
-run. They take no part in the sign-off's mutant, coverage or gate-level
-checks, and `make ci` does not run the script yet.
+run, as a step of `make ci`. They take no part in the sign-off's
+mutant, coverage or gate-level checks.
 
 Six mutants survive the sign-off's mutant check, which caught 90% of 30
 and 85% of 20 (mutants check at commit `13a4b8e`). None of them changes
