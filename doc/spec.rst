@@ -880,10 +880,9 @@ their own, with the same out-and-back order, which the chain enters where
 its outward run of ``clk`` flops reaches them, so that both ends of the
 chain stay at the west edge. Such a chain changes clock twice, each time
 through a lockup latch (``sg13g2_dllrq_1``) that is transparent while the
-launching clock is low. A synchronizer's second stage is taken into the band of its first
-stage. The second stage of each
-synchronizer follows its first stage, and no chain or domain segment
-ends on a first stage. The scan ports stand in the RTL with outputs
+launching clock is low. A synchronizer's second stage is taken into the
+band of its first stage and follows it in the chain, and no chain or
+segment ends on a first stage. The scan ports stand in the RTL with outputs
 tied low, and the flow connects them. It writes the chain order to
 ``scan_chains.tsv`` in the build folder, which the scan shift
 simulation (``make scan-sim``) and the target check read.

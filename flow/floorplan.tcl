@@ -454,6 +454,14 @@ foreach prefix $hub_prefixes {
     }
   }
 }
+foreach {register_prefix cone_prefix} $hub_cones {
+  set registers [lmap inst [instances_under $register_prefix] {expr {[is_register $inst] ? $inst : [continue]}}]
+  foreach inst [cells_in_front $registers $cone_prefix] {
+    if {[$inst getGroup] eq "NULL" && $inst ni $hub_members} {
+      lappend hub_members $inst
+    }
+  }
+}
 set hub_column [expr {[region_width $hub_members $hub_density] + 2.0 * $lane_gap}]
 make_region hub $centre $hub_column $hub_members $hub_density
 

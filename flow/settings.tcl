@@ -165,6 +165,14 @@ set hub_prefixes {
   u_sample_bcast.hub_ u_sample_bcast.u_hub_load_gate.
 }
 
+# Logic in front of hub registers of another unit, back to the nearest
+# registers within a prefix, joins the hub with them: the response
+# multiplexers left beside host_if sent the east SRAM's read data from
+# the hub to the north-west and back.
+set hub_cones {
+  u_host_if.u_host_regs.response_data u_host_if.u_host_regs.
+}
+
 # Pins: edge, layer and order of the groups along the edge
 set west_pins {
   clk hclk rst_n hresetn scan_mode scan_en scan_in* scan_out*
