@@ -850,7 +850,7 @@ their registers' mean arrivals lie within 0.1 ns. On the flow of
 ``sc9`` it brought all 13,229 ``clk`` pins within 0.30 ns against
 0.76 ns, at a mean arrival of 2.58 against 2.33 ns (runs ``ck1`` and
 ``ck3``), but on the merged flow it signed off with less setup margin
-and two to four times the router's overflow (record *Runs it1 to ex5
+and two to four times the router's overflow (record *Runs it1 to ex6
 and cl1*), so the builder's trees are used. ``make clock-report``
 reports the trees of a routed layout by region.
 

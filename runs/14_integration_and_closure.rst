@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. 14_integration_and_closure.rst
-.. Runs it1 to ex5 and cl1: merged flow and closure sign-off
+.. Runs it1 to ex6 and cl1: merged flow and closure sign-off
 .. ------------------------------------------------------------------
 
 =============================================================
-Runs it1 to ex5 and cl1: merged flow and closure sign-off
+Runs it1 to ex6 and cl1: merged flow and closure sign-off
 =============================================================
 
 The changes of the records *Runs ck1 to ck3*, *Run rc1*, *Runs pc1 to
@@ -107,7 +107,7 @@ of at most 8, by halving the loads' box), and the worst recovery path of
 3. Hub density, scan order and response registers
 =================================================
 
-Runs ``ex1`` to ``ex5`` start from ``it5``. The table gives the same
+Runs ``ex1`` to ``ex6`` start from ``it5``. The table gives the same
 figures and the target check.
 
 .. list-table:: Hub, scan and response registers at sign-off
@@ -149,6 +149,12 @@ figures and the target check.
      - +0.061
      - 2,350
      - 14 of 15
+   * - ``ex6``
+     - ``ex5`` with their multiplexers in the hub, stages kept in a band
+     - +0.732
+     - +0.079
+     - 2,317
+     - 15 of 15
 
 The hub is kept at 0.55, which gives the lanes their spare room back
 with less overflow than 0.60. ``host_if`` sits at the mouth of the
@@ -164,11 +170,18 @@ registers beside ``host_if``, about 2,800 um in one ``clk`` cycle, and
 its slack moved between +0.17 and +0.66 ns with the placement. With the
 response registers in the hub (``ex5``) the path is halved, and the
 response crosses to ``hclk`` from there, within its 7.142 ns bound. The
-change costs overflow, and it is kept for the setup margin. ``ex5``
-ended one scan segment on a synchronizer's first stage, where the rule
-that moves such a stage back had taken another synchronizer's second
-stage; a segment now ends on the last flop that belongs to no
-synchronizer.
+change costs overflow, and it is kept for the setup margin. The
+multiplexers in front of the response registers had stayed beside
+``host_if``, so the read data still went to the north-west and back.
+In ``ex6`` they join the hub with the registers (1,061 cells), and the
+worst setup slack at sign-off is +0.732 ns.
+
+``ex5`` ended one scan segment on a synchronizer's first stage. A band
+cut had fallen between the two stages of ``host_bus``'s reset-flag
+synchronizer, so that band's ``hclk`` segment was the first stage alone.
+From ``ex6`` on, a synchronizer's second stage joins the band of its
+first stage (3 moved), and a segment that would end on a first stage
+ends on the last flop that belongs to no synchronizer.
 
 The designed clock structure lost to the builder's trees in both pairs
 of the merged flow that decided it (``it4`` against ``it3`` by 2 ps,
@@ -180,5 +193,5 @@ the flow's ``clock_structure`` setting.
 4. Closure run
 ==============
 
-``cl1`` is ``make signoff`` at commit ``fa49bbd`` from a clean checkout,
-with the settings above.
+``cl1`` is ``make signoff`` at commit ``1d7d128`` from a clean
+checkout, with the settings of ``ex6``.

@@ -71,8 +71,8 @@ structure against the builder's trees*) are read the same way, with
 ``area_um2`` the final report's design area; ``ck1`` is the builder's
 layout of ``sc9`` rebuilt, ``ck2`` and ``ck3`` the designed structure.
 
-The runs ``it1`` to ``it6``, ``ex1`` to ``ex5`` and ``cl1`` (record
-*Runs it1 to ex5 and cl1: merged flow and closure sign-off*) are read
+The runs ``it1`` to ``it6``, ``ex1`` to ``ex6`` and ``cl1`` (record
+*Runs it1 to ex6 and cl1: merged flow and closure sign-off*) are read
 the same way, with ``overflow`` the gcells of the first global route's
 congestion file; the router's own overflow is in the record. They ran
 in ``build/int1`` and onwards and in scratch checkouts, all at 8

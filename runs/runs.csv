@@ -60,3 +60,4 @@ ex2,gds,0.621,0.000,0.078,1469,0,2071271,73102
 ex3,gds,0.135,0.000,0.070,900,0,2092620,73813
 ex4,gds,0.086,0.000,0.078,2914,0,2173767,73813
 ex5,gds,0.351,0.000,0.064,1524,0,2084966,73531
+ex6,gds,0.705,0.000,0.082,1564,0,2072612,73382
