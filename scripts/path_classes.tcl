@@ -62,8 +62,8 @@ set sta_gated_clock_checks_enabled 1
 read_spef $spef
 
 # Every driver with a load must take its wires from the SPEF, or the
-# slacks are those of bare pins. Ports that the block leaves unused drive
-# nothing and carry no parasitics.
+# slacks are those of bare pins. Ports that the block leaves unused and
+# open outputs of spare gates drive nothing and carry no parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   error "no annotation count in: $annotation"
@@ -77,6 +77,14 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
   set term [[ord::get_db_block] findBTerm $name]
   if {$term ne "NULL" && [llength [[$term getNet] getITerms]] == 0} {
     continue
+  }
+  if {$term eq "NULL" && [regexp {^(.*)/([^/]+)$} $name -> instance pin]} {
+    set inst [[ord::get_db_block] findInst $instance]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] == 1
+                             && [llength [[$iterm getNet] getBTerms]] == 0)} {
+      continue
+    }
   }
   lappend bare $name
 }
