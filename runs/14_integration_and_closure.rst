@@ -190,7 +190,25 @@ overflow, so the builder's trees are the default. ``it5`` and ``it6``
 went the other way, by 54 ps. The structure stays available through
 the flow's ``clock_structure`` setting.
 
-4. Closure run
+4. Congestion
+=============
+
+The router's overflow at the first global route of ``cl1`` is 2,317
+tracks (Metal3 1,510, Metal5 621, Metal2 173, Metal4 13) in 1,564
+gcells, against 3,227 at ``sc9``, and the detailed route ends with no
+violation. The congestion map (``make congestion-map``) shows the
+overflow as north-south stripes over the hub between x 2,050 and
+2,300 um, 75.6 um apart: the columns of the TopMetal1 straps, whose via
+stacks down to the Metal1 rails take Metal2 to Metal5 tracks at every
+rail, over the register file's read multiplexers. Run ``ex7`` is
+``cl1``'s flow with the straps at twice the pitch (151.2 um for each
+net). The router's overflow fell to 861 tracks (Metal3 628) in 644
+gcells, and the flow's routed setup slack read +0.600 ns against
++0.705 ns. ``ex7`` ran to the routed layout only; its IR drop and
+sign-off were not run, and it is not in the release, whose layout had
+been recorded by then. Global route therefore still overflows.
+
+5. Closure run
 ==============
 
 ``cl1`` is ``make signoff`` at commit ``1d7d128`` from a clean
