@@ -603,7 +603,7 @@ has its own sign-off configuration with the same limits.
 8. Spare cells
 ==============
 
-The block holds 256 spare gates for metal-only changes, in 32 clusters
+The block holds 288 spare gates for metal-only changes, in 36 clusters
 over the lanes, the hub, ``host_if`` and ``fe_decim``, as the
 specification's Section 12.6 describes. The placement stage lists them
 in ``build/gnss_acq/spare_cells.tsv``, one row for each gate, with the
@@ -651,8 +651,9 @@ free area of each layer is cut into fillers on a fixed grid, at most
 from the drawn shapes and pins of its layer, 0.42 um on Metal1 to
 Metal5 (MFil.c) and 3 um on TopMetal1 (TM1Fil.c), and the same spacing
 from the block's edge. Activ fillers keep 1.1 um from every cell
-outline (AFil.c), so none lies over a cell. No filler lies over an
-SRAM. The fillers are floating.
+outline (AFil.c), so none lies over a cell. Only Metal5 fillers lie
+over the SRAMs, which draw nothing on that layer. The fillers are
+floating.
 
 The densities were measured with the kit's density rules over the
 block's outline (3771.84 x 941.22 um), globally and in the 18 windows
@@ -723,8 +724,17 @@ following table, each limit as global and window value.
      - not ruled
      - 0.00 (not filled)
 
-With fill no window of Activ or of Metal1 to Metal5 lies outside its
-limits, and TM2.c is the only density rule that the block breaks.
+On the released layout (run ``cl1``) the kit's rules gave Activ 37.76%,
+GatPoly 22.04%, Metal1 49.13%, Metal2 45.40%, Metal3 38.59%, Metal4
+46.01%, TopMetal1 31.53% and TopMetal2 0%, with the fill of the table
+above. Metal5 had 31.99%, under the 35% of M5.j, because the fill kept
+off the SRAMs. With Metal5 filled over them, the layer holds 40.45% of
+the die (measured on the filled GDS of ``cl1``'s layout, drawn and
+filler shapes merged).
+
+In run ``fd1`` no window of Activ or of Metal1 to Metal5 lay outside its
+limits with the fill, and TM2.c was the only density rule that the block
+broke.
 GatPoly is above its minimum without fill. TopMetal2 carries nothing of
 the block, so the chip must bring it to the minimum of TM2.c (25%) with
 its own routing, grid and fill, over the block too. Chip fill around the

@@ -815,8 +815,16 @@ pins facing the logic.
 The middle band holds the logic. The lanes lie in equal columns, half
 west of the centre and half east of it, each in a placement region.
 The hub at the centre holds ``nco_rf``, ``nco_update``, ``epoch_store``,
-``pass_ctrl``, the origin of ``sample_bcast``, ``fll`` and ``trim_eval``.
-Each correlation SRAM sits over its half of the lanes. ``fe_decim``
+``pass_ctrl``, the origin of ``sample_bcast``, ``fll``, ``trim_eval``,
+the dump path's logic outside the SRAM strips, and the host's response
+registers with the multiplexers in front of them, which take read data
+from both correlation SRAMs. It is planned at a density of 0.55, below
+the lanes' 0.60, to leave room over the register file's read
+multiplexers, which also get 8 sites of padding on each side. Each
+large reset net gets a buffer tree, in groups of at most eight loads,
+before repair. Each correlation SRAM sits over its half of the lanes,
+and the logic in front of its input registers lies in a region beyond
+its pin strip. ``fe_decim``
 lies at the mouth of the south-west channel with the front-end,
 temperature and trim pins, and ``host_if`` at the mouth of the
 north-west channel with the AHB-Lite pins. Clocks, resets and scan
@@ -852,7 +860,10 @@ their registers' mean arrivals lie within 0.1 ns. On the flow of
 ``ck3``), but on the merged flow it signed off with less setup margin
 and two to four times the router's overflow (record *Runs it1 to ex6
 and cl1*), so the builder's trees are used. ``make clock-report``
-reports the trees of a routed layout by region.
+reports the trees of a routed layout by region. In run ``cl1`` the
+13,231 ``clk`` pins (6 of them SRAMs) arrive 2.099 to 2.919 ns after
+the pin at the slow corner, 2.493 ns on average, through 2,617 buffers
+and 216 clock gates, and the 129 ``hclk`` pins 1.133 to 1.248 ns.
 
 12.3 Routing and power
 ----------------------
@@ -988,19 +999,19 @@ cells in the following table.
      - In the block
    * - ``sg13g2_inv_2``
      - 2
-     - 64
+     - 72
    * - ``sg13g2_nand2_2``
      - 2
-     - 64
+     - 72
    * - ``sg13g2_nor2_2``
      - 2
-     - 64
+     - 72
    * - ``sg13g2_mux2_2``
      - 1
-     - 32
+     - 36
    * - ``sg13g2_buf_2``
      - 1
-     - 32
+     - 36
 
 The clusters are placed after the first global placement, in each lane
 region, in the hub region and over the cells of ``host_if`` and
@@ -1010,14 +1021,14 @@ cluster at the median position of those cells. The tiles of a module
 cover the middle 90% of its cells in each direction.
 
 The pitch sets the count. At 320 um no point of the logic band between
-the SRAM rows lies more than 219 um from a spare, and no point of the
-die more than 369 um, at the south edge below the middle SRAM. That
-gives 256 gates, three for every thousand of the 80,407 routed cells,
-which is the usual allowance for metal-only changes (run ``sp3``,
-commit ``7f00ce5``). The clusters are listed by place in the following
-table.
+the SRAM rows lay more than 219 um from a spare, and no point of the
+die more than 369 um, at the south edge below the middle SRAM, with the
+256 gates of run ``sp3``. The released layout (run ``cl1``) has 288
+gates in 36 clusters, between three and four for every thousand of its
+80,461 routed cells, which is the usual allowance for metal-only
+changes. The clusters are listed by place in the following table.
 
-.. list-table:: Spare clusters by place (run ``sp3``)
+.. list-table:: Spare clusters by place (run ``cl1``)
    :header-rows: 1
 
    * - Place
@@ -1030,20 +1041,20 @@ table.
      - 16 each
    * - hub
      - placement region
-     - 12
-     - 96
+     - 14
+     - 112
    * - ``host_if``
      - cells under ``u_host_if.``
-     - 7
-     - 56
+     - 9
+     - 72
    * - ``fe_decim``
      - cells under ``u_fe_decim.``
      - 1
      - 8
    * - total
      -
-     - 32
-     - 256
+     - 36
+     - 288
 
 Each gate has a tie-low cell of its own in the next row, which holds all
 of its inputs low, and its output is left open. Gates and ties are kept
@@ -1065,8 +1076,11 @@ planned size is corrected to about 52,000 synthesized cells and
 six lanes a pass tests 48 code-Doppler cells, and two tracking passes
 serve the eight channels each millisecond.
 
-The figures of the current design, each with the run that measured it,
-are kept in the README's table of targets and in ``runs/``.
+The released layout (run ``cl1``) has 52,704 synthesized cells (48,863
+without buffers and ties), 73,382 placed and 80,461 routed, with the
+tree, repair and spare cells. The figures of the current design, each
+with the run that measured it, are kept in the README's table of
+targets and in ``runs/``.
 
 14. RTL freeze and outline
 ==========================

@@ -212,4 +212,82 @@ been recorded by then. Global route therefore still overflows.
 ==============
 
 ``cl1`` is ``make signoff`` at commit ``1d7d128`` from a clean
-checkout, with the settings of ``ex6``.
+checkout, with the settings of ``ex6``, at 8 threads and with
+``--record`` (``-j 10``). It rebuilt the layout of ``ex6`` exactly, and
+every step passed, with SIGNOFF PASS. The steps are listed with their
+run times.
+
+::
+
+   flow         PASS    316 s
+   views        PASS     38 s
+   signoff      PASS   3657 s
+   targets      PASS     11 s
+   outline      PASS      2 s
+   scan-sim     PASS      4 s
+   reset-x-sim  PASS      1 s
+
+Lines of the sign-off report follow.
+
+::
+
+   PASS  slack        42 of 42 items passed, 202 s
+   PASS  clocks       16 of 16 items passed, 370 s
+   PASS  drc          3 of 3 items passed, 3651 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gnss_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures against the signed-off run ``sc9`` are given in the
+following table.
+
+.. list-table:: Sign-off figures, sc9 and cl1
+   :header-rows: 1
+
+   * - Figure
+     - ``sc9``
+     - ``cl1``
+   * - setup, slow corner (ns)
+     - +0.137
+     - +0.732
+   * - hold, slow / fast corner (ns)
+     - +0.371 / +0.135
+     - +0.243 / +0.079
+   * - shift setup, slow corner (ns)
+     - +18.19
+     - +16.87
+   * - update loop, setup slow / hold fast (ns)
+     - +0.496 / +0.201
+     - +0.928 / +0.231
+   * - mean ``clk`` arrival, slow corner (ns)
+     - 2.33
+     - 2.49
+   * - worst slew (ns, limit 0.6)
+     - 0.532
+     - 0.565
+   * - router overflow at the first global route (tracks)
+     - 3,227
+     - 2,317
+   * - IR drop (%)
+     - 0.067
+     - 0.079
+   * - power, workload (mW)
+     - 30.1
+     - 29.8
+   * - cells: synthesized / placed / routed
+     - 53,460 / 72,089 / 82,271
+     - 52,704 / 73,382 / 80,461
+   * - DRC markers / LVS
+     - 0 / clean
+     - 0 / clean
+
+Hold falls by design, as Section 2 says. The shift setup slack falls
+because the chains that hold ``host_if``'s segment now run out to it
+and back, which no limit near 40 ns reaches. The kit's density rules,
+run apart on ``cl1``'s GDS with the rest of the decks (``signoff run``
+with ``[decks] density`` on, ``--only drc``, 3,480 s), failed M5.j
+(Metal5 at 31.99%, minimum 35%) and TM2.c (TopMetal2 at 0%, left to the
+chip), and passed every other rule. The fill now covers Metal5 over the
+SRAMs, which draw nothing on it, and gives Metal5 40.45% on ``cl1``'s
+merged layout (own measurement of the filled GDS, the layer's drawn and
+filler shapes merged over the die). The release run checks that fill.

@@ -39,6 +39,11 @@ LAYERS = {
     "TopMetal1": (126, 3.00, (5.0, 8.0),  4.0, 4.90),
 }
 
+# The SRAMs draw nothing on Metal5, which the block routes over them, so
+# Metal5 is filled over them too. Kept off them, it reached 32.0% in run
+# cl1, under the 35% of M5.j.
+OVER_SRAMS = {"Metal5"}
+
 # Front-end shapes of the top cell that Activ:filler keeps clear of, with
 # their spacing (AFil.c, AFil.d, AFil.i). Those of the cells lie inside the
 # cell outlines, which are kept out at 1.1 um, so Activ:filler never lies
@@ -139,7 +144,8 @@ def fill_layer(job):
             keep_out = shapes_near(layout, top, drawn, reach).sized(units(spacing))
             keep_out += shapes_near(layout, top, blocking, reach)
             keep_out += shapes_near(layout, top, trans, reach).sized(units(trans_spacing))
-            keep_out += outlines_near(top, reach, srams).sized(units(spacing))
+            if name not in OVER_SRAMS:
+                keep_out += outlines_near(top, reach, srams).sized(units(spacing))
             if name == "Activ":
                 keep_out += outlines_near(top, reach, devices).sized(units(spacing))
                 for (layer, datatype), distance in FRONT_END:

@@ -13,76 +13,87 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed layout of run `sc9` (commit `f492bc0`): the
-SRAM rows along the north and south edges with their pin strips (blue),
-the six lanes in columns either side of the hub (large green region).
+The picture shows the placed layout of run `cl1`: the SRAM rows along
+the north and south edges with their pin strips (blue), the six lanes in
+columns either side of the hub (large green region).
 
-## Status
+## Release 1.0
 
-The block is **signed off**: the full sign-off run at commit `f492bc0`
-(run record *Run sc9: full sign-off of the routed block*) gave SIGNOFF
-PASS, and `make signoff`, which rebuilt the block from the committed
-files and ran the views and the project's own scripts around that run,
-passed all seven of its steps. A second `make signoff` at `755397b`
-rebuilt the same layout and passed again, its figures within 2% of the
-recorded ones in `runs/signoff.csv`. The pending list is empty. The hand-off views (GDS, LEF,
-slow and fast Liberty, SPEF, netlist and SDC) are built by `make gds`
-and `make views`; the integration notes describe them.
+Release 1.0 is tagged `v1.0` on `main`. Its contents, the figures of its
+sign-off and every known limitation are listed in `doc/release.rst`. Its
+release run, `make signoff` from a clean checkout of the tag with the
+sign-off command's `--release`, is recorded in the commit after the tag
+(run record *Run rl1: release 1.0*).
 
-The RTL is frozen at commit `87715ae`, and the outline was fixed from
-its netlist (specification, Section 14). Every item that is still open
-stands in `signoff/pending`.
+The block is **signed off** on the layout of run `cl1`: `make signoff`
+from a clean checkout at commit `1d7d128` rebuilt the block, wrote the
+hand-off views, ran the sign-off command in full with `--record` and the
+project's own scripts, and passed all seven of its steps, with SIGNOFF
+PASS (29 checks passed, 5 not applicable) and the die-area goal of the
+frozen outline among the goals (run record *Runs it1 to ex6 and cl1:
+merged flow and closure sign-off*). The pending list is empty. The RTL
+is frozen at commit `87715ae`, and the outline was fixed from its
+netlist (specification, Section 14). The integration notes describe the
+hand-off views, which `make views` builds with a manifest of their
+checksums.
 
 ## Targets and results
 
 Each figure names the run that measured it; the runs are recorded in
 `runs/`. Sign-off figures come from the sign-off command on the routed
-block with extracted parasitics, in the full run of the run record
-*Run sc9: full sign-off of the routed block* at commit `f492bc0`.
+block with extracted parasitics, in run `cl1` at commit `1d7d128`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `sc9`, `f492bc0` |
-| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.137 ns | `sc9`, `f492bc0` |
-| Hold, slow and fast corners | met | +0.371 ns slow, +0.135 ns fast | `sc9`, `f492bc0` |
-| Fabric clock | 20 ns | met in sign-off slack | `sc9`, `f492bc0` |
-| Scan shift, 25 MHz | met | setup +18.19 ns, hold +0.135 ns | `sc9`, `f492bc0` |
-| Update loop slack, reported alone | both corners | setup +0.496 ns slow, hold +0.201 ns fast | `sc9`, `make loop-slack-routed` |
-| Placed timing (flow, ideal clocks) | within 5% of the period | WNS +0.622 ns | `sc9` |
-| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc; port-register skew 0.140 ns | `sc9`, `f492bc0` |
-| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`) | bench `workload` |
-| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload` |
-| Host read cost per pass | reported | 256 hclk cycles | bench `workload` |
-| Standard cells | about 31,000 placed planned | 53,460 synthesized, 72,089 placed, 82,271 routed (plan corrected to about 70,000 placed) | `sc9` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `cl1` |
+| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.732 ns | `cl1` |
+| Hold, slow and fast corners | met | +0.243 ns slow, +0.079 ns fast | `cl1` |
+| Fabric clock | 20 ns | met in sign-off slack | `cl1` |
+| Scan shift, 25 MHz | met | setup +16.87 ns, hold +0.079 ns | `cl1` |
+| Update loop slack, reported alone | both corners | setup +0.928 ns slow, hold +0.231 ns fast (setup +4.560 ns fast, hold +0.657 ns slow) | `cl1`, `make loop-slack-routed` on sign-off's parasitics |
+| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc; port-register skew 0.130 ns (`clk`), 0.079 ns (`hclk`) | `cl1` |
+| Boundary timing from the views | within 20 ps of flat timing | all 20 port rows within 6.8 ps | `cl1`, `make integration-timing` |
+| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`) | bench `workload`, `cl1` |
+| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload`, `cl1` |
+| Host read cost per pass | reported | 256 hclk cycles | bench `workload`, `cl1` |
+| Same-cycle writes of both register-file ports to one entry | port 0 wins, then an immediate read | passed: port 0's value read in the next cycle and from the array after | `nco_rf` unit bench (`tests/unit/nco_rf_tb.sv`), task `directed_collision`, in `make ci` (CI at `960e73a`) |
+| Standard cells | about 31,000 placed planned | 52,704 synthesized (48,863 without buffers and ties), 73,382 placed, 80,461 routed (plan corrected to about 70,000 placed) | `cl1` |
 | Lanes (`NUM_LANES`) | 6 to 8 | 6, nearest to the planned size | specification, Section 13 |
-| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.1% | `sc9`, `scripts/outline.py` |
-| Pins | south, north, west by group | as required | `sc9`, target check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `sc9`, target check |
-| Static IR drop | 3% per rail | 0.066% VDD, 0.067% VSS | `sc9`, `f492bc0` |
-| Power, workload run | reported | 30.1 mW at the typical corner | `sc9`, `f492bc0` |
-| Slew, capacitance, fan-out | within limits | worst slew 0.532 ns (0.6), clock slew 67.9 ps (150) | `sc9`, `f492bc0` |
-| Scan | eight balanced chains, lockup latches | 8 chains of 1,668 or 1,669 flops, 2 lockup latches, shift simulated | `sc9`, `make scan-sim` |
-| No unknown output after reset | four-state run | none, RTL and final netlist | `make reset-x-sim` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 85% | `sc9`, `f492bc0` |
-| Coverage | 90% of lines and branches | 99.1%, 98.3% | `sc9`, `f492bc0` |
-| Gate simulation | bench on both netlists | passed from three random starts and all ones | `sc9`, `f492bc0` |
-| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules (density not checked) | `sc9`, `f492bc0` |
+| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.0%; die area 3,550,131 um2 (goal at most 3,550,200) | `cl1`, `scripts/outline.py` |
+| Pins | south, north, west by group | as required | `cl1`, target check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `cl1`, target check |
+| Static IR drop | 3% per rail | 0.079% | `cl1` |
+| Power, workload run | reported | 29.8 mW at the typical corner, 10.0 mW of it in the clocks | `cl1` |
+| Slew, capacitance, fan-out | within limits | worst slew 0.565 ns (0.6), SRAM read data 38.9 fF (64), clock slew 68.4 ps (150) | `cl1` |
+| Scan | eight balanced chains, lockup latches | 8 chains of 1,668 or 1,669 flops, 6 lockup latches, shift simulated | `cl1`, `make scan-sim` |
+| No unknown output after reset | four-state run | none, RTL and final netlist | `cl1`, `make reset-x-sim` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 85% | `cl1` |
+| Coverage | 90% of lines and branches | 99.1%, 98.3% | `cl1` |
+| Gate simulation | bench on both netlists | passed from three random starts and all ones | `cl1` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules and the block's fill, density rules apart (see below) | `cl1` |
+| Global route | no overflow | 2,317 tracks of router overflow in 1,564 gcells (3,227 at `sc9`); detailed route clean | `cl1`, record *Runs it1 to ex6 and cl1* |
+
+Two targets are not met in full. Global route still overflows, in the
+columns of the TopMetal1 straps over the register file, whose via
+stacks take routing tracks at every rail (straps at twice the pitch gave
+861 tracks in run `ex7`, not signed off). The kit's density rules are
+not part of the sign-off configuration, because their TopMetal2 rule
+(TM2.c) needs 25% on a layer that the block leaves to the chip; they
+were run apart on the filled layout (integration notes, Section 9).
 
 ## Verification
 
 The top-level testbench has five runs (workload, fit, registers,
-reset_compute, directed), 28.2 s together in the sign-off command's
-simulator (the runs' wall times in its bench check at commit `cc3f54e`,
-7.4 s of them for the directed run), with expected values from the
-bit-exact Python model in `model/`. The directed run plays PRN 1
-without noise, so that every channel's prompt sum saturates by
-construction, on I and on Q in both directions. It clears the fit after
-a millisecond of points and then searches each of the 32 PRNs in one
-pass, with the peak word and the sums compared with the model's. Unit
-benches cover every unit. The runs reach 99.1% of the RTL's lines and
-98.3% of its branches (coverage check at `d04fdb3`). All five pass on
-the synthesized and the final netlist of the signed-off layout, from
-three random starts and from all ones (gate-level check at `f64be71`).
+reset_compute, directed), 26.1 s together in the sign-off command's
+simulator in run `cl1`, with expected values from the bit-exact Python
+model in `model/`. The directed run plays PRN 1 without noise, so that
+every channel's prompt sum saturates by construction, on I and on Q in
+both directions. It clears the fit after a millisecond of points and
+then searches each of the 32 PRNs in one pass, with the peak word and
+the sums compared with the model's. Unit benches cover every unit. The
+runs reach 99.1% of the RTL's lines and 98.3% of its branches, and all
+five pass on the synthesized and the final netlist, from three random
+starts and from all ones (run `cl1`).
 
 Five rules that no port shows are checked by assertions in
 `tb/rule_checks.sv`, bound into `reset_sync`, `nco_update`, `pass_ctrl`,
@@ -93,7 +104,7 @@ run, as a step of `make ci`. They take no part in the sign-off's
 mutant, coverage or gate-level checks.
 
 Six mutants survive the sign-off's mutant check, which caught 90% of 30
-and 85% of 20 (mutants check at commit `13a4b8e`). None of them changes
+and 85% of 20 (run `cl1`). None of them changes
 a port with the stimulus the block can receive, and the sign-off
 simulates its mutants with the top-level bench alone, so they stay
 survivors there. Each fails the test in the following table, which
@@ -169,7 +180,9 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's lock, design, bench, mutants and coverage
 checks, the flow through placement with the floorplan check, the
 equivalence check of the placed netlist, the early sign-off run on the
-placed DEF, the model tests, the unit benches, and the top-level bench
-at eight lanes. It passed 8 of 8 steps in about 12 minutes here.
-`make gds` builds the routed block and its GDS, `make views` the
-hand-off views, and `make signoff` the whole sign-off.
+placed DEF, the model tests, the unit benches, the top-level bench at
+eight lanes, and the top-level bench with the rule checkers. From a clean
+clone at commit `960e73a`, with an empty HOME, it passed 9 of 9 steps in
+1,042 s. `make gds` builds the routed and filled block, `make views` the
+hand-off views with their manifest, and `make signoff` the whole
+sign-off.
