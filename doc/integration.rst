@@ -102,7 +102,11 @@ stand-alone items. Both copies were made of the views of run ``cl1``.
 
 The views of the closure layout (run ``cl1``, final DEF with SHA-256
 ``c27034b3``, the DEF that the sign-off run read) were built at commit
-``1d7d128`` from a clean tree, and the check passed 19 of 19 items.
+``1d7d128`` from a clean tree, and the check passed 19 of 19 items. The
+views of release 1.0 (run ``rl1``) were built at the tagged commit
+``15e638a`` from a clean tree from the same DEF, and the check passed 19
+of 19 items. They equal those of ``cl1`` but for the GDS
+(SHA-256 ``d1b42990``), whose fill covers Metal5 over the SRAMs.
 
 1.2 Constraints
 ---------------
@@ -728,9 +732,9 @@ On the released layout (run ``cl1``) the kit's rules gave Activ 37.76%,
 GatPoly 22.04%, Metal1 49.13%, Metal2 45.40%, Metal3 38.59%, Metal4
 46.01%, TopMetal1 31.53% and TopMetal2 0%, with the fill of the table
 above. Metal5 had 31.99%, under the 35% of M5.j, because the fill kept
-off the SRAMs. With Metal5 filled over them, the layer holds 40.45% of
-the die (measured on the filled GDS of ``cl1``'s layout, drawn and
-filler shapes merged).
+off the SRAMs. With Metal5 filled over them, the kit's rules give it
+40.45% on the release GDS (run ``rl1``, the same layout), where they
+flag TM2.c alone and no window of any layer.
 
 In run ``fd1`` no window of Activ or of Metal1 to Metal5 lay outside its
 limits with the fill, and TM2.c was the only density rule that the block

@@ -56,10 +56,14 @@ the release commit rebuilds unchanged, apart from the fill of Metal5
 over the SRAMs. ``make signoff`` at ``1d7d128`` from a clean checkout
 passed all seven of its steps, with SIGNOFF PASS and ``--record`` (run
 record *Runs it1 to ex6 and cl1: merged flow and closure sign-off*).
-The release run ``rl1`` repeats ``make signoff`` from a clean checkout
-at the release commit with ``--release``, which compares its figures
-with that record. It is recorded in the commit after the tag (run
-record *Run rl1: release 1.0*). The main figures
+The release run ``rl1`` repeated ``make signoff`` from a clean checkout
+of the tag with ``--release``, which compares the figures with that
+record. It passed all seven steps, with SIGNOFF PASS (30 checks passed,
+the record's 18 figures among them, each equal to ``cl1``'s), and is
+recorded in the commit after the tag (run record *Run rl1: release
+1.0*). At a release the sign-off command runs the kit's main DRC deck
+alone for a block of this size. The extra rules passed on ``cl1`` and,
+in a run apart, on the release GDS. The main figures
 of ``cl1`` are given in the following table.
 
 .. list-table:: Sign-off figures of run cl1
@@ -129,10 +133,10 @@ arises, in the specification, the integration notes or a run record.
   and TopMetal2 is left to the chip. The kit's density rule TM2.c, which
   needs 25% on TopMetal2, cannot be met by the block alone, and the
   sign-off command runs the density rules only as a whole, so the
-  release configuration leaves them out. On ``cl1``'s GDS they passed
-  every rule but M5.j (Metal5 at 31.99%, which the fill of Metal5 over
-  the SRAMs raises to 40.45%) and TM2.c. The chip must bring TopMetal2
-  over the block to the rule (integration notes, Section 9).
+  release configuration leaves them out. Run apart on the release GDS,
+  they flag TM2.c alone, with Metal5 at 40.45% once it is filled over
+  the SRAMs (run record *Run rl1: release 1.0*). The chip must bring
+  TopMetal2 over the block to the rule (integration notes, Section 9).
 - Fill is not in the parasitics. The timing views and the sign-off
   extraction read the routed database, which holds no fill, so the
   capacitance of the fillers to the wires beside them is left out.

@@ -77,3 +77,6 @@ the same way, with ``overflow`` the gcells of the first global route's
 congestion file; the router's own overflow is in the record. They ran
 in ``build/int1`` and onwards and in scratch checkouts, all at 8
 threads, and ``cl1`` in a clean checkout.
+
+``rl1`` (record *Run rl1: release 1.0*) is the release run at the tag
+``v1.0``, read the same way; it rebuilt ``cl1``'s final DEF unchanged.

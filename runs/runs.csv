@@ -63,3 +63,4 @@ ex5,gds,0.351,0.000,0.064,1524,0,2084966,73531
 ex6,gds,0.705,0.000,0.082,1564,0,2072612,73382
 ex7,route,0.600,0.000,0.085,644,0,n/a,73579
 cl1,gds,0.705,0.000,0.082,1564,0,2072612,73382
+rl1,gds,0.705,0.000,0.082,1564,0,2072612,73382

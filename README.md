@@ -19,11 +19,13 @@ columns either side of the hub (large green region).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on `main`. Its contents, the figures of its
-sign-off and every known limitation are listed in `doc/release.rst`. Its
-release run, `make signoff` from a clean checkout of the tag with the
-sign-off command's `--release`, is recorded in the commit after the tag
-(run record *Run rl1: release 1.0*).
+Release 1.0 is commit `15e638a`, tagged `v1.0` on `main`. Its release
+run `rl1`, `make signoff` from a clean checkout of the tag with the
+sign-off command's `--release`, passed all seven steps with **SIGNOFF
+PASS** (30 checks passed, 4 not applicable), its figures equal to the
+record of run `cl1` (run record *Run rl1: release 1.0*). The contents,
+the figures of its sign-off and every known limitation are listed in
+`doc/release.rst`.
 
 The block is **signed off** on the layout of run `cl1`: `make signoff`
 from a clean checkout at commit `1d7d128` rebuilt the block, wrote the
@@ -45,7 +47,7 @@ block with extracted parasitics, in run `cl1` at commit `1d7d128`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | `cl1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; release run 30 passed, record within | `cl1`; `rl1` at `v1.0` |
 | Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.732 ns | `cl1` |
 | Hold, slow and fast corners | met | +0.243 ns slow, +0.079 ns fast | `cl1` |
 | Fabric clock | 20 ns | met in sign-off slack | `cl1` |
@@ -70,7 +72,7 @@ block with extracted parasitics, in run `cl1` at commit `1d7d128`.
 | Mutants | 85% of 30, 70% of 20 | 90%, 85% | `cl1` |
 | Coverage | 90% of lines and branches | 99.1%, 98.3% | `cl1` |
 | Gate simulation | bench on both netlists | passed from three random starts and all ones | `cl1` |
-| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules and the block's fill, density rules apart (see below) | `cl1` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules (`cl1`) and with the main deck on the release fill (`rl1`); density rules apart: TM2.c alone, Metal5 40.45% | `cl1`, `rl1` |
 | Global route | no overflow | 2,317 tracks of router overflow in 1,564 gcells (3,227 at `sc9`); detailed route clean | `cl1`, record *Runs it1 to ex6 and cl1* |
 
 Two targets are not met in full. Global route still overflows, in the
@@ -78,8 +80,9 @@ columns of the TopMetal1 straps over the register file, whose via
 stacks take routing tracks at every rail (straps at twice the pitch gave
 861 tracks in run `ex7`, not signed off). The kit's density rules are
 not part of the sign-off configuration, because their TopMetal2 rule
-(TM2.c) needs 25% on a layer that the block leaves to the chip; they
-were run apart on the filled layout (integration notes, Section 9).
+(TM2.c) needs 25% on a layer that the block leaves to the chip; run
+apart on the release GDS, they flag TM2.c alone (integration notes,
+Section 9).
 
 ## Verification
 
