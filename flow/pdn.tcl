@@ -1,23 +1,114 @@
 # ------------------------------------------------------------------
 # pdn.tcl
-# Rails, straps, block supply pins and SRAM grids
+# Rails, tap columns, block supply pins and SRAM grids
 # ------------------------------------------------------------------
 
 source flow/settings.tcl
 source flow/common.tcl
 
 read_db $build_dir/scan.odb
+set block [ord::get_db_block]
 
 add_supply_connections
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ------------------------------------------------------------------
+# Tap columns
+# ------------------------------------------------------------------
+# The middle band's regions, west to east
+set core [$block getCoreArea]
+set core_x1 [microns [$core xMin]]
+set core_x2 [microns [$core xMax]]
+set band {}
+foreach region [$block getRegions] {
+  set name [$region getName]
+  if {![llength [lmap pattern $tap_regions {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+    continue
+  }
+  foreach box [$region getBoundaries] {
+    lappend band [list [microns [$box xMin]] [microns [$box xMax]] $name]
+  }
+}
+set band [lsort -real -index 0 $band]
+if {[llength $band] < 2} {
+  error "no regions of the middle band match $tap_regions"
+}
+
+# One column in each free column between lanes and at the core ends. The
+# hub's edges take the columns of the channels instead.
+set pair_width [expr {2.0 * $top_width + $top_spacing}]
+set columns {}
+set west [list $core_x1 core]
+foreach entry [concat $band [list [list $core_x2 $core_x2 core]]] {
+  lassign $entry x1 x2 name
+  lassign $west gap_x1 west_name
+  if {$west_name ne "hub" && $name ne "hub"} {
+    if {$x1 - $gap_x1 < 2.0 * $pair_width} {
+      error "the free column [format %.1f-%.1f $gap_x1 $x1] um has no room for a strap pair"
+    }
+    lappend columns [expr {($gap_x1 + $x1) / 2.0}]
+  }
+  set west [list $x2 $name]
+}
+
+# Two columns in each channel between SRAMs: one at its middle, and one
+# just inside its outer end, where its rails end. The inner ends border the
+# middle SRAMs, whose pin strips carry the sample ring's traffic to the hub
+# centre, and a column there overflowed the global route.
+set srams [lsort -real -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  list [microns [$box xMin]] [microns [$box xMax]] [microns [$box yMin]]
+}]]
+set die_centre [expr {($core_x1 + $core_x2) / 2.0}]
+set inset [expr {$sram_halo_x + $pair_width / 2.0 + 1.0}]
+set channel_columns {}
+foreach first [lrange $srams 0 end-1] second [lrange $srams 1 end] {
+  lassign $first - first_x2 first_y
+  lassign $second second_x1 - second_y
+  if {abs($first_y - $second_y) > 1.0 || $second_x1 <= $first_x2} {
+    continue
+  }
+  set middle [expr {($first_x2 + $second_x1) / 2.0}]
+  if {$middle < $die_centre} {
+    lappend channel_columns $middle [expr {$first_x2 + $inset}]
+  } else {
+    lappend channel_columns $middle [expr {$second_x1 - $inset}]
+  }
+}
+set channel_columns [lsort -real -unique $channel_columns]
+if {![llength $channel_columns]} {
+  error "no channels found between the SRAMs of a row"
+}
+set columns [concat $columns $channel_columns $hub_tap_columns]
+set columns [lsort -real $columns]
+
+# ------------------------------------------------------------------
 # Core grid
-# TopMetal1 straps are the block's supply pins and feed the Metal1 rails
-# directly, since Metal5 runs parallel to the rails and cannot tap them.
+# ------------------------------------------------------------------
+# Each column holds a VSS strap and a VDD strap, centred on the column.
+# Metal5 runs parallel to the rails and cannot tap them, so the straps
+# reach the Metal1 rails through stacks of few cuts, on the routing tracks,
+# to take as few signal tracks as the current allows.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core_grid -layer $rail_layer -width $rail_width -followpins
-add_pdn_stripe -grid core_grid -layer $top_layer  -width $top_width -pitch $top_pitch -offset $top_offset
-add_pdn_connect -grid core_grid -layers [list $rail_layer $top_layer]
+set report [open $build_dir/pdn_columns.rpt w]
+puts $report [format "%-8s %10s %10s" column "x (um)" "pitch (um)"]
+set previous $core_x1
+set index 0
+foreach column $columns {
+  set first [expr {$column - $pair_width / 2.0 + $top_width / 2.0}]
+  set offset [expr {round(($first - $core_x1) / $mfg_grid) * $mfg_grid}]
+  add_pdn_stripe -grid core_grid -layer $top_layer -width $top_width -spacing $top_spacing \
+    -pitch [expr {$core_x2 - $core_x1}] -offset $offset -number_of_straps 1
+  puts $report [format "%-8d %10.2f %10.2f" [incr index] $column [expr {$column - $previous}]]
+  set previous $column
+}
+close $report
+add_pdn_connect -grid core_grid -layers [list $rail_layer $top_layer] \
+  -max_columns $tap_cuts -ongrid $tap_track_layers
 
 # SRAM grids
 # The SRAM supplies stand upright on Metal4, so Metal5 straps cross them and

@@ -191,16 +191,24 @@ set pin_pitch_tracks    4
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
-# Metal5 carries straps over the SRAMs only: in the core it would run
-# parallel to the rails, and the grid builder could not close the channels
-# between the SRAMs with it (PDN-0179).
+# Metal1 rails under TopMetal1 straps, which are the block's supply pins.
+# The straps stand in pairs (VDD and VSS) in tap columns: one in each free
+# column of the middle band (at the core ends, between lanes, beside the
+# hub) and as many more in the hub as keep tap columns at most tap_pitch
+# apart. Each strap taps the rails of its net by a via stack of tap_cuts
+# cuts a layer, aligned to the routing tracks. Metal5 carries straps over
+# the SRAMs only. Section 12.3 of the specification derives the pitch, the
+# width and the cuts from the block's current.
 set rail_layer      Metal1
 set rail_width      0.44
 set strap_layer     Metal5
 set top_layer       TopMetal1
 set top_width       2.2
-set top_pitch       75.6
-set top_offset      13.6
+set top_spacing     2.0
+set tap_regions     {hub lane_*}
+set hub_tap_columns {1400 1700 1950}
+set tap_cuts        2
+set tap_track_layers {Metal2 Metal3 Metal4 Metal5}
 set sram_strap_width  2.2
 set sram_strap_pitch  30.0
 set sram_strap_offset 8.0
