@@ -180,7 +180,7 @@ route-estimate: $(B)/placed.odb
 	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/route_estimate.tcl > $(LOGS)/route_estimate.log 2>&1 || { tail -20 $(LOGS)/route_estimate.log; exit 1; }
 	@cat $(B)/route_estimate.rpt
 
-.PHONY: path-classes congestion-map
+.PHONY: path-classes congestion-map fill-timing
 
 # Gcells over capacity in the first global route, drawn over the regions
 CONGESTION_MAP ?= doc/images/congestion.png
@@ -202,6 +202,17 @@ path-classes: $(B)/final.odb
 	@cat $(B)/path_classes/func_slow.rpt $(B)/path_classes/func_fast.rpt \
 	  $(B)/path_classes/shift_slow.rpt $(B)/path_classes/shift_fast.rpt > $(B)/path_classes.rpt
 	@grep -h "worst endpoints" $(B)/path_classes/*.rpt
+
+# Setup and hold of the worst endpoints with the GDS's metal fill in the
+# extraction, grounded and floating, against the extraction without it
+FILL_GDS ?= $(B)/final.gds
+fill-timing: $(B)/final.odb $(FILL_GDS) | $(LOGS)
+	@rm -f $(B)/fill_shapes.txt $(B)/fill_timing.rpt $(B)/fill_timing.tsv
+	$(PYTHON_EXE) scripts/fill_shapes.py $(FILL_GDS) $(B)/fill_shapes.txt > $(LOGS)/fill_shapes.log 2>&1 || { cat $(LOGS)/fill_shapes.log; exit 1; }
+	LAYOUT=$(B)/final.odb FILL_SHAPES=$(B)/fill_shapes.txt REPORT=$(B)/fill_timing.rpt PYTHON_EXE=$(PYTHON_EXE) \
+	  $(PNR_RUN) scripts/fill_timing.tcl > $(LOGS)/fill_timing.log 2>&1 || { tail -20 $(LOGS)/fill_timing.log; exit 1; }
+	@test -s $(B)/fill_timing.rpt || { echo "fill-timing: no report written"; exit 1; }
+	@cat $(B)/fill_timing.rpt
 
 # Constraints and placement against the sign-off limits, before routing
 
