@@ -19,7 +19,17 @@ SIGNOFF_STEPS     = $(LOGS)/signoff_steps.txt
 # The flow keeps its own thread count, since its results follow it
 signoff_make = $(verify_make) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
 
-.PHONY: signoff
+.PHONY: signoff current-density
+
+# Supply currents of sign-off's drop analysis against the technology LEF's
+# average current limits, which the command does not judge
+KIT_LEF_DIR     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+current_density = python3 scripts/current_density.py --ir $(SIGNOFF_FULL_OUT)/ir --def $(B)/final.def \
+                  --lef $(KIT_LEF_DIR)/sg13g2_tech.lef --macro-lef $(KIT_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                  --report $(B)/current_density.rpt
+
+current-density:
+	$(current_density)
 
 # ------------------------------------------------------------------
 # Steps
@@ -59,10 +69,14 @@ signoff:
 	  step signoff signoff_run; \
 	  step targets python3 checks/targets_check.py layout --def $(B)/final.def --floorplan $(B)/scan.def \
 	    --outline $(B)/outline.rpt --chains $(B)/scan_chains.tsv; \
+	  step current $(current_density); \
+	  step fill-timing $(signoff_make) fill-timing; \
 	else \
 	  skip views "the flow failed"; \
 	  skip signoff "the flow failed"; \
 	  skip targets "the flow failed"; \
+	  skip current "the flow failed"; \
+	  skip fill-timing "the flow failed"; \
 	fi; \
 	step outline python3 scripts/outline.py --netlist $(B)/synth.v --report $(B)/outline.rpt; \
 	step scan-sim $(signoff_make) scan-sim; \

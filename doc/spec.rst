@@ -865,16 +865,163 @@ reports the trees of a routed layout by region. In run ``cl1`` the
 the pin at the slow corner, 2.493 ns on average, through 2,617 buffers
 and 216 clock gates, and the 129 ``hclk`` pins 1.133 to 1.248 ns.
 
-12.3 Routing and power
-----------------------
+12.3 Routing and power grid
+---------------------------
 
 Signals route on Metal1 to Metal5. Over an SRAM only Metal5, which
 runs east and west, is free, so north-south traffic goes through the
-channels and the middle band. The grid has Metal1 rails, Metal5 straps
-and TopMetal1 straps, which are the block's supply pins. Metal5 straps
-cross the SRAMs' Metal4 supply pins. TopMetal2 is left to the chip.
-The static IR-drop limit is 3% per rail, for this block's share of the
-chip's budget.
+channels and the middle band. TopMetal2 is left to the chip. The grid
+has Metal1 rails along the rows, TopMetal1 straps, which are the
+block's supply pins, and Metal5 straps over the SRAMs, which cross the
+SRAMs' upright Metal4 supply pins (2.2 um at a pitch of 30 um) and join
+the TopMetal1 straps above. Each TopMetal1 strap joins the rails of its
+net through a via stack from Metal1 to TopMetal1 wherever it crosses
+one.
+
+The grid is sized from the block's current. At the typical corner, at
+which sign-off analyses the static drop, the block draws 29.8 mW on the
+workload, 24.8 mA from each rail at 1.2 V (run ``rl1``). The following
+table gives the resistances that set the drop, from the technology
+LEF.
+
+.. list-table:: Resistance of the grid
+   :header-rows: 1
+
+   * - Element
+     - Resistance
+   * - Metal1 rail, 0.44 um at 0.135 ohm per square
+     - 0.307 ohm/um
+   * - via stack, Metal1 to TopMetal1, n cuts a layer (4 x 20 ohm + 4 ohm per cut)
+     - 84/n ohm
+   * - TopMetal1 strap, 2.2 um at 0.021 ohm per square
+     - 0.0095 ohm/um, 9.0 ohm over the core's height
+
+A rail between two taps at distance p carries the current density j of
+its cells (both rows on it) to both taps. Its largest drop is
+j R p^2 / 8 in the rail (R per um) plus j p R_s in the stack behind each
+tap. In the middle band j averages 0.08 uA/um, but clock buffers raise
+it to 1.0 uA/um over 100 um, so the drop is computed rail by rail from
+the cells' power and places (``scripts/grid_budget.py``, on the layout
+and power of run ``rl1``). The TopMetal1 straps are taken as ideal,
+as sign-off feeds the block over its supply pins.
+
+.. list-table:: Worst static rail drop by tap layout (run rl1's cell power)
+   :header-rows: 1
+
+   * - Taps
+     - 2 cuts
+     - 3 cuts
+     - 5 cuts
+   * - every 75.6 um (release 1.0's straps)
+     - 0.148%
+     - 0.107%
+     - 0.082%
+   * - every 151.2 um
+     - 0.228%
+     - 0.182%
+     - 0.142%
+   * - every 300 um
+     - 0.706%
+     - 0.599%
+     - 0.505%
+   * - every 450 um
+     - 1.199%
+     - 1.043%
+     - 0.909%
+   * - the 13 tap columns below
+     - 0.421%
+     - 0.336%
+     - 0.272%
+
+The design target for the block's static drop is 0.5% (6 mV), a sixth
+of the 3% limit. The drops of the block and of the chip above it add, so
+2.5% is kept for the chip's TopMetal2 grid and bumps and for the dynamic
+drop, which no check here measures and which the clock buffers' edges
+make larger than the static drop. With release 1.0's figure for that
+layout, 0.082% measured against 0.082% computed, the computation matches
+sign-off.
+
+Every tap stack takes one Metal3 track and two or three Metal5 tracks at
+its rail, whatever its cuts, and one Metal2 and one Metal4 track for each
+cut. A column of stacks therefore stands across the east-west traffic,
+and the fewer columns, the fewer walls. The taps are grouped in 13
+columns, each a pair of TopMetal1 straps (VSS and VDD, 2.2 um, 2.0 um
+apart), at places chosen from the floorplan.
+
+.. list-table:: Tap columns
+   :header-rows: 1
+
+   * - Columns
+     - x (um)
+     - Reason
+   * - core ends and between lanes
+     - 27.5, 269.4, 528.9, 3242.8, 3502.4, 3744.4
+     - the free columns between lane regions, where no lane wires cross
+   * - outer end of each channel
+     - 818.8, 2953.1
+     - the channels' rails end there, and the clock and host traffic at
+       the north-west mouth sets the worst drop of the west channel
+   * - middle of each channel
+     - 1144.1, 2627.7
+     - the channels' rails, and the middle SRAMs' grids
+   * - hub
+     - 1400, 1700, 2020
+     - the FLL and epoch store, and the clock trunk's buffers by the hub
+       centre, which draw up to 1 uA/um of rail current
+
+No column stands between 2040 and 2330 um, where the traffic between the
+update loop, the register file and the south middle SRAM's strip fills
+the middle band, nor at the inner ends of the channels, where the middle
+SRAMs' pin strips meet the hub. A column at 2302 um (run ``g3``) or at
+2107 um (run ``g1``) overflowed the global route along its length. The
+677 um between 2020 and 2628 um lie over the register file, whose rails
+carry under half the band's mean current.
+
+The stacks have three cuts a layer, aligned to the routing tracks. Two
+cuts gave the same overflow (runs ``g4`` and ``g5``) and 0.42% of drop,
+close to the target, so three are kept. Metal5 is not used in the core.
+It runs parallel to the rails, so a Metal5 strap could only double a
+rail, through stacks of its own that take the same tracks as the taps,
+and it would take Metal5 tracks along every row, on the only layer that
+crosses the SRAMs. Over the SRAMs it is needed, since their supply pins
+stand on Metal4 under the TopMetal1 straps.
+
+On the first layout of these columns (run ``g6``) sign-off read a static
+drop of 0.247% (2.96 mV), against 0.336% computed from release 1.0's
+cell power.
+
+The technology LEF states the average DC current limits that follow,
+and ``make current-density`` holds the currents of sign-off's drop
+analysis to them, each wire at the narrowest supply wire of its layer and
+each via at the fewest cuts of its layer. Sign-off's analysis feeds
+the TopMetal1 straps along their length and gives them no current, so a
+strap is checked here by hand: even the block's whole 24.8 mA in one
+strap stays under the 33 mA limit of 2.2 um. The kit's documents on this
+machine give no RMS or peak current limits, so neither is checked.
+
+.. list-table:: Current limits of the technology LEF
+   :header-rows: 1
+
+   * - Layer
+     - Average limit
+     - Largest, run ``g6``
+   * - Metal1
+     - 1 mA/um, 0.44 mA for a rail
+     - 0.171 mA/um (17%)
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.023 mA a cut (6%)
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.035 mA a cut (2.5%)
+   * - TopMetal1
+     - 15 mA/um, 33 mA for a strap
+     - under 24.8 mA
+
+The chip joins each TopMetal1 strap from TopMetal2. Where its
+TopMetal2 straps cross the block at most 200 um apart, a strap carrying
+4 mA adds 0.2 mV (0.02%) between them, and the block's drop is as
+stated here.
 
 12.4 Test
 ---------
@@ -942,7 +1089,7 @@ following table, in ns unless marked.
      - 0.433
      - 0.013
      - 0.013
-     - 0.05
+     - 0.05, and 0.50 for the fill
    * - hold margin, fast corner
      - 0.15
      - 0.028
@@ -981,6 +1128,62 @@ all and 3% more on the mean net. With these settings, run ``rc1`` passed
 sign-off's slack, electrical and clock checks with setup slack +0.142 ns
 at the slow corner, hold slack +0.070 ns at the fast corner and a worst
 slew of 0.561 ns.
+
+The block's metal fill is drawn into the GDS after routing, so neither
+the flow's extraction nor sign-off's sees it. ``make fill-timing`` reads
+the fillers of Metal1 to TopMetal1 back from the filled GDS, adds them
+to a copy of the final layout and extracts it again with the same rules
+and corner scaling, in two ways. As one grounded net, every filler
+counts as ground, which bounds its capacitance from above. As one
+floating net for each filler, a signal net's coupling to a filler is
+taken in series with the rest of that filler's capacitance. The 100
+worst setup and hold endpoints of the functional mode at each corner are
+timed without fill and again with it. The effect on the release 1.0
+layout (run ``rl1``) is given in the following table, in ns.
+
+.. list-table:: Effect of the metal fill on the release 1.0 layout
+   :header-rows: 1
+
+   * - Check
+     - Worst without fill
+     - Worst with fill, grounded
+     - Largest change, grounded
+     - Largest change, floating
+   * - setup, slow corner
+     - +0.705
+     - +0.364
+     - -0.377
+     - -0.326
+   * - hold, slow corner
+     - +0.255
+     - +0.251
+     - -0.042
+     - -0.034
+   * - setup, fast corner
+     - +3.132
+     - +3.121
+     - -0.092
+     - -0.082
+   * - hold, fast corner
+     - +0.082
+     - +0.085
+     - -0.007
+     - -0.006
+
+The grounded fill adds 8.5% to the capacitance of all nets and at most
+82 fF to one net, the floating estimate 7.6%. The margins are taken from
+the grounded bound. On the first layout of the tap columns (run ``g6``)
+the largest change of setup at the slow corner was 0.482 ns, at the dump
+path's write data, so setup keeps a fill allowance of 0.50 ns on top of
+the routed margin, and the repair on extracted wires works to 0.55 ns.
+``make fill-timing`` is a step of ``make signoff``, and fails where any
+of the four checks has negative slack with the grounded fill. Hold at
+the fast corner moves by 0.007 ns and at the slow corner by 0.042 ns,
+which the routed hold margin of 0.05 ns and the slow corner's hold
+slack cover. The method times coupling to fill as grounded, as the flow
+times all coupling, so no crosstalk is counted, and the fillers of 1 to
+8 um lie at the edge of the extraction rules' tables. The figures of the signed-off layout are in the run record
+*Release 1.1*.
 
 12.6 Spare cells
 ----------------

@@ -206,8 +206,8 @@ set top_layer       TopMetal1
 set top_width       2.2
 set top_spacing     2.0
 set tap_regions     {hub lane_*}
-set hub_tap_columns {1400 1700 1950}
-set tap_cuts        2
+set hub_tap_columns {1400 1700 2020}
+set tap_cuts        3
 set tap_track_layers {Metal2 Metal3 Metal4 Metal5}
 set sram_strap_width  2.2
 set sram_strap_pitch  30.0
@@ -354,8 +354,12 @@ set rc_corner_scale      {slow 1.12 fast 0.88}
 # Margins of the repair on extracted wires, which times with the slow
 # corner's capacitance. Over the 100 worst endpoints of each scene the flow
 # read setup at most 0.013 ns and hold at most 0.010 ns better than
-# sign-off, so 0.05 ns covers both with room for the spread.
-set routed_setup_margin  0.05
+# sign-off, so 0.05 ns covers both with room for the spread. Setup also
+# keeps 0.50 ns for the metal fill, which no extraction of the flow or of
+# sign-off sees: taken as grounded, the fill cost one endpoint 0.377 ns on
+# the release 1.0 layout and 0.482 ns on the first layout of the tap
+# columns (make fill-timing).
+set routed_setup_margin  0.55
 set routed_hold_margin   0.05
 set routed_clock_slew    0.45
 

@@ -350,3 +350,19 @@ puts $handle ""
 puts $handle "without: slack of the worst endpoint without fill; with: the same endpoint with fill; mean and"
 puts $handle "largest: change of slack over the endpoints; scene_with: worst slack of the scene with fill"
 close $handle
+
+# Slack with fill
+# The target is met only where every check stays positive with the fill
+# at its upper bound.
+set negative {}
+dict for {scene checks} [dict get $summary grounded] {
+  dict for {check values} $checks {
+    set scene_worst [lindex $values 7]
+    if {$scene_worst < 0.0} {
+      lappend negative [format "%s %s %.4f" $scene $check $scene_worst]
+    }
+  }
+}
+if {[llength $negative]} {
+  error "slack with grounded fill is negative: [join $negative {, }]"
+}
