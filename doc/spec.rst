@@ -824,7 +824,12 @@ multiplexers, which also get 8 sites of padding on each side. Each
 large reset net gets a buffer tree, in groups of at most eight loads,
 before repair. Each correlation SRAM sits over its half of the lanes,
 and the logic in front of its input registers lies in a region beyond
-its pin strip. ``fe_decim``
+its pin strip. The tie cells of each SRAM's constant pins (bit mask, BIST
+inputs and delay select, 206 pins) join the SRAM's strip, beside their
+pins, and the strip is sized for them. A buffer that repair adds in a
+strip joins it only if it drives nothing outside the strip, so the
+buffers of wires that pass along a strip leave its rows to the SRAM's
+own cells. ``fe_decim``
 lies at the mouth of the south-west channel with the front-end,
 temperature and trim pins, and ``host_if`` at the mouth of the
 north-west channel with the AHB-Lite pins. Clocks, resets and scan

@@ -164,13 +164,41 @@ proc join_regions {kept} {
     }
     # A tie cell takes its load's name, so it takes its load's group too:
     # beside a free reset synchronizer at a region's edge it had joined the
-    # region.
+    # region. A tie of an SRAM pin joins that SRAM's strip: left free, the
+    # 206 ties of the south middle SRAM were pushed out of its full strip
+    # to both ends, and their wires back along the SRAM overflowed the
+    # global route there.
     foreach tie [list $tie_low $tie_high] {
       lassign $tie master pin
       if {[[$inst getMaster] getName] eq $master && [set net [[$inst findITerm $pin] getNet]] ne "NULL"} {
         foreach iterm [$net getITerms] {
-          if {[$iterm getInst] ne $inst} {
-            set target [[$iterm getInst] getGroup]
+          set load [$iterm getInst]
+          if {$load eq $inst} {
+            continue
+          }
+          if {[[$load getMaster] isBlock] && [regexp {([^.]+)\.u_macro$} [$load getName] -> wrapper]} {
+            set target [$block findGroup $strip_prefix$wrapper]
+          } else {
+            set target [$load getGroup]
+          }
+          break
+        }
+      }
+    }
+    # An added cell in a pin strip that drives cells outside the strip
+    # belongs to the wire that passes it, not to the SRAM, and joins no
+    # group: in the strip of the south middle SRAM such buffers of long
+    # nets filled the rows to 76% and the first global route overflowed at
+    # the strip's ends.
+    if {$target ne "NULL" && [string match $strip_prefix* [$target getName]]} {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {$load ne $inst && [$load getGroup] ne $target && ![[$load getMaster] isBlock]} {
+            set target NULL
             break
           }
         }

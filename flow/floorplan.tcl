@@ -312,6 +312,26 @@ proc cells_before {net gates} {
   return $found
 }
 
+# Area of the tie cells that the SRAM's tied pins get, one each, beside the
+# pin; they join the strip after placement
+proc sram_tie_area {sram} {
+  global tie_low tie_high
+  set masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
+  set area 0.0
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] in $masters} {
+        set area [expr {$area + [master_area [[$driver getInst] getMaster]]}]
+      }
+    }
+  }
+  return $area
+}
+
 proc sram_pin_cells {sram} {
   global sram_pin_buses
   set cells {}
@@ -405,8 +425,10 @@ foreach name [concat $north_row $south_row] {
     lappend parts $front_prefix$wrapper $own
   }
   set edge [expr {$name in $north_row ? $band_y2 : $band_y1}]
+  set ties [dict create $strip_prefix$wrapper [sram_tie_area $sram]]
   foreach {region cells} $parts {
-    set depth [expr {[group_area $cells] / $strip_density / ($x2 - $x1)}]
+    set tie_area [expr {[dict exists $ties $region] ? [dict get $ties $region] : 0.0}]
+    set depth [expr {([group_area $cells] + $tie_area) / $strip_density / ($x2 - $x1)}]
     if {$name in $north_row} {
       set y2 $edge
       set y1 [row_edge [expr {$y2 - $depth}] down]

@@ -13,7 +13,9 @@ Usage: grid_budget.py --def FINAL.def --power INSTANCES.tsv --lef TECH.lef
 Each cell draws its power over volts from the rail on its VDD side and
 returns it to the rail on its VSS side. A rail runs along each row edge
 over the rows that touch it, and is tapped wherever a tap column crosses
-it: at --columns, or every --pitch from the core's west edge. A tap is an
+it: at --columns, or every --pitch from the core's west edge, except
+where --skip leaves out the column at X over the rails from Y1 to Y2. A
+tap is an
 ideal supply behind the resistance of its via stack, the cuts of each via
 layer from Metal1 to TopMetal1 in parallel. Each rail is solved on a 1 um
 ladder. The drop is the largest over all rails of the supply less the rail
@@ -170,7 +172,7 @@ def rails_of(units, rows, cells, power, volts, cell_height):
     return extent, sinks
 
 
-def worst_drop(extent, sinks, units, taps_x, ohms_per_um, tap_ohms):
+def worst_drop(extent, sinks, units, taps_x, ohms_per_um, tap_ohms, skips=()):
     """Largest drop of each net with its place, and the largest current
     through one tap and along one rail."""
     worst = {}
@@ -184,7 +186,10 @@ def worst_drop(extent, sinks, units, taps_x, ohms_per_um, tap_ohms):
             current = np.zeros(length)
             for x, amps in loads:
                 current[min(length - 1, max(0, int((x - x1) / units)))] += amps
-            taps = sorted({int(round(tap - x1 / units)) for tap in taps_x if x1 / units <= tap <= x2 / units})
+            rail_y = edge / units
+            kept = [tap for tap in taps_x
+                    if not any(abs(tap - x) < 1.0 and y1 <= rail_y <= y2 for x, y1, y2 in skips)]
+            taps = sorted({int(round(tap - x1 / units)) for tap in kept if x1 / units <= tap <= x2 / units})
             if not taps:
                 sys.exit(f"{net} rail at y {edge / units:.2f} um, x {x1 / units:.2f}-{x2 / units:.2f} um, has no tap")
             along = solve_rail(current, length, taps, ohms_per_um, tap_ohms)
@@ -207,10 +212,17 @@ def main():
     parser.add_argument("--cuts", type=int, nargs="+", default=[2])
     parser.add_argument("--pitch", type=float, nargs="*", default=[])
     parser.add_argument("--columns", type=float, nargs="*", default=[])
+    parser.add_argument("--skip", nargs="*", default=[])
     args = parser.parse_args()
     if not args.pitch and not args.columns:
         sys.exit("give --pitch or --columns")
 
+    try:
+        skips = [tuple(float(value) for value in skip.split(":")) for skip in args.skip]
+    except ValueError:
+        sys.exit(f"--skip takes X:Y1:Y2, not {args.skip}")
+    if any(len(skip) != 3 for skip in skips):
+        sys.exit(f"--skip takes X:Y1:Y2, not {args.skip}")
     rpersq, cut_ohms = read_lef(args.lef)
     units, rows, cells = read_def(args.def_file)
     power = read_power(args.power)
@@ -224,11 +236,11 @@ def main():
     print(f"{'taps':<22} {'cuts':>4} {'stack (ohm)':>11} {'VDD (mV)':>9} {'VSS (mV)':>9} {'worst (%)':>9} {'at x, y (um)':>16} {'tap (uA)':>9} {'rail (uA)':>9}")
     layouts = [(f"pitch {pitch:g} um", list(np.arange(core_x1 + pitch / 2.0, core_x2, pitch))) for pitch in args.pitch]
     if args.columns:
-        layouts.append((f"{len(args.columns)} columns", args.columns))
+        layouts.append((f"{len(args.columns)} columns{', skips' if skips else ''}", args.columns))
     for label, taps in layouts:
         for cuts in args.cuts:
             tap_ohms = sum(cut_ohms[layer] for layer in STACK) / cuts
-            worst, most_tap, most_rail = worst_drop(extent, sinks, units, taps, ohms_per_um, tap_ohms)
+            worst, most_tap, most_rail = worst_drop(extent, sinks, units, taps, ohms_per_um, tap_ohms, skips)
             net = max(worst, key=lambda name: worst[name][0])
             largest, x, y = worst[net]
             print(f"{label:<22} {cuts:>4} {tap_ohms:>11.1f} {worst['VDD'][0] * 1e3:>9.3f} "
