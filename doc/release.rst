@@ -7,7 +7,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``gnss_acq`` is the commit tagged ``v1.0`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
+Release 1.0 of ``gnss_acq`` is commit ``15e638a`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
 the constraints and the layout flow, from which ``make signoff`` builds
 the routed block and its hand-off views and signs them off. No build
 output is committed: the views are rebuilt from the release commit and
@@ -57,10 +57,10 @@ over the SRAMs. ``make signoff`` at ``1d7d128`` from a clean checkout
 passed all seven of its steps, with SIGNOFF PASS and ``--record`` (run
 record *Runs it1 to ex6 and cl1: merged flow and closure sign-off*).
 The release run ``rl1`` repeated ``make signoff`` from a clean checkout
-of the tag with ``--release``, which compares the figures with that
+of commit ``15e638a`` with ``--release``, which compares the figures with that
 record. It passed all seven steps, with SIGNOFF PASS (30 checks passed,
 the record's 18 figures among them, each equal to ``cl1``'s), and is
-recorded in the commit after the tag (run record *Run rl1: release
+recorded in the commit after it (run record *Run rl1: release
 1.0*). At a release the sign-off command runs the kit's main DRC deck
 alone for a block of this size. The extra rules passed on ``cl1`` and,
 in a run apart, on the release GDS. The main figures

@@ -186,22 +186,31 @@ proc join_regions {kept} {
       }
     }
     # An added cell in a pin strip that drives cells outside the strip
-    # belongs to the wire that passes it, not to the SRAM, and joins no
-    # group: in the strip of the south middle SRAM such buffers of long
-    # nets filled the rows to 76% and the first global route overflowed at
-    # the strip's ends.
+    # belongs to the wire that passes it, not to the SRAM: in the strip of
+    # the south middle SRAM such buffers of long nets filled the rows to 76%
+    # and the first global route overflowed at the strip's ends. It joins
+    # the group of its loads where they all share one, and no group
+    # otherwise. A clock leaf buffer that the tree builder put in the strip
+    # under its eight registers in the hub's first row, left without a
+    # group, was legalized 500 um away, beyond the strip's end, and its
+    # wire broke the clock slew limit.
     if {$target ne "NULL" && [string match $strip_prefix* [$target getName]]} {
+      set groups {}
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
           continue
         }
         foreach iterm [$net getITerms] {
           set load [$iterm getInst]
-          if {$load ne $inst && [$load getGroup] ne $target && ![[$load getMaster] isBlock]} {
-            set target NULL
-            break
+          if {$load ne $inst && ![[$load getMaster] isBlock]} {
+            dict set groups [$load getGroup] 1
           }
         }
+      }
+      if {[dict size $groups] > 0 && $target ni [dict keys $groups]} {
+        set target [expr {[dict size $groups] == 1 ? [lindex [dict keys $groups] 0] : "NULL"}]
+      } elseif {[dict size $groups] > 1} {
+        set target NULL
       }
     }
     set current [$inst getGroup]

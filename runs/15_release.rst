@@ -7,7 +7,7 @@
 Run rl1: release 1.0
 ====================
 
-``rl1`` is ``make signoff`` from a clean checkout of the tag ``v1.0``
+``rl1`` is ``make signoff`` from a clean checkout of commit ``15e638a``
 (commit ``15e638a``), at 8 threads, with the sign-off command's
 ``--release`` in place of ``--record`` (``-j 10``). The release commit
 differs from that of ``cl1`` (``1d7d128``) in documents, the path-class

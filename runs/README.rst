@@ -78,5 +78,15 @@ congestion file; the router's own overflow is in the record. They ran
 in ``build/int1`` and onwards and in scratch checkouts, all at 8
 threads, and ``cl1`` in a clean checkout.
 
-``rl1`` (record *Run rl1: release 1.0*) is the release run at the tag
-``v1.0``, read the same way; it rebuilt ``cl1``'s final DEF unchanged.
+``rl1`` (record *Run rl1: release 1.0*) is the release run at commit
+``15e638a``, read the same way; it rebuilt ``cl1``'s final DEF unchanged.
+
+The runs ``g1`` to ``g6`` and ``s1`` to ``s8`` (record *Runs g1 to g6,
+s1 to s8 and cl2: grid from its budget, strips and overflow*) and ``cl2``
+are read the same way, except that ``overflow`` is the router's own
+overflow in tracks at the first global route. Their build folders were
+lost with the machine that ran them, so only the figures that the record
+gives are listed, and ``n/a`` marks the rest; ``s8`` and ``cl2`` were run
+again on a new machine. ``cl2`` is the clean-checkout sign-off run of
+``s3`` at commit ``4310fae``, which failed the clock slew limit (record,
+Section 4).

@@ -64,3 +64,19 @@ ex6,gds,0.705,0.000,0.082,1564,0,2072612,73382
 ex7,route,0.600,0.000,0.085,644,0,n/a,73579
 cl1,gds,0.705,0.000,0.082,1564,0,2072612,73382
 rl1,gds,0.705,0.000,0.082,1564,0,2072612,73382
+g1,groute,-0.760,n/a,n/a,657,n/a,n/a,n/a
+g2,groute,0.072,n/a,n/a,757,n/a,n/a,n/a
+g3,groute,0.295,n/a,n/a,621,n/a,n/a,n/a
+g4,groute,0.038,n/a,n/a,567,n/a,n/a,n/a
+g5,groute,0.084,n/a,n/a,577,n/a,n/a,n/a
+g6,gds,0.590,n/a,n/a,440,n/a,n/a,n/a
+s1,groute,-0.061,n/a,n/a,415,n/a,n/a,n/a
+s2,groute,-0.012,n/a,n/a,294,n/a,n/a,n/a
+s3,route,0.597,n/a,0.075,219,0,n/a,n/a
+s4,route,0.124,n/a,n/a,95,n/a,n/a,n/a
+s5,groute,-0.515,n/a,n/a,136,n/a,n/a,n/a
+s6,route,0.325,n/a,n/a,194,n/a,n/a,n/a
+s7,groute,0.076,n/a,n/a,219,n/a,n/a,n/a
+s8,groute,0.278,0.000,-0.209,525,n/a,n/a,n/a
+cl2,gds,0.597,0.000,0.075,219,0,2079456,n/a
+c1,gds,0.426,0.000,0.080,238,n/a,n/a,n/a

@@ -17,10 +17,26 @@ The picture shows the placed layout of run `cl1`: the SRAM rows along
 the north and south edges with their pin strips (blue), the six lanes in
 columns either side of the hub (large green region).
 
+## Release 1.1, not yet signed off
+
+`main` after release 1.0 holds the next layout release: a power grid
+sized from its static-drop budget (specification, Section 12.3; 13
+TopMetal1 strap pairs in tap columns, three-cut stacks), SRAM pin strips
+that keep their own cells, and the fill's effect on timing measured
+(`make fill-timing`) and covered by the routed setup margin. Its first
+global route overflows by 219 tracks, against 2,317 in release 1.0, and
+detailed routing ends clean (run record *Runs g1 to g6, s1 to s8 and
+cl2*). It is **not signed off**: `make signoff` from a clean checkout of
+commit `4310fae` (run `cl2`) failed the clock slew limit on 8 register
+clock pins, 155.59 ps against 150 ps, with its slack, IR-drop, routing,
+LVS and other checks passed. The flow now keeps the leaf buffer that
+caused it beside its registers; that layout has not been signed off yet.
+Until it is, release 1.0 below is the signed-off release.
+
 ## Release 1.0
 
-Release 1.0 is commit `15e638a`, tagged `v1.0` on `main`. Its release
-run `rl1`, `make signoff` from a clean checkout of the tag with the
+Release 1.0 is commit `15e638a` on `main`. Its release
+run `rl1`, `make signoff` from a clean checkout of that commit with the
 sign-off command's `--release`, passed all seven steps with **SIGNOFF
 PASS** (30 checks passed, 4 not applicable), its figures equal to the
 record of run `cl1` (run record *Run rl1: release 1.0*). The contents,
@@ -47,7 +63,7 @@ block with extracted parasitics, in run `cl1` at commit `1d7d128`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; release run 30 passed, record within | `cl1`; `rl1` at `v1.0` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; release run 30 passed, record within | `cl1`; `rl1` at `15e638a` |
 | Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.732 ns | `cl1` |
 | Hold, slow and fast corners | met | +0.243 ns slow, +0.079 ns fast | `cl1` |
 | Fabric clock | 20 ns | met in sign-off slack | `cl1` |
