@@ -115,6 +115,25 @@ proc cell_names {} {
   return $names
 }
 
+# Distance in database units from a point to the nearest box of a
+# group's region; a group without a region is taken as out of reach
+proc group_distance {group x y} {
+  set nearest ""
+  foreach region [[ord::get_db_block] getRegions] {
+    if {$group ni [$region getGroups]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      if {$nearest eq "" || $dx + $dy < $nearest} {
+        set nearest [expr {$dx + $dy}]
+      }
+    }
+  }
+  return [expr {$nearest eq "" ? 1e12 : $nearest}]
+}
+
 # Regions for added cells
 # Buffers and ties that the layout steps add either belong to no group or
 # take their driver's, wherever they stand, and the legalizer then moves
@@ -123,7 +142,7 @@ proc cell_names {} {
 # counts as part of its strip. Cells of the netlist (those in kept) keep
 # the groups that the floorplan gave them.
 proc join_regions {kept} {
-  global north_row south_row strip_prefix sram_halo_y tie_low tie_high
+  global north_row south_row strip_prefix sram_halo_y tie_low tie_high strip_join_distance
   set block [ord::get_db_block]
   set areas {}
   foreach region [$block getRegions] {
@@ -194,22 +213,47 @@ proc join_regions {kept} {
     # under its eight registers in the hub's first row, left without a
     # group, was legalized 500 um away, beyond the strip's end, and its
     # wire broke the clock slew limit.
+    #
+    # The loads' group is taken only where its region comes within
+    # strip_join_distance of the cell. A buffer on the far end of a strip
+    # register's wire, whose loads lay in the hub 765 um away, was moved
+    # into the hub, and the register's size-1 output then drove the whole
+    # wire (1.36 ns of slew against 0.6). Where the loads' region is far,
+    # or the loads have no group, a cell that a register of the strip
+    # drives stays in the strip beside it, and any other leaves it.
     if {$target ne "NULL" && [string match $strip_prefix* [$target getName]]} {
       set groups {}
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+      set driven_from_strip 0
+      foreach iterm [$inst getITerms] {
+        if {[set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} {
           continue
         }
-        foreach iterm [$net getITerms] {
-          set load [$iterm getInst]
+        if {[$iterm isInputSignal]} {
+          foreach source [$net getITerms] {
+            if {[$source isOutputSignal] && [[$source getInst] getGroup] eq $target} {
+              set driven_from_strip 1
+            }
+          }
+          continue
+        }
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach load_iterm [$net getITerms] {
+          set load [$load_iterm getInst]
           if {$load ne $inst && ![[$load getMaster] isBlock]} {
             dict set groups [$load getGroup] 1
           }
         }
       }
       if {[dict size $groups] > 0 && $target ni [dict keys $groups]} {
-        set target [expr {[dict size $groups] == 1 ? [lindex [dict keys $groups] 0] : "NULL"}]
-      } elseif {[dict size $groups] > 1} {
+        set loads_group [expr {[dict size $groups] == 1 ? [lindex [dict keys $groups] 0] : "NULL"}]
+        if {$loads_group ne "NULL" && [group_distance $loads_group $x $y] <= [dbu $strip_join_distance]} {
+          set target $loads_group
+        } elseif {!$driven_from_strip} {
+          set target NULL
+        }
+      } elseif {[dict size $groups] > 1 && !$driven_from_strip} {
         set target NULL
       }
     }

@@ -118,6 +118,11 @@ set channel_blockage_depth 118.78
 set sram_pin_buses      {A_DOUT A_DIN A_ADDR A_MEN A_WEN A_REN}
 set strip_prefix        pins_
 set strip_density       0.50
+# An added cell in a strip whose loads all lie in one other group joins
+# that group only where the group's region comes within this distance
+# (um), so that the legalizer moves it a few rows at most; farther away it
+# stays beside a driver in the strip (flow/common.tcl, join_regions)
+set strip_join_distance 50.0
 
 # The logic in front of the correlation SRAMs' input registers (the dump
 # word, peak and FLL multiplexers), back to the nearest registers and within
