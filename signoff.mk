@@ -68,7 +68,7 @@ signoff:
 	  step views $(signoff_make) views; \
 	  step signoff signoff_run; \
 	  step targets python3 checks/targets_check.py layout --def $(B)/final.def --floorplan $(B)/scan.def \
-	    --outline $(B)/outline.rpt --chains $(B)/scan_chains.tsv; \
+	    --outline $(B)/outline.rpt --chains $(B)/scan_chains_final.tsv; \
 	  step current $(current_density); \
 	  step fill-timing $(signoff_make) fill-timing; \
 	else \

@@ -10,7 +10,7 @@ sims_default_goal := $(.DEFAULT_GOAL)
 SIMS_OUT      ?= build/sims
 SIMS_THREADS  ?= 4
 SCAN_NETLIST  ?= $(BUILD_DIR)/final.v
-SCAN_CHAINS   ?= $(BUILD_DIR)/scan_chains.tsv
+SCAN_CHAINS   ?= $(BUILD_DIR)/scan_chains_final.tsv
 RESET_NETLIST ?= $(BUILD_DIR)/final.v
 
 .PHONY: scan-sim reset-x-sim

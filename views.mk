@@ -31,7 +31,7 @@ MANIFEST     := $(VIEWS)/MANIFEST.tsv
 
 record_views  = python3 scripts/views_manifest.py record --records $(VIEW_RECORDS)
 check_views   = python3 checks/targets_check.py views --views $(VIEWS) --name $(VIEW_NAME) --def $(B)/final.def \
-                --gds $(B)/final.gds --chains $(B)/scan_chains.tsv --scratch $(B)/views_readback \
+                --gds $(B)/final.gds --chains $(B)/scan_chains_final.tsv --scratch $(B)/views_readback \
                 --corners "$(VIEW_CORNERS)" --modes "$(VIEW_MODES)" --timer "$(TIMER_RUN)"
 
 .PHONY: views check-views
@@ -59,7 +59,7 @@ $(VIEWS)/$(VIEW_NAME).gds: $(B)/final.gds
 	cp $< $@
 	@$(record_views) $@
 
-$(VIEWS)/$(VIEW_NAME)_scan_chains.tsv: $(B)/scan_chains.tsv
+$(VIEWS)/$(VIEW_NAME)_scan_chains.tsv: $(B)/scan_chains_final.tsv
 	@mkdir -p $(VIEWS)
 	cp $< $@
 	@$(record_views) $@

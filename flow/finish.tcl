@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 load_modes
 limit_routing_layers
 
+# Scan chain heads, mended on the routed database
+source flow/scan_eco.tcl
+
 # Fill cells
 # Plain fill cells only: the decap cells break the Metal1 spacing rule M1.b
 # once streamed.
