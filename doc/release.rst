@@ -1,11 +1,188 @@
 .. ------------------------------------------------------------------
 .. release.rst
-.. Release 1.0 of the acquisition engine
+.. Releases of the acquisition engine
 .. ------------------------------------------------------------------
 
-===========
-Release 1.0
-===========
+========
+Releases
+========
+
+Each release of ``gnss_acq`` is named by its commit on ``main``, from
+which ``make signoff`` rebuilds the block and its hand-off views. No
+build output is committed: the views are rebuilt from the release commit
+and listed with their checksums in the manifest that ``make views``
+writes (integration notes, Section 1).
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Sign-off
+   * - 1.1
+     - the commit that records run ``cl5``
+     - SIGNOFF PASS, run ``cl5`` (``--record``, at ``9aafeb5``)
+   * - 1.0
+     - ``15e638a``
+     - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
+
+1. Release 1.1
+==============
+
+Release 1.1 is the commit on ``main`` that records run ``cl5``. The RTL is unchanged from release 1.0
+(frozen at ``87715ae``); the layout, its flow and the documents changed.
+
+1.1 Changes from release 1.0
+----------------------------
+
+- Power grid. The core grid is sized from its static-drop budget
+  (specification, Section 12.3): 13 columns of TopMetal1 strap pairs at
+  places chosen from the floorplan, each tapping the Metal1 rails through
+  stacks of three cuts a layer, in place of straps every 75.6 um with
+  stacks of five cuts. The design target for the static drop is 0.5%.
+  The block's supply pins are these 13 strap pairs (integration notes,
+  Section 2.2), so a chip grid drawn for release 1.0 must be redrawn.
+- SRAM pin strips keep their own cells: ties of an SRAM's constant pins
+  join its strip, and buffers that the layout adds in a strip join the
+  group of their loads only where that group's region lies within 50 um
+  (``flow/common.tcl``, ``join_regions``).
+- Scan. Chain 7 is mended on the routed database so that both its ends
+  lie at the west edge, with a sixth lockup latch (specification,
+  Section 12.4); the final chain order is ``scan_chains_final.tsv``.
+- Fill in the timing. ``make fill-timing``, a step of ``make signoff``,
+  extracts the layout with the GDS's fill and fails on negative slack;
+  the routed setup margin holds a fill allowance of 0.50 ns
+  (specification, Section 12.5).
+- Current density. ``make current-density`` holds the currents of the
+  sign-off's drop analysis to the technology LEF's limits.
+- Records. Runs ``g1`` to ``g6``, ``s1`` to ``s8``, ``cl2`` to ``cl6``,
+  ``c1`` to ``c4``, ``dn2`` and ``rl2`` (run records *Runs g1 to g6, s1 to
+  s8 and cl2* and *Release 1.1*).
+
+1.2 Sign-off
+------------
+
+The released layout is that of run ``cl5``: ``make signoff`` from a clean
+checkout of commit ``9aafeb5``, with ``--record``, passed all nine of its
+steps with SIGNOFF PASS (29 checks passed, 5 not applicable), and its figures are the record
+of release 1.1 (``runs/signoff.csv``). The release commit differs from
+``9aafeb5`` in documents and that record only. The release runs at the
+release commit, ``make signoff`` with ``--release`` and again with
+``--record`` from clean checkouts, are recorded in the commit after it
+(run record *Release 1.1*, Section 7). The main figures are given in the
+following table beside release 1.0's.
+
+.. list-table:: Sign-off figures, release 1.0 and release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.0 (``cl1``)
+     - 1.1 (``cl5``)
+   * - setup slack, ``clk``, slow corner
+     - 0
+     - +0.732 ns
+     - +0.588 ns
+   * - hold slack, slow / fast corner
+     - 0
+     - +0.243 / +0.079 ns
+     - +0.210 / +0.066 ns
+   * - worst setup with grounded fill, slow corner
+     - 0
+     - not measured
+     - +0.175 ns
+   * - scan shift setup / hold
+     - 0
+     - +16.87 / +0.079 ns
+     - +17.23 / +0.066 ns
+   * - update loop, setup slow / hold fast
+     - reported
+     - +0.928 / +0.231 ns
+     - +0.904 / +0.220 ns
+   * - worst slew, slow corner
+     - 0.6 ns
+     - 0.565 ns
+     - 0.529 ns
+   * - clock slew, typical corner
+     - 150 ps
+     - 68.4 ps
+     - 115.4 ps
+   * - static IR drop
+     - 3% (design target 0.5%)
+     - 0.079%
+     - 0.24%
+   * - power, workload run, typical corner
+     - reported
+     - 29.8 mW
+     - 30.2 mW
+   * - router overflow, first global route
+     - 0 tracks
+     - 2,317
+     - 274
+   * - mutants caught, all / control
+     - 85% / 70%
+     - 90% / 85%
+     - 90% / 80%
+   * - DRC markers (extra rules on) / LVS
+     - 0 / clean
+     - 0 / clean
+     - 0 / clean
+   * - density rules apart
+     - TM2.c left to the chip
+     - TM2.c alone
+     - TM2.c alone
+   * - die area
+     - 3,550,200 um2
+     - 3,550,131 um2
+     - 3,550,131 um2
+   * - cells: synthesized / placed / routed
+     - reported
+     - 52,704 / 73,382 / 80,461
+     - 52,704 / 73,378 / 80,724
+
+1.3 Known limitations and open items
+------------------------------------
+
+The items of release 1.0 (Section 2.3) stand, except where this list
+changes them.
+
+- Global route overflows. The first global route overflows by 274
+  tracks (Metal2 28, Metal3 215, Metal4 3, Metal5 28), 8.5 times fewer
+  than release 1.0's 2,317, and the detailed route ends clean. The target
+  is 0. Seventeen layouts were judged for it; the best, 95 tracks, cost
+  the reset trees' recovery slack. The rest lies at the ends of the
+  middle SRAMs' pin strips and along two tap columns (run records *Runs
+  g1 to g6, s1 to s8 and cl2*, Section 3, and *Release 1.1*, Section 8).
+- Reset trees. The sample ring's and dump path's resets reach their
+  registers through chains of up to about 70 repair buffers in series,
+  whose recovery slack moves by up to 2 ns when the placement changes
+  (run ``c3``). A placed reset distribution was not tried.
+- Fill in the timing. The views and the sign-off extraction still see
+  no fill. Measured apart, grounded fill costs up to 0.50 ns of setup,
+  the size of the fill allowance, and the worst setup with fill is
+  +0.175 ns (run ``cl5``); a chip that times the block from its views
+  must keep that allowance.
+- IR drop and dynamic drop. The static drop rose from 0.079% to
+  0.24% with the 13 tap columns, within the design target of 0.5%. No
+  check here measures the dynamic drop.
+- Density of TopMetal2. TM2.c alone fails when the density rules run
+  apart (run ``dn2``); the chip must bring TopMetal2 over the block to
+  25% (integration notes, Section 9).
+- Survivors. In run ``cl5`` the sign-off command counted mutant 99
+  (``u_nco_update.read_cycle`` never reset) a survivor, which it had
+  judged equivalent in ``cl3`` and ``cl4``; the mutant behaves as the
+  design after every reset, so no test can catch it (README, section
+  Verification). The bars are met, at 90% and 80%.
+- The flow reports pins over the slew limit in its final report and does
+  not stop on them; the sign-off command's electrical check is the gate
+  (run ``cl3``).
+- Integration notes. The clock-latency, reference-register and port
+  tables of the integration notes (Sections 1.2, 3.1 and 4.2) keep
+  release 1.0's figures; release 1.1's boundary timing report is given
+  beside them.
+
+2. Release 1.0
+==============
 
 Release 1.0 of ``gnss_acq`` is commit ``15e638a`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
 the constraints and the layout flow, from which ``make signoff`` builds
@@ -13,8 +190,8 @@ the routed block and its hand-off views and signs them off. No build
 output is committed: the views are rebuilt from the release commit and
 listed with their checksums in the manifest that ``make views`` writes.
 
-1. Contents
-===========
+2.1 Contents
+------------
 
 The release contains the items in the following table.
 
@@ -48,8 +225,8 @@ sign-off netlist with and without supply pins, SPEF for each corner, SDC
 for each mode, the scan chain order and the manifest (integration notes,
 Section 1).
 
-2. Sign-off of the release
-==========================
+2.2 Sign-off of the release
+---------------------------
 
 The released layout is that of run ``cl1`` (commit ``1d7d128``), which
 the release commit rebuilds unchanged, apart from the fill of Metal5
@@ -115,8 +292,8 @@ of ``cl1`` are given in the following table.
      - 93,000
      - 48,863 (52,704 with them, 73,382 placed, 80,461 routed)
 
-3. Known limitations and open items
-===================================
+2.3 Known limitations and open items
+------------------------------------
 
 The release is open on the points below. Each is also stated where it
 arises, in the specification, the integration notes or a run record.

@@ -993,7 +993,7 @@ stand on Metal4 under the TopMetal1 straps.
 
 On the first layout of these columns (run ``g6``) sign-off read a static
 drop of 0.247% (2.96 mV), against 0.336% computed from release 1.0's
-cell power.
+cell power, and on the release 1.1 layout (run ``cl5``) 0.24%.
 
 The technology LEF states the average DC current limits that follow,
 and ``make current-density`` holds the currents of sign-off's drop
@@ -1047,8 +1047,27 @@ launching clock is low. A synchronizer's second stage is taken into the
 band of its first stage and follows it in the chain, and no chain or
 segment ends on a first stage. The scan ports stand in the RTL with outputs
 tied low, and the flow connects them. It writes the chain order to
-``scan_chains.tsv`` in the build folder, which the scan shift
-simulation (``make scan-sim``) and the target check read.
+``scan_chains.tsv`` in the build folder.
+
+The entry point of an ``hclk`` segment is the first flop of its own
+outward run. At placement the stitching takes the segment's westmost
+flop instead; where one ``hclk`` flop stands at the west edge while the
+segment's outward run starts far east, as in chain 7 of release 1.1,
+whose host flops run from 798 um east and back to one flop at 11 um,
+the chain began with the segment, 798 um from the edge. Stitching again
+at placement moved the reset trees' buffers and cost 1.8 ns of recovery
+slack (run ``c3``), so the chain is mended on the routed database
+(``flow/scan_eco.tcl``, sourced by the finish stage): its ``clk`` flops
+of the outward run that lie west of the segment's first flop come first,
+then a new lockup latch, whose data passes a delay cell
+(``sg13g2_dlygate4sd1_1``) because its gate takes another leaf of
+``clk`` with room under the fan-out limit, then the segment, its latch and
+a buffer (``sg13g2_buf_4``) on the wire back to the rest of the chain.
+The touched nets are routed again. The final order is written to
+``scan_chains_final.tsv``, which the scan shift simulation (``make
+scan-sim``), the target check and the views read. The chains then have
+six lockup latches, and both ends of every chain lie within 47 um of the
+west edge.
 
 In shift mode ``scan_en`` opens every clock gate and selects the scan
 input of every flop. ``scan_en`` and ``scan_mode`` are buffered at their

@@ -230,12 +230,12 @@ its loads lie in several. Run ``c1`` is that flow, at 8 threads in
 ``build/``: the leaf buffer stands at x 1883 um, y 173.9 um, in the
 hub's first row beside its registers. Its first global route overflowed
 by 238 tracks (Metal2 12, Metal3 193, Metal4 3, Metal5 30), at -0.085 ns
-of setup, and after detailed routing the flow read setup +0.426 ns at
-the slow corner and hold +0.080 ns at the fast one, against +0.597 and
-+0.075 ns for ``s3``. Its setup is below the routed setup margin of
-0.55 ns that covers the fill, so ``make fill-timing`` must show the
-slack with fill before it can be released. Neither that nor the sign-off
-command was run on ``c1``: its clock slew is not yet checked.
+of setup. The setup of +0.426 ns first given here for its detailed route
+was the flow's reading before its repair rounds on extracted wires; run
+``cl3`` (record *Release 1.1*) rebuilt the same flow at the same thread
+count, read +0.426 ns there too, and ended the route at +0.596 ns, with
++0.630 ns at the slow corner and hold +0.082 ns at the fast one in the
+final report. Its sign-off is in that record.
 
 5. Figures
 ==========

@@ -90,3 +90,13 @@ gives are listed, and ``n/a`` marks the rest; ``s8`` and ``cl2`` were run
 again on a new machine. ``cl2`` is the clean-checkout sign-off run of
 ``s3`` at commit ``4310fae``, which failed the clock slew limit (record,
 Section 4).
+
+The runs ``cl3`` to ``cl6``, ``c2`` to ``c4``, ``dn2`` and ``rl2`` (record
+*Release 1.1*) are read the same way as ``cl2``, with ``wns_ns`` and
+``hold_ns`` from the flow's final report (``final_timing.rpt``: setup at
+the slow corner, hold at the fast one) and ``area_um2`` its design area.
+The row of ``c1`` gives the figures of ``cl3``, which rebuilt the same
+flow at the same thread count with the same first global route; ``c1``'s
+own build was lost with the machine, and its earlier row held the setup
+read before the repairs on extracted wires. ``c3`` was stopped after the
+flow, and its build was overwritten, so its area is not given.

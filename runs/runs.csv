@@ -79,4 +79,10 @@ s6,route,0.325,n/a,n/a,194,n/a,n/a,n/a
 s7,groute,0.076,n/a,n/a,219,n/a,n/a,n/a
 s8,groute,0.278,0.000,-0.209,525,n/a,n/a,n/a
 cl2,gds,0.597,0.000,0.075,219,0,2079456,n/a
-c1,gds,0.426,0.000,0.080,238,n/a,n/a,n/a
+c1,gds,0.630,0.000,0.082,238,n/a,n/a,n/a
+cl3,gds,0.630,0.000,0.082,238,0,2072298,n/a
+c2,gds,0.593,0.000,0.068,274,0,2072119,n/a
+cl4,gds,0.593,0.000,0.068,274,0,2072119,n/a
+c3,gds,-1.774,-51.215,0.063,248,0,n/a,n/a
+c4,gds,0.571,0.000,0.068,274,0,2072177,n/a
+cl5,gds,0.571,0.000,0.068,274,0,2072177,73378

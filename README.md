@@ -13,88 +13,82 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed layout of run `cl1`: the SRAM rows along
-the north and south edges with their pin strips (blue), the six lanes in
-columns either side of the hub (large green region).
+The picture shows the placed layout of release 1.1 (run `c4`, the
+layout of `cl5`): the SRAM rows along the north and south edges with
+their pin strips (blue), the six lanes in columns either side of the hub
+(large green region).
 
-## Release 1.1, not yet signed off
+## Release 1.1
 
-`main` after release 1.0 holds the next layout release: a power grid
-sized from its static-drop budget (specification, Section 12.3; 13
-TopMetal1 strap pairs in tap columns, three-cut stacks), SRAM pin strips
-that keep their own cells, and the fill's effect on timing measured
-(`make fill-timing`) and covered by the routed setup margin. Its first
-global route overflows by 219 tracks, against 2,317 in release 1.0, and
-detailed routing ends clean (run record *Runs g1 to g6, s1 to s8 and
-cl2*). It is **not signed off**: `make signoff` from a clean checkout of
-commit `4310fae` (run `cl2`) failed the clock slew limit on 8 register
-clock pins, 155.59 ps against 150 ps, with its slack, IR-drop, routing,
-LVS and other checks passed. The flow now keeps the leaf buffer that
-caused it beside its registers; that layout has not been signed off yet.
-Until it is, release 1.0 below is the signed-off release.
+Release 1.1 is the commit on `main` that records run `cl5`. Its sign-off run `cl5`, `make signoff` with `--record` from a clean checkout of `9aafeb5`, whose layout the release holds, passed all nine steps with **SIGNOFF PASS** (29 checks passed, 5 not applicable); the release run with `--release` follows at the release commit (run record *Release 1.1*).
+
+It changes the layout of release 1.0, not the RTL: a power grid sized
+from its static-drop budget (specification, Section 12.3; 13 TopMetal1
+strap pairs in tap columns, which are the new supply pins), SRAM pin
+strips that keep their own cells, a scan chain mended on the routed
+database so that every chain ends at the west edge, and the fill's
+effect on timing measured (`make fill-timing`) and covered by the routed
+setup margin. The first global route overflows by 274 tracks, against
+2,317 in release 1.0; the target of 0 is not met. The trades against
+release 1.0 are a static IR drop of 0.24% in place of 0.079% (design
+target 0.5%, limit 3%) and a setup slack of +0.588 ns in place of +0.732 ns, with hold at the fast corner +0.066 ns in place of +0.079 ns, both above the flow's routed margins (run record *Release 1.1*, Section 5). The contents, the figures beside
+release 1.0's and the open items are in `doc/release.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit `15e638a` on `main`. Its release
-run `rl1`, `make signoff` from a clean checkout of that commit with the
-sign-off command's `--release`, passed all seven steps with **SIGNOFF
-PASS** (30 checks passed, 4 not applicable), its figures equal to the
-record of run `cl1` (run record *Run rl1: release 1.0*). The contents,
-the figures of its sign-off and every known limitation are listed in
-`doc/release.rst`.
-
-The block is **signed off** on the layout of run `cl1`: `make signoff`
-from a clean checkout at commit `1d7d128` rebuilt the block, wrote the
-hand-off views, ran the sign-off command in full with `--record` and the
-project's own scripts, and passed all seven of its steps, with SIGNOFF
-PASS (29 checks passed, 5 not applicable) and the die-area goal of the
-frozen outline among the goals (run record *Runs it1 to ex6 and cl1:
-merged flow and closure sign-off*). The pending list is empty. The RTL
-is frozen at commit `87715ae`, and the outline was fixed from its
-netlist (specification, Section 14). The integration notes describe the
-hand-off views, which `make views` builds with a manifest of their
-checksums.
+Release 1.0 is commit `15e638a` on `main`, signed off on the layout of
+run `cl1` (`make signoff` with `--record` from a clean checkout at
+`1d7d128`, SIGNOFF PASS, 29 checks passed, 5 not applicable) and by its
+release run `rl1` (`--release` at `15e638a`, SIGNOFF PASS, 30 checks
+passed, 4 not applicable; run record *Run rl1: release 1.0*). It stays
+buildable from its commit. The RTL is frozen at commit `87715ae`, and
+the outline was fixed from its netlist (specification, Section 14).
 
 ## Targets and results
 
 Each figure names the run that measured it; the runs are recorded in
 `runs/`. Sign-off figures come from the sign-off command on the routed
-block with extracted parasitics, in run `cl1` at commit `1d7d128`.
+block with extracted parasitics: for release 1.1 in run `cl5`, `make
+signoff` from a clean checkout at commit `9aafeb5`, whose layout the
+release commit rebuilds; figures not measured again for release 1.1
+name release 1.0's run `cl1`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; release run 30 passed, record within | `cl1`; `rl1` at `15e638a` |
-| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.732 ns | `cl1` |
-| Hold, slow and fast corners | met | +0.243 ns slow, +0.079 ns fast | `cl1` |
-| Fabric clock | 20 ns | met in sign-off slack | `cl1` |
-| Scan shift, 25 MHz | met | setup +16.87 ns, hold +0.079 ns | `cl1` |
-| Update loop slack, reported alone | both corners | setup +0.928 ns slow, hold +0.231 ns fast (setup +4.560 ns fast, hold +0.657 ns slow) | `cl1`, `make loop-slack-routed` on sign-off's parasitics |
-| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc; port-register skew 0.130 ns (`clk`), 0.079 ns (`hclk`) | `cl1` |
-| Boundary timing from the views | within 20 ps of flat timing | all 20 port rows within 6.8 ps | `cl1`, `make integration-timing` |
-| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`) | bench `workload`, `cl1` |
-| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload`, `cl1` |
-| Host read cost per pass | reported | 256 hclk cycles | bench `workload`, `cl1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; `make signoff` 9 of 9 steps | `cl5` at `9aafeb5` |
+| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.588 ns (release 1.0: +0.732 ns) | `cl5` |
+| Hold, slow and fast corners | met | +0.210 ns slow, +0.066 ns fast | `cl5` |
+| Fabric clock | 20 ns | met in sign-off slack | `cl5` |
+| Scan shift, 25 MHz | met | setup +17.23 ns, hold +0.066 ns | `cl5` |
+| Fill in the timing | slack with fill reported | worst setup with grounded fill +0.175 ns; largest change 0.498 ns within the 0.50 ns allowance | `cl5`, `make fill-timing` |
+| Update loop slack, reported alone | both corners | setup +0.904 ns slow, hold +0.220 ns fast (setup +4.558 ns fast, hold +0.624 ns slow) | `cl5`, `make loop-slack-routed` on sign-off's parasitics |
+| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc; port-register skew 0.130 ns (`clk`), 0.079 ns (`hclk`) in `cl1` | `cl5`; skew `cl1` |
+| Boundary timing from the views | within 20 ps of flat timing | all 20 port rows within 6.0 ps | `c4` (layout of `cl5`), `make integration-timing` |
+| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`) | bench `workload`, `cl5` |
+| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload`, `cl5` |
+| Host read cost per pass | reported | 256 hclk cycles | bench `workload`, `cl5` |
 | Same-cycle writes of both register-file ports to one entry | port 0 wins, then an immediate read | passed: port 0's value read in the next cycle and from the array after | `nco_rf` unit bench (`tests/unit/nco_rf_tb.sv`), task `directed_collision`, in `make ci` (CI at `960e73a`) |
-| Standard cells | about 31,000 placed planned | 52,704 synthesized (48,863 without buffers and ties), 73,382 placed, 80,461 routed (plan corrected to about 70,000 placed) | `cl1` |
+| Standard cells | about 31,000 placed planned | 52,704 synthesized (48,863 without buffers and ties), 73,378 placed, 80,724 routed (plan corrected to about 70,000 placed) | `cl5` |
 | Lanes (`NUM_LANES`) | 6 to 8 | 6, nearest to the planned size | specification, Section 13 |
-| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.0%; die area 3,550,131 um2 (goal at most 3,550,200) | `cl1`, `scripts/outline.py` |
-| Pins | south, north, west by group | as required | `cl1`, target check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `cl1`, target check |
-| Static IR drop | 3% per rail | 0.079% | `cl1` |
-| Power, workload run | reported | 29.8 mW at the typical corner, 10.0 mW of it in the clocks | `cl1` |
-| Slew, capacitance, fan-out | within limits | worst slew 0.565 ns (0.6), SRAM read data 38.9 fF (64), clock slew 68.4 ps (150) | `cl1` |
-| Scan | eight balanced chains, lockup latches | 8 chains of 1,668 or 1,669 flops, 6 lockup latches, shift simulated | `cl1`, `make scan-sim` |
-| No unknown output after reset | four-state run | none, RTL and final netlist | `cl1`, `make reset-x-sim` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 85% | `cl1` |
-| Coverage | 90% of lines and branches | 99.1%, 98.3% | `cl1` |
-| Gate simulation | bench on both netlists | passed from three random starts and all ones | `cl1` |
-| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules (`cl1`) and with the main deck on the release fill (`rl1`); density rules apart: TM2.c alone, Metal5 40.45% | `cl1`, `rl1` |
-| Global route | no overflow | 2,317 tracks of router overflow in 1,564 gcells (3,227 at `sc9`); detailed route clean | `cl1`, record *Runs it1 to ex6 and cl1* |
+| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.0%; die area 3,550,131 um2 (goal at most 3,550,200) | `cl5`, `scripts/outline.py` |
+| Pins | south, north, west by group | as required; supply pins 13 TopMetal1 strap pairs | `cl5`, target check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `cl5`, target check |
+| Static IR drop | 3% per rail; design target 0.5% | 0.24% (release 1.0: 0.079%) | `cl5` |
+| Power, workload run | reported | 30.2 mW at the typical corner | `cl5` |
+| Slew, capacitance, fan-out | within limits | worst slew 0.529 ns (0.6), clock slew 115.4 ps (150) | `cl5` |
+| Scan | eight balanced chains, lockup latches, ends at the west edge | 8 chains of 1,668 or 1,669 flops, 6 lockup latches, ends within 46.6 um of the west edge, shift simulated | `cl5`, `make scan-sim` |
+| No unknown output after reset | four-state run | none, RTL and final netlist | `cl5`, `make reset-x-sim` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% (release 1.0: 90%, 85%; survivor 99 below) | `cl5` |
+| Coverage | 90% of lines and branches | passed; 99.1%, 98.3% in `cl1`, with the same RTL and bench | `cl5`, `cl1` |
+| Gate simulation | bench on both netlists | passed from three random starts and all ones | `cl5` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules; density rules apart: TM2.c alone, TopMetal1 36.09%, Metal5 44.02% | `cl5`, `dn2` |
+| Global route | no overflow | 274 tracks of router overflow (Metal2 28, Metal3 215, Metal4 3, Metal5 28; release 1.0: 2,317); detailed route clean | `cl5`, record *Release 1.1* |
 
-Two targets are not met in full. Global route still overflows, in the
-columns of the TopMetal1 straps over the register file, whose via
-stacks take routing tracks at every rail (straps at twice the pitch gave
-861 tracks in run `ex7`, not signed off). The kit's density rules are
+Two targets are not met in full. Global route still overflows, at the
+ends of the middle SRAMs' pin strips and along two tap columns; 17
+layouts were judged at global route for release 1.1, and the best, 95
+tracks, cost the reset trees' recovery slack (run records *Runs g1 to
+g6, s1 to s8 and cl2* and *Release 1.1*). The kit's density rules are
 not part of the sign-off configuration, because their TopMetal2 rule
 (TM2.c) needs 25% on a layer that the block leaves to the chip; run
 apart on the release GDS, they flag TM2.c alone (integration notes,
@@ -123,7 +117,20 @@ run, as a step of `make ci`. They take no part in the sign-off's
 mutant, coverage or gate-level checks.
 
 Six mutants survive the sign-off's mutant check, which caught 90% of 30
-and 85% of 20 (run `cl1`). None of them changes
+and 85% of 20 (run `cl1`; the same in `cl3` and `cl4`). In run `cl5`
+it caught 90% and 80%, within the bars of 85% and 70%: a seventh mutant
+of the control draw, number 99 (`u_nco_update.read_cycle` is never
+reset), which the command had judged equivalent in `cl3` and `cl4`, was
+counted a survivor. That register loads `read_issue` at every clock
+edge, and `read_issue` is 0 while the compute reset holds, since it
+needs `request_pending`, which the reset clears; the reset synchronizer
+holds the reset for two edges at least, so the mutant behaves as the
+design from the end of every reset, and no stimulus that the block can
+receive tells them apart. The four-state reset run (`tools/reset_x_sim.sh
+rtl`) on a copy of the RTL with that change passed, with no unknown
+output. No test is written for it; it is listed here as a survivor
+that the command does not always prove equivalent. None of the six
+others changes
 a port with the stimulus the block can receive, and the sign-off
 simulates its mutants with the top-level bench alone, so they stay
 survivors there. Each fails the test in the following table, which
