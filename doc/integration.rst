@@ -103,7 +103,9 @@ stand-alone items. Both copies were made of the views of run ``cl1``.
 The views of release 1.1 were built by run ``cl5`` from a clean tree at
 commit ``9aafeb5`` (final DEF with SHA-256 ``4aedcd8e``, the DEF that its
 sign-off run read), whose layout the release commit holds, and the check
-passed 19 of 19 items. The LEF's supply pins are the 13 strap pairs of Section
+passed 19 of 19 items. The release runs ``rl2`` and ``cl6`` built them
+again from clean trees at the release commit ``a5e9bbb``, from the same
+DEF, and the check passed 19 of 19 items in each. The LEF's supply pins are the 13 strap pairs of Section
 2.2; the signal pins are unchanged from release 1.0. The GDS of each
 build differs from the others only in the date in its header.
 

@@ -20,8 +20,8 @@ writes (integration notes, Section 1).
      - Commit
      - Sign-off
    * - 1.1
-     - the commit that records run ``cl5``
-     - SIGNOFF PASS, run ``cl5`` (``--record``, at ``9aafeb5``)
+     - ``a5e9bbb``
+     - SIGNOFF PASS, runs ``cl5`` (``--record``, at ``9aafeb5``), ``rl2`` (``--release``) and ``cl6`` (``--record``)
    * - 1.0
      - ``15e638a``
      - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
@@ -29,7 +29,7 @@ writes (integration notes, Section 1).
 1. Release 1.1
 ==============
 
-Release 1.1 is the commit on ``main`` that records run ``cl5``. The RTL is unchanged from release 1.0
+Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release 1.0
 (frozen at ``87715ae``); the layout, its flow and the documents changed.
 
 1.1 Changes from release 1.0
@@ -66,10 +66,13 @@ The released layout is that of run ``cl5``: ``make signoff`` from a clean
 checkout of commit ``9aafeb5``, with ``--record``, passed all nine of its
 steps with SIGNOFF PASS (29 checks passed, 5 not applicable), and its figures are the record
 of release 1.1 (``runs/signoff.csv``). The release commit differs from
-``9aafeb5`` in documents and that record only. The release runs at the
-release commit, ``make signoff`` with ``--release`` and again with
-``--record`` from clean checkouts, are recorded in the commit after it
-(run record *Release 1.1*, Section 7). The main figures are given in the
+``9aafeb5`` in documents and that record only. At the release commit
+``a5e9bbb``, ``make signoff`` from a clean checkout passed all nine steps
+with ``--release`` (run ``rl2``, SIGNOFF PASS, 30 checks passed, the
+record's 18 figures within their bounds) and again with ``--record``
+(run ``cl6``, SIGNOFF PASS, 29 checks passed, 5 not applicable, the record unchanged); both
+rebuilt ``cl5``'s final DEF byte for byte. They are recorded in the
+commit after it (run record *Release 1.1*, Section 7). The main figures are given in the
 following table beside release 1.0's.
 
 .. list-table:: Sign-off figures, release 1.0 and release 1.1

@@ -50,12 +50,12 @@ ran on one machine at 8 threads for the flow.
      - TM2.c alone among the density rules
    * - ``rl2``
      - ``make signoff`` with ``--release``, clean checkout
-     - the commit that records run ``cl5``
-     - recorded in the commit after the release commit
+     - ``a5e9bbb``
+     - SIGNOFF PASS (30 passed, record 18 of 18); ``make signoff`` 9 of 9 steps
    * - ``cl6``
      - ``make signoff`` with ``--record``, clean checkout
-     - the commit that records run ``cl5``
-     - recorded in the commit after the release commit
+     - ``a5e9bbb``
+     - SIGNOFF PASS (29 checks passed, 5 not applicable); ``make signoff`` 9 of 9 steps; record unchanged
 
 1. Run cl3: a slew buffer moved out of its strip
 ================================================
@@ -387,7 +387,59 @@ rules and the fill script are unchanged.
 7. Release runs rl2 and cl6
 ===========================
 
-The release runs at the release commit are recorded in the commit after it.
+The release commit ``a5e9bbb`` adds ``cl5``'s record and the documents
+to ``9aafeb5``. Two clean checkouts of it ran ``make signoff`` at 8
+threads with ``SIGNOFF_THREADS=6``, side by side, with ``make ci`` from a
+third (9 of 9 steps, 1,277 s). Both rebuilt ``cl5``'s final DEF byte for
+byte (SHA-256 ``4aedcd8e``).
+
+``rl2`` ran with ``--release`` (``SIGNOFF_RECORD=--release``). Every
+step passed:
+
+::
+
+   flow         PASS    302 s
+   views        PASS     48 s
+   signoff      PASS   1544 s
+   targets      PASS     11 s
+   current      PASS      2 s
+   fill-timing  PASS     47 s
+   outline      PASS      2 s
+   scan-sim     PASS      5 s
+   reset-x-sim  PASS      1 s
+
+   PASS  slack        42 of 42 items passed, 369 s
+   PASS  lvs          10 of 10 items passed, 1148 s
+   PASS  drc          3 of 3 items passed, 1284 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1538 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gnss_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra rules passed on the same layout in ``cl5``. The views check
+passed 19 of 19 items on views built from the clean tree at ``a5e9bbb``.
+The mutant check counted six survivors, mutant 99 again judged
+equivalent, as in ``cl3`` and ``cl4``.
+
+``cl6`` ran with ``--record``. Every step passed (flow 320 s, views
+55 s, signoff 4,123 s, targets, current, fill-timing, outline, scan-sim
+and reset-x-sim), with SIGNOFF PASS (29 passed; not applicable: frozen,
+rebuilt, levels, faults, record), DRC with the extra rules 3 of 3 items
+(4,116 s), and ``runs/signoff.csv`` as it wrote it equal to the
+committed record of ``cl5``, byte for byte. Mutant 99 was judged
+equivalent again.
+
+``dn2``, run on ``cl5``'s GDS before the release commit beside the
+release runs, ran the density deck with the main deck and the extra
+rules (9,288 s) and failed TM2.c alone:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 9288 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1885.92, 470.61) in gnss_acq
+
+Every other rule of the decks passed on the release GDS, the density
+rules of Activ, GatPoly and Metal1 to TopMetal1 among them.
 
 8. Global route
 ===============

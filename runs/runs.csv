@@ -86,3 +86,5 @@ cl4,gds,0.593,0.000,0.068,274,0,2072119,n/a
 c3,gds,-1.774,-51.215,0.063,248,0,n/a,n/a
 c4,gds,0.571,0.000,0.068,274,0,2072177,n/a
 cl5,gds,0.571,0.000,0.068,274,0,2072177,73378
+rl2,gds,0.571,0.000,0.068,274,0,2072177,73378
+cl6,gds,0.571,0.000,0.068,274,0,2072177,73378

@@ -20,7 +20,7 @@ their pin strips (blue), the six lanes in columns either side of the hub
 
 ## Release 1.1
 
-Release 1.1 is the commit on `main` that records run `cl5`. Its sign-off run `cl5`, `make signoff` with `--record` from a clean checkout of `9aafeb5`, whose layout the release holds, passed all nine steps with **SIGNOFF PASS** (29 checks passed, 5 not applicable); the release run with `--release` follows at the release commit (run record *Release 1.1*).
+Release 1.1 is commit `a5e9bbb` on `main`. Its sign-off run `cl5`, `make signoff` with `--record` from a clean checkout of `9aafeb5`, whose layout the release holds, passed all nine steps with **SIGNOFF PASS** (29 checks passed, 5 not applicable). At `a5e9bbb`, `make signoff` from a clean checkout passed all nine steps with `--release` (run `rl2`, **SIGNOFF PASS**, 30 checks passed, the record's 18 figures within bounds) and again with `--record` (run `cl6`, SIGNOFF PASS, 29 checks passed, 5 not applicable, record unchanged); both rebuilt `cl5`'s final DEF byte for byte (run record *Release 1.1*).
 
 It changes the layout of release 1.0, not the RTL: a power grid sized
 from its static-drop budget (specification, Section 12.3; 13 TopMetal1
@@ -55,7 +55,7 @@ name release 1.0's run `cl1`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; `make signoff` 9 of 9 steps | `cl5` at `9aafeb5` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; `make signoff` 9 of 9 steps; release run 30 passed, record within; `--record` again at the release commit, 29 checks passed, 5 not applicable | `cl5` at `9aafeb5`; `rl2` and `cl6` at `a5e9bbb` |
 | Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.588 ns (release 1.0: +0.732 ns) | `cl5` |
 | Hold, slow and fast corners | met | +0.210 ns slow, +0.066 ns fast | `cl5` |
 | Fabric clock | 20 ns | met in sign-off slack | `cl5` |
@@ -208,7 +208,8 @@ checks, the flow through placement with the floorplan check, the
 equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
 eight lanes, and the top-level bench with the rule checkers. From a clean
-clone at commit `960e73a`, with an empty HOME, it passed 9 of 9 steps in
-1,042 s. `make gds` builds the routed and filled block, `make views` the
+clone at commit `a5e9bbb` (release 1.1), with an empty HOME, `.ci/run`
+passed 9 of 9 steps in 1,277 s, beside two sign-off runs on the same
+machine. `make gds` builds the routed and filled block, `make views` the
 hand-off views with their manifest, and `make signoff` the whole
 sign-off.
