@@ -195,3 +195,146 @@ first within each review.
      - ``fit``: ``hold_sweep`` ("copy held but FIT_MISSED went from",
        "STATUS.FIT_HOLD still 0 long after HOLD was set") and
        ``check_fit`` ("FIT_COPY_BLOCK after ms N"); ``fll`` unit bench
+
+3. Revision 2 review
+====================
+
+Revision 2 was reviewed from its RTL and model patches, its gate-level
+change on the spare gates, the example ECO layout and the reference
+model, by working concrete cases through them. A case with severity
+none was worked out and found to hold, and its fourth column gives the
+check that showed it. The cases are listed in the following table.
+
+.. list-table:: Revision 2 findings
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A carrier at L1 + 1 kHz through a front end with its LO
+       high-side at L1 + 4.092 MHz reaches ``fe_data`` at -4.091 MHz
+       where the quadrature mixer takes exp(-j w t), or at +4.091 MHz
+       with the other sign of Q. It never reaches the -4.093 MHz that
+       Section 3.5 and the model's front end give, which is the
+       conjugate of release 1.1's samples and comes from a low-side LO
+       with the other sign of Q, or from a high-side LO at L1 + 12.276
+       MHz aliased by the sampling. In the first case revision 2
+       reports -1 kHz, and the fit and the trim take the oscillator's
+       error with the wrong sign. In the second it moves the IF to
+       fs/2 and finds nothing.
+     - high
+     - None in the block, which takes the new front end's output as
+       its statement gives it (IF at -fs/4, every Doppler shift of the
+       opposite sign), the conjugate of the old front end's. The port
+       frequency of a known carrier is to be taken from the new front
+       end's data or from a tone capture on the chip. -4.093 MHz keeps
+       this change. -4.091 MHz needs the mixer turned
+       the other way (exp(+j pi n / 2), both signs inverted on odd
+       samples) in place of the conjugation, and +4.091 MHz needs Q
+       negated after the mixer, ahead of the filter. The model's front
+       end then follows the measured sign.
+     - open. The model's front end conjugates by construction, so the
+       model tests and every bench case share the assumption.
+   * - E2
+     - Mixer table. For the 16 codes at the 4 phases, revision 2 at the
+       port register was compared with revision 1 on the code with bit
+       1 inverted, with the table of Section 3.2 on (I, -Q) and with
+       exp(-j pi n / 2).
+     - none
+     - All 64 entries agree, as do the RTL's mixer equations, whose
+       phase bits 1:0 are n mod 4 of the sample in ``data_q``, and the
+       64 lines of the generator's mixer table.
+     - ``fe_decim`` unit bench, directed check of the 16 codes at 4
+       phases; model tests
+   * - E3
+     - Rounding. Sums from 120 to 192 round to +7 and from -120 to
+       -192 to -8, so Q negated at the filter output would differ from
+       revision 1 at 146 of the 385 possible sums.
+     - none
+     - The inversion acts on the input code ahead of the mixer, so the
+       filter and the rounding see revision 1's mixed samples bit for
+       bit and nothing needs to commute. In the model, 4,000 decimated
+       samples of a two-satellite sky with every magnitude at 3, with
+       850 of their 8,000 components saturated, are identical. The IF
+       lies at +fs/4 after the inversion, where the mixer takes it to
+       DC.
+     - model tests; ECO bench ``directed`` and ``workload``
+   * - E4
+     - Carrier rates, Doppler bins, the FLL discriminator
+       (``I0 * Q1 - Q0 * I1``), ``PRED_RATE`` and the fit's error
+       ``omega_e - PRED_RATE`` with revision 2 on the new front end.
+     - none
+     - With the decimated stream identical to revision 1's, every sum,
+       rate and fit point keeps its sign and scale. Doppler and the
+       oscillator's error both enter as the sampled carrier's
+       frequency, so the conjugation restores both together. Firmware
+       keeps its rates and predictions and only checks ``ID`` bits 7:0
+       against the front end that it is paired with.
+     - ECO bench ``fit`` and ``workload``; model tests
+   * - E5
+     - Scan shift and capture through the changed nets.
+     - none
+     - Against release 1.1's netlist only the D pins of
+       ``u_fe_decim.data_q[1]`` and ``response_data[1:0]`` and the 13
+       spares change. The SCD, SCE, clock and reset pins of every flop
+       are as before, and the chain order is release 1.1's. In capture
+       the three flops take the new functions. The project holds no
+       capture pattern set that would have to be made again.
+     - scan shift simulation on the ECO netlist; sign-off ``equiv``
+   * - E6
+     - Reset values and unknowns after reset.
+     - none
+     - ``data_q[1]`` resets to 0, which now means positive Q at the
+       mixer (``fe_data[1]`` at 1), as in the patched RTL. ``valid_q``
+       resets to 0 and ``data_q`` loads in every cycle, so no reset
+       value reaches the filter. After reset ``access_addr`` is 0 and
+       ``state`` is IDLE, so the ID select is a known 0 and the MUX2 and
+       NAND2 pass the old D values. ``response_data`` has no reset in
+       either revision and reaches the bus only after a load.
+     - four-state reset simulation on the ECO netlist
+   * - E7
+     - ID logic against ``(state == CSR) && (offset == 0)``. All 2,048
+       values of ``state`` (0 to 7, with the unreachable 6 and 7),
+       ``access_addr[5:0]`` and the old D values of
+       ``response_data[1:0]`` were evaluated through the netlist's
+       spare gates and their taps.
+     - none
+     - The new D values are 1 and 0 (bits 1 and 0) exactly in state
+       CSR (3'b010) with offset 0, and the old ones elsewhere, so the
+       register file and SRAM reads (WAIT_RF, WAIT_RAM) are untouched.
+       Each tap is a flop's Q or a copy behind non-inverting buffers,
+       and the MUX2's A1 stays on its tie-low cell. A write to offset 0
+       answers ERROR with the ID as data, as in the patched RTL, whose
+       read data ignores ``access_write``. ``access_addr`` loads only on
+       accept in IDLE, so a read in flight sees stable inputs.
+     - sign-off ``equiv``; ECO bench ``registers``, which checks
+       revision 2 in ``ID``
+   * - E8
+     - Timing of the new paths and of the tapped nets' other loads, at
+       the slow corner in the example ECO layout.
+     - none
+     - In the layout's own timing report (flow extraction), the path
+       from ``fe_data[1]`` to ``data_q[1]`` has +2.612 ns of setup and
+       +0.298 ns of hold within the unchanged 2.5 ns port budget, and
+       the ID paths have +0.815 ns (bit 0) and +1.315 ns (bit 1). The
+       spare loads slow other paths from the tapped registers: the
+       block's worst setup goes from +0.571 ns (release 1.1) to
+       +0.533 ns, at ``response_data[26]``. The ECO's path report lists
+       only paths through the spares, so this shows in the full timing
+       report alone. Sign-off's figures stand in the run record.
+     - sign-off ``slack``
+   * - E9
+     - Revision 2 with the low-side front end, and revision 1 with the
+       new one.
+     - none
+     - The signal reaches the filter around fs/2, and its residue
+       appears at the negated Doppler 28.9 dB below the matched case
+       (model with quantization, 60 dB-Hz, 200 ms, best quarter-chip
+       offset), or 28.8 dB without quantization. A 45 dB-Hz satellite is
+       left at about 16 dB-Hz and is not acquired, and at its true
+       Doppler it lies more than 57 dB down, as Section 3.5 states.
+     - open. The model tests show only that the streams differ.

@@ -120,6 +120,30 @@ with 9 ns outside, both from the mean clock arrival at the registers.
 cycles. ``temp_code`` may change in any cycle; its port register gives
 the value one cycle later.
 
+Each component of ``fe_data`` is sign and magnitude (00 is +1, 01 is
++3, 10 is -1, 11 is -3), and the sample is taken into a port register
+in each cycle with ``fe_valid`` at 1. The two revisions take different
+front ends and register the sample as given in the following table.
+
+.. list-table:: Front-end input by revision
+   :header-rows: 1
+
+   * - Revision
+     - Front end
+     - IF at ``fe_data``
+     - Port register holds
+   * - 1
+     - low-side injection
+     - +fs/4 (4.092 MHz)
+     - ``fe_data``
+   * - 2
+     - high-side injection, spectrum inverted
+     - -fs/4
+     - ``{fe_data[3:2], ~fe_data[1], fe_data[0]}``
+
+Revision 2 thus negates Q, which puts the IF at +fs/4 and every Doppler
+shift back to its usual sign ahead of the mixer.
+
 2. Bus transfers
 ================
 
@@ -200,8 +224,9 @@ acts on a write of 1 (``ACQ_START``, ``FIT_CONTROL.CLEAR``,
    * - 0x000
      - ``ID``
      - RO
-     - 0x4741_0N01
-     - 31:16 0x4741, 15:8 ``NUM_LANES``, 7:0 revision 1
+     - 0x4741_0N01 (revision 1), 0x4741_0N02 (revision 2)
+     - 31:16 0x4741, 15:8 ``NUM_LANES``, 7:0 revision (1 or 2,
+       Section 9)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -507,3 +532,33 @@ period only where the next pass was chosen while the previous one was
 streaming, and it saturates at 65,535. ``PERF_DUMP`` counts the cycles
 from a pass's last sample presented to the lanes to the SRAM write of
 its last sum word. The limits are 2,080 and 20 cycles.
+
+9. Revisions
+============
+
+Revision 2 differs from revision 1 only in the sign of Q taken from
+``fe_data`` (Section 1) and in ``ID`` bits 7:0. Ports, pins, port
+budgets, the register map, the access rules and the performance figures
+are the same. The inversion is fixed, and no register selects it.
+
+Firmware tells the revisions apart by ``ID`` bits 7:0. Each revision
+must be paired with its own front end, because with the other one its
+spectrum is mirrored and it finds no satellite (specification, Section
+3.5). The ``ID`` values with six lanes are given in the following
+table.
+
+.. list-table:: ID by revision, six lanes
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``ID``
+     - Front end
+   * - 1
+     - 1.1
+     - 0x4741_0601
+     - low-side injection
+   * - 2
+     - 1.2
+     - 0x4741_0602
+     - high-side injection

@@ -27,6 +27,10 @@ over a 32-bit AHB-Lite slave on the fabric clock.
 
 The sizing parameter ``NUM_LANES`` is an even number from 6 to 8.
 Its value and the resulting cell count are given in Section 13.
+Two revisions are specified. Revision 1 (release 1.1) takes the
+samples of a low-side front end, and revision 2 (release 1.2) those of
+a front end with high-side injection, whose spectrum is inverted
+(Section 3.5).
 Everything seen at the ports and registers is specified in the
 interface specification. The reference model is bit-exact to every
 format of this document.
@@ -103,11 +107,22 @@ average. Two valid cycles must be at least 8 cycles apart. The input
 sample index ``n`` counts accepted samples from 0 after the compute
 reset.
 
+Revision 1 registers ``fe_data`` as delivered. Revision 2 inverts the
+sign bit of Q (``fe_data[1]``) ahead of the port register, which then
+holds ``{fe_data[3:2], ~fe_data[1], fe_data[0]}``. Q is thereby
+negated and the sample conjugated, while I is unchanged. Everything
+from the port register on, the code table above included, is the same
+in both revisions.
+
 3.2 IF removal
 --------------
 
-The fixed IF is fs/4 = 4.092 MHz. The mixer multiplies sample ``n`` by
-exp(-j pi n / 2), which needs no multiplier:
+The mixer expects the fixed IF at +fs/4 = 4.092 MHz in the port
+register. Revision 1 takes a low-side front end, whose IF is at +fs/4
+at the port. Revision 2 takes a spectrum-inverted front end, whose IF
+is at -fs/4 at the port and at +fs/4 after the inversion of Section
+3.1. The mixer multiplies sample ``n`` by exp(-j pi n / 2), which needs
+no multiplier, as in the following table.
 
 .. list-table:: Mixer
    :header-rows: 1
@@ -209,6 +224,46 @@ here gives 0.44 dB outside that band. The difference is not resolved,
 and the figures above rest on this project's computation alone. The
 half-chip taps of a lane bound the code-phase part of the loss, since
 one tap lies within a quarter chip of the true delay.
+
+3.5 Revisions and front ends
+----------------------------
+
+The front end of release 1.2 moves to high-side local-oscillator
+injection, which inverts the spectrum of its complex samples. Its IF
+lies at -fs/4 and every Doppler shift changes sign. Revision 2
+conjugates each sample at the port register (Section 3.1), which
+restores the IF to +fs/4 and every Doppler shift to its usual sign, so
+carrier rates, Doppler bins and the frequency lock have the same
+meaning as in revision 1. The register map, ports, pins, port budgets
+and throughput are unchanged.
+
+The inversion is fixed and cannot be selected. A select would need a
+register bit, and so a flip-flop, which the spare clusters do not
+contain (Section 12.6). Revision 2 is made as a metal-only ECO on the
+routed layout of release 1.1 with those spares (Section 14.1).
+
+Firmware and the chip tell the revisions apart only by ``ID`` bits 7:0,
+which read 1 or 2 (interface specification, Section 4). What each
+revision does with each front end is given in the following table.
+
+.. list-table:: Revisions and front ends
+   :header-rows: 1
+
+   * - Front end
+     - Revision 1
+     - Revision 2
+   * - low-side injection, IF at +fs/4
+     - acquires and tracks
+     - mirrors the spectrum, finds no satellite
+   * - high-side injection, IF at -fs/4
+     - mirrors the spectrum, finds no satellite
+     - acquires and tracks
+
+With the other revision's front end the IF reaches the mixer at -fs/4,
+and the mixer moves it to fs/2, where the filter has a null (Section
+3.4). Most of the signal is removed, and what passes the decimation
+appears at the negated Doppler, with its rate of change also of the
+wrong sign. Each revision therefore needs its own front end.
 
 4. Sample ring
 ==============
@@ -1367,3 +1422,44 @@ orientations, the scan chains (eight, within 1% of each other in
 length, each starting and ending within the westmost lane column, a
 lockup latch at each clock change and nowhere else) and the routing
 layers.
+
+14.1 Revision 2 ECO
+-------------------
+
+Revision 2 (Section 3.5) is a metal-only change on the routed layout of
+release 1.1. The released RTL, model, testbench, constraints and flow
+are kept as they are, so that the build still makes release 1.1's
+layout, and the change is held as patches that the build applies to a
+copy of them. The ECO stage starts from release 1.1's final layout,
+which it recognizes by the checksum of its DEF, and joins 13 of the
+spare gates of Section 12.6. It adds, moves, resizes and removes no
+cell, and leaves the base layers, TopMetal1 and TopMetal2 as they were.
+The gates and what they do are given in the following table.
+
+.. list-table:: Spare gates of revision 2
+   :header-rows: 1
+
+   * - Function
+     - Gates
+     - Joins
+   * - Q sign inversion
+     - 1 inverter
+     - between the hold buffer on ``fe_data[1]`` and the D input of
+       ``u_fe_decim.data_q[1]``
+   * - ``ID`` read decode, ``state`` = CSR and ``access_addr[5:0]`` = 0
+     - 5 NOR2, 2 NAND2, 1 inverter
+     - outputs of ``u_host_if.u_host_regs.state`` and ``access_addr``,
+       or their copies behind buffers
+   * - ``ID`` bit 0 cleared
+     - 1 MUX2, its second input on its own tie-low cell
+     - ahead of the D input of ``response_data[0]``
+   * - ``ID`` bit 1 set
+     - 1 inverter, 1 NAND2
+     - ahead of the D input of ``response_data[1]``
+
+Each gate takes the free spare of its kind nearest to the registers
+that it joins. Only the nets whose pins change are routed again, while
+every other net is held as it was. The fillers of release 1.1 are kept,
+less those that the new wires need room for. The run record *ECO of
+revision 2* lists the spares, the nets and the figures of the ECO
+against release 1.1.
