@@ -54,8 +54,9 @@ eco-signoff: eco-source
 	@$(eco_make) signoff SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_FULL_OUT=$(ECO_SIGNOFF_OUT) SIMS_OUT=$(ECO_SIMS_OUT)
 
 # The ECO configuration's source checks, for CI, with the patched model's
-# tests and the unit benches that the patches change, run in the copy.
-# Each runs even after a failure; the target fails if any did.
+# tests, the unit benches that the patches change and the bench with its
+# rule checkers, run in the copy. Each runs even after a failure; the
+# target fails if any did.
 ECO_SOURCE_CHECKS ?= lock,design,bench,mutants
 ECO_UNIT_BENCHES  ?= tests/unit/fe_decim_codes_tb.sv tests/unit/fe_decim_tb.sv tests/unit/host_if_tb.sv
 eco-sources-check: eco-source
@@ -65,6 +66,7 @@ eco-sources-check: eco-source
 	tail -3 $(CI_OUT)/eco_model_test.log; \
 	grep -q '^Ran [1-9]' $(CI_OUT)/eco_model_test.log || { echo "eco-sources-check: no model test ran"; status=1; }; \
 	(cd $(ECO_COPY) && THREADS=$(THREADS) $(CURDIR)/scripts/unit_bench.sh $(CURDIR)/$(CI_OUT)/eco_unit $(ECO_UNIT_BENCHES)) || status=1; \
+	THREADS=$(THREADS) $(ECO_COPY)/tests/rules/rules_sim.sh $(CURDIR)/$(CI_OUT)/eco_rules || status=1; \
 	exit $$status
 
 ifeq ($(LAYOUT_SOURCE),eco)

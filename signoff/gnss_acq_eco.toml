@@ -50,7 +50,7 @@ figure = "cells_resized"
 max = 0
 
 # Nets whose pins the change alters: 13 new nets, 12 nets that gain or
-# lose a pin (9 register outputs or their buffered copies, 3 D inputs),
+# lose a pin (5 register outputs, 4 buffered copies, 3 D inputs),
 # the tie net that keeps one MUX2 input low, and the 12 tie nets of the
 # spares whose inputs all left them (run record "ECO of revision 2")
 [[goal]]
