@@ -19,6 +19,9 @@ writes (integration notes, Section 1).
    * - Release
      - Commit
      - Sign-off
+   * - 1.2
+     - the commit after ``908e99e`` that records run ``ec1``
+     - SIGNOFF PASS of the ECO, run ``ec1`` (``--record``, at ``167c935``); release 1.1 again in ``cl7`` (``--record``, at ``430ed0c``)
    * - 1.1
      - ``a5e9bbb``
      - SIGNOFF PASS, runs ``cl5`` (``--record``, at ``9aafeb5``), ``rl2`` (``--release``) and ``cl6`` (``--record``)
@@ -26,13 +29,160 @@ writes (integration notes, Section 1).
      - ``15e638a``
      - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
 
-1. Release 1.1
+1. Release 1.2
+==============
+
+Release 1.2 is revision 2 of the block, for a front end with high-side
+local-oscillator injection, whose spectrum is inverted (specification,
+Section 3.5). It is release 1.1's layout with a metal-only ECO on its
+spare gates (specification, Section 14.1). Revision 1 (release 1.1)
+suits the low-side front end, and revision 2 (release 1.2) the
+high-side one; firmware tells them apart by ``ID`` bits 7:0.
+
+1.1 Changes from release 1.1
+----------------------------
+
+- Function. Q's sign bit (``fe_data[1]``) is inverted ahead of the
+  front-end port register, which conjugates every sample ahead of the
+  mixer, and ``ID`` reads 0x4741_0602. The inversion is fixed. Register
+  map, ports, pins, port budgets and throughput are unchanged.
+- Sources. The released RTL, model, bench, constraints and flow are
+  those of release 1.1, so that make still builds its layout. The
+  change is held as four patches in ``eco/patches``, which the build
+  applies to a copy (``make eco-source``).
+- Layout. The ECO stage (``eco/``, ``make eco``) starts from release
+  1.1's final layout, checked by its DEF checksum, joins 13 spare gates
+  and routes the 26 nets whose pins change, holding every other wire.
+  No cell is added, moved, resized or removed. Release 1.1's fill is
+  kept, less 414 fillers beside the new wires.
+- Sign-off. ``signoff/gnss_acq_eco.toml`` signs off the ECO with the
+  release's limits, modes and crossings, a ``[frozen]`` table on release
+  1.1's final DEF and goals of no cell added, removed, moved or resized
+  and at most 38 nets rerouted. ``make signoff`` signs off release 1.1
+  and then the ECO with the same steps, and CI checks the ECO's sources
+  beside the release's.
+- Views. Built from the ECO's database. The LEF equals release 1.1's
+  but for the order of its pins (integration notes, Section 1.1).
+- Records. Runs ``e1`` to ``e4``, ``ec1``, ``dn3`` and ``cl7`` (run
+  record *ECO of revision 2*).
+
+1.2 Sign-off
+------------
+
+``make eco-signoff`` with ``--record`` in the working tree at
+``167c935`` (run ``ec1``, only documents differing) passed every step on
+the ECO with SIGNOFF PASS (30 checks passed, 4 not applicable), and its
+figures are the ECO's record (``runs/signoff.csv``). ``make signoff``
+from a clean checkout of ``430ed0c`` (run ``cl7``) passed all nine steps
+of release 1.1 with SIGNOFF PASS and its record unchanged, and rebuilt
+release 1.1's final DEF byte for byte. The main figures are given in
+the following table beside release 1.1's. Each difference comes from
+the touched nets (run record *ECO of revision 2*, Section 7).
+
+.. list-table:: Sign-off figures, release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.1 (``cl5``)
+     - 1.2 (``ec1``)
+   * - setup slack, ``clk``, slow corner
+     - 0
+     - +0.588 ns
+     - +0.528 ns
+   * - hold slack, slow / fast corner
+     - 0
+     - +0.210 / +0.066 ns
+     - +0.210 / +0.066 ns
+   * - worst setup with grounded fill, slow corner
+     - 0
+     - +0.175 ns
+     - +0.175 ns
+   * - scan shift setup / hold
+     - 0
+     - +17.23 / +0.066 ns
+     - +17.23 / +0.066 ns
+   * - update loop, setup slow / hold fast
+     - reported
+     - +0.904 / +0.220 ns
+     - +0.904 / +0.220 ns
+   * - worst slew, slow corner
+     - 0.6 ns
+     - 0.529 ns
+     - 0.529 ns
+   * - clock slew, typical corner
+     - 150 ps
+     - 115.4 ps
+     - 115.4 ps
+   * - static IR drop
+     - 3% (design target 0.5%)
+     - 0.24%
+     - 0.24%
+   * - power, workload run, typical corner
+     - reported
+     - 30.2 mW
+     - 30.2 mW
+   * - mutants caught, all / control
+     - 85% / 70%
+     - 90% / 80%
+     - 90% / 85%
+   * - coverage, lines / branches
+     - 90% / 90%
+     - 99.1% / 98.3% (``cl1``)
+     - 99.1% / 98.3%
+   * - DRC markers (extra rules on) / LVS
+     - 0 / clean
+     - 0 / clean
+     - 0 / clean
+   * - density rules apart
+     - TM2.c left to the chip
+     - TM2.c alone
+     - run ``dn3``, in the run record
+   * - cells added / removed / moved / resized, nets rerouted
+     - 0 / 0 / 0 / 0, at most 38
+     - not applicable
+     - 0 / 0 / 0 / 0, 38
+
+1.3 Known limitations and open items
+------------------------------------
+
+The items of release 1.1 (Section 2.3) stand: the first global route
+overflows by 274 tracks, the reset trees are serial buffer chains,
+TopMetal2's density is left to the chip, and the flow does not stop on
+slew in its own report. They need a change of the base layers and are
+left to a full-layer release. Release 1.2 adds the following.
+
+- The front end's output. The change takes the new front end's samples
+  as its statement gives them, the conjugate of the old front end's (IF
+  at -fs/4, every Doppler shift of the opposite sign). A high-side front
+  end whose Doppler keeps its sign would need the mixer turned the other
+  way instead (design review, case E1). The port frequency of a known
+  carrier should be confirmed on the chip.
+- Setup at the slow corner falls by 0.060 ns, to +0.528 ns at
+  ``response_data[26]``, because a decode gate loads the output of
+  ``access_addr[0]``. That is below the flow's routed setup margin of
+  0.55 ns (0.05 ns and the fill allowance), to which the ECO does not
+  repair. With grounded fill the block's worst setup stays +0.175 ns,
+  and the 100 worst endpoints without fill keep at least +0.41 ns with
+  it (``make fill-timing``).
+- The LEF of release 1.2 lists the supply pins first, since the ECO's
+  database is read from its DEF; its content equals release 1.1's.
+- CI runs the ECO's source checks, the patched model's tests, the
+  changed unit benches and the rule checkers in the patched copy. The
+  eight-lane bench (``bench_lanes.sh``) runs on release 1.1's sources
+  only; on the patched copy it passed once by hand, outside CI.
+- Mutants. The survivors are release 1.1's six (4, 17, 30, 90, 91 and
+  97), which the rule checkers and unit benches catch, and mutant 99
+  was judged equivalent in ``ec1``. No survivor lies in the patched
+  lines.
+
+2. Release 1.1
 ==============
 
 Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release 1.0
 (frozen at ``87715ae``); the layout, its flow and the documents changed.
 
-1.1 Changes from release 1.0
+2.1 Changes from release 1.0
 ----------------------------
 
 - Power grid. The core grid is sized from its static-drop budget
@@ -59,7 +209,7 @@ Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release
   ``c1`` to ``c4``, ``dn2`` and ``rl2`` (run records *Runs g1 to g6, s1 to
   s8 and cl2* and *Release 1.1*).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The released layout is that of run ``cl5``: ``make signoff`` from a clean
@@ -143,10 +293,10 @@ following table beside release 1.0's.
      - 52,704 / 73,382 / 80,461
      - 52,704 / 73,378 / 80,724
 
-1.3 Known limitations and open items
+2.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.0 (Section 2.3) stand, except where this list
+The items of release 1.0 (Section 3.3) stand, except where this list
 changes them.
 
 - Global route overflows. The first global route overflows by 274
@@ -184,7 +334,7 @@ changes them.
   release 1.0's figures; release 1.1's boundary timing report is given
   beside them.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of ``gnss_acq`` is commit ``15e638a`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
@@ -193,7 +343,7 @@ the routed block and its hand-off views and signs them off. No build
 output is committed: the views are rebuilt from the release commit and
 listed with their checksums in the manifest that ``make views`` writes.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items in the following table.
@@ -228,7 +378,7 @@ sign-off netlist with and without supply pins, SPEF for each corner, SDC
 for each mode, the scan chain order and the manifest (integration notes,
 Section 1).
 
-2.2 Sign-off of the release
+3.2 Sign-off of the release
 ---------------------------
 
 The released layout is that of run ``cl1`` (commit ``1d7d128``), which
@@ -295,7 +445,7 @@ of ``cl1`` are given in the following table.
      - 93,000
      - 48,863 (52,704 with them, 73,382 placed, 80,461 routed)
 
-2.3 Known limitations and open items
+3.3 Known limitations and open items
 ------------------------------------
 
 The release is open on the points below. Each is also stated where it

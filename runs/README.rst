@@ -100,3 +100,10 @@ flow at the same thread count with the same first global route; ``c1``'s
 own build was lost with the machine, and its earlier row held the setup
 read before the repairs on extracted wires. ``c3`` was stopped after the
 flow, and its build was overwritten, so its area is not given.
+
+The runs ``e1`` to ``e4`` are the ECO of revision 2 on release 1.1's
+routed layout (record *ECO of revision 2*). Their slacks are the ECO
+stage's own report on the flow's extraction; ``overflow`` is that of
+release 1.1's first global route, since the ECO routes only its touched
+nets, and ``placed_cells`` release 1.1's, since the ECO adds no cell.
+``ec1`` gives the sign-off command's slacks of ``e4``'s layout.

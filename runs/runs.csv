@@ -88,3 +88,8 @@ c4,gds,0.571,0.000,0.068,274,0,2072177,n/a
 cl5,gds,0.571,0.000,0.068,274,0,2072177,73378
 rl2,gds,0.571,0.000,0.068,274,0,2072177,73378
 cl6,gds,0.571,0.000,0.068,274,0,2072177,73378
+e1,gds,0.285,0.000,0.068,274,0,2072177,73378
+e2,gds,0.549,0.000,0.068,274,0,2072177,73378
+e3,gds,0.192,0.000,0.068,274,0,2072177,73378
+e4,gds,0.533,0.000,0.068,274,0,2072177,73378
+ec1,gds,0.528,0.000,0.066,274,0,2072177,73378

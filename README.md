@@ -13,10 +13,47 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed layout of release 1.1 (run `c4`, the
-layout of `cl5`): the SRAM rows along the north and south edges with
-their pin strips (blue), the six lanes in columns either side of the hub
-(large green region).
+The picture shows the placed layout of release 1.1, which release 1.2
+keeps (run `c4`, the layout of `cl5`): the SRAM rows along the north
+and south edges with their pin strips (blue), the six lanes in columns
+either side of the hub (large green region).
+
+## Release 1.2
+
+Release 1.2 is revision 2 of the block, for a front end with high-side local-oscillator injection,
+whose spectrum is inverted: Q's sign bit is inverted ahead of the
+front-end port register, and `ID` reads 0x4741_0602 (specification,
+Section 3.5). It is made as a metal-only ECO with 13 placed spare gates
+on release 1.1's routed database (`eco/`, specification, Section 14.1):
+no cell is added, moved, resized or removed, and 38 nets are rerouted.
+Release 1.1's RTL, model, bench, constraints and flow are unchanged, and
+the change stands as patches in `eco/patches` that make applies to a
+copy, so `make` still builds release 1.1's database.
+
+Its sign-off configuration `signoff/gnss_acq_eco.toml` gave **SIGNOFF
+PASS** (30 checks passed, 4 not applicable) in run `ec1`, `make
+eco-signoff` with `--record` at `167c935`, with every step of `make
+signoff` passed on the ECO; its figures are the ECO's record in
+`runs/signoff.csv`. `make signoff` from a clean checkout of `430ed0c`
+(run `cl7`) passed all nine steps of release 1.1 with SIGNOFF PASS (29
+passed, 5 not applicable, record unchanged) and rebuilt its final DEF
+byte for byte; its ECO steps were still running at the release commit
+and are recorded after it. The
+figures beside release 1.1's and the open items are in
+`doc/release.rst`, and the run record is *ECO of revision 2*.
+
+Each release suits one front end, as the following table gives.
+
+| Front end | Release | `ID`, six lanes |
+|---|---|---|
+| low-side injection, IF at +fs/4 | 1.1 (revision 1) | 0x4741_0601 |
+| high-side injection, spectrum inverted, IF at -fs/4 | 1.2 (revision 2) | 0x4741_0602 |
+
+With the other front end a revision finds no satellite (specification,
+Section 3.5; design review, case E9). The change takes the new front
+end's output as its statement gives it, the conjugate of the old; a
+measurement of the front end on the chip is still to confirm it (design
+review, case E1).
 
 ## Release 1.1
 
@@ -48,41 +85,42 @@ the outline was fixed from its netlist (specification, Section 14).
 
 Each figure names the run that measured it; the runs are recorded in
 `runs/`. Sign-off figures come from the sign-off command on the routed
-block with extracted parasitics: for release 1.1 in run `cl5`, `make
-signoff` from a clean checkout at commit `9aafeb5`, whose layout the
-release commit rebuilds; figures not measured again for release 1.1
-name release 1.0's run `cl1`.
+block with extracted parasitics: for release 1.2 in run `ec1`, the ECO's
+sign-off in the working tree at `167c935`, whose layout `cl7` rebuilt
+from a clean checkout; release 1.1's figure stands in parentheses where
+it differs, and figures not measured again name their run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable; `make signoff` 9 of 9 steps; release run 30 passed, record within; `--record` again at the release commit, 29 checks passed, 5 not applicable | `cl5` at `9aafeb5`; `rl2` and `cl6` at `a5e9bbb` |
-| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.588 ns (release 1.0: +0.732 ns) | `cl5` |
-| Hold, slow and fast corners | met | +0.210 ns slow, +0.066 ns fast | `cl5` |
-| Fabric clock | 20 ns | met in sign-off slack | `cl5` |
-| Scan shift, 25 MHz | met | setup +17.23 ns, hold +0.066 ns | `cl5` |
-| Fill in the timing | slack with fill reported | worst setup with grounded fill +0.175 ns; largest change 0.498 ns within the 0.50 ns allowance | `cl5`, `make fill-timing` |
-| Update loop slack, reported alone | both corners | setup +0.904 ns slow, hold +0.220 ns fast (setup +4.558 ns fast, hold +0.624 ns slow) | `cl5`, `make loop-slack-routed` on sign-off's parasitics |
-| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc; port-register skew 0.130 ns (`clk`), 0.079 ns (`hclk`) in `cl1` | `cl5`; skew `cl1` |
-| Boundary timing from the views | within 20 ps of flat timing | all 20 port rows within 6.0 ps | `c4` (layout of `cl5`), `make integration-timing` |
-| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`) | bench `workload`, `cl5` |
-| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload`, `cl5` |
-| Host read cost per pass | reported | 256 hclk cycles | bench `workload`, `cl5` |
-| Same-cycle writes of both register-file ports to one entry | port 0 wins, then an immediate read | passed: port 0's value read in the next cycle and from the array after | `nco_rf` unit bench (`tests/unit/nco_rf_tb.sv`), task `directed_collision`, in `make ci` (CI at `960e73a`) |
-| Standard cells | about 31,000 placed planned | 52,704 synthesized (48,863 without buffers and ties), 73,378 placed, 80,724 routed (plan corrected to about 70,000 placed) | `cl5` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable; 9 of 9 steps of `make signoff` on the ECO; release 1.1 again 29 passed, 9 of 9 steps | `ec1` at `167c935`; `cl7` at `430ed0c` |
+| Metal-only ECO | no cell added, moved, resized or removed | 0, 0, 0, 0; 38 nets rerouted (goal at most 38); ports, pins, outline, placement, base layers, clock tree and TopMetal1/2 unchanged | `ec1`, frozen check |
+| Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.528 ns (+0.588 ns) | `ec1` |
+| Hold, slow and fast corners | met | +0.210 ns slow, +0.066 ns fast | `ec1` |
+| Fabric clock | 20 ns | met in sign-off slack | `ec1` |
+| Scan shift, 25 MHz | met | setup +17.23 ns, hold +0.066 ns | `ec1` |
+| Fill in the timing | slack with fill reported | worst setup with grounded fill +0.175 ns; largest change 0.498 ns within the 0.50 ns allowance | `ec1`, `make fill-timing` |
+| Update loop slack, reported alone | both corners | setup +0.904 ns slow, hold +0.220 ns fast (setup +4.558 ns fast, hold +0.624 ns slow) | `ec1`, `make loop-slack-routed` on sign-off's parasitics |
+| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack and sdc; port-register skew 0.165 ns (`clk`), 0.021 ns (`hclk`), slow corner | `ec1` |
+| Boundary timing from the views | within 20 ps of flat timing | all port rows within 6.0 ps | `ec1`, `make integration-timing` |
+| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`) | bench `workload`, `ec1` |
+| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload`, `ec1` |
+| Host read cost per pass | reported | 256 hclk cycles | bench `workload`, `ec1` |
+| Same-cycle writes of both register-file ports to one entry | port 0 wins, then an immediate read | passed: port 0's value read in the next cycle and from the array after | `nco_rf` unit bench (`tests/unit/nco_rf_tb.sv`), task `directed_collision`, in `make ci` |
+| Standard cells | about 31,000 placed planned | 52,739 synthesized from the patched RTL (52,704); the layout keeps release 1.1's 73,378 placed and 80,724 routed cells (plan corrected to about 70,000 placed) | `ec1`, `cl5` |
 | Lanes (`NUM_LANES`) | 6 to 8 | 6, nearest to the planned size | specification, Section 13 |
-| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.0%; die area 3,550,131 um2 (goal at most 3,550,200) | `cl5`, `scripts/outline.py` |
-| Pins | south, north, west by group | as required; supply pins 13 TopMetal1 strap pairs | `cl5`, target check |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `cl5`, target check |
-| Static IR drop | 3% per rail; design target 0.5% | 0.24% (release 1.0: 0.079%) | `cl5` |
-| Power, workload run | reported | 30.2 mW at the typical corner | `cl5` |
-| Slew, capacitance, fan-out | within limits | worst slew 0.529 ns (0.6), clock slew 115.4 ps (150) | `cl5` |
-| Scan | eight balanced chains, lockup latches, ends at the west edge | 8 chains of 1,668 or 1,669 flops, 6 lockup latches, ends within 46.6 um of the west edge, shift simulated | `cl5`, `make scan-sim` |
-| No unknown output after reset | four-state run | none, RTL and final netlist | `cl5`, `make reset-x-sim` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 80% (release 1.0: 90%, 85%; survivor 99 below) | `cl5` |
-| Coverage | 90% of lines and branches | passed; 99.1%, 98.3% in `cl1`, with the same RTL and bench | `cl5`, `cl1` |
-| Gate simulation | bench on both netlists | passed from three random starts and all ones | `cl5` |
-| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules; density rules apart: TM2.c alone, TopMetal1 36.09%, Metal5 44.02% | `cl5`, `dn2` |
-| Global route | no overflow | 274 tracks of router overflow (Metal2 28, Metal3 215, Metal4 3, Metal5 28; release 1.0: 2,317); detailed route clean | `cl5`, record *Release 1.1* |
+| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.0%; die area 3,550,131 um2 (goal at most 3,550,200) | `ec1`, `scripts/outline.py` |
+| Pins | south, north, west by group | as required, unchanged; supply pins 13 TopMetal1 strap pairs | `ec1`, target check |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `ec1`, target check |
+| Static IR drop | 3% per rail; design target 0.5% | 0.24% | `ec1` |
+| Power, workload run | reported | 30.2 mW at the typical corner | `ec1` |
+| Slew, capacitance, fan-out | within limits | worst slew 0.529 ns (0.6), clock slew 115.4 ps (150) | `ec1` |
+| Scan | eight balanced chains, lockup latches, ends at the west edge | 8 chains of 1,668 or 1,669 flops, 6 lockup latches, ends within 46.6 um of the west edge, shift simulated | `ec1`, `make scan-sim` |
+| No unknown output after reset | four-state run | none, patched RTL and final netlist | `ec1`, `make reset-x-sim` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 85% (90%, 80%); survivors release 1.1's, below | `ec1` |
+| Coverage | 90% of lines and branches | 99.1%, 98.3% | `ec1` |
+| Gate simulation | bench on both netlists | passed from three random starts and all ones | `ec1` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules; density rules apart on release 1.1's GDS: TM2.c alone | `ec1`; `dn2` |
+| Global route | no overflow | release 1.1's layout: 274 tracks of router overflow at its first global route; detailed route clean | `cl5`, record *Release 1.1* |
 
 Two targets are not met in full. Global route still overflows, at the
 ends of the middle SRAMs' pin strips and along two tap columns; 17
@@ -91,7 +129,7 @@ tracks, cost the reset trees' recovery slack (run records *Runs g1 to
 g6, s1 to s8 and cl2* and *Release 1.1*). The kit's density rules are
 not part of the sign-off configuration, because their TopMetal2 rule
 (TM2.c) needs 25% on a layer that the block leaves to the chip; run
-apart on the release GDS, they flag TM2.c alone (integration notes,
+apart on release 1.1's GDS, they flag TM2.c alone (integration notes,
 Section 9).
 
 ## Verification
@@ -115,6 +153,11 @@ the bench as reaching inside the design, so `tests/rules/rules_sim.sh`
 builds the checkers into the top-level bench on the RTL and runs every
 run, as a step of `make ci`. They take no part in the sign-off's
 mutant, coverage or gate-level checks.
+
+Release 1.2's mutant check (run `ec1`, on the patched RTL) caught 90%
+of 30 and 85% of 20; its survivors are the six below, none in the
+patched lines, and it judged mutant 99 equivalent. The ECO's CI step
+runs the rule checkers in the patched copy.
 
 Six mutants survive the sign-off's mutant check, which caught 90% of 30
 and 85% of 20 (run `cl1`; the same in `cl3` and `cl4`). In run `cl5`
@@ -186,7 +229,8 @@ and runs the views, the sign-off command and these scripts.
 | `flow/`, `scripts/` | layout stages, views and scripts |
 | `checks/` | floorplan and target checks of the placed and final layouts |
 | `tools/` | every command of the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | revision 2 ECO: patches on the released sources, the ECO stage on release 1.1's layout, its make rules |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, their shared settings, locked limits and the pending list |
 | `runs/` | record of each layout run, the table of runs and the recorded sign-off figures |
 
 ## Tools
@@ -207,9 +251,13 @@ It runs the sign-off command's lock, design, bench, mutants and coverage
 checks, the flow through placement with the floorplan check, the
 equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
-eight lanes, and the top-level bench with the rule checkers. From a clean
-clone at commit `a5e9bbb` (release 1.1), with an empty HOME, `.ci/run`
-passed 9 of 9 steps in 1,277 s, beside two sign-off runs on the same
-machine. `make gds` builds the routed and filled block, `make views` the
+eight lanes, and the top-level bench with the rule checkers. Beside
+them, from the start, it applies the ECO's patches to a copy and runs
+the ECO configuration's lock, design, bench and mutant checks, the
+patched model's tests, the changed unit benches and the rule checkers
+there (`make eco-sources-check`). From a clean clone at commit
+`908e99e`, with an empty HOME, `.ci/run` passed 10 of 10 steps in
+1,159 s, beside two sign-off runs on the same machine. `make gds` builds
+the routed and filled block, `make eco` the ECO's, `make views` the
 hand-off views with their manifest, and `make signoff` the whole
-sign-off.
+sign-off of both.
