@@ -868,46 +868,56 @@ given in the following table, from the ECO's fill report of run
 
 The filler area falls by at most 1,656 um2 on a layer (Metal4), under
 0.05% of the block's area. The kit's density rules, run apart with the
-sign-off command on the GDS of release 1.1 (run ``dn2``, on the GDS of
-run ``cl5``), gave the global densities of the following table. The
-same run on the GDS of release 1.2 (run ``dn3``) is given in the run
-record *ECO of revision 2*.
+sign-off command on the GDS of release 1.2 (run ``dn3``, on the GDS of
+run ``ec1``), gave the global densities of the following table, beside
+those of release 1.1 (run ``dn2``, on the GDS of run ``cl5``). Both
+flagged TM2.c alone.
 
-.. list-table:: Density by layer, % (run ``dn2``)
+.. list-table:: Density by layer, % (runs ``dn2`` and ``dn3``)
    :header-rows: 1
 
    * - Layer
      - Minimum
      - Release 1.1 (``dn2``)
+     - Release 1.2 (``dn3``)
    * - Activ
      - 35
+     - 37.76
      - 37.76
    * - GatPoly
      - 15
      - 22.04
+     - 22.04
    * - Metal1
      - 35
+     - 49.17
      - 49.17
    * - Metal2
      - 35
      - 46.49
+     - 46.47
    * - Metal3
      - 35
      - 40.12
+     - 40.10
    * - Metal4
      - 35
      - 47.06
+     - 47.02
    * - Metal5
      - 35
      - 44.02
+     - 44.01
    * - TopMetal1
      - 25
+     - 36.09
      - 36.09
    * - TopMetal2
      - 25
      - 0.00
+     - 0.00
 
-On release 1.1 the rules flagged TM2.c alone, the global TopMetal2
+On both releases the rules flagged TM2.c alone, the global TopMetal2
 density, and no window of any layer. TopMetal2 carries nothing of the
 block, so the chip must bring it to the minimum of TM2.c (25%) with its
 own routing, grid and fill, over the block too. Chip fill around the

@@ -21,7 +21,7 @@ writes (integration notes, Section 1).
      - Sign-off
    * - 1.2
      - the commit after ``908e99e`` that records run ``ec1``
-     - SIGNOFF PASS of the ECO, run ``ec1`` (``--record``, at ``167c935``); release 1.1 again in ``cl7`` (``--record``, at ``430ed0c``)
+     - SIGNOFF PASS of both configurations, runs ``ec1`` (``--record``, at ``167c935``) and ``cl7`` (``--record``, at ``430ed0c``)
    * - 1.1
      - ``a5e9bbb``
      - SIGNOFF PASS, runs ``cl5`` (``--record``, at ``9aafeb5``), ``rl2`` (``--release``) and ``cl6`` (``--record``)
@@ -74,9 +74,12 @@ high-side one; firmware tells them apart by ``ID`` bits 7:0.
 the ECO with SIGNOFF PASS (30 checks passed, 4 not applicable), and its
 figures are the ECO's record (``runs/signoff.csv``). ``make signoff``
 from a clean checkout of ``430ed0c`` (run ``cl7``) passed all nine steps
-of release 1.1 with SIGNOFF PASS and its record unchanged, and rebuilt
-release 1.1's final DEF byte for byte. The main figures are given in
-the following table beside release 1.1's. Each difference comes from
+of release 1.1 with SIGNOFF PASS and its record unchanged, rebuilt
+release 1.1's final DEF byte for byte, and then passed all nine steps
+of the ECO with SIGNOFF PASS (30 checks passed), the record unchanged
+and ``ec1``'s final DEF rebuilt byte for byte. The density rules, run
+apart on the ECO's GDS (run ``dn3``), flagged TM2.c alone. The main
+figures are given in the following table beside release 1.1's. Each difference comes from
 the touched nets (run record *ECO of revision 2*, Section 7).
 
 .. list-table:: Sign-off figures, release 1.1 and release 1.2
@@ -137,7 +140,7 @@ the touched nets (run record *ECO of revision 2*, Section 7).
    * - density rules apart
      - TM2.c left to the chip
      - TM2.c alone
-     - run ``dn3``, in the run record
+     - TM2.c alone (``dn3``)
    * - cells added / removed / moved / resized, nets rerouted
      - 0 / 0 / 0 / 0, at most 38
      - not applicable

@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. 18_eco_revision_2.rst
-.. ECO of revision 2: runs e1 to e4, ec1, dn3 and cl7
+.. ECO of revision 2: runs e1 to e4, ec1, dn3, cl7 and rl3
 .. ------------------------------------------------------------------
 
 ====================
@@ -48,13 +48,13 @@ on one machine at 8 threads for the flow.
      - the decks with ``[decks] density`` on, ``--only drc``, on
        ``ec1``'s GDS
      - ``167c935``
-     - running at the release commit
+     - TM2.c alone among the density rules
    * - ``cl7``
      - ``make signoff`` with ``--record``, clean checkout, both
        configurations
      - ``430ed0c``
-     - release 1.1: SIGNOFF PASS (29 passed), 9 of 9 steps, record
-       unchanged; the ECO's steps were running at the release commit
+     - SIGNOFF PASS for both configurations (29 and 30 passed); 10 of
+       10 steps; record unchanged
 
 1. The change as patches
 ========================
@@ -295,19 +295,65 @@ the patched RTL and the ECO's netlist. The final DEF has the SHA-256
 
 ``dn3`` is the sign-off command with ``[decks] density`` set to true in
 a copy of the shared settings outside the repository, ``--only drc``,
-on ``ec1``'s GDS and DEF. It was still running at the release commit;
-its result is recorded after it.
+on ``ec1``'s GDS and DEF (8,371 s at ``-j 2``). It flagged TM2.c alone,
+the global TopMetal2 density, which the block leaves to the chip, and
+no window of any layer::
+
+   FAIL  drc          3 of 4 items passed, 8371 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1885.92, 470.61) in gnss_acq
+
+The global densities moved by at most 0.04 points from release 1.1's
+(run ``dn2``): Metal2 46.47% (46.49%), Metal3 40.10% (40.12%), Metal4
+47.02% (47.06%), Metal5 44.01% (44.02%), the rest unchanged
+(integration notes, Section 9).
 
 6. Run cl7: sign-off of both configurations from a clean checkout
 =================================================================
 
 ``cl7`` is ``make signoff`` (``THREADS=8``, ``SIGNOFF_THREADS=4``, with
-``--record``) from a clean checkout of ``430ed0c``. Its release 1.1 part
-passed all nine steps with SIGNOFF PASS (29 checks passed, 5 not
-applicable), wrote release 1.1's record unchanged, and rebuilt release
-1.1's final DEF byte for byte (SHA-256 ``4aedcd8e``). Its ECO part
-rebuilt the ECO's layout from that DEF with the patches applied anew
-and was in its sign-off run at the release commit.
+``--record``) from a clean checkout of ``430ed0c``, whose ECO stage is
+that of ``ec1``. It built release 1.1 from its sources and signed it
+off, then applied the patches to a fresh copy, ran the ECO stage on the
+release layout it had just built and signed off the ECO. Every step of
+both passed, ten in all:
+
+::
+
+   flow         PASS    316 s
+   views        PASS     44 s
+   signoff      PASS   4167 s
+   targets      PASS     11 s
+   current      PASS      2 s
+   fill-timing  PASS     48 s
+   outline      PASS      2 s
+   scan-sim     PASS      4 s
+   reset-x-sim  PASS      1 s
+   eco          PASS   4110 s
+   SIGNOFF PASS gnss_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: 10 passed, 0 failed
+
+The ECO's own steps, in its make, were:
+
+::
+
+   flow         PASS    155 s
+   views        PASS     41 s
+   signoff      PASS   3835 s
+   targets      PASS     11 s
+   current      PASS      2 s
+   fill-timing  PASS     55 s
+   outline      PASS      2 s
+   scan-sim     PASS      4 s
+   reset-x-sim  PASS      2 s
+   SIGNOFF PASS gnss_acq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release layout's final DEF was release 1.1's byte for byte
+(``4aedcd8e``), and the ECO's that of ``ec1`` (``75468d7d``). Both
+configurations wrote the record that the repository holds, unchanged:
+release 1.1's rows as in run ``cl5`` and the ECO's as in ``ec1``. The
+GDS files differ from ``ec1``'s in their bytes, which were not compared
+further; the sign-off command's DRC and LVS checks matched each GDS to
+its DEF.
 
 7. Figures against release 1.1
 ==============================
@@ -354,7 +400,7 @@ each mode and corner.
      - 0 / clean
    * - density rules apart
      - TM2.c alone (``dn2``)
-     - run ``dn3``, Section 5
+     - TM2.c alone (``dn3``)
    * - wire length (um)
      - 8,286,630
      - 8,288,508

@@ -37,8 +37,8 @@ signoff` passed on the ECO; its figures are the ECO's record in
 `runs/signoff.csv`. `make signoff` from a clean checkout of `430ed0c`
 (run `cl7`) passed all nine steps of release 1.1 with SIGNOFF PASS (29
 passed, 5 not applicable, record unchanged) and rebuilt its final DEF
-byte for byte; its ECO steps were still running at the release commit
-and are recorded after it. The
+byte for byte, and then all nine steps of the ECO with SIGNOFF PASS (30
+passed, record unchanged) and `ec1`'s final DEF byte for byte. The
 figures beside release 1.1's and the open items are in
 `doc/release.rst`, and the run record is *ECO of revision 2*.
 
@@ -92,7 +92,7 @@ it differs, and figures not measured again name their run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable; 9 of 9 steps of `make signoff` on the ECO; release 1.1 again 29 passed, 9 of 9 steps | `ec1` at `167c935`; `cl7` at `430ed0c` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable; 9 of 9 steps of `make signoff` on the ECO; from a clean checkout, release 1.1 (29 passed) and the ECO (30 passed), 10 of 10 steps, record unchanged | `ec1` at `167c935`; `cl7` at `430ed0c` |
 | Metal-only ECO | no cell added, moved, resized or removed | 0, 0, 0, 0; 38 nets rerouted (goal at most 38); ports, pins, outline, placement, base layers, clock tree and TopMetal1/2 unchanged | `ec1`, frozen check |
 | Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.528 ns (+0.588 ns) | `ec1` |
 | Hold, slow and fast corners | met | +0.210 ns slow, +0.066 ns fast | `ec1` |
@@ -119,7 +119,7 @@ it differs, and figures not measured again name their run.
 | Mutants | 85% of 30, 70% of 20 | 90%, 85% (90%, 80%); survivors release 1.1's, below | `ec1` |
 | Coverage | 90% of lines and branches | 99.1%, 98.3% | `ec1` |
 | Gate simulation | bench on both netlists | passed from three random starts and all ones | `ec1` |
-| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules; density rules apart on release 1.1's GDS: TM2.c alone | `ec1`; `dn2` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules; density rules apart: TM2.c alone, TopMetal1 36.09%, Metal5 44.01% | `ec1`, `dn3` |
 | Global route | no overflow | release 1.1's layout: 274 tracks of router overflow at its first global route; detailed route clean | `cl5`, record *Release 1.1* |
 
 Two targets are not met in full. Global route still overflows, at the
@@ -129,8 +129,8 @@ tracks, cost the reset trees' recovery slack (run records *Runs g1 to
 g6, s1 to s8 and cl2* and *Release 1.1*). The kit's density rules are
 not part of the sign-off configuration, because their TopMetal2 rule
 (TM2.c) needs 25% on a layer that the block leaves to the chip; run
-apart on release 1.1's GDS, they flag TM2.c alone (integration notes,
-Section 9).
+apart on the GDS of either release, they flag TM2.c alone (integration
+notes, Section 9).
 
 ## Verification
 
