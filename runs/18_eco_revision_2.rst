@@ -111,6 +111,15 @@ sessions on release 1.1's ``final.odb``:
    antennas (no violation), and writes the database, the netlists and
    the timing reports.
 
+Both refusals were seen once. Pointed at the ECO's own database, the
+first session stopped::
+
+   Error: connect.tcl, 29 the start layout build/gnss_acq_eco/final.odb is not release 1.1's
+          final layout (DEF SHA-256 b76491a7058c263bdc68b26999cbbfbeeab68c38b16357b92f1b8e6e09aab44d)
+
+and given a list that names a net the DEF lacks, the splice stopped
+with ``splice: touched net no_such_net is not in the connected DEF``.
+
 The GDS is streamed from the final DEF as for the release, and
 ``eco/fill_gds.py`` adds release 1.1's fillers less every filler within
 a layer's filler spacing of metal that the ECO added, filling nothing
