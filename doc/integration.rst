@@ -267,7 +267,7 @@ chip's straps may run anywhere over it, and the chip's IR drop down to
 the TopMetal1 pins counts against the chip's own budget (Section 5).
 With 13 columns, each TopMetal2 strap of the chip meets each net 13
 times across the block. The block's current follows from the power of
-Section 5 at 1.2 V. Release 1.1's 30.2 mW (run ``cl5``) gives 25.2 mA
+Section 5 at 1.2 V. Release 1.2's 30.2 mW (run ``ec1``) gives 25.2 mA
 a rail, 1.9 mA a column on average.
 
 3. Clocks and resets
