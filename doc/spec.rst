@@ -1457,8 +1457,9 @@ The gates and what they do are given in the following table.
      - 1 inverter, 1 NAND2
      - ahead of the D input of ``response_data[1]``
 
-Each gate takes the free spare of its kind nearest to the registers
-that it joins. Only the nets whose pins change are routed again, while
+Release 1.1's layout holds 296 spare gates in 37 clusters, and 283 are
+left after revision 2. Each gate takes the free spare of its kind
+nearest to the registers that it joins. Only the nets whose pins change are routed again, while
 every other net is held as it was. The fillers of release 1.1 are kept,
 less those that the new wires need room for. The run record *ECO of
 revision 2* lists the spares, the nets and the figures of the ECO
