@@ -20,8 +20,8 @@ writes (integration notes, Section 1).
      - Commit
      - Sign-off
    * - 1.2
-     - the commit after ``908e99e`` that records run ``ec1``
-     - SIGNOFF PASS of both configurations, runs ``ec1`` (``--record``, at ``167c935``) and ``cl7`` (``--record``, at ``430ed0c``)
+     - ``80d62bf``
+     - SIGNOFF PASS of both configurations, runs ``ec1`` (``--record``, at ``167c935``), ``cl7`` (``--record``, at ``430ed0c``) and ``rl3`` (``--release``)
    * - 1.1
      - ``a5e9bbb``
      - SIGNOFF PASS, runs ``cl5`` (``--record``, at ``9aafeb5``), ``rl2`` (``--release``) and ``cl6`` (``--record``)
@@ -32,7 +32,8 @@ writes (integration notes, Section 1).
 1. Release 1.2
 ==============
 
-Release 1.2 is revision 2 of the block, for a front end with high-side
+Release 1.2 is commit ``80d62bf`` on ``main``. It is revision 2 of the
+block, for a front end with high-side
 local-oscillator injection, whose spectrum is inverted (specification,
 Section 3.5). It is release 1.1's layout with a metal-only ECO on its
 spare gates (specification, Section 14.1). Revision 1 (release 1.1)
@@ -63,8 +64,8 @@ high-side one; firmware tells them apart by ``ID`` bits 7:0.
   beside the release's.
 - Views. Built from the ECO's database. The LEF equals release 1.1's
   but for the order of its pins (integration notes, Section 1.1).
-- Records. Runs ``e1`` to ``e4``, ``ec1``, ``dn3`` and ``cl7`` (run
-  record *ECO of revision 2*).
+- Records. Runs ``e1`` to ``e4``, ``ec1``, ``dn3``, ``cl7`` and ``rl3``
+  (run record *ECO of revision 2*).
 
 1.2 Sign-off
 ------------
@@ -78,9 +79,14 @@ of release 1.1 with SIGNOFF PASS and its record unchanged, rebuilt
 release 1.1's final DEF byte for byte, and then passed all nine steps
 of the ECO with SIGNOFF PASS (30 checks passed), the record unchanged
 and ``ec1``'s final DEF rebuilt byte for byte. The density rules, run
-apart on the ECO's GDS (run ``dn3``), flagged TM2.c alone. The main
+apart on the ECO's GDS (run ``dn3``), flagged TM2.c alone. At the
+release commit ``80d62bf``, ``make signoff`` from a clean checkout with
+``--release`` (run ``rl3``) passed all ten steps, with SIGNOFF PASS for
+release 1.1 (30 checks passed) and for the ECO (31 passed), each
+record's 18 figures within their bounds, and rebuilt both final DEFs
+byte for byte. The main
 figures are given in the following table beside release 1.1's. Each difference comes from
-the touched nets (run record *ECO of revision 2*, Section 7).
+the touched nets (run record *ECO of revision 2*, Section 8).
 
 .. list-table:: Sign-off figures, release 1.1 and release 1.2
    :header-rows: 1

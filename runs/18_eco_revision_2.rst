@@ -55,6 +55,12 @@ on one machine at 8 threads for the flow.
      - ``430ed0c``
      - SIGNOFF PASS for both configurations (29 and 30 passed); 10 of
        10 steps; record unchanged
+   * - ``rl3``
+     - ``make signoff`` with ``--release``, clean checkout, both
+       configurations
+     - ``80d62bf``
+     - SIGNOFF PASS for both configurations (30 and 31 passed, records
+       18 of 18 each); 10 of 10 steps
 
 1. The change as patches
 ========================
@@ -364,7 +370,34 @@ GDS files differ from ``ec1``'s in their bytes, which were not compared
 further; the sign-off command's DRC and LVS checks matched each GDS to
 its DEF.
 
-7. Figures against release 1.1
+7. Run rl3: the release run
+===========================
+
+``rl3`` is ``make signoff`` (``THREADS=8``, ``SIGNOFF_THREADS=6``, with
+``--release``) from a clean checkout of the release commit ``80d62bf``,
+which differs from ``430ed0c`` in documents and the record. Every step
+of both configurations passed, and both final DEFs were rebuilt byte
+for byte (``4aedcd8e`` and ``75468d7d``).
+
+::
+
+   flow         PASS    302 s
+   views        PASS     48 s
+   signoff      PASS   1222 s
+   targets      PASS     12 s
+   current      PASS      2 s
+   fill-timing  PASS     53 s
+   outline      PASS      2 s
+   scan-sim     PASS      5 s
+   reset-x-sim  PASS      1 s
+   eco          PASS   1598 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gnss_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gnss_acq_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: 10 passed, 0 failed
+
+8. Figures against release 1.1
 ==============================
 
 The figures of the ECO beside release 1.1's are given in the following
@@ -432,7 +465,7 @@ um of wire to 8.29 m. The synthesized netlist of the patched RTL has 35
 more cells than release 1.1's, for the inverter and the ID constants;
 the layout's netlist has the same cells as release 1.1's.
 
-8. Not checked
+9. Not checked
 ==============
 
 - The ECO's own timing report lists the paths through the spares only,

@@ -94,3 +94,4 @@ e3,gds,0.192,0.000,0.068,274,0,2072177,73378
 e4,gds,0.533,0.000,0.068,274,0,2072177,73378
 ec1,gds,0.528,0.000,0.066,274,0,2072177,73378
 cl7,gds,0.528,0.000,0.066,274,0,2072177,73378
+rl3,gds,0.528,0.000,0.066,274,0,2072177,73378

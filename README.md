@@ -20,7 +20,8 @@ either side of the hub (large green region).
 
 ## Release 1.2
 
-Release 1.2 is revision 2 of the block, for a front end with high-side local-oscillator injection,
+Release 1.2 is commit `80d62bf` on `main`. It is revision 2 of the
+block, for a front end with high-side local-oscillator injection,
 whose spectrum is inverted: Q's sign bit is inverted ahead of the
 front-end port register, and `ID` reads 0x4741_0602 (specification,
 Section 3.5). It is made as a metal-only ECO with 13 placed spare gates
@@ -38,7 +39,11 @@ signoff` passed on the ECO; its figures are the ECO's record in
 (run `cl7`) passed all nine steps of release 1.1 with SIGNOFF PASS (29
 passed, 5 not applicable, record unchanged) and rebuilt its final DEF
 byte for byte, and then all nine steps of the ECO with SIGNOFF PASS (30
-passed, record unchanged) and `ec1`'s final DEF byte for byte. The
+passed, record unchanged) and `ec1`'s final DEF byte for byte. At
+`80d62bf`, `make signoff` from a clean checkout with `--release` (run
+`rl3`) passed all ten steps: SIGNOFF PASS for release 1.1 (30 passed)
+and for the ECO (31 passed), each with its record's 18 figures within
+bounds, and both final DEFs rebuilt byte for byte. The
 figures beside release 1.1's and the open items are in
 `doc/release.rst`, and the run record is *ECO of revision 2*.
 
@@ -92,7 +97,7 @@ it differs, and figures not measured again name their run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable; 9 of 9 steps of `make signoff` on the ECO; from a clean checkout, release 1.1 (29 passed) and the ECO (30 passed), 10 of 10 steps, record unchanged | `ec1` at `167c935`; `cl7` at `430ed0c` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, 4 not applicable; 9 of 9 steps of `make signoff` on the ECO; from a clean checkout, release 1.1 (29 passed) and the ECO (30 passed), 10 of 10 steps, record unchanged; release run of both, 30 and 31 passed, records within | `ec1` at `167c935`; `cl7` at `430ed0c`; `rl3` at `80d62bf` |
 | Metal-only ECO | no cell added, moved, resized or removed | 0, 0, 0, 0; 38 nets rerouted (goal at most 38); ports, pins, outline, placement, base layers, clock tree and TopMetal1/2 unchanged | `ec1`, frozen check |
 | Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.528 ns (+0.588 ns) | `ec1` |
 | Hold, slow and fast corners | met | +0.210 ns slow, +0.066 ns fast | `ec1` |
