@@ -286,7 +286,9 @@ Lines of the sign-off report follow.
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS gnss_acq_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The frozen check found no change of ports, pins, pin order, outline,
+The frozen check printed nothing for the used spares, so the
+configuration's ``[frozen]`` table has no ``except`` entry. It found no
+change of ports, pins, pin order, outline,
 placement, base layers or clock tree, nothing on TopVia1, TopMetal1,
 TopVia2 or TopMetal2, and counted 0 cells added, removed, moved or
 resized and 38 nets rerouted. Equivalence with the resynthesized patched
