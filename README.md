@@ -261,8 +261,8 @@ them, from the start, it applies the ECO's patches to a copy and runs
 the ECO configuration's lock, design, bench and mutant checks, the
 patched model's tests, the changed unit benches and the rule checkers
 there (`make eco-sources-check`). From a clean clone at commit
-`908e99e`, with an empty HOME, `.ci/run` passed 10 of 10 steps in
-1,159 s, beside two sign-off runs on the same machine. `make gds` builds
+`c202a2a` (release 1.2 with its records), with an empty HOME, `.ci/run`
+passed 10 of 10 steps in 1,234 s. `make gds` builds
 the routed and filled block, `make eco` the ECO's, `make views` the
 hand-off views with their manifest, and `make signoff` the whole
 sign-off of both.
