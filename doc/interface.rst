@@ -122,27 +122,9 @@ the value one cycle later.
 
 Each component of ``fe_data`` is sign and magnitude (00 is +1, 01 is
 +3, 10 is -1, 11 is -3), and the sample is taken into a port register
-in each cycle with ``fe_valid`` at 1. The two revisions take different
-front ends and register the sample as given in the following table.
-
-.. list-table:: Front-end input by revision
-   :header-rows: 1
-
-   * - Revision
-     - Front end
-     - IF at ``fe_data``
-     - Port register holds
-   * - 1
-     - low-side injection
-     - +fs/4 (4.092 MHz)
-     - ``fe_data``
-   * - 2
-     - high-side injection, spectrum inverted
-     - -fs/4
-     - ``{fe_data[3:2], ~fe_data[1], fe_data[0]}``
-
-Revision 2 thus negates Q, which puts the IF at +fs/4 and every Doppler
-shift back to its usual sign ahead of the mixer.
+in each cycle with ``fe_valid`` at 1. ``FE_SENSE`` (Section 4) selects
+the sense of the front end's samples, and its reset value serves the
+front end of release 1.2 (specification, Section 3.5).
 
 2. Bus transfers
 ================
@@ -224,8 +206,8 @@ acts on a write of 1 (``ACQ_START``, ``FIT_CONTROL.CLEAR``,
    * - 0x000
      - ``ID``
      - RO
-     - 0x4741_0N01 (revision 1), 0x4741_0N02 (revision 2)
-     - 31:16 0x4741, 15:8 ``NUM_LANES``, 7:0 revision (1 or 2,
+     - 0x4741_0N03
+     - 31:16 0x4741, 15:8 ``NUM_LANES``, 7:0 revision (3,
        Section 9)
    * - 0x004
      - ``CONTROL``
@@ -302,6 +284,14 @@ acts on a write of 1 (``ACQ_START``, ``FIT_CONTROL.CLEAR``,
      - 0
      - 7:0, largest dump time (Section 8) since ``PERF_PASS`` was
        written
+   * - 0x038
+     - ``FE_SENSE``
+     - RW
+     - 0x1
+     - 0 ``Q_PRE``: Q is negated ahead of the mixer; 1 ``Q_POST``: Q is
+       negated after the mixer, ahead of the filter (specification,
+       Section 3.5). A write applies to every sample taken after its
+       data phase ends and to none taken before its address phase.
    * - 0x040
      - ``ACQ_PRN``
      - RW
@@ -477,6 +467,11 @@ is given in the following table.
    * - ring write and pass read on one sample SRAM
      - the pass read goes first and the write waits for the next free
        cycle. A pass never reads a word that is not yet written.
+   * - a write of ``FE_SENSE`` and samples taken on ``fe_data`` during
+       the transfer
+     - a sample taken after the data phase ends gets the new setting,
+       and one taken before the address phase the old. Which one a
+       sample taken in between gets is free.
    * - a transfer and the compute reset
      - see Section 7.1
    * - a transfer and the fabric reset
@@ -536,29 +531,32 @@ its last sum word. The limits are 2,080 and 20 cycles.
 9. Revisions
 ============
 
-Revision 2 differs from revision 1 only in the sign of Q taken from
-``fe_data`` (Section 1) and in ``ID`` bits 7:0. Ports, pins, port
-budgets, the register map, the access rules and the performance figures
-are the same. The inversion is fixed, and no register selects it.
+Revision 3 differs from revision 2 in ``FE_SENSE`` and in ``ID`` bits
+7:0. Its reset value takes Q as revision 2 did, so firmware written for
+release 1.2 runs unchanged, and firmware that writes ``FE_SENSE`` can
+serve any of the four front ends of the specification, Section 3.5.
+Revisions 1 and 2 had no ``FE_SENSE``, and an access to 0x038 got
+ERROR there. Ports, pins, port budgets, the rest of the register map,
+the access rules and the performance figures are the same in all
+three. The revisions are given in the following table, with ``ID`` at
+six lanes.
 
-Firmware tells the revisions apart by ``ID`` bits 7:0. Each revision
-must be paired with its own front end, because with the other one its
-spectrum is mirrored and it finds no satellite (specification, Section
-3.5). The ``ID`` values with six lanes are given in the following
-table.
-
-.. list-table:: ID by revision, six lanes
+.. list-table:: Revisions, six lanes
    :header-rows: 1
 
    * - Revision
      - Release
      - ``ID``
-     - Front end
+     - Q ahead of the filter
    * - 1
-     - 1.1
+     - 1.0, 1.1
      - 0x4741_0601
-     - low-side injection
+     - as delivered
    * - 2
      - 1.2
      - 0x4741_0602
-     - high-side injection
+     - negated ahead of the port register
+   * - 3
+     - 1.3
+     - 0x4741_0603
+     - selected by ``FE_SENSE``, reset value 1

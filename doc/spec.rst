@@ -27,10 +27,10 @@ over a 32-bit AHB-Lite slave on the fabric clock.
 
 The sizing parameter ``NUM_LANES`` is an even number from 6 to 8.
 Its value and the resulting cell count are given in Section 13.
-Two revisions are specified. Revision 1 (release 1.1) takes the
-samples of a low-side front end, and revision 2 (release 1.2) those of
-a front end with high-side injection, whose spectrum is inverted
-(Section 3.5).
+This document specifies revision 3 (release 1.3), in which a control
+register selects the sense of the front end's samples (Section 3.5).
+Revisions 1 and 2 each served one front end, and Section 14 gives how
+they differ.
 Everything seen at the ports and registers is specified in the
 interface specification. The reference model is bit-exact to every
 format of this document.
@@ -107,22 +107,27 @@ average. Two valid cycles must be at least 8 cycles apart. The input
 sample index ``n`` counts accepted samples from 0 after the compute
 reset.
 
-Revision 1 registers ``fe_data`` as delivered. Revision 2 inverts the
-sign bit of Q (``fe_data[1]``) ahead of the port register, which then
-holds ``{fe_data[3:2], ~fe_data[1], fe_data[0]}``. Q is thereby
-negated and the sample conjugated, while I is unchanged. Everything
-from the port register on, the code table above included, is the same
-in both revisions.
+The port register holds ``fe_data`` as delivered. The sense of the
+front end's samples is set by ``FE_SENSE`` (Section 3.5), which can
+negate Q ahead of the mixer and after it.
 
 3.2 IF removal
 --------------
 
-The mixer expects the fixed IF at +fs/4 = 4.092 MHz in the port
-register. Revision 1 takes a low-side front end, whose IF is at +fs/4
-at the port. Revision 2 takes a spectrum-inverted front end, whose IF
-is at -fs/4 at the port and at +fs/4 after the inversion of Section
-3.1. The mixer multiplies sample ``n`` by exp(-j pi n / 2), which needs
-no multiplier, as in the following table.
+The mixer removes a fixed IF at +fs/4 = 4.092 MHz. It multiplies
+sample ``n`` by exp(-j pi n / 2), which needs no multiplier, and is
+framed by two negations of Q, each selected by a bit of ``FE_SENSE``
+(interface specification, Section 4):
+
+1. ``Q_PRE`` (bit 0) negates Q of the port register's sample, which
+   conjugates it,
+2. the mixer forms the mixed sample ``m`` as in the table below,
+3. ``Q_POST`` (bit 1) negates mixed Q, which conjugates ``m`` ahead of
+   the filter.
+
+A component is a sign and a magnitude of 1 or 3, so each negation is a
+flip of the sign bit and exact. The mixer's table is given below for the
+sample after ``Q_PRE``.
 
 .. list-table:: Mixer
    :header-rows: 1
@@ -156,7 +161,8 @@ One output in eight is kept. Output ``k`` is formed when input
 
     S[k] = sum over i = 0..13 of h[i] * m[8k + 7 - i]
 
-where ``m`` is the mixed sample and samples before index 0 are zero.
+where ``m`` is the mixed sample after ``Q_POST`` and samples before
+index 0 are zero.
 Each component is then scaled by 1/16, rounded to nearest with ties
 away from zero, and saturated to the 4-bit two's complement range:
 
@@ -225,45 +231,101 @@ and the figures above rest on this project's computation alone. The
 half-chip taps of a lane bound the code-phase part of the loss, since
 one tap lies within a quarter chip of the true delay.
 
-3.5 Revisions and front ends
-----------------------------
+3.5 Input sense
+---------------
 
-The front end of release 1.2 moves to high-side local-oscillator
-injection, which inverts the spectrum of its complex samples. Its IF
-lies at -fs/4 and every Doppler shift changes sign. Revision 2
-conjugates each sample at the port register (Section 3.1), which
-restores the IF to +fs/4 and every Doppler shift to its usual sign, so
-carrier rates, Doppler bins and the frequency lock have the same
-meaning as in revision 1. The register map, ports, pins, port budgets
-and throughput are unchanged.
+A front end's complex samples can reach ``fe_data`` in four senses,
+depending on the side of its local-oscillator injection and on the sign
+of its Q output. A carrier at L1 + d then lies at one of the frequencies
+of the following table, and the setting of ``FE_SENSE`` beside it brings
+it to +d at the filter. Setting 1, the sense that revision 2 served
+with a fixed negation of Q, is the reset value, so firmware written for
+release 1.2 needs no change.
 
-The inversion is fixed and cannot be selected. A select would need a
-register bit, and so a flip-flop, which the spare clusters do not
-contain (Section 12.6). Revision 2 is made as a metal-only ECO on the
-routed layout of release 1.1 with those spares (Section 14.1).
-
-Firmware and the chip tell the revisions apart only by ``ID`` bits 7:0,
-which read 1 or 2 (interface specification, Section 4). What each
-revision does with each front end is given in the following table.
-
-.. list-table:: Revisions and front ends
+.. list-table:: Front ends and FE_SENSE
    :header-rows: 1
 
    * - Front end
-     - Revision 1
-     - Revision 2
-   * - low-side injection, IF at +fs/4
-     - acquires and tracks
-     - mirrors the spectrum, finds no satellite
-   * - high-side injection, IF at -fs/4
-     - mirrors the spectrum, finds no satellite
-     - acquires and tracks
+     - Carrier L1 + d at ``fe_data``
+     - ``FE_SENSE``
+     - Overall operation ahead of the filter
+   * - low-side injection (release 1.1)
+     - +fs/4 + d (+4.093 MHz at d = 1 kHz)
+     - 0
+     - exp(-j pi n / 2)
+   * - conjugate of the low-side front end (release 1.2)
+     - -fs/4 - d (-4.093 MHz)
+     - 1
+     - conjugate, then exp(-j pi n / 2)
+   * - high-side injection, Q of the other sign
+     - +fs/4 - d (+4.091 MHz)
+     - 2
+     - exp(-j pi n / 2), then conjugate
+   * - high-side injection, quadrature mixer exp(-j w t)
+     - -fs/4 + d (-4.091 MHz)
+     - 3
+     - exp(+j pi n / 2), the mixer turned the other way
 
-With the other revision's front end the IF reaches the mixer at -fs/4,
-and the mixer moves it to fs/2, where the filter has a null (Section
-3.4). Most of the signal is removed, and what passes the decimation
-appears at the negated Doppler, with its rate of change also of the
-wrong sign. Each revision therefore needs its own front end.
+With any other setting the carrier reaches the filter either at -d or
+at fs/2 offset by d, as the next table gives. At -d a satellite is
+found and tracked at the negated Doppler shift. The frequency-lock unit
+then settles on the negated carrier rate, so both the Doppler shift and
+the oscillator's error appear with the wrong sign, and the fit points,
+which subtract the firmware's predicted Doppler rate (Section 8.2), hold
+neither the error nor its negation. The trim would then drive the
+oscillator away from its frequency. Near fs/2 the filter's null (Section
+3.4) removes most of the signal, and no peak is found.
+
+.. list-table:: Carrier at the filter, by front end and setting
+   :header-rows: 1
+
+   * - Front end, carrier at ``fe_data``
+     - Setting 0
+     - Setting 1
+     - Setting 2
+     - Setting 3
+   * - +fs/4 + d
+     - +d
+     - near fs/2, no peak
+     - -d
+     - near fs/2, no peak
+   * - -fs/4 - d
+     - near fs/2, no peak
+     - +d
+     - near fs/2, no peak
+     - -d
+   * - +fs/4 - d
+     - -d
+     - near fs/2, no peak
+     - +d
+     - near fs/2, no peak
+   * - -fs/4 + d
+     - near fs/2, no peak
+     - -d
+     - near fs/2, no peak
+     - +d
+
+Note that settings 2 and 3 conjugate the mixed sample ahead of the
+filter, not its output. The filter's taps are real and its rounding is
+symmetric, so the output's Q is the negation of that with Q unchanged,
+except where the sum saturates: -S gives -8 where S gives +7.
+
+``FE_SENSE`` is a control register of the compute domain, written by
+the compute side of the host crossing like every other (Section 10), so
+it adds no crossing. ``fe_decim`` keeps a copy of it, taken every cycle,
+and applies the copy to the sample in its port register in the cycle of
+that sample's accumulation. A write applies to every sample taken after
+the write's data phase has ended, and to none taken before its address
+phase. Which setting a sample taken in between gets is free. The block
+stops and restarts nothing on a write. A pass in progress goes on with
+the samples stored in the ring, whatever their setting, a decimated
+sample formed across the change mixes input samples of both settings,
+and the ring holds samples of both for 4 ms after it. Firmware should
+therefore change ``FE_SENSE`` with ``TRACK`` off and no search running,
+or discard the results of the 4 ms that follow.
+
+The compute reset sets ``FE_SENSE`` and ``fe_decim``'s copy to 1. The
+fabric reset alone leaves them as they are.
 
 4. Sample ring
 ==============
@@ -1367,9 +1429,13 @@ targets and in ``runs/``.
 14. RTL freeze and outline
 ==========================
 
-The RTL was frozen at commit ``87715ae``. A later change to the RTL is
-made as an ECO on the frozen design's routed database and leaves the
-outline as it is.
+The RTL was frozen at commit ``87715ae`` for releases 1.0 to 1.2.
+Revision 3 changes it after the freeze, for design review case E1
+(design review, Section 4): the sense of the new front end's samples is
+not known, and only a register field can serve every front end that it
+allows. The RTL is frozen again at release 1.3's commit. The outline,
+the pins and the supply pins stay as they are, so the chip keeps the
+macro's place unchanged.
 
 The outline was fixed from the synthesized netlist of the frozen RTL by
 ``scripts/outline.py``, in the build of run ``sc9`` (run record *Runs
@@ -1423,44 +1489,35 @@ length, each starting and ending within the westmost lane column, a
 lockup latch at each clock change and nowhere else) and the routing
 layers.
 
-14.1 Revision 2 ECO
--------------------
+14.1 Revisions
+--------------
 
-Revision 2 (Section 3.5) is a metal-only change on the routed layout of
-release 1.1. The released RTL, model, testbench, constraints and flow
-are kept as they are, so that the build still makes release 1.1's
-layout, and the change is held as patches that the build applies to a
-copy of them. The ECO stage starts from release 1.1's final layout,
-which it recognizes by the checksum of its DEF, and joins 13 of the
-spare gates of Section 12.6. It adds, moves, resizes and removes no
-cell, and leaves the base layers, TopMetal1 and TopMetal2 as they were.
-The gates and what they do are given in the following table.
+The revisions of the block differ in the handling of Q ahead of the
+filter and in ``ID`` bits 7:0, as the following table gives. Ports,
+pins, port budgets, the rest of the register map and the throughput
+are the same in all three.
 
-.. list-table:: Spare gates of revision 2
+.. list-table:: Revisions
    :header-rows: 1
 
-   * - Function
-     - Gates
-     - Joins
-   * - Q sign inversion
-     - 1 inverter
-     - between the hold buffer on ``fe_data[1]`` and the D input of
-       ``u_fe_decim.data_q[1]``
-   * - ``ID`` read decode, ``state`` = CSR and ``access_addr[5:0]`` = 0
-     - 5 NOR2, 2 NAND2, 1 inverter
-     - outputs of ``u_host_if.u_host_regs.state`` and ``access_addr``,
-       or their copies behind buffers
-   * - ``ID`` bit 0 cleared
-     - 1 MUX2, its second input on its own tie-low cell
-     - ahead of the D input of ``response_data[0]``
-   * - ``ID`` bit 1 set
-     - 1 inverter, 1 NAND2
-     - ahead of the D input of ``response_data[1]``
+   * - Revision
+     - Releases
+     - Q ahead of the filter
+     - How it was made
+   * - 1
+     - 1.0, 1.1
+     - as delivered (``FE_SENSE`` = 0 of revision 3)
+     - RTL frozen at ``87715ae``
+   * - 2
+     - 1.2
+     - sign bit of Q inverted ahead of the port register
+       (``FE_SENSE`` = 1 of revision 3)
+     - metal-only ECO with 13 spare gates on release 1.1's routed
+       layout, patches to a copy of the RTL
+   * - 3
+     - 1.3
+     - selected by ``FE_SENSE`` (Section 3.5), reset value 1
+     - RTL change after the freeze, full-layer layout
 
-Release 1.1's layout holds 296 spare gates in 37 clusters, and 283 are
-left after revision 2. Each gate takes the free spare of its kind
-nearest to the registers that it joins. Only the nets whose pins change are routed again, while
-every other net is held as it was. The fillers of release 1.1 are kept,
-less those that the new wires need room for. The run record *ECO of
-revision 2* lists the spares, the nets and the figures of the ECO
-against release 1.1.
+The ECO of revision 2 and its configuration stand at release 1.2's
+commit, which still builds it (run record *ECO of revision 2*).
