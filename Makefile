@@ -60,9 +60,6 @@ $(LOGS):
 	@mkdir -p $@
 
 $(eval $(call stage_inputs,synth,$(DESIGN_JSON) $(RTL_ALL) tools/synth.tcl flow/settings.tcl $(SDC_FILES),$(SYNTH) --version))
-# Release stages; with LAYOUT_SOURCE=eco the layout comes from the ECO
-# stage of eco/eco.mk instead
-ifneq ($(LAYOUT_SOURCE),eco)
 $(eval $(call stage_inputs,floorplan,$(B)/synth.v flow/floorplan.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,scan,$(B)/floorplan.odb flow/scan_swap.tcl $(FLOW_BASE),$(PNR) -version))
 $(eval $(call stage_inputs,pdn,$(B)/scan.odb flow/pdn.tcl $(FLOW_BASE),$(PNR) -version))
@@ -71,7 +68,6 @@ $(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/clock_structure
 $(eval $(call stage_inputs,route,$(B)/cts.odb flow/route.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,finish,$(B)/routed.odb $(B)/scan_chains.tsv flow/finish.tcl flow/scan_eco.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,fill,$(B)/merged.gds scripts/fill_gds.py flow/settings.tcl,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
-endif
 $(eval $(call stage_inputs,gds,$(B)/final.def scripts/stream_gds.py flow/settings.tcl $(KIT_GDS),$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
 $(eval $(call stage_inputs,picture,$(B)/placed.def scripts/placed_picture.tcl $(FLOW_BASE),$(VIEWER) -version))
 
@@ -83,7 +79,6 @@ synth: $(B)/synth.v
 $(B)/synth.v: $(B)/synth.inputs
 	$(call stage_run,synth,$@,$(SYNTH_RUN) $(DESIGN_JSON) constraints/func.sdc $(B) $(THREADS))
 
-ifneq ($(LAYOUT_SOURCE),eco)
 $(B)/floorplan.odb: $(B)/floorplan.inputs
 	$(call stage_run,floorplan,$@,$(PNR_RUN) flow/floorplan.tcl)
 
@@ -113,7 +108,6 @@ finish: $(B)/final.odb
 $(B)/final.odb: $(B)/finish.inputs
 	$(call stage_run,finish,$@,$(PNR_RUN) flow/finish.tcl)
 $(B)/final.def $(B)/final.v $(B)/scan_chains_final.tsv: $(B)/final.odb
-endif
 
 # GDS from the final DEF and the kit's cell and SRAM layouts, then the
 # block's own metal and active fill, which makes the GDS that sign-off reads
@@ -121,10 +115,8 @@ gds: $(B)/final.gds
 $(B)/merged.gds: $(B)/gds.inputs
 	$(call stage_run,gds,$@,$(PYTHON_EXE) scripts/stream_gds.py $(B)/final.def $@)
 
-ifneq ($(LAYOUT_SOURCE),eco)
 $(B)/final.gds: $(B)/fill.inputs
 	$(call stage_run,fill,$@,$(PYTHON_EXE) scripts/fill_gds.py --threads $(THREADS) $(B)/merged.gds $@)
-endif
 
 picture: $(PICTURE)
 $(PICTURE): $(B)/picture.inputs
@@ -229,8 +221,6 @@ flow-ci: place check-floorplan loop-slack
 clean:
 	rm -rf $(B)
 
-# Revision 2 ECO, hand-off views and the full sign-off run, which use the
-# stage macros
-include eco/eco.mk
+# Hand-off views and the full sign-off run, which use the stage macros
 include views.mk
 include signoff.mk

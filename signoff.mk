@@ -39,8 +39,6 @@ current-density:
 # not run. The sign-off command reads the files that its configuration
 # names, so the build folder must be the one named there. Its run passes
 # with a verdict of SIGNOFF_ACCEPT only: an open item is still a failure.
-# The last step runs the same steps on the revision 2 ECO, in a make of
-# its own (eco/eco.mk), with its own configuration and folders.
 
 signoff:
 	@mkdir -p $(LOGS)
@@ -83,7 +81,6 @@ signoff:
 	step outline python3 scripts/outline.py --netlist $(B)/synth.v --report $(B)/outline.rpt; \
 	step scan-sim $(signoff_make) scan-sim; \
 	step reset-x-sim $(signoff_make) reset-x-sim; \
-	$(if $(filter eco,$(LAYOUT_SOURCE)),,step eco $(verify_make) eco-signoff THREADS=$(THREADS);) \
 	echo "==== summary"; \
 	cat $(SIGNOFF_STEPS); \
 	grep -h '^SIGNOFF ' $(LOGS)/signoff_run.log 2>/dev/null | tail -1; \

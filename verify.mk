@@ -72,9 +72,7 @@ early:
 # CI sequence
 # ------------------------------------------------------------------
 # Every step runs, even after a failure, so that one run shows them all;
-# the target fails if any step did. A step that can't run fails. The
-# source checks of the revision 2 ECO's configuration, on its patched
-# copy, run beside the others from the start.
+# the target fails if any step did. A step that can't run fails.
 
 ci_make = $(verify_make) BUILD_DIR=$(CI_BUILD_DIR) THREADS=$(CI_THREADS)
 
@@ -88,9 +86,6 @@ ci:
 	  if "$$@"; then verdict=PASS; else verdict=FAIL; fi; \
 	  printf "%-12s %s %6d s\n" "$$name" "$$verdict" $$(( $$(date +%s) - start )) >> $(CI_OUT)/steps.txt; \
 	}; \
-	eco_start=$$(date +%s); \
-	{ $(verify_make) eco-sources-check CI_OUT=$(CI_OUT) > $(CI_OUT)/eco_sources.log 2>&1; echo $$? > $(CI_OUT)/eco_sources.status; } & \
-	eco_job=$$!; \
 	step sources   signoff run $(SIGNOFF_CONFIG) --only $(SOURCE_CHECKS) --out $(CI_OUT)/sources; \
 	step flow      $(ci_make) flow-ci; \
 	step floorplan $(ci_make) check-floorplan; \
@@ -100,11 +95,6 @@ ci:
 	step unit      $(ci_make) unit-bench; \
 	step lanes     $(ci_make) bench-lanes; \
 	step rules     env THREADS=$(CI_THREADS) tests/rules/rules_sim.sh $(CI_OUT)/rules; \
-	wait $$eco_job; \
-	echo "==== eco-sources"; \
-	tail -3 $(CI_OUT)/eco_sources.log; \
-	if [ "$$(cat $(CI_OUT)/eco_sources.status 2>/dev/null)" = 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
-	printf "%-12s %s %6d s\n" eco-sources "$$verdict" $$(( $$(date +%s) - eco_start )) >> $(CI_OUT)/steps.txt; \
 	echo "==== summary"; \
 	cat $(CI_OUT)/steps.txt; \
 	steps=$$(wc -l < $(CI_OUT)/steps.txt); \

@@ -15,19 +15,3 @@ gnss_acq,setup_slack_ns,0.58805
 gnss_acq,synth_cells,52704
 gnss_acq,timed_endpoints,81323
 gnss_acq,wire_length_um,8.28663e+06
-gnss_acq_eco,bench_dump_cycles,15
-gnss_acq_eco,bench_host_read_cycles_per_pass,256
-gnss_acq_eco,bench_pass_cycles,2058
-gnss_acq_eco,cell_area_um2,1.51309e+06
-gnss_acq_eco,core_area_um2,3.44607e+06
-gnss_acq_eco,die_area_um2,3.55013e+06
-gnss_acq_eco,excepted_endpoints,364
-gnss_acq_eco,exceptions,10
-gnss_acq_eco,hold_slack_ns,0.066122
-gnss_acq_eco,max_delays_ns,7.142
-gnss_acq_eco,period_ns,7.142
-gnss_acq_eco,power_mw,30.2018
-gnss_acq_eco,setup_slack_ns,0.527974
-gnss_acq_eco,synth_cells,52739
-gnss_acq_eco,timed_endpoints,81323
-gnss_acq_eco,wire_length_um,8.28851e+06
