@@ -6,6 +6,7 @@ module fe_decim (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic [1:0]  fe_sense,
   input  logic [3:0]  fe_data,
   input  logic        fe_valid,
   input  logic [11:0] temp_code,
@@ -17,6 +18,7 @@ module fe_decim (
 
   logic        [3:0] data_q;
   logic              valid_q;
+  logic        [1:0] sense_q;
   logic        [2:0] phase;
 
   logic              sign_i;
@@ -27,6 +29,7 @@ module fe_decim (
   logic              mixed_sign_q;
   logic              mixed_big_i;
   logic              mixed_big_q;
+  logic              filter_sign_q;
 
   logic signed [8:0] acc_current_i;
   logic signed [8:0] acc_current_q;
@@ -98,25 +101,30 @@ module fe_decim (
   // ------------------------------------------------------------------
   // Port registers
   // ------------------------------------------------------------------
+  // The sense setting is copied every cycle, so the register's long wire
+  // from the host interface ends at a flop beside the mixer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_q     <= '0;
       valid_q    <= 1'b0;
       temp_value <= '0;
+      sense_q    <= 2'b01;
     end else begin
       data_q     <= fe_data;
       valid_q    <= fe_valid;
       temp_value <= temp_code;
+      sense_q    <= fe_sense;
     end
   end
 
   // ------------------------------------------------------------------
-  // Decode and fs/4 mixer
+  // Decode, fs/4 mixer and sense
   // ------------------------------------------------------------------
   // Components stay in sign and magnitude, so a negation is a sign flip.
+  // Bit 0 of the sense negates Q ahead of the mixer, bit 1 after it.
   assign sign_i = data_q[3];
   assign big_i  = data_q[2];
-  assign sign_q = data_q[1];
+  assign sign_q = data_q[1] ^ sense_q[0];
   assign big_q  = data_q[0];
 
   // phase 0: ( I,  Q)  1: ( Q, -I)  2: (-I, -Q)  3: (-Q,  I)
@@ -125,6 +133,8 @@ module fe_decim (
   assign mixed_sign_q = (phase[0] ? sign_i : sign_q) ^ phase[1] ^ phase[0];
   assign mixed_big_q  = phase[0] ? big_i : big_q;
 
+  assign filter_sign_q = mixed_sign_q ^ sense_q[1];
+
   // ------------------------------------------------------------------
   // Polyphase accumulation
   // ------------------------------------------------------------------
@@ -132,9 +142,9 @@ module fe_decim (
   // output a + 1 with tap 15 - r, so two partial sums per component
   // replace the delay line.
   assign sum_current_i = accumulate(acc_current_i, current_product(phase, mixed_big_i), mixed_sign_i);
-  assign sum_current_q = accumulate(acc_current_q, current_product(phase, mixed_big_q), mixed_sign_q);
+  assign sum_current_q = accumulate(acc_current_q, current_product(phase, mixed_big_q), filter_sign_q);
   assign sum_next_i    = accumulate(acc_next_i, next_product(phase, mixed_big_i), mixed_sign_i);
-  assign sum_next_q    = accumulate(acc_next_q, next_product(phase, mixed_big_q), mixed_sign_q);
+  assign sum_next_q    = accumulate(acc_next_q, next_product(phase, mixed_big_q), filter_sign_q);
 
   assign last_phase = (phase == 3'd7);
 

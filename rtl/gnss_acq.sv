@@ -149,10 +149,12 @@ module gnss_acq #(
     logic        dec_valid;
     logic [7:0]  dec_sample;
     logic [11:0] temp_value;
+    logic [1:0]  cfg_fe_sense;
 
     fe_decim u_fe_decim (
         .clk        (clk),
         .rst_n      (rst_fe_decim_n),
+        .fe_sense   (cfg_fe_sense),
         .fe_data    (fe_data),
         .fe_valid   (fe_valid),
         .temp_code  (temp_code),
@@ -658,6 +660,7 @@ module gnss_acq #(
         .corr_rdata          (host_corr_rdata),
         .cfg_track           (cfg_track),
         .cfg_fit             (cfg_fit),
+        .cfg_fe_sense        (cfg_fe_sense),
         .cfg_ch_enable       (cfg_ch_enable),
         .cfg_ch_fll          (cfg_ch_fll),
         .cfg_ch_locked       (cfg_ch_locked),

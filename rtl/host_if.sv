@@ -72,6 +72,7 @@ module host_if #(
   // configuration
   output logic         cfg_track,
   output logic         cfg_fit,
+  output logic [1:0]   cfg_fe_sense,
   output logic [7:0]   cfg_ch_enable,
   output logic [7:0]   cfg_ch_fll,
   output logic [7:0]   cfg_ch_locked,
@@ -196,6 +197,7 @@ module host_if #(
     .irq_fit_overflow    (irq_fit_overflow),
     .cfg_track           (cfg_track),
     .cfg_fit             (cfg_fit),
+    .cfg_fe_sense        (cfg_fe_sense),
     .cfg_ch_enable       (cfg_ch_enable),
     .cfg_ch_fll          (cfg_ch_fll),
     .cfg_ch_locked       (cfg_ch_locked),

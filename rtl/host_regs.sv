@@ -67,6 +67,7 @@ module host_regs #(
   // configuration
   output logic         cfg_track,
   output logic         cfg_fit,
+  output logic [1:0]   cfg_fe_sense,
   output logic [7:0]   cfg_ch_enable,
   output logic [7:0]   cfg_ch_fll,
   output logic [7:0]   cfg_ch_locked,
@@ -112,6 +113,7 @@ module host_regs #(
   localparam logic [5:0] REG_TRIM            = 6'd11;
   localparam logic [5:0] REG_PERF_PASS       = 6'd12;
   localparam logic [5:0] REG_PERF_DUMP       = 6'd13;
+  localparam logic [5:0] REG_FE_SENSE        = 6'd14;
   localparam logic [5:0] REG_ACQ_PRN         = 6'd16;
   localparam logic [5:0] REG_ACQ_BASE        = 6'd17;
   localparam logic [5:0] REG_ACQ_STEP        = 6'd18;
@@ -134,10 +136,11 @@ module host_regs #(
   localparam logic [5:0] REG_POLY_COMMIT     = 6'd43;
   localparam logic [5:0] REG_PRED_RATE0      = 6'd48;
 
-  localparam logic [7:0]  REVISION      = 8'h01;
+  localparam logic [7:0]  REVISION      = 8'h03;
   localparam logic [31:0] ID_VALUE      = {16'h4741, 8'(NUM_LANES), REVISION};
   localparam logic [10:0] OFFSET_LIMIT  = 11'd2045;
   localparam logic [3:0]  SHIFT_LIMIT   = 4'd10;
+  localparam logic [1:0]  SENSE_RESET   = 2'b01;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -438,6 +441,9 @@ module host_regs #(
         csr_read_only = 1'b1;
         csr_rdata     = {24'd0, perf_dump_cycles};
       end
+      REG_FE_SENSE: begin
+        csr_rdata = {30'd0, cfg_fe_sense};
+      end
       REG_ACQ_PRN: begin
         csr_rdata = {27'd0, cfg_acq_prn};
       end
@@ -566,6 +572,7 @@ module host_regs #(
       cfg_fll_shift       <= 5'd16;
       cfg_fit_hold        <= 1'b0;
       cfg_fit_block_shift <= SHIFT_LIMIT;
+      cfg_fe_sense        <= SENSE_RESET;
     end else if (csr_write) begin
       case (offset)
         REG_CONTROL: begin
@@ -582,6 +589,9 @@ module host_regs #(
         end
         REG_CH_LOCKED: begin
           cfg_ch_locked <= access_wdata[7:0];
+        end
+        REG_FE_SENSE: begin
+          cfg_fe_sense <= access_wdata[1:0];
         end
         REG_ACQ_PRN: begin
           cfg_acq_prn <= access_wdata[4:0];
