@@ -237,8 +237,8 @@ check that showed it. The cases are listed in the following table.
        samples) in place of the conjugation, and +4.091 MHz needs Q
        negated after the mixer, ahead of the filter. The model's front
        end then follows the measured sign.
-     - open. The model's front end conjugates by construction, so the
-       model tests and every bench case share the assumption.
+     - closed in revision 3 by ``FE_SENSE``, which serves every case
+       named here (Section 4, cases F1 and F8)
    * - E2
      - Mixer table. For the 16 codes at the 4 phases, revision 2 at the
        port register was compared with revision 1 on the code with bit
@@ -253,7 +253,8 @@ check that showed it. The cases are listed in the following table.
    * - E3
      - Rounding. Sums from 120 to 192 round to +7 and from -120 to
        -192 to -8, so Q negated at the filter output would differ from
-       revision 1 at 146 of the 385 possible sums.
+       revision 1 at 74 of the 193 sums that can occur (the even sums
+       from -192 to +192, since eight of the taps are odd).
      - none
      - The inversion acts on the input code ahead of the mixer, so the
        filter and the rounding see revision 1's mixed samples bit for
@@ -338,3 +339,169 @@ check that showed it. The cases are listed in the following table.
        left at about 16 dB-Hz and is not acquired, and at its true
        Doppler it lies more than 57 dB down, as Section 3.5 states.
      - open. The model tests show only that the streams differ.
+
+4. Revision 3 review
+====================
+
+Revision 3 was reviewed from the requirements and the changed
+specification and interface specification, before its RTL was written,
+with the earlier RTL, model and flow read for the paths that the change
+touches. The review worked the four settings of ``FE_SENSE`` through the
+mixer and the filter, the rounding, the frequency lock's and the fit's
+signs, a write of the field in mid-pass and after each reset, the
+crossing, the planned reset trees at both corners and the scan paths.
+The fixes are in the specification and the interface specification as
+listed. The cases are given in the following table.
+
+.. list-table:: Revision 3 findings
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - Firmware of release 1.2, left unchanged, keeps ``FE_SENSE`` at 1.
+       With the front end at -fs/4 + d, a satellite with D = 3 kHz and
+       an oscillator error of 500 Hz is found at -3.5 kHz, and every fit
+       point holds -6.5 kHz in place of +500 Hz. A firmware check of
+       ``ID`` bits 7:0 against 2 rejects revision 3.
+     - medium
+     - Section 3.5 states that unchanged firmware serves release 1.2's
+       front end only, gives the rule by which firmware finds the
+       setting from one predicted satellite, and the interface
+       specification, Section 9, that such a check must accept 3.
+     - model tests of the four front ends; bench ``sense``
+   * - F2
+     - A write whose data phase the fabric reset cuts in its first
+       cycle is not made (the bus side raises its request at the end of
+       that cycle), and one cut later is made. The interface
+       specification said that it is always made.
+     - medium
+     - Sections 11.2 of the specification and 7.2 of the interface
+       specification: made whole or not at all, which one is free, and
+       firmware reads back or writes again.
+     - bench ``registers`` (fabric reset in mid-transfer)
+   * - F3
+     - A change of sign with ``TRACK`` on moves every tracked carrier
+       by 2d (6 kHz at d = 3 kHz), where the prompt sum lies 25.5 dB
+       down and the discriminator, unambiguous within 250 Hz, never
+       pulls in. Fit points of a block across the change stay in the
+       sums until the next clear.
+     - medium
+     - Section 3.5: write with ``TRACK`` and ``FIT`` at 0 and no search,
+       wait for 5 complete milliseconds, write the tracked rates again
+       negated and clear the fit where the sign changes.
+     - bench ``sense`` (write in mid-traffic)
+   * - F4
+     - Reset trees held from repair. With a fan-out of 8 most trees
+       have 2 or 3 levels, and a synchronizer clocked 0.43 ns before its
+       latest load at the fast corner leaves -0.17 to -0.11 ns of
+       removal (estimate from the kit's buffer delays). In shift the
+       launch is the ``rst_n`` port.
+     - medium
+     - Section 12.2: removal of every tree is reported at the fast
+       corner in both modes, and the nets ahead of each tree's root
+       stay open to hold repair.
+     - sign-off hold in ``func`` and ``shift``; reset-tree report
+   * - F5
+     - The ring holds 8,192 samples, 4.004 ms, so samples of the old
+       setting remain for up to 4 us more than the 4 ms stated.
+     - low
+     - Section 3.5 gives the ring's 8,192 samples and the wait in
+       complete milliseconds.
+     - none (statement)
+   * - F6
+     - Case E3 counted 146 of 385 sums; the filter's sums are even, so
+       193 occur, and negation differs at 74.
+     - low
+     - Case E3 corrected.
+     - model tests
+   * - F7
+     - Section 14 of the specification cited this review's Section 4
+       before it existed.
+     - low
+     - This section.
+     - none (statement)
+   * - F8
+     - The 16 codes at the 4 phases in the 4 settings against
+       exp(-j pi n / 2) x, its conjugates and exp(+j pi n / 2) x.
+     - none
+     - 256 entries agree, also with the mixer equations of the RTL.
+       Setting 3 equals exp(+j pi n / 2) x.
+     - ``fe_decim`` unit bench; bench ``directed``; model tests
+   * - F9
+     - The two tables of Section 3.5, 20 entries, by frequency
+       arithmetic and a tone through the model's decimator.
+     - none
+     - All hold. The cells near fs/2 lie 46 to 54 dB below the matched
+       case.
+     - model tests; bench ``sense``
+   * - F10
+     - Rounding and saturation. The RTL's rounding against the formula
+       of Section 3.3 for the 512 nine-bit sums, and the symmetry of
+       negation.
+     - none
+     - Equal. Negation is symmetric except at sums of 120 to 192 in
+       magnitude (+7 against -8), as Section 3.5 states, and ties round
+       away from zero on both sides.
+     - model tests
+   * - F11
+     - Signs of the frequency lock and the fit. The loop settles at the
+       carrier as it reaches the filter; with a setting that gives -d
+       the fit point is -2D - e.
+     - none
+     - As Section 3.5 states. The side of injection does not change the
+       sign of the oscillator's term.
+     - model tests; bench ``sense``
+   * - F12
+     - A write against the bus phases. The compute register changes 49
+       to 55 ns after the address edge, the copy 7 ns later, and the
+       data phase ends at 120 ns.
+     - none
+     - The copy leads the end of the data phase by 57 ns at least, so
+       the rule of Section 3.5 holds.
+     - bench ``sense``
+   * - F13
+     - Reads and writes in the first cycle after each reset, and the
+       reset values of both copies.
+     - none
+     - ERROR or 0x1 after the compute reset, the kept value after the
+       fabric reset; both copies reset to 1.
+     - bench ``reset_compute`` and ``registers``; four-state reset run
+   * - F14
+     - Crossings.
+     - none
+     - The field and its copy are in the compute domain, and reads
+       return through the existing crossing.
+     - sign-off ``crossings``
+   * - F15
+     - Address map and ``ID``.
+     - none
+     - 0x038 is free, 0x03C still gets ERROR, and both documents agree
+       on the bits and values.
+     - bench ``registers``
+   * - F16
+     - Recovery at the slow corner with trees of 3 to 5 levels, against
+       a chain of 70 buffers (-2.7 ns).
+     - none
+     - +3.6 to +4.4 ns; ``hresetn`` about +9 ns.
+     - sign-off slack; reset-tree report
+   * - F17
+     - Scan through the changed logic.
+     - none
+     - Four ordinary reset scan flops of ``clk``, no new synchronizer or
+       clock change.
+     - ``make scan-sim``
+   * - F18
+     - Outline and size.
+     - none
+     - About 20 cells more; the frozen outline's figures stand.
+     - ``scripts/outline.py``; target check
+   * - F19
+     - Every other place where requests meet on ``FE_SENSE``.
+     - none
+     - Stated outcomes hold.
+     - bench ``registers``

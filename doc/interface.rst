@@ -512,8 +512,11 @@ normal response, and is never lost or completed with another's data.
 ``hresetn`` must stay low for at least two ``clk`` periods, which one
 ``hclk`` period satisfies. While it is low, ``hreadyout`` is 1,
 ``hresp`` is OKAY and ``irq`` is 0. A transfer in flight is abandoned
-on the bus. The compute side finishes it (a write is made) and drops
-its acknowledge, and every compute register keeps its value. After
+on the bus. A write so abandoned is made whole or not at all, and which
+one is free, so firmware must read back, or write again, the register
+that it was writing. The compute side finishes any access that it has
+taken and drops its acknowledge, and every compute register keeps its
+value. After
 ``hresetn`` rises, the first transfer is stalled until the compute side
 is idle, then made normally. A transfer in the first cycle after the
 fabric reset therefore completes with its own data.
@@ -533,8 +536,11 @@ its last sum word. The limits are 2,080 and 20 cycles.
 
 Revision 3 differs from revision 2 in ``FE_SENSE`` and in ``ID`` bits
 7:0. Its reset value takes Q as revision 2 did, so firmware written for
-release 1.2 runs unchanged, and firmware that writes ``FE_SENSE`` can
-serve any of the four front ends of the specification, Section 3.5.
+release 1.2 runs unchanged with release 1.2's front end, provided that
+it accepts revision 3 in ``ID`` bits 7:0 where it checks for revision 2.
+Firmware that writes ``FE_SENSE`` can serve any of the four front ends
+of the specification, Section 3.5, which also gives how to find the
+setting from one satellite.
 Revisions 1 and 2 had no ``FE_SENSE``, and an access to 0x038 got
 ERROR there. Ports, pins, port budgets, the rest of the register map,
 the access rules and the performance figures are the same in all

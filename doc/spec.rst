@@ -240,7 +240,8 @@ of its Q output. A carrier at L1 + d then lies at one of the frequencies
 of the following table, and the setting of ``FE_SENSE`` beside it brings
 it to +d at the filter. Setting 1, the sense that revision 2 served
 with a fixed negation of Q, is the reset value, so firmware written for
-release 1.2 needs no change.
+release 1.2 runs unchanged with the front end that release 1.2 was made
+for. With any other front end, firmware must write ``FE_SENSE``.
 
 .. list-table:: Front ends and FE_SENSE
    :header-rows: 1
@@ -275,6 +276,13 @@ which subtract the firmware's predicted Doppler rate (Section 8.2), hold
 neither the error nor its negation. The trim would then drive the
 oscillator away from its frequency. Near fs/2 the filter's null (Section
 3.4) removes most of the signal, and no peak is found.
+
+Firmware that does not know its front end's sense can find it from one
+satellite whose Doppler shift it predicts. With setting 1 the peak lies
+at the predicted shift (setting 1 is right), at its negation (setting 3
+is right) or nowhere. In the last case setting 0 gives the peak at the
+predicted shift (setting 0 is right) or at its negation (setting 2 is
+right).
 
 .. list-table:: Carrier at the filter, by front end and setting
    :header-rows: 1
@@ -320,9 +328,17 @@ phase. Which setting a sample taken in between gets is free. The block
 stops and restarts nothing on a write. A pass in progress goes on with
 the samples stored in the ring, whatever their setting, a decimated
 sample formed across the change mixes input samples of both settings,
-and the ring holds samples of both for 4 ms after it. Firmware should
-therefore change ``FE_SENSE`` with ``TRACK`` off and no search running,
-or discard the results of the 4 ms that follow.
+and the ring holds samples of both until its 8,192 samples (4.004 ms)
+have been replaced.
+
+Firmware must therefore write ``FE_SENSE`` with ``CONTROL.TRACK`` and
+``CONTROL.FIT`` at 0 and no search running, and start the next search
+or tracking pass only once ``COMPLETE_MS`` has advanced by 5 after the
+write. A change between settings 0 and 2, or 1 and 3, negates every
+carrier at the filter. The carrier rates of tracked channels must then
+be written again, negated, and the fit must be cleared
+(``FIT_CONTROL.CLEAR``) before ``FIT`` is set again, since points from
+before the change hold the other sign.
 
 The compute reset sets ``FE_SENSE`` and ``fe_decim``'s copy to 1. The
 fabric reset alone leaves them as they are.
@@ -893,7 +909,12 @@ lost, and firmware must program the block again.
 While ``hresetn`` is low, ``HREADYOUT`` is 1, ``HRESP`` is OKAY, ``irq``
 is 0, and the bus side is at its reset state. The compute domain goes
 on, finishes any access in flight and drops its acknowledge, and every
-compute register keeps its value. A compute-side busy level, high from
+compute register keeps its value. A write whose transfer the reset cuts
+is made whole or not at all, and which one is free: the bus side raises
+its request only at the end of the transfer's first data-phase cycle,
+and the reset can clear it before or after the compute side has seen
+it. Firmware must read back, or write again, a register that it was
+writing when the fabric reset came. A compute-side busy level, high from
 the start of an access until its acknowledge has fallen, is
 synchronized into ``hclk`` by a synchronizer that resets to busy. After
 ``hresetn`` rises, the first transfer is stalled, and no request is
