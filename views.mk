@@ -94,6 +94,15 @@ check-views:
 pin-table: $(B)/final.def
 	python3 scripts/pin_table.py --def $< --out doc/integration_pins.rst
 
+# Size, signal pins and supply pins of the abstract against an earlier
+# release's, which LEF_REFERENCE names (its views folder, from a build of
+# that release's commit)
+.PHONY: lef-compare
+lef-compare: $(MANIFEST)
+	@test -n "$(LEF_REFERENCE)" || { echo "lef-compare: set LEF_REFERENCE to the earlier release's LEF"; exit 1; }
+	@python3 scripts/lef_compare.py $(LEF_REFERENCE) $(VIEWS)/$(VIEW_NAME).lef > $(B)/lef_compare.rpt; \
+	  status=$$?; cat $(B)/lef_compare.rpt; exit $$status
+
 # ------------------------------------------------------------------
 # Boundary timing
 # ------------------------------------------------------------------
