@@ -1120,6 +1120,14 @@ SRAMs' pin strips meet the hub. A column at 2302 um (run ``g3``) or at
 677 um between 2020 and 2628 um lie over the register file, whose rails
 carry under half the band's mean current.
 
+The straps are the block's supply pins, which the chip's grid meets, so
+their places were fixed at release 1.1 and are kept. The floorplan still
+finds each column from the regions and SRAMs, and the column then takes
+the frozen place nearest to it, which must lie within 2 um. A lane
+region that moves by a few sites with a new netlist therefore leaves the
+supply pins unchanged, and a floorplan whose columns move further stops
+the power-grid stage.
+
 The stacks have three cuts a layer, aligned to the routing tracks. Two
 cuts gave the same overflow (runs ``g4`` and ``g5``) and 0.42% of drop,
 close to the target, so three are kept. Metal5 is not used in the core.

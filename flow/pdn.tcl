@@ -85,6 +85,17 @@ if {![llength $channel_columns]} {
 set columns [concat $columns $channel_columns $hub_tap_columns]
 set columns [lsort -real $columns]
 
+# Supply pins held
+if {[llength $columns] != [llength $frozen_tap_columns]} {
+  error "[llength $columns] tap columns found, [llength $frozen_tap_columns] supply pin columns frozen"
+}
+set columns [lmap column $columns frozen [lsort -real $frozen_tap_columns] {
+  if {abs($column - $frozen) > $tap_column_tolerance} {
+    error [format "tap column at %.2f um is %.2f um from its supply pin column at %.2f um" $column [expr {$column - $frozen}] $frozen]
+  }
+  set frozen
+}]
+
 # ------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------

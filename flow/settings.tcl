@@ -212,6 +212,13 @@ set top_width       2.2
 set top_spacing     2.0
 set tap_regions     {hub lane_*}
 set hub_tap_columns {1400 1700 2020}
+
+# Centres of the tap columns in release 1.1, which are the supply pins that
+# the chip's grid meets. Each column found from the floorplan takes the
+# nearest of them, within the tolerance, so that a netlist that moves a
+# lane region by a few sites leaves the supply pins in place.
+set frozen_tap_columns   {27.545 269.425 528.91 818.76 1144.12 1400 1700 2020 2627.72 2953.08 3242.81 3502.395 3744.345}
+set tap_column_tolerance 2.0
 set tap_cuts        3
 set tap_track_layers {Metal2 Metal3 Metal4 Metal5}
 set sram_strap_width  2.2
