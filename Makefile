@@ -187,6 +187,16 @@ CONGESTION_MAP ?= doc/images/congestion.png
 congestion-map: $(B)/routed.odb
 	python3 scripts/congestion_map.py $(B)/groute_congestion_first.rpt $(B)/regions.rpt $(B)/outline.rpt $(CONGESTION_MAP)
 
+# The same gcells by x and half of the die, with the units and regions of
+# the nets through them; the first global route lists the nets of the
+# clock-tree layout
+.PHONY: congestion-nets
+congestion-nets: $(B)/cts.odb | $(LOGS)
+	@test -s $(B)/groute_congestion_first.rpt || { echo "congestion-nets: no $(B)/groute_congestion_first.rpt, run the route stage"; exit 1; }
+	LAYOUT=$(B)/cts.odb CONGESTION=$(B)/groute_congestion_first.rpt REPORT=$(B)/congestion_nets.rpt \
+	  $(PNR_RUN) scripts/congestion_nets.tcl > $(LOGS)/congestion_nets.log 2>&1 || { tail -20 $(LOGS)/congestion_nets.log; exit 1; }
+	@head -40 $(B)/congestion_nets.rpt
+
 # Classes of the worst sign-off endpoints, on the parasitics that sign-off
 # extracted, one mode and corner in each session
 path-classes: $(B)/final.odb
