@@ -86,6 +86,7 @@ set columns [concat $columns $channel_columns $hub_tap_columns]
 set columns [lsort -real $columns]
 
 # Supply pins held
+set derived $columns
 if {[llength $columns] != [llength $frozen_tap_columns]} {
   error "[llength $columns] tap columns found, [llength $frozen_tap_columns] supply pin columns frozen"
 }
@@ -95,6 +96,22 @@ set columns [lmap column $columns frozen [lsort -real $frozen_tap_columns] {
   }
   set frozen
 }]
+
+# Region of the middle band under each column, to show a column that
+# stands across a lane
+set band_middle [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
+proc column_region {x} {
+  global block pair_width band_middle
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[microns [$box yMin]] < $band_middle && [microns [$box yMax]] > $band_middle
+          && $x + $pair_width / 2.0 > [microns [$box xMin]] && $x - $pair_width / 2.0 < [microns [$box xMax]]} {
+        return [$region getName]
+      }
+    }
+  }
+  return free
+}
 
 # ------------------------------------------------------------------
 # Core grid
@@ -106,15 +123,16 @@ set columns [lmap column $columns frozen [lsort -real $frozen_tap_columns] {
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core_grid -layer $rail_layer -width $rail_width -followpins
 set report [open $build_dir/pdn_columns.rpt w]
-puts $report [format "%-8s %10s %10s" column "x (um)" "pitch (um)"]
+puts $report [format "%-8s %10s %10s %12s  %s" column "x (um)" "pitch (um)" "derived (um)" region]
 set previous $core_x1
 set index 0
-foreach column $columns {
+foreach column $columns found $derived {
   set first [expr {$column - $pair_width / 2.0 + $top_width / 2.0}]
   set offset [expr {round(($first - $core_x1) / $mfg_grid) * $mfg_grid}]
   add_pdn_stripe -grid core_grid -layer $top_layer -width $top_width -spacing $top_spacing \
     -pitch [expr {$core_x2 - $core_x1}] -offset $offset -number_of_straps 1
-  puts $report [format "%-8d %10.2f %10.2f" [incr index] $column [expr {$column - $previous}]]
+  puts $report [format "%-8d %10.3f %10.3f %12.3f  %s" [incr index] $column [expr {$column - $previous}] \
+    $found [column_region $column]]
   set previous $column
 }
 close $report
@@ -130,6 +148,38 @@ add_pdn_connect -grid sram_grid -layers [list Metal4 $strap_layer]
 add_pdn_connect -grid sram_grid -layers [list $strap_layer $top_layer]
 
 pdngen
+
+# Taps left out
+# Each stack takes horizontal tracks at its rail, so where the traffic
+# across a column overflows, the rails of a span are tapped from the
+# neighbouring columns alone; the TopMetal1 straps, the supply pins, stay.
+foreach skip $tap_skips {
+  lassign $skip x y1 y2
+  set stacks {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        # Vias and their landing shapes, not the rails or the straps
+        if {![$sbox isVia] && ([[$sbox getTechLayer] getName] in [list $rail_layer $top_layer]
+                               || [microns [$sbox getDX]] > $pair_width)} {
+          continue
+        }
+        set box_x [microns [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+        set box_y [microns [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+        if {abs($box_x - $x) < $pair_width / 2.0 && $box_y >= $y1 && $box_y <= $y2} {
+          lappend stacks $sbox
+        }
+      }
+    }
+  }
+  if {![llength $stacks]} {
+    error "no tap stacks at $x um from $y1 to $y2 um"
+  }
+  foreach sbox $stacks {
+    odb::dbSBox_destroy $sbox
+  }
+  puts "Shapes of tap stacks left out at $x um from $y1 to $y2 um: [llength $stacks]"
+}
 
 # Every shape of each supply joins the block pins
 check_power_grid -net VDD -floorplanning

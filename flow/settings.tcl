@@ -220,6 +220,14 @@ set hub_tap_columns {1400 1700 2020}
 set frozen_tap_columns   {27.545 269.425 528.91 818.76 1144.12 1400 1700 2020 2627.72 2953.08 3242.81 3502.395 3744.345}
 set tap_column_tolerance 2.0
 set tap_cuts        3
+# Spans of a column left without stacks: x, then y from and to (um). The
+# dump path's logic at the hub's west end takes the read data of both
+# correlation SRAMs along the hub's north rows, and the global route
+# overflowed by a track or two where those rows cross a column. The rails
+# of these spans are fed from the neighbouring columns, and the computed
+# worst drop stays where it was, over the register file. The same span at
+# 1144 or 2020 um raised it from 0.40% to 0.45% or 0.50%.
+set tap_skips       {{528.91 620 810} {818.76 620 810} {1700 620 810}}
 set tap_track_layers {Metal2 Metal3 Metal4 Metal5}
 set sram_strap_width  2.2
 set sram_strap_pitch  30.0
