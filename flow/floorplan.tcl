@@ -442,6 +442,22 @@ foreach name [concat $north_row $south_row] {
     }
     add_region $region $x1 $y1 $x2 $y2 $cells
   }
+
+  # Gutter
+  # Rows of no region between the strip's last region and the band's, for
+  # the cells that the repairs add between the strip and its SRAM. Those
+  # cells join no group, so they are kept out of every region: with the
+  # band flush against the south strips, the hold buffers of the south
+  # middle SRAM's data pins were put beyond both ends of its strip, and
+  # their wires ran back along the SRAM edge, up to 1,800 um for a pin 50 um
+  # from its register.
+  set row [expr {$name in $north_row ? "north" : "south"}]
+  set gutter [expr {[dict get $strip_gutter_rows $row] * $row_height}]
+  if {$row eq "north"} {
+    set region_y2 [expr {min($region_y2, $edge - $gutter)}]
+  } else {
+    set region_y1 [expr {max($region_y1, $edge + $gutter)}]
+  }
 }
 if {[llength $unregistered]} {
   puts $region_report "SRAM pins without a register: [lsort -unique $unregistered]"
@@ -484,6 +500,39 @@ foreach {register_prefix cone_prefix} $hub_cones {
     }
   }
 }
+
+# Registers that only hub cells read join the hub
+set in_hub [dict create]
+foreach inst $hub_members {
+  dict set in_hub $inst 1
+}
+set hub_read 0
+foreach prefix $hub_read_prefixes {
+  foreach inst [instances_under $prefix] {
+    if {![is_register $inst] || [$inst getGroup] ne "NULL" || [dict exists $in_hub $inst]} {
+      continue
+    }
+    set loads 0
+    set outside 0
+    foreach net [pin_nets $inst out] {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst || ![$iterm isInputSignal]} {
+          continue
+        }
+        incr loads
+        if {![dict exists $in_hub $load]} {
+          incr outside
+        }
+      }
+    }
+    if {$loads && !$outside} {
+      lappend hub_members $inst
+      incr hub_read
+    }
+  }
+}
+puts "Registers read by the hub alone, joined to it: $hub_read"
 set hub_column [expr {[region_width $hub_members $hub_density] + 2.0 * $lane_gap}]
 make_region hub $centre $hub_column $hub_members $hub_density
 
@@ -506,6 +555,86 @@ for {set k 0} {$k < $lane_count} {incr k} {
     set middle [expr {$centre + $hub_column / 2.0 + ($k - $half + 0.5) * $column}]
   }
   make_region lane_$k $middle [expr {$column - $lane_gap}] [instances_under [format $lane_prefix $k]] $region_density
+}
+
+# Broadcast halves
+# Each half stage fills the free column between the hub and the lanes that
+# its registers load, less a quarter of a lane gap on each side, so that
+# the repair buffers of its wires to the lanes find room in it.
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
+set hub_x1 [microns [$hub_box xMin]]
+set hub_x2 [microns [$hub_box xMax]]
+set half 0
+while {[llength [set members [instances_under [format $bcast_half_prefix $half]]]]} {
+  set fed {}
+  foreach inst $members {
+    foreach net [pin_nets $inst out] {
+      foreach iterm [$net getITerms] {
+        set group [[$iterm getInst] getGroup]
+        if {$group ne "NULL" && [string match lane_* [$group getName]]} {
+          dict set fed [$group getName] 1
+        }
+      }
+    }
+  }
+  if {![dict size $fed]} {
+    error "broadcast half $half loads no lane"
+  }
+  set west_lanes 0
+  set edges {}
+  foreach name [dict keys $fed] {
+    set box [lindex [[$block findRegion $name] getBoundaries] 0]
+    if {[$box xMax] <= [$hub_box xMin]} {
+      incr west_lanes
+      lappend edges [microns [$box xMax]]
+    } else {
+      lappend edges [microns [$box xMin]]
+    }
+  }
+  if {$west_lanes == [dict size $fed]} {
+    set gap [list [tcl::mathfunc::max {*}$edges] $hub_x1]
+  } elseif {$west_lanes == 0} {
+    set gap [list $hub_x2 [tcl::mathfunc::min {*}$edges]]
+  } else {
+    error "broadcast half $half loads lanes on both sides of the hub"
+  }
+  lassign $gap x1 x2
+  set width [expr {$x2 - $x1 - $lane_gap / 2.0}]
+  if {[region_width $members $region_density] > $width} {
+    error "region bcast_$half needs [format %.1f [region_width $members $region_density]] um of a [format %.1f $width] um column"
+  }
+  add_region bcast_$half [on_grid [expr {$x1 + $lane_gap / 4.0}]] $region_y1 [on_grid [expr {$x2 - $lane_gap / 4.0}]] $region_y2 $members
+  incr half
+}
+
+# Units at a channel mouth
+# A unit of no other region that works with the pins of a channel lies at
+# its mouth, between the SRAMs' halos and from the band's regions to the
+# channel's blockage.
+foreach {prefix row index} $mouth_units {
+  set members [lmap inst [instances_under $prefix] {
+    expr {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] ? $inst : [continue]}
+  }]
+  set channels [expr {$row eq "north" ? $north_channels : $south_channels}]
+  if {$index >= [llength $channels]} {
+    error "no $row channel $index for $prefix"
+  }
+  lassign [lindex $channels $index] x1 x2
+  set x1 [on_grid [expr {$x1 + $sram_halo_x}]]
+  set x2 [on_grid [expr {$x2 - $sram_halo_x}]]
+  if {$row eq "north"} {
+    set y1 $region_y2
+    set y2 [row_edge [expr {$core_y2 - $channel_blockage_depth}] down]
+  } else {
+    set y1 [row_edge [expr {$core_y1 + $channel_blockage_depth}] up]
+    set y2 $region_y1
+  }
+  set need [expr {[group_area $members] / $region_density}]
+  if {$need > ($x2 - $x1) * ($y2 - $y1)} {
+    error "the $row mouth $index has [format %.0f [expr {($x2 - $x1) * ($y2 - $y1)}]] um2, $prefix needs [format %.0f $need]"
+  }
+  regsub -all {[^a-z0-9_]} [string trimleft $prefix u_] {} unit
+  add_region mouth_$unit $x1 $y1 $x2 $y2 $members
 }
 close $region_report
 

@@ -123,6 +123,10 @@ set strip_density       0.50
 # (um), so that the legalizer moves it a few rows at most; farther away it
 # stays beside a driver in the strip (flow/common.tcl, join_regions)
 set strip_join_distance 50.0
+# Free rows between each SRAM's last strip region and the band's regions,
+# by row. The north row's middle and east strips have free rows beyond
+# them already, since the west SRAM's front region sets the band's top.
+set strip_gutter_rows   {north 0 south 2}
 
 # The logic in front of the correlation SRAMs' input registers (the dump
 # word, peak and FLL multiplexers), back to the nearest registers and within
@@ -148,12 +152,18 @@ set region_density      0.60
 # 0.49 the hub took the lane columns' spare room, and host_if, which has no
 # region, was spread along the north SRAM halo up to the east end; the
 # router's overflow was 1,308 tracks and sign-off setup +0.135 ns, against
-# 1,090 and +0.492 ns at 0.55 and 1,924 and +0.663 ns at 0.60.
-set hub_density         0.55
+# 1,090 and +0.492 ns at 0.55 and 1,924 and +0.663 ns at 0.60. With the
+# host's configuration registers in the hub and the south gutter's two
+# rows off its height, 0.588 keeps the hub as wide as it was at 0.55
+# without them, so the lanes keep their columns and the tap columns found
+# between them stay within the tolerance of their supply pins. At 0.55
+# the lanes moved out by up to 50 um and the sample ring's recovery missed
+# by 1.2 ns at global route (run o3).
+set hub_density         0.588
 
 # Hub at the centre, between the middle SRAMs, with the reset synchronizer
-# of each of its units and the first stage of the broadcast. The broadcast's
-# half stages are left out, so that their stages can spread along the lanes.
+# of each of its units and the first stage of the broadcast. The
+# broadcast's half stages have regions of their own beside the hub.
 # The dump path's logic outside its SRAMs' regions (sequencer, peak search,
 # read select) and its reset synchronizer stand in the hub too. Left free,
 # they sat by the east SRAM, and the west SRAM's read data ran 4,800 um to
@@ -165,18 +175,43 @@ set hub_prefixes {
   u_nco_rf. u_nco_update. u_epoch_store. u_pass_ctrl. u_fll. u_trim_eval.
   u_reset_sync_nco_rf. u_reset_sync_nco_update. u_reset_sync_epoch_store.
   u_reset_sync_pass_ctrl. u_reset_sync_fll. u_reset_sync_trim_eval.
-  u_reset_sync_dump_path. u_dump_path.
+  u_reset_sync_dump_path. u_reset_sync_sample_bcast. u_reset_sync_host_if.
+  u_dump_path.
   u_host_if.u_host_regs.response_data
   u_sample_bcast.hub_ u_sample_bcast.u_hub_load_gate.
 }
 
+# Half stages of the broadcast, each in a column of its own between the
+# hub and the lanes that it loads. Left free, 136 of the 163 cells of the
+# west half stood east of the centre, and its wires to the west lanes
+# crossed the whole hub.
+set bcast_half_prefix   {u_sample_bcast.gen_half[%d].}
+
 # Logic in front of hub registers of another unit, back to the nearest
 # registers within a prefix, joins the hub with them: the response
 # multiplexers left beside host_if sent the east SRAM's read data from
-# the hub to the north-west and back.
+# the hub to the north-west and back. The sample ring's read multiplexers
+# in front of the pass control, free, stood in the channel mouths beyond
+# the middle strips' east ends, and the middle SRAMs' capture words ran
+# along their strips to reach them.
 set hub_cones {
   u_host_if.u_host_regs.response_data u_host_if.u_host_regs.
+  u_pass_ctrl.                        u_sample_ring.
 }
+
+# Registers under these prefixes that hub cells alone read join the hub.
+# The host's configuration registers, free, spread into the free columns
+# between the east lanes and along the hub's north edge, and their wires
+# back to the FLL, the pass control and the trim crossed the hub's north
+# half. The host's reset synchronizer then follows the most of its unit
+# into the hub.
+set hub_read_prefixes {u_host_if.u_host_regs.}
+
+# Units at a channel mouth: prefix, row and channel from the west. Left
+# free, host_if's bus logic spread along the hub's north edge from the
+# north-west mouth to the north-east one, and its write data crossed the
+# tap column at 2020 um.
+set mouth_units {u_host_if. north 0}
 
 # Pins: edge, layer and order of the groups along the edge
 set west_pins {
