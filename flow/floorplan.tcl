@@ -204,6 +204,13 @@ foreach span $south_channels {
   create_blockage -soft -region [list $x1 $core_y1 $x2 [expr {$core_y1 + $channel_blockage_depth}]]
 }
 
+# Crowded gcells
+# Boxes where the traffic to the hub fills the horizontal tracks are kept
+# free of cells, so that the cells' own wires do not add to it there.
+foreach box $cell_free_boxes {
+  create_blockage -region $box
+}
+
 # ------------------------------------------------------------------
 # Regions
 # ------------------------------------------------------------------

@@ -213,6 +213,20 @@ set hub_read_prefixes {u_host_if.u_host_regs.}
 # tap column at 2020 um.
 set mouth_units {u_host_if. north 0}
 
+# Boxes kept free of cells (um): two gcells over the tap columns at 1144,
+# 1400 and 2020 um in the hub's north rows, whose stacks take three or four
+# of the 23 horizontal tracks of a gcell under the traffic between the
+# correlation SRAMs and the hub's west end, and the rows where the west
+# SRAM's strip and front region end beside the hub, through which all of
+# their traffic to the hub passes. A density limit of 30% in place of no
+# cells left the overflow where it was (run o13).
+set cell_free_boxes {
+  {1136.92 620 1151.32 745}
+  {1392.80 620 1407.20 745}
+  {2012.80 620 2027.20 791}
+  {770.00  700 813.00  791}
+}
+
 # Pins: edge, layer and order of the groups along the edge
 set west_pins {
   clk hclk rst_n hresetn scan_mode scan_en scan_in* scan_out*
