@@ -456,7 +456,7 @@ foreach name [concat $north_row $south_row] {
   # cells join no group, so they are kept out of every region: with the
   # band flush against the south strips, the hold buffers of the south
   # middle SRAM's data pins were put beyond both ends of its strip, and
-  # their wires ran back along the SRAM edge, up to 1,800 um for a pin 50 um
+  # their wires ran back along the SRAM edge, up to 1,700 um for a pin 52 um
   # from its register.
   set row [expr {$name in $north_row ? "north" : "south"}]
   set gutter [expr {[dict get $strip_gutter_rows $row] * $row_height}]

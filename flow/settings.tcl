@@ -157,8 +157,8 @@ set region_density      0.60
 # rows off its height, 0.588 keeps the hub as wide as it was at 0.55
 # without them, so the lanes keep their columns and the tap columns found
 # between them stay within the tolerance of their supply pins. At 0.55
-# the lanes moved out by up to 50 um and the sample ring's recovery missed
-# by 1.2 ns at global route (run o3).
+# the lanes moved out by up to 50 um, and setup missed by 1.2 ns at global
+# route (run o3).
 set hub_density         0.588
 
 # Hub at the centre, between the middle SRAMs, with the reset synchronizer
