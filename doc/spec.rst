@@ -954,11 +954,16 @@ The middle band holds the logic. The lanes lie in equal columns, half
 west of the centre and half east of it, each in a placement region.
 The hub at the centre holds ``nco_rf``, ``nco_update``, ``epoch_store``,
 ``pass_ctrl``, the origin of ``sample_bcast``, ``fll``, ``trim_eval``,
-the dump path's logic outside the SRAM strips, and the host's response
+the dump path's logic outside the SRAM strips, the host's response
 registers with the multiplexers in front of them, which take read data
-from both correlation SRAMs. It is planned at a density of 0.55, below
-the lanes' 0.60, to leave room over the register file's read
-multiplexers, which also get 8 sites of padding on each side. Each
+from both correlation SRAMs, the host's configuration registers that
+only hub cells read, and the sample ring's read multiplexers in front of
+the pass control. It is planned at a density of 0.588, below the lanes'
+0.60, to leave room over the register file's read multiplexers, which
+also get 8 sites of padding on each side; at that density it is as wide
+as release 1.1's hub, so the lanes keep their columns. Each half stage
+of the broadcast lies in the free column between the hub and the lanes
+that it loads. Each
 large reset net gets a buffer tree, in groups of at most eight loads,
 before repair. Each correlation SRAM sits over its half of the lanes,
 and the logic in front of its input registers lies in a region beyond
@@ -967,10 +972,14 @@ inputs and delay select, 206 pins) join the SRAM's strip, beside their
 pins, and the strip is sized for them. A buffer that repair adds in a
 strip joins it only if it drives nothing outside the strip, so the
 buffers of wires that pass along a strip leave its rows to the SRAM's
-own cells. ``fe_decim``
+own cells. Two rows of no region lie between the south strips and the
+band, where the cells that the repairs add between a strip and its SRAM
+stand beside their pins. ``fe_decim``
 lies at the mouth of the south-west channel with the front-end,
-temperature and trim pins, and ``host_if`` at the mouth of the
-north-west channel with the AHB-Lite pins. Clocks, resets and scan
+temperature and trim pins, and ``host_if``, in a region of its own, at
+the mouth of the north-west channel with the AHB-Lite pins. Four boxes
+along the hub's north rows are kept free of cells (run record *Runs o1 to
+o20*). Clocks, resets and scan
 enter on the west edge. The outline's figures are in Section 13.
 
 12.2 Timing structure
@@ -1019,7 +1028,7 @@ block's supply pins, and Metal5 straps over the SRAMs, which cross the
 SRAMs' upright Metal4 supply pins (2.2 um at a pitch of 30 um) and join
 the TopMetal1 straps above. Each TopMetal1 strap joins the rails of its
 net through a via stack from Metal1 to TopMetal1 wherever it crosses
-one.
+one, except over the three spans given below.
 
 The grid is sized from the block's current. At the typical corner, at
 which sign-off analyses the static drop, the block draws 29.8 mW on the
@@ -1127,6 +1136,12 @@ the frozen place nearest to it, which must lie within 2 um. A lane
 region that moves by a few sites with a new netlist therefore leaves the
 supply pins unchanged, and a floorplan whose columns move further stops
 the power-grid stage.
+
+Three spans of columns have no stacks: 528.91, 818.76 and 1700 um,
+each from 620 to 810 um, where the hub's north rows carry the traffic
+between both correlation SRAMs and the hub's west end. Their rails are
+fed from the neighbouring columns, and the worst drop computed on the
+layout's cells does not change (run record *Runs o1 to o20*, Section 3).
 
 The stacks have three cuts a layer, aligned to the routing tracks. Two
 cuts gave the same overflow (runs ``g4`` and ``g5``) and 0.42% of drop,

@@ -95,3 +95,23 @@ e4,gds,0.533,0.000,0.068,274,0,2072177,73378
 ec1,gds,0.528,0.000,0.066,274,0,2072177,73378
 cl7,gds,0.528,0.000,0.066,274,0,2072177,73378
 rl3,gds,0.528,0.000,0.066,274,0,2072177,73378
+o1,route,0.569,0.000,0.082,344,0,n/a,73381
+o2,route,0.555,0.000,0.069,107,0,n/a,70922
+o3,groute,-1.216,-13.703,-0.058,90,n/a,n/a,70548
+o4,route,-0.880,-1.125,0.073,68,0,n/a,70137
+o5,route,0.681,0.000,0.078,60,0,n/a,69962
+o6,route,0.261,0.000,0.077,78,0,n/a,70095
+o7,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+o8,route,0.579,0.000,0.079,47,0,n/a,69633
+o9,finish,0.599,0.000,0.065,18,0,2020584,69325
+o10,route,0.649,0.000,0.068,24,0,n/a,69477
+o11,route,0.740,0.000,0.079,23,0,n/a,69582
+o12,finish,0.576,0.000,0.078,21,0,2010981,69465
+o13,route,0.585,0.000,0.080,23,0,n/a,69396
+o14,route,0.573,0.000,0.087,15,0,n/a,69555
+o15,finish,0.606,0.000,0.069,11,0,2008738,69667
+o16,route,0.592,0.000,0.075,14,0,n/a,69617
+o17,route,0.590,0.000,0.082,14,0,n/a,69406
+o18,route,0.575,0.000,0.090,12,0,n/a,69459
+o19,groute,0.078,0.000,0.055,78,n/a,n/a,69917
+o20,route,-0.298,-1.819,0.068,77,0,n/a,69269
