@@ -274,8 +274,9 @@ set tap_cuts        3
 # correlation SRAMs along the hub's north rows, and the global route
 # overflowed by a track or two where those rows cross a column. The rails
 # of these spans are fed from the neighbouring columns, and the computed
-# worst drop stays where it was, over the register file. The same span at
-# 1144 or 2020 um raised it from 0.40% to 0.45% or 0.50%.
+# worst drop stays where it was (0.33% on run o15's cells). The hub's
+# north rows left without stacks at 1144 or 2020 um as well raised it to
+# 0.44% or 0.79%.
 set tap_skips       {{528.91 620 810} {818.76 620 810} {1700 620 810}}
 set tap_track_layers {Metal2 Metal3 Metal4 Metal5}
 set sram_strap_width  2.2
