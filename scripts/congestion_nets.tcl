@@ -30,9 +30,7 @@ if {$listed != [llength $entries]} {
   error "[llength $entries] of $listed congestion entries read"
 }
 
-# Place of a cell: its group, or the band it stands in
-set core [$block getCoreArea]
-set middle_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
+# Place of a cell: its group, or sram for a macro, or free
 proc cell_place {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL"} {
@@ -106,6 +104,8 @@ proc net_class {name} {
 }
 
 # Overflow by x bin and half, horizontal and vertical
+set core [$block getCoreArea]
+set middle_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
 set by_bin {}
 set by_class {}
 set total 0
