@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. 20_global_route.rst
-.. Runs o1 to o20: the first global route of revision 3
+.. Runs o1 to o21: the first global route of revision 3
 .. ------------------------------------------------------------------
 
 ====================================================
-Runs o1 to o20: the first global route of revision 3
+Runs o1 to o21: the first global route of revision 3
 ====================================================
 
 Release 1.1's floorplan, built again from the revision 3 netlist (run
@@ -25,7 +25,7 @@ the first global route and after the route stage's last repair (the final
 report where the finish stage ran), and the worst hold slack at the fast
 corner after that repair.
 
-.. list-table:: Runs o1 to o20, router overflow at the first global route
+.. list-table:: Runs o1 to o21, router overflow at the first global route
    :header-rows: 1
 
    * - Run
@@ -134,9 +134,17 @@ corner after that repair.
      - 77 (32/36/4/5)
      - -0.145 / +0.279 / -0.298
      - +0.068
+   * - ``o21``
+     - ``o15`` with placement seed 2
+     - 25 (1/13/0/11)
+     - +0.554 / +0.451 / +0.791
+     - +0.061
 
 ``o15`` is the layout of the branch: 11 tracks, against 344 on release
-1.1's floorplan and 274 in release 1.1 itself. No run reached 0.
+1.1's floorplan and 274 in release 1.1 itself. No run reached 0. The
+same scripts with the placer's seed 2 (``o21``, not kept) overflowed by
+25 tracks, in the same places, so the last 10 to 25 tracks move with the
+placement.
 
 1. The congestion of release 1.1's floorplan
 =============================================
@@ -302,7 +310,10 @@ tracks, so more rounds are not to be had. The 11 gcells lie in the rows
 from 680 to 810 um, along the west correlation SRAM's front region (x
 525 to 569 um), at the hub's west edge, at 1144.12 and 2020 um, and
 beside the hub's north edge; each is one track over, the traffic of
-section 1 along those rows. Zero needs less of that traffic where the
+section 1 along those rows. With the placer's seed 2 (``o21``) the same
+scripts left 25 tracks, 11 of them at 2020 um and 5 along the west
+front region, so the figure is not a margin. Zero needs less of that
+traffic where the
 rows cross the stacks, which the hub's present arrangement does not give:
 the dump path's read multiplexers sit in front of the FLL's and the
 host's registers at the hub's west end, and in the middle they would put
@@ -311,15 +322,27 @@ both SRAMs' words on the same rows. That was reasoned, not run.
 7. The chosen layout (o15)
 ==========================
 
-``o15`` reached the finish stage with no router violation. The sign-off
-command's slack and electrical checks passed on its final DEF
-(``signoff run signoff/gnss_acq.toml --only slack,electrical``):
+``o15`` reached the finish stage with no router violation. The same
+flow from the branch's commit in ``build/`` rebuilt its final DEF byte
+for byte (SHA-256 ``9e7d74d1``) and made its GDS. The sign-off command's
+slack and electrical checks passed on that DEF (``signoff run
+signoff/gnss_acq.toml --only slack,electrical``), and so did its layout
+checks (``--only grid,routing,placement,antenna,macros,clocks,parasitics,corners``):
 
 ::
 
    PASS  electrical   19 of 19 items passed
    PASS  slack        42 of 42 items passed
    figures: period_ns=7.142 setup_slack_ns=0.62342 hold_slack_ns=0.065901
+
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       16 of 16 items passed
 
 Its figures beside release 1.1's are given in the following table.
 
@@ -358,9 +381,7 @@ endpoint that ends nearest the margin changes with every layout.
 The PINS section and die area of ``o15``'s final DEF are those of
 release 1.1's floorplan, rebuilt to the grid stage from ``a5e9bbb``, byte
 for byte, the supply pins among them. ``make check-floorplan`` passed
-1,182 of 1,182. The same flow from the branch's commit in ``build/``
-rebuilt ``o15``'s final report. The map of its first global route is
-below.
+1,182 of 1,182. The map of its first global route is below.
 
 .. figure:: ../doc/images/congestion_o15.png
 

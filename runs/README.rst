@@ -108,7 +108,7 @@ release 1.1's first global route, since the ECO routes only its touched
 nets, and ``placed_cells`` release 1.1's, since the ECO adds no cell.
 ``ec1`` gives the sign-off command's slacks of ``e4``'s layout.
 
-The runs ``o1`` to ``o20`` (record *Runs o1 to o20: the first global
+The runs ``o1`` to ``o21`` (record *Runs o1 to o21: the first global
 route of revision 3*) are built from revision 3's netlist at 4 threads,
 each in a build folder of its own, and are read the same way as ``cl2``:
 ``overflow`` is the router's own overflow in tracks at the first global

@@ -115,3 +115,4 @@ o17,route,0.590,0.000,0.082,14,0,n/a,69406
 o18,route,0.575,0.000,0.090,12,0,n/a,69459
 o19,groute,0.078,0.000,0.055,78,n/a,n/a,69917
 o20,route,-0.298,-1.819,0.068,77,0,n/a,69269
+o21,route,0.791,0.000,0.061,25,0,n/a,69840
