@@ -313,8 +313,8 @@ beside the hub's north edge; each is one track over, the traffic of
 section 1 along those rows. With the placer's seed 2 (``o21``) the same
 scripts left 25 tracks, 11 of them at 2020 um and 5 along the west
 front region, so the figure is not a margin. Zero needs less of that
-traffic where the
-rows cross the stacks, which the hub's present arrangement does not give:
+traffic where the rows cross the stacks, which the hub's present
+arrangement does not give:
 the dump path's read multiplexers sit in front of the FLL's and the
 host's registers at the hub's west end, and in the middle they would put
 both SRAMs' words on the same rows. That was reasoned, not run.
@@ -368,7 +368,7 @@ Its figures beside release 1.1's are given in the following table.
      - 0
      - 0
    * - static drop computed by ``scripts/grid_budget.py`` (%)
-     - 0.336 (``rl1``'s workload power)
+     - 0.336 (``rl1``'s cells and workload power)
      - 0.330 (vectorless power, scaled)
 
 Hold is 0.2 ps below release 1.1's recorded 0.066122 ns. The worst hold
