@@ -344,6 +344,14 @@ checks (``--only grid,routing,placement,antenna,macros,clocks,parasitics,corners
    PASS  routing      6 of 6 items passed
    PASS  clocks       16 of 16 items passed
 
+On its GDS, ``--only lvs,drc`` passed with the kit's extra rules:
+
+::
+
+   PASS  lvs          10 of 10 items passed, 931 s
+   PASS  drc          3 of 3 items passed, 3028 s
+           note: density was not checked
+
 Its figures beside release 1.1's are given in the following table.
 
 .. list-table:: Release 1.1 and o15
@@ -404,8 +412,10 @@ for byte, the supply pins among them. ``make check-floorplan`` passed
   series ended, so the question whether run ``s4``'s deeper strips (95
   tracks) still cost recovery with them was not run. ``o4``'s recovery
   loss was traced to the repair's buffer chain only.
-* Only the slack and electrical checks of sign-off were run; the GDS,
-  DRC, LVS and the rest were not made for ``o15``.
+* Of sign-off's checks, only those of Section 7 were run on ``o15``; the
+  bench, gate-level, equivalence, structure, power, ir, sdc and record
+  checks and a full ``make signoff`` were not, and the density rules were
+  not run.
 * ``make congestion-nets`` classes a net by the units of its ends and
   the regions they stand in; a net that it cannot find is counted as
   ``unknown`` (none were in these runs).
