@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report reset-trees clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -63,10 +63,10 @@ $(eval $(call stage_inputs,synth,$(DESIGN_JSON) $(RTL_ALL) tools/synth.tcl flow/
 $(eval $(call stage_inputs,floorplan,$(B)/synth.v flow/floorplan.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,scan,$(B)/floorplan.odb flow/scan_swap.tcl $(FLOW_BASE),$(PNR) -version))
 $(eval $(call stage_inputs,pdn,$(B)/scan.odb flow/pdn.tcl $(FLOW_BASE),$(PNR) -version))
-$(eval $(call stage_inputs,place,$(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
-$(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/clock_structure.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version && echo "CLOCK_STRUCTURE=$$$${CLOCK_STRUCTURE:-}"))
-$(eval $(call stage_inputs,route,$(B)/cts.odb flow/route.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
-$(eval $(call stage_inputs,finish,$(B)/routed.odb $(B)/scan_chains.tsv flow/finish.tcl flow/scan_eco.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
+$(eval $(call stage_inputs,place,$(B)/pdn.odb flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
+$(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/clock_structure.tcl flow/reset_tree.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version && echo "CLOCK_STRUCTURE=$$$${CLOCK_STRUCTURE:-}"))
+$(eval $(call stage_inputs,route,$(B)/cts.odb flow/route.tcl flow/reset_tree.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
+$(eval $(call stage_inputs,finish,$(B)/routed.odb $(B)/scan_chains.tsv flow/finish.tcl flow/scan_eco.tcl flow/reset_tree.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,fill,$(B)/merged.gds scripts/fill_gds.py flow/settings.tcl,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
 $(eval $(call stage_inputs,gds,$(B)/final.def scripts/stream_gds.py flow/settings.tcl $(KIT_GDS),$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))
 $(eval $(call stage_inputs,picture,$(B)/placed.def scripts/placed_picture.tcl $(FLOW_BASE),$(VIEWER) -version))
@@ -174,6 +174,27 @@ clock-report: | $(LOGS)
 	done
 	@cat $(foreach entry,$(CLOCK_CORNERS),$(CLOCK_REPORT).$(firstword $(subst :, ,$(entry)))) > $(CLOCK_REPORT)
 	@cat $(CLOCK_REPORT)
+
+# Reset trees of the final layout: buffers in series, insertion delay and
+# arrivals at the loads, recovery and removal, each corner in a session of
+# its own, by default on the flow's extraction (sign-off's parasitics can
+# be given instead). It fails on a cell outside its tree and on a negative
+# slack.
+RESET_LAYOUT    ?= $(B)/final.odb
+RESET_SPEF_SLOW ?= $(B)/parasitics_slow.spef
+RESET_SPEF_FAST ?= $(B)/parasitics_fast.spef
+RESET_REPORT    ?= $(B)/reset_trees.rpt
+reset-trees: | $(LOGS)
+	@rm -f $(RESET_REPORT) $(RESET_REPORT).slow $(RESET_REPORT).fast
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(RESET_SPEF_SLOW);; fast) spef=$(RESET_SPEF_FAST);; esac; \
+	  LAYOUT=$(RESET_LAYOUT) SPEF=$$spef CORNER=$$corner TABLE=$(RESET_REPORT).$$corner \
+	    $(PNR_RUN) scripts/reset_tree_report.tcl > $(LOGS)/reset_trees_$$corner.log 2>&1 \
+	    || { tail -3 $(LOGS)/reset_trees_$$corner.log; echo "reset-trees: failed at the $$corner corner"; exit 1; }; \
+	done
+	@TABLES="$(RESET_REPORT).slow $(RESET_REPORT).fast" REPORT=$(RESET_REPORT) tclsh scripts/reset_tree_report.tcl \
+	  || { test -s $(RESET_REPORT) && cat $(RESET_REPORT); echo "reset-trees: failed"; exit 1; }
+	@cat $(RESET_REPORT)
 
 # Trial global route and slacks at both corners
 route-estimate: $(B)/placed.odb

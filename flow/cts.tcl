@@ -262,4 +262,8 @@ report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end 
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# Reset trees as built
+source flow/reset_tree.tcl
+rt::check cts
+
 save_stage cts

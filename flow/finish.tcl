@@ -24,6 +24,10 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Reset trees as built
+source flow/reset_tree.tcl
+rt::check finish
+
 # Final views
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.

@@ -101,37 +101,9 @@ proc free_place {x y group} {
 }
 
 # Reset synchronizers in the middle of their loads
-foreach prefix $centred_resets {
-  set cells [instances_under $prefix]
-  set x1 1e12
-  set y1 1e12
-  set x2 -1e12
-  set y2 -1e12
-  foreach inst $cells {
-    foreach output [$inst getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm getInst] in $cells} {
-          continue
-        }
-        set box [[$iterm getInst] getBBox]
-        set x1 [expr {min($x1, [$box xMin])}]
-        set y1 [expr {min($y1, [$box yMin])}]
-        set x2 [expr {max($x2, [$box xMax])}]
-        set y2 [expr {max($y2, [$box yMax])}]
-      }
-    }
-  }
-  if {$x2 < $x1} {
-    error "no loads of the synchronizer $prefix"
-  }
-  lassign [free_place [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [[lindex $cells 0] getGroup]] x y
-  foreach inst $cells {
-    $inst setLocation $x $y
-  }
-  puts [format "Synchronizer %s moved to %.1f %.1f um" $prefix [microns $x] [microns $y]]
+source flow/reset_tree.tcl
+foreach line [rt::centre_synchronizers free_place] {
+  puts "Synchronizer of $line um"
 }
 
 # Constants behind the placer's inverters
@@ -195,100 +167,8 @@ source flow/spare_cells.tcl
 estimate_parasitics -placement
 
 # Reset trees
-# Repair buffers a reset net of a thousand loads as a chain along them: the
-# sample ring's recovery path ran through 50 buffers from the hub to the
-# south row and back north. Each large reset net gets a tree first, its
-# loads cut into groups of at most the fan-out limit by halving the longer
-# side of their box, a buffer at the centre of each group, and the buffers
-# grouped again up to the driver. Repair then only sizes the tree and cuts
-# its long upper wires.
-proc split_groups {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set middle [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$middle - 1}]] $size] \
-                 [split_groups [lrange $sorted $middle end] $size]]
-}
-
-proc iterm_place {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc build_reset_tree {net tree_index} {
-  global reset_tree_cell reset_tree_group
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $reset_tree_cell]
-  set box    [$master getWidth]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [iterm_place $iterm]
-    }
-  }
-  set count 0
-  set level 0
-  while {[llength $loads] > $reset_tree_group} {
-    set next {}
-    set index 0
-    foreach group [split_groups $loads $reset_tree_group] {
-      set x 0
-      set y 0
-      foreach item $group {
-        set x [expr {$x + [lindex $item 1]}]
-        set y [expr {$y + [lindex $item 2]}]
-      }
-      set name "reset_tree_${tree_index}_${level}_$index"
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation [expr {$x / [llength $group] - $box / 2}] [expr {$y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "${name}_net"]
-      [$buffer findITerm X] connect $output
-      foreach item $group {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      set input [$buffer findITerm A]
-      $input connect $net
-      lappend next [iterm_place $input]
-      incr index
-      incr count
-    }
-    set loads $next
-    incr level
-  }
-  return $count
-}
-
-set reset_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set resets 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-      incr resets
-    }
-  }
-  if {$resets >= $reset_tree_least_fanout} {
-    lappend reset_nets $net
-  }
-}
-set tree_buffers 0
-set tree_index 0
-foreach net $reset_nets {
-  incr tree_buffers [build_reset_tree $net $tree_index]
-  incr tree_index
-}
-puts "Reset nets given a tree: [llength $reset_nets], with $tree_buffers buffers"
+puts "Reset trees: [rt::build_all stdout]"
+puts "Reset tree cells and nets held: [rt::keep]"
 
 # Ports
 # Test controls are held by case analysis, which port buffering skips, so
@@ -343,4 +223,5 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 3 >> $repo
 report_checks -path_delay max -sort_by_slack -digits 3 -fields {slew capacitance fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+rt::check place
 save_stage placed

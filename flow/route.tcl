@@ -247,6 +247,10 @@ if {$split} {
   global_route -end_incremental
 }
 add_supply_connections
+
+# Reset trees as built
+source flow/reset_tree.tcl
+rt::check route
 save_stage routed
 
 set violations 0

@@ -230,18 +230,13 @@ set port_buffer        sg13g2_buf_4
 set max_displacement   200
 set setup_margin       0.05
 
-# Synchronizers whose resets span the die start from the middle of their
-# loads, or the nearest place outside the regions that are closed to them,
-# so that the tree that repair builds reaches both ends alike. The placer,
-# which weighs a net by its pin count, left the sample ring's at the east
-# end, and its recovery path ran 3,000 um through 30 buffers.
-set centred_resets     {u_reset_sync_sample_ring. u_reset_sync_dump_path.}
-
-# Reset nets with at least this many flop resets get a buffer tree before
-# repair, groups of at most the cells' fan-out limit of 8
-set reset_tree_least_fanout 64
-set reset_tree_group        8
-set reset_tree_cell         sg13g2_buf_4
+# Reset trees (flow/reset_tree.tcl)
+# Cells are sized from the slow Liberty so that the far end of every stage
+# keeps the constraints' slew limit less repair_slew_margin. buf_1 drives
+# eight reset pins over only 110 um of wire, so the smallest cell is buf_2.
+set reset_tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_trunk_cell sg13g2_buf_16
+set reset_tree_slew_limit 0.6
 
 # Read multiplexers of the register file get room on each side: its four
 # read ports put four and-or gates on every entry bit, and their wires
