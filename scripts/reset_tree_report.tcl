@@ -110,7 +110,11 @@ if {[info exists ::env(TABLES)]} {
       lassign [dict get $rows $tree $corner] - - - - - insertion first rf rs mf ms
       append line [format " | %-4s %6.3f %6.3f %6.3f" "" $insertion $first [expr {$insertion - $first}]]
       foreach check $checks value [list $rf $rs $mf $ms] {
-        append line [format " %8s" $value]
+        if {$value eq "-"} {
+          append line [format " %8s" -]
+        } else {
+          append line [format " %8.3f" $value]
+        }
         if {$value ne "-" && $value < 0} {
           lappend failures "tree $tree $check [format %.3f $value] ns at the $corner corner"
         }
@@ -234,22 +238,40 @@ foreach entry [dict get $audit foreign] {
   puts $handle "outside\t$entry"
 }
 
-set roots {}
+# Trees by their root cells. A layout without them (release 1.1's) is
+# read by the sources of its resets, and every repeater then lies outside
+# a tree.
+set trees {}
 foreach inst [[ord::get_db_block] getInsts] {
   set tree [rt::tree_of $inst]
   if {$tree ne ""} {
-    dict set roots $tree $inst
+    dict set trees $tree [dict create root $inst net [[rt::output $inst] getNet] \
+      start [rt::plain [$inst getName]]/A]
   }
 }
-if {![dict size $roots]} {
-  error "reset_tree_report: no reset tree root cells in $layout"
+if {![dict size $trees]} {
+  puts "No reset tree root cells in $layout: trees taken from the resets' sources"
+  dict for {tree source} [rt::roots] {
+    set net [dict get $source net]
+    if {[dict get $source port]} {
+      set start [[lindex [$net getBTerms] 0] getName]
+    } else {
+      set driver [$net getFirstOutput]
+      set start [rt::plain [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+    }
+    dict set trees $tree [dict create root "" net $net start $start]
+  }
 }
-dict for {tree root} $roots {
+if {![dict size $trees]} {
+  error "reset_tree_report: no resets found in $layout"
+}
+dict for {tree entry} $trees {
+  set root [dict get $entry root]
   set loads {}
-  set cells 1
-  set foreign [expr {![rt::member $root $tree]}]
-  set series 1
-  walk [[rt::output $root] getNet] 1 $tree
+  set cells [expr {$root ne ""}]
+  set foreign [expr {$root ne "" && ![rt::member $root $tree]}]
+  set series $cells
+  walk [dict get $entry net] $cells $tree
   if {![llength $loads]} {
     error "reset_tree_report: tree $tree has no RESET_B loads"
   }
@@ -257,14 +279,17 @@ dict for {tree root} $roots {
 
   # Repeaters ahead of the root cell
   set ahead 0
-  set net [[$root findITerm A] getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [rt::repeater [[$driver getInst] getMaster]] ne ""} {
-    incr ahead
-    set net [[[$driver getInst] findITerm A] getNet]
+  if {$root ne ""} {
+    set net [[$root findITerm A] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [rt::repeater [[$driver getInst] getMaster]] ne ""} {
+      incr ahead
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
   }
 
-  # Arrivals after the root cell's input on each load's late path
-  set start_pin [rt::plain [$root getName]]/A
+  # Arrivals after the root cell's input, or the source, on each load's
+  # late path
+  set start_pin [dict get $entry start]
   set ends [find_timing_paths -to $pins -path_delay max -scenes func_$corner \
     -endpoint_path_count 1 -group_path_count [llength $loads]]
   set first ""
@@ -300,6 +325,6 @@ dict for {tree root} $roots {
   puts $handle [format "tree\t%s\t%d\t%d\t%d\t%d\t%d\t%.4f\t%.4f\t%s\t%s\t%s\t%s" \
     $tree [llength $loads] $cells $ahead [expr {$ahead + $series}] $foreign $insertion $first {*}$slacks]
 }
-puts $handle "end\t[dict size $roots]"
+puts $handle "end\t[dict size $trees]"
 close $handle
 file rename -force $table.new $table
