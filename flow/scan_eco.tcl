@@ -23,7 +23,7 @@
 # are routed again.
 
 # Fan-out limit of the kit's cells (Liberty max_fanout), and the delay cell
-# ahead of an added lockup latch
+# ahead of an added lockup latch and of a chain's new first flop
 set scan_eco_fanout     8
 set scan_eco_delay_cell sg13g2_dlygate4sd1_1
 
@@ -118,9 +118,20 @@ proc mend_chain {chain rows} {
   }
   set touched [list $from_port $from_latch $from_west]
 
-  # The chain's first clk flop takes the scan input
+  # The chain's first clk flop takes the scan input through a delay cell.
+  # Hold on the scan input was repaired for the hclk flop that it fed, so
+  # the new clk path is unrepaired: chain 5 of run r2 read -0.011 ns at the
+  # fast corner on it without the cell.
   [$west_first findITerm SCD] disconnect
-  [$west_first findITerm SCD] connect $from_port
+  set input_delay [odb::dbInst_create $block [[ord::get_db] findMaster $scan_eco_delay_cell] "scan_eco_input_delay_$chain"]
+  lassign [$west_first getLocation] x y
+  $input_delay setLocation $x $y
+  $input_delay setPlacementStatus PLACED
+  set delayed_input [odb::dbNet_create $block "scan_eco_input_$chain"]
+  [$input_delay findITerm A] connect $from_port
+  [$input_delay findITerm X] connect $delayed_input
+  [$west_first findITerm SCD] connect $delayed_input
+  lappend touched $delayed_input
 
   # A lockup latch after the last clk flop of the west run, transparent
   # while clk is low, into the hclk segment
