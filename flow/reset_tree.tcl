@@ -291,12 +291,14 @@ proc rt::cell_slew {cell load} {
   return $worst
 }
 
-# Slew at the far end of a stage: the cell's own, and the wire's
-# distributed RC step (ln 9 times its Elmore delay) added in quadrature
+# Slew at the far end of a stage: the cell's own plus the wire's
+# distributed RC step (ln 9 times its Elmore delay). The two are added,
+# not taken in quadrature, which read up to 0.13 ns below sign-off on
+# stages of 500 um or more behind a small cell.
 proc rt::stage_slew {cell load far} {
   variable figures
   set wire [expr {log(9.0) * 0.5 * [dict get $figures resistance] * [dict get $figures capacitance] * $far * $far}]
-  return [expr {hypot([cell_slew $cell $load], $wire)}]
+  return [expr {[cell_slew $cell $load] + $wire}]
 }
 
 # Longest single wire into a load (pF) at whose end the cell meets the slew

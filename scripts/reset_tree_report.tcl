@@ -45,9 +45,9 @@ if {[info exists ::env(TABLES)]} {
         dict set audits $corner [list $pins $bare $cells $foreign]
       } elseif {$corner ne "" && [regexp {^outside\t(.+)$} $line -> entry]} {
         dict set outside $entry 1
-      } elseif {$corner ne "" && [regexp "^tree\\t(\\S+)\\t(\\d+)\\t(\\d+)\\t(\\d+)\\t(\\d+)\\t(\\d+)\\t($number)\\t($number)\\t$slack\\t$slack\\t$slack\\t$slack\$" $line -> \
-                  tree loads cells ahead series foreign insertion first rf rs mf ms]} {
-        dict set rows $tree $corner [list $loads $cells $ahead $series $foreign $insertion $first $rf $rs $mf $ms]
+      } elseif {$corner ne "" && [regexp "^tree\\t(\\S+)\\t(\\d+)\\t(\\d+)\\t(\\d+)\\t(\\d+)\\t(\\d+)\\t($number)\\t($number)\\t($number)\\t$slack\\t$slack\\t$slack\\t$slack\$" $line -> \
+                  tree loads cells ahead series foreign insertion first slew rf rs mf ms]} {
+        dict set rows $tree $corner [list $loads $cells $ahead $series $foreign $insertion $first $slew $rf $rs $mf $ms]
         incr count
       } elseif {$corner ne "" && [regexp {^end\t(\d+)$} $line -> total]} {
         if {$total != $count} {
@@ -85,12 +85,13 @@ if {[info exists ::env(TABLES)]} {
   puts $handle "  ahead: repeaters between the source (synchronizer or port) and the tree's root cell"
   puts $handle "  series: repeaters from the source to the farthest load, root cell included"
   puts $handle "  insertion, first: latest and earliest arrival at the loads after the root cell's input,"
-  puts $handle "  functional mode, late paths; spread is their difference. Slacks of recovery and removal"
-  puts $handle "  in the functional (func) and shift modes; - where the constraints time no such check."
+  puts $handle "  functional mode, late paths; spread is their difference. slew: worst transition at the"
+  puts $handle "  tree's cell inputs and loads. Slacks of recovery and removal in the functional (func)"
+  puts $handle "  and shift modes; - where the constraints time no such check."
   puts $handle ""
   set header [format "%-12s %5s %5s %5s %6s %7s" tree loads cells ahead series outside]
   foreach corner {slow fast} {
-    append header [format " | %-4s %6s %6s %6s %8s %8s %8s %8s" $corner insert first spread rec_func rec_shft rem_func rem_shft]
+    append header [format " | %-4s %6s %6s %6s %5s %8s %8s %8s %8s" $corner insert first spread slew rec_func rec_shft rem_func rem_shft]
   }
   puts $handle $header
   puts $handle [string repeat - [string length $header]]
@@ -107,8 +108,8 @@ if {[info exists ::env(TABLES)]} {
       lappend failures "tree $tree holds $foreign buffers or inverters not of its own"
     }
     foreach corner {slow fast} {
-      lassign [dict get $rows $tree $corner] - - - - - insertion first rf rs mf ms
-      append line [format " | %-4s %6.3f %6.3f %6.3f" "" $insertion $first [expr {$insertion - $first}]]
+      lassign [dict get $rows $tree $corner] - - - - - insertion first slew rf rs mf ms
+      append line [format " | %-4s %6.3f %6.3f %6.3f %5.3f" "" $insertion $first [expr {$insertion - $first}] $slew]
       foreach check $checks value [list $rf $rs $mf $ms] {
         if {$value eq "-"} {
           append line [format " %8s" -]
@@ -193,7 +194,7 @@ foreach scene [list func_$corner shift_$corner] {
 
 # Loads, cells and depth behind a root cell
 proc walk {net depth tree} {
-  upvar loads loads cells cells foreign foreign series series
+  upvar loads loads cells cells foreign foreign series series inputs inputs
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -207,6 +208,7 @@ proc walk {net depth tree} {
       continue
     }
     incr cells
+    lappend inputs [rt::plain [$inst getName]]/[[$iterm getMTerm] getName]
     if {![rt::member $inst $tree]} {
       incr foreign
     }
@@ -268,6 +270,7 @@ if {![dict size $trees]} {
 dict for {tree entry} $trees {
   set root [dict get $entry root]
   set loads {}
+  set inputs {}
   set cells [expr {$root ne ""}]
   set foreign [expr {$root ne "" && ![rt::member $root $tree]}]
   set series $cells
@@ -316,14 +319,20 @@ dict for {tree entry} $trees {
     error "reset_tree_report: tree $tree has [llength $loads] loads and $timed late paths through $start_pin"
   }
 
+  # Worst transition at the tree's input pins and loads
+  set slew 0.0
+  foreach pin [concat [get_pins $loads] [get_pins $inputs]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+
   set slacks {}
   foreach delay {max min} {
     foreach mode {func shift} {
       lappend slacks [worst_slack $pins $delay ${mode}_$corner]
     }
   }
-  puts $handle [format "tree\t%s\t%d\t%d\t%d\t%d\t%d\t%.4f\t%.4f\t%s\t%s\t%s\t%s" \
-    $tree [llength $loads] $cells $ahead [expr {$ahead + $series}] $foreign $insertion $first {*}$slacks]
+  puts $handle [format "tree\t%s\t%d\t%d\t%d\t%d\t%d\t%.4f\t%.4f\t%.4f\t%s\t%s\t%s\t%s" \
+    $tree [llength $loads] $cells $ahead [expr {$ahead + $series}] $foreign $insertion $first $slew {*}$slacks]
 }
 puts $handle "end\t[dict size $trees]"
 close $handle
