@@ -958,9 +958,8 @@ the dump path's logic outside the SRAM strips, and the host's response
 registers with the multiplexers in front of them, which take read data
 from both correlation SRAMs. It is planned at a density of 0.55, below
 the lanes' 0.60, to leave room over the register file's read
-multiplexers, which also get 8 sites of padding on each side. Each
-large reset net gets a buffer tree, in groups of at most eight loads,
-before repair. Each correlation SRAM sits over its half of the lanes,
+multiplexers, which also get 8 sites of padding on each side. Every
+reset has a buffer tree of its own (Section 12.2.1). Each correlation SRAM sits over its half of the lanes,
 and the logic in front of its input registers lies in a region beyond
 its pin strip. The tie cells of each SRAM's constant pins (bit mask, BIST
 inputs and delay select, 206 pins) join the SRAM's strip, beside their
@@ -1007,6 +1006,123 @@ reports the trees of a routed layout by region. In run ``cl1`` the
 13,231 ``clk`` pins (6 of them SRAMs) arrive 2.099 to 2.919 ns after
 the pin at the slow corner, 2.493 ns on average, through 2,617 buffers
 and 216 clock gates, and the 129 ``hclk`` pins 1.133 to 1.248 ns.
+
+12.2.1 Reset trees
+~~~~~~~~~~~~~~~~~~
+
+Every reset of flip-flops reaches its loads through a buffer tree of its
+own: the 17 synchronized resets (one for each unit and one for each
+lane), ``hresetn`` from its port, and ``rst_n`` from its port to the
+synchronizers and to the bypass multiplexers of scan mode. The trees are
+built at placement (``flow/reset_tree.tcl``) from the places that the
+database gives, namely the synchronizer, the loads and their regions,
+after any buffer or inverter already on the reset has been taken out.
+A synchronizer whose farthest load lies more than one trunk step away
+first moves to the centre of its loads' box, or to the nearest place
+outside the regions of other units. Every other synchronizer keeps its
+place from the placer.
+
+The loads of each region are cut across the longer side of their box
+into groups of at most eight, the fan-out limit of the Liberty, and a
+group is halved again until one buffer at its centre drives it within
+the design slew. The buffers are grouped in the same way, level by
+level, first within each region and then across regions, until no two
+groups join. The remaining taps hang on a trunk, which is a root cell at
+the source with spines west and east along the source's row, its
+buffers at most one step apart. A tap more than a step from its spine
+buffer is reached through branch buffers at most a step apart. Last,
+every cell becomes the smallest tree cell that drives its stage within
+the design slew.
+
+The design slew is 0.39 ns, the limit of 0.6 ns less the repairs'
+margin of 35%. The slew at the far end of a stage is the cell's output
+transition at its load, from the slow Liberty with 0.39 ns at its input,
+plus the wire's own step response (ln 9 times its Elmore delay). Their
+root-sum-square read up to 0.13 ns below sign-off on stages of 500 um
+and more behind a small cell (run ``r3``), so the two are added. The
+wire is the half perimeter of the stage's pins times the Steiner factor
+of their count, at 2.073 ohm/um and 0.194 fF/um,
+which is the kit's signal wire with the slow corner's capacitance scale
+of 1.12. A ``RESET_B`` pin takes at most 5.20 fF. The tree cells'
+figures at the slow corner are given in the following table.
+
+.. list-table:: Tree cells at the slow corner, design slew 0.39 ns
+   :header-rows: 1
+
+   * - Cell
+     - Input (fF)
+     - Largest load (fF)
+     - Longest wire into one input of its kind (um)
+     - Longest wire into eight reset pins (um)
+   * - ``sg13g2_buf_2``
+     - 2.45
+     - 120
+     - 455
+     - 326
+   * - ``sg13g2_buf_4``
+     - 3.46
+     - 238
+     - 625
+     - 555
+   * - ``sg13g2_buf_8``
+     - 8.00
+     - 480
+     - 748
+     - 719
+   * - ``sg13g2_buf_16``
+     - 15.92
+     - 956
+     - 811
+     - 800
+
+Beyond about 750 um the wire's own step takes most of the slew,
+whatever the cell. The trunk cell is ``sg13g2_buf_16``, and the step of
+671 um is the longest wire at whose end it meets the design slew while it drives
+three such wires (the spine onward and a branch to each side) into
+inputs of its own kind. The same length bounds the farthest pin of every
+stage. ``sg13g2_buf_1`` would drive eight reset pins over only 93 um,
+so the smallest tree cell is ``sg13g2_buf_2``.
+
+The depth follows from the fan-out limit. The 654 loads of a lane take
+four levels of groups (82, 11, 2 and 1 buffers) below the root cell, so
+five cells lie in series. The 2,577 loads of ``epoch_store`` take a
+fifth level (323, 41, 6, 2 and 1 buffers), because its six buffers of
+the third level lie too far apart for one cell to drive them within the
+design slew. A reset whose loads span the core adds a spine of up to
+three buffers on each side of its source (1,880 um at most 671 um
+apart) and any branch buffers. On the layout of run ``r5`` the deepest
+trees hold 7 cells in series for ``dump_path``, ``fe_decim`` and
+``host_if``, 8 for ``sample_bcast`` and ``sample_ring``, and 10 for
+``rst_n``, whose loads lie across the whole core.
+
+The tree cells and their nets are held by dont_touch, so the repairs add
+no buffer to them. Each stage from placement to the final views checks
+that every buffer or inverter between a ``RESET_B`` pin and its root
+cell belongs to that root's tree, and stops otherwise. The bypass
+multiplexers are loads of the ``rst_n`` tree, because the open net that
+reached them at first became a chain of 40 repair buffers (run ``r1``).
+
+Removal is checked like hold and must be met at the fast corner by
+every tree, in the functional and the shift mode alike. The nets ahead
+of each root cell are therefore not held: the net from the
+synchronizer's second stage to its bypass multiplexer, the net from the
+multiplexer to the root cell, and the net from each port to its root
+cell. Hold repair may add delay cells there, which delay a tree as a
+whole. A tree whose removal hold repair cannot mend must get a delay
+cell at its root. No tree of run ``r5`` needed either.
+
+``make reset-trees`` reports every tree at the slow and the fast corner,
+each in a session of its own: the cells in series from the source to
+the farthest load, the insertion delay and its spread at the loads, the
+worst slew, and the worst recovery and removal slack in each mode. It fails on a cell
+outside a tree and on a negative slack. On the layout of run ``r5``,
+with sign-off's parasitics, the trees hold 2,035 cells for 13,241 reset
+pins (116 more are tied), and their worst slew is 0.358 ns at the slow
+corner. The insertion delay at the slow corner is 1.14 to 3.29 ns, the
+worst recovery slack +2.41 ns (``sample_bcast``) against +0.63 ns in
+release 1.1 (``rst_n``, through 40 cells in series), and the worst
+removal slack at the fast corner +0.29 ns (``rst_n``, shift mode). The
+run record is *Reset trees*.
 
 12.3 Routing and power grid
 ---------------------------

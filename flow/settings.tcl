@@ -233,7 +233,7 @@ set setup_margin       0.05
 # Reset trees (flow/reset_tree.tcl)
 # Cells are sized from the slow Liberty so that the far end of every stage
 # keeps the constraints' slew limit less repair_slew_margin. buf_1 drives
-# eight reset pins over only 110 um of wire, so the smallest cell is buf_2.
+# eight reset pins over only 93 um of wire, so the smallest cell is buf_2.
 set reset_tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_trunk_cell sg13g2_buf_16
 set reset_tree_slew_limit 0.6

@@ -107,3 +107,12 @@ stage's own report on the flow's extraction; ``overflow`` is that of
 release 1.1's first global route, since the ECO routes only its touched
 nets, and ``placed_cells`` release 1.1's, since the ECO adds no cell.
 ``ec1`` gives the sign-off command's slacks of ``e4``'s layout.
+
+The runs ``r1`` to ``r6`` (record *Reset trees*) are read the same way as
+``cl2``, with ``wns_ns`` and ``hold_ns`` from the flow's final report
+(``final_timing.rpt``) for a run that reached the GDS and from the route
+stage's last line for one that stopped after routing, and ``area_um2``
+the final report's design area. ``r1`` stopped after placement, so its
+``wns_ns`` is the placement report's and its hold was not read.
+``placed_cells`` is the placement report's count. ``r0`` is a reading of
+release 1.1's layout by the reset tree report and has no row.

@@ -95,3 +95,9 @@ e4,gds,0.533,0.000,0.068,274,0,2072177,73378
 ec1,gds,0.528,0.000,0.066,274,0,2072177,73378
 cl7,gds,0.528,0.000,0.066,274,0,2072177,73378
 rl3,gds,0.528,0.000,0.066,274,0,2072177,73378
+r1,placed,0.231,0.000,n/a,n/a,n/a,1961535,71667
+r2,gds,0.590,0.000,-0.011,292,0,2074871,71566
+r3,gds,0.590,0.000,0.082,292,0,2074886,71566
+r4,route,0.572,0.000,0.068,352,0,n/a,71528
+r5,gds,0.599,0.000,0.059,301,0,2082308,71670
+r6,route,0.166,0.000,0.082,286,0,n/a,71463
