@@ -52,7 +52,8 @@ proc rt::repeater {master} {
 # ------------------------------------------------------------------
 # A root is the first driver behind a RESET_B pin that is no buffer or
 # inverter: a synchronizer's output, a port, or a tie cell, which needs no
-# tree. Returns a dict of tree name -> {net kind source}.
+# tree. Returns a dict from tree name to its root net and whether a port
+# drives it.
 
 proc rt::root_of {net} {
   set hops 0
