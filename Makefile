@@ -175,11 +175,11 @@ clock-report: | $(LOGS)
 	@cat $(foreach entry,$(CLOCK_CORNERS),$(CLOCK_REPORT).$(firstword $(subst :, ,$(entry)))) > $(CLOCK_REPORT)
 	@cat $(CLOCK_REPORT)
 
-# Reset trees of the final layout: buffers in series, insertion delay and
-# arrivals at the loads, recovery and removal, each corner in a session of
-# its own, by default on the flow's extraction (sign-off's parasitics can
-# be given instead). It fails on a cell outside its tree and on a negative
-# slack.
+# Reset trees of the final layout: cells in series, insertion delay and
+# spread at the loads, slew, recovery and removal in both modes, each
+# corner in a session of its own, on the flow's extraction unless
+# RESET_SPEF_SLOW and RESET_SPEF_FAST name sign-off's. It fails on a cell
+# outside its tree and on a negative slack.
 RESET_LAYOUT    ?= $(B)/final.odb
 RESET_SPEF_SLOW ?= $(B)/parasitics_slow.spef
 RESET_SPEF_FAST ?= $(B)/parasitics_fast.spef
