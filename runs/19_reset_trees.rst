@@ -395,8 +395,12 @@ connect iterm to dont_touch net``, so the script lifts and restores it.
   free ``clk`` leaf is a limit of the ECO, not of the trees, and is left
   open; ``r6``'s placement was not taken past routing.
 - Only ``slack`` and ``electrical`` of the sign-off command were run on
-  every final layout, and ``power`` and ``ir`` on ``r5`` (see the end of
-  this section). DRC, LVS and the other checks were not run.
+  every final layout. ``power`` and ``ir`` were started on ``r5`` with
+  their own folder and could not run: the workload bench on the final
+  netlist stopped at its first check of the ``ID`` register, which it
+  still expects at revision 1 (``ERROR at 0.473 us: ID 47410603,
+  expected 4741_xx01``). Release 1.1's 30.2 mW and 0.24% drop are
+  therefore not compared. DRC, LVS and the other checks were not run.
 - The first global route overflows by 301 tracks against release 1.1's
   274; the trees were not judged on overflow.
 - The net that gains the most capacitance from grounded fill in ``r3``
