@@ -375,6 +375,15 @@ lane 1's tree and one ``RESET_B`` pin. Both sessions stopped::
      foreign_reset_buffer (sg13g2_buf_2, tree lane_1)
    Error: reset_foreign_buffer.tcl, 61 reset check at copy: 1 cells on reset nets outside their trees
 
+The clock tree stage, run on a copy of ``r5``'s placed database with
+the same buffer (``BUILD_DIR`` pointing at the copy's folder), built the
+clock trees, repaired timing, which made the buffer an ``sg13g2_buf_1``,
+and then stopped ahead of saving its database::
+
+   Reset check at cts: 1 buffers or inverters outside their trees
+     foreign_reset_buffer (sg13g2_buf_1, tree lane_1)
+   Error: cts.tcl, 267 reset check at cts: 1 cells on reset nets outside their trees
+
 ``make reset-trees`` on the final copy failed in the same way
 (``FAIL tree lane_1 holds 1 buffers or inverters not of its own``), and
 on release 1.1's layout (Section 1). Its merge step, given a copy of the
