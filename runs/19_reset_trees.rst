@@ -222,6 +222,11 @@ input +0.080 ns. The worst recovery path runs from
 shift mode from ``rst_n`` to the second stage of lane 2's
 synchronizer.
 
+From a clean working tree at ``972b8bb``, whose flow differs from
+``7369efc``'s in comments alone, ``make gds`` ran again from synthesis
+and rebuilt ``r5``'s placed and final DEF byte for byte (final DEF
+SHA-256 ``bd2e15b6``).
+
 5. The trees of r5
 ==================
 
