@@ -195,16 +195,50 @@ for {set band 0} {$band < $chain_count} {incr band} {
     dict set order [lindex $chains_north_first $band] [list $compute]
     continue
   }
-  set host_west [tcl::mathfunc::min {*}[lmap flop $host {lindex $flop 1}]]
+  # The segment is entered at its west end. In its own out-and-back order
+  # it can start far east: in release 1.1 one host flop of chain 7 stood at
+  # the west edge, no clk flop lay west of it, and the chain began with the
+  # segment's far end, 798 um from the edge.
+  set host [out_and_back $host]
+  if {[lindex $host end 1] < [lindex $host 0 1]} {
+    set host [lreverse $host]
+    puts "Scan chain [lindex $chains_north_first $band]: hclk segment entered at its west end"
+  }
   set split 0
-  while {$split < [llength $compute] / 2 && [lindex $compute $split 1] < $host_west} {
+  while {$split < [llength $compute] / 2 && [lindex $compute $split 1] < [lindex $host 0 1]} {
     incr split
   }
   while {$split > 0 && [string match {*.stage1*} [instance_name [lindex $compute [expr {$split - 1}]]]]} {
     incr split -1
   }
   dict set order [lindex $chains_north_first $band] \
-    [list [lrange $compute 0 [expr {$split - 1}]] [out_and_back $host] [lrange $compute $split end]]
+    [list [lrange $compute 0 [expr {$split - 1}]] $host [lrange $compute $split end]]
+}
+
+# Chain ends
+# Every chain must start and end within the westmost lane column, whose east
+# edge lies midway between the first two lane regions. The stage stops here
+# rather than leave a far end to the routed database.
+set lane_boxes {}
+foreach name $scan_end_regions {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    error "no region $name for the scan chain ends"
+  }
+  lappend lane_boxes [lindex [$region getBoundaries] 0]
+}
+set end_limit [expr {([[lindex $lane_boxes 0] xMax] + [[lindex $lane_boxes 1] xMin]) / 2}]
+set far_ends {}
+dict for {chain segments} $order {
+  set members [concat {*}$segments]
+  foreach flop [list [lindex $members 0] [lindex $members end]] {
+    if {[lindex $flop 1] > $end_limit} {
+      lappend far_ends "chain $chain [instance_name $flop] at [format %.1f [microns [lindex $flop 1]]] um"
+    }
+  }
+}
+if {[llength $far_ends]} {
+  error "scan chain ends beyond [format %.1f [microns $end_limit]] um: [join $far_ends {, }]"
 }
 
 # ------------------------------------------------------------------

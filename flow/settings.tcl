@@ -63,6 +63,8 @@ set scan_chain_count  8
 set scan_clocks       {clk hclk}
 set scan_lockup_clock hclk
 set scan_lockup_cell  sg13g2_dllrq_1
+# Chain ends lie west of the middle of these two regions
+set scan_end_regions  {lane_0 lane_1}
 
 set tie_low         {sg13g2_tielo L_LO}
 set tie_high        {sg13g2_tiehi L_HI}
