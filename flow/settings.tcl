@@ -253,10 +253,12 @@ set padded_prefix      u_nco_rf.
 set padded_masters     {sg13g2_a22oi_* sg13g2_a221oi_* sg13g2_nand4_*}
 set padding_sites      8
 
-# Spare gates, in clusters of the mix below, one cluster to each tile of
-# at most the pitch on a side that holds enough of a place's cells
+# Spare gates: clusters of the mix below, one in each of the fullest tiles
+# of at most the pitch on a side, over the lane and hub regions and the
+# modules below
 set spare_prefix       spare_
 set spare_cluster      {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_buf_2 1}
+set spare_clusters     36
 set spare_regions      {lane_* hub}
 set spare_modules      {host_if u_host_if. fe_decim u_fe_decim.}
 set spare_pitch        320

@@ -67,22 +67,25 @@ foreach pattern $spare_regions {
 # ------------------------------------------------------------------
 # Cluster spots
 # ------------------------------------------------------------------
-# A place is cut into tiles of at most the pitch on each side, and each
-# tile that holds enough of the place's cells gets one cluster, at the
-# median of those cells.
+# A place is cut into tiles of at most the pitch on each side. The tiles
+# of all places are ranked by the cells that they hold, and the fullest
+# take one cluster each, at the median of their cells, up to the planned
+# count. A least count of cells per tile let the count follow the
+# placement: host_if's cells lie thinly along the north halo, and one tile
+# of 58 cells more gave release 1.1 37 clusters.
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-set spots {}
+set tiles {}
 foreach place $places {
   lassign $place name x1 y1 x2 y2 points
   set columns [expr {max(1, int(ceil(($x2 - $x1) / $spare_pitch)))}]
   set rows    [expr {max(1, int(ceil(($y2 - $y1) / $spare_pitch)))}]
   set width   [expr {($x2 - $x1) / $columns}]
   set height  [expr {($y2 - $y1) / $rows}]
-  set tiles {}
+  set members {}
   foreach point $points {
     lassign $point x y
     if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
@@ -90,20 +93,42 @@ foreach place $places {
     }
     set column [expr {min($columns - 1, int(($x - $x1) / $width))}]
     set row    [expr {min($rows - 1, int(($y - $y1) / $height))}]
-    dict lappend tiles "$row $column" $point
+    dict lappend members "$row $column" $point
   }
-  set index 0
-  foreach key [lsort -dictionary [dict keys $tiles]] {
-    set members [dict get $tiles $key]
-    if {[llength $members] < $spare_least_cells} {
-      continue
-    }
-    set x [median [lmap point $members {lindex $point 0}]]
-    set y [median [lmap point $members {lindex $point 1}]]
-    lappend spots [list $name $index $x $y]
-    incr index
+  dict for {key points} $members {
+    lappend tiles [list $name $key [llength $points] $points]
   }
 }
+if {[llength $tiles] < $spare_clusters} {
+  error "[llength $tiles] tiles hold cells, $spare_clusters spare clusters planned"
+}
+
+set chosen [lrange [lsort -integer -decreasing -index 2 $tiles] 0 [expr {$spare_clusters - 1}]]
+set spots {}
+set taken [dict create]
+foreach tile [lsort -dictionary -index 1 [lsort -dictionary -index 0 $chosen]] {
+  lassign $tile name key count points
+  if {![dict exists $taken $name]} {
+    dict set taken $name 0
+  }
+  set x [median [lmap point $points {lindex $point 0}]]
+  set y [median [lmap point $points {lindex $point 1}]]
+  lappend spots [list $name [dict get $taken $name] $x $y]
+  dict incr taken $name
+}
+foreach place $places {
+  set name [lindex $place 0]
+  if {![dict exists $taken $name]} {
+    error "no spare cluster in $name among the $spare_clusters fullest tiles"
+  }
+  set counts [lsort -integer -decreasing [lmap tile $tiles {
+    if {[lindex $tile 0] ne $name} continue
+    lindex $tile 2
+  }]]
+  puts [format "Spare clusters of %-10s %2d of %2d tiles, cells of its tiles %s" \
+    $name [dict get $taken $name] [llength $counts] [join $counts " "]]
+}
+puts "Spare clusters: fewest cells in a chosen tile [lindex $chosen end 2], most in a tile left out [lindex [lsort -integer -decreasing -index 2 $tiles] $spare_clusters 2]"
 
 # ------------------------------------------------------------------
 # Spares and their ties
