@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan cell-census loop-slack loop-slack-routed route-estimate slack-correlation clock-report clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -130,6 +130,15 @@ $(PICTURE): $(B)/picture.inputs
 check-floorplan: $(B)/placed.odb
 	python3 checks/floorplan_check.py --settings flow/settings.tcl --outline $(B)/outline.rpt \
 	  --floorplan $(B)/scan.def --placed $(B)/placed.def
+
+# Cells of the final layout by kind, beside the synthesized netlist and the
+# placed layout; CENSUS_BESIDE=LABEL=TSV adds the final column of another
+# build's table
+CENSUS_BESIDE ?=
+cell-census: $(B)/final.odb
+	python3 scripts/cell_census.py --settings flow/settings.tcl --netlist $(B)/synth.v \
+	  --layout placed=$(B)/placed.def --layout final=$(B)/final.def \
+	  $(if $(CENSUS_BESIDE),--beside $(CENSUS_BESIDE)) --table $(B)/cell_census.tsv
 
 loop-slack: $(B)/placed.odb
 	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack.log 2>&1 || { tail -20 $(LOGS)/loop_slack.log; exit 1; }

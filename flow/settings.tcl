@@ -262,7 +262,6 @@ set spare_clusters     36
 set spare_regions      {lane_* hub}
 set spare_modules      {host_if u_host_if. fe_decim u_fe_decim.}
 set spare_pitch        320
-set spare_least_cells  50
 
 # ------------------------------------------------------------------
 # Clock trees
@@ -388,4 +387,10 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set cell_gds             $platform_dir/gds/sg13g2_stdcell.gds
 set sram_gds             $platform_dir/gds/$sram_master.gds
 set layer_map            $platform_dir/sg13g2.map
+
+# ------------------------------------------------------------------
+# Cell census
+# ------------------------------------------------------------------
+# Names of the reset trees' buffers, as placement gives them
+set census_reset_trees   {reset_tree_*}
 
