@@ -1179,33 +1179,33 @@ The ``hclk`` flops of a band lie in ``host_if``, at the mouth of the
 north-west channel, well east of the west edge. They form one segment of
 their own, with the same out-and-back order, which the chain enters where
 its outward run of ``clk`` flops reaches them, so that both ends of the
-chain stay at the west edge. Such a chain changes clock twice, each time
+chain stay at the west edge. A chain that meets the segment along its
+run changes clock twice, and one that begins with it once, each time
 through a lockup latch (``sg13g2_dllrq_1``) that is transparent while the
 launching clock is low. A synchronizer's second stage is taken into the
 band of its first stage and follows it in the chain, and no chain or
 segment ends on a first stage. The scan ports stand in the RTL with outputs
-tied low, and the flow connects them. It writes the chain order to
-``scan_chains.tsv`` in the build folder.
+tied low, and the flow connects them.
 
-The entry point of an ``hclk`` segment is the first flop of its own
-outward run. At placement the stitching takes the segment's westmost
-flop instead; where one ``hclk`` flop stands at the west edge while the
-segment's outward run starts far east, as in chain 7 of release 1.1,
-whose host flops run from 798 um east and back to one flop at 11 um,
-the chain began with the segment, 798 um from the edge. Stitching again
-at placement moved the reset trees' buffers and cost 1.8 ns of recovery
-slack (run ``c3``), so the chain is mended on the routed database
-(``flow/scan_eco.tcl``, sourced by the finish stage): its ``clk`` flops
-of the outward run that lie west of the segment's first flop come first,
-then a new lockup latch, whose data passes a delay cell
-(``sg13g2_dlygate4sd1_1``) because its gate takes another leaf of
-``clk`` with room under the fan-out limit, then the segment, its latch and
-a buffer (``sg13g2_buf_4``) on the wire back to the rest of the chain.
-The touched nets are routed again. The final order is written to
+The segment is entered at its west end: its out-and-back order is
+reversed where it would otherwise start further east than it ends. The
+chain leaves its outward run of ``clk`` flops for the segment at the
+last flop west of that end, so a chain whose ``clk`` flops all lie east
+of it begins with the segment. Release 1.1 kept the segment's own order,
+and its chain 7 began 798 um from the west edge, at the far end of a
+segment with one flop at 11 um. That chain was mended on the routed
+database. The stitching stops with an error if the first or last flop
+of a chain lies east of the westmost lane column, whose east edge is
+taken midway between the first two lane regions, so the routed database
+gets no scan change. The number of lockup latches follows from the
+placement of the ``hclk`` flops. The order is written to
+``scan_chains.tsv`` and copied by the finish stage to
 ``scan_chains_final.tsv``, which the scan shift simulation (``make
-scan-sim``), the target check and the views read. The chains then have
-six lockup latches, and both ends of every chain lie within 47 um of the
-west edge.
+scan-sim``), the target check and the views read.
+
+The finish stage reports the clock slew at the gate of every lockup
+latch in each scene, with the worst such pin and the worst register
+clock pin of the block (``scan_lockup.rpt`` in the build folder).
 
 In shift mode ``scan_en`` opens every clock gate and selects the scan
 input of every flop. ``scan_en`` and ``scan_mode`` are buffered at their
@@ -1290,6 +1290,13 @@ all and 3% more on the mean net. With these settings, run ``rc1`` passed
 sign-off's slack, electrical and clock checks with setup slack +0.142 ns
 at the slow corner, hold slack +0.070 ns at the fast corner and a worst
 slew of 0.561 ns.
+
+The finish stage stops on any pin over its slew, capacitance or fan-out
+limit in any of the four scenes, on these parasitics, and writes the
+worst pin of each limit to ``final_limits.rpt``. The timer gives a net
+that a tie cell holds constant no slew, and the repairs leave such a net
+alone, while sign-off times it. The stage therefore checks twice more,
+with every tie output let rise and then fall.
 
 The block's metal fill is drawn into the GDS after routing, so neither
 the flow's extraction nor sign-off's sees it. ``make fill-timing`` reads
@@ -1381,43 +1388,54 @@ cells in the following table.
 The clusters are placed after the first global placement, in each lane
 region, in the hub region and over the cells of ``host_if`` and
 ``fe_decim``. Each place is cut into tiles of at most 320 um on a side,
-and every tile that holds at least 50 of the place's cells takes one
-cluster at the median position of those cells. The tiles of a module
-cover the middle 90% of its cells in each direction.
+and the tiles of a module cover the middle 90% of its cells in each
+direction. The tiles of all places are ranked by the cells that they
+hold, and the 36 fullest take one cluster each, at the median position
+of their cells. The placement stage stops if fewer tiles hold cells, or
+if a place is left without a cluster. The block therefore holds exactly
+288 spare gates, between three and four for every thousand of its
+routed cells, which is the usual allowance for metal-only changes.
 
-The pitch sets the count. At 320 um no point of the logic band between
+The pitch sets the spread. At 320 um no point of the logic band between
 the SRAM rows lay more than 219 um from a spare, and no point of the
 die more than 369 um, at the south edge below the middle SRAM, with the
-256 gates of run ``sp3``. The released layout (run ``cl1``) has 288
-gates in 36 clusters, between three and four for every thousand of its
-80,461 routed cells, which is the usual allowance for metal-only
-changes. The clusters are listed by place in the following table.
+256 gates of run ``sp3``. Release 1.1 gave a cluster to every tile of
+at least 50 cells, which took in a tenth ``host_if`` tile of 58 cells
+and made 37 clusters. With the count fixed, that tile is the fullest
+left out, and the emptiest tile chosen holds 86 cells (run ``t4``).
+The clusters are listed by place in the following table.
 
-.. list-table:: Spare clusters by place (run ``cl1``)
+.. list-table:: Spare clusters by place (run ``t4``)
    :header-rows: 1
 
    * - Place
      - Found by
+     - Tiles with cells
      - Clusters
      - Gates
    * - ``lane_0`` to ``lane_5``
      - placement region
      - 2 each
+     - 2 each
      - 16 each
    * - hub
      - placement region
      - 14
+     - 14
      - 112
    * - ``host_if``
      - cells under ``u_host_if.``
+     - 18
      - 9
      - 72
    * - ``fe_decim``
      - cells under ``u_fe_decim.``
      - 1
+     - 1
      - 8
    * - total
      -
+     - 45
      - 36
      - 288
 
@@ -1446,6 +1464,41 @@ without buffers and ties), 73,382 placed and 80,461 routed, with the
 tree, repair and spare cells. The figures of the current design, each
 with the run that measured it, are kept in the README's table of
 targets and in ``runs/``.
+
+``make cell-census`` counts the cells of the synthesized netlist, the
+placed layout and the final layout by kind. A cell of the synthesized
+netlist is classed by its master's function in the Liberty view. A cell
+that the layout steps add is classed by its name and must have a master
+of the kind that its class allows. The census fails on any cell that it
+cannot class. The kinds are given in the following table.
+
+.. list-table:: Kinds of the cell census
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - registers, clock gates, logic, netlist buffers, SRAM macros
+     - cells of the synthesized netlist, by their master's function
+   * - lockup latches
+     - added cells of the lockup latch master
+   * - ties
+     - tie cells other than the spares' own
+   * - port buffers
+     - buffers at the ports and on ``scan_en`` and ``scan_mode``
+   * - repair buffers, repair gates
+     - buffers and inverters of the placer and the repairs, and the
+       gates that the setup repair rebuilds
+   * - hold delay cells
+     - cells of the hold repair
+   * - clock tree
+     - buffers of the tree builder and of the designed structure
+   * - reset trees
+     - buffers of the designed reset trees, by the name pattern of the
+       flow's settings
+   * - spare gates, spare ties
+     - cells under the spare prefix
+   * - antenna diodes, fill
+     - the antenna diode and the fill cells of the settings
 
 14. RTL freeze and outline
 ==========================
