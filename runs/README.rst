@@ -107,3 +107,13 @@ stage's own report on the flow's extraction; ``overflow`` is that of
 release 1.1's first global route, since the ECO routes only its touched
 nets, and ``placed_cells`` release 1.1's, since the ECO adds no cell.
 ``ec1`` gives the sign-off command's slacks of ``e4``'s layout.
+
+The runs ``t1`` to ``t6`` (record *Scan chain ends, spares, final checks
+and cell census*) are read the same way as ``cl2``, with ``wns_ns`` and
+``hold_ns`` from the flow's final report and ``area_um2`` its design
+area, on revision 3 of the RTL at 4 threads. ``t1`` stopped at
+placement. ``t2`` and ``t5`` stopped in the finish stage, on its own
+checks, after writing the final layout. ``t3`` is release 1.1 rebuilt
+from ``a5e9bbb`` in a scratch folder, and ``t6`` a scratch copy of
+``t5``'s sources with the tied reset pins left out of the reset trees.
+``placed_cells`` counts the SRAMs, as the cell census does.

@@ -95,3 +95,9 @@ e4,gds,0.533,0.000,0.068,274,0,2072177,73378
 ec1,gds,0.528,0.000,0.066,274,0,2072177,73378
 cl7,gds,0.528,0.000,0.066,274,0,2072177,73378
 rl3,gds,0.528,0.000,0.066,274,0,2072177,73378
+t1,placed,0.295,0.000,n/a,n/a,n/a,1971840,73387
+t2,finish,0.250,0.000,0.070,381,0,2076649,73421
+t3,finish,0.571,0.000,0.068,274,0,2072177,73378
+t4,gds,0.250,0.000,0.070,381,0,2076649,73421
+t5,finish,0.250,0.000,0.070,381,0,2076649,73421
+t6,gds,0.560,0.000,0.087,293,0,2066031,73374
