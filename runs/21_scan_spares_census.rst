@@ -167,9 +167,14 @@ the following lines of ``t4`` show (ns).
    worst lockup latch clock slew 0.0477 ns at scan_lockup_7_1/GATE_N, func_slow
    worst register clock slew     0.2659 ns at gen_lane[4].u_corr_lane.term_i[2]$_DFF_PN0_/CLK, any scene
 
-The flow has no typical corner, so the sign-off bar of 150 ps at the
-typical corner is not judged here. The worst latch reads 47.7 ps at the
-slow corner, below that bar at the slower corner.
+The flow has no typical corner, where sign-off's clock slew bar of 150
+ps applies, and the sign-off clocks check was not run. A session that
+read ``t4``'s final DEF with the typical Liberty and sign-off's typical
+parasitics gave 22.0 to 29.1 ps at the four latches
+(``scan_lockup_7_1`` the worst), and 22 to 31 ps on ``t6``. The same
+session read 175.6 ps at ``u_host_if.u_host_regs.gen_pred_rate[7].u_pred_rate.q[27]$_DFF_PN0_/CLK``
+on ``t4``, over the bar, and 73.9 ps as the worst register clock pin of
+``t6``.
 
 2. Spares
 =========
@@ -491,8 +496,10 @@ stages.
 - The first global route overflows (381 tracks in ``t4``, 293 in
   ``t6``), against the target of none.
 - The sign-off bar on clock slew is at the typical corner, which the
-  flow does not time; the lockup latch report gives the slow and fast
-  corners.
+  flow does not time, so the lockup latch report gives the slow and fast
+  corners. Read apart at the typical corner, ``t4`` has a register clock
+  pin at 175.6 ps, over the bar of 150 ps, which would fail sign-off's
+  clocks check; ``t6`` reads 73.9 ps. No stage of the flow stops on it.
 - The placer's 7,460 inverters that survive the removal of its buffers
   (Section 4) were found here and not changed, since the placement
   script's repair is outside this work.
