@@ -63,6 +63,8 @@ set scan_chain_count  8
 set scan_clocks       {clk hclk}
 set scan_lockup_clock hclk
 set scan_lockup_cell  sg13g2_dllrq_1
+# Chain ends lie west of the middle of these two regions
+set scan_end_regions  {lane_0 lane_1}
 
 set tie_low         {sg13g2_tielo L_LO}
 set tie_high        {sg13g2_tiehi L_HI}
@@ -253,14 +255,15 @@ set padded_prefix      u_nco_rf.
 set padded_masters     {sg13g2_a22oi_* sg13g2_a221oi_* sg13g2_nand4_*}
 set padding_sites      8
 
-# Spare gates, in clusters of the mix below, one cluster to each tile of
-# at most the pitch on a side that holds enough of a place's cells
+# Spare gates: clusters of the mix below, one in each of the fullest tiles
+# of at most the pitch on a side, over the lane and hub regions and the
+# modules below
 set spare_prefix       spare_
 set spare_cluster      {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_buf_2 1}
+set spare_clusters     36
 set spare_regions      {lane_* hub}
 set spare_modules      {host_if u_host_if. fe_decim u_fe_decim.}
 set spare_pitch        320
-set spare_least_cells  50
 
 # ------------------------------------------------------------------
 # Clock trees
@@ -386,4 +389,10 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set cell_gds             $platform_dir/gds/sg13g2_stdcell.gds
 set sram_gds             $platform_dir/gds/$sram_master.gds
 set layer_map            $platform_dir/sg13g2.map
+
+# ------------------------------------------------------------------
+# Cell census
+# ------------------------------------------------------------------
+# Names of the reset trees' buffers, as placement gives them
+set census_reset_trees   {reset_tree_*}
 

@@ -101,3 +101,9 @@ r3,gds,0.590,0.000,0.082,292,0,2074886,71566
 r4,route,0.572,0.000,0.068,352,0,n/a,71528
 r5,gds,0.599,0.000,0.059,301,0,2082308,71670
 r6,route,0.166,0.000,0.082,286,0,n/a,71463
+t1,placed,0.295,0.000,n/a,n/a,n/a,1971840,73387
+t2,finish,0.250,0.000,0.070,381,0,2076649,73421
+t3,finish,0.571,0.000,0.068,274,0,2072177,73378
+t4,gds,0.250,0.000,0.070,381,0,2076649,73421
+t5,finish,0.250,0.000,0.070,381,0,2076649,73421
+t6,gds,0.560,0.000,0.087,293,0,2066031,73374
