@@ -19,6 +19,10 @@ SIGNOFF_STEPS     = $(LOGS)/signoff_steps.txt
 # The flow keeps its own thread count, since its results follow it
 signoff_make = $(verify_make) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
 
+# The reset trees are reported on sign-off's own parasitics
+signoff_reset_spef = RESET_SPEF_SLOW=$(SIGNOFF_FULL_OUT)/parasitics/slow_1p08V_125C.spef \
+                     RESET_SPEF_FAST=$(SIGNOFF_FULL_OUT)/parasitics/fast_1p32V_m40C.spef
+
 .PHONY: signoff current-density
 
 # Supply currents of sign-off's drop analysis against the technology LEF's
@@ -71,12 +75,16 @@ signoff:
 	    --outline $(B)/outline.rpt --chains $(B)/scan_chains_final.tsv; \
 	  step current $(current_density); \
 	  step fill-timing $(signoff_make) fill-timing; \
+	  step reset-trees $(signoff_make) reset-trees $(signoff_reset_spef); \
+	  step census $(signoff_make) cell-census; \
 	else \
 	  skip views "the flow failed"; \
 	  skip signoff "the flow failed"; \
 	  skip targets "the flow failed"; \
 	  skip current "the flow failed"; \
 	  skip fill-timing "the flow failed"; \
+	  skip reset-trees "the flow failed"; \
+	  skip census "the flow failed"; \
 	fi; \
 	step outline python3 scripts/outline.py --netlist $(B)/synth.v --report $(B)/outline.rpt; \
 	step scan-sim $(signoff_make) scan-sim; \
