@@ -126,3 +126,13 @@ checks, after writing the final layout. ``t3`` is release 1.1 rebuilt
 from ``a5e9bbb`` in a scratch folder, and ``t6`` a scratch copy of
 ``t5``'s sources with the tied reset pins left out of the reset trees.
 ``placed_cells`` counts the SRAMs, as the cell census does.
+
+The runs ``o1`` to ``o20`` (record *Runs o1 to o20: the first global
+route of revision 3*) are built from revision 3's netlist at 4 threads,
+each in a build folder of its own, and are read the same way as ``cl2``:
+``overflow`` is the router's own overflow in tracks at the first global
+route. A run whose route stage went on to the detailed route gives the
+slacks after its last repair (stage ``route``), one that reached the
+finish stage those of its final report (``finish``, with its design
+area), and one stopped at global route those of that route
+(``groute``). ``o7`` stopped at the grid stage.
