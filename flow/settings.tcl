@@ -315,13 +315,14 @@ set padding_sites      8
 
 # Spare gates: clusters of the mix below, one in each of the fullest tiles
 # of at most the pitch on a side, over the lane and hub regions and the
-# modules below
+# modules below. With host_if's registers in the hub, 320 um left only 32
+# tiles with cells.
 set spare_prefix       spare_
 set spare_cluster      {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_buf_2 1}
 set spare_clusters     36
 set spare_regions      {lane_* hub}
 set spare_modules      {host_if u_host_if. fe_decim u_fe_decim.}
-set spare_pitch        320
+set spare_pitch        280
 
 # ------------------------------------------------------------------
 # Clock trees

@@ -71,8 +71,8 @@ foreach pattern $spare_regions {
 # of all places are ranked by the cells that they hold, and the fullest
 # take one cluster each, at the median of their cells, up to the planned
 # count. A least count of cells per tile let the count follow the
-# placement: host_if's cells lie thinly along the north halo, and one tile
-# of 58 cells more gave release 1.1 37 clusters.
+# placement: one host_if tile of 58 cells more gave release 1.1 37
+# clusters.
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -103,7 +103,26 @@ if {[llength $tiles] < $spare_clusters} {
   error "[llength $tiles] tiles hold cells, $spare_clusters spare clusters planned"
 }
 
-set chosen [lrange [lsort -integer -decreasing -index 2 $tiles] 0 [expr {$spare_clusters - 1}]]
+# Each place first takes its own fullest tile, since a module packed
+# into few tiles (host_if beside the hub) would otherwise get none.
+set ranked [lsort -integer -decreasing -index 2 $tiles]
+set chosen {}
+set left_out {}
+foreach tile $ranked {
+  if {[lsearch -exact -index 0 $chosen [lindex $tile 0]] < 0} {
+    lappend chosen $tile
+  }
+}
+foreach tile $ranked {
+  if {$tile in $chosen} {
+    continue
+  }
+  if {[llength $chosen] < $spare_clusters} {
+    lappend chosen $tile
+  } else {
+    lappend left_out $tile
+  }
+}
 set spots {}
 set taken [dict create]
 foreach tile [lsort -dictionary -index 1 [lsort -dictionary -index 0 $chosen]] {
@@ -128,7 +147,7 @@ foreach place $places {
   puts [format "Spare clusters of %-10s %2d of %2d tiles, cells of its tiles %s" \
     $name [dict get $taken $name] [llength $counts] [join $counts " "]]
 }
-puts "Spare clusters: fewest cells in a chosen tile [lindex $chosen end 2], most in a tile left out [lindex [lsort -integer -decreasing -index 2 $tiles] $spare_clusters 2]"
+puts "Spare clusters: fewest cells in a chosen tile [tcl::mathfunc::min {*}[lmap tile $chosen {lindex $tile 2}]], most in a tile left out [lindex $left_out 0 2]"
 
 # ------------------------------------------------------------------
 # Spares and their ties
