@@ -393,7 +393,7 @@ for byte, the supply pins among them. ``make check-floorplan`` passed
 ===========================
 
 * The first global route still overflows by 11 tracks; the figure and its
-  cause are in the pending list under ``route:first_global_route``.
+  cause are in the pending list under ``congestion_nets``, the script that reads it by place.
 * The sign-off ir and power checks could not run: the workload bench
   stops on the final netlist with ``ERROR at 0.473 us: ID 47410603,
   expected 4741_xx01``, since the bench still expects revision 1's ID.
