@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # decim.py
-# Front end: decode, fs/4 mixer, FIR and decimation
+# Front end: sense, decode, fs/4 mixer, FIR and decimation
 # ------------------------------------------------------------------
 
 import numpy as np
@@ -13,6 +13,11 @@ OUTPUT_MAX = 7
 
 # component code (sign, magnitude) to value
 COMPONENT = (1, 3, -1, -3)
+
+# FE_SENSE bits and reset value
+Q_PRE = 0b01
+Q_POST = 0b10
+RESET_SENSE = Q_PRE
 
 # n mod 4 to ((I coefficient, Q coefficient) of mixed I, same of mixed Q)
 MIXER = (
@@ -33,6 +38,17 @@ def mix(index, i, q):
     return ii * i + iq * q, qi * i + qq * q
 
 
+def sense_mix(index, code, sense=RESET_SENSE):
+    """Mixed (I, Q) at the filter of input `index` under an FE_SENSE setting."""
+    i, q = decode(code)
+    if sense & Q_PRE:
+        q = -q
+    mixed_i, mixed_q = mix(index, i, q)
+    if sense & Q_POST:
+        mixed_q = -mixed_q
+    return mixed_i, mixed_q
+
+
 def scale(total):
     magnitude = (abs(total) + 8) // 16
     value = magnitude if total >= 0 else -magnitude
@@ -51,14 +67,18 @@ def unpack_sample(byte):
 
 
 class FrontEnd:
-    """Sample-by-sample front end, one call per accepted input."""
+    """Sample-by-sample front end, one call per accepted input.
 
-    def __init__(self):
+    `sense` is the FE_SENSE setting of the next input and may be changed
+    between calls."""
+
+    def __init__(self, sense=RESET_SENSE):
         self.index = 0
+        self.sense = sense
         self.history = [(0, 0)] * len(TAPS)
 
     def push(self, code):
-        mixed = mix(self.index, *decode(code))
+        mixed = sense_mix(self.index, code, self.sense)
         self.history = [mixed] + self.history[:-1]
         accepted = self.index
         self.index += 1
@@ -69,14 +89,27 @@ class FrontEnd:
         return pack_sample(scale(total_i), scale(total_q))
 
 
-def mixed_components(codes):
+def sense_array(sense, count):
+    """FE_SENSE of each input: one setting for all, or one a sample."""
+    sense = np.asarray(sense, dtype=np.int64)
+    if sense.ndim == 0:
+        return np.full(count, int(sense), dtype=np.int64)
+    if len(sense) != count:
+        raise ValueError("%d settings for %d inputs" % (len(sense), count))
+    return sense
+
+
+def mixed_components(codes, sense=RESET_SENSE):
     codes = np.asarray(codes, dtype=np.int64)
+    sense = sense_array(sense, len(codes))
     table = np.array(COMPONENT, dtype=np.int64)
     i = table[(codes >> 2) & 3]
     q = table[codes & 3]
+    q = np.where(sense & Q_PRE, -q, q)
     phase = np.arange(len(codes)) % 4
     mixed_i = np.select([phase == 0, phase == 1, phase == 2], [i, q, -i], -q)
     mixed_q = np.select([phase == 0, phase == 1, phase == 2], [q, -i, -q], i)
+    mixed_q = np.where(sense & Q_POST, -mixed_q, mixed_q)
     return mixed_i, mixed_q
 
 
@@ -95,12 +128,15 @@ def scale_array(totals):
     return np.clip(np.sign(totals) * magnitude, OUTPUT_MIN, OUTPUT_MAX)
 
 
-def decimate_components(codes):
-    mixed_i, mixed_q = mixed_components(codes)
+def decimate_components(codes, sense=RESET_SENSE):
+    mixed_i, mixed_q = mixed_components(codes, sense)
     return scale_array(filter_sums(mixed_i)), scale_array(filter_sums(mixed_q))
 
 
-def decimate(codes):
-    """Decimated samples {I[3:0], Q[3:0]} of a stream of fe_data codes."""
-    i, q = decimate_components(codes)
+def decimate(codes, sense=RESET_SENSE):
+    """Decimated samples {I[3:0], Q[3:0]} of a stream of fe_data codes.
+
+    `sense` is one FE_SENSE setting for the whole stream or an array of
+    the setting of each input."""
+    i, q = decimate_components(codes, sense)
     return (((i & 0xF) << 4) | (q & 0xF)).astype(np.uint8)

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # signal.py
-# Synthetic C/A signal at IF fs/4, quantized to fe_data
+# Synthetic C/A signal of each front end, quantized to fe_data
 # ------------------------------------------------------------------
 
 import math
@@ -8,7 +8,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import gold, nco
+from . import decim, gold, nco
 from .ring import SAMPLES_PER_MS
 
 SAMPLE_RATE = 16.368e6
@@ -61,6 +61,53 @@ def satellite_samples(satellite, first, count, sigma):
     return satellite.amplitude(sigma) * chips * np.exp(2j * np.pi * cycles)
 
 
+# ------------------------------------------------------------------
+# Front ends
+# ------------------------------------------------------------------
+@dataclass(frozen=True)
+class FrontEnd:
+    """A front end that puts a carrier at L1 + d on if_sign fs/4 + doppler_sign d."""
+    name: str
+    if_sign: int
+    doppler_sign: int
+    sense: int
+
+    def carrier_hz(self, doppler):
+        return self.if_sign * INTERMEDIATE + self.doppler_sign * doppler
+
+    def at_filter(self, sense):
+        """Carrier of L1 + d at the filter, (quarters of fs mod 4, sign of d)."""
+        quarter, sign = self.if_sign, self.doppler_sign
+        if sense & decim.Q_PRE:
+            quarter, sign = -quarter, -sign
+        quarter -= 1
+        if sense & decim.Q_POST:
+            quarter, sign = -quarter, -sign
+        return quarter % 4, sign
+
+
+LOW_SIDE = FrontEnd("low-side injection", +1, +1, 0)
+LOW_SIDE_CONJUGATE = FrontEnd("conjugate of the low-side front end", -1, -1, 1)
+HIGH_SIDE_Q_INVERTED = FrontEnd("high-side injection, Q of the other sign", +1, -1, 2)
+HIGH_SIDE_QUADRATURE = FrontEnd("high-side injection, quadrature mixer exp(-j w t)", -1, +1, 3)
+
+FRONT_ENDS = (LOW_SIDE, LOW_SIDE_CONJUGATE, HIGH_SIDE_Q_INVERTED, HIGH_SIDE_QUADRATURE)
+
+# the front end of release 1.2, which FE_SENSE serves at its reset value
+DEFAULT_FRONT_END = LOW_SIDE_CONJUGATE
+
+
+def front_end_samples(samples, first, front_end):
+    """Low-side samples (carrier at +fs/4 + d) as another front end delivers them."""
+    # The conjugate mirrors the spectrum, which negates the Doppler shift;
+    # (-1)^n moves it by fs/2, which turns -fs/4 into +fs/4.
+    if front_end.doppler_sign < 0:
+        samples = np.conj(samples)
+    if front_end.if_sign != front_end.doppler_sign:
+        samples = samples * (1 - 2 * ((first + np.arange(len(samples))) & 1))
+    return samples
+
+
 def complex_samples(satellites, first, count, rng, sigma=1.0):
     noise = rng.standard_normal(count) + 1j * rng.standard_normal(count)
     total = sigma * noise
@@ -78,19 +125,33 @@ def quantize(samples, threshold):
     return (component(samples.real) << 2 | component(samples.imag)).astype(np.uint8)
 
 
-def generate(satellites, count, seed, threshold=1.0, sigma=1.0):
+def generate(satellites, count, seed, threshold=1.0, sigma=1.0, front_end=DEFAULT_FRONT_END):
     """fe_data codes of `count` input samples, threshold in noise sigmas."""
+    return generate_pieces([(count, satellites, front_end)], seed, threshold, sigma)
+
+
+def generate_ms(satellites, milliseconds, seed, threshold=1.0, front_end=DEFAULT_FRONT_END):
+    return generate(satellites, milliseconds * SAMPLES_PER_MS * 8, seed, threshold,
+                    front_end=front_end)
+
+
+def generate_pieces(pieces, seed, threshold=1.0, sigma=1.0):
+    """fe_data codes of consecutive pieces (count, satellites, front end).
+
+    One generator draws the noise of all pieces in turn, and every satellite
+    keeps the time base of input sample 0."""
     rng = np.random.default_rng(seed)
-    codes = np.empty(count, dtype=np.uint8)
-    for first in range(0, count, CHUNK):
-        size = min(CHUNK, count - first)
-        samples = complex_samples(satellites, first, size, rng, sigma)
-        codes[first:first + size] = quantize(samples, threshold * sigma)
+    total = sum(count for count, _, _ in pieces)
+    codes = np.empty(total, dtype=np.uint8)
+    start = 0
+    for count, satellites, front_end in pieces:
+        for first in range(start, start + count, CHUNK):
+            size = min(CHUNK, start + count - first)
+            samples = complex_samples(satellites, first, size, rng, sigma)
+            samples = front_end_samples(samples, first, front_end)
+            codes[first:first + size] = quantize(samples, threshold * sigma)
+        start += count
     return codes
-
-
-def generate_ms(satellites, milliseconds, seed, threshold=1.0):
-    return generate(satellites, milliseconds * SAMPLES_PER_MS * 8, seed, threshold)
 
 
 # ------------------------------------------------------------------

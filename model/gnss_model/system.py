@@ -352,10 +352,12 @@ def epoch_count(sample_count):
     return -(-sample_count // ring.SAMPLES_PER_MS)
 
 
-def run(fe_codes, schedule=None, temps=None, num_lanes=8):
-    """Model the block over a stream of fe_data codes in sample order."""
+def run(fe_codes, schedule=None, temps=None, num_lanes=8, sense=decim.RESET_SENSE):
+    """Model the block over a stream of fe_data codes in sample order.
+
+    `sense` is the FE_SENSE setting, one for all inputs or one an input."""
     fe_codes = np.asarray(fe_codes, dtype=np.uint8)
-    return run_decimated(decim.decimate(fe_codes), schedule, temps, num_lanes, fe_codes)
+    return run_decimated(decim.decimate(fe_codes, sense), schedule, temps, num_lanes, fe_codes)
 
 
 def run_decimated(samples, schedule=None, temps=None, num_lanes=8, fe_codes=()):
