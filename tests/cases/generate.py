@@ -29,7 +29,8 @@ MAGIC = 0x474E_5353_4341_5345
 VERSION = 1
 SECTIONS = 16
 S_PARAM, S_STREAM, S_CHAN_INIT, S_SCHED, S_CH_EXP, S_TRACK_EXP, S_ACQ_EXP, \
-    S_FIT_EXP, S_FIT_COPY, S_TRIM_EXP, S_PRN_EXP, S_PROMPT_LIMIT = range(12)
+    S_FIT_EXP, S_FIT_COPY, S_TRIM_EXP, S_PRN_EXP, S_PROMPT_LIMIT, S_SENSE_PLAN, \
+    S_SENSE_EXP, S_SENSE_EDGE = range(15)
 
 PARAMS = (
     "EPOCHS", "STREAM_SAMPLES", "CH_ENABLE", "CH_FLL", "FLL_SHIFT", "FLL_LIMIT", "CONTROL",
@@ -37,6 +38,9 @@ PARAMS = (
     "ACQ_START_MS", "ACQ_NCAND", "ACQ_MODE", "ACQ_PASSES", "FIT_BLOCK_SHIFT", "TRIM_GAIN",
     "TEMP_INITIAL", "PHASE_READS", "PROMPT_PEAK", "FIT_COPIES", "SETUP_FIT", "SETUP_POLY",
     "POLY_C0", "POLY_C1", "POLY_C2", "IRQ_ENABLE", "FIT_CHECK", "CH_LOCKED",
+    "SENSE_WINDOWS", "SENSE_GAP", "SENSE_NO_PEAK", "SENSE_WRITE_AT", "SENSE_WRITE_BY",
+    "SENSE_EDGE_WINDOW", "SENSE_EDGE_FIRST", "SENSE_EDGE_COUNT", "SENSE_EDGE_OFFSET",
+    "SENSE_EDGE_D", "SENSE_EDGE_PRN", "SENSE_FABRIC_WINDOW", "SENSE_FABRIC_POSITION",
 )
 P = {name: index for index, name in enumerate(PARAMS)}
 
@@ -330,7 +334,7 @@ def clean_codes(satellites, milliseconds):
     """fe_data codes of the satellites alone, every component at magnitude 3."""
     count = milliseconds * MS * 8
     samples = sum(synth.satellite_samples(satellite, 0, count, 1.0) for satellite in satellites)
-    return synth.quantize(samples, 0.0)
+    return synth.quantize(synth.front_end_samples(samples, 0, synth.DEFAULT_FRONT_END), 0.0)
 
 
 def acq_config(search, prn):
@@ -645,6 +649,216 @@ def check_directed(result, image):
                 "channel %d prompt flags %x" % (channel, (row >> (4 * channel)) & 15)
 
 
+# ------------------------------------------------------------------
+# Input sense
+# ------------------------------------------------------------------
+# Sixteen windows of one millisecond, four for each front end, one for
+# each FE_SENSE setting. Window k starts at decimated sample
+# SENSE_FIRST + k (2046 + SENSE_GAP), so its pass runs at d = k + 2 with
+# offset SENSE_FIRST + 8k, and the setting of window k is written in the
+# gap before it. Each window's sky has two satellites whose code delays put
+# them on taps 2 and 6 of that offset.
+SENSE_WINDOWS = 16
+SENSE_GAP = 8
+SENSE_FIRST = 300
+SENSE_TAPS = (2, 6)
+SENSE_BASE_HZ = -1250.0
+SENSE_STEP_HZ = 500.0
+SENSE_CN0 = 50.0
+SENSE_SEED = 41
+
+# PRN and Doppler shift of both satellites of each front end, in the order
+# of synth.FRONT_ENDS
+SENSE_SKY = (
+    ((3, 750.0), (17, -1250.0)),
+    ((8, -250.0), (24, 1250.0)),
+    ((12, 1250.0), (29, -750.0)),
+    ((21, -750.0), (6, 250.0)),
+)
+
+# A gap spans inputs 8 G0 - 6 to 8 G0 + 63 of its first decimated sample
+# G0; the setting may change from input 8 G0 on and must have changed by
+# input 8 G0 + 58, so that both windows hold one setting each.
+SENSE_WRITE_AT = 16
+SENSE_WRITE_BY = 58
+SENSE_MODEL_EDGE = 29
+
+# The pass across the gap before window 15 (settings 1 and 2) checks the
+# input at which the write takes effect, and a fabric reset in the middle
+# of window 5 must leave its setting.
+SENSE_EDGE_WINDOW = 15
+SENSE_FABRIC_WINDOW = 5
+SENSE_FABRIC_POSITION = 1300
+
+CLASS_FOUND, CLASS_NEGATED, CLASS_NONE = 0, 1, 2
+CLASS_NAMES = ("found at +d", "found at -d", "no peak")
+SENSE_PLAN_STRIDE = 8
+NO_PEAK_MARGIN = 1.5
+
+
+def window_start(k):
+    return SENSE_FIRST + k * (MS + SENSE_GAP)
+
+
+def window_setting(k):
+    front_end = k // 4
+    return (front_end + k) % 4
+
+
+def sense_lane(doppler):
+    return round((doppler - SENSE_BASE_HZ) / SENSE_STEP_HZ)
+
+
+def sense_class(front_end, setting):
+    quarter, sign = front_end.at_filter(setting)
+    assert quarter in (0, 2), (front_end.name, setting)
+    if quarter == 2:
+        return CLASS_NONE
+    return CLASS_FOUND if sign > 0 else CLASS_NEGATED
+
+
+def window_sky(k):
+    start = window_start(k)
+    offset = start % MS
+    sky = []
+    for (prn, doppler), tap in zip(SENSE_SKY[k // 4], SENSE_TAPS):
+        satellite = synth.Satellite(prn=prn, code_delay=(offset + tap - 1) / 2 + 0.22,
+                                    doppler=doppler, cn0=SENSE_CN0, carrier_phase=0.13 * k + 0.05,
+                                    code_doppler=False)
+        assert synth.best_delay(satellite, start) == offset + tap, (k, prn)
+        sky.append(satellite)
+    return sky
+
+
+def sense_stream():
+    """Codes and the model's setting of every input of the sense case."""
+    last_ms = SENSE_WINDOWS + 1
+    count = 8 * (MS * last_ms + 900)
+    edges = [0] + [8 * (window_start(k) - SENSE_GAP // 2) for k in range(1, SENSE_WINDOWS)] + [count]
+    pieces = [(edges[k + 1] - edges[k], window_sky(k), synth.FRONT_ENDS[k // 4])
+              for k in range(SENSE_WINDOWS)]
+    codes = synth.generate_pieces(pieces, SENSE_SEED)
+    settings = np.empty(count, dtype=np.int64)
+    settings[:] = window_setting(0)
+    for k in range(1, SENSE_WINDOWS):
+        gap = window_start(k) - SENSE_GAP
+        settings[8 * gap + SENSE_MODEL_EDGE:] = window_setting(k)
+    return codes, settings
+
+
+def sense_config(prn, offset):
+    return passes.AcqConfig(prn=prn, carrier_base=hz(SENSE_BASE_HZ), carrier_step=hz(SENSE_STEP_HZ),
+                            offset=offset, count=1)
+
+
+def check_code_cover(codes, k):
+    first = 8 * window_start(k) - 6
+    span = np.asarray(codes[first:first + 8 * MS + 14], dtype=np.int64)
+    phases = (first + np.arange(len(span))) % 4
+    counts = np.bincount(4 * span + phases, minlength=64)
+    assert counts.min() >= 20, "window %d holds a code at a phase %d times" % (k, counts.min())
+
+
+def build_sense():
+    codes, settings = sense_stream()
+    decimated = decim.decimate(codes, settings)
+    plan, expected, found, none = [], [], [], []
+    rows = []
+    for k in range(SENSE_WINDOWS):
+        start = window_start(k)
+        offset, d = start % MS, start // MS + 2
+        front_end = synth.FRONT_ENDS[k // 4]
+        setting = window_setting(k)
+        kind = sense_class(front_end, setting)
+        check_code_cover(codes, k)
+        lanes, taps = [], []
+        for (prn, doppler), tap in zip(SENSE_SKY[k // 4], SENSE_TAPS):
+            result = passes.acq_pass(decimated, sense_config(prn, offset), 0, d, 0, 8)
+            six = passes.peak(result.sums[:6], 6)
+            lane = sense_lane(doppler if kind == CLASS_FOUND else -doppler)
+            for value, got_tap, got_lane in (result.peak, six):
+                if kind == CLASS_NONE:
+                    none.append(value)
+                else:
+                    found.append(value)
+                    assert (got_tap, got_lane) == (tap, lane), \
+                        "window %d PRN %d: peak at tap %d lane %d, expected tap %d lane %d" % (
+                            k, prn, got_tap, got_lane, tap, lane)
+            lanes.append(lane if kind != CLASS_NONE else 0)
+            taps.append(tap if kind != CLASS_NONE else 0)
+            expected += candidate_block(result, 0, d)
+            rows.append((k, front_end.name, setting, prn, CLASS_NAMES[kind], result.peak))
+        prns = SENSE_SKY[k // 4][0][0] | SENSE_SKY[k // 4][1][0] << 8
+        gap = start - SENSE_GAP if k > 0 else 0
+        plan += [k // 4, setting, offset, d, gap, prns, kind | kind << 8,
+                 lanes[0] | lanes[1] << 8 | taps[0] << 16 | taps[1] << 24]
+    assert min(found) >= NO_PEAK_MARGIN * max(none), (min(found), max(none))
+    threshold = (min(found) + max(none)) // 2
+
+    # pass across the gap before the edge window, for each input at which
+    # the new setting can take effect
+    gap = window_start(SENSE_EDGE_WINDOW) - SENSE_GAP
+    edge_start = window_start(SENSE_EDGE_WINDOW - 1) + MS // 2
+    edge_offset, edge_d = edge_start % MS, edge_start // MS + 2
+    edge_prn = SENSE_SKY[SENSE_EDGE_WINDOW // 4][0][0]
+    assert window_setting(SENSE_EDGE_WINDOW - 1) ^ window_setting(SENSE_EDGE_WINDOW) == 3
+    edge = []
+    distinct = set()
+    for boundary in range(8 * gap, 8 * gap + SENSE_WRITE_BY + 1):
+        trial = settings.copy()
+        trial[8 * gap:boundary] = window_setting(SENSE_EDGE_WINDOW - 1)
+        trial[boundary:8 * gap + SENSE_WRITE_BY + 1] = window_setting(SENSE_EDGE_WINDOW)
+        result = passes.acq_pass(decim.decimate(codes, trial), sense_config(edge_prn, edge_offset),
+                                 0, edge_d, 0, 8)
+        block = candidate_block(result, 0, edge_d)
+        distinct.add(tuple(block))
+        edge += block
+    assert len(distinct) > (SENSE_WRITE_BY + 1) // 3, "edge candidates barely differ"
+
+    params = [0] * len(PARAMS)
+    params[P["EPOCHS"]] = SENSE_WINDOWS + 2
+    params[P["STREAM_SAMPLES"]] = len(codes)
+    params[P["ACQ_BASE"]] = hz(SENSE_BASE_HZ)
+    params[P["ACQ_STEP"]] = hz(SENSE_STEP_HZ)
+    params[P["ACQ_CODE_RATE"]] = nco.NOMINAL_CODE_RATE
+    params[P["ACQ_COUNT"]] = 1
+    params[P["ACQ_START_MS"]] = NEVER
+    params[P["FLL_SHIFT"]] = 16
+    params[P["FLL_LIMIT"]] = 0x0010_0000
+    params[P["FIT_BLOCK_SHIFT"]] = 10
+    params[P["TEMP_INITIAL"]] = 2048
+    params[P["SENSE_WINDOWS"]] = SENSE_WINDOWS
+    params[P["SENSE_GAP"]] = SENSE_GAP
+    params[P["SENSE_NO_PEAK"]] = threshold
+    params[P["SENSE_WRITE_AT"]] = SENSE_WRITE_AT
+    params[P["SENSE_WRITE_BY"]] = SENSE_WRITE_BY
+    params[P["SENSE_EDGE_WINDOW"]] = SENSE_EDGE_WINDOW
+    params[P["SENSE_EDGE_FIRST"]] = 8 * gap
+    params[P["SENSE_EDGE_COUNT"]] = SENSE_WRITE_BY + 1
+    params[P["SENSE_EDGE_OFFSET"]] = edge_offset
+    params[P["SENSE_EDGE_D"]] = edge_d
+    params[P["SENSE_EDGE_PRN"]] = edge_prn
+    params[P["SENSE_FABRIC_WINDOW"]] = SENSE_FABRIC_WINDOW
+    params[P["SENSE_FABRIC_POSITION"]] = SENSE_FABRIC_POSITION
+
+    image = Image()
+    image.put(S_PARAM, params)
+    image.put(S_STREAM, stream_words(codes))
+    image.put(S_SENSE_PLAN, plan)
+    image.put(S_SENSE_EXP, expected)
+    image.put(S_SENSE_EDGE, edge)
+    return image, rows, threshold, len(distinct)
+
+
+def write_sense(path):
+    image, rows, threshold, distinct = build_sense()
+    for k, name, setting, prn, kind, (value, tap, lane) in rows:
+        print("  window %2d  %-50s setting %d  PRN %2d  %-12s peak %5d tap %d lane %d"
+              % (k, name, setting, prn, kind, value, tap, lane))
+    print("  no-peak threshold %d, %d distinct edge candidates" % (threshold, distinct))
+    return image.write(path, "case sense")
+
+
 CASES = {
     "directed": case_directed,
     "workload": case_workload,
@@ -656,11 +870,15 @@ CASES = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case images.")
-    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    parser.add_argument("names", nargs="*", default=sorted(CASES) + ["sense"])
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent))
     arguments = parser.parse_args()
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
     for name in arguments.names:
+        if name == "sense":
+            count = write_sense(Path(arguments.out) / "sense.hex")
+            print("%-12s %7d words" % (name, count))
+            continue
         plan = CASES[name]()
         image, result = build(plan)
         if name == "directed":
