@@ -68,7 +68,8 @@
       "+test=fit",
       "+test=registers",
       "+test=reset_compute",
-      "+test=directed"
+      "+test=directed",
+      "+test=sense"
     ],
     "timescale": "1ns/1ps",
     "defines": [

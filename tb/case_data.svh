@@ -20,6 +20,9 @@
   localparam int S_TRIM_EXP     = 9;
   localparam int S_PRN_EXP      = 10;
   localparam int S_PROMPT_LIMIT = 11;
+  localparam int S_SENSE_PLAN   = 12;
+  localparam int S_SENSE_EXP    = 13;
+  localparam int S_SENSE_EDGE   = 14;
   localparam int SECTIONS       = 16;
 
   // parameters
@@ -54,6 +57,19 @@
   localparam int P_IRQ_ENABLE        = 28;
   localparam int P_FIT_CHECK         = 29;
   localparam int P_CH_LOCKED         = 30;
+  localparam int P_SENSE_WINDOWS     = 31;
+  localparam int P_SENSE_GAP         = 32;
+  localparam int P_SENSE_NO_PEAK     = 33;
+  localparam int P_SENSE_WRITE_AT    = 34;
+  localparam int P_SENSE_WRITE_BY    = 35;
+  localparam int P_SENSE_EDGE_WINDOW = 36;
+  localparam int P_SENSE_EDGE_FIRST  = 37;
+  localparam int P_SENSE_EDGE_COUNT  = 38;
+  localparam int P_SENSE_EDGE_OFFSET = 39;
+  localparam int P_SENSE_EDGE_D      = 40;
+  localparam int P_SENSE_EDGE_PRN    = 41;
+  localparam int P_SENSE_FABRIC_WINDOW   = 42;
+  localparam int P_SENSE_FABRIC_POSITION = 43;
 
   // per-epoch schedule, firmware actions in millisecond e
   localparam int SCHED_STRIDE      = 32;
@@ -99,6 +115,19 @@
   localparam int FIT_COPY_STRIDE   = 16;
 
   localparam int TRIM_STRIDE       = 4;
+
+  // input sense: one plan row a window, then one acquisition block for
+  // each of its two satellites, and one for each input of the edge pass
+  // at which the new setting can take effect
+  localparam int SENSE_PLAN_STRIDE = 8;
+  localparam int SENSE_FRONT_END   = 0;
+  localparam int SENSE_SETTING     = 1;
+  localparam int SENSE_OFFSET      = 2;
+  localparam int SENSE_D           = 3;
+  localparam int SENSE_GAP_START   = 4;
+  localparam int SENSE_PRNS        = 5;
+  localparam int SENSE_CLASSES     = 6;
+  localparam int SENSE_LANES_TAPS  = 7;
 
   logic [63:0] case_mem [CASE_WORDS];
   longint      stream_length = 1;
@@ -199,4 +228,16 @@
 
   function automatic logic [63:0] trim_expected(input int epoch, input int word);
     return case_word(S_TRIM_EXP, epoch * TRIM_STRIDE + word);
+  endfunction
+
+  function automatic logic [63:0] sense_plan(input int window, input int field);
+    return case_word(S_SENSE_PLAN, window * SENSE_PLAN_STRIDE + field);
+  endfunction
+
+  function automatic logic [63:0] sense_expected(input int window, input int satellite, input int word);
+    return case_word(S_SENSE_EXP, (2 * window + satellite) * ACQ_CAND_WORDS + word);
+  endfunction
+
+  function automatic logic [63:0] edge_expected(input int candidate, input int word);
+    return case_word(S_SENSE_EDGE, candidate * ACQ_CAND_WORDS + word);
   endfunction

@@ -20,6 +20,7 @@
   localparam logic [13:0] R_TRIM             = 14'h02C;
   localparam logic [13:0] R_PERF_PASS        = 14'h030;
   localparam logic [13:0] R_PERF_DUMP        = 14'h034;
+  localparam logic [13:0] R_FE_SENSE         = 14'h038;
   localparam logic [13:0] R_ACQ_PRN          = 14'h040;
   localparam logic [13:0] R_ACQ_CARRIER_BASE = 14'h044;
   localparam logic [13:0] R_ACQ_CARRIER_STEP = 14'h048;
@@ -47,6 +48,9 @@
   localparam logic [13:0] R_GOLD             = 14'h180;
   localparam logic [13:0] R_CORR0            = 14'h0800;
   localparam logic [13:0] R_CORR1            = 14'h1000;
+
+  localparam logic [7:0]  ID_REVISION        = 8'h03;
+  localparam logic [31:0] FE_SENSE_RESET     = 32'h1;
 
   localparam int IRQ_EPOCH        = 0;
   localparam int IRQ_TRACK_DONE   = 1;
@@ -143,8 +147,8 @@
     if (error) begin
       fail("ID read still refused 32 transfers after the reset");
     end
-    if (id[31:16] !== 16'h4741 || id[7:0] !== 8'h01) begin
-      fail($sformatf("ID %08h, expected 4741_xx01", id));
+    if (id[31:16] !== 16'h4741 || id[7:0] !== ID_REVISION) begin
+      fail($sformatf("ID %08h, expected 4741_xx%02h", id, ID_REVISION));
     end
     lanes = int'(id[15:8]);
     if (lanes != 6 && lanes != 8) begin

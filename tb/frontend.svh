@@ -23,6 +23,16 @@
     clk_cycles <= clk_cycles + 1;
   end
 
+  // Inputs taken by the port register so far: a code driven at one edge
+  // is taken at the next.
+  longint      taken_count      = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && fe_valid) begin
+      taken_count <= taken_count + 1;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Sample stream
   // ------------------------------------------------------------------
@@ -55,6 +65,7 @@
     @(posedge clk);
     stream_index  = 0;
     dec_count     = 0;
+    taken_count   = 0;
     sample_phase  = 32'h8000_0000;
     stream_length = longint'(case_param(P_STREAM_SAMPLES));
     if (stream_length <= 0) begin

@@ -134,6 +134,7 @@ module gnss_acq_tb;
   `include "frontend.svh"
   `include "firmware.svh"
   `include "tests.svh"
+  `include "sense.svh"
 
   // ------------------------------------------------------------------
   // Watchdog
@@ -166,6 +167,7 @@ module gnss_acq_tb;
       "registers":      selected = 3;
       "reset_compute":  selected = 4;
       "directed":       selected = 5;
+      "sense":          selected = 6;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -210,6 +212,14 @@ module gnss_acq_tb;
       @(selected);
     end
     run_directed();
+    finish_run();
+  end
+
+  initial begin
+    while (selected != 6) begin
+      @(selected);
+    end
+    run_sense();
     finish_run();
   end
 

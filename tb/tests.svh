@@ -573,7 +573,7 @@
         ahb_add(1'b1, R_ID, 32'h0, 3'd2, TRANS_NONSEQ, 1'b0, 0);
         ahb_run();
       end
-      "other transfer": expect_read(R_ID, {16'h4741, 8'(lanes), 8'h01}, "ID between the halves");
+      "other transfer": expect_read(R_ID, {16'h4741, 8'(lanes), ID_REVISION}, "ID between the halves");
       "error":          expect_error_read(14'h0400, 3'd2, "ERROR between the halves");
       "fabric reset":   fabric_reset(2);
       default: ;
@@ -699,7 +699,7 @@
   endtask
 
   task automatic build_reg_table();
-    add_reg(R_ID,               {16'h4741, 8'(lanes), 8'h01}, 32'h0, ACCESS_RO);
+    add_reg(R_ID,               {16'h4741, 8'(lanes), ID_REVISION}, 32'h0, ACCESS_RO);
     add_reg(R_CONTROL,          32'h0, 32'h3, ACCESS_RW);
     add_reg(R_STATUS,           32'h0, 32'h0, ACCESS_RO);
     add_reg(R_IRQ_ENABLE,       32'h0, 32'hFF, ACCESS_RW);
@@ -713,6 +713,7 @@
     add_reg(R_TRIM,             32'h0, 32'h0, ACCESS_RO);
     add_reg(R_PERF_PASS,        32'h0, 32'h0, ACCESS_RW);
     add_reg(R_PERF_DUMP,        32'h0, 32'h0, ACCESS_RO);
+    add_reg(R_FE_SENSE,         FE_SENSE_RESET, 32'h3, ACCESS_RW);
     add_reg(R_ACQ_PRN,          32'h0, 32'h1F, ACCESS_RW);
     add_reg(R_ACQ_CARRIER_BASE, 32'h0, 32'hFFFF_FFFF, ACCESS_RW);
     add_reg(R_ACQ_CARRIER_STEP, 32'h0, 32'hFFFF_FFFF, ACCESS_RW);
@@ -779,6 +780,20 @@
         end
       endcase
     end
+  endtask
+
+  // every setting with the unused bits set, which read 0
+  task automatic check_fe_sense_field();
+    logic [31:0] pattern;
+    for (int value = 0; value < word_count; value++) begin
+      pattern = 32'hFFFF_FFFC | 32'(value);
+      reg_write(R_FE_SENSE, pattern);
+      expect_read(R_FE_SENSE, 32'(value), $sformatf("FE_SENSE written as %08h", pattern));
+    end
+    reg_write(R_FE_SENSE, 32'h0000_0002);
+    expect_read(R_FE_SENSE, 32'h2, "FE_SENSE written as 00000002");
+    reg_write(R_FE_SENSE, FE_SENSE_RESET);
+    expect_read(R_FE_SENSE, FE_SENSE_RESET, "FE_SENSE restored to its reset value");
   endtask
 
   task automatic check_decode_errors();
@@ -956,6 +971,7 @@
     read_identity();
     build_reg_table();
     check_reg_table();
+    check_fe_sense_field();
     for (int prn = 0; prn < prn_count; prn++) begin
       reg_write(R_ACQ_PRN, 32'(prn));
       expect_read(R_ACQ_PRN, 32'(prn), "ACQ_PRN read back");
@@ -1229,7 +1245,7 @@
     if (error) begin
       fail($sformatf("%s: transfers still refused 50 reads after the reset", what));
     end else begin
-      check32($sformatf("%s: ID after the reset", what), value, {16'h4741, 8'(lanes), 8'h01});
+      check32($sformatf("%s: ID after the reset", what), value, {16'h4741, 8'(lanes), ID_REVISION});
     end
   endtask
 
@@ -1252,6 +1268,7 @@
     expect_read(R_PERF_PASS, 32'h0, {what, ": PERF_PASS"});
     expect_read(R_PERF_DUMP, 32'h0, {what, ": PERF_DUMP"});
     expect_read(R_FIT_BLOCK, 32'h0, {what, ": FIT_BLOCK"});
+    expect_read(R_FE_SENSE, FE_SENSE_RESET, {what, ": FE_SENSE"});
   endtask
 
   // rst_n falls one hclk cycle before the address phase is taken, so
@@ -1291,6 +1308,7 @@
     check_reset_state("after a reset in scan mode");
     reg_write(R_CONTROL, 32'h1);
     expect_read(R_CONTROL, 32'h1, "CONTROL in scan mode");
+    reg_write(R_FE_SENSE, 32'h0);
 
     @(posedge clk);
     #(clk_period / 4.0);
@@ -1309,7 +1327,7 @@
     logic [31:0] value;
     logic        error;
 
-    budget_us = 3000.0;
+    budget_us = 4000.0;
     setup_case("reset");
     power_on_reset();
     program_setup();
@@ -1321,6 +1339,10 @@
       fail("trim_word still 0 before the reset test");
     end
 
+    // Each reset below finds FE_SENSE away from its reset value, and
+    // check_reset_state reads it back at 1.
+    reg_write(R_FE_SENSE, 32'h2);
+
     // mid-write during the tracking pass of ms 0
     wait_position(1, 8);
     transfer_under_reset(1'b1, R_ACQ_CARRIER_BASE, 32'hC0DE_0001, 25.0, 1500.0, 32'h0, 32'h0,
@@ -1329,13 +1351,16 @@
     check_reset_state("after the reset in mid-write");
 
     // held reset: every transfer is refused
+    reg_write(R_FE_SENSE, 32'h3);
     start_reset_agent(AGENT_COMPUTE, 0.0, 0, 3000.0, 0);
     wait_hclk(6);
     expect_reset_errors("held reset");
     wait_reset_agent();
     transfer_after_reset("after the held reset");
+    expect_read(R_FE_SENSE, FE_SENSE_RESET, "after the held reset: FE_SENSE");
 
     // mid-read of a register with a distinctive value
+    reg_write(R_FE_SENSE, 32'h0);
     reg_write(R_ACQ_CARRIER_BASE, 32'h5A5A_1234);
     transfer_under_reset(1'b0, R_ACQ_CARRIER_BASE, 32'h0, 30.0, 800.0, 32'h5A5A_1234, 32'h0,
                          "register read");
@@ -1343,12 +1368,14 @@
     check_reset_state("after the reset in mid-read");
 
     // one-cycle pulse in a read and in an idle bus
+    reg_write(R_FE_SENSE, 32'h2);
     reg_write(R_CONTROL, 32'h1);
     @(posedge clk);
     transfer_under_reset(1'b0, R_CONTROL, 32'h0, 26.0 + clk_period / 2.0, clk_period, 32'h1, 32'h0,
                          "one-cycle pulse in a read");
     transfer_after_reset("after the pulse in a read");
     check_reset_state("after the one-cycle pulse in a read");
+    reg_write(R_FE_SENSE, 32'h3);
     reg_write(R_CONTROL, 32'h1);
     wait_hclk(5);
     @(posedge clk);
@@ -1357,14 +1384,48 @@
     transfer_after_reset("after a one-cycle pulse on an idle bus");
     check_reset_state("after a one-cycle pulse on an idle bus");
 
+    reg_write(R_FE_SENSE, 32'h2);
     reset_at_take();
+    reg_write(R_FE_SENSE, 32'h3);
     scan_mode_reset();
+    fe_sense_after_compute_reset();
 
-    // the block comes back from the stream's first sample
+    // The block comes back from the stream's first sample. The case's
+    // stream needs FE_SENSE at its reset value, so the tracking sums of
+    // ms 0 show that the front end's own copy was reset as well.
+    reg_write(R_FE_SENSE, 32'h2);
+    compute_reset(200.0);
+    transfer_after_reset("after a reset with FE_SENSE at 2");
+    check_reset_state("after a reset with FE_SENSE at 2");
     setup_case("reset");
     program_setup();
     stream_start();
-    play(0, 0);
+    play(0, 1);
+  endtask
+
+  // FE_SENSE in the first cycle after the compute reset: a read gets
+  // ERROR or the reset value, a write gets ERROR and has no effect, or
+  // is made
+  task automatic fe_sense_after_compute_reset();
+    logic [31:0] value;
+    logic        error;
+    reg_write(R_FE_SENSE, 32'h2);
+    compute_reset(200.0);
+    ahb_read(R_FE_SENSE, value, error);
+    if (!error && value !== FE_SENSE_RESET) begin
+      fail($sformatf("FE_SENSE read in the first cycle after the compute reset gave %08h", value));
+    end
+    $display("FE_SENSE read in the first cycle after the compute reset: %s", error ? "ERROR" : "OKAY");
+    transfer_after_reset("after a reset, FE_SENSE read first");
+    expect_read(R_FE_SENSE, FE_SENSE_RESET, "FE_SENSE after a reset, read first");
+
+    reg_write(R_FE_SENSE, 32'h3);
+    compute_reset(200.0);
+    ahb_write(R_FE_SENSE, 32'h0, error);
+    $display("FE_SENSE write in the first cycle after the compute reset: %s", error ? "ERROR" : "OKAY");
+    transfer_after_reset("after a reset, FE_SENSE written first");
+    expect_read(R_FE_SENSE, error ? FE_SENSE_RESET : 32'h0,
+                $sformatf("FE_SENSE after a write in the first cycle that got %s", error ? "ERROR" : "OKAY"));
   endtask
 
   // ------------------------------------------------------------------
