@@ -11,6 +11,7 @@ module fe_decim_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic [1:0]  fe_sense = 2'b01;
   logic [3:0]  fe_data = '0;
   logic        fe_valid = 1'b0;
   logic [11:0] temp_code = '0;
@@ -30,6 +31,7 @@ module fe_decim_tb;
   int cover_tie_pos;
   int cover_tie_neg;
   int cover_zero;
+  int cover_code [4][4][16];
   logic [11:0] temp_last;
   logic        rst_q;
 
@@ -38,6 +40,7 @@ module fe_decim_tb;
   fe_decim u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .fe_sense   (fe_sense),
     .fe_data    (fe_data),
     .fe_valid   (fe_valid),
     .temp_code  (temp_code),
@@ -80,7 +83,9 @@ module fe_decim_tb;
     return y;
   endfunction
 
-  task automatic reference_input(input logic [3:0] data);
+  // Q_PRE (bit 0) negates Q ahead of the mixer, Q_POST (bit 1) the
+  // mixed Q ahead of the filter
+  task automatic reference_input(input logic [3:0] data, input logic [1:0] sense);
     int n;
     int i_value;
     int q_value;
@@ -92,12 +97,15 @@ module fe_decim_tb;
     n = mixed_i.size();
     i_value = decode(data[3:2]);
     q_value = decode(data[1:0]);
+    if (sense[0]) q_value = -q_value;
     case (n % 4)
       0: begin m_i =  i_value; m_q =  q_value; end
       1: begin m_i =  q_value; m_q = -i_value; end
       2: begin m_i = -i_value; m_q = -q_value; end
       default: begin m_i = -q_value; m_q =  i_value; end
     endcase
+    if (sense[1]) m_q = -m_q;
+    cover_code[sense][n % 4][data]++;
     mixed_i.push_back(m_i);
     mixed_q.push_back(m_q);
     if (n % 8 == 7) begin
@@ -124,16 +132,18 @@ module fe_decim_tb;
     end
   endtask
 
-  // Front-end code whose mixed value at input n is (m_i, m_q)
-  function automatic logic [3:0] unmix(input int n, input int m_i, input int m_q);
+  // Front-end code whose mixed value at the filter is (m_i, m_q) at input n
+  function automatic logic [3:0] unmix(input int n, input int m_i, input int m_q, input logic [1:0] sense);
     int i_value;
     int q_value;
+    if (sense[1]) m_q = -m_q;
     case (n % 4)
       0: begin i_value =  m_i; q_value =  m_q; end
       1: begin q_value =  m_i; i_value = -m_q; end
       2: begin i_value = -m_i; q_value = -m_q; end
       default: begin q_value = -m_i; i_value =  m_q; end
     endcase
+    if (sense[0]) q_value = -q_value;
     return {encode(i_value), encode(q_value)};
   endfunction
 
@@ -178,38 +188,48 @@ module fe_decim_tb;
   // Stimulus
   // ------------------------------------------------------------------
   // mode 0: random codes; 1: +3 everywhere; 2: -3 everywhere; 3: +1 and -1;
-  // 4: random mixed values of one sign per block of eight
-  task automatic drive_run(input int mode, input int count);
+  // 4: random mixed values of one sign per block of eight; 5: code
+  // (a + r) mod 16 at input 8a + r, every code at every filter phase;
+  // 6: as 5 with (3a + 5r) mod 16. A new setting is applied in the middle
+  // of the gap after an input, away from either input's edges.
+  task automatic drive_run(input int mode, input int count, input int settings = 1);
     int n;
     int gap;
+    logic [1:0] sense;
     for (int index = 0; index < count; index++) begin
       logic [3:0] data;
       n = mixed_i.size();
+      sense = fe_sense;
       case (mode)
-        1: data = unmix(n, 3, 3);
-        2: data = unmix(n, -3, -3);
-        3: data = unmix(n, ((n / 8) % 2) ? -1 : 1, ((n / 4) % 2) ? 1 : -1);
+        1: data = unmix(n, 3, 3, sense);
+        2: data = unmix(n, -3, -3, sense);
+        3: data = unmix(n, ((n / 8) % 2) ? -1 : 1, ((n / 4) % 2) ? 1 : -1, sense);
         4: begin
           int sign_value;
           sign_value = ((n / 16) % 2) ? -1 : 1;
           data = unmix(n, sign_value * (($urandom % 4 == 0) ? 1 : 3),
-                       -sign_value * (($urandom % 3 == 0) ? 1 : 3));
+                       -sign_value * (($urandom % 3 == 0) ? 1 : 3), sense);
         end
+        5: data = 4'((n / 8 + n % 8) % 16);
+        6: data = 4'((3 * (n / 8) + 5 * (n % 8)) % 16);
         default: data = 4'($urandom);
       endcase
       @(negedge clk);
       fe_data = data;
       fe_valid = 1'b1;
       temp_code = 12'($urandom);
-      reference_input(data);
+      reference_input(data, sense);
       @(negedge clk);
       fe_valid = 1'b0;
       fe_data = 4'($urandom);
       temp_code = 12'($urandom);
       gap = ($urandom % 3 == 0) ? 6 : 6 + ($urandom % 6);
-      repeat (gap) begin
+      for (int cycle = 0; cycle < gap; cycle++) begin
         @(negedge clk);
         temp_code = 12'($urandom);
+        if (cycle == 2 && settings > 1 && $urandom % 40 == 0) begin
+          fe_sense = 2'($urandom);
+        end
       end
     end
   endtask
@@ -227,6 +247,9 @@ module fe_decim_tb;
     cover_tie_pos = 0;
     cover_tie_neg = 0;
     cover_zero = 0;
+    foreach (cover_code[sense, phase, code]) begin
+      cover_code[sense][phase][code] = 0;
+    end
 
     // valid during reset is ignored
     repeat (3) @(negedge clk);
@@ -244,7 +267,22 @@ module fe_decim_tb;
     drive_run(0, 8 * 300 + 5);
     repeat (20) @(negedge clk);
 
+    // every code at every phase in each setting, then random settings
+    for (int sense = 0; sense < 4; sense++) begin
+      fe_sense = 2'(sense);
+      drive_run(5, 8 * 16);
+      drive_run(6, 8 * 16);
+      drive_run(1, 8 * 10);
+      drive_run(2, 8 * 10);
+      drive_run(0, 8 * 200 + 3);
+    end
+    drive_run(0, 8 * 1000, 4);
+    drive_run(4, 8 * 200, 4);
+    fe_sense = 2'b01;
+    repeat (20) @(negedge clk);
+
     // a second reset restarts the sample count and clears the history
+    fe_sense = 2'b10;
     rst_n = 1'b0;
     expected_i.delete();
     expected_q.delete();
@@ -257,6 +295,13 @@ module fe_decim_tb;
     if (expected_i.size() != 0) begin
       $display("ERROR %0d outputs missing", expected_i.size());
       errors++;
+    end
+    foreach (cover_code[sense, phase, code]) begin
+      if (cover_code[sense][phase][code] < 2) begin
+        $display("ERROR coverage: setting %0d, phase %0d, code %h taken %0d times", sense, phase, code,
+                 cover_code[sense][phase][code]);
+        errors++;
+      end
     end
     if (cover_high == 0 || cover_low == 0 || cover_tie_pos == 0 || cover_tie_neg == 0 || cover_zero == 0) begin
       $display("ERROR coverage: saturate high %0d, low %0d, ties %0d/%0d, zero %0d",

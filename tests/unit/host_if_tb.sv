@@ -110,6 +110,7 @@ module host_if_tb #(
 
   logic         cfg_track;
   logic         cfg_fit;
+  logic [1:0]   cfg_fe_sense;
   logic [7:0]   cfg_ch_enable;
   logic [7:0]   cfg_ch_fll;
   logic [7:0]   cfg_ch_locked;
@@ -192,6 +193,7 @@ module host_if_tb #(
     .irq_fit_overflow   (irq_fit_overflow),
     .cfg_track          (cfg_track),
     .cfg_fit            (cfg_fit),
+    .cfg_fe_sense       (cfg_fe_sense),
     .cfg_ch_enable      (cfg_ch_enable),
     .cfg_ch_fll         (cfg_ch_fll),
     .cfg_ch_locked      (cfg_ch_locked),
@@ -751,7 +753,7 @@ module host_if_tb #(
     return entry;
   endfunction
 
-  localparam logic [31:0] ID_VALUE = {16'h4741, 8'(NUM_LANES), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h4741, 8'(NUM_LANES), 8'h03};
 
   initial begin
     csrs.push_back(make_csr(14'h000, KIND_RO,   ID_VALUE,     32'h0));
@@ -768,6 +770,7 @@ module host_if_tb #(
     csrs.push_back(make_csr(14'h02C, KIND_RO,   32'h0,        32'h0));
     csrs.push_back(make_csr(14'h030, KIND_PERF, 32'h0,        32'h0));
     csrs.push_back(make_csr(14'h034, KIND_RO,   32'h0,        32'h0));
+    csrs.push_back(make_csr(14'h038, KIND_RW,   32'h1,        32'h3));
     csrs.push_back(make_csr(14'h040, KIND_RW,   32'h0,        32'h1F));
     csrs.push_back(make_csr(14'h044, KIND_RW,   32'h0,        32'hFFFF_FFFF));
     csrs.push_back(make_csr(14'h048, KIND_RW,   32'h0,        32'hFFFF_FFFF));
@@ -813,6 +816,7 @@ module host_if_tb #(
       14'h014: value = {24'd0, cfg_ch_enable};
       14'h018: value = {24'd0, cfg_ch_fll};
       14'h01C: value = {24'd0, cfg_ch_locked};
+      14'h038: value = {30'd0, cfg_fe_sense};
       14'h040: value = {27'd0, cfg_acq_prn};
       14'h044: value = cfg_acq_base;
       14'h048: value = cfg_acq_step;
