@@ -8,6 +8,8 @@ module fe_decim_tb;
 
   localparam int OUTPUTS_PER_RUN = 3000;
   localparam int WATCHDOG_CYCLES = 2_000_000;
+  localparam int MODEL_WORDS     = 8192;
+  localparam string MODEL_FILE   = "tests/unit/fe_decim_model.hex";
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -32,6 +34,7 @@ module fe_decim_tb;
   int cover_tie_neg;
   int cover_zero;
   int cover_code [4][4][16];
+  int cover_model [4][4][16];
   logic [11:0] temp_last;
   logic        rst_q;
 
@@ -239,6 +242,51 @@ module fe_decim_tb;
     mixed_q.delete();
   endtask
 
+  // ------------------------------------------------------------------
+  // Vectors of the reference model
+  // ------------------------------------------------------------------
+  // Inputs {setting, code} and outputs {I, Q} from model/ in one file.
+  // The setting of an input is applied in the gap before it.
+  logic [15:0] model_words [MODEL_WORDS];
+
+  task automatic drive_model();
+    int inputs;
+    int outputs_expected;
+    int gap;
+    $readmemh(MODEL_FILE, model_words);
+    inputs = int'(model_words[0]);
+    outputs_expected = int'(model_words[1]);
+    if ($isunknown(model_words[0]) || inputs == 0 || outputs_expected != inputs / 8 ||
+        2 + inputs + outputs_expected > MODEL_WORDS) begin
+      $display("ERROR model vectors: %0d inputs and %0d outputs in %s", inputs, outputs_expected, MODEL_FILE);
+      errors++;
+      return;
+    end
+    for (int k = 0; k < outputs_expected; k++) begin
+      logic [7:0] sample;
+      sample = model_words[2 + inputs + k][7:0];
+      if ($isunknown(sample)) begin
+        $display("ERROR model vectors: output %0d unknown", k);
+        errors++;
+      end
+      expected_i.push_back(int'($signed(sample[7:4])));
+      expected_q.push_back(int'($signed(sample[3:0])));
+    end
+    for (int n = 0; n < inputs; n++) begin
+      @(negedge clk);
+      fe_sense = model_words[2 + n][5:4];
+      repeat (3) @(negedge clk);
+      fe_data = model_words[2 + n][3:0];
+      fe_valid = 1'b1;
+      cover_model[fe_sense][n % 4][fe_data]++;
+      @(negedge clk);
+      fe_valid = 1'b0;
+      fe_data = 4'($urandom);
+      gap = ($urandom % 3 == 0) ? 3 : 3 + ($urandom % 6);
+      repeat (gap) @(negedge clk);
+    end
+  endtask
+
   initial begin
     errors = 0;
     outputs = 0;
@@ -249,6 +297,7 @@ module fe_decim_tb;
     cover_zero = 0;
     foreach (cover_code[sense, phase, code]) begin
       cover_code[sense][phase][code] = 0;
+      cover_model[sense][phase][code] = 0;
     end
 
     // valid during reset is ignored
@@ -292,6 +341,21 @@ module fe_decim_tb;
     drive_run(0, 8 * 500);
     repeat (20) @(negedge clk);
 
+    // the model's vectors from a third reset
+    rst_n = 1'b0;
+    if (expected_i.size() != 0) begin
+      $display("ERROR %0d outputs missing before the model's vectors", expected_i.size());
+      errors++;
+    end
+    expected_i.delete();
+    expected_q.delete();
+    reset_reference();
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    drive_model();
+    repeat (20) @(negedge clk);
+
     if (expected_i.size() != 0) begin
       $display("ERROR %0d outputs missing", expected_i.size());
       errors++;
@@ -300,6 +364,12 @@ module fe_decim_tb;
       if (cover_code[sense][phase][code] < 2) begin
         $display("ERROR coverage: setting %0d, phase %0d, code %h taken %0d times", sense, phase, code,
                  cover_code[sense][phase][code]);
+        errors++;
+      end
+    end
+    foreach (cover_model[sense, phase, code]) begin
+      if (cover_model[sense][phase][code] == 0) begin
+        $display("ERROR model vectors: setting %0d, phase %0d, code %h never taken", sense, phase, code);
         errors++;
       end
     end
