@@ -7,6 +7,11 @@
   localparam int SENSE_NEGATED = 1;
   localparam int SENSE_NONE    = 2;
 
+  // Writes of windows 2 up to the edge window are cut by a fabric reset
+  // at 0 to 5 hclk cycles after the address phase, in turn.
+  localparam int SENSE_CUT_FIRST  = 2;
+  localparam int SENSE_CUT_DELAYS = 6;
+
   logic [63:0] sense_peak;
   logic [63:0] sense_words [8][4];
   int          sense_passes      = 0;
@@ -16,6 +21,11 @@
   int          sense_edges       = 0;
   longint      edge_low          = -1;
   longint      edge_high         = -1;
+  logic [63:0] sense_seen [16][2];
+  int          sense_cuts        = 0;
+  int          sense_cuts_made   = 0;
+  int          sense_cuts_lost   = 0;
+  int          sense_procedures  = 0;
 
   function automatic string sense_class_name(input int kind);
     case (kind)
@@ -114,6 +124,7 @@
     end
     $display("%s: %s, peak %0d at tap %0d lane %0d", what, sense_class_name(kind), value,
              sense_peak[19:17], sense_peak[23:20]);
+    sense_seen[window][satellite] = sense_peak;
     sense_classes[kind]++;
     sense_passes++;
   endtask
@@ -162,6 +173,45 @@
   endtask
 
   // ------------------------------------------------------------------
+  // FE_SENSE write cut by the fabric reset
+  // ------------------------------------------------------------------
+  // The reset falls 1 ns after hclk edge delay + 1 of the transfer, the
+  // first being the edge that takes its address phase. The write must
+  // read back whole or not at all in the first transfer after the reset,
+  // and one that was not made is written again, as firmware must. The
+  // window's passes then show that the front end's copy holds the value
+  // read back.
+  task automatic sense_cut_write(input int window, input int delay);
+    logic [31:0] setting;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic        error;
+    setting  = sense_plan(window, SENSE_SETTING)[31:0];
+    previous = sense_plan(window - 1, SENSE_SETTING)[31:0];
+    start_reset_agent(AGENT_FABRIC, 0.0, delay, 0.0, 2);
+    ahb_write(R_FE_SENSE, setting, error);
+    wait_reset_agent();
+    if (!ahb_aborted && !res_done[0]) begin
+      fail($sformatf("window %0d: FE_SENSE write cut by the fabric reset neither ended nor was abandoned", window));
+    end
+    ahb_read(R_FE_SENSE, value, error);
+    if (error) begin
+      fail($sformatf("window %0d: FE_SENSE read in the first cycle after the fabric reset got ERROR", window));
+    end else if (value === setting) begin
+      sense_cuts_made++;
+    end else if (value === previous) begin
+      sense_cuts_lost++;
+      reg_write(R_FE_SENSE, setting);
+    end else begin
+      fail($sformatf("window %0d: FE_SENSE write of %0d over %0d cut %0d hclk cycles in read back %08h",
+                     window, setting, previous, delay, value));
+    end
+    $display("window %0d: FE_SENSE write of %0d over %0d cut %0d hclk cycles after its address phase: %s",
+             window, setting, previous, delay, (value === setting) ? "made" : "not made, written again");
+    sense_cuts++;
+  endtask
+
+  // ------------------------------------------------------------------
   // FE_SENSE write in a gap
   // ------------------------------------------------------------------
   // The write starts at an hclk edge once the gap's first inputs are
@@ -177,7 +227,11 @@
     end
     @(posedge hclk);
     low = taken_count;
-    reg_write(R_FE_SENSE, sense_plan(window, SENSE_SETTING)[31:0]);
+    if (window >= SENSE_CUT_FIRST && window < int'(case_param(P_SENSE_EDGE_WINDOW))) begin
+      sense_cut_write(window, (window - SENSE_CUT_FIRST) % SENSE_CUT_DELAYS);
+    end else begin
+      reg_write(R_FE_SENSE, sense_plan(window, SENSE_SETTING)[31:0]);
+    end
     high = taken_count;
     if (low < gap_input || high > gap_input + longint'(case_param(P_SENSE_WRITE_BY))) begin
       fail($sformatf("FE_SENSE write for window %0d took inputs %0d to %0d, outside %0d to %0d of its gap", window,
@@ -188,6 +242,90 @@
       edge_high = high;
     end
     sense_writes++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Setting found from one predicted satellite
+  // ------------------------------------------------------------------
+  // Firmware's rule for an unknown front end, applied to the peaks read
+  // in the windows of setting 1 and setting 0 of each front end. The
+  // front ends are in the order of the specification's table, so front
+  // end f needs setting f. Each satellite is taken alone as the predicted
+  // one, and the chosen setting's window must show it at its own shift.
+  function automatic int sense_outcome(input int window, input int satellite);
+    logic [63:0] peak;
+    int          lane;
+    int          plus;
+    int          minus;
+    peak  = sense_seen[window][satellite];
+    lane  = int'(peak[23:20]);
+    plus  = int'(sense_plan(window, SENSE_LANES_TAPS) >> (32 + 8 * satellite)) & 255;
+    minus = int'(sense_plan(window, SENSE_LANES_TAPS) >> (48 + 8 * satellite)) & 255;
+    if (int'(peak[16:0]) < int'(case_param(P_SENSE_NO_PEAK))) begin
+      return SENSE_NONE;
+    end else if (lane == plus) begin
+      return SENSE_FOUND;
+    end else if (lane == minus) begin
+      return SENSE_NEGATED;
+    end
+    return -1;
+  endfunction
+
+  function automatic int sense_window_of(input int front_end, input int setting);
+    for (int k = 0; k < 16; k++) begin
+      if (int'(sense_plan(k, SENSE_FRONT_END)) == front_end && int'(sense_plan(k, SENSE_SETTING)) == setting) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic sense_procedure();
+    int first;
+    int second;
+    int chosen;
+    int outcome;
+    int check;
+    for (int front_end = 0; front_end < 4; front_end++) begin
+      for (int satellite = 0; satellite < 2; satellite++) begin
+        first  = sense_window_of(front_end, 1);
+        second = sense_window_of(front_end, 0);
+        if (first < 0 || second < 0) begin
+          fail($sformatf("front end %0d has no window at setting 1 or 0", front_end));
+          continue;
+        end
+        chosen  = -1;
+        outcome = sense_outcome(first, satellite);
+        case (outcome)
+          SENSE_FOUND:   chosen = 1;
+          SENSE_NEGATED: chosen = 3;
+          SENSE_NONE: begin
+            outcome = sense_outcome(second, satellite);
+            case (outcome)
+              SENSE_FOUND:   chosen = 0;
+              SENSE_NEGATED: chosen = 2;
+              default:       chosen = -1;
+            endcase
+          end
+          default: chosen = -1;
+        endcase
+        if (chosen != front_end) begin
+          fail($sformatf("front end %0d, satellite %0d: the procedure chose setting %0d", front_end, satellite,
+                         chosen));
+          continue;
+        end
+        check = sense_window_of(front_end, chosen);
+        if (sense_outcome(check, satellite) != SENSE_FOUND) begin
+          fail($sformatf("front end %0d, satellite %0d: window %0d at the chosen setting %0d has no peak at +d",
+                         front_end, satellite, check, chosen));
+          continue;
+        end
+        $display("front end %0d, PRN %0d: setting %0d chosen from windows %0d and %0d, peak at +d in window %0d",
+                 front_end, int'(sense_plan(check, SENSE_PRNS) >> (8 * satellite)) & 255, chosen, first, second,
+                 check);
+        sense_procedures++;
+      end
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -323,12 +461,16 @@
       end
     end
 
+    sense_procedure();
     $display("sense: %0d passes (%0d found at +d, %0d at -d, %0d with no peak), %0d writes, %0d of them during a pass, %0d edge pass",
              sense_passes, sense_classes[SENSE_FOUND], sense_classes[SENSE_NEGATED], sense_classes[SENSE_NONE],
              sense_writes, sense_busy_writes, sense_edges);
+    $display("sense: %0d writes cut by the fabric reset (%0d made, %0d not made), setting found for %0d of 8 predicted satellites",
+             sense_cuts, sense_cuts_made, sense_cuts_lost, sense_procedures);
     if (sense_passes != 2 * windows || sense_writes != windows - 1 || sense_busy_writes != windows - 2 ||
-        sense_edges != 1) begin
-      fail("sense run did not make every pass and write");
+        sense_edges != 1 || sense_cuts != int'(case_param(P_SENSE_EDGE_WINDOW)) - SENSE_CUT_FIRST ||
+        sense_procedures != 8) begin
+      fail("sense run did not make every pass, write and check");
     end
     sense_resets();
   endtask

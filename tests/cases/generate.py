@@ -771,8 +771,9 @@ def build_sense():
         setting = window_setting(k)
         kind = sense_class(front_end, setting)
         check_code_cover(codes, k)
-        lanes, taps = [], []
-        for (prn, doppler), tap in zip(SENSE_SKY[k // 4], SENSE_TAPS):
+        lanes, taps, predicted = [], [], 0
+        for index, ((prn, doppler), tap) in enumerate(zip(SENSE_SKY[k // 4], SENSE_TAPS)):
+            predicted |= sense_lane(doppler) << (32 + 8 * index) | sense_lane(-doppler) << (48 + 8 * index)
             result = passes.acq_pass(decimated, sense_config(prn, offset), 0, d, 0, 8)
             six = passes.peak(result.sums[:6], 6)
             lane = sense_lane(doppler if kind == CLASS_FOUND else -doppler)
@@ -791,7 +792,7 @@ def build_sense():
         prns = SENSE_SKY[k // 4][0][0] | SENSE_SKY[k // 4][1][0] << 8
         gap = start - SENSE_GAP if k > 0 else 0
         plan += [k // 4, setting, offset, d, gap, prns, kind | kind << 8,
-                 lanes[0] | lanes[1] << 8 | taps[0] << 16 | taps[1] << 24]
+                 lanes[0] | lanes[1] << 8 | taps[0] << 16 | taps[1] << 24 | predicted]
     assert min(found) >= NO_PEAK_MARGIN * max(none), (min(found), max(none))
     threshold = (min(found) + max(none)) // 2
 
