@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from gnss_model import decim, nco, passes  # noqa: E402
+from gnss_model import decim, nco, passes, system  # noqa: E402
 from gnss_model import signal as synth  # noqa: E402
 
 VALUES = {0b00: 1, 0b01: 3, 0b10: -1, 0b11: -3}
@@ -173,6 +173,52 @@ class Tables(unittest.TestCase):
         for front_end in synth.FRONT_ENDS:
             self.assertTrue(np.array_equal(decim.decimate(self.codes[front_end], front_end.sense),
                                            reference), front_end.name)
+
+
+class LoopSigns(unittest.TestCase):
+    """A tracked satellite of the high-side quadrature front end, at its
+    own setting and at the reset setting, which gives -d."""
+
+    DOPPLER = 1800.0
+    MS = 36
+
+    @classmethod
+    def setUpClass(cls):
+        cls.satellite = synth.Satellite(prn=9, code_delay=402.3, doppler=cls.DOPPLER, cn0=50.0,
+                                        carrier_phase=0.3)
+        codes = synth.generate_ms([cls.satellite], cls.MS, seed=35,
+                                  front_end=synth.HIGH_SIDE_QUADRATURE)
+        cls.results = {}
+        for sense, shift in ((3, cls.DOPPLER), (1, -cls.DOPPLER)):
+            start = synth.replica_state(cls.satellite, 2 * 2046)
+            start = start.with_(carrier_rate=nco.rate_from_hz(shift + 40.0))
+            schedule = system.Schedule()
+            predicted = [0] * 8
+            predicted[2] = nco.rate_from_hz(cls.DOPPLER)
+            schedule.registers(0, track=True, ch_fll=0x04, fll_shift=7, ch_locked=0x04,
+                               fit_points=True, pred_rate=tuple(predicted))
+            schedule.start(2, 2, start)
+            schedule.fit_block_shift(0, 2)
+            schedule.fit_clear(24)
+            cls.results[sense] = system.run(codes, schedule, sense=sense)
+
+    def settled(self, sense):
+        result = self.results[sense]
+        rates = [nco.hz_from_rate(result.committed_rates(e, 2)[0]) for e in range(20, 34)]
+        return [(a + b) / 2 for a, b in zip(rates, rates[1:])]
+
+    def points(self, sense):
+        records = [record for record in self.results[sense].fit.records if 2 in record.points]
+        self.assertGreaterEqual(len(records), 2)
+        return [nco.hz_from_rate(record.points[2]) for record in records]
+
+    def test_loop_settles_at_the_carrier_at_the_filter(self):
+        self.assertLess(max(abs(p - self.DOPPLER) for p in self.settled(3)), 15.0)
+        self.assertLess(max(abs(p + self.DOPPLER) for p in self.settled(1)), 15.0)
+
+    def test_fit_points_hold_twice_the_negated_shift(self):
+        self.assertLess(max(abs(y) for y in self.points(3)), 15.0)
+        self.assertLess(max(abs(y + 2 * self.DOPPLER) for y in self.points(1)), 15.0)
 
 
 class Saturation(unittest.TestCase):
