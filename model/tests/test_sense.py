@@ -222,6 +222,17 @@ class LoopSigns(unittest.TestCase):
 
 
 class Saturation(unittest.TestCase):
+    def test_sums_and_their_negation(self):
+        # every filter sum is even, 193 values from -192 to +192 occur, and
+        # negation differs at the 74 from 120 up in magnitude
+        sums = {0}
+        for tap in decim.TAPS:
+            sums = {total + tap * value for total in sums for value in (-3, -1, 1, 3)}
+        self.assertEqual(sums, set(range(-192, 193, 2)))
+        differ = [total for total in sums if decim.scale(-total) != -decim.scale(total)]
+        self.assertEqual(len(differ), 74)
+        self.assertEqual(min(abs(total) for total in differ), 120)
+
     def test_conjugate_after_the_mixer(self):
         # Q_POST negates the mixed Q ahead of the filter, so the output Q is
         # negated except where the sum saturates: -S gives -8 where S gives +7.
