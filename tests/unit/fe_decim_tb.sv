@@ -35,6 +35,7 @@ module fe_decim_tb;
   int cover_zero;
   int cover_code [4][4][16];
   int cover_model [4][4][16];
+  bit cover_sum [int];
   logic [11:0] temp_last;
   logic        rst_q;
 
@@ -129,6 +130,7 @@ module fe_decim_tb;
         if (s > 0 && s % 16 == 8) cover_tie_pos++;
         if (s < 0 && (-s) % 16 == 8) cover_tie_neg++;
         if (s == 0) cover_zero++;
+        cover_sum[s] = 1'b1;
       end
       expected_i.push_back(scale(sum_i));
       expected_q.push_back(scale(sum_q));
@@ -193,8 +195,10 @@ module fe_decim_tb;
   // mode 0: random codes; 1: +3 everywhere; 2: -3 everywhere; 3: +1 and -1;
   // 4: random mixed values of one sign per block of eight; 5: code
   // (a + r) mod 16 at input 8a + r, every code at every filter phase;
-  // 6: as 5 with (3a + 5r) mod 16. A new setting is applied in the middle
-  // of the gap after an input, away from either input's edges.
+  // 6: as 5 with (3a + 5r) mod 16; 7: mixed values of one sign for 64
+  // inputs, mostly 3, which reach the sums near +-192. A new setting is
+  // applied in the middle of the gap after an input, away from either
+  // input's edges.
   task automatic drive_run(input int mode, input int count, input int settings = 1);
     int n;
     int gap;
@@ -215,6 +219,12 @@ module fe_decim_tb;
         end
         5: data = 4'((n / 8 + n % 8) % 16);
         6: data = 4'((3 * (n / 8) + 5 * (n % 8)) % 16);
+        7: begin
+          int sign_value;
+          sign_value = ((n / 64) % 2) ? -1 : 1;
+          data = unmix(n, sign_value * (($urandom % 16 == 0) ? 1 : 3),
+                       -sign_value * (($urandom % 16 == 0) ? 1 : 3), sense);
+        end
         default: data = 4'($urandom);
       endcase
       @(negedge clk);
@@ -311,6 +321,7 @@ module fe_decim_tb;
     drive_run(0, 8 * OUTPUTS_PER_RUN);
     drive_run(1, 8 * 20);
     drive_run(4, 8 * 200);
+    drive_run(7, 8 * 600);
     drive_run(2, 8 * 20);
     drive_run(3, 8 * 40);
     drive_run(0, 8 * 300 + 5);
@@ -373,13 +384,18 @@ module fe_decim_tb;
         errors++;
       end
     end
+    // every even sum from -192 to +192 is rounded at least once
+    if (cover_sum.num() != 193) begin
+      $display("ERROR coverage: %0d of the 193 filter sums taken", cover_sum.num());
+      errors++;
+    end
     if (cover_high == 0 || cover_low == 0 || cover_tie_pos == 0 || cover_tie_neg == 0 || cover_zero == 0) begin
       $display("ERROR coverage: saturate high %0d, low %0d, ties %0d/%0d, zero %0d",
                cover_high, cover_low, cover_tie_pos, cover_tie_neg, cover_zero);
       errors++;
     end
-    $display("outputs %0d, saturate high %0d low %0d, ties +%0d -%0d, zero %0d",
-             outputs, cover_high, cover_low, cover_tie_pos, cover_tie_neg, cover_zero);
+    $display("outputs %0d, saturate high %0d low %0d, ties +%0d -%0d, zero %0d, %0d sums",
+             outputs, cover_high, cover_low, cover_tie_pos, cover_tie_neg, cover_zero, cover_sum.num());
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
