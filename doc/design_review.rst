@@ -373,7 +373,9 @@ listed. The cases are given in the following table.
        front end only, gives the rule by which firmware finds the
        setting from one predicted satellite, and the interface
        specification, Section 9, that such a check must accept 3.
-     - model tests of the four front ends; bench ``sense``
+     - model tests of the four front ends; bench ``sense``, which
+       also finds each front end's setting by that rule from each
+       predicted satellite
    * - F2
      - A write whose data phase the fabric reset cuts in its first
        cycle is not made (the bus side raises its request at the end of
@@ -383,7 +385,10 @@ listed. The cases are given in the following table.
      - Sections 11.2 of the specification and 7.2 of the interface
        specification: made whole or not at all, which one is free, and
        firmware reads back or writes again.
-     - bench ``registers`` (fabric reset in mid-transfer)
+     - bench ``registers`` (``PRED_RATE`` writes cut by the fabric
+       reset); bench ``sense`` (13 ``FE_SENSE`` writes cut 0 to 5
+       ``hclk`` cycles after the address phase, read back and written
+       again where not made, and the passes after them)
    * - F3
      - A change of sign with ``TRACK`` on moves every tracked carrier
        by 2d (6 kHz at d = 3 kHz), where the prompt sum lies 25.5 dB
@@ -394,7 +399,9 @@ listed. The cases are given in the following table.
      - Section 3.5: write with ``TRACK`` and ``FIT`` at 0 and no search,
        wait for 5 complete milliseconds, write the tracked rates again
        negated and clear the fit where the sign changes.
-     - bench ``sense`` (write in mid-traffic)
+     - bench ``sense`` (writes during a pass, with ``TRACK`` at 0).
+       No test follows the procedure with tracked channels, their
+       rates written again negated and the fit cleared.
    * - F4
      - Reset trees held from repair. With a fan-out of 8 most trees
        have 2 or 3 levels, and a synchronizer clocked 0.43 ns before its
@@ -405,7 +412,9 @@ listed. The cases are given in the following table.
      - Section 12.2: removal of every tree is reported at the fast
        corner in both modes, and the nets ahead of each tree's root
        stay open to hold repair.
-     - sign-off hold in ``func`` and ``shift``; reset-tree report
+     - sign-off hold in ``func`` and ``shift`` and the reset-tree
+       report, on the routed layout of revision 3, of which no sign-off
+       run is recorded yet
    * - F5
      - The ring holds 8,192 samples, 4.004 ms, so samples of the old
        setting remain for up to 4 us more than the 4 ms stated.
@@ -418,7 +427,8 @@ listed. The cases are given in the following table.
        193 occur, and negation differs at 74.
      - low
      - Case E3 corrected.
-     - model tests
+     - model tests (every filter sum, and the sums where negation
+       differs)
    * - F7
      - Section 14 of the specification cited this review's Section 4
        before it existed.
@@ -431,7 +441,9 @@ listed. The cases are given in the following table.
      - none
      - 256 entries agree, also with the mixer equations of the RTL.
        Setting 3 equals exp(+j pi n / 2) x.
-     - ``fe_decim`` unit bench; bench ``directed``; model tests
+     - ``fe_decim`` unit bench, against its own equations and against
+       the model's outputs; bench ``sense``, whose every window holds
+       each code at each phase; model tests
    * - F9
      - The two tables of Section 3.5, 20 entries, by frequency
        arithmetic and a tone through the model's decimator.
@@ -447,7 +459,8 @@ listed. The cases are given in the following table.
      - Equal. Negation is symmetric except at sums of 120 to 192 in
        magnitude (+7 against -8), as Section 3.5 states, and ties round
        away from zero on both sides.
-     - model tests
+     - model tests; ``fe_decim`` unit bench (each of the 193 sums
+       rounded by the RTL, ties on both sides, +7 and -8)
    * - F11
      - Signs of the frequency lock and the fit. The loop settles at the
        carrier as it reaches the filter; with a setting that gives -d
@@ -455,7 +468,9 @@ listed. The cases are given in the following table.
      - none
      - As Section 3.5 states. The side of injection does not change the
        sign of the oscillator's term.
-     - model tests; bench ``sense``
+     - model tests (loop and fit points of a satellite at -d); bench
+       ``sense`` for the peak at -d alone. No bench test tracks a
+       satellite at -d on the RTL.
    * - F12
      - A write against the bus phases. The compute register changes 49
        to 55 ns after the address edge, the copy 7 ns later, and the
@@ -463,20 +478,24 @@ listed. The cases are given in the following table.
      - none
      - The copy leads the end of the data phase by 57 ns at least, so
        the rule of Section 3.5 holds.
-     - bench ``sense``
+     - bench ``sense`` (every write timed against the inputs taken,
+       and the pass across one change). The delays themselves are not
+       measured by a test.
    * - F13
      - Reads and writes in the first cycle after each reset, and the
        reset values of both copies.
      - none
      - ERROR or 0x1 after the compute reset, the kept value after the
        fabric reset; both copies reset to 1.
-     - bench ``reset_compute`` and ``registers``; four-state reset run
+     - bench ``reset_compute`` (compute reset) and ``sense`` (both
+       resets); four-state reset run on the RTL and the final netlist
    * - F14
      - Crossings.
      - none
      - The field and its copy are in the compute domain, and reads
        return through the existing crossing.
-     - sign-off ``crossings``
+     - sign-off ``crossings``, of which no run on revision 3 is
+       recorded yet
    * - F15
      - Address map and ``ID``.
      - none
@@ -488,20 +507,24 @@ listed. The cases are given in the following table.
        a chain of 70 buffers (-2.7 ns).
      - none
      - +3.6 to +4.4 ns; ``hresetn`` about +9 ns.
-     - sign-off slack; reset-tree report
+     - sign-off slack and the reset-tree report, of which no run on
+       revision 3 is recorded yet
    * - F17
      - Scan through the changed logic.
      - none
      - Four ordinary reset scan flops of ``clk``, no new synchronizer or
        clock change.
-     - ``make scan-sim``
+     - ``make scan-sim`` on the final netlist of revision 3
    * - F18
      - Outline and size.
      - none
      - About 20 cells more; the frozen outline's figures stand.
-     - ``scripts/outline.py``; target check
+     - ``scripts/outline.py`` and the target check, of which no run on
+       revision 3 is recorded yet
    * - F19
      - Every other place where requests meet on ``FE_SENSE``.
      - none
      - Stated outcomes hold.
-     - bench ``registers``
+     - bench ``registers`` (field and unused bits), ``sense`` (samples,
+       a pass, the fabric reset) and ``reset_compute`` (the compute
+       reset)
