@@ -399,9 +399,10 @@ listed. The cases are given in the following table.
      - Section 3.5: write with ``TRACK`` and ``FIT`` at 0 and no search,
        wait for 5 complete milliseconds, write the tracked rates again
        negated and clear the fit where the sign changes.
-     - bench ``sense`` (writes during a pass, with ``TRACK`` at 0).
-       No test follows the procedure with tracked channels, their
-       rates written again negated and the fit cleared.
+     - bench ``sense`` (writes during a pass, with ``TRACK`` at 0);
+       model tests (the procedure with a tracked channel, and the loop
+       that never pulls in without it). No bench test follows the
+       procedure with tracked channels on the RTL.
    * - F4
      - Reset trees held from repair. With a fan-out of 8 most trees
        have 2 or 3 levels, and a synchronizer clocked 0.43 ns before its

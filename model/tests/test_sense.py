@@ -221,6 +221,78 @@ class LoopSigns(unittest.TestCase):
         self.assertLess(max(abs(y + 2 * self.DOPPLER) for y in self.points(1)), 15.0)
 
 
+class SenseChange(unittest.TestCase):
+    """The procedure of Section 3.5 for a change of sense with a tracked
+    channel: a satellite of the high-side front end with Q of the other
+    sign is tracked at -d under setting 0, then setting 2 is written with
+    TRACK and FIT at 0, and after five complete milliseconds the carrier
+    rate is written again negated and the fit is cleared."""
+
+    DOPPLER = 1500.0
+    MS = 36
+    CHANGE_MS = 14
+    RESUME = 20
+
+    @classmethod
+    def setUpClass(cls):
+        satellite = synth.Satellite(prn=11, code_delay=233.7, doppler=cls.DOPPLER, cn0=50.0,
+                                    carrier_phase=0.6)
+        codes = synth.generate_ms([satellite], cls.MS, seed=36,
+                                  front_end=synth.HIGH_SIDE_Q_INVERTED)
+        sense = np.zeros(len(codes), dtype=np.int64)
+        sense[8 * 2046 * cls.CHANGE_MS + 100:] = 2
+        start = synth.replica_state(satellite, 2 * 2046)
+        start = start.with_(carrier_rate=nco.rate_from_hz(-cls.DOPPLER + 10.0))
+        cls.result = system.run(codes, cls.schedule(start, True), sense=sense)
+        cls.stale = system.run(codes, cls.schedule(start, False), sense=sense)
+
+    @classmethod
+    def schedule(cls, start, negate):
+        predicted = [0] * 8
+        predicted[5] = nco.rate_from_hz(cls.DOPPLER)
+        schedule = system.Schedule()
+        schedule.registers(0, track=True, ch_fll=0x20, fll_shift=7, ch_locked=0x20,
+                           fit_points=True, pred_rate=tuple(predicted))
+        schedule.start(2, 5, start)
+        schedule.fit_block_shift(0, 2)
+        schedule.fit_clear(4)
+        schedule.registers(cls.CHANGE_MS - 1, track=False, fit_points=False)
+        if negate:
+            schedule.rates(cls.RESUME, 5, carrier=nco.rate_from_hz(cls.DOPPLER))
+        schedule.fit_clear(cls.RESUME)
+        schedule.registers(cls.RESUME, track=True, fit_points=True)
+        return schedule
+
+    def rates(self, first, last, result=None):
+        result = result or self.result
+        values = [nco.hz_from_rate(result.committed_rates(e, 5)[0]) for e in range(first, last)]
+        return [(a + b) / 2 for a, b in zip(values, values[1:])]
+
+    def points(self, first, last):
+        return [nco.hz_from_rate(record.points[5]) for record in self.result.fit.records
+                if 5 in record.points and first <= record.first_ms < last]
+
+    def test_carrier_before_and_after(self):
+        self.assertLess(max(abs(r + self.DOPPLER) for r in self.rates(8, 14)), 15.0)
+        self.assertLess(max(abs(r - self.DOPPLER) for r in self.rates(self.RESUME + 4, self.MS - 2)), 15.0)
+
+    def test_rate_not_negated_never_pulls_in(self):
+        self.assertGreater(min(abs(r - self.DOPPLER) for r in self.rates(self.RESUME + 4, self.MS - 2,
+                                                                         self.stale)), 1000.0)
+
+    def test_no_tracking_while_off(self):
+        self.assertFalse(set(self.result.tracking) & set(range(self.CHANGE_MS - 1, self.RESUME)))
+
+    def test_fit_points_before_and_after(self):
+        before = self.points(4, self.CHANGE_MS - 1)
+        after = self.points(self.RESUME, self.MS)
+        self.assertGreaterEqual(len(before), 2)
+        self.assertGreaterEqual(len(after), 2)
+        self.assertLess(max(abs(y + 2 * self.DOPPLER) for y in before), 15.0)
+        self.assertLess(max(abs(y) for y in after), 15.0)
+        self.assertFalse(self.points(self.CHANGE_MS - 1, self.RESUME))
+
+
 class Saturation(unittest.TestCase):
     def test_sums_and_their_negation(self):
         # every filter sum is even, 193 values from -192 to +192 occur, and
