@@ -382,7 +382,9 @@
   // Tracking is off. In millisecond j the bench starts the search of
   // window j - 2 a few samples ahead of the gap before window j, writes
   // window j's setting in that gap while the pass runs, and then checks
-  // both satellites of window j - 2.
+  // both satellites of window j - 2. After the last window the setting
+  // of each front end is found from the peaks read, and the field is
+  // accessed after both resets.
   task automatic run_sense();
     logic [31:0] status;
     int          windows;
