@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=reset_compute",
       "+test=directed",
-      "+test=sense"
+      "+test=sense",
+      "+test=negated"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -168,6 +168,7 @@ module gnss_acq_tb;
       "reset_compute":  selected = 4;
       "directed":       selected = 5;
       "sense":          selected = 6;
+      "negated":        selected = 7;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -220,6 +221,14 @@ module gnss_acq_tb;
       @(selected);
     end
     run_sense();
+    finish_run();
+  end
+
+  initial begin
+    while (selected != 7) begin
+      @(selected);
+    end
+    run_negated();
     finish_run();
   end
 

@@ -624,6 +624,25 @@
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // negated
+  // ------------------------------------------------------------------
+  // Every carrier reaches the filter at -d with FE_SENSE at its reset
+  // value, and the channels start at the negated shifts.
+  task automatic run_negated();
+    budget_us = 5000.0;
+    setup_case("negated");
+    power_on_reset();
+    program_setup();
+    expect_read(R_FE_SENSE, FE_SENSE_RESET, "FE_SENSE after the power-on reset");
+    stream_start();
+    play(0, epochs - 1);
+    $display("tracked ms %0d, trim changes %0d", tracked_ms, trim_changes);
+    if (tracked_ms == 0) begin
+      fail("no millisecond was tracked");
+    end
+  endtask
+
   // reads slots until RESULT_WRITE, read afresh, equals the read index
   task automatic drain_ring();
     logic [31:0] write_index;

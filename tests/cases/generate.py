@@ -147,6 +147,8 @@ class Plan:
     prn_sweep: bool = False
     limits: bool = False
     search: Search = None
+    front_end: object = synth.DEFAULT_FRONT_END
+    negated: bool = False
     ms: list = field(default_factory=list)
 
     def action(self, epoch):
@@ -161,6 +163,11 @@ class Plan:
             state = synth.replica_state(satellite, 0)
             rate = hz(satellite.doppler + self.carrier_offset[channel])
             state = state.with_(carrier_rate=rate)
+            # A front end whose carrier reaches the filter at -d is met
+            # with the conjugate replica.
+            if self.negated:
+                state = state.with_(carrier_phase=-state.carrier_phase & MASK32,
+                                    carrier_rate=hz(-satellite.doppler + self.carrier_offset[channel]))
             states.append(state.with_(**self.start_override.get(channel, {})))
         return states
 
@@ -397,7 +404,7 @@ def build(plan, lanes=8):
     if plan.clean:
         codes = clean_codes(plan.sky, needed)
     else:
-        codes = synth.generate_ms(plan.sky, needed, plan.seed)
+        codes = synth.generate_ms(plan.sky, needed, plan.seed, front_end=plan.front_end)
     decimated = decim.decimate(codes)
     temps = plan.temps()
     result, snapshots = run_model(decimated, model_schedule(plan), temps, lanes)
@@ -610,6 +617,20 @@ def case_registers():
 def case_reset():
     # the polynomial saturates the trim word high
     return Plan("reset", epochs=2, setup_poly=(0x0010_0000, 0, 0))
+
+
+def case_negated():
+    # Release 1.2's firmware with the high-side quadrature front end: at
+    # the reset setting every carrier reaches the filter at -d, the loop
+    # tracks it there, and the fit points against the predicted +d hold
+    # -2d.
+    front_end = synth.HIGH_SIDE_QUADRATURE
+    assert front_end.at_filter(decim.RESET_SENSE) == (0, -1)
+    return Plan("negated", epochs=4, control=CONTROL_TRACK | CONTROL_FIT, fll=0xFF, fll_shift=8,
+                locked=0xFF, fit_block_shift=1, setup_fit=1, fit_check=True,
+                setup_poly=(0x0000_0100, 0x0003_0000, 0x0000_8000),
+                carrier_offset=(20.0, -15.0, 10.0, -5.0, 0.0, 0.0, 0.0, 0.0),
+                front_end=front_end, negated=True)
 
 
 def case_directed():
@@ -862,6 +883,7 @@ def write_sense(path):
 
 CASES = {
     "directed": case_directed,
+    "negated": case_negated,
     "workload": case_workload,
     "fit": case_fit,
     "registers": case_registers,
