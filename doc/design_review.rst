@@ -375,7 +375,8 @@ listed. The cases are given in the following table.
        specification, Section 9, that such a check must accept 3.
      - model tests of the four front ends; bench ``sense``, which
        also finds each front end's setting by that rule from each
-       predicted satellite
+       predicted satellite; bench ``negated`` (the front end at -fs/4 +
+       d with ``FE_SENSE`` at 1, tracked and fitted at -d)
    * - F2
      - A write whose data phase the fabric reset cuts in its first
        cycle is not made (the bus side raises its request at the end of
@@ -470,8 +471,9 @@ listed. The cases are given in the following table.
      - As Section 3.5 states. The side of injection does not change the
        sign of the oscillator's term.
      - model tests (loop and fit points of a satellite at -d); bench
-       ``sense`` for the peak at -d alone. No bench test tracks a
-       satellite at -d on the RTL.
+       ``negated`` (eight channels tracked at -d with the loop on, fit
+       points -2d, against the model); bench ``sense`` for the peak at
+       -d
    * - F12
      - A write against the bus phases. The compute register changes 49
        to 55 ns after the address edge, the copy 7 ns later, and the
