@@ -107,3 +107,9 @@ stage's own report on the flow's extraction; ``overflow`` is that of
 release 1.1's first global route, since the ECO routes only its touched
 nets, and ``placed_cells`` release 1.1's, since the ECO adds no cell.
 ``ec1`` gives the sign-off command's slacks of ``e4``'s layout.
+
+``bench1`` (record *Revision 3 tests*) is a build of revision 3 at two
+threads, made for the netlists of the gate-level runs, and is read the
+same way as ``cl2``, with ``wns_ns`` and ``hold_ns`` from the flow's
+final report and ``area_um2`` its design area. No sign-off of its layout
+was run.

@@ -95,3 +95,4 @@ e4,gds,0.533,0.000,0.068,274,0,2072177,73378
 ec1,gds,0.528,0.000,0.066,274,0,2072177,73378
 cl7,gds,0.528,0.000,0.066,274,0,2072177,73378
 rl3,gds,0.528,0.000,0.066,274,0,2072177,73378
+bench1,gds,0.569,0.000,0.037,344,0,2083874,73381
