@@ -136,3 +136,9 @@ slacks after its last repair (stage ``route``), one that reached the
 finish stage those of its final report (``finish``, with its design
 area), and one stopped at global route those of that route
 (``groute``). ``o7`` stopped at the grid stage.
+
+``bench1`` (record *Revision 3 tests*) is a build of revision 3 at two
+threads, made for the netlists of the gate-level runs, and is read the
+same way as ``cl2``, with ``wns_ns`` and ``hold_ns`` from the flow's
+final report and ``area_um2`` its design area. No sign-off of its layout
+was run.
