@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. 19_revision_3_tests.rst
+.. 22_revision_3_tests.rst
 .. Revision 3 tests: runs bench1 to bench11
 .. ------------------------------------------------------------------
 
