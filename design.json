@@ -68,7 +68,9 @@
       "+test=fit",
       "+test=registers",
       "+test=reset_compute",
-      "+test=directed"
+      "+test=directed",
+      "+test=sense",
+      "+test=negated"
     ],
     "timescale": "1ns/1ps",
     "defines": [

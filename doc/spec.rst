@@ -963,9 +963,8 @@ the pass control. It is planned at a density of 0.588, below the lanes'
 also get 8 sites of padding on each side; at that density it is as wide
 as release 1.1's hub, so the lanes keep their columns. Each half stage
 of the broadcast lies in the free column between the hub and the lanes
-that it loads. Each
-large reset net gets a buffer tree, in groups of at most eight loads,
-before repair. Each correlation SRAM sits over its half of the lanes,
+that it loads. Every reset has a buffer tree of its own (Section
+12.2.1). Each correlation SRAM sits over its half of the lanes,
 and the logic in front of its input registers lies in a region beyond
 its pin strip. The tie cells of each SRAM's constant pins (bit mask, BIST
 inputs and delay select, 206 pins) join the SRAM's strip, beside their
@@ -1016,6 +1015,123 @@ reports the trees of a routed layout by region. In run ``cl1`` the
 13,231 ``clk`` pins (6 of them SRAMs) arrive 2.099 to 2.919 ns after
 the pin at the slow corner, 2.493 ns on average, through 2,617 buffers
 and 216 clock gates, and the 129 ``hclk`` pins 1.133 to 1.248 ns.
+
+12.2.1 Reset trees
+~~~~~~~~~~~~~~~~~~
+
+Every reset of flip-flops reaches its loads through a buffer tree of its
+own: the 17 synchronized resets (one for each unit and one for each
+lane), ``hresetn`` from its port, and ``rst_n`` from its port to the
+synchronizers and to the bypass multiplexers of scan mode. The trees are
+built at placement (``flow/reset_tree.tcl``) from the places that the
+database gives, namely the synchronizer, the loads and their regions,
+after any buffer or inverter already on the reset has been taken out.
+A synchronizer whose farthest load lies more than one trunk step away
+first moves to the centre of its loads' box, or to the nearest place
+outside the regions of other units. Every other synchronizer keeps its
+place from the placer.
+
+The loads of each region are cut across the longer side of their box
+into groups of at most eight, the fan-out limit of the Liberty, and a
+group is halved again until one buffer at its centre drives it within
+the design slew. The buffers are grouped in the same way, level by
+level, first within each region and then across regions, until no two
+groups join. The remaining taps hang on a trunk, which is a root cell at
+the source with spines west and east along the source's row, its
+buffers at most one step apart. A tap more than a step from its spine
+buffer is reached through branch buffers at most a step apart. Last,
+every cell becomes the smallest tree cell that drives its stage within
+the design slew.
+
+The design slew is 0.39 ns, the limit of 0.6 ns less the repairs'
+margin of 35%. The slew at the far end of a stage is the cell's output
+transition at its load, from the slow Liberty with 0.39 ns at its input,
+plus the wire's own step response (ln 9 times its Elmore delay). Their
+root-sum-square read up to 0.13 ns below sign-off on stages of 500 um
+and more behind a small cell (run ``r3``), so the two are added. The
+wire is the half perimeter of the stage's pins times the Steiner factor
+of their count, at 2.073 ohm/um and 0.194 fF/um,
+which is the kit's signal wire with the slow corner's capacitance scale
+of 1.12. A ``RESET_B`` pin takes at most 5.20 fF. The tree cells'
+figures at the slow corner are given in the following table.
+
+.. list-table:: Tree cells at the slow corner, design slew 0.39 ns
+   :header-rows: 1
+
+   * - Cell
+     - Input (fF)
+     - Largest load (fF)
+     - Longest wire into one input of its kind (um)
+     - Longest wire into eight reset pins (um)
+   * - ``sg13g2_buf_2``
+     - 2.45
+     - 120
+     - 455
+     - 326
+   * - ``sg13g2_buf_4``
+     - 3.46
+     - 238
+     - 625
+     - 555
+   * - ``sg13g2_buf_8``
+     - 8.00
+     - 480
+     - 748
+     - 719
+   * - ``sg13g2_buf_16``
+     - 15.92
+     - 956
+     - 811
+     - 800
+
+Beyond about 750 um the wire's own step takes most of the slew,
+whatever the cell. The trunk cell is ``sg13g2_buf_16``, and the step of
+671 um is the longest wire at whose end it meets the design slew while it drives
+three such wires (the spine onward and a branch to each side) into
+inputs of its own kind. The same length bounds the farthest pin of every
+stage. ``sg13g2_buf_1`` would drive eight reset pins over only 93 um,
+so the smallest tree cell is ``sg13g2_buf_2``.
+
+The depth follows from the fan-out limit. The 654 loads of a lane take
+four levels of groups (82, 11, 2 and 1 buffers) below the root cell, so
+five cells lie in series. The 2,577 loads of ``epoch_store`` take a
+fifth level (323, 41, 6, 2 and 1 buffers), because its six buffers of
+the third level lie too far apart for one cell to drive them within the
+design slew. A reset whose loads span the core adds a spine of up to
+three buffers on each side of its source (1,880 um at most 671 um
+apart) and any branch buffers. On the layout of run ``r5`` the deepest
+trees hold 7 cells in series for ``dump_path``, ``fe_decim`` and
+``host_if``, 8 for ``sample_bcast`` and ``sample_ring``, and 10 for
+``rst_n``, whose loads lie across the whole core.
+
+The tree cells and their nets are held by dont_touch, so the repairs add
+no buffer to them. Each stage from placement to the final views checks
+that every buffer or inverter between a ``RESET_B`` pin and its root
+cell belongs to that root's tree, and stops otherwise. The bypass
+multiplexers are loads of the ``rst_n`` tree, because the open net that
+reached them at first became a chain of 40 repair buffers (run ``r1``).
+
+Removal is checked like hold and must be met at the fast corner by
+every tree, in the functional and the shift mode alike. The nets ahead
+of each root cell are therefore not held: the net from the
+synchronizer's second stage to its bypass multiplexer, the net from the
+multiplexer to the root cell, and the net from each port to its root
+cell. Hold repair may add delay cells there, which delay a tree as a
+whole. A tree whose removal hold repair cannot mend must get a delay
+cell at its root. No tree of run ``r5`` needed either.
+
+``make reset-trees`` reports every tree at the slow and the fast corner,
+each in a session of its own: the cells in series from the source to
+the farthest load, the insertion delay and its spread at the loads, the
+worst slew, and the worst recovery and removal slack in each mode. It fails on a cell
+outside a tree and on a negative slack. On the layout of run ``r5``,
+with sign-off's parasitics, the trees hold 2,035 cells for 13,241 reset
+pins (116 more are tied), and their worst slew is 0.358 ns at the slow
+corner. The insertion delay at the slow corner is 1.14 to 3.29 ns, the
+worst recovery slack +2.41 ns (``sample_bcast``) against +0.63 ns in
+release 1.1 (``rst_n``, through 40 cells in series), and the worst
+removal slack at the fast corner +0.29 ns (``rst_n``, shift mode). The
+run record is *Reset trees*.
 
 12.3 Routing and power grid
 ---------------------------
@@ -1202,33 +1318,33 @@ The ``hclk`` flops of a band lie in ``host_if``, at the mouth of the
 north-west channel, well east of the west edge. They form one segment of
 their own, with the same out-and-back order, which the chain enters where
 its outward run of ``clk`` flops reaches them, so that both ends of the
-chain stay at the west edge. Such a chain changes clock twice, each time
+chain stay at the west edge. A chain that meets the segment along its
+run changes clock twice, and one that begins with it once, each time
 through a lockup latch (``sg13g2_dllrq_1``) that is transparent while the
 launching clock is low. A synchronizer's second stage is taken into the
 band of its first stage and follows it in the chain, and no chain or
 segment ends on a first stage. The scan ports stand in the RTL with outputs
-tied low, and the flow connects them. It writes the chain order to
-``scan_chains.tsv`` in the build folder.
+tied low, and the flow connects them.
 
-The entry point of an ``hclk`` segment is the first flop of its own
-outward run. At placement the stitching takes the segment's westmost
-flop instead; where one ``hclk`` flop stands at the west edge while the
-segment's outward run starts far east, as in chain 7 of release 1.1,
-whose host flops run from 798 um east and back to one flop at 11 um,
-the chain began with the segment, 798 um from the edge. Stitching again
-at placement moved the reset trees' buffers and cost 1.8 ns of recovery
-slack (run ``c3``), so the chain is mended on the routed database
-(``flow/scan_eco.tcl``, sourced by the finish stage): its ``clk`` flops
-of the outward run that lie west of the segment's first flop come first,
-then a new lockup latch, whose data passes a delay cell
-(``sg13g2_dlygate4sd1_1``) because its gate takes another leaf of
-``clk`` with room under the fan-out limit, then the segment, its latch and
-a buffer (``sg13g2_buf_4``) on the wire back to the rest of the chain.
-The touched nets are routed again. The final order is written to
+The segment is entered at its west end: its out-and-back order is
+reversed where it would otherwise start further east than it ends. The
+chain leaves its outward run of ``clk`` flops for the segment at the
+last flop west of that end, so a chain whose ``clk`` flops all lie east
+of it begins with the segment. Release 1.1 kept the segment's own order,
+and its chain 7 began 798 um from the west edge, at the far end of a
+segment with one flop at 11 um. That chain was mended on the routed
+database. The stitching stops with an error if the first or last flop
+of a chain lies east of the westmost lane column, whose east edge is
+taken midway between the first two lane regions, so the routed database
+gets no scan change. The number of lockup latches follows from the
+placement of the ``hclk`` flops. The order is written to
+``scan_chains.tsv`` and copied by the finish stage to
 ``scan_chains_final.tsv``, which the scan shift simulation (``make
-scan-sim``), the target check and the views read. The chains then have
-six lockup latches, and both ends of every chain lie within 47 um of the
-west edge.
+scan-sim``), the target check and the views read.
+
+The finish stage reports the clock slew at the gate of every lockup
+latch in each scene, with the worst such pin and the worst register
+clock pin of the block (``scan_lockup.rpt`` in the build folder).
 
 In shift mode ``scan_en`` opens every clock gate and selects the scan
 input of every flop. ``scan_en`` and ``scan_mode`` are buffered at their
@@ -1313,6 +1429,13 @@ all and 3% more on the mean net. With these settings, run ``rc1`` passed
 sign-off's slack, electrical and clock checks with setup slack +0.142 ns
 at the slow corner, hold slack +0.070 ns at the fast corner and a worst
 slew of 0.561 ns.
+
+The finish stage stops on any pin over its slew, capacitance or fan-out
+limit in any of the four scenes, on these parasitics, and writes the
+worst pin of each limit to ``final_limits.rpt``. The timer gives a net
+that a tie cell holds constant no slew, and the repairs leave such a net
+alone, while sign-off times it. The stage therefore checks twice more,
+with every tie output let rise and then fall.
 
 The block's metal fill is drawn into the GDS after routing, so neither
 the flow's extraction nor sign-off's sees it. ``make fill-timing`` reads
@@ -1404,43 +1527,54 @@ cells in the following table.
 The clusters are placed after the first global placement, in each lane
 region, in the hub region and over the cells of ``host_if`` and
 ``fe_decim``. Each place is cut into tiles of at most 320 um on a side,
-and every tile that holds at least 50 of the place's cells takes one
-cluster at the median position of those cells. The tiles of a module
-cover the middle 90% of its cells in each direction.
+and the tiles of a module cover the middle 90% of its cells in each
+direction. The tiles of all places are ranked by the cells that they
+hold, and the 36 fullest take one cluster each, at the median position
+of their cells. The placement stage stops if fewer tiles hold cells, or
+if a place is left without a cluster. The block therefore holds exactly
+288 spare gates, between three and four for every thousand of its
+routed cells, which is the usual allowance for metal-only changes.
 
-The pitch sets the count. At 320 um no point of the logic band between
+The pitch sets the spread. At 320 um no point of the logic band between
 the SRAM rows lay more than 219 um from a spare, and no point of the
 die more than 369 um, at the south edge below the middle SRAM, with the
-256 gates of run ``sp3``. The released layout (run ``cl1``) has 288
-gates in 36 clusters, between three and four for every thousand of its
-80,461 routed cells, which is the usual allowance for metal-only
-changes. The clusters are listed by place in the following table.
+256 gates of run ``sp3``. Release 1.1 gave a cluster to every tile of
+at least 50 cells, which took in a tenth ``host_if`` tile of 58 cells
+and made 37 clusters. With the count fixed, that tile is the fullest
+left out, and the emptiest tile chosen holds 86 cells (run ``t4``).
+The clusters are listed by place in the following table.
 
-.. list-table:: Spare clusters by place (run ``cl1``)
+.. list-table:: Spare clusters by place (run ``t4``)
    :header-rows: 1
 
    * - Place
      - Found by
+     - Tiles with cells
      - Clusters
      - Gates
    * - ``lane_0`` to ``lane_5``
      - placement region
      - 2 each
+     - 2 each
      - 16 each
    * - hub
      - placement region
      - 14
+     - 14
      - 112
    * - ``host_if``
      - cells under ``u_host_if.``
+     - 18
      - 9
      - 72
    * - ``fe_decim``
      - cells under ``u_fe_decim.``
      - 1
+     - 1
      - 8
    * - total
      -
+     - 45
      - 36
      - 288
 
@@ -1469,6 +1603,41 @@ without buffers and ties), 73,382 placed and 80,461 routed, with the
 tree, repair and spare cells. The figures of the current design, each
 with the run that measured it, are kept in the README's table of
 targets and in ``runs/``.
+
+``make cell-census`` counts the cells of the synthesized netlist, the
+placed layout and the final layout by kind. A cell of the synthesized
+netlist is classed by its master's function in the Liberty view. A cell
+that the layout steps add is classed by its name and must have a master
+of the kind that its class allows. The census fails on any cell that it
+cannot class. The kinds are given in the following table.
+
+.. list-table:: Kinds of the cell census
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - registers, clock gates, logic, netlist buffers, SRAM macros
+     - cells of the synthesized netlist, by their master's function
+   * - lockup latches
+     - added cells of the lockup latch master
+   * - ties
+     - tie cells other than the spares' own
+   * - port buffers
+     - buffers at the ports and on ``scan_en`` and ``scan_mode``
+   * - repair buffers, repair gates
+     - buffers and inverters of the placer and the repairs, and the
+       gates that the setup repair rebuilds
+   * - hold delay cells
+     - cells of the hold repair
+   * - clock tree
+     - buffers of the tree builder and of the designed structure
+   * - reset trees
+     - buffers of the designed reset trees, by the name pattern of the
+       flow's settings
+   * - spare gates, spare ties
+     - cells under the spare prefix
+   * - antenna diodes, fill
+     - the antenna diode and the fill cells of the settings
 
 14. RTL freeze and outline
 ==========================

@@ -63,6 +63,8 @@ set scan_chain_count  8
 set scan_clocks       {clk hclk}
 set scan_lockup_clock hclk
 set scan_lockup_cell  sg13g2_dllrq_1
+# Chain ends lie west of the middle of these two regions
+set scan_end_regions  {lane_0 lane_1}
 
 set tie_low         {sg13g2_tielo L_LO}
 set tie_high        {sg13g2_tiehi L_HI}
@@ -295,18 +297,13 @@ set port_buffer        sg13g2_buf_4
 set max_displacement   200
 set setup_margin       0.05
 
-# Synchronizers whose resets span the die start from the middle of their
-# loads, or the nearest place outside the regions that are closed to them,
-# so that the tree that repair builds reaches both ends alike. The placer,
-# which weighs a net by its pin count, left the sample ring's at the east
-# end, and its recovery path ran 3,000 um through 30 buffers.
-set centred_resets     {u_reset_sync_sample_ring. u_reset_sync_dump_path.}
-
-# Reset nets with at least this many flop resets get a buffer tree before
-# repair, groups of at most the cells' fan-out limit of 8
-set reset_tree_least_fanout 64
-set reset_tree_group        8
-set reset_tree_cell         sg13g2_buf_4
+# Reset trees (flow/reset_tree.tcl)
+# Cells are sized from the slow Liberty so that the far end of every stage
+# keeps the constraints' slew limit less repair_slew_margin. buf_1 drives
+# eight reset pins over only 93 um of wire, so the smallest cell is buf_2.
+set reset_tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_trunk_cell sg13g2_buf_16
+set reset_tree_slew_limit 0.6
 
 # Read multiplexers of the register file get room on each side: its four
 # read ports put four and-or gates on every entry bit, and their wires
@@ -316,14 +313,16 @@ set padded_prefix      u_nco_rf.
 set padded_masters     {sg13g2_a22oi_* sg13g2_a221oi_* sg13g2_nand4_*}
 set padding_sites      8
 
-# Spare gates, in clusters of the mix below, one cluster to each tile of
-# at most the pitch on a side that holds enough of a place's cells
+# Spare gates: clusters of the mix below, one in each of the fullest tiles
+# of at most the pitch on a side, over the lane and hub regions and the
+# modules below. With host_if's registers in the hub, 320 um left only 32
+# tiles with cells.
 set spare_prefix       spare_
 set spare_cluster      {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_2 1 sg13g2_buf_2 1}
+set spare_clusters     36
 set spare_regions      {lane_* hub}
 set spare_modules      {host_if u_host_if. fe_decim u_fe_decim.}
-set spare_pitch        320
-set spare_least_cells  50
+set spare_pitch        280
 
 # ------------------------------------------------------------------
 # Clock trees
@@ -449,4 +448,10 @@ set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_
 set cell_gds             $platform_dir/gds/sg13g2_stdcell.gds
 set sram_gds             $platform_dir/gds/$sram_master.gds
 set layer_map            $platform_dir/sg13g2.map
+
+# ------------------------------------------------------------------
+# Cell census
+# ------------------------------------------------------------------
+# Names of the reset trees' buffers, as placement gives them
+set census_reset_trees   {reset_tree_*}
 

@@ -108,6 +108,25 @@ release 1.1's first global route, since the ECO routes only its touched
 nets, and ``placed_cells`` release 1.1's, since the ECO adds no cell.
 ``ec1`` gives the sign-off command's slacks of ``e4``'s layout.
 
+The runs ``r1`` to ``r6`` (record *Reset trees*) are read the same way as
+``cl2``, with ``wns_ns`` and ``hold_ns`` from the flow's final report
+(``final_timing.rpt``) for a run that reached the GDS and from the route
+stage's last line for one that stopped after routing, and ``area_um2``
+the final report's design area. ``r1`` stopped after placement, so its
+``wns_ns`` is the placement report's and its hold was not read.
+``placed_cells`` is the placement report's count. ``r0`` is a reading of
+release 1.1's layout by the reset tree report and has no row.
+
+The runs ``t1`` to ``t6`` (record *Scan chain ends, spares, final checks
+and cell census*) are read the same way as ``cl2``, with ``wns_ns`` and
+``hold_ns`` from the flow's final report and ``area_um2`` its design
+area, on revision 3 of the RTL at 4 threads. ``t1`` stopped at
+placement. ``t2`` and ``t5`` stopped in the finish stage, on its own
+checks, after writing the final layout. ``t3`` is release 1.1 rebuilt
+from ``a5e9bbb`` in a scratch folder, and ``t6`` a scratch copy of
+``t5``'s sources with the tied reset pins left out of the reset trees.
+``placed_cells`` counts the SRAMs, as the cell census does.
+
 The runs ``o1`` to ``o21`` (record *Runs o1 to o21: the first global
 route of revision 3*) are built from revision 3's netlist at 4 threads,
 each in a build folder of its own, and are read the same way as ``cl2``:
@@ -117,3 +136,9 @@ slacks after its last repair (stage ``route``), one that reached the
 finish stage those of its final report (``finish``, with its design
 area), and one stopped at global route those of that route
 (``groute``). ``o7`` stopped at the grid stage.
+
+``bench1`` (record *Revision 3 tests*) is a build of revision 3 at two
+threads, made for the netlists of the gate-level runs, and is read the
+same way as ``cl2``, with ``wns_ns`` and ``hold_ns`` from the flow's
+final report and ``area_um2`` its design area. No sign-off of its layout
+was run.

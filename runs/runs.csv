@@ -95,6 +95,18 @@ e4,gds,0.533,0.000,0.068,274,0,2072177,73378
 ec1,gds,0.528,0.000,0.066,274,0,2072177,73378
 cl7,gds,0.528,0.000,0.066,274,0,2072177,73378
 rl3,gds,0.528,0.000,0.066,274,0,2072177,73378
+r1,placed,0.231,0.000,n/a,n/a,n/a,1961535,71667
+r2,gds,0.590,0.000,-0.011,292,0,2074871,71566
+r3,gds,0.590,0.000,0.082,292,0,2074886,71566
+r4,route,0.572,0.000,0.068,352,0,n/a,71528
+r5,gds,0.599,0.000,0.059,301,0,2082308,71670
+r6,route,0.166,0.000,0.082,286,0,n/a,71463
+t1,placed,0.295,0.000,n/a,n/a,n/a,1971840,73387
+t2,finish,0.250,0.000,0.070,381,0,2076649,73421
+t3,finish,0.571,0.000,0.068,274,0,2072177,73378
+t4,gds,0.250,0.000,0.070,381,0,2076649,73421
+t5,finish,0.250,0.000,0.070,381,0,2076649,73421
+t6,gds,0.560,0.000,0.087,293,0,2066031,73374
 o1,route,0.569,0.000,0.082,344,0,n/a,73381
 o2,route,0.555,0.000,0.069,107,0,n/a,70922
 o3,groute,-1.216,-13.703,-0.058,90,n/a,n/a,70548
@@ -116,3 +128,4 @@ o18,route,0.575,0.000,0.090,12,0,n/a,69459
 o19,groute,0.078,0.000,0.055,78,n/a,n/a,69917
 o20,route,-0.298,-1.819,0.068,77,0,n/a,69269
 o21,route,0.791,0.000,0.061,25,0,n/a,69840
+bench1,gds,0.569,0.000,0.037,344,0,2083874,73381
