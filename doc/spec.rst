@@ -1257,7 +1257,7 @@ Three spans of columns have no stacks: 528.91, 818.76 and 1700 um,
 each from 620 to 810 um, where the hub's north rows carry the traffic
 between both correlation SRAMs and the hub's west end. Their rails are
 fed from the neighbouring columns, and the worst drop computed on the
-layout's cells does not change (run record *Runs o1 to o21*, Section 3).
+layout's cells does not change (run record *Runs o1 to o23*, Section 3).
 
 The stacks have three cuts a layer, aligned to the routing tracks. Two
 cuts gave the same overflow (runs ``g4`` and ``g5``) and 0.42% of drop,

@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. 20_global_route.rst
-.. Runs o1 to o21: the first global route of revision 3
+.. Runs o1 to o23: the first global route of revision 3
 .. ------------------------------------------------------------------
 
 ====================================================
-Runs o1 to o21: the first global route of revision 3
+Runs o1 to o23: the first global route of revision 3
 ====================================================
 
 Release 1.1's floorplan, built again from the revision 3 netlist (run
@@ -25,7 +25,7 @@ the first global route and after the route stage's last repair (the final
 report where the finish stage ran), and the worst hold slack at the fast
 corner after that repair.
 
-.. list-table:: Runs o1 to o21, router overflow at the first global route
+.. list-table:: Runs o1 to o23, router overflow at the first global route
    :header-rows: 1
 
    * - Run
@@ -139,6 +139,16 @@ corner after that repair.
      - 25 (1/13/0/11)
      - +0.554 / +0.451 / +0.791
      - +0.061
+   * - ``o22``
+     - ``main`` at ``17c203c``: ``o15`` with the designed reset trees
+     - 11 (0/7/0/4)
+     - +0.963 / +0.416 / +0.681
+     - +0.082
+   * - ``o23``
+     - ``o22``, strips at 0.40, hub at 0.608, lanes at 0.62
+     - 15 (0/10/0/5)
+     - +0.445 / +0.699 / +0.658
+     - +0.067
 
 ``o15`` is the layout of the branch: 11 tracks, against 344 on release
 1.1's floorplan and 274 in release 1.1 itself. No run reached 0. The
@@ -241,7 +251,7 @@ the stacks of a column there costs drop on the rails that lose their
 tap. The drop was computed with ``scripts/grid_budget.py`` on each
 layout's cells, with the power of a vectorless estimate (activity 0.1)
 scaled to the 29.8 mW of the workload, since the sign-off power run does
-not run on revision 3 (Section 7). On ``o15``'s placement it gives
+not run on revision 3 (Section 9). On ``o15``'s placement it gives
 0.330% for the 13 columns with all stacks, the same with the three spans
 of ``o9`` left out, 0.439% with 1144.12 um as well and 0.789% with 2020
 um. The spans at 528.91, 818.76 and 1700 um from 620 to 810 um were
@@ -397,7 +407,26 @@ for byte, the supply pins among them. ``make check-floorplan`` passed
    over the regions (grey) and SRAM strips (blue), drawn by ``make
    congestion-map``.
 
-8. Not done and not checked
+8. Reset trees and deeper strips (o22, o23)
+===========================================
+
+The designed reset trees reached ``main`` while this series ran, merged
+with its floorplan (``17c203c``). ``o22`` is that flow: 11 tracks again
+(Metal3 7, Metal5 4), and the worst recovery slack +3.170 ns at placement
+and +3.101 ns after the route, where release 1.1's recovery paths were
+within a few tenths of a nanosecond of their limit. ``o23`` takes run
+``s4``'s deeper strips (all strips at 0.40 in place of 0.50) onto it. The
+strips took 18.9 um off the band, so the hub and the lanes had to be
+denser to hold the tap columns within 2 um of their supply pins: at the
+densities of ``o22`` the grid stage stopped with ``tap column at 22.11 um
+is -5.44 um from its supply pin column``, with the hub at 0.608 alone
+with ``-2.38 um``, and with the lanes at 0.62 as well it ran. The worst
+recovery slack was then +3.574 ns at placement and +3.424 ns after the
+route, so with the reset trees the deeper strips no longer cost
+recovery. They no longer gain either: the overflow was 15 tracks, in the
+same north rows, against 11.
+
+9. Not done and not checked
 ===========================
 
 * The first global route still overflows by 11 tracks; the figure and its
@@ -408,10 +437,9 @@ for byte, the supply pins among them. ``make check-floorplan`` passed
   The static drop is therefore the computation of Section 3 only, on a
   vectorless power estimate, and release 1.1's measured 0.24% is not
   confirmed for this grid.
-* The designed reset trees were not on ``main`` (``63d9aa0``) when this
-  series ended, so the question whether run ``s4``'s deeper strips (95
-  tracks) still cost recovery with them was not run. ``o4``'s recovery
-  loss was traced to the repair's buffer chain only.
+* ``o22`` and ``o23`` were taken to the route stage only, with no
+  sign-off check. ``o4``'s recovery loss was traced to the repair's
+  buffer chain only.
 * Of sign-off's checks, only those of Section 7 were run on ``o15``; the
   bench, gate-level, equivalence, structure, power, ir, sdc and record
   checks and a full ``make signoff`` were not, and the density rules were

@@ -127,7 +127,7 @@ from ``a5e9bbb`` in a scratch folder, and ``t6`` a scratch copy of
 ``t5``'s sources with the tied reset pins left out of the reset trees.
 ``placed_cells`` counts the SRAMs, as the cell census does.
 
-The runs ``o1`` to ``o21`` (record *Runs o1 to o21: the first global
+The runs ``o1`` to ``o23`` (record *Runs o1 to o23: the first global
 route of revision 3*) are built from revision 3's netlist at 4 threads,
 each in a build folder of its own, and are read the same way as ``cl2``:
 ``overflow`` is the router's own overflow in tracks at the first global

@@ -129,3 +129,5 @@ o19,groute,0.078,0.000,0.055,78,n/a,n/a,69917
 o20,route,-0.298,-1.819,0.068,77,0,n/a,69269
 o21,route,0.791,0.000,0.061,25,0,n/a,69840
 bench1,gds,0.569,0.000,0.037,344,0,2083874,73381
+o22,route,0.681,0.000,0.082,11,0,n/a,68038
+o23,route,0.658,0.000,0.067,15,0,n/a,67963

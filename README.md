@@ -125,7 +125,7 @@ it differs, and figures not measured again name their run.
 | Coverage | 90% of lines and branches | 99.1%, 98.3% | `ec1` |
 | Gate simulation | bench on both netlists | passed from three random starts and all ones | `ec1` |
 | LVS and DRC | clean | LVS 10 of 10; DRC 0 markers with the extra rules; density rules apart: TM2.c alone, TopMetal1 36.09%, Metal5 44.01% | `ec1`, `dn3` |
-| Global route | no overflow | release 1.1's layout: 274 tracks of router overflow at its first global route; detailed route clean. Revision 3 on the new floorplan: 11 tracks (Metal2 2, Metal3 6, Metal5 3), detailed route clean, sign-off setup +0.623 ns and hold +0.066 ns | `cl5`, record *Release 1.1*; `o15`, record *Runs o1 to o21* |
+| Global route | no overflow | release 1.1's layout: 274 tracks of router overflow at its first global route; detailed route clean. Revision 3 on the new floorplan: 11 tracks (Metal2 2, Metal3 6, Metal5 3), detailed route clean, sign-off setup +0.623 ns and hold +0.066 ns | `cl5`, record *Release 1.1*; `o15`, record *Runs o1 to o23* |
 
 Two targets are not met in full. Global route still overflows. In
 release 1.1 it did so at the ends of the middle SRAMs' pin strips and
@@ -138,7 +138,7 @@ column spans, which brings the overflow to 11 tracks (run `o15`; 25
 with the placer's seed 2, run `o21`). They
 are one track each in 11 gcells of the hub's north rows, which carry
 the dump path's traffic between both correlation SRAMs and the hub's
-west end across the tap columns (record *Runs o1 to o21*, Section 6;
+west end across the tap columns (record *Runs o1 to o23*, Section 6;
 listed in `signoff/pending`). The kit's density rules are
 not part of the sign-off configuration, because their TopMetal2 rule
 (TM2.c) needs 25% on a layer that the block leaves to the chip; run
