@@ -414,9 +414,10 @@ listed. The cases are given in the following table.
      - Section 12.2: removal of every tree is reported at the fast
        corner in both modes, and the nets ahead of each tree's root
        stay open to hold repair.
-     - sign-off hold in ``func`` and ``shift`` and the reset-tree
-       report, on the routed layout of revision 3, of which no sign-off
-       run is recorded yet
+     - sign-off removal in ``func`` and ``shift`` and ``make
+       reset-trees`` on sign-off's parasitics, run ``cl8``: worst removal
+       +0.47 ns (``func``) and +0.24 ns (``shift``, ``rst_n``) at the
+       fast corner, no delay cell needed
    * - F5
      - The ring holds 8,192 samples, 4.004 ms, so samples of the old
        setting remain for up to 4 us more than the 4 ms stated.
@@ -497,8 +498,7 @@ listed. The cases are given in the following table.
      - none
      - The field and its copy are in the compute domain, and reads
        return through the existing crossing.
-     - sign-off ``crossings``, of which no run on revision 3 is
-       recorded yet
+     - sign-off ``crossings``, run ``cl8`` (passed)
    * - F15
      - Address map and ``ID``.
      - none
@@ -510,8 +510,8 @@ listed. The cases are given in the following table.
        a chain of 70 buffers (-2.7 ns).
      - none
      - +3.6 to +4.4 ns; ``hresetn`` about +9 ns.
-     - sign-off slack and the reset-tree report, of which no run on
-       revision 3 is recorded yet
+     - sign-off slack and ``make reset-trees``, run ``cl8``: worst
+       recovery +3.11 ns (``dump_path``), ``hresetn`` +8.15 ns
    * - F17
      - Scan through the changed logic.
      - none
@@ -522,8 +522,8 @@ listed. The cases are given in the following table.
      - Outline and size.
      - none
      - About 20 cells more; the frozen outline's figures stand.
-     - ``scripts/outline.py`` and the target check, of which no run on
-       revision 3 is recorded yet
+     - ``scripts/outline.py`` and the target check, run ``cl8``
+       (52,744 synthesized cells, starting utilization 0.5199)
    * - F19
      - Every other place where requests meet on ``FE_SENSE``.
      - none

@@ -19,6 +19,9 @@ writes (integration notes, Section 1).
    * - Release
      - Commit
      - Sign-off
+   * - 1.3
+     - the commit of run ``rl4``
+     - SIGNOFF PASS, run ``cl8`` (``--record``, at ``5dc6bbb``); ``rl4`` (``--release``)
    * - 1.2
      - ``80d62bf``
      - SIGNOFF PASS of both configurations, runs ``ec1`` (``--record``, at ``167c935``), ``cl7`` (``--record``, at ``430ed0c``) and ``rl3`` (``--release``)
@@ -29,7 +32,199 @@ writes (integration notes, Section 1).
      - ``15e638a``
      - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is the commit on ``main`` at which run ``rl4`` ran. It is revision 3 of
+the block, a full-layer release: the RTL takes revision 2's negation of
+Q into a register field, ``FE_SENSE``, which selects Q negated ahead of
+the mixer and after it, so that one block serves each of the four front
+ends of the specification's Section 3.5. Its reset value is revision
+2's setting, so firmware written for release 1.2 runs unchanged with
+release 1.2's front end, and ``ID`` reads 0x4741_0603. The outline, the
+pins, the supply pins and the limits are those of release 1.2.
+
+1.1 Changes from release 1.2
+----------------------------
+
+- Function. ``FE_SENSE`` at 0x038 (bits 1:0, reset value 1), copied
+  into the compute domain beside the mixer (specification, Section 3.5;
+  interface specification, Section 4). ``ID`` bits 7:0 read 3. The RTL
+  changed after freeze for design review case E1, which the field
+  closes (design review, Section 4), and is frozen again at this
+  release.
+- Tests. The case generator makes stimulus for each of the four front
+  ends; the bench has two new runs (``sense`` and ``negated``), and the
+  ``fe_decim`` unit bench is checked against the model in every setting
+  (verification, Section 1; run record *Revision 3 tests*).
+- Reset trees. Each synchronized reset reaches its loads through a
+  buffer tree placed and sized by the flow (fan-out 8, slew 0.39 ns),
+  which repair leaves alone; every stage from placement on stops on a
+  buffer on a reset net outside its tree, and ``make reset-trees``
+  reports each tree at both corners (specification, Section 12.2.1;
+  run record *Reset trees*).
+- Floorplan and grid. Free units have places of their own, the south
+  strips have a gutter, boxes over three tap columns in the hub's north
+  rows are kept free of cells, and three column spans go without tap
+  stacks; the TopMetal1 straps, the supply pins, keep release 1.1's
+  places (specification, Sections 12.1 and 12.3; run record *Runs o1 to
+  o21*).
+- Scan, spares and checks. Chains are ordered at placement so that every
+  chain ends at the west edge, with no scan change on the routed
+  database; the spares are placed again in full, 288 gates in 36
+  clusters; the finish stage stops on its own slew, capacitance or
+  fan-out violations, and reports the clock slew at the lockup latches
+  (specification, Sections 12.4 and 12.6; run record *Scan chain ends,
+  spares, final checks and cell census*).
+- Build. The revision 2 ECO's sources, make rules, CI step and sign-off
+  configuration are removed, since its change stands in the RTL.
+  Release 1.2 stays buildable from ``80d62bf``.
+- Records. Runs ``r0`` to ``r6``, ``o1`` to ``o21``, ``t1`` to ``t6``,
+  ``bench1`` to ``bench11``, ``b1``, ``i1``, ``i2``, ``cl8``, ``dn4``
+  and ``rl4`` (run record *Release 1.3*).
+
+1.2 Sign-off
+------------
+
+``make signoff`` with ``--record`` from a clean checkout of ``5dc6bbb``
+(run ``cl8``) passed all eleven of its steps, with SIGNOFF PASS (28
+checks passed, 6 not applicable), and its figures are the record of
+release 1.3 (``runs/signoff.csv``). Its final DEF equals that of the
+working tree's run ``i2`` byte for byte. The release commit differs from
+``5dc6bbb`` in documents and that record only. The density rules, run
+apart on ``cl8``'s GDS (run ``dn4``), are given in Section 1.3. The main
+figures are given in the following table beside those of releases 1.1
+and 1.2.
+
+.. list-table:: Sign-off figures, release 1.2 and release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.1 (``cl5``)
+     - 1.2 (``ec1``)
+     - 1.3 (``cl8``)
+   * - setup slack, ``clk``, slow corner
+     - 0
+     - +0.588 ns
+     - +0.528 ns
+     - +0.754 ns
+   * - hold slack, slow / fast corner
+     - 0
+     - +0.210 / +0.066 ns
+     - +0.210 / +0.066 ns
+     - +0.215 / +0.078 ns
+   * - worst setup with grounded fill, slow corner
+     - 0
+     - +0.175 ns
+     - +0.175 ns
+     - +0.560 ns
+   * - scan shift setup / hold
+     - 0
+     - +17.23 / +0.066 ns
+     - +17.23 / +0.066 ns
+     - +17.02 / +0.078 ns
+   * - update loop, setup slow / hold fast
+     - reported
+     - +0.904 / +0.220 ns
+     - +0.904 / +0.220 ns
+     - +0.797 / +0.223 ns
+   * - worst slew, slow corner
+     - 0.6 ns
+     - 0.529 ns
+     - 0.529 ns
+     - 0.545 ns
+   * - clock slew, typical corner
+     - 150 ps
+     - 115.4 ps
+     - 115.4 ps
+     - 63.7 ps
+   * - static IR drop
+     - 3% (design target 0.5%)
+     - 0.24%
+     - 0.24%
+     - 0.325%
+   * - power, workload run, typical corner
+     - reported
+     - 30.2 mW
+     - 30.2 mW
+     - 29.9 mW
+   * - router overflow, first global route
+     - 0 tracks
+     - 274
+     - 274 (release 1.1's layout)
+     - 11
+   * - worst recovery slack of the reset trees, slow corner
+     - 0
+     - +0.629 ns (``r0``)
+     - as 1.1
+     - +3.108 ns
+   * - mutants caught, all / control
+     - 85% / 70%
+     - 90% / 80%
+     - 90% / 85%
+     - 90% / 85%
+   * - coverage, lines / branches
+     - 90% / 90%
+     - 99.1% / 98.3% (``cl1``)
+     - 99.1% / 98.3%
+     - 99.19% / 98.47%
+   * - DRC markers / LVS
+     - 0 / clean
+     - 0 / clean
+     - 0 / clean
+     - 0 / clean
+   * - density rules apart
+     - TM2.c left to the chip
+     - TM2.c alone (``dn2``)
+     - TM2.c alone (``dn3``)
+     - @@DN4@@
+   * - cells: synthesized / placed / routed
+     - reported
+     - 52,704 / 73,378 / 80,724
+     - as 1.1
+     - 52,744 / 68,038 / 73,987
+   * - spare gates / clusters
+     - reported
+     - 296 / 37
+     - 296 / 37
+     - 288 / 36
+
+1.3 Known limitations and open items
+------------------------------------
+
+The items of release 1.2 (Section 2.3) that a full-layer release
+could mend are closed: the reset trees are designed, the flow stops on
+its own slew, capacitance and fan-out violations, the front end's sense
+is selected by ``FE_SENSE`` (design review, case E1), and no chain is
+mended on the routed database. The following stand.
+
+- Global route overflows. The first global route overflows by 11
+  tracks (Metal3 7, Metal5 4), one each in 11 gcells of the hub's north
+  rows, against 274 in release 1.1; the target is 0. The same scripts
+  gave 25 tracks at another placement seed (run ``o21``). The detailed
+  route ends clean. The row stands in ``signoff/pending`` (run record
+  *Runs o1 to o23*).
+- IR drop. The static drop rose from 0.24% to 0.325%, because three
+  tap columns have no stacks over the hub's north rows, within the
+  design target of 0.5%. No check here measures the dynamic drop.
+- The update loop's setup slack fell from +0.904 to +0.797 ns, and the
+  worst slew rose from 0.529 to 0.545 ns, both within their limits
+  (run record *Release 1.3*, Section 3).
+- Density of TopMetal2. The chip must bring TopMetal2 over the block to
+  25% (integration notes, Section 9).
+- Fill in the timing. The views and the sign-off extraction see no fill;
+  grounded fill costs up to 0.312 ns of setup, within the 0.50 ns
+  allowance, and the worst setup with fill is +0.560 ns.
+- Tests. No bench run on the RTL follows the procedure for a change of
+  sense with tracked channels; the model's tests cover it (design
+  review, case F3). The front-end copy's reset value cannot be seen by
+  any stimulus (verification, Section 4).
+- The bench takes 81 s on the RTL, over the 40 s after which the
+  sign-off command notes that its gate-level and mutant checks slow down.
+
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit ``80d62bf`` on ``main``. It is revision 2 of the
@@ -40,7 +235,7 @@ spare gates (specification, Section 14.1). Revision 1 (release 1.1)
 suits the low-side front end, and revision 2 (release 1.2) the
 high-side one; firmware tells them apart by ``ID`` bits 7:0.
 
-1.1 Changes from release 1.1
+2.1 Changes from release 1.1
 ----------------------------
 
 - Function. Q's sign bit (``fe_data[1]``) is inverted ahead of the
@@ -67,7 +262,7 @@ high-side one; firmware tells them apart by ``ID`` bits 7:0.
 - Records. Runs ``e1`` to ``e4``, ``ec1``, ``dn3``, ``cl7`` and ``rl3``
   (run record *ECO of revision 2*).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make eco-signoff`` with ``--record`` in the working tree at
@@ -152,10 +347,10 @@ the touched nets (run record *ECO of revision 2*, Section 8).
      - not applicable
      - 0 / 0 / 0 / 0, 38
 
-1.3 Known limitations and open items
+2.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.1 (Section 2.3) stand: the first global route
+The items of release 1.1 (Section 3.3) stand: the first global route
 overflows by 274 tracks, the reset trees are serial buffer chains,
 TopMetal2's density is left to the chip, and the flow does not stop on
 slew in its own report. They need a change of the base layers and are
@@ -185,13 +380,13 @@ left to a full-layer release. Release 1.2 adds the following.
   was judged equivalent in ``ec1``. No survivor lies in the patched
   lines.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release 1.0
 (frozen at ``87715ae``); the layout, its flow and the documents changed.
 
-2.1 Changes from release 1.0
+3.1 Changes from release 1.0
 ----------------------------
 
 - Power grid. The core grid is sized from its static-drop budget
@@ -218,7 +413,7 @@ Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release
   ``c1`` to ``c4``, ``dn2`` and ``rl2`` (run records *Runs g1 to g6, s1 to
   s8 and cl2* and *Release 1.1*).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The released layout is that of run ``cl5``: ``make signoff`` from a clean
@@ -302,10 +497,10 @@ following table beside release 1.0's.
      - 52,704 / 73,382 / 80,461
      - 52,704 / 73,378 / 80,724
 
-2.3 Known limitations and open items
+3.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.0 (Section 3.3) stand, except where this list
+The items of release 1.0 (Section 4.3) stand, except where this list
 changes them.
 
 - Global route overflows. The first global route overflows by 274
@@ -333,8 +528,8 @@ changes them.
 - Survivors. In run ``cl5`` the sign-off command counted mutant 99
   (``u_nco_update.read_cycle`` never reset) a survivor, which it had
   judged equivalent in ``cl3`` and ``cl4``; the mutant behaves as the
-  design after every reset, so no test can catch it (README, section
-  Verification). The bars are met, at 90% and 80%.
+  design after every reset, so no test can catch it (verification,
+  Section 4). The bars are met, at 90% and 80%.
 - The flow reports pins over the slew limit in its final report and does
   not stop on them; the sign-off command's electrical check is the gate
   (run ``cl3``).
@@ -343,7 +538,7 @@ changes them.
   release 1.0's figures; release 1.1's boundary timing report is given
   beside them.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``gnss_acq`` is commit ``15e638a`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
@@ -352,7 +547,7 @@ the routed block and its hand-off views and signs them off. No build
 output is committed: the views are rebuilt from the release commit and
 listed with their checksums in the manifest that ``make views`` writes.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items in the following table.
@@ -387,7 +582,7 @@ sign-off netlist with and without supply pins, SPEF for each corner, SDC
 for each mode, the scan chain order and the manifest (integration notes,
 Section 1).
 
-3.2 Sign-off of the release
+4.2 Sign-off of the release
 ---------------------------
 
 The released layout is that of run ``cl1`` (commit ``1d7d128``), which
@@ -454,7 +649,7 @@ of ``cl1`` are given in the following table.
      - 93,000
      - 48,863 (52,704 with them, 73,382 placed, 80,461 routed)
 
-3.3 Known limitations and open items
+4.3 Known limitations and open items
 ------------------------------------
 
 The release is open on the points below. Each is also stated where it
@@ -486,8 +681,8 @@ arises, in the specification, the integration notes or a run record.
   to ck3* and *Runs it1 to ex6 and cl1*).
 - Survivors. Six mutants survive the sign-off command's mutant check,
   which the bars allow. Each fails a rule checker bound into the RTL or
-  a unit bench, which run outside the sign-off bench (README, section
-  Verification).
+  a unit bench, which run outside the sign-off bench (verification,
+  Section 4).
 - Bench. The directed run's PRN searches test one code offset each, the
   spare-word check cannot see a write of the value that a word started
   with, and the slot release with ``CONTROL.TRACK`` at 0 is not reached

@@ -1099,10 +1099,10 @@ fifth level (323, 41, 6, 2 and 1 buffers), because its six buffers of
 the third level lie too far apart for one cell to drive them within the
 design slew. A reset whose loads span the core adds a spine of up to
 three buffers on each side of its source (1,880 um at most 671 um
-apart) and any branch buffers. On the layout of run ``r5`` the deepest
-trees hold 7 cells in series for ``dump_path``, ``fe_decim`` and
-``host_if``, 8 for ``sample_bcast`` and ``sample_ring``, and 10 for
-``rst_n``, whose loads lie across the whole core.
+apart) and any branch buffers. On the layout of release 1.3 (run
+``cl8``) the deepest trees hold 7 cells in series for ``dump_path`` and
+``sample_bcast``, 8 for ``sample_ring`` and 9 for ``rst_n``, whose
+loads lie across the whole core.
 
 The tree cells and their nets are held by dont_touch, so the repairs add
 no buffer to them. Each stage from placement to the final views checks
@@ -1118,20 +1118,20 @@ synchronizer's second stage to its bypass multiplexer, the net from the
 multiplexer to the root cell, and the net from each port to its root
 cell. Hold repair may add delay cells there, which delay a tree as a
 whole. A tree whose removal hold repair cannot mend must get a delay
-cell at its root. No tree of run ``r5`` needed either.
+cell at its root. No tree of run ``cl8`` needed either.
 
 ``make reset-trees`` reports every tree at the slow and the fast corner,
 each in a session of its own: the cells in series from the source to
 the farthest load, the insertion delay and its spread at the loads, the
 worst slew, and the worst recovery and removal slack in each mode. It fails on a cell
-outside a tree and on a negative slack. On the layout of run ``r5``,
-with sign-off's parasitics, the trees hold 2,035 cells for 13,241 reset
-pins (116 more are tied), and their worst slew is 0.358 ns at the slow
-corner. The insertion delay at the slow corner is 1.14 to 3.29 ns, the
-worst recovery slack +2.41 ns (``sample_bcast``) against +0.63 ns in
+outside a tree and on a negative slack. On the layout of release 1.3 (run ``cl8``),
+with sign-off's parasitics, the trees hold 2,021 cells for 13,241 reset
+pins (113 more are tied), and their worst slew is 0.360 ns at the slow
+corner. The insertion delay at the slow corner is 0.98 to 2.70 ns, the
+worst recovery slack +3.11 ns (``dump_path``) against +0.63 ns in
 release 1.1 (``rst_n``, through 40 cells in series), and the worst
-removal slack at the fast corner +0.29 ns (``rst_n``, shift mode). The
-run record is *Reset trees*.
+removal slack at the fast corner +0.24 ns (``rst_n``, shift mode). The
+run records are *Reset trees* and *Release 1.3*.
 
 12.3 Routing and power grid
 ---------------------------
@@ -1526,25 +1526,23 @@ cells in the following table.
 
 The clusters are placed after the first global placement, in each lane
 region, in the hub region and over the cells of ``host_if`` and
-``fe_decim``. Each place is cut into tiles of at most 320 um on a side,
+``fe_decim``. Each place is cut into tiles of at most 280 um on a side,
 and the tiles of a module cover the middle 90% of its cells in each
-direction. The tiles of all places are ranked by the cells that they
-hold, and the 36 fullest take one cluster each, at the median position
-of their cells. The placement stage stops if fewer tiles hold cells, or
-if a place is left without a cluster. The block therefore holds exactly
-288 spare gates, between three and four for every thousand of its
-routed cells, which is the usual allowance for metal-only changes.
+direction. Each place takes a cluster at its fullest tile, and the
+fullest of the remaining tiles of all places take one cluster each, up
+to 36, at the median position of their cells. The placement stage stops
+if fewer tiles hold cells. The block therefore holds exactly 288 spare
+gates, about four for every thousand of its routed cells, which is the
+usual allowance for metal-only changes.
 
-The pitch sets the spread. At 320 um no point of the logic band between
-the SRAM rows lay more than 219 um from a spare, and no point of the
-die more than 369 um, at the south edge below the middle SRAM, with the
-256 gates of run ``sp3``. Release 1.1 gave a cluster to every tile of
-at least 50 cells, which took in a tenth ``host_if`` tile of 58 cells
-and made 37 clusters. With the count fixed, that tile is the fullest
-left out, and the emptiest tile chosen holds 86 cells (run ``t4``).
-The clusters are listed by place in the following table.
+Release 1.1 gave a cluster to every tile of at least 50 cells, which
+took in a tenth ``host_if`` tile of 58 cells and made 37 clusters.
+Revision 3's floorplan places ``host_if``'s registers in the hub and its
+bus logic at the north mouth, so at 320 um only 32 tiles held cells, and
+without the first cluster of each place ``host_if`` got none. The
+clusters are listed by place in the following table (run ``cl8``).
 
-.. list-table:: Spare clusters by place (run ``t4``)
+.. list-table:: Spare clusters by place (run ``cl8``)
    :header-rows: 1
 
    * - Place
@@ -1552,24 +1550,29 @@ The clusters are listed by place in the following table.
      - Tiles with cells
      - Clusters
      - Gates
-   * - ``lane_0`` to ``lane_5``
+   * - ``lane_0`` to ``lane_4``
      - placement region
-     - 2 each
+     - 3 each
      - 2 each
      - 16 each
+   * - ``lane_5``
+     - placement region
+     - 3
+     - 1
+     - 8
    * - hub
      - placement region
-     - 14
-     - 14
-     - 112
+     - 24
+     - 23
+     - 184
    * - ``host_if``
      - cells under ``u_host_if.``
-     - 18
-     - 9
-     - 72
+     - 6
+     - 1
+     - 8
    * - ``fe_decim``
      - cells under ``u_fe_decim.``
-     - 1
+     - 3
      - 1
      - 8
    * - total
@@ -1577,6 +1580,11 @@ The clusters are listed by place in the following table.
      - 45
      - 36
      - 288
+
+The hub holds most of the logic of the middle band, and its tiles hold
+858 to 1,876 cells against 783 to 1,059 in a lane, so most clusters lie
+there. The emptiest tile chosen beyond a place's first holds 930 cells
+and the fullest left out 901.
 
 Each gate has a tie-low cell of its own in the next row, which holds all
 of its inputs low, and its output is left open. Gates and ties are kept
@@ -1598,9 +1606,10 @@ planned size is corrected to about 52,000 synthesized cells and
 six lanes a pass tests 48 code-Doppler cells, and two tracking passes
 serve the eight channels each millisecond.
 
-The released layout (run ``cl1``) has 52,704 synthesized cells (48,863
-without buffers and ties), 73,382 placed and 80,461 routed, with the
-tree, repair and spare cells. The figures of the current design, each
+Release 1.3's layout (run ``cl8``) has 52,744 synthesized cells, 68,038
+placed and 73,987 routed, SRAMs and fill left out, with the tree,
+repair and spare cells; release 1.0's (run ``cl1``) had 52,704, 73,382
+and 80,461. The figures of the current design, each
 with the run that measured it, are kept in the README's table of
 targets and in ``runs/``.
 
@@ -1646,7 +1655,8 @@ The RTL was frozen at commit ``87715ae`` for releases 1.0 to 1.2.
 Revision 3 changes it after the freeze, for design review case E1
 (design review, Section 4): the sense of the new front end's samples is
 not known, and only a register field can serve every front end that it
-allows. The RTL is frozen again at release 1.3's commit. The outline,
+allows. The RTL is frozen again at release 1.3, with the sources of
+commit ``5583317``, which release 1.3's commit holds unchanged. The outline,
 the pins and the supply pins stay as they are, so the chip keeps the
 macro's place unchanged.
 

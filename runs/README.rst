@@ -142,3 +142,10 @@ threads, made for the netlists of the gate-level runs, and is read the
 same way as ``cl2``, with ``wns_ns`` and ``hold_ns`` from the flow's
 final report and ``area_um2`` its design area. No sign-off of its layout
 was run.
+
+The runs ``i1``, ``i2`` and ``cl8`` (record *Release 1.3*) are read the
+same way as ``cl2``, at 8 threads, with ``wns_ns`` and ``hold_ns`` from
+the flow's final report, ``area_um2`` its design area and
+``placed_cells`` the placement stage's cells with the SRAMs. ``cl8``
+rebuilt ``i2``'s final DEF byte for byte, and its sign-off figures are
+the record of release 1.3 (``signoff.csv``).
