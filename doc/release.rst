@@ -92,7 +92,7 @@ checks passed, 6 not applicable), and its figures are the record of
 release 1.3 (``runs/signoff.csv``). Its final DEF equals that of the
 working tree's run ``i2`` byte for byte. The release commit differs from
 ``5dc6bbb`` in documents and that record only. The density rules, run
-apart on ``cl8``'s GDS (run ``dn4``), are given in Section 1.3. The main
+apart on ``cl8``'s GDS (run ``dn4``), flagged TM2.c alone. The main
 figures are given in the following table beside those of releases 1.1
 and 1.2.
 
@@ -178,7 +178,7 @@ and 1.2.
      - TM2.c left to the chip
      - TM2.c alone (``dn2``)
      - TM2.c alone (``dn3``)
-     - @@DN4@@
+     - TM2.c alone (``dn4``)
    * - cells: synthesized / placed / routed
      - reported
      - 52,704 / 73,378 / 80,724

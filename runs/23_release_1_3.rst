@@ -50,11 +50,11 @@ the flow at 8 threads.
      - the decks with ``[decks] density`` on, ``--only drc``, on
        ``cl8``'s GDS, ``-j 2``
      - ``5dc6bbb``
-     - @@DN4RESULT@@
+     - TM2.c alone among the density rules (6,428 s)
    * - ``rl4``
      - ``make signoff`` with ``--release``, clean checkout
-     - @@RL4COMMIT@@
-     - @@RL4RESULT@@
+     - the release commit
+     - recorded in the commit after it
 
 1. Revision 3 on release 1.1's flow
 ===================================
@@ -405,12 +405,68 @@ script does not depend on the order.
 7. Run dn4: density
 ===================
 
-@@DN4TEXT@@
+``dn4`` is the sign-off command with ``[decks] density`` set to true in
+a copy of the configuration outside the repository, ``--only drc``, on
+``cl8``'s GDS and DEF (6,428 s at ``-j 2``, beside ``cl8`` and ``ci9``).
+It flagged TM2.c alone, the global TopMetal2 density, which the block
+leaves to the chip::
+
+   FAIL  drc          3 of 4 items passed, 6428 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1885.92, 470.61) in gnss_acq
+
+The global densities that the deck reported are given in the following
+table beside release 1.2's (run ``dn3``).
+
+.. list-table:: Global density, percent
+   :header-rows: 1
+
+   * - Layer
+     - Minimum
+     - Release 1.2 (``dn3``)
+     - Release 1.3 (``dn4``)
+   * - Activ
+     - 35
+     - 37.76
+     - 37.61
+   * - GatPoly
+     - 15
+     - 22.04
+     - 22.34
+   * - Metal1
+     - 35
+     - 49.17
+     - 49.54
+   * - Metal2
+     - 35
+     - 46.47
+     - 48.44
+   * - Metal3
+     - 35
+     - 40.10
+     - 44.74
+   * - Metal4
+     - 35
+     - 47.02
+     - 51.41
+   * - Metal5
+     - 35
+     - 44.01
+     - 51.11
+   * - TopMetal1
+     - 25
+     - 36.09
+     - 36.09
+   * - TopMetal2
+     - 25
+     - 0.00
+     - 0.00
 
 8. Run rl4: release
 ===================
 
-@@RL4TEXT@@
+``rl4`` runs ``make signoff`` with ``--release`` from a clean checkout
+of the release commit, which holds this record and ``cl8``'s figures as
+the record of release 1.3. Its result is added in the commit after it.
 
 9. Not done and not checked
 ===========================

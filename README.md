@@ -16,8 +16,9 @@ fabric clock.
 The picture shows the placed layout of release 1.3 (run `cl8`): the
 SRAM rows along the north and south edges with their pin strips (blue),
 the six lanes in columns either side of the hub (large green region),
-and the hub's dump-path and host-interface logic beside the west
-correlation SRAM's strip.
+the sample broadcast's halves in the narrow columns beside the hub, and
+the host interface's bus logic in the channel mouth north-west of the
+hub (dark green).
 
 ## Targets and results
 
