@@ -7,14 +7,17 @@
 gnss_acq integration notes
 =====================================================================
 
-These notes describe release 1.2 of ``gnss_acq``, which is revision 2 of
-the block, made as a metal-only ECO on the routed layout of release 1.1
-(Section 7.1). Revision 2 must be paired with the high-side injection
-front end, whose spectrum is inverted, and it reads 2 in ``ID`` bits
-7:0. Pins, pin shapes, supply pins, port budgets and the outline are
-those of release 1.1. The chip must take the new views of Section 1,
-because the timing models, netlists, parasitics and SDC change with the
-ECO.
+These notes describe release 1.3 of ``gnss_acq``, which is revision 3
+of the block, made as a full-layer release from new RTL (Section 7.1).
+Revision 3 adds the register field ``FE_SENSE`` (offset 0x038, bits
+1:0), which selects a negation of Q ahead of the mixer (``Q_PRE``, bit
+0) and after it (``Q_POST``, bit 1), so that one block serves each of
+the four front ends of the specification's Section 3.5. Its reset value
+is 1, the sense that revision 2 served with a fixed negation, and
+``ID`` reads 0x4741_0603 with six lanes. Pins, pin shapes, supply pins,
+port budgets, clocks and the outline are those of releases 1.1 and
+1.2. Every other layer is new, so the chip must take every view of
+Section 1 anew.
 
 1. Views
 ========
@@ -22,11 +25,8 @@ ECO.
 The block is delivered as a hard macro. ``make views`` builds the views
 from the final routed database and its GDS (the ``make gds`` target)
 into the ``views`` folder of the build, one folder that holds every file
-of the hand-off and nothing else. For release 1.2 the make variables of
-the ECO's layout (``LAYOUT_SOURCE=eco BUILD_DIR=build/gnss_acq_eco
-DESIGN_JSON=build/eco/design.json``) point the same rules at the ECO's
-database, and the views are written into ``build/gnss_acq_eco/views``.
-The files are listed in the following table.
+of the hand-off and nothing else. The files are listed in the following
+table.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -36,7 +36,7 @@ The files are listed in the following table.
      - Contents
    * - layout
      - ``gnss_acq.gds``
-     - GDS of the block, SRAMs and cells included, a copy of the
+     - GDS of the block, SRAMs, cells and fill included, a copy of the
        build's ``final.gds``
    * - abstract
      - ``gnss_acq.lef``
@@ -111,45 +111,51 @@ every data port of each mode. It was seen to fail on two copies of the
 views of run ``cl1``, one with a digit of a LEF pin rectangle changed
 and one with a ``source`` line appended to the functional SDC.
 
-The views of release 1.2 are those of run ``ec1``, written by its
-``make eco-signoff`` at commit ``167c935`` from the ECO's final DEF
-(SHA-256 ``75468d7d``). The working tree held uncommitted documents at
-the time, so the manifest marks every file ``dirty``. ``make
-check-views`` on them passed 19 of 19 items. Release 1.1's views were
-built from its final DEF (SHA-256 ``4aedcd8e``) by runs ``cl5``, ``rl2``
-and ``cl6``. The views of the two releases compare as given in the
-following table.
+The views of release 1.3 are those of run ``cl8``, written by ``make
+signoff`` in a clean checkout of commit ``5dc6bbb`` from its own final
+DEF (SHA-256 ``52bd6049``), so the manifest marks every file ``clean``.
+The view check passed 19 of 19 items on them. Release 1.2's views were
+written from the ECO's final DEF (SHA-256 ``75468d7d``) by run ``ec1``.
+For the comparison below they were built again from ``80d62bf``, whose
+build gives the same final DEF. The views of the two releases compare
+file by file as given in the following table.
 
-.. list-table:: Views of release 1.2 against release 1.1 (run ``ec1``)
+.. list-table:: Views of release 1.3 (run ``cl8``) against release 1.2 (``ec1``)
    :header-rows: 1
 
    * - View
-     - Release 1.2
+     - Release 1.3
    * - ``gnss_acq.gds``
-     - the ECO's new wires on Metal2 to Metal5, and 414 fewer fillers
-       beside them (Section 9)
+     - new placement and routing on every layer, and fill of its own
+       (Section 9)
    * - ``gnss_acq.lef``
-     - the same header, pin shapes and obstructions, with ``VDD`` and
-       ``VSS`` first among the pins
+     - the same header, pins, pin shapes and obstructions, with new
+       antenna figures on 90 signal pins, and ``VDD`` and ``VSS`` last
+       among the pins, as in release 1.1
    * - ``gnss_acq.v``, ``gnss_acq_pg.v``
-     - the same 205,863 instances, with 13 spare gates and 3 registers
-       connected anew, 13 new wires and the declarations in another
-       order
+     - a new netlist of 199,943 instances (73,987 standard cells, 6
+       SRAMs and 125,950 fill cells) against 205,863 (80,718, 6 and
+       125,139)
    * - ``gnss_acq_slow.lib``, ``gnss_acq_fast.lib``
-     - new arcs, the same pins
+     - the same 155 pins and the same 293 arcs by kind, with new values
    * - ``gnss_acq_slow.spef``, ``gnss_acq_fast.spef``
-     - extracted from the ECO's layout
+     - extracted from the new layout, 74,175 nets against 80,899
    * - ``gnss_acq_func.sdc``, ``gnss_acq_shift.sdc``
      - other reference registers (Section 1.2), every other line equal
    * - ``gnss_acq_scan_chains.tsv``
-     - equal, byte for byte
+     - new chains of 13,352 flops and 2 lockup latches, against 13,348
+       and 6 (Section 6)
 
-The two LEF files were compared pin by pin. They hold the same 157 pins
-with 181 rectangles, the same 12 lines of obstructions and the same
-header, and differ only in the order of the pins. The ECO's database is
-read from its DEF, which lists ``VDD`` and ``VSS`` first, while the
-flow's database adds them last. The PINS sections of the two final DEFs
-are equal byte for byte.
+The two LEF files were compared with ``make lef-compare`` against
+release 1.2's LEF (run ``cl8``), which reported::
+
+   size (um)    3771.84x941.22 3771.84x941.22
+   signal pins         155        155   shapes 155 and 155, 0 pins changed
+   supply pins           2          2   shapes 26 and 26, 0 pins changed
+   lef_compare: size, signal pins and supply pins equal
+
+The comparison does not cover obstructions, which a separate diff of
+the two files found equal (12 lines), as it found the header.
 
 1.2 Constraints
 ---------------
@@ -170,47 +176,39 @@ picks again in each corner's session with its own parasitics, so the
 two need not agree. The registers of the slow corner are given in the
 following table, with the mean of early and late arrival. The views'
 arrivals come from flat timing of the views (Section 4.2). Sign-off's
-registers are those of the timing output of run ``ec1``, timed flat on
-the views' netlist and SDC with run ``ec1``'s parasitics.
+registers are those of the timing output of run ``cl8``, timed flat on
+the views' netlist and SDC with run ``cl8``'s parasitics.
 
-.. list-table:: Reference registers, slow corner (run ``ec1``)
+.. list-table:: Reference registers, slow corner (run ``cl8``)
    :header-rows: 1
 
    * - Clock
      - Views
      - Arrival (ns)
      - Sign-off
-     - Arrival (ns)
    * - ``clk``
-     - ``u_epoch_store.gen_slot[0].gen_channel[6].value[76]``
-     - 2.501
-     - ``u_fll.trim_term[3]``
-     - 2.503
+     - ``u_nco_rf.gen_entry[1].value[27]``
+     - 2.459
+     - ``u_epoch_store.gen_slot[0].gen_channel[6].value[142]``
    * - ``hclk``
-     - ``u_host_if.u_host_bus.command_addr[1]``
-     - 1.320
-     - ``u_host_if.u_host_bus.command_wdata[4]``
-     - 1.320
+     - ``u_host_if.u_host_bus.buffer_data[26]``
+     - 1.118
+     - ``scan_lockup_7_1`` (gate pin)
 
-The budgets of the views and of sign-off thus start within 2 ps of each
-other. At the fast corner sign-off picks
-``u_nco_update.rf_rdata[17]`` and ``u_host_if.u_host_bus.hrdata[9]``.
+The arrival at sign-off's registers was not timed for release 1.3.
+Sign-off's clock check gives the mean arrivals that both picks aim at,
+2.457 ns (``clk``) and 1.114 ns (``hclk``), within 4 ps of the views'
+registers. Note that at the slow corner sign-off counts the AHB-Lite
+budgets from the gate pin of a lockup latch, which is an ``hclk`` sink
+of the block like its registers. At the fast corner it picks
+``gen_lane[2].u_corr_lane.shadow[4]`` and
+``u_host_if.u_host_bus.buffer_data[15]``.
 
-Release 1.1's views counted from
-``u_epoch_store.gen_slot[1].gen_channel[3].value[139]`` and
-``u_host_if.u_host_bus.command_wdata[18]``. The ECO's new wires change
-the extracted capacitance of 2,363 nets in the views' slow SPEF, clock
-nets among them (up to 13 fF more on a net of the host interface's
-trees).
-In flat timing of the two releases' views at the slow corner, the mean
-arrival moved from 2.4997 to 2.5011 ns for ``clk`` and from 1.3188 to
-1.3207 ns for ``hclk``. With 254 ``clk`` registers within 1 ps of the
-mean, such a shift changes which register is nearest, and release 1.1's
-``hclk`` register now lies 2.3 ps from the mean. The origin of the
-budgets moved by 1.5 ps (``clk``) and 2.1 ps (``hclk``) at the slow
-corner. At the fast corner the new ``hclk`` register arrives 19 to 21 ps
-later than the old one, which moves the AHB-Lite rows of Section 4.2 by
-17 to 21 ps.
+Release 1.2's views counted from
+``u_epoch_store.gen_slot[0].gen_channel[6].value[76]`` and
+``u_host_if.u_host_bus.command_addr[1]`` (run ``ec1``). The new clock
+trees move the reference means by -0.042 ns (``clk``) and -0.202 ns
+(``hclk``) at the slow corner (Section 3.1).
 
 2. Placement in the chip
 ========================
@@ -220,7 +218,9 @@ between the front end's digital logic (south) and the processor
 subsystem (north). The front-end, temperature and trim pins are on the
 south edge, AHB-Lite and ``irq`` on the north edge, and clocks, resets
 and scan on the west edge. The pin order along each edge follows the
-bus order of the interface specification.
+bus order of the interface specification. The outline, 3771.84 x
+941.22 um, is that of releases 1.0 to 1.2, so the chip keeps the
+macro's place.
 
 TopMetal2 is free over the whole block for the chip's own routing and
 power. The block's supply pins are its TopMetal1 straps, ``VDD`` and
@@ -234,10 +234,10 @@ rules (Section 9).
 ---------------
 
 The pin tables below are generated by ``scripts/pin_table.py`` (``make
-pin-table``) from the final DEF of release 1.1, into a file of their own
-that this section includes. The final DEF of release 1.2 gives the same
-tables. Every signal pin is a 0.2 um wide rectangle that reaches 0.72 um
-into the die from its edge.
+pin-table``) from the final DEF of release 1.3 (run ``cl8``), into a
+file of their own that this section includes. The final DEFs of releases 1.1 and 1.2 give the same tables. Every signal
+pin is a 0.2 um wide rectangle that reaches 0.72 um into the die from
+its edge.
 
 .. include:: integration_pins.rst
 
@@ -252,8 +252,9 @@ at the places that the power grid's derivation chose from the floorplan
 1400, 1700, 2020, 2627.7, 2953.1, 3242.8, 3502.4 and 3744.4 um, the
 centre of each pair. The pitch therefore varies, from 241.9 to 607.7
 um; the table of Section 2.1 gives the first and last strap of each
-net. The ECO leaves TopMetal1 as it was, so the straps of release 1.2
-are those of release 1.1.
+net. These places were frozen at release 1.1, and the new floorplan of
+release 1.3 takes each column to its frozen place, so the straps of
+release 1.3 are those of releases 1.1 and 1.2 rectangle for rectangle.
 
 The straps of a net are the shapes of one pin, and the chip should feed
 every one of them, because the IR-drop limit of Section 5 is counted
@@ -267,8 +268,7 @@ chip's straps may run anywhere over it, and the chip's IR drop down to
 the TopMetal1 pins counts against the chip's own budget (Section 5).
 With 13 columns, each TopMetal2 strap of the chip meets each net 13
 times across the block. The block's current follows from the power of
-Section 5 at 1.2 V. Release 1.2's 30.2 mW (run ``ec1``) gives 25.2 mA
-a rail, 1.9 mA a column on average.
+Section 5 at 1.2 V. Release 1.3's 29.9 mW (run ``cl8``) gives 24.9 mA a rail, 1.9 mA a column on average, against 25.2 mA for release 1.2 (``ec1``).
 
 3. Clocks and resets
 ====================
@@ -283,7 +283,11 @@ register, is given in Section 3.1.
 by a two-flop synchronizer. ``hresetn`` must be released synchronously
 to ``hclk``, as AHB-Lite requires, and is used without a synchronizer.
 ``scan_mode`` must change only while ``rst_n`` is low, because it
-selects the reset source ahead of the reset synchronizer.
+selects the reset source ahead of the reset synchronizer. Inside the
+block every reset reaches its flops through a buffer tree of its own,
+``rst_n`` and ``hresetn`` from their pins (specification, Section
+12.2.1). The chip sees the same pins and the same rules as in release
+1.2.
 
 3.1 Clock latency
 -----------------
@@ -299,10 +303,10 @@ flat columns time the views' netlist and SPEF over every register and
 SRAM clock pin, and the reference columns give the register that the
 port budgets count from (Section 1.2), early and late. The fourth
 source is ``make clock-report`` on the final database with run
-``ec1``'s parasitics, over the clock pins of every register, latch and
+``cl8``'s parasitics, over the clock pins of every register, latch and
 SRAM, without derates, as sign-off gives its arrival figures.
 
-.. list-table:: Clock latency from pin to register, ns (run ``ec1``)
+.. list-table:: Clock latency from pin to register, ns (run ``cl8``)
    :header-rows: 1
 
    * - Corner
@@ -314,53 +318,61 @@ SRAM, without derates, as sign-off gives its arrival figures.
      - Sign-off parasitics, min / mean / max
    * - slow
      - ``clk``
-     - 1.923 to 2.721
-     - 1.965 to 3.008
-     - 2.376 to 2.626
-     - 2.501
-     - 2.074 / 2.504 / 2.878
+     - 2.003 to 2.479
+     - 2.005 to 2.716
+     - 2.336 to 2.582
+     - 2.459
+     - 2.116 / 2.457 / 2.587
    * - slow
      - ``hclk``
-     - 1.177 to 1.218
-     - 1.233 to 1.406
-     - 1.254 to 1.386
-     - 1.320
-     - 1.300 / 1.323 / 1.342
+     - 1.020 to 1.063
+     - 1.036 to 1.191
+     - 1.062 to 1.174
+     - 1.118
+     - 1.089 / 1.115 / 1.131
    * - fast
      - ``clk``
-     - 0.880 to 1.209
-     - 0.889 to 1.329
-     - 1.034 to 1.143
-     - 1.089
-     - 0.935 / 1.100 / 1.269
+     - 0.854 to 1.074
+     - 0.851 to 1.172
+     - 0.982 to 1.085
+     - 1.034
+     - 0.896 / 1.043 / 1.117
    * - fast
      - ``hclk``
-     - 0.489 to 0.528
-     - 0.508 to 0.602
-     - 0.527 to 0.582
-     - 0.554
-     - 0.534 / 0.554 / 0.575
+     - 0.445 to 0.458
+     - 0.451 to 0.512
+     - 0.458 to 0.506
+     - 0.482
+     - 0.474 / 0.482 / 0.487
 
 The chip must clock its registers at the block's ports as late as the
 block's reference register, so its tree delivers ``clk`` to the block's
-pin about 2.50 ns ahead of those registers at the slow corner and
-1.09 ns ahead at the fast one (``hclk`` 1.32 and 0.55 ns). The latency
-of ``clk`` changes by 1.412 ns between the corners, which the chip's own
+pin about 2.46 ns ahead of those registers at the slow corner and
+1.03 ns ahead at the fast one (``hclk`` 1.12 and 0.48 ns). The latency
+of ``clk`` changes by 1.425 ns between the corners, which the chip's own
 tree must follow to within the port margins of Section 4.2, so the chip
-is timed at both corners with the models. The model and flat figures
-are within 1 ps of those of release 1.1's views, and the reference
-figures differ with the reference registers (Section 1.2).
+is timed at both corners with the models.
 
-The model's clock-tree paths do not span the flat latencies. For both
-clocks at both corners, both ends of the model's range lie below the
-flat ones. The latest model arrival lies 0.287 ns (``clk``, slow)
-before the latest flat one, ``u_sample_ring.mem_addr[1][0]``. Which
-sinks the model writer counts was not established. A chip tree balanced
-to the middle of the model's range clocks its registers 0.18 ns
-(``clk``) and 0.12 ns (``hclk``) ahead of the reference register at the
-slow corner, and 0.04 and 0.05 ns at the fast one, which input hold and
-output setup at the ports then lose. The hold margins of Section 4.2
-cover that at both corners.
+The latencies differ from release 1.2's, because the clock trees are
+built anew. At the slow corner the reference mean of ``clk`` is 2.459
+against 2.501 ns (run ``ec1``), and that of ``hclk`` 1.118 against
+1.320 ns, so the chip's ``hclk`` tree must deliver the clock about
+0.20 ns later than for release 1.2 (0.07 ns at the fast corner, 0.482
+against 0.554 ns). The spread of ``clk`` with sign-off's parasitics is
+0.471 ns against 0.804 ns. The clock check of sign-off read a worst
+clock slew of 63.7 ps at the typical corner (limit 150 ps, run ``cl8``).
+
+The model's clock-tree paths do not span the flat latencies. The
+latest model arrival of ``clk`` lies 0.237 ns (slow corner) before the
+latest flat one, ``u_dump_path.gen_ram[0].wdata_q[52]``, and the
+earliest ends of the two agree within 3 ps. Which sinks the model
+writer counts was not established. A chip tree balanced to the middle
+of the model's range clocks its registers 0.22 ns (``clk``) and
+0.08 ns (``hclk``) ahead of the reference register at the slow corner,
+and 0.07 and 0.03 ns at the fast one, which input hold and output setup
+at the ports then lose. The hold margins of Section 4.2 cover that at
+both corners, although the AHB-Lite inputs, with 0.078 ns of hold at the
+fast corner, would keep only about 0.05 ns.
 
 4. Port timing
 ==============
@@ -439,10 +451,10 @@ than 20 ps. It was seen to fail on a table with one slack changed by
 The worst slack of each port group is given in the following table,
 from ``make integration-timing`` on the views of Section 1.1. The column
 of sign-off parasitics times the block flat in the same way with the
-parasitics that run ``ec1`` extracted for each corner (the block side
+parasitics that run ``cl8`` extracted for each corner (the block side
 of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
 
-.. list-table:: Worst slack of each port group, ns (run ``ec1``)
+.. list-table:: Worst slack of each port group, ns (run ``cl8``)
    :header-rows: 1
 
    * - Corner
@@ -456,196 +468,191 @@ of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
    * - slow
      - front end in
      - setup
-     - 5.186
-     - 2.559
-     - 2.556
-     - 2.549
-     - +3.2
-   * - slow
-     - front end in
-     - hold
-     - -1.822
-     - 0.554
-     - 0.558
-     - 0.559
-     - -4.6
-   * - slow
-     - ``trim_word`` out
-     - setup
-     - 0.607
-     - 3.233
-     - 3.239
-     - 3.239
-     - -6.0
-   * - slow
-     - ``trim_word`` out
-     - hold
-     - 2.925
-     - 0.549
-     - 0.544
-     - 0.534
-     - +5.0
-   * - slow
-     - AHB-Lite in
-     - setup
-     - 6.112
-     - 4.725
-     - 4.723
-     - 4.736
-     - +1.9
-   * - slow
-     - AHB-Lite in
-     - hold
-     - -0.868
-     - 0.386
-     - 0.390
-     - 0.386
-     - -3.2
-   * - slow
-     - ``hresetn``
-     - setup
-     - 8.403
-     - 7.017
-     - 7.016
-     - 7.037
-     - +1.1
-   * - slow
-     - ``hresetn``
-     - hold
-     - 0.032
-     - 1.287
-     - 1.289
-     - 1.275
-     - -2.3
-   * - slow
-     - AHB-Lite out
-     - setup
-     - 7.228
-     - 8.614
-     - 8.619
-     - 8.630
-     - -4.5
-   * - slow
-     - AHB-Lite out
-     - hold
-     - 1.820
-     - 0.565
-     - 0.562
-     - 0.565
-     - +3.5
-   * - fast
-     - front end in
-     - setup
-     - 4.886
-     - 3.742
-     - 3.740
-     - 3.736
-     - +2.4
-   * - fast
-     - front end in
-     - hold
-     - -0.885
-     - 0.149
-     - 0.152
-     - 0.155
-     - -2.8
-   * - fast
-     - ``trim_word`` out
-     - setup
-     - 2.823
-     - 3.966
-     - 3.971
-     - 3.971
-     - -4.2
-   * - fast
-     - ``trim_word`` out
-     - hold
-     - 1.253
-     - 0.219
-     - 0.216
-     - 0.211
-     - +3.0
-   * - fast
-     - AHB-Lite in
-     - setup
-     - 8.876
-     - 8.294
-     - 8.292
-     - 8.294
+     - 5.499
+     - 2.918
+     - 2.916
+     - 2.922
      - +2.0
+   * - slow
+     - front end in
+     - hold
+     - -1.662
+     - 0.674
+     - 0.676
+     - 0.672
+     - -2.1
+   * - slow
+     - ``trim_word`` out
+     - setup
+     - 0.702
+     - 3.284
+     - 3.288
+     - 3.284
+     - -3.8
+   * - slow
+     - ``trim_word`` out
+     - hold
+     - 2.919
+     - 0.583
+     - 0.580
+     - 0.580
+     - +3.1
+   * - slow
+     - AHB-Lite in
+     - setup
+     - 6.508
+     - 5.333
+     - 5.334
+     - 5.390
+     - -0.7
+   * - slow
+     - AHB-Lite in
+     - hold
+     - -0.779
+     - 0.283
+     - 0.283
+     - 0.280
+     - -0.2
+   * - slow
+     - ``hresetn``
+     - setup
+     - 9.332
+     - 8.158
+     - 8.159
+     - 8.170
+     - -1.0
+   * - slow
+     - ``hresetn``
+     - hold
+     - 0.505
+     - 1.567
+     - 1.566
+     - 1.559
+     - +0.8
+   * - slow
+     - AHB-Lite out
+     - setup
+     - 8.320
+     - 9.494
+     - 9.495
+     - 9.496
+     - -1.5
+   * - slow
+     - AHB-Lite out
+     - hold
+     - 1.583
+     - 0.521
+     - 0.520
+     - 0.520
+     - +0.9
+   * - fast
+     - front end in
+     - setup
+     - 4.957
+     - 3.872
+     - 3.870
+     - 3.872
+     - +1.3
+   * - fast
+     - front end in
+     - hold
+     - -0.780
+     - 0.202
+     - 0.203
+     - 0.202
+     - -1.6
+   * - fast
+     - ``trim_word`` out
+     - setup
+     - 2.874
+     - 3.959
+     - 3.961
+     - 3.960
+     - -1.9
+   * - fast
+     - ``trim_word`` out
+     - hold
+     - 1.217
+     - 0.236
+     - 0.234
+     - 0.234
+     - +1.6
+   * - fast
+     - AHB-Lite in
+     - setup
+     - 8.971
+     - 8.465
+     - 8.465
+     - 8.483
+     - +0.3
    * - fast
      - AHB-Lite in
      - hold
-     - -0.401
-     - 0.126
-     - 0.128
-     - 0.127
-     - -2.3
+     - -0.380
+     - 0.078
+     - 0.078
+     - 0.077
+     - -0.4
    * - fast
      - ``hresetn``
      - setup
-     - 9.632
-     - 9.050
-     - 9.049
-     - 9.055
-     - +1.4
+     - 10.075
+     - 9.569
+     - 9.569
+     - 9.573
+     - +0.0
    * - fast
      - ``hresetn``
      - hold
-     - -0.059
-     - 0.467
-     - 0.469
-     - 0.466
-     - -2.0
+     - 0.089
+     - 0.546
+     - 0.546
+     - 0.544
+     - -0.3
    * - fast
      - AHB-Lite out
      - setup
-     - 9.139
-     - 9.720
-     - 9.723
-     - 9.729
-     - -2.6
+     - 9.533
+     - 10.038
+     - 10.039
+     - 10.039
+     - -0.9
    * - fast
      - AHB-Lite out
      - hold
-     - 0.726
-     - 0.200
-     - 0.198
-     - 0.199
-     - +2.1
+     - 0.637
+     - 0.180
+     - 0.179
+     - 0.179
+     - +0.7
 
-The models give the flat figures to within 6.0 ps at both corners, with
-the driving cell left out of the views and added once at the top
-(Section 1). The model's arcs carry no derates, so the chip must derate
-them as its own cells. Flat timing on the views and on the sign-off
-parasitics agree to within 13 ps in every row but the ``hresetn`` rows
-at the slow corner, where the views read setup 21 ps worse and hold
-14 ps better, with more than 1.2 ns of slack left.
+The models give the flat figures to within 3.8 ps at both corners
+(0 rows over the target's 20 ps), with the driving cell left out of the
+views and added once at the top (Section 1). The model's arcs carry no
+derates, so the chip must derate them as its own cells. Flat timing on
+the views and on the sign-off parasitics agree to within 6 ps in every
+row but AHB-Lite input setup at the slow corner, where sign-off's
+parasitics read 56 ps better, with more than 5 ns of slack left.
 
-Against release 1.1, the front-end inputs lost 0.335 ns of setup at the
-slow corner and 0.112 ns at the fast one. The worst of them is
-``fe_data[1]``, which now passes revision 2's inverter on a spare gate
-(specification, Section 14.1). The AHB-Lite rows at the fast corner
-moved by 17 to 21 ps with the reference register (Section 1.2), and
-every other row is within 6 ps of release 1.1's. The worst slacks of
-the whole block, flat on the views, are setup +0.533 ns and hold
-+0.218 ns at the slow corner and setup +3.077 ns and hold +0.068 ns at
-the fast one (+0.528, +0.210, +3.079 and +0.066 ns with the sign-off
-parasitics). The worst setup path runs inside the host interface, from
-``u_host_if.u_host_regs.access_addr[0]`` to ``response_data[26]``, and
-lost 0.147 ns against release 1.1's views, because the ECO's decode
-gates load the address register's output. Sign-off of run ``ec1`` read
-setup +0.528 ns at the slow corner and hold
-+0.066 ns at the fast one.
+Against release 1.2 (run ``ec1``), the front-end inputs gained 0.360 ns
+of setup at the slow corner and 0.132 ns at the fast one, and the
+AHB-Lite inputs 0.610 and 0.171 ns, while AHB-Lite input hold fell from
+0.386 to 0.283 ns (slow) and from 0.126 to 0.078 ns (fast), because the
+``hclk`` tree and its reference register are new (Section 3.1). The
+worst slacks of the whole block, flat on the views, are setup +0.682 ns
+and hold +0.229 ns at the slow corner and setup +3.191 ns and hold
++0.078 ns at the fast one (+0.755, +0.215, +3.192 and +0.077 ns with
+the sign-off parasitics). Sign-off of run ``cl8`` read setup +0.754 ns
+at the slow corner and hold +0.078 ns at the fast one, against +0.528
+and +0.066 ns for release 1.2 (``ec1``).
 
 The at-pin column shows what the chip sees if it counts the budgets
 from its clock edge at the block's pin. The front-end inputs then miss
-hold by 1.82 ns at the slow corner and 0.89 ns at the fast one, the
-AHB-Lite inputs by 0.87 and 0.40 ns, and ``hresetn`` by 0.06 ns at the
-fast corner, while ``trim_word`` keeps 0.61 ns of setup at the slow
-corner, because the block's registers are clocked one reference latency
-later (Section 3.1). The budgets hold only when the chip's registers
-are clocked with the block's reference register.
+hold by 1.66 ns at the slow corner and 0.78 ns at the fast one, and the
+AHB-Lite inputs by 0.78 and 0.38 ns, while ``trim_word`` keeps 0.70 ns
+of setup at the slow corner, because the block's registers are clocked
+one reference latency later (Section 3.1). The budgets hold only when
+the chip's registers are clocked with the block's reference register.
 
 5. Power
 ========
@@ -656,96 +663,180 @@ The chip's own grid down to those pins must stay within the rest of
 the chip's budget, because the two drops add. The block's grid is
 designed to a static drop of 0.5% (specification, Section 12.3), so
 that 2.5% of the limit is left for the dynamic drop, which no check of
-the block measures, and for the chip's share from TopMetal2 down. The
-sign-off run of release 1.2 read 0.24% (2.88 mV on VDD) at the typical
-corner on the workload's activity (run ``ec1``), against 0.24% in
-release 1.1 (run ``cl5``).
-
-The block draws 30.2 mW on the workload at the typical
-corner (run ``ec1``), from a 1.2 V supply, against 30.2 mW in release
-1.1 (run ``cl5``). The chip's grid should bring each rail to the 13
-strap columns of Section 2.2 with its own drop within its share.
+the block measures, and for the chip's share from TopMetal2 down.
+The sign-off run of release 1.3 read 0.325% (3.90 mV on VDD, 0.316% on
+VSS) at the typical corner on the workload's activity (run ``cl8``),
+against 0.24% in release 1.2 (run ``ec1``). The block draws 29.9 mW on
+the workload at the typical corner (run ``cl8``), from a 1.2 V supply,
+against 30.2 mW in release 1.2. The chip's grid should bring each rail
+to the 13 strap columns of Section 2.2 with its own drop within its
+share.
 
 6. Test
 =======
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,668
-or 1,669 flops each. In ``scan_mode`` the compute reset comes straight
-from ``rst_n``. Every change of clock along a chain passes through a
-lockup latch, clocked with the flops ahead of it. Chains 4 to 7 hold
-the ``hclk`` flops. Chains 4 and 7 pass from ``clk`` to ``hclk`` flops
-and back, with two latches each, and chains 5 and 6 begin with ``hclk``
-flops and pass to ``clk`` once, with one latch each, which gives six
-lockup latches in all. The second latch of chain 7
-(``scan_lockup_7_1``) is added on the routed database (specification,
-Section 12.4), with a delay cell on its data input and a buffer after
-``scan_lockup_7_0``. The flow writes the chain order into the build's
-``scan_chains_final.tsv``, one row for each flop or latch from
-``scan_in`` to ``scan_out``, which is the input for pattern generation.
-The ECO joins no flop, so release 1.2 keeps release 1.1's chains, and
-its scan order view is equal to release 1.1's byte for byte. ``make
-scan-sim`` shifts patterns through every chain of the final netlist.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,669
+flops each, 13,352 in all. In ``scan_mode`` the compute reset comes
+straight from ``rst_n``. Every change of clock along a chain passes
+through a lockup latch, clocked with the flops ahead of it. Chains 0 to
+6 hold ``clk`` flops alone. Chain 7 holds the 125 ``hclk`` flops as one
+segment: it runs from ``clk`` flops through ``scan_lockup_7_0`` (clocked
+by ``clk``) to the segment and back through ``scan_lockup_7_1`` (clocked
+by ``hclk``) to ``clk`` flops, which gives two lockup latches in all.
+The chains are ordered at placement, both ends of each chain within the
+westmost lane column, and the routed database gets no scan change
+(specification, Section 12.4). The target check of run ``cl8`` found the farthest chain end 49.9 um from the west edge (limit 269.6 um) and 2 lockup latches for 2 clock changes. The flow writes the chain
+order into the build's ``scan_chains_final.tsv``, one row for each flop
+or latch from ``scan_in`` to ``scan_out``, which is the input for
+pattern generation. The chains of release 1.2 were release 1.1's, with
+1,668 or 1,669 flops and six lockup latches in chains 4 to 7, so
+patterns must be generated anew from the scan order view of release
+1.3. ``make scan-sim`` shifts patterns through every chain of the final
+netlist. It passed on the final netlist of run ``cl8``.
 
 7. Changes after RTL freeze
 ===========================
 
-The RTL and the outline were frozen at the commits that the
-specification's Section 14 names. A later change is made as an ECO: a
-script on the frozen design's routed database, with any RTL or test
-change as a patch that the build applies to a copy, so that ``make``
-still rebuilds the frozen database from the committed files. Each ECO
-has its own sign-off configuration with the same limits.
+The RTL was frozen for releases 1.0 to 1.2 at the commit that the
+specification's Section 14 names, and release 1.2 changed the block by a
+metal-only ECO on release 1.1's routed layout. Revision 3 changes the
+RTL after that freeze, for a register field that an ECO on spare gates
+could not make, so release 1.3 is built from synthesis to GDS as a
+full-layer release, and its RTL is frozen again at its own commit. The
+outline, the pins, the supply pins and the limits stay as they were, so
+the chip keeps the macro's place, footprint and connections.
 
-7.1 Release 1.2
+7.1 Release 1.3
 ---------------
 
-Release 1.2 is revision 2 (specification, Sections 3.5 and 14.1). It
-starts from release 1.1's final layout, which it recognizes by the
-checksum of its DEF, joins 13 of the spare gates of Section 8, and
-routes again only the 26 nets whose pins change. It adds, moves,
-resizes and removes no cell, and leaves the base layers, TopMetal1 and
-TopMetal2 as they were. What changes for the chip is given in the
-following table.
+Release 1.3 is revision 3 (specification, Sections 3.5 and 14.1, and
+interface specification, Sections 4 and 9). Besides ``FE_SENSE``, its
+layout has designed reset trees (specification, Section 12.2.1), a new
+floorplan within the same outline (the hub's new members, the broadcast
+columns, a gutter, cell-free boxes and spans of the tap columns without
+via stacks, specification, Sections 12.1 and 12.3), scan chains ordered
+at placement, and spare gates placed again (Section 8). The sources and
+make rules of revision 2's ECO are removed, and release 1.2 remains
+buildable from its own commit, ``80d62bf``. What changes for the chip is
+given in the following table.
 
-.. list-table:: Release 1.2 against release 1.1
+.. list-table:: Release 1.3 against release 1.2
    :header-rows: 1
 
    * - Item
-     - Release 1.1, revision 1
      - Release 1.2, revision 2
-   * - front end
-     - low-side injection, IF at +fs/4
-     - high-side injection, spectrum inverted, IF at -fs/4
-   * - ``fe_data`` as registered
-     - as given
-     - Q negated at the port register (``~fe_data[1]``), which puts the
-       IF back at +fs/4
+     - Release 1.3, revision 3
+   * - front end served
+     - the conjugate of the low-side front end, IF at -fs/4
+     - any of the four senses of the specification's Section 3.5,
+       selected by ``FE_SENSE``
+   * - Q ahead of the filter
+     - negated at the port register (``~fe_data[1]``), fixed
+     - negated ahead of the mixer where ``Q_PRE`` is 1 and after it
+       where ``Q_POST`` is 1
+   * - register 0x038
+     - none, an access gets ERROR
+     - ``FE_SENSE``, RW, reset value 0x1 (``Q_PRE``), which takes Q
+       as revision 2 did
    * - ``ID`` with six lanes
-     - 0x4741_0601
      - 0x4741_0602
+     - 0x4741_0603
+   * - layout
+     - release 1.1's layout with 13 spare gates joined
+     - new from synthesis on, all layers
    * - views
-     - run ``cl5``
-     - run ``ec1``, new timing models, netlists, parasitics and SDC
-       (Section 1.1)
+     - run ``ec1``
+     - run ``cl8``, every view new (Section 1.1)
+   * - reference registers of the SDC views
+     - ``u_epoch_store.gen_slot[0].gen_channel[6].value[76]``,
+       ``u_host_if.u_host_bus.command_addr[1]``
+     - ``u_nco_rf.gen_entry[1].value[27]``,
+       ``u_host_if.u_host_bus.buffer_data[26]``
+   * - scan chains
+     - 1,668 or 1,669 flops, 6 lockup latches
+     - 1,669 flops each, 2 lockup latches
+   * - spare gates
+     - 296 in 37 clusters, 13 used
+     - 288 in 36 clusters, none used
+   * - update loop, setup slow / hold fast (sign-off parasitics)
+     - +0.904 / +0.220 ns (``ec1``)
+     - +0.797 / +0.223 ns (``cl8``)
+   * - worst setup, slow corner / hold, fast corner (sign-off)
+     - +0.528 / +0.066 ns (``ec1``)
+     - +0.754 / +0.078 ns (``cl8``)
 
-The format of ``fe_data`` is unchanged (sign and magnitude for each
-component), and only the front end that feeds it changes. Each revision
-must be paired with its own front end, because with the other one the
-spectrum is mirrored and the block finds no satellite (interface
-specification, Sections 1 and 9). The inversion is fixed, and no
-register selects it. Pins and pin shapes, the supply pins, the outline
-(3771.84 x 941.22 um), the clocks, the port budgets, the register map
-apart from ``ID`` and the scan chains are those of release 1.1.
+Firmware written for release 1.2 runs unchanged with release 1.2's
+front end, provided that it accepts revision 3 in ``ID`` bits 7:0
+where it checks for revision 2. With any other front end, firmware must
+write ``FE_SENSE``, under the rules of the specification's Section 3.5,
+which also gives how to find the setting from one satellite. The
+format of ``fe_data`` is unchanged (sign and magnitude for each
+component). Pins and pin shapes, the supply pins, the outline, the
+clocks and the port budgets are those of release 1.2. The clock
+latencies and port slacks of Sections 3.1 and 4.2 are this layout's
+own.
+
+7.2 Release 1.2
+---------------
+
+Release 1.2 was revision 2, for the conjugate of the low-side front
+end. It was made as a metal-only ECO on release 1.1's final layout,
+which it recognized by the checksum of its DEF: 13 of the spare gates
+negated Q at the port register and gave revision 2 in ``ID``, and only
+the 26 nets whose pins changed were routed again, with no cell added,
+moved, resized or removed (run ``ec1``, run record *ECO of revision 2*).
+Its views are those compared in Section 1.1.
 
 8. Spare cells
 ==============
 
-The block holds 296 spare gates for metal-only changes, in 37 clusters
-over the lanes, the hub, ``host_if`` and ``fe_decim``, as the
-specification's Section 12.6 describes (release 1.1's layout, run
-``cl5``). The placement stage lists them in the build's
-``spare_cells.tsv``, one row for each gate, with the columns given in
-the following table.
+The block holds 288 spare gates for metal-only changes, in 36 clusters
+of eight over the lanes, the hub, ``host_if`` and ``fe_decim``, placed
+as the specification's Section 12.6 describes. The clusters of release
+1.3 by place are given in the following table, from the placement log
+and the spare list of run ``cl8``.
+
+.. list-table:: Spare clusters by place (run ``cl8``)
+   :header-rows: 1
+
+   * - Place
+     - Tiles with cells
+     - Clusters
+     - Gates
+   * - ``lane_0`` to ``lane_4``
+     - 3 each
+     - 2 each
+     - 16 each
+   * - ``lane_5``
+     - 3
+     - 1
+     - 8
+   * - hub
+     - 24
+     - 23
+     - 184
+   * - ``host_if``
+     - 6
+     - 1
+     - 8
+   * - ``fe_decim``
+     - 3
+     - 1
+     - 8
+   * - total
+     - 51
+     - 36
+     - 288
+
+Every place first takes its own fullest tile (280 um on a side in this
+layout's settings), and the other clusters go to the fullest tiles of
+all places. The hub's tiles hold the most cells, so it takes 23
+clusters. The emptiest tile chosen holds 204 cells (``fe_decim``), and
+the fullest tile left out 901 (``lane_5``). The gates of a cluster lie
+within 40 um of each other.
+
+The placement stage lists the gates in the build's ``spare_cells.tsv``,
+one row for each gate, with the columns given in the following table.
 
 .. list-table:: Spare cell list
    :header-rows: 1
@@ -767,173 +858,112 @@ The inputs of each spare are held low by a tie cell of its own,
 ``X`` for the multiplexer and the buffer) is left open. To use a spare,
 a change cuts the gate's inputs from its tie net and joins them and the
 output to the new nets, in metal and vias alone. The tie cell stays in
-place with its output open. The gates of a cluster lie within 35 um
-of each other, so a change that needs several gates takes them from the
-cluster nearest to its logic. Spares and their ties are fixed and under
+place with its output open. The gates of a cluster lie close together,
+so a change that needs several gates takes them from the cluster
+nearest to its logic. Spares and their ties are fixed and under
 dont_touch, so an ECO script lifts the mark from a gate, its tie cell
 and its tie net (``unset_dont_touch``) before it rewires them.
 
-Revision 2 used 13 gates in 5 clusters, which the ECO lists in
-``build/gnss_acq_eco/eco_spares.tsv``. They are given by cluster in the
-following table, with what is left in each.
-
-.. list-table:: Spares used by revision 2 (run ``ec1``)
-   :header-rows: 1
-
-   * - Cluster
-     - Used
-     - For
-     - Left
-   * - ``spare_lane_0_0``
-     - 1 inverter
-     - Q sign inversion
-     - 7
-   * - ``spare_lane_2_1``
-     - 1 NOR2
-     - ``ID`` read decode
-     - 7
-   * - ``spare_host_if_1``
-     - 2 NOR2
-     - ``ID`` read decode
-     - 6
-   * - ``spare_host_if_4``
-     - 2 NOR2, 2 NAND2
-     - ``ID`` read decode
-     - 4
-   * - ``spare_hub_7``
-     - 2 NAND2, 2 inverters, 1 MUX2
-     - ``ID`` read gate, ``ID`` bits 0 and 1
-     - 3 (2 NOR2, 1 buffer)
-
-The multiplexer's second input stays on its tie cell, and the ties of
-the 12 other gates are left with open outputs. Of the 296 gates, 283
-are left: 71 inverters, 70 NAND2, 69 NOR2, 36 MUX2 and 37 buffers, and
-32 clusters are untouched.
+Revision 3 is made in the RTL and uses no spare, so all 288 gates are
+free: 72 inverters, 72 NAND2, 72 NOR2, 36 MUX2 and 36 buffers. The
+spares of release 1.2, and the 13 that its ECO used, belong to release
+1.1's layout and have no meaning on this one.
 
 9. Metal density and fill
 =========================
 
 The block carries its own fill on Activ, Metal1 to Metal5 and
-TopMetal1. For release 1.1 the GDS stage (``make gds``) streams the
-routed block to ``merged.gds`` and then adds the kit's filler shapes
-(datatype 22) to its top cell, which gives ``final.gds``
-(``scripts/fill_gds.py``). The free area of each layer is cut into
-fillers on a fixed grid, at most 5 um square (8 um on TopMetal1). Each
-filler keeps the rules' spacing from the drawn shapes and pins of its
-layer, 0.42 um on Metal1 to Metal5 (MFil.c) and 3 um on TopMetal1
-(TM1Fil.c), and the same spacing from the block's edge. Activ fillers
-keep 1.1 um from every cell outline (AFil.c), so none lies over a cell.
-Only Metal5 fillers lie over the SRAMs, which draw nothing on that
-layer. The fillers are floating.
+TopMetal1. The GDS stage (``make gds``) streams the routed block to
+``merged.gds`` and then adds the kit's filler shapes (datatype 22) to
+its top cell, which gives ``final.gds`` (``scripts/fill_gds.py``). The
+free area of each layer is cut into fillers on a fixed grid, at most
+5 um square (8 um on TopMetal1). Each filler keeps the rules' spacing
+from the drawn shapes and pins of its layer, 0.42 um on Metal1 to
+Metal5 (MFil.c) and 3 um on TopMetal1 (TM1Fil.c), and the same spacing
+from the block's edge. Activ fillers keep 1.1 um from every cell outline
+(AFil.c), so none lies over a cell. Only Metal5 fillers lie over the
+SRAMs, which draw nothing on that layer. The fillers are floating.
 
-The ECO fills nothing anew. Its GDS keeps release 1.1's fillers, less
-every filler that comes within its layer's spacing of metal that the
-ECO added (``eco/fill_gds.py``). The fillers removed on each layer are
-given in the following table, from the ECO's fill report of run
-``ec1``'s layout. Activ, Metal1 and TopMetal1 keep every filler.
+Release 1.3 fills its own GDS in this way, while release 1.2 kept
+release 1.1's fillers, less the 414 that came within their layer's
+spacing of the ECO's new wires. The fillers of each release are given by
+layer in the following table, from the fill log of run ``cl8`` and the
+fill report of the ECO (run ``ec1``'s layout).
 
-.. list-table:: Fill of release 1.2 against release 1.1 (run ``ec1``)
+.. list-table:: Fillers by layer, release 1.2 (``ec1``) and release 1.3 (``cl8``)
    :header-rows: 1
 
    * - Layer
-     - Fillers of release 1.1
-     - Removed
-     - Metal added (um2)
-     - Filler area before (um2)
-     - Filler area after (um2)
-   * - Metal2
-     - 113,081
-     - 84
-     - 78.56
-     - 1,212,553.5
-     - 1,211,722.9
-   * - Metal3
-     - 67,728
-     - 158
-     - 431.86
-     - 669,249.8
-     - 668,229.1
-   * - Metal4
-     - 87,118
-     - 143
-     - 235.78
-     - 1,103,296.2
-     - 1,101,639.9
-   * - Metal5
-     - 61,771
-     - 29
-     - 223.21
-     - 843,339.9
-     - 843,089.6
-
-The filler area falls by at most 1,656 um2 on a layer (Metal4), under
-0.05% of the block's area. The kit's density rules, run apart with the
-sign-off command on the GDS of release 1.2 (run ``dn3``, on the GDS of
-run ``ec1``), gave the global densities of the following table, beside
-those of release 1.1 (run ``dn2``, on the GDS of run ``cl5``). Both
-flagged TM2.c alone.
-
-.. list-table:: Density by layer, % (runs ``dn2`` and ``dn3``)
-   :header-rows: 1
-
-   * - Layer
-     - Minimum
-     - Release 1.1 (``dn2``)
-     - Release 1.2 (``dn3``)
+     - Fillers, 1.2
+     - Area, 1.2 (um2)
+     - Fillers, 1.3
+     - Area, 1.3 (um2)
+     - Area, 1.3 (% of the die)
    * - Activ
-     - 35
-     - 37.76
-     - 37.76
-   * - GatPoly
-     - 15
-     - 22.04
-     - 22.04
+     - 6,078
+     - 133,197.8
+     - 6,417
+     - 139,293.7
+     - 3.92
    * - Metal1
-     - 35
-     - 49.17
-     - 49.17
+     - 82,465
+     - 748,198.6
+     - 83,876
+     - 778,355.5
+     - 21.92
    * - Metal2
-     - 35
-     - 46.49
-     - 46.47
+     - 112,997
+     - 1,211,722.9
+     - 112,761
+     - 1,299,571.3
+     - 36.61
    * - Metal3
-     - 35
-     - 40.12
-     - 40.10
+     - 67,570
+     - 668,229.1
+     - 85,916
+     - 946,533.8
+     - 26.66
    * - Metal4
-     - 35
-     - 47.06
-     - 47.02
+     - 86,975
+     - 1,101,639.9
+     - 94,481
+     - 1,320,890.6
+     - 37.21
    * - Metal5
-     - 35
-     - 44.02
-     - 44.01
+     - 61,742
+     - 843,089.6
+     - 86,595
+     - 1,281,393.5
+     - 36.09
    * - TopMetal1
-     - 25
-     - 36.09
-     - 36.09
-   * - TopMetal2
-     - 25
-     - 0.00
-     - 0.00
+     - 19,400
+     - 1,228,551.4
+     - 19,400
+     - 1,228,551.4
+     - 34.61
 
-On both releases the rules flagged TM2.c alone, the global TopMetal2
-density, and no window of any layer. TopMetal2 carries nothing of the
-block, so the chip must bring it to the minimum of TM2.c (25%) with its
-own routing, grid and fill, over the block too. Chip fill around the
-block must keep its own spacing rules to the block's shapes at the
-edge.
+TopMetal1 holds the same fillers, since its straps and their places are
+unchanged. On Metal3 to Metal5 the fill of release 1.3 covers 219,000 to
+438,000 um2 more than that of release 1.2.
+
+The kit's density rules, run apart with the sign-off command on the
+GDS of release 1.3 (run ``dn4``, on the GDS of run ``cl8``), flagged
+TM2.c alone, the global TopMetal2 density, with one marker and no
+window of any layer, as on release 1.2 (run ``dn3``). The global
+density of each layer was not read out of run ``dn4``. TopMetal2 carries nothing of the block, so the chip
+must bring it to the minimum of TM2.c (25%) with its own routing, grid
+and fill, over the block too. Chip fill around the block must keep its
+own spacing rules to the block's shapes at the edge.
 
 The timing views and the parasitics are extracted from the routed
 database, which holds no fill, so they leave out the capacitance of the
 fillers to the wires beside them. ``make fill-timing``, a step of ``make
 signoff``, extracts the layout again with the GDS's fillers, once
 grounded and once floating, and compares the worst 100 endpoints of each
-check (specification, Section 12.5). On release 1.2 (run ``ec1``)
-grounded fill cost at most 0.498 ns of setup at the
-slow corner, and the worst setup with fill was +0.175 ns.
-Hold at the fast corner with fill was +0.067 ns. Release
-1.1 read 0.498 ns, +0.175 ns and +0.067 ns (run ``cl5``). The routed
+check (specification, Section 12.5). On release 1.3 (run ``cl8``) grounded fill cost at most 0.312 ns of
+setup at the slow corner, and the worst setup with fill was +0.560 ns.
+Hold at the fast corner with fill was +0.087 ns. Release 1.2 read
+0.498 ns, +0.175 ns and +0.067 ns (run ``ec1``). The routed
 setup margin of the flow holds a fill allowance of 0.50 ns for it. A
 chip that times the block from its views should keep that allowance, or
 extract the block with its fill.
