@@ -950,9 +950,55 @@ The kit's density rules, run apart with the sign-off command on the
 GDS of release 1.3 (run ``dn4``, on the GDS of run ``cl8``), flagged
 TM2.c alone, the global TopMetal2 density, with one marker and no
 window of any layer, as on release 1.2 (run ``dn3``). The global
-density of each layer was not read out of run ``dn4``. TopMetal2 carries nothing of the block, so the chip
-must bring it to the minimum of TM2.c (25%) with its own routing, grid
-and fill, over the block too. Chip fill around the block must keep its
+densities that the deck reported are given in the following table.
+
+.. list-table:: Global density, percent (run ``dn4``)
+   :header-rows: 1
+
+   * - Layer
+     - Minimum
+     - Release 1.2 (``dn3``)
+     - Release 1.3 (``dn4``)
+   * - Activ
+     - 35
+     - 37.76
+     - 37.61
+   * - GatPoly
+     - 15
+     - 22.04
+     - 22.34
+   * - Metal1
+     - 35
+     - 49.17
+     - 49.54
+   * - Metal2
+     - 35
+     - 46.47
+     - 48.44
+   * - Metal3
+     - 35
+     - 40.10
+     - 44.74
+   * - Metal4
+     - 35
+     - 47.02
+     - 51.41
+   * - Metal5
+     - 35
+     - 44.01
+     - 51.11
+   * - TopMetal1
+     - 25
+     - 36.09
+     - 36.09
+   * - TopMetal2
+     - 25
+     - 0.00
+     - 0.00
+
+TopMetal2 carries nothing of the block, so the chip must bring it to the
+minimum of TM2.c (25%) with its own routing, grid and fill, over the
+block too. Chip fill around the block must keep its
 own spacing rules to the block's shapes at the edge.
 
 The timing views and the parasitics are extracted from the routed

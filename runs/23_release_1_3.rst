@@ -480,3 +480,11 @@ the record of release 1.3. Its result is added in the commit after it.
 - CI ran beside ``cl8`` and ``dn4`` on the same machine, so its 1,303 s
   are longer than on an idle one.
 - The density rules ran apart (``dn4``), not in ``make signoff``.
+- At the slow corner sign-off counts the AHB-Lite budgets from
+  ``scan_lockup_7_1/GATE_N``, the ``hclk`` clock pin nearest the mean
+  arrival, while the views count from a register; both passed, and the
+  integration notes give the views' registers (Section 1.2).
+- The ``hclk`` tree is about 0.2 ns faster than release 1.2's at the
+  slow corner (mean 1.118 against 1.320 ns), and the AHB-Lite input hold
+  slack at the fast corner is +0.078 ns (integration notes, Section
+  4.2).
