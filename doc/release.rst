@@ -20,8 +20,8 @@ writes (integration notes, Section 1).
      - Commit
      - Sign-off
    * - 1.3
-     - the commit of run ``rl4``
-     - SIGNOFF PASS, run ``cl8`` (``--record``, at ``5dc6bbb``); ``rl4`` (``--release``)
+     - ``d3226ca``
+     - SIGNOFF PASS, runs ``cl8`` (``--record``, at ``5dc6bbb``) and ``rl4`` (``--release``)
    * - 1.2
      - ``80d62bf``
      - SIGNOFF PASS of both configurations, runs ``ec1`` (``--record``, at ``167c935``), ``cl7`` (``--record``, at ``430ed0c``) and ``rl3`` (``--release``)
@@ -35,7 +35,7 @@ writes (integration notes, Section 1).
 1. Release 1.3
 ==============
 
-Release 1.3 is the commit on ``main`` at which run ``rl4`` ran. It is revision 3 of
+Release 1.3 is commit ``d3226ca`` on ``main``. It is revision 3 of
 the block, a full-layer release: the RTL takes revision 2's negation of
 Q into a register field, ``FE_SENSE``, which selects Q negated ahead of
 the mixer and after it, so that one block serves each of the four front
@@ -92,7 +92,11 @@ checks passed, 6 not applicable), and its figures are the record of
 release 1.3 (``runs/signoff.csv``). Its final DEF equals that of the
 working tree's run ``i2`` byte for byte. The release commit differs from
 ``5dc6bbb`` in documents and that record only. The density rules, run
-apart on ``cl8``'s GDS (run ``dn4``), flagged TM2.c alone. The main
+apart on ``cl8``'s GDS (run ``dn4``), flagged TM2.c alone. At the
+release commit ``d3226ca``, ``make signoff`` from a clean checkout with
+``--release`` (run ``rl4``) passed all eleven steps, with SIGNOFF PASS
+(29 checks passed, the record's 18 figures within their bounds), and
+rebuilt ``cl8``'s final DEF byte for byte. The main
 figures are given in the following table beside those of releases 1.1
 and 1.2.
 

@@ -1655,8 +1655,8 @@ The RTL was frozen at commit ``87715ae`` for releases 1.0 to 1.2.
 Revision 3 changes it after the freeze, for design review case E1
 (design review, Section 4): the sense of the new front end's samples is
 not known, and only a register field can serve every front end that it
-allows. The RTL is frozen again at release 1.3, with the sources of
-commit ``5583317``, which release 1.3's commit holds unchanged. The outline,
+allows. The RTL is frozen again at release 1.3 (commit ``d3226ca``),
+with the sources of commit ``5583317``, which it holds unchanged. The outline,
 the pins and the supply pins stay as they are, so the chip keeps the
 macro's place unchanged.
 

@@ -150,7 +150,7 @@ corner after that repair.
      - +0.445 / +0.699 / +0.658
      - +0.067
 
-``o15`` is the layout of the branch: 11 tracks, against 344 on release
+``o15`` is the layout that release 1.3 keeps: 11 tracks, against 344 on release
 1.1's floorplan and 274 in release 1.1 itself. No run reached 0. The
 same scripts with the placer's seed 2 (``o21``, not kept) overflowed by
 25 tracks, in the same places, so the last 10 to 25 tracks move with the
@@ -230,8 +230,8 @@ and the overflow fell to 68 tracks; the route ended at -0.880 ns, on the
 recovery path from ``u_reset_sync_fe_decim`` to ``u_fe_decim.dec_valid``,
 strung through about 60 buffers by the repair on global routes. The
 frozen columns of the grid took the release's places in every run from
-``o3`` on; in ``o3`` to ``o10`` from a list of this branch, from ``o11``
-on by the rule that ``main`` added meanwhile (specification, Section
+``o3`` on; in ``o3`` to ``o10`` from a list in the settings, from
+``o11`` on by the rule of the power-grid stage (specification, Section
 12.3): each column found from the floorplan must lie within 2 um of its
 supply pin.
 
@@ -333,7 +333,7 @@ both SRAMs' words on the same rows. That was reasoned, not run.
 ==========================
 
 ``o15`` reached the finish stage with no router violation. The same
-flow from the branch's commit in ``build/`` rebuilt its final DEF byte
+flow from the scripts of ``o15``'s commit in ``build/`` rebuilt its final DEF byte
 for byte (SHA-256 ``9e7d74d1``) and made its GDS. The sign-off command's
 slack and electrical checks passed on that DEF (``signoff run
 signoff/gnss_acq.toml --only slack,electrical``), and so did its layout

@@ -485,10 +485,10 @@ stages.
 6. What failed or was not checked
 =================================
 
-- The committed flow stops in the finish stage on the tied reset tree
-  (``t5``), so ``make gds`` at this branch's last commit writes no GDS.
-  ``t6`` shows the cause, but its change to the reset tree stage is not
-  committed here.
+- The flow of ``t5`` stops in the finish stage on the tied reset tree,
+  so ``make gds`` at its commit (``7f4fd63``) writes no GDS. ``t6``
+  shows the cause. The designed reset trees, joined in run ``i1``
+  (record *Release 1.3*), leave out nets that a tie cell drives.
 - Only the slack and electrical groups of the sign-off command were run,
   not the whole configuration, and ``make fill-timing`` was not run.
   Setup in ``t4`` (+0.251 ns) is short of the 0.55 ns to which the

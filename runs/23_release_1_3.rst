@@ -1,6 +1,6 @@
 .. ------------------------------------------------------------------
 .. 23_release_1_3.rst
-.. Release 1.3: runs i1, i2, so2, ci9, cl8, dn4 and rl4
+.. Release 1.3: runs i1, i2, so2, ci9, cl8, dn4, rl4 and ci10
 .. ------------------------------------------------------------------
 
 ===========
@@ -53,8 +53,12 @@ the flow at 8 threads.
      - TM2.c alone among the density rules (6,428 s)
    * - ``rl4``
      - ``make signoff`` with ``--release``, clean checkout
-     - the release commit
-     - recorded in the commit after it
+     - ``d3226ca``
+     - SIGNOFF PASS (29 passed, record 18 of 18); ``make signoff`` 11 of 11 steps; final DEF equal to ``cl8``'s
+   * - ``ci10``
+     - ``.ci/run`` with an empty HOME, clean clone
+     - ``d3226ca``
+     - 9 of 9 steps in 1,301 s, beside ``rl4``
 
 1. Revision 3 on release 1.1's flow
 ===================================
@@ -464,9 +468,31 @@ table beside release 1.2's (run ``dn3``).
 8. Run rl4: release
 ===================
 
-``rl4`` runs ``make signoff`` with ``--release`` from a clean checkout
-of the release commit, which holds this record and ``cl8``'s figures as
-the record of release 1.3. Its result is added in the commit after it.
+``rl4`` is ``make signoff THREADS=8 SIGNOFF_THREADS=6
+SIGNOFF_RECORD=--release`` in a fresh clone of the release commit
+``d3226ca``, which differs from ``5dc6bbb`` in documents and the
+record only. Every step passed::
+
+   flow         PASS    214 s
+   views        PASS     34 s
+   signoff      PASS   1517 s
+   targets      PASS     10 s
+   current      PASS      1 s
+   fill-timing  PASS     44 s
+   reset-trees  PASS      9 s
+   census       PASS      2 s
+   outline      PASS      2 s
+   scan-sim     PASS      4 s
+   reset-x-sim  PASS      1 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gnss_acq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its final DEF (SHA-256 ``52bd6049``) equals ``cl8``'s. With
+``--release`` the sign-off command runs the kit's main DRC deck alone
+(705 s, against 3,085 s with the extra rules in ``cl8``), and the
+machine carried only CI beside it, so the sign-off step took 1,517 s
+against 3,090 s. CI at the release commit
+(``ci10``) passed 9 of 9 steps in 1,301 s beside it.
 
 9. Not done and not checked
 ===========================

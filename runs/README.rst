@@ -143,7 +143,7 @@ same way as ``cl2``, with ``wns_ns`` and ``hold_ns`` from the flow's
 final report and ``area_um2`` its design area. No sign-off of its layout
 was run.
 
-The runs ``i1``, ``i2`` and ``cl8`` (record *Release 1.3*) are read the
+The runs ``i1``, ``i2``, ``cl8`` and ``rl4`` (record *Release 1.3*) are read the
 same way as ``cl2``, at 8 threads, with ``wns_ns`` and ``hold_ns`` from
 the flow's final report, ``area_um2`` its design area and
 ``placed_cells`` the placement stage's cells with the SRAMs. ``cl8``

@@ -134,3 +134,4 @@ o23,route,0.658,0.000,0.067,15,0,n/a,67963
 i1,gds,0.632,0.000,0.086,171,0,2062885,71968
 i2,gds,0.681,0.000,0.082,11,0,2012829,68044
 cl8,gds,0.681,0.000,0.082,11,0,2012829,68044
+rl4,gds,0.681,0.000,0.082,11,0,2012829,68044

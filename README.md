@@ -22,16 +22,16 @@ hub (dark green).
 
 ## Targets and results
 
-Release 1.3 is revision 3 of the block. Its figures come from the
-sign-off command on the routed block with extracted parasitics, in run
-`cl8` (`make signoff` with `--record` from a clean checkout of
-`5dc6bbb`) and the release run `rl4` (`--release` at the release
-commit); release 1.1's figure, the last full-layer release, stands in
+Release 1.3 is commit `d3226ca` on `main`, revision 3 of the block.
+Its figures come from the sign-off command on the routed block with
+extracted parasitics, in run `cl8` (`make signoff` with `--record` from
+a clean checkout of `5dc6bbb`) and the release run `rl4` (`--release`
+from a clean checkout of `d3226ca`, SIGNOFF PASS); release 1.1's figure, the last full-layer release, stands in
 parentheses. The runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; 11 of 11 steps of `make signoff` from a clean checkout, final DEF equal to the working tree's (`i2`) byte for byte | `cl8`, `rl4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 not applicable; 11 of 11 steps of `make signoff` from a clean checkout; release run 29 passed, the record's 18 figures within bounds, 11 of 11 steps, final DEF rebuilt byte for byte | `cl8` at `5dc6bbb`, `rl4` at `d3226ca` |
 | Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.754 ns (+0.588 ns) | `cl8` |
 | Hold, slow and fast corners | met | +0.215 ns slow, +0.078 ns fast (+0.210, +0.066 ns) | `cl8` |
 | Fabric clock | 20 ns | met in sign-off slack | `cl8` |
@@ -93,7 +93,7 @@ bench's known weaknesses are in `doc/verification.rst`.
 
 | Release | Commit | Revision | Front end | `ID`, six lanes |
 |---|---|---|---|---|
-| 1.3 | the commit of run `rl4` | 3 | any of the four senses, set by `FE_SENSE` (reset value 1, release 1.2's) | 0x4741_0603 |
+| 1.3 | `d3226ca` | 3 | any of the four senses, set by `FE_SENSE` (reset value 1, release 1.2's) | 0x4741_0603 |
 | 1.2 | `80d62bf` | 2 | high-side injection, spectrum inverted, IF at -fs/4 | 0x4741_0602 |
 | 1.1 | `a5e9bbb` | 1 | low-side injection, IF at +fs/4 | 0x4741_0601 |
 | 1.0 | `15e638a` | 1 | low-side injection, IF at +fs/4 | 0x4741_0601 |
@@ -119,9 +119,9 @@ It runs the sign-off command's lock, design, bench, mutants and coverage
 checks, the flow through placement with the floorplan check, the
 equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
-eight lanes, and the top-level bench with the rule checkers. From a clean clone at `5dc6bbb`, with an empty HOME, `.ci/run`
-passed 9 of 9 steps in 1,303 s (run `ci9`), while the sign-off run
-`cl8` and the density run shared the machine.
+eight lanes, and the top-level bench with the rule checkers. From a clean clone of the release commit `d3226ca`, with an empty
+HOME, `.ci/run` passed 9 of 9 steps in 1,301 s (run `ci10`), while the
+release run `rl4` shared the machine.
 
 `make gds` builds the routed and filled block, `make views` the hand-off
 views with their manifest, and `make signoff` the whole sign-off: the
