@@ -72,13 +72,16 @@ early:
 # CI sequence
 # ------------------------------------------------------------------
 # Every step runs, even after a failure, so that one run shows them all;
-# the target fails if any step did. A step that can't run fails.
+# the target fails if any step did, or if fewer than the nine steps
+# reported. The simulations that read no layout run beside the sign-off
+# and layout steps, in two background groups whose logs are printed at
+# the end.
 
 ci_make = $(verify_make) BUILD_DIR=$(CI_BUILD_DIR) THREADS=$(CI_THREADS)
 
 ci:
 	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/steps.txt
+	@rm -f $(CI_OUT)/steps.txt $(CI_OUT)/tests.log $(CI_OUT)/lanes.log
 	@step() { \
 	  name=$$1; shift; \
 	  echo "==== $$name"; \
@@ -86,21 +89,23 @@ ci:
 	  if "$$@"; then verdict=PASS; else verdict=FAIL; fi; \
 	  printf "%-12s %s %6d s\n" "$$name" "$$verdict" $$(( $$(date +%s) - start )) >> $(CI_OUT)/steps.txt; \
 	}; \
+	( step model   $(ci_make) model-test; \
+	  step unit    $(ci_make) unit-bench; \
+	  step rules   env THREADS=$(CI_THREADS) tests/rules/rules_sim.sh $(CI_OUT)/rules ) > $(CI_OUT)/tests.log 2>&1 & \
+	tests=$$!; \
+	( step lanes   $(ci_make) bench-lanes ) > $(CI_OUT)/lanes.log 2>&1 & \
+	lanes=$$!; \
 	step sources   signoff run $(SIGNOFF_CONFIG) --only $(SOURCE_CHECKS) --out $(CI_OUT)/sources; \
 	step flow      $(ci_make) flow-ci; \
 	step floorplan $(ci_make) check-floorplan; \
 	step equiv     $(ci_make) equiv; \
 	step early     $(ci_make) early; \
-	step model     $(ci_make) model-test; \
-	step unit      $(ci_make) unit-bench; \
-	step lanes     $(ci_make) bench-lanes; \
-	step rules     env THREADS=$(CI_THREADS) tests/rules/rules_sim.sh $(CI_OUT)/rules; \
+	wait $$tests $$lanes; \
+	cat $(CI_OUT)/tests.log $(CI_OUT)/lanes.log; \
 	echo "==== summary"; \
 	cat $(CI_OUT)/steps.txt; \
 	steps=$$(wc -l < $(CI_OUT)/steps.txt); \
 	passed=$$(grep -c ' PASS ' $(CI_OUT)/steps.txt); \
 	failed=$$(grep -c ' FAIL ' $(CI_OUT)/steps.txt); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$steps -gt 0 ] && [ $$passed -eq $$steps ]
-
-.DEFAULT_GOAL := $(verify_default_goal)
+	[ $$steps -eq 9 ] && [ $$passed -eq $$steps ]
