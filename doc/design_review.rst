@@ -531,3 +531,129 @@ listed. The cases are given in the following table.
      - bench ``registers`` (field and unused bits), ``sense`` (samples,
        a pass, the fabric reset) and ``reset_compute`` (the compute
        reset)
+
+5. Release 1.4 review
+=====================
+
+Release 1.4 is a layout release. It keeps release 1.3's RTL, outline and
+pins and turns margin and repair overhead into power and area through
+the planned savings S1 to S6. The plan was reviewed before any layout
+run, from the requirements, the specification (Sections 2, 11, 12 and
+13) and the savings, with release 1.3's sign-off run ``cl8`` and its flow
+build as the source of every figure. The savings were worked against
+setup with the fill allowance, hold at the SRAM inputs at both corners,
+slew and clock slew, scan shift, the recovery and removal of every reset
+tree, static drop and current density, the first global route and the
+way the targets are measured. The SRAM figures come from timing queries
+on the final layout of ``cl8`` with the flow's parasitics of each corner.
+No layout or sign-off stage was run for the review.
+
+Four faults were shown with a failing case, and they are listed in the
+following table. The last column names the check that will show each
+fix on the release 1.4 layouts.
+
+.. list-table:: Release 1.4 findings
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - S2 turns off the repair's buffering against switching
+       neighbours. In ``cl8`` that buffering mended 65 nets ahead of
+       reset pins or into the SRAMs (1 at placement, 1 after the tree,
+       63 at the global route) and up to 140 nets into or over the
+       SRAMs. The repairs still estimate that a neighbour can move 83
+       reset-tree nets at placement and 47 after the route by up to 0.76
+       of the supply, and one SRAM input to 0.404 ns of slew. A glitch of
+       0.84 V on a ``RESET_B`` net clears registers, and no static
+       timing, zero-delay simulation or sign-off check sees it. The
+       saving is a few hundred cells of the 4,000 to 6,000 planned.
+     - high
+     - S2 keeps that buffering on nets ahead of set or reset pins and
+       on nets into or over the SRAMs, and takes its savings from slew
+       and fan-out buffering and from the setup repair's sizing. The
+       reset trees' nets get the wider spacing of a non-default rule.
+     - the repairs' counts of reset nets and SRAM inputs at risk from
+       switching neighbours at placement, after the tree and at the
+       global route, in the run record, at most ``cl8``'s 83, 87, 47 and
+       2; ``make signoff``
+   * - A2
+     - The SRAM inputs at the fast corner are the tightest hold set.
+       34 of their 450 inputs hold less than 0.1 ns (worst +0.082 ns,
+       ``u_sample_ram2``), 415 less than 0.2 ns, and 578 of the 1,988
+       hold cells stand ahead of 336 of them. The SRAM clock pins
+       arrive 0.04 to 0.15 ns before the mean register arrival of
+       1.090 ns at that corner. In ``cl8`` hold was repaired to 0.10 ns
+       after the tree, yet ``u_corr_ram0`` pin ``A_DIN[6]`` read -0.008 ns
+       at the global route, a loss of 0.108 ns. With S4's margin of
+       0.05 ns after the tree the same loss leaves -0.058 ns. S1
+       reclusters and resizes the tree, and an SRAM clock pin that then
+       arrives 0.1 ns later against its launching registers at the fast
+       corner fails 21 inputs of ``u_sample_ram2``.
+     - medium
+     - The hold margin after the tree stays at 0.10 ns, and S4 takes
+       its cells from register-to-register paths only. Each SRAM clock
+       pin arrives no later against the mean of its pin strip's
+       registers than in ``cl8``, and S1 and S4 are judged on the SRAM
+       inputs' hold at the fast corner before routing.
+     - worst fast-corner hold and the count of SRAM inputs under 0.1 ns
+       after the tree and at the global route, against ``cl8``'s
+       +0.082 ns and 34; sign-off hold at the fast corner in ``func``
+       and ``shift``
+   * - A3
+     - The block's worst drop (VSS 3.79 mV, 0.316%) lies at an ungated
+       clock leaf (``sg13g2_buf_8``, 20.9 uA) in the rows from 620 to
+       810 um where the columns at 528.91 and 818.76 um have no stacks,
+       so its rail is fed from 269.4 and 1144.1 um. Section 12.3's rail
+       model gives 2.35 mV from the band's mean current and 1.38 mV
+       from the leaf, 3.73 mV in all. S1 rebuilds and resizes these
+       leaves. An ungated ``sg13g2_buf_16`` leaf (40.3 uA) and a
+       ``sg13g2_buf_8`` leaf at the same place give 6.4 mV (0.53%), and
+       the trunk's 1 uA/um over 100 um gives 8.9 mV (0.74%), against
+       the design target of 0.5%.
+     - medium
+     - S1 keeps ungated tree cells larger than ``sg13g2_buf_4`` out of
+       the rows from 620 to 810 um between the columns beside the three
+       spans without stacks, and the drop is computed rail by rail on
+       the new tree before routing.
+     - ``scripts/grid_budget.py`` on the layout and cell power after
+       the tree; sign-off static drop against 0.5% (6 mV);
+       ``make current-density``
+   * - A4
+     - The placed-cell target of 61,200 is 90% of 68,044, which
+       contains the six SRAMs and 576 spare cells, but it is measured
+       without them (``cl8``: 67,462), so it asks for 9.3%. The placed
+       column holds no tree cells and 5 hold cells, so S1 and S4 count
+       nothing towards it. Buffering that S2 leaves to later repairs
+       returns in the final column only (``cl8`` added 1,488 repair
+       buffers and 241 repair gates after placement), so the target can
+       be met with the final count unchanged.
+     - medium
+     - The target uses the measured definition, at most 60,716 placed
+       cells without SRAMs and spares. The final column, on the same
+       definition (``cl8``: 73,411), must fall by at least as many cells
+       as the placed column.
+     - ``make cell-census`` on each release 1.4 layout, both columns
+       held to these limits by the target check and entered in
+       ``runs/runs.csv``
+
+The power target was worked against S1 without a fault. The ungated
+tree's leaf switching (2.60 mW) is fixed by the register clock pins, but
+an ``sg13g2_buf_2`` leaf drives a mean leaf load of 43 fF at about
+0.10 ns of transition at the typical corner, and ungated leaves of that
+size draw about 1.6 mW less. The slower clock edge of S1 costs about
+0.03 ns of setup at the slow corner against 0.204 ns above the routed
+margin, and the SRAMs' setup slack is at least +1.06 ns. Removal in
+shift (+0.263 ns at the fast corner) depends only on the skew of the
+reset synchronizers against the mean arrival, port skew and recovery
+keep wide margins, and ``make fill-timing`` times the whole scene with
+fill after S5. The fill allowance itself rests on the 100 worst
+endpoints of ``cl8`` (flow slack up to about 1.07 ns), so S5 brings
+endpoints whose fill effect has never been measured down to the routed
+margin. The first global route overflow and the slew of shared tie nets
+(S3) could not be judged before a placement of the new flow and are not
+covered here.
