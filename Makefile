@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report reset-trees cell-census clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report reset-trees cell-census power-budget clean FORCE
 all: place
 
 # ------------------------------------------------------------------
@@ -152,6 +152,19 @@ loop-slack-routed: $(B)/final.odb
 	  SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack_routed.log 2>&1 || { tail -20 $(LOGS)/loop_slack_routed.log; exit 1; }
 	@head -6 $(B)/update_loop_routed.rpt
+
+# Power and standard-cell area of a final layout by kind, unit and
+# clock-tree level, from the per-instance table of the sign-off run in
+# SIGNOFF_OUT. It fails on any cell that it cannot class and on a netlist
+# and table that do not hold the same cells.
+BUDGET_NETLIST ?= $(B)/final.v
+BUDGET_SYNTH   ?= $(B)/synth.v
+BUDGET_TABLE   ?= $(B)/power_budget.rst
+BUDGET_RUN     ?=
+power-budget:
+	python3 scripts/power_budget.py --settings flow/settings.tcl --signoff $(SIGNOFF_OUT) \
+	  --netlist $(BUDGET_NETLIST) --synthesized $(BUDGET_SYNTH) \
+	  $(if $(BUDGET_RUN),--run $(BUDGET_RUN)) --output $(BUDGET_TABLE)
 
 # Endpoint slacks of the final layout on the flow's parasitics against those
 # of a sign-off run (CORRELATION_SPEF names its folder); RC_VIEW=single
