@@ -503,23 +503,24 @@ def main():
                        "mW with added"], rows))
 
     # Clock tree by level
-    tree = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, collections.Counter()])
+    tree = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, collections.Counter()])
     for name, level in levels.items():
         entry = tree[level]
         values = power[name][1]
         entry[0] += 1
-        entry[1] += values[0]
-        entry[2] += values[1]
-        entry[3] += values[3]
-        entry[4][instances[name][0]] += 1
+        entry[1] += macros[instances[name][0]]["area"]
+        entry[2] += values[0]
+        entry[3] += values[1]
+        entry[4] += values[3]
+        entry[5][instances[name][0]] += 1
     rows = []
     for level in ("ungated, inner", "ungated, leaf", "gated, inner", "gated, leaf"):
-        cells, internal, switching, every, used = tree[level]
-        rows.append([level, count(cells), mw(internal), mw(switching), mw(every),
+        cells, size, internal, switching, every, used = tree[level]
+        rows.append([level, count(cells), area(size), mw(internal), mw(switching), mw(every),
                      ", ".join("%s %s" % (master.replace("sg13g2_", ""), count(number))
                                for master, number in used.most_common())])
     text.append(table("Clock tree by level%s" % run,
-                      ["Level", "Buffers", "Internal mW", "Switching mW", "Total mW", "Masters"], rows))
+                      ["Level", "Buffers", "Area um2", "Internal mW", "Switching mW", "Total mW", "Masters"], rows))
 
     output = "\n".join(text)
     if args.output:
