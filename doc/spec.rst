@@ -1591,6 +1591,558 @@ of its inputs low, and its output is left open. Gates and ties are kept
 under dont_touch, so that no repair sizes or removes them, and they are
 fixed once legal placement has put them on free sites.
 
+12.7 Power and area budget
+--------------------------
+
+The block's power is the figure that the sign-off command gives for the
+routed block. The simulator runs the testbench's ``workload`` run on the
+final netlist without cell delays, 4.20 ms of sustained acquisition and
+tracking with ``clk`` at 140 MHz and ``hclk`` at 50 MHz, and the power
+analysis annotates the toggle activity of every pin at the typical
+corner (1.20 V, 25 C) with sign-off's extracted parasitics. A run
+without cell delays has no glitches, so glitch power is left out. The
+SRAMs' power comes from their Liberty model, which holds little power
+data and gives 0.03 mW for all six macros, an estimate that understates
+them. Both releases are measured in the same way.
+
+``make power-budget`` tables the figures of a sign-off run by kind, by
+unit and by clock-tree level, from sign-off's per-instance power table,
+the final netlist and the cell and SRAM LEFs (``SIGNOFF_OUT`` names the
+sign-off folder, ``BUDGET_NETLIST`` and ``BUDGET_SYNTH`` the final and
+the synthesized netlist). Every cell is classed by the rules of the cell
+census (Section 13), and the target fails on any cell that it cannot
+class, on a cell that the netlist and the power table do not both hold,
+and when the table does not add up to sign-off's total. The tables of
+this section are its output for release 1.3's sign-off run ``cl8``.
+
+12.7.1 Release 1.3
+~~~~~~~~~~~~~~~~~~
+
+The block draws 29.88 mW on the workload. Sign-off divides it into the
+groups of the following table. The clock network holds the tree
+buffers, the clock gates and the clock nets, and the sequential group
+the registers' internal power.
+
+.. list-table:: Power by sign-off group (run ``cl8``)
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - clock network
+     - 10.24
+   * - sequential
+     - 16.07
+   * - combinational
+     - 3.54
+   * - macros
+     - 0.03
+   * - pads
+     - 0.00
+   * - total
+     - 29.88
+   * - internal
+     - 21.91
+   * - switching
+     - 7.95
+   * - leakage
+     - 0.02
+
+The cells, their area from the LEF and their power are given by kind in
+the following table. The kinds are the census's, joined as follows:
+lockup latches count as registers, the gates that the setup repair
+rebuilds as logic or, where they are inverters, with the repair and port
+buffers, and the spare gates with their ties as spares. The
+standard-cell area of 1,448,521 um2 leaves out spares, SRAMs and fill.
+With the spares' 5,225 um2 it equals sign-off's cell area of
+1,453,746 um2.
+
+.. list-table:: Cells, area and power by kind (run ``cl8``)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area um2
+     - Internal mW
+     - Switching mW
+     - Total mW
+   * - registers
+     - 13,354
+     - 850,074
+     - 15.49
+     - 0.57
+     - 16.07
+   * - logic
+     - 29,769
+     - 315,580
+     - 1.11
+     - 1.16
+     - 2.27
+   * - repair and port buffers
+     - 17,266
+     - 146,039
+     - 0.15
+     - 0.69
+     - 0.84
+   * - clock tree
+     - 2,453
+     - 49,811
+     - 4.57
+     - 5.16
+     - 9.73
+   * - netlist buffers and inverters
+     - 4,972
+     - 28,355
+     - 0.06
+     - 0.35
+     - 0.41
+   * - hold cells
+     - 1,988
+     - 22,782
+     - 0.01
+     - 0.01
+     - 0.02
+   * - reset trees
+     - 2,021
+     - 19,166
+     - 0.00
+     - 0.00
+     - 0.00
+   * - ties
+     - 1,368
+     - 9,928
+     - 0.00
+     - 0.00
+     - 0.00
+   * - clock gates
+     - 220
+     - 6,786
+     - 0.50
+     - 0.02
+     - 0.52
+   * - antenna diodes
+     - 0
+     - 0
+     - 0.00
+     - 0.00
+     - 0.00
+   * - spares
+     - 576
+     - 5,225
+     - 0.00
+     - 0.00
+     - 0.00
+   * - SRAMs
+     - 6
+     - 559,083
+     - 0.02
+     - 0.00
+     - 0.03
+   * - fill
+     - 125,950
+     - 1,301,320
+     - 0.00
+     - 0.00
+     - 0.00
+   * - standard cells, spares, SRAMs and fill left out
+     - 73,411
+     - 1,448,521
+     - 21.89
+     - 7.94
+     - 29.85
+   * - all cells
+     - 199,943
+     -
+     - 21.91
+     - 7.95
+     - 29.88
+
+The registers take 16.07 mW, more than half of the block's power, and
+nearly all of it is internal power of their clock pins. The masters of
+the registers and of three other kinds are given in the following
+table. Every clock gate is an instance of the RTL.
+
+.. list-table:: Masters of some kinds (run ``cl8``)
+   :header-rows: 1
+
+   * - Kind
+     - Masters
+   * - registers
+     - sdfrbpq_1 12,189, sdfrbpq_2 1,163, dllrq_1 2
+   * - clock gates
+     - slgcp_1 220
+   * - repair and port buffers
+     - buf_1 5,691, inv_1 3,734, buf_2 2,468, inv_2 2,159, buf_4 1,392, inv_4 1,278, inv_8 284, buf_8 194, buf_16 32, inv_16 28, dlygate4sd2_1 4, dlygate4sd3_1 1, dlygate4sd1_1 1
+   * - hold cells
+     - buf_1 881, dlygate4sd3_1 563, dlygate4sd1_1 297, buf_2 129, buf_4 84, dlygate4sd2_1 34
+
+A cell belongs to the unit whose instance path it carries, a lane to
+``gen_lane[n]``, and each unit's reset synchronizer and SRAMs belong to
+the unit. The repairs, the hold repair and the tie insertion give their
+cells top-level names. In the columns headed "with added", each of these
+cells is counted with the unit that most of its loads belong to, through
+any chain of such cells, and the top level keeps the clock and reset
+trees and the added cells that load only ports or tree cells. Area
+leaves out SRAMs and spares, while power includes the SRAMs. The figures
+by unit are given in the following table.
+
+.. list-table:: Cells, area and power by unit, own cells and with the added cells of their loads (run ``cl8``)
+   :header-rows: 1
+
+   * - Unit
+     - Own cells
+     - Own area um2
+     - Own mW
+     - Cells with added
+     - Area um2 with added
+     - mW with added
+   * - lane 0
+     - 2,772
+     - 63,965
+     - 1.77
+     - 3,493
+     - 70,404
+     - 1.82
+   * - lane 1
+     - 2,793
+     - 64,244
+     - 1.79
+     - 3,145
+     - 66,813
+     - 1.84
+   * - lane 2
+     - 2,774
+     - 64,126
+     - 1.78
+     - 3,155
+     - 66,915
+     - 1.85
+   * - lane 3
+     - 2,774
+     - 63,936
+     - 1.79
+     - 3,250
+     - 68,069
+     - 1.83
+   * - lane 4
+     - 2,774
+     - 64,054
+     - 1.81
+     - 3,195
+     - 67,314
+     - 1.85
+   * - lane 5
+     - 2,818
+     - 64,377
+     - 1.83
+     - 3,140
+     - 66,723
+     - 1.87
+   * - fll
+     - 7,003
+     - 137,521
+     - 2.30
+     - 8,608
+     - 150,584
+     - 2.30
+   * - pass_ctrl
+     - 1,968
+     - 49,736
+     - 1.13
+     - 2,381
+     - 53,329
+     - 1.15
+   * - nco_rf
+     - 5,039
+     - 107,331
+     - 1.09
+     - 6,914
+     - 121,755
+     - 1.28
+   * - dump_path
+     - 2,864
+     - 53,579
+     - 0.94
+     - 6,109
+     - 85,204
+     - 0.96
+   * - sample_ring
+     - 2,026
+     - 52,995
+     - 0.86
+     - 4,321
+     - 76,736
+     - 0.93
+   * - host_if
+     - 2,343
+     - 70,974
+     - 0.61
+     - 3,624
+     - 83,123
+     - 0.61
+   * - nco_update
+     - 3,894
+     - 87,942
+     - 0.56
+     - 5,329
+     - 99,130
+     - 0.66
+   * - fe_decim
+     - 391
+     - 7,720
+     - 0.39
+     - 521
+     - 9,025
+     - 0.45
+   * - sample_bcast
+     - 510
+     - 31,783
+     - 0.30
+     - 1,666
+     - 42,493
+     - 0.39
+   * - trim_eval
+     - 1,625
+     - 33,227
+     - 0.20
+     - 1,853
+     - 34,811
+     - 0.20
+   * - epoch_store
+     - 4,721
+     - 186,912
+     - 0.13
+     - 7,277
+     - 207,838
+     - 0.13
+   * - top level
+     - 24,322
+     - 244,098
+     - 10.60
+     - 5,430
+     - 78,253
+     - 9.75
+   * - lanes together
+     - 16,705
+     - 384,702
+     - 10.77
+     - 19,378
+     - 406,239
+     - 11.06
+   * - all units
+     - 73,411
+     - 1,448,521
+     - 29.88
+     - 73,411
+     - 1,448,521
+     - 29.88
+
+The six lanes draw 10.77 mW and the top level 10.60 mW, of which
+9.73 mW is the clock trees. Each tree buffer is traced up its input to a
+clock gate (gated) or to a clock port (ungated). It is inner if it
+drives tree buffers alone and a leaf if it drives any other cell, which
+in ``cl8`` are registers, clock gates and SRAMs. The trees by level are given in the following table.
+
+.. list-table:: Clock tree by level (run ``cl8``)
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Area um2
+     - Internal mW
+     - Switching mW
+     - Total mW
+     - Masters
+   * - ungated, inner
+     - 101
+     - 2,758
+     - 1.16
+     - 1.30
+     - 2.46
+     - buf_8 44, buf_16 33, buf_2 23, buf_4 1
+   * - ungated, leaf
+     - 301
+     - 6,017
+     - 2.39
+     - 2.60
+     - 5.00
+     - buf_4 121, buf_8 86, buf_2 56, buf_16 38
+   * - gated, inner
+     - 385
+     - 9,324
+     - 0.25
+     - 0.31
+     - 0.56
+     - buf_8 257, buf_16 51, buf_4 46, buf_2 31
+   * - gated, leaf
+     - 1,666
+     - 31,712
+     - 0.77
+     - 0.94
+     - 1.71
+     - buf_8 821, buf_4 700, buf_2 121, buf_16 24
+
+The ungated trees toggle every cycle. Their 402 buffers, 8,775 um2,
+draw 7.46 mW, three quarters of the trees' power, while the gated
+trees' 2,051 buffers, 41,036 um2, draw 2.27 mW. In the typical Liberty
+view the clock-pin energy of ``sg13g2_sdfrbpq_1`` changes by about 3%
+from 0.02 to 0.33 ns of clock slew, so a slower clock edge costs the
+registers almost nothing. The clock slew of ``cl8`` is 63.7 ps at the
+typical corner, against a limit of 150 ps.
+
+12.7.2 Planned savings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps the RTL, the testbench, the outline and the pins, and
+takes power and area out of the layout's implementation. The planned
+savings are given in the following table, each with its expected size
+against ``cl8`` and the figures that it puts at risk. Each saving is
+judged at placement or after the clock tree, before a full run.
+
+.. list-table:: Planned savings of release 1.4
+   :header-rows: 1
+
+   * - Saving
+     - Change
+     - Expected
+     - Cost to watch
+   * - S1
+     - Clock trees sized to the clock-slew limit of 150 ps less a
+       margin: leaf drivers sized for eight sinks, inner levels given
+       the smallest buffer that meets the slew aim, and fewer
+       ``buf_16`` and ``buf_8`` in the ungated trees
+     - -1.5 to -2.5 mW, -20,000 um2
+     - clock latency and skew, and with them hold cells, port skew and
+       setup; clock slew nearer its limit
+   * - S2
+     - Repair buffers traced to their cause at placement: buffering for
+       coupling that no limit asks for turned off, the setup repair kept
+       to failing paths, and no slew or fan-out buffers on nets that a
+       later step rebuilds
+     - -4,000 to -6,000 cells, -40,000 um2, -0.3 mW
+     - setup at global route and at sign-off, worst slew, congestion
+   * - S3
+     - One tie cell shared by up to eight nearby tied pins
+     - -1,100 cells, -8,000 um2
+     - wire to the tied pins, slew on tied nets at finish
+   * - S4
+     - Hold cells where they are needed at both corners, with the hold
+       margins and the SRAM input hold examined again
+     - -300 to -800 cells
+     - hold at the fast corner, hold of the SRAM inputs at the slow
+       corner
+   * - S5
+     - Cells downsized where slack allows, by the repair's power
+       recovery after routing, and ``sg13g2_sdfrbpq_2`` registers back
+       to ``sg13g2_sdfrbpq_1`` where setup allows
+     - -0.3 to -0.6 mW, -10,000 um2
+     - setup, hold
+   * - S6
+     - Clock gating added by synthesis to enable registers
+     - none
+     - none, recorded as a finding
+
+S2 rests on the placement stage of ``cl8``. Its design repair found
+2,212 slew, 1,689 fan-out and 46 capacitance violations and inserted
+7,477 buffers in 3,964 nets, and it also buffered nets that it judged
+exposed to coupling, 140 nets that it judged to need sharper edges and
+83 nets ahead of reset pins. Its setup repair met the 12 failing endpoints (worst
+-0.533 ns) with 1,705 buffers and 8,645 resized cells, 6,095 of them
+sized up, most on paths that already met. The update loop's two slew
+buffers on the register file's read decode, which took its setup from
++0.904 to +0.797 ns between releases 1.2 and 1.3, are placed or sized
+so that the loop does not pay for the repair. S3 rests on the tie
+separation of 5 um, at which no two tied pins share a tie, so the block
+holds 1,368 ties. S6 is listed for completeness: the RTL gates its
+enable registers with its 220 instantiated clock gates, so synthesis is
+expected to find none to take, and the result is recorded as a
+finding.
+
+The expected areas are bounded by the kinds that they come from. The
+ungated trees hold 8,775 um2, so most of S1's area must come from the
+gated trees. ``sg13g2_sdfrbpq_2`` is 1.81 um2 larger than
+``sg13g2_sdfrbpq_1``, so its 1,163 registers give at most 2,110 um2 of
+S5's area, and the rest must come from logic and buffers. Every saving
+lowers the block's current, so the static drop (0.325% of ``cl8``,
+design target 0.5%) is not expected to rise, and it is checked at
+sign-off.
+
+12.7.3 Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targets of release 1.4 are set against ``cl8`` in the following
+table. The placed cells are the census's placed column with SRAMs and
+spares left out, and the final column is reported beside them. The
+standard-cell area leaves out SRAMs, spares and fill, as in the table of
+kinds. Every mission target and locked limit of the README's table of
+targets holds as well, with the mutants, coverage and gate simulation
+on the final netlist. The column of release 1.4 is filled in from the
+release's sign-off run.
+
+.. list-table:: Targets of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (``cl8``)
+     - Target
+     - Release 1.4
+   * - power, workload, typical corner
+     - 29.88 mW
+     - at most 26.9 mW
+     - to be measured
+   * - placed standard cells, SRAMs and spares left out
+     - 67,462
+     - at most 61,200
+     - to be measured
+   * - final standard cells, SRAMs and spares left out
+     - 73,411
+     - reported
+     - to be measured
+   * - standard-cell area of the final layout
+     - 1,448,521 um2
+     - at least 5% less, at most 1,376,094 um2
+     - to be measured
+   * - clock-tree power, ungated and gated
+     - 9.73 mW (7.46, 2.27)
+     - reported
+     - to be measured
+   * - repair and port buffers, ties, hold cells
+     - 17,266, 1,368, 1,988
+     - reported
+     - to be measured
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - to be measured
+   * - setup, slow corner
+     - +0.754 ns, +0.560 ns with grounded fill
+     - at least 0.55 ns (margin 0.05 ns and fill allowance 0.50 ns), at
+       least 0 with grounded fill
+     - to be measured
+   * - hold, fast and slow corners
+     - +0.078 ns, +0.215 ns
+     - at least 0.05 ns
+     - to be measured
+   * - clock slew, typical corner
+     - 63.7 ps
+     - at most 150 ps
+     - to be measured
+   * - worst slew
+     - 0.545 ns
+     - at most 0.6 ns
+     - to be measured
+   * - static drop
+     - 0.325%
+     - at most 0.5%
+     - to be measured
+   * - recovery and removal of every reset tree, both corners and modes
+     - met (``make reset-trees``)
+     - met
+     - to be measured
+   * - first global route overflow
+     - 11 tracks
+     - at most 11 tracks
+     - to be measured
+
 13. Size and lane count
 =======================
 
