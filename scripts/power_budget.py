@@ -47,6 +47,9 @@ CENSUS_KINDS = {
 # unit table also counts each with the unit of its loads
 SERVING_KINDS = {"repair and port buffers", "hold cells", "ties"}
 
+# A register under this power is taken as idle in the register table
+QUIET_W = 1e-6
+
 GROUPS = [
     ("clock network", "clock_power_mw"),
     ("sequential", "sequential_power_mw"),
@@ -284,6 +287,7 @@ def pin_nets(instances, macros, name, direction):
 def clock_levels(instances, macros, kind_of, ports):
     drivers, loads = connect(instances, macros)
     levels = {}
+    clock_ports = set()
     for name in sorted(n for n, k in kind_of.items() if k == "clock tree"):
         current = name
         seen = set()
@@ -295,6 +299,7 @@ def clock_levels(instances, macros, kind_of, ports):
             if source is None:
                 if ports.get(inputs[0]) != "input":
                     raise Unreadable("clock tree cell %s: net %s has no driver" % (current, inputs[0]))
+                clock_ports.add(inputs[0])
                 origin = "ungated"
                 break
             if kind_of[source] == "clock gates":
@@ -310,7 +315,27 @@ def clock_levels(instances, macros, kind_of, ports):
             raise Unreadable("clock tree cell %s drives nothing" % name)
         position = "inner" if all(kind_of[sink] == "clock tree" for sink in sinks) else "leaf"
         levels[name] = "%s, %s" % (origin, position)
-    return levels, drivers, loads
+    return levels, clock_ports, drivers, loads
+
+
+# A register's clock is the one input net that a tree cell, a clock gate or
+# a clock port drives
+def register_clocks(instances, macros, kind_of, levels, clock_ports, drivers):
+    origins = {}
+    for name in (n for n, k in kind_of.items() if k == "registers"):
+        clocks = []
+        for net in pin_nets(instances, macros, name, "input"):
+            source = drivers.get(net)
+            if source is None and net in clock_ports:
+                clocks.append("ungated")
+            elif source is not None and kind_of[source] == "clock gates":
+                clocks.append("gated")
+            elif source is not None and kind_of[source] == "clock tree":
+                clocks.append(levels[source].split(",")[0])
+        if len(clocks) != 1:
+            raise Unreadable("register %s has %d clock inputs" % (name, len(clocks)))
+        origins[name] = clocks[0]
+    return origins
 
 
 # ------------------------------------------------------------------
@@ -424,7 +449,8 @@ def main():
 
         kind_of = {name: budget_kind(name, master, kinds, synthesized, settings)
                    for name, (master, _) in instances.items()}
-        levels, drivers, loads = clock_levels(instances, macros, kind_of, ports)
+        levels, clock_ports, drivers, loads = clock_levels(instances, macros, kind_of, ports)
+        clocked = register_clocks(instances, macros, kind_of, levels, clock_ports, drivers)
         served = serving_units(instances, macros, kind_of, drivers, loads)
     except (OSError, Unreadable, ValueError) as error:
         print("power budget: %s" % error, file=sys.stderr)
@@ -521,6 +547,21 @@ def main():
                                for master, number in used.most_common())])
     text.append(table("Clock tree by level%s" % run,
                       ["Level", "Buffers", "Area um2", "Internal mW", "Switching mW", "Total mW", "Masters"], rows))
+
+    # Registers by clock
+    registers = collections.defaultdict(lambda: [0, 0.0, 0.0, 0])
+    for name, origin in clocked.items():
+        entry = registers[origin]
+        values = power[name][1]
+        entry[0] += 1
+        entry[1] += values[0]
+        entry[2] += values[3]
+        entry[3] += values[3] < QUIET_W
+    rows = [[origin, count(cells), mw(internal), mw(every), "%.1f" % (every / cells * 1e6), count(quiet)]
+            for origin, (cells, internal, every, quiet) in sorted(registers.items(), reverse=True)]
+    text.append(table("Registers by clock%s" % run,
+                      ["Clock", "Registers", "Internal mW", "Total mW", "Mean uW", "Under %g uW" % (QUIET_W * 1e6)],
+                      rows))
 
     output = "\n".join(text)
     if args.output:
