@@ -1613,7 +1613,7 @@ the synthesized netlist). Every cell is classed by the rules of the cell
 census (Section 13), and the target fails on any cell that it cannot
 class, on a cell that the netlist and the power table do not both hold,
 and when the table does not add up to sign-off's total. The tables of
-this section are its output for release 1.3's sign-off run ``cl8``.
+Section 12.7.1 are its output for release 1.3's sign-off run ``cl8``.
 
 12.7.1 Release 1.3
 ~~~~~~~~~~~~~~~~~~
@@ -1757,9 +1757,37 @@ With the spares' 5,225 um2 it equals sign-off's cell area of
      - 29.88
 
 The registers take 16.07 mW, more than half of the block's power, and
-nearly all of it is internal power of their clock pins. The masters of
-the registers and of three other kinds are given in the following
-table. Every clock gate is an instance of the RTL.
+15.49 mW of it is internal power. They are given
+by clock in the following table, each traced from its clock pin through
+the trees to a clock gate or a clock port. The 1,473 registers on
+ungated clocks draw 8.25 mW, 5.6 uW each, and the 11,881 behind clock
+gates 7.82 mW, with 9,654 of them under 1 uW, since their gates are
+closed for most of the workload.
+
+.. list-table:: Registers by clock (run ``cl8``)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Internal mW
+     - Total mW
+     - Mean uW
+     - Under 1 uW
+   * - ungated
+     - 1,473
+     - 8.10
+     - 8.25
+     - 5.6
+     - 0
+   * - gated
+     - 11,881
+     - 7.39
+     - 7.82
+     - 0.7
+     - 9,654
+
+The masters of the registers and of three other kinds are given in the
+following table. Every clock gate is an instance of the RTL.
 
 .. list-table:: Masters of some kinds (run ``cl8``)
    :header-rows: 1
@@ -1940,7 +1968,8 @@ The six lanes draw 10.77 mW and the top level 10.60 mW, of which
 9.73 mW is the clock trees. Each tree buffer is traced up its input to a
 clock gate (gated) or to a clock port (ungated). It is inner if it
 drives tree buffers alone and a leaf if it drives any other cell, which
-in ``cl8`` are registers, clock gates and SRAMs. The trees by level are given in the following table.
+in ``cl8`` are registers, clock gates and SRAMs. The trees by level are
+given in the following table.
 
 .. list-table:: Clock tree by level (run ``cl8``)
    :header-rows: 1
@@ -2043,11 +2072,13 @@ judged at placement or after the clock tree, before a full run.
 
 S2 rests on the placement stage of ``cl8``. Its design repair found
 2,212 slew, 1,689 fan-out and 46 capacitance violations and inserted
-7,477 buffers in 3,964 nets, and it also buffered nets that it judged
-exposed to coupling, 140 nets that it judged to need sharper edges and
-83 nets ahead of reset pins. Its setup repair met the 12 failing endpoints (worst
--0.533 ns) with 1,705 buffers and 8,645 resized cells, 6,095 of them
-sized up, most on paths that already met. The update loop's two slew
+7,477 buffers in 3,964 nets. It also buffers against coupling, which no
+limit of the constraints asks for. It judged 140 nets to need sharper
+edges, and it reported 83 reset nets as exposed, which keep no buffer
+because the reset trees hold no repeater outside a tree. Its setup
+repair met the 12 failing endpoints (worst -0.533 ns) with 1,705
+buffers and 8,645 resized cells, 6,095 of them sized up, most on paths
+that already met. The update loop's two slew
 buffers on the register file's read decode, which took its setup from
 +0.904 to +0.797 ns between releases 1.2 and 1.3, are placed or sized
 so that the loop does not pay for the repair. S3 rests on the tie
