@@ -342,17 +342,21 @@ def register_clocks(instances, macros, kind_of, levels, clock_ports, drivers):
 # Units
 # ------------------------------------------------------------------
 
-def unit_of(name):
-    match = re.match(r"gen_lane\[(\d+)\]\.", name)
-    if match:
-        return "lane %s" % match.group(1)
-    match = re.match(r"u_(?:reset_sync_)?(\w+?)\.", name)
-    return match.group(1) if match else "top level"
+def unit_namer(lane_prefix):
+    lane = re.compile(re.escape(lane_prefix).replace("%d", r"(\d+)"))
+
+    def unit_of(name):
+        match = lane.match(name)
+        if match:
+            return "lane %s" % match.group(1)
+        match = re.match(r"u_(?:reset_sync_)?(\w+?)\.", name)
+        return match.group(1) if match else "top level"
+    return unit_of
 
 
 # Each repair, hold and tie cell under a top-level name is counted with the
 # unit that most of its loads belong to, through any chain of such cells.
-def serving_units(instances, macros, kind_of, drivers, loads):
+def serving_units(instances, macros, kind_of, unit_of, loads):
     served = {}
     for name, kind in kind_of.items():
         if kind not in SERVING_KINDS or unit_of(name) != "top level":
@@ -417,8 +421,9 @@ def main():
     try:
         settings = read_settings(args.settings)
         for name in ("cell_lef", "sram_lef", "slow_libs", "antenna_diode", "fill_cells", "spare_prefix",
-                     "scan_lockup_cell", "census_reset_trees"):
+                     "scan_lockup_cell", "census_reset_trees", "lane_prefix"):
             need(settings, name)
+        unit_of = unit_namer(settings["lane_prefix"])
         macros = read_lef([settings["cell_lef"], settings["sram_lef"]])
         kinds = read_masters(tcl_words(settings["slow_libs"]))
         synthesized = set(read_netlist(args.synthesized))
@@ -451,12 +456,14 @@ def main():
                    for name, (master, _) in instances.items()}
         levels, clock_ports, drivers, loads = clock_levels(instances, macros, kind_of, ports)
         clocked = register_clocks(instances, macros, kind_of, levels, clock_ports, drivers)
-        served = serving_units(instances, macros, kind_of, drivers, loads)
+        served = serving_units(instances, macros, kind_of, unit_of, loads)
     except (OSError, Unreadable, ValueError) as error:
         print("power budget: %s" % error, file=sys.stderr)
         return 1
 
-    run = " (run ``%s``)" % args.run if args.run else ""
+    run = ""
+    if args.run:
+        run = " (run ``%s``)" % args.run if args.format == "rst" else " (run %s)" % args.run
     table = rst_table if args.format == "rst" else tsv_table
     text = []
 
