@@ -50,7 +50,7 @@ parentheses. The runs are recorded in `runs/`.
 | Pins | south, north, west by group | as required; size, 155 signal pins and 2 supply pins (13 TopMetal1 strap pairs) equal to release 1.2's LEF, shape by shape | `cl8`, target check, `make lef-compare` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `cl8`, target check |
 | Static IR drop | 3% per rail; design target 0.5% | 0.325% (0.24%) | `cl8` |
-| Power, workload run | reported | 29.9 mW at the typical corner (30.2 mW) | `cl8` |
+| Power, workload run | reported | 29.9 mW at the typical corner (30.2 mW); by kind, unit and clock-tree level in the specification, Section 12.7 | `cl8`, `make power-budget` |
 | Slew, capacitance, fan-out | within limits | worst slew 0.545 ns (0.6; 0.529 ns), capacitance 46.1 fF (64), fan-out 8 (8), clock slew 63.7 ps (150; 115.4 ps) | `cl8` |
 | Reset trees | no repair buffer on a reset net | 19 trees, 2,021 cells, at most 9 in series, no repeater outside a tree; recovery +3.108 ns slow (+0.629 ns), removal +0.470 ns fast, +0.244 ns in shift | `cl8`, `make reset-trees` |
 | Scan | eight balanced chains, lockup latches, ends at the west edge | 8 chains of 1,669 flops, 2 lockup latches, ordered at placement with no change on the routed database; ends within 49.9 um of the west edge; shift simulated | `cl8`, `make scan-sim` |
