@@ -169,7 +169,6 @@ estimate_parasitics -placement
 # Reset trees
 puts "Reset trees: [rt::build_all stdout]"
 puts "Reset tree cells and nets held: [rt::keep]"
-puts "Reset tree nets spaced: [rt::space]"
 
 # Ports
 # Test controls are held by case analysis, which port buffering skips, so

@@ -822,34 +822,6 @@ proc rt::keep {} {
   return [expr {[llength $made] + [llength $wires]}]
 }
 
-# Spacing of the long tree nets
-# A switching neighbour along a long reset wire can pull it far enough to
-# clear registers, and the repairs may not buffer a held net. Wires that
-# span at least the setting's length get twice the spacing of their layers.
-proc rt::space {} {
-  global reset_tree_spaced_span
-  variable wires
-  create_ndr -name reset_space -spacing *2
-  set count 0
-  foreach net $wires {
-    set xs {}
-    set ys {}
-    foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    if {[llength $xs] > 1 && $span >= [dbu $reset_tree_spaced_span]} {
-      assign_ndr -ndr reset_space -net [$net getName]
-      incr count
-    }
-  }
-  return $count
-}
-
 # ------------------------------------------------------------------
 # Check
 # ------------------------------------------------------------------

@@ -304,12 +304,6 @@ set setup_margin       0.05
 set reset_tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_trunk_cell sg13g2_buf_16
 set reset_tree_slew_limit 0.6
-# Tree nets at least this long (um, half perimeter of their pins) get
-# double spacing. On the tree layout of run cl8 the global repair then
-# found 16 reset nets that a switching neighbour could flip, against 47
-# without, and the first global route overflowed 8 tracks against 11;
-# spacing every tree net left 18 and overflowed 20 (run nd1).
-set reset_tree_spaced_span 100.0
 
 # Read multiplexers of the register file get room on each side: its four
 # read ports put four and-or gates on every entry bit, and their wires
