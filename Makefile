@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report reset-trees cell-census power-budget clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report reset-trees cell-census power-budget clean FORCE repair-trees
 all: place
 
 # ------------------------------------------------------------------
@@ -139,6 +139,13 @@ cell-census: $(B)/final.odb
 	python3 scripts/cell_census.py --settings flow/settings.tcl --netlist $(B)/synth.v \
 	  --layout placed=$(B)/placed.def --layout final=$(B)/final.def \
 	  $(if $(CENSUS_BESIDE),--beside $(CENSUS_BESIDE)) --table $(B)/cell_census.tsv
+
+# Buffers and inverters that placement and repair added, by the cause of
+# their net, and the loads of each tie
+repair-trees: $(B)/placed.odb | $(LOGS)
+	LAYOUT=$(B)/placed.odb NETLIST=$(B)/synth.v REPORT=$(B)/repair_trees.rpt \
+	  $(PNR_RUN) scripts/repair_trees.tcl > $(LOGS)/repair_trees.log 2>&1 || { tail -20 $(LOGS)/repair_trees.log; exit 1; }
+	@cat $(B)/repair_trees.rpt
 
 loop-slack: $(B)/placed.odb
 	LAYOUT=$(B)/placed.odb $(PNR_RUN) scripts/update_loop_slack.tcl > $(LOGS)/loop_slack.log 2>&1 || { tail -20 $(LOGS)/loop_slack.log; exit 1; }
