@@ -12,6 +12,12 @@ load_libraries slow
 load_constraints $func_sdc
 limit_routing_layers
 
+# Settings of the layout tool's own, where the make include names them
+set repair_timing_options {}
+if {[info exists ::env(PLACE_TOOL_SETTINGS)] && $::env(PLACE_TOOL_SETTINGS) ne ""} {
+  source $::env(PLACE_TOOL_SETTINGS)
+}
+
 # Padding of the read multiplexers
 set padded {}
 foreach inst [instances_under $padded_prefix] {
@@ -53,6 +59,120 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $placer_buffers]} {
   remove_buffers {*}$placer_buffers
 }
+
+# Inverters of the timing-driven placement
+# The placer buffers with pairs of inverters too, which the removal above
+# leaves in place: 6,432 of them stood in release 1.3's placement, over
+# half on nets of 600 um and more, with repair buffers added behind them.
+# Each tree of added inverters is taken out from its netlist driver. Loads
+# of the driver's own polarity join its net, and the others share the
+# first inverter of the tree, so repair buffers every net from the final
+# places. A tree that reaches a port or a held cell is left alone.
+proc added_inverter {inst kept} {
+  return [expr {![dict exists $kept [$inst getName]] && [regexp {^sg13g2_inv_\d+$} [[$inst getMaster] getName]]}]
+}
+
+proc collapse_inverter_trees {kept} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [added_inverter [$driver getInst] $kept]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [added_inverter [$iterm getInst] $kept]} {
+        lappend roots $net
+        break
+      }
+    }
+  }
+
+  set removed 0
+  set trees 0
+  foreach root $roots {
+    set same {}
+    set inverted {}
+    set inverters {}
+    set first ""
+    set held 0
+    set queue [list [list $root 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue entry]
+      lassign $entry net parity
+      if {$net ne $root && [llength [$net getBTerms]]} {
+        set held 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![added_inverter $inst $kept]} {
+          if {$parity} {
+            lappend inverted $iterm
+          } else {
+            lappend same $iterm
+          }
+          continue
+        }
+        if {[$inst isDoNotTouch] || [$inst isFixed]} {
+          set held 1
+        }
+        if {$net eq $root && $first eq ""} {
+          set first $inst
+        }
+        lappend inverters $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {!$parity}]]
+        }
+      }
+    }
+    if {$held} {
+      continue
+    }
+
+    foreach iterm $same {
+      if {[$iterm getNet] ne $root} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    set keep [expr {[llength $inverted] ? $first : ""}]
+    if {$keep ne ""} {
+      set keep_net [[$keep findITerm Y] getNet]
+      foreach iterm $inverted {
+        if {[$iterm getNet] ne $keep_net} {
+          $iterm disconnect
+          $iterm connect $keep_net
+        }
+      }
+    }
+    set outputs {}
+    foreach inst $inverters {
+      if {$inst eq $keep} {
+        continue
+      }
+      lappend outputs [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    foreach net $outputs {
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr trees
+  }
+  return [list $trees $removed]
+}
+
+lassign [collapse_inverter_trees $netlist_cells] trees removed
+puts "Placer inverter trees taken out: $trees, inverters removed: $removed"
 
 # Nearest place to a point outside the regions of other groups, looked
 # for across each region edge and then across the next one
@@ -180,9 +300,94 @@ foreach port {scan_en scan_mode} {
 }
 
 # Ties
-# Each tied pin gets a tie cell of its own beside it.
-repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
+# Each tied pin first gets a tie cell of its own beside it. Ties of one
+# level whose loads lie in one region, or on one SRAM, are then shared:
+# taken in order along x, up to tie_share_loads pins whose ties lie
+# within tie_share_span of each other keep the middle tie. Spares keep
+# their own ties.
+proc share_ties {master pin span most} {
+  global spare_prefix
+  set block [ord::get_db_block]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || [string match ${spare_prefix}* [$inst getName]]
+        || [$inst isDoNotTouch]} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set load [[lindex $loads 0] getInst]
+    if {[[$load getMaster] isBlock]} {
+      set key [$load getName]
+    } else {
+      set key [expr {[$load getGroup] eq "NULL" ? "" : [[$load getGroup] getName]}]
+    }
+    lassign [$inst getLocation] x y
+    dict lappend places $key [list $x $y $inst $net $loads]
+  }
+
+  set removed 0
+  dict for {key items} $places {
+    set groups {}
+    set group {}
+    foreach item [lsort -integer -index 0 $items] {
+      lassign $item x y
+      set trial [concat $group [list $item]]
+      set xs [lmap entry $trial {lindex $entry 0}]
+      set ys [lmap entry $trial {lindex $entry 1}]
+      set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set count 0
+      foreach entry $trial {
+        incr count [llength [lindex $entry 4]]
+      }
+      if {[llength $group] && ($count > $most || $extent > [dbu $span])} {
+        lappend groups $group
+        set group [list $item]
+      } else {
+        set group $trial
+      }
+    }
+    if {[llength $group]} {
+      lappend groups $group
+    }
+    foreach group $groups {
+      set kept [lindex $group [expr {[llength $group] / 2}]]
+      set kept_net [lindex $kept 3]
+      foreach item $group {
+        if {$item eq $kept} {
+          continue
+        }
+        lassign $item x y inst net loads
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $kept_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie master pin
+  repair_tie_fanout -separation $tie_separation $master/$pin
+  puts "Ties of $master shared, ties removed: [share_ties $master $pin $tie_share_span $tie_share_loads]"
+}
 
 # Slew, capacitance and fan-out
 repair_design -case_ports
@@ -192,7 +397,7 @@ repair_design -case_ports
 # Buffer removal is left out: it moved the cells that it kept across region
 # edges, such as a lane's input inverter by 2,200 um to the broadcast
 # register, and legalization then put them back behind unbuffered wires.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$repair_timing_options
 
 add_supply_connections
 
