@@ -300,94 +300,11 @@ foreach port {scan_en scan_mode} {
 }
 
 # Ties
-# Each tied pin first gets a tie cell of its own beside it. Ties of one
-# level whose loads lie in one region, or on one SRAM, are then shared:
-# taken in order along x, up to tie_share_loads pins whose ties lie
-# within tie_share_span of each other keep the middle tie. Spares keep
-# their own ties.
-proc share_ties {master pin span most} {
-  global spare_prefix
-  set block [ord::get_db_block]
-  set places {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master || [string match ${spare_prefix}* [$inst getName]]
-        || [$inst isDoNotTouch]} {
-      continue
-    }
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lappend loads $iterm
-      }
-    }
-    if {![llength $loads] || [llength [$net getBTerms]]} {
-      continue
-    }
-    set load [[lindex $loads 0] getInst]
-    if {[[$load getMaster] isBlock]} {
-      set key [$load getName]
-    } else {
-      set key [expr {[$load getGroup] eq "NULL" ? "" : [[$load getGroup] getName]}]
-    }
-    lassign [$inst getLocation] x y
-    dict lappend places $key [list $x $y $inst $net $loads]
-  }
-
-  set removed 0
-  dict for {key items} $places {
-    set groups {}
-    set group {}
-    foreach item [lsort -integer -index 0 $items] {
-      lassign $item x y
-      set trial [concat $group [list $item]]
-      set xs [lmap entry $trial {lindex $entry 0}]
-      set ys [lmap entry $trial {lindex $entry 1}]
-      set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      set count 0
-      foreach entry $trial {
-        incr count [llength [lindex $entry 4]]
-      }
-      if {[llength $group] && ($count > $most || $extent > [dbu $span])} {
-        lappend groups $group
-        set group [list $item]
-      } else {
-        set group $trial
-      }
-    }
-    if {[llength $group]} {
-      lappend groups $group
-    }
-    foreach group $groups {
-      set kept [lindex $group [expr {[llength $group] / 2}]]
-      set kept_net [lindex $kept 3]
-      foreach item $group {
-        if {$item eq $kept} {
-          continue
-        }
-        lassign $item x y inst net loads
-        foreach iterm $loads {
-          $iterm disconnect
-          $iterm connect $kept_net
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-      }
-    }
-  }
-  return $removed
-}
-
-foreach tie [list $tie_low $tie_high] {
-  lassign $tie master pin
-  repair_tie_fanout -separation $tie_separation $master/$pin
-  puts "Ties of $master shared, ties removed: [share_ties $master $pin $tie_share_span $tie_share_loads]"
-}
+# Ties stand at their pins, so that repair may let pins close together
+# share one within the limits of the tie's net; at any separation above
+# zero each pin keeps a tie of its own (1,368 in release 1.3).
+repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # Slew, capacitance and fan-out
 repair_design -case_ports

@@ -292,12 +292,7 @@ set place_density      0.62
 set place_seed         1
 set timing_driven      1
 set routability_driven 1
-set tie_separation     5.0
-# Ties shared: loads of one tie within the Liberty's fan-out limit of 8,
-# their own ties no further apart than the span (um) before sharing. The
-# SRAMs' 206 tied pins each lie about 4 um apart along the pin edge.
-set tie_share_loads    8
-set tie_share_span     40.0
+set tie_separation     0.0
 set port_buffer        sg13g2_buf_4
 set max_displacement   200
 set setup_margin       0.05
