@@ -14,9 +14,6 @@ SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
 PNR          = laypnr
 PNR_RUN      = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
-# Settings of the layout tool's own, sourced by the placement stage
-export PLACE_TOOL_SETTINGS := tools/place_settings.tcl
-
 # Pictures (the layout tool draws none)
 VIEWER       = openroad
 VIEWER_RUN   = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init -no_splash -threads $(THREADS)
