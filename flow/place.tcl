@@ -12,12 +12,6 @@ load_libraries slow
 load_constraints $func_sdc
 limit_routing_layers
 
-# Settings of the layout tool's own, where the make include names them
-set repair_timing_options {}
-if {[info exists ::env(PLACE_TOOL_SETTINGS)] && $::env(PLACE_TOOL_SETTINGS) ne ""} {
-  source $::env(PLACE_TOOL_SETTINGS)
-}
-
 # Padding of the read multiplexers
 set padded {}
 foreach inst [instances_under $padded_prefix] {
@@ -314,7 +308,7 @@ repair_design -case_ports
 # Buffer removal is left out: it moved the cells that it kept across region
 # edges, such as a lane's input inverter by 2,200 um to the broadcast
 # register, and legalization then put them back behind unbuffered wires.
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$repair_timing_options
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 add_supply_connections
 
