@@ -149,3 +149,11 @@ the flow's final report, ``area_um2`` its design area and
 ``placed_cells`` the placement stage's cells with the SRAMs. ``cl8``
 rebuilt ``i2``'s final DEF byte for byte, and its sign-off figures are
 the record of release 1.3 (``signoff.csv``).
+
+The runs ``p0`` to ``p8`` (record *Cells added at placement: runs p0 to
+p8*) are read the same way as ``cl2``, at 4 threads, with ``wns_ns`` and
+``hold_ns`` from the flow's final report, ``area_um2`` its design area
+and ``placed_cells`` the census's placed column with the SRAMs. ``p3``
+and ``p4`` stopped at placement: their ``wns_ns`` is the placement
+report's and ``area_um2`` its design area. ``p2`` to ``p5`` ran in
+scratch copies.

@@ -135,3 +135,12 @@ i1,gds,0.632,0.000,0.086,171,0,2062885,71968
 i2,gds,0.681,0.000,0.082,11,0,2012829,68044
 cl8,gds,0.681,0.000,0.082,11,0,2012829,68044
 rl4,gds,0.681,0.000,0.082,11,0,2012829,68044
+p0,gds,0.681,0.000,0.082,11,0,2012829,68044
+p1,gds,0.733,0.000,0.074,9,0,2000590,63578
+p2,gds,0.615,0.000,0.081,3,0,1992837,63566
+p3,placed,0.121,0.000,n/a,n/a,n/a,1889463,63566
+p4,placed,0.184,0.000,n/a,n/a,n/a,1901271,65176
+p5,gds,0.576,0.000,0.068,14,0,1995598,66054
+p6,gds,0.615,0.000,0.081,3,0,1992837,63566
+p7,gds,0.612,0.000,0.074,5,0,1997708,63769
+p8,gds,0.598,0.000,0.087,4,0,1995732,65958
