@@ -7,9 +7,10 @@
 Cells added at placement: runs p0 to p8
 ========================================
 
-Release 1.4 must place at most 61,200 standard cells (the census's
-placed column without SRAMs and spares, 67,462 in release 1.3) and cut
-the standard-cell area of the final layout by 5%. This record traces the
+Release 1.4 must place 10% fewer standard cells than release 1.3 (the
+census's placed column without SRAMs and spares, 67,462, so at most
+60,716), its final column must fall by at least as much, and the
+standard-cell area of the final layout must fall by 5%. This record traces the
 cells that placement adds in release 1.3 to their causes, and gives the
 runs that removed what no limit asks for. Every run started from
 synthesis, on one machine at 4 threads for the flow, each in a build
