@@ -30,7 +30,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 RTL_INCS  := $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d.get("inc") or []))' $(DESIGN_JSON) 2>/dev/null)
 RTL_ALL   := $(RTL_FILES) $(foreach dir,$(RTL_INCS),$(wildcard $(dir)/*))
 
-.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report reset-trees cell-census power-budget clean FORCE repair-trees clock-power
+.PHONY: all synth floorplan scan pdn place cts route finish gds picture flow-ci check-floorplan loop-slack loop-slack-routed route-estimate slack-correlation clock-report reset-trees cell-census power-budget clean FORCE repair-trees clock-power hold-cells
 all: place
 
 # ------------------------------------------------------------------
@@ -206,7 +206,7 @@ clock-report: | $(LOGS)
 
 # Clock tree power at the typical corner on the workload's activity of a
 # sign-off run, by tree level, for judging trees between runs.
-# POWER_PARASITICS is placement, global_routing or a SPEF file.
+# POWER_PARASITICS is placement, global_routing, extraction or a SPEF file.
 POWER_LAYOUT     ?= $(B)/cts.odb
 POWER_PARASITICS ?= placement
 POWER_ACTIVITY   ?= $(SIGNOFF_FULL_OUT)/activity/activity.tcl
@@ -215,6 +215,15 @@ clock-power: | $(LOGS)
 	LAYOUT=$(POWER_LAYOUT) ACTIVITY=$(POWER_ACTIVITY) PARASITICS=$(POWER_PARASITICS) REPORT=$(POWER_REPORT) \
 	  $(PNR_RUN) scripts/clock_power.tcl > $(LOGS)/clock_power.log 2>&1 || { tail -5 $(LOGS)/clock_power.log; exit 1; }
 	@cat $(POWER_REPORT)
+
+# Hold cells of the final layout by the class of their endpoints and
+# sources, with the hold slack of those endpoints in both modes at both
+# corners, on the flow's extraction
+HOLD_REPORT ?= $(B)/hold_cells.rpt
+hold-cells: | $(LOGS)
+	LAYOUT=$(B)/final.odb SPEF_SLOW=$(B)/parasitics_slow.spef SPEF_FAST=$(B)/parasitics_fast.spef REPORT=$(HOLD_REPORT) \
+	  $(PNR_RUN) scripts/hold_cells.tcl > $(LOGS)/hold_cells.log 2>&1 || { tail -5 $(LOGS)/hold_cells.log; exit 1; }
+	@cat $(HOLD_REPORT)
 
 # Reset trees of the final layout: cells in series, insertion delay and
 # spread at the loads, slew, recovery and removal in both modes, each

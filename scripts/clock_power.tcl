@@ -5,7 +5,9 @@
 # Environment:
 #   LAYOUT      database of any stage from the tree on
 #   ACTIVITY    activity file of a sign-off power run (activity/activity.tcl)
-#   PARASITICS  placement, global_routing, or a SPEF file of the typical corner
+#   PARASITICS  placement, global_routing, extraction (routed layouts, with
+#               the kit's rules unscaled, as at the typical corner) or a
+#               SPEF file of the typical corner
 #   REPORT      file written
 # An estimate for judging trees between runs, at the typical corner. Pins
 # take the workload's activity by name. Every net of a clock tree takes
@@ -44,10 +46,17 @@ source $rc_file
 kit_via_resistance
 if {$parasitics in {placement global_routing}} {
   estimate_parasitics -$parasitics
+} elseif {$parasitics eq "extraction"} {
+  # The extraction reaches the timer only through a SPEF, as in the flow
+  extract_parasitics -ext_model_file $rcx_rules
+  set spef [file rootname $output].spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } elseif {[file isfile $parasitics]} {
   read_spef $parasitics
 } else {
-  error "clock_power: PARASITICS is $parasitics, not placement, global_routing or a SPEF file"
+  error "clock_power: PARASITICS is $parasitics, not placement, global_routing, extraction or a SPEF file"
 }
 
 # Workload activity by pin name
@@ -253,6 +262,33 @@ dict for {inst entry} $tree {
 # Whole design, for reference
 lassign [sta::design_power $scene] design_internal design_switching design_leakage design_total
 
+# Slew and arrival at register clock pins, typical corner
+# The constraints are read only now, after the power, which sign-off
+# takes without them. Arrivals are without the derates, as sign-off
+# gives them.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set pin_lines {}
+foreach clock {clk hclk} {
+  set worst {"" 0.0}
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 1]} {
+      set worst [list [get_full_name $pin] $slew]
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    error "clock_power: no register clock pin on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend pin_lines [format "%-5s %5d pins  slew %5.1f ps at %s  arrival %.3f / %.3f / %.3f ns" $clock [llength $arrivals] \
+    [expr {[lindex $worst 1] * 1e3}] [lindex $worst 0] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}
+
 set handle [open $output w]
 puts $handle "Clock power on the workload, typical corner"
 puts $handle "layout      $layout"
@@ -280,5 +316,10 @@ puts $handle [format "%-14s %6d %9.3f %9.3f %9.3f" "clock network" $count \
   [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$power * 1e3}]]
 puts $handle [format "%-14s %6s %9.3f %9.3f %9.3f  leakage %.3f" design "" \
   [expr {$design_internal * 1e3}] [expr {$design_switching * 1e3}] [expr {$design_total * 1e3}] [expr {$design_leakage * 1e3}]]
+puts $handle ""
+puts $handle "Register clock pins, typical corner (arrival least / mean / most)"
+foreach line $pin_lines {
+  puts $handle $line
+}
 close $handle
 puts "clock_power: wrote $output"
