@@ -149,10 +149,10 @@ set_cts_config -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -a
 if {$clock_structure eq "designed"} {
   set leaf_nets [ck::leaf_nets]
   puts "Nets for the tree builder: [llength $leaf_nets]"
-  clock_tree_synthesis -clk_nets $leaf_nets -max_skew $cts_max_skew -no_inverters
+  clock_tree_synthesis -clk_nets $leaf_nets -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters
   puts "Tree roots split to the fan-out limit: [ck::split_roots $leaf_nets $cts_cluster_size]"
 } elseif {$clock_structure eq "builder"} {
-  clock_tree_synthesis -max_skew $cts_max_skew -no_inverters
+  clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -no_inverters
 } else {
   error "clock_structure is $clock_structure: builder or designed"
 }
@@ -261,6 +261,24 @@ report_clock_skew -digits 3 >> $report
 report_checks -path_delay max -scenes func_slow -group_path_count 5 -format end -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -format end -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Register clock pins: worst slew and arrivals over the scenes
+set handle [open $report a]
+foreach clock {clk hclk} {
+  set worst {"" 0.0}
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 1]} {
+      set worst [list [get_full_name $pin] $slew]
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $handle [format "clock pins %-5s %5d  slew %.3f ns at %s  arrival %.3f / %.3f / %.3f ns" $clock [llength $arrivals] \
+    [lindex $worst 1] [lindex $worst 0] [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}
+close $handle
 
 # Reset trees as built
 source flow/reset_tree.tcl

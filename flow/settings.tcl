@@ -341,6 +341,13 @@ set cts_setup_margin        0.25
 set cts_hold_margin         0.10
 set cts_hold_buffer_percent 30
 
+# Slew that the tree builder aims at on register clock pins (ns), read at
+# the slow corner. Left to the libraries it aimed at 83.6 ps and drove
+# clusters of eight with buf_8 and buf_16, although the registers' clock
+# pin energy is flat in slew and sign-off's limit is 150 ps at the
+# typical corner, which reads about 0.65 of the slow corner's slew.
+set cts_max_slew            0.16
+
 # Structure of the clocks: "designed", a trunk from each port to the hub,
 # branches to a tap in each region, taps padded to one arrival and the
 # builder under the taps alone (flow/clock_structure.tcl); or "builder",
