@@ -157,3 +157,8 @@ and ``placed_cells`` the census's placed column with the SRAMs. ``p3``
 and ``p4`` stopped at placement: their ``wns_ns`` is the placement
 report's and ``area_um2`` its design area. ``p2`` to ``p5`` ran in
 scratch copies.
+The runs ``k1`` to ``k3`` (record *Runs k1 to k3: clock trees sized to
+their slew*) start from ``cl8``'s placed layout at 4 threads. ``k1`` and
+``k2`` stopped after the tree stage, and give its slacks after repair
+(``hold_ns`` at the fast corner). ``k3`` is read the same way as
+``cl8``, with ``overflow`` the router's own at the first global route.

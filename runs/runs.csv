@@ -144,3 +144,6 @@ p5,gds,0.576,0.000,0.068,14,0,1995598,66054
 p6,gds,0.615,0.000,0.081,3,0,1992837,63566
 p7,gds,0.612,0.000,0.074,5,0,1997708,63769
 p8,gds,0.598,0.000,0.087,4,0,1995732,65958
+k1,cts,0.942,0.000,0.021,n/a,n/a,n/a,68044
+k2,cts,0.942,0.000,0.050,n/a,n/a,n/a,68044
+k3,gds,0.624,0.000,0.070,9,0,2000490,68044
