@@ -39,6 +39,10 @@ files of the stages before it, copied into the build folder, with
      - ``df90732``
      - 3 of 3 passed; clock slew 102.1 ps, setup +0.663 ns, hold
        +0.064 ns; 1,105 hold cells
+   * - ``k3p``
+     - ``signoff run --only power -j 4 --out build/so_kp`` on ``k3``
+     - ``df90732``
+     - 1 of 1 passed; 28.31 mW, clock network 8.79 mW
 
 1. Cause
 ========
@@ -130,7 +134,13 @@ sign-off.
    * - clock power estimate, final, flow's extraction (mW)
      - 10.32
      - 8.87
-   * - of it ungated (mW)
+   * - clock network, sign-off (mW)
+     - 10.24
+     - 8.79 (``k3p``)
+   * - total power, sign-off (mW)
+     - 29.88
+     - 28.31 (``k3p``)
+   * - of it ungated, estimate (mW)
      - 7.50
      - 6.35
    * - clock slew, slow corner, tree stage (ns)
@@ -170,6 +180,14 @@ sign-off.
      - 2,012,829
      - 2,000,490
 
+On the flow's extraction the SRAM inputs of ``k3`` read hold at the
+fast corner of +0.070 ns at worst, with 2 pins under 0.1 ns, against
++0.082 ns and 34 pins in ``cl8``; sign-off reads +0.064 ns at an SRAM
+data pin, above the routed margin of 0.05 ns but below ``cl8``'s
++0.078 ns. Tree buffers of 8 and 16 within 14 um of the columns left
+without tap stacks, in the rows from 620 to 810 um, number 4 against 9
+in ``cl8``; the static drop was not computed.
+
 At the detailed route the clock repair (``repair_clock_tree``) read
 ``slew 165.6 ps`` at the slow corner and undid its one round. The hold
 cells fell mainly on the scan inputs: 1,091 cells in ``cl8``, 263 in
@@ -197,10 +215,12 @@ sign-off and is left out; the margins stay as in ``cl8``.
 5. Not done
 ===========
 
-- Sign-off's power check was not run on ``k3``; the clock figures are
-  the estimate's. By its calibration the clock network of ``k3`` would
-  read about 8.8 mW at sign-off, about 1.4 mW below ``cl8``.
+- The estimate read 8.87 mW on the flow's extraction of ``k3``, and
+  sign-off 8.79 mW, within the calibration of Section 2.
 - The full sign-off of ``k3`` was not run, only its slack, electrical and
   clock checks.
+- The static drop on the tree-stage layout (``scripts/grid_budget.py``)
+  and the arrival of the SRAM clock pins against their pin-strip
+  registers were not read.
 - Slew aims other than 0.16 ns, a cell of its own for the leaves and the
   flops of size 2 (1,165 in ``k3``) were not tried.
