@@ -145,7 +145,7 @@ set regions [lift_regions]
 # builder builds only the leaf clusters under the tap nets and the gates'
 # output nets.
 set_cts_config -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -apply_ndr $cts_ndr \
-  -sink_buffer_max_cap_derate $cts_cap_derate
+  -sink_buffer_max_cap_derate $cts_cap_derate -root_buf $cts_root_buffer
 if {$clock_structure eq "designed"} {
   set leaf_nets [ck::leaf_nets]
   puts "Nets for the tree builder: [llength $leaf_nets]"

@@ -332,7 +332,15 @@ set spare_pitch        280
 # bounded, since the tree builder otherwise spends it on setup and the hold
 # repair pays; under 0.33 ns its own routing reserve takes all of the limit.
 set clock_gate_cell         sg13g2_slgcp_1
-set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree is built of buf_2 and buf_4 alone, with a buf_16 at the root
+# of each tree, since the registers' clock pins and the ungated leaves
+# draw most of the block's power. On the same placement (runs g0 to g2)
+# sign-off's power check read 26.56 mW with buf_2 and buf_4 alone, at a
+# clk latency of 2.9 to 3.3 ns that took 5,040 hold buffers through the
+# 5% derates, 26.96 mW with buf_8 allowed (2.2 to 2.6 ns, 1,491 hold
+# buffers), and 26.20 mW with the root buffer (2.5 to 2.9 ns, 2,533).
+set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4}
+set cts_root_buffer         sg13g2_buf_16
 set cts_cluster_size        8
 set cts_ndr                 root_only
 set cts_max_skew            0.35
@@ -345,8 +353,9 @@ set cts_hold_buffer_percent 30
 # the slow corner. Left to the libraries it aimed at 83.6 ps and drove
 # clusters of eight with buf_8 and buf_16, although the registers' clock
 # pin energy is flat in slew and sign-off's limit is 150 ps at the
-# typical corner, which reads about 0.65 of the slow corner's slew.
-set cts_max_slew            0.16
+# typical corner, which reads about 0.65 of the slow corner's slew. At
+# 0.20 ns the typical slew at sign-off was 124.2 ps (run fa).
+set cts_max_slew            0.20
 
 # Structure of the clocks: "designed", a trunk from each port to the hub,
 # branches to a tap in each region, taps padded to one arrival and the
