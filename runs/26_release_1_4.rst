@@ -125,3 +125,119 @@ global repair, to a setup margin of 0.6 ns on global routes. It resized
 the finished layout read 29.877 mW against 29.875 mW for ``ld1``
 (``signoff run --only power``, 3.5 minutes each). Setup at the flow's
 routed repair fell from +0.643 to +0.602 ns. The step was not taken.
+
+4. Clock trees for the power target (S1)
+========================================
+
+The record *Clock trees sized to their budgets* traces the trees of
+release 1.3 to the tree builder's own slew aim of 83.6 ps, which put
+clusters of eight registers on ``buf_8`` and ``buf_16``, and aims the
+builder at 0.16 ns at the slow corner instead. That tree (run ``k3``)
+read 28.31 mW at sign-off, short of the 26.9 mW target. The ungated
+trees' leaf buffers and the registers' clock pins that they drive are
+most of the remaining clock power, so the trials below narrow the
+buffers that the builder may use. Each ran from synthesis to GDS at 4
+threads, and sign-off's power check (``signoff run --only power``, 3.5
+minutes) measured it. The clock-power estimate of ``make clock-power``
+judged two trees at the tree stage first, on one placement: at 0.15 ns
+with ``buf_2`` to ``buf_8`` (``kc1``) the clock network read 8.14 mW,
+and at 0.20 ns with ``buf_2`` and ``buf_4`` (``kc2``) 7.09 mW, against
+10.39 mW for release 1.3's settings on the same placement.
+
+.. list-table:: Trees to GDS, with sign-off's power (mW) and the flow's
+   figures
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Tree: aim, cells
+     - clk latency, slow (ns)
+     - Power
+     - Hold cells
+     - Std-cell area (um2)
+     - Setup (ns)
+   * - ``fa``
+     - shared ties
+     - 0.20 ns, ``buf_2``, ``buf_4``
+     - 2.57 to 3.07
+     - 26.39
+     - 2,483
+     - 1,419,855
+     - +0.595
+   * - ``fb``
+     - shared ties
+     - 0.15 ns, ``buf_2`` to ``buf_8``
+     - not read
+     - 26.90
+     - not read
+     - not read
+     - +0.586
+   * - ``fe``
+     - shared ties
+     - 0.20 ns, ``buf_8`` inside the tree, ``buf_2`` at the sinks
+     - 1.92 to 2.42
+     - 28.63
+     - 1,535
+     - 1,439,432
+     - +0.570
+   * - ``g0``
+     - ties at their pins
+     - 0.20 ns, ``buf_2``, ``buf_4``
+     - 2.88 to 3.27
+     - 26.56
+     - 4,260
+     - 1,442,932
+     - +0.902
+   * - ``g1``
+     - ties at their pins
+     - 0.20 ns, ``buf_2`` to ``buf_8``
+     - 2.19 to 2.64
+     - 26.96
+     - 1,492
+     - 1,411,788
+     - +0.617
+   * - ``g2``
+     - ties at their pins
+     - 0.20 ns, ``buf_2``, ``buf_4``, ``buf_16`` at each root
+     - 2.52 to 2.91
+     - 26.20
+     - 2,534
+     - 1,432,921
+     - +0.572
+
+The ungated leaves of ``buf_2`` and ``buf_4`` save the most, and the
+hold cells follow the latency of the tree. With the 5% derates, the part
+of two registers' clock paths that they do not share grows with the
+latency, and the hold repair after the tree pads every path that the
+difference leaves under its 0.10 ns margin, most of them the scan paths
+from one register to the next. ``g0`` and ``fa`` differ only in where the
+ties stand, yet ``g0``'s trunk came out 0.3 ns slower and took 5,040
+hold buffers in all, against 2,482 for ``fa``. A ``buf_16`` at the root
+of each tree (``g2``) shortens the trunks without putting larger cells
+into the ungated leaves, and it met the power target with the most to
+spare, so it was taken. ``buf_8`` inside the trees (``fe``, ``g1``)
+kept the latency and the hold cells lowest but cost 0.4 to 2.4 mW.
+Setup is the flow's own reading after the repair on extracted wires.
+``fa``'s layout passed sign-off's slack, electrical and clocks checks:
+setup +0.651 ns, hold +0.080 ns, typical clock slew 124.2 ps, worst slew
+0.479 ns and clk port skew 0.314 ns against a limit of 0.5 ns.
+
+5. Other trials
+===============
+
+Run ``lp1`` placed with the setup repair kept to failing paths, which
+the record *Placement recovery* also tried: the repair at placement
+changed no cell and left 13 endpoints at -0.693 ns, and the tree
+stage's repair then resized 9,014 cells. Runs ``sp1`` and ``sp2`` gave
+the repairs leave to spend slack on area and power, without and with
+that restriction. After the tree they had 0.1% less design area than
+``lp1`` at a setup slack of +0.413 and +0.366 ns, against
++0.968 ns, so the setting was not taken. Run ``ld2`` is in Section 3.
+
+Run ``fc`` is ``g0`` built from a working copy before the placement
+work was joined, and its layout is the same. Run ``fd`` added to ``fc`` a
+lower price of speed in area for the repairs (0.3% of area for 1% of
+the period, against 1.2%): 26.61 mW, 3,280 hold cells and a standard-cell
+area of 1,429,076 um2, against 26.56 mW, 4,260 and 1,442,932 um2. The
+hold cells again moved more than the setting could, so it was not
+taken.

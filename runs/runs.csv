@@ -147,3 +147,19 @@ p8,gds,0.598,0.000,0.087,4,0,1995732,65958
 k1,cts,0.942,0.000,0.021,n/a,n/a,n/a,68044
 k2,cts,0.942,0.000,0.050,n/a,n/a,n/a,68044
 k3,gds,0.624,0.000,0.070,9,0,2000490,68044
+nd1,groute,n/a,n/a,n/a,8,n/a,n/a,68044
+ld1,gds,0.643,0.000,0.083,12,0,n/a,n/a
+ld2,gds,0.602,0.000,0.084,12,0,n/a,n/a
+lp1,cts,0.968,0.000,0.053,n/a,n/a,1988235,63788
+sp1,cts,0.413,0.000,0.034,n/a,n/a,1986025,65892
+sp2,cts,0.366,0.000,0.053,n/a,n/a,1986573,63759
+kc1,cts,1.067,0.000,0.070,n/a,n/a,1983594,63788
+kc2,cts,0.930,0.000,0.054,n/a,n/a,1977893,63788
+fa,gds,0.595,0.000,0.079,3,0,1984164,66057
+fb,gds,0.586,0.000,0.079,1,0,1982879,66057
+fc,gds,0.902,0.000,0.048,3,0,2007241,65958
+fd,gds,0.595,0.000,0.067,3,0,1993385,65909
+fe,gds,0.570,0.000,0.053,3,0,2003741,66057
+g0,gds,0.902,0.000,0.048,3,0,2007241,65958
+g1,gds,0.617,0.000,0.085,1,0,1976097,65958
+g2,gds,0.572,0.000,0.061,4,0,1997229,65958
