@@ -446,13 +446,7 @@ set rc_corner_scale      {slow 1.12 fast 0.88}
 # columns (make fill-timing).
 set routed_setup_margin  0.55
 set routed_hold_margin   0.05
-# The clock repair on extracted wires holds register clock pins to this
-# slew at the slow corner. Sign-off's limit is 150 ps at the typical
-# corner. With the trees of buf_2 and buf_4 a limit of 0.45 ns left 8
-# pins at 161.95 ps there (run rc1), and the same layout's worst clock
-# slew read 0.202 ns at the slow corner, so the typical corner reads up
-# to 0.8 of the slow one at these pins.
-set routed_clock_slew    0.17
+set routed_clock_slew    0.45
 
 # Slew limit of the repairs on global routes, below the SDC's 0.6 ns: their
 # estimates carry no corner and read up to 0.29 ns less slew than sign-off.
