@@ -575,12 +575,18 @@ fix on the release 1.4 layouts.
      - high
      - S2 keeps that buffering on nets ahead of set or reset pins and
        on nets into or over the SRAMs, and takes its savings from slew
-       and fan-out buffering and from the setup repair's sizing. The
-       reset trees' nets get the wider spacing of a non-default rule.
+       and fan-out buffering and from the setup repair's sizing. A
+       double spacing of the reset trees' long nets was tried and taken
+       out again, since on extracted wires it left as many nets at risk
+       (run ``ld1``, 58 against 56); those nets stay open, as in release
+       1.3.
      - the repairs' counts of reset nets and SRAM inputs at risk from
        switching neighbours at placement, after the tree and at the
        global route, in the run record, at most ``cl8``'s 83, 87, 47 and
-       2; ``make signoff``
+       2; ``make signoff``. Run ``rc1``: 83, 85 and 43 reset nets, and 44
+       on extracted wires (``cl8``: 56); 6 SRAM inputs over their aim
+       after the tree (worst 0.439 ns against 0.404 ns), none after
+       routing
    * - A2
      - The SRAM inputs at the fast corner are the tightest hold set.
        34 of their 450 inputs hold less than 0.1 ns (worst +0.082 ns,
@@ -603,7 +609,11 @@ fix on the release 1.4 layouts.
      - worst fast-corner hold and the count of SRAM inputs under 0.1 ns
        after the tree and at the global route, against ``cl8``'s
        +0.082 ns and 34; sign-off hold at the fast corner in ``func``
-       and ``shift``
+       and ``shift``. Run ``rc1``: the margin after the tree stayed at
+       0.10 ns; sign-off's worst fast hold +0.061 ns at a correlation
+       SRAM address pin, above the routed margin of 0.05 ns and below
+       ``cl8``'s +0.078 ns, with 715 hold cells ahead of SRAM inputs; the
+       SRAM clock pins' arrival against their strips was not read
    * - A3
      - The block's worst drop (VSS 3.79 mV, 0.316%) lies at an ungated
        clock leaf (``sg13g2_buf_8``, 20.9 uA) in the rows from 620 to
@@ -622,7 +632,10 @@ fix on the release 1.4 layouts.
        the new tree before routing.
      - ``scripts/grid_budget.py`` on the layout and cell power after
        the tree; sign-off static drop against 0.5% (6 mV);
-       ``make current-density``
+       ``make current-density``. Run ``rc1``: the ungated trees hold
+       four ``buf_16``, none in those rows, where only two gated roots
+       stand; static drop 0.316% (``cl8`` 0.325%), current density
+       passed; the grid budget after the tree was not computed
    * - A4
      - The placed-cell target of 61,200 is 90% of 68,044, which
        contains the six SRAMs and 576 spare cells, but it is measured
@@ -638,8 +651,11 @@ fix on the release 1.4 layouts.
        definition (``cl8``: 73,411), must fall by at least as many cells
        as the placed column.
      - ``make cell-census`` on each release 1.4 layout, both columns
-       held to these limits by the target check and entered in
-       ``runs/runs.csv``
+       read against these limits in the run record and entered in
+       ``runs/runs.csv`` (the target check does not read the census).
+       Run ``rc1``: 65,376
+       placed and 72,980 final cells, 2,086 and 431 fewer than
+       ``cl8``; both targets missed and listed in ``signoff/pending``
 
 The power target was worked against S1 without a fault. The ungated
 tree's leaf switching (2.60 mW) is fixed by the register clock pins, but

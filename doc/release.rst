@@ -32,6 +32,10 @@ writes (integration notes, Section 1).
      - ``15e638a``
      - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
 
+Release 1.4, a layout release of revision 3 for lower power and area,
+is in work and not yet signed off: its first sign-off run ``rc1`` failed
+the clock-slew limit at 8 pins (README, and run record *Release 1.4*).
+
 1. Release 1.3
 ==============
 

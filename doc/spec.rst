@@ -2106,8 +2106,9 @@ spares left out, and the final column is reported beside them. The
 standard-cell area leaves out SRAMs, spares and fill, as in the table of
 kinds. Every mission target and locked limit of the README's table of
 targets holds as well, with the mutants, coverage and gate simulation
-on the final netlist. The column of release 1.4 is filled in from the
-release's sign-off run.
+on the final netlist. The column of release 1.4 gives its first
+sign-off run, ``rc1`` (run record *Release 1.4*), which is not yet
+signed off.
 
 .. list-table:: Targets of release 1.4 against release 1.3
    :header-rows: 1
@@ -2119,60 +2120,60 @@ release's sign-off run.
    * - power, workload, typical corner
      - 29.88 mW
      - at most 26.9 mW
-     - to be measured
+     - 26.19 mW (``rc1``)
    * - placed standard cells, SRAMs and spares left out
      - 67,462
-     - at most 61,200
-     - to be measured
+     - at most 60,716 (design review, finding A4)
+     - 65,376, missed
    * - final standard cells, SRAMs and spares left out
      - 73,411
-     - reported
-     - to be measured
+     - at least as many fewer as placed (finding A4)
+     - 72,980
    * - standard-cell area of the final layout
      - 1,448,521 um2
      - at least 5% less, at most 1,376,094 um2
-     - to be measured
+     - 1,432,921 um2, 1.1% less, missed
    * - clock-tree power, ungated and gated
      - 9.73 mW (7.46, 2.27)
      - reported
-     - to be measured
+     - 6.20 mW (4.32, 1.88)
    * - repair and port buffers, ties, hold cells
      - 17,266, 1,368, 1,988
      - reported
-     - to be measured
+     - 16,255, 1,272, 2,534
    * - sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - to be measured
+     - SIGNOFF FAIL, clock slew at 8 pins
    * - setup, slow corner
      - +0.754 ns, +0.560 ns with grounded fill
      - at least 0.55 ns (margin 0.05 ns and fill allowance 0.50 ns), at
        least 0 with grounded fill
-     - to be measured
+     - +0.630 ns; with fill not measured (disk full)
    * - hold, fast and slow corners
      - +0.078 ns, +0.215 ns
      - at least 0.05 ns
-     - to be measured
+     - +0.061 ns, +0.200 ns
    * - clock slew, typical corner
      - 63.7 ps
      - at most 150 ps
-     - to be measured
+     - 161.95 ps, failed at 8 pins
    * - worst slew
      - 0.545 ns
      - at most 0.6 ns
-     - to be measured
+     - 0.417 ns
    * - static drop
      - 0.325%
      - at most 0.5%
-     - to be measured
+     - 0.316%
    * - recovery and removal of every reset tree, both corners and modes
      - met (``make reset-trees``)
      - met
-     - to be measured
+     - met (``make reset-trees``)
    * - first global route overflow
      - 11 tracks
      - at most 11 tracks
-     - to be measured
+     - 4 tracks
 
 13. Size and lane count
 =======================

@@ -241,3 +241,92 @@ the period, against 1.2%): 26.61 mW, 3,280 hold cells and a standard-cell
 area of 1,429,076 um2, against 26.56 mW, 4,260 and 1,442,932 um2. The
 hold cells again moved more than the setting could, so it was not
 taken.
+
+6. First sign-off run
+=====================
+
+Run ``rc1`` is ``make signoff`` with ``--record`` from a clean checkout
+of ``b53675c``, beside the lock folder, so that the lock check ran (3 of
+3 passed). Its final DEF is byte for byte that of ``g2``. The sign-off
+command ended with SIGNOFF FAIL, 28 checks passed and one failed:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 1033 s
+         fail slew/func/typ_1p20V_25C: 161.95 ps (at most 150),
+         u_dump_path.gen_half_peak[1].mag1_q[14]$_DFFE_PN0P_/CLK; 8 of 13354 pins over
+
+Of the project's own steps, nine passed and ``fill-timing`` failed
+because the disk filled up while it wrote its floating extraction
+(``RCX-0171: No space left on device``), so the fill's effect on this
+layout is unmeasured. The scratch builds of the trials were removed
+after it. The run's figures against ``cl8`` are given below.
+
+.. list-table:: Sign-off figures of ``rc1`` and ``cl8``
+   :header-rows: 1
+
+   * - Figure
+     - ``cl8``
+     - ``rc1``
+   * - power, workload, typical corner
+     - 29.88 mW
+     - 26.19 mW
+   * - clock network, sequential, combinational
+     - 10.24, 16.07, 3.54 mW
+     - 6.73, 15.88, 3.56 mW
+   * - setup, slow corner
+     - +0.754 ns
+     - +0.630 ns
+   * - hold, fast and slow corners
+     - +0.078, +0.215 ns
+     - +0.061, +0.200 ns
+   * - recovery, slow corner; removal in shift, fast corner
+     - +3.106, +0.263 ns
+     - +3.133, +0.340 ns
+   * - clock slew, typical corner
+     - 63.7 ps
+     - 161.95 ps (8 pins over 150 ps)
+   * - clk latency, slow corner; skew; port skew
+     - 2.457, 0.247, 0.099 ns
+     - 2.801, 0.479, 0.148 ns
+   * - worst slew
+     - 0.545 ns
+     - 0.417 ns
+   * - static drop
+     - 0.325%
+     - 0.316%
+   * - first global route overflow
+     - 11 tracks
+     - 4 tracks
+   * - placed and final cells, SRAMs and spares left out
+     - 67,462 and 73,411
+     - 65,376 and 72,980
+   * - standard-cell area of the final layout
+     - 1,448,521 um2
+     - 1,432,921 um2
+   * - hold cells, clock-tree cells, ties
+     - 1,988, 2,453, 1,368
+     - 2,534, 2,671, 1,272
+   * - mutants, coverage
+     - 90%, 85%; 99.19%, 98.47%
+     - the same
+
+The worst slew of release 1.3, 0.545 ns at a gate that the setup repair
+rebuilt, is gone: the worst pin is now a clock gate's clock input at
+0.417 ns. The 8 pins over the clock-slew limit hang on one gated leaf
+of ``buf_2`` in the dump path's peak search. Run ``rc2`` rebuilt the
+route stage with a limit of 0.17 ns for the clock repair on extracted
+wires in place of 0.45 ns. Its round reported the worst clock slew of
+the layout at 0.202 ns at the slow corner before and after, changed 7
+clock cells and only moved hold, so the setting was put back. Sizing
+the leaf drivers of these pins, at the tree stage or by an ECO on the
+routed database, is the next step, and release 1.4 is not signed off.
+The update loop's routed slack (``make loop-slack-routed``) was not
+read for ``rc1``.
+
+The density rules apart (run ``dn5``) started on ``rc1``'s GDS and were
+stopped with the run ``rc2``, before they finished. CI ran beside
+``rc1`` from a clean clone of ``1fb1156`` with an empty HOME (run
+``ci12``): 9 of 9 steps passed in 708 s, the simulations in two groups
+beside the sign-off and layout steps (``ci11`` at ``9efb036``: 480 s on
+a quieter machine).

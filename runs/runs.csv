@@ -163,3 +163,5 @@ fe,gds,0.570,0.000,0.053,3,0,2003741,66057
 g0,gds,0.902,0.000,0.048,3,0,2007241,65958
 g1,gds,0.617,0.000,0.085,1,0,1976097,65958
 g2,gds,0.572,0.000,0.061,4,0,1997229,65958
+rc1,gds,0.572,0.000,0.061,4,0,1997229,65958
+rc2,route,0.574,0.000,0.061,4,0,n/a,65958

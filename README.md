@@ -13,12 +13,13 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed layout of release 1.3 (run `cl8`): the
-SRAM rows along the north and south edges with their pin strips (blue),
-the six lanes in columns either side of the hub (large green region),
-the sample broadcast's halves in the narrow columns beside the hub, and
-the host interface's bus logic in the channel mouth north-west of the
-hub (dark green).
+The picture shows the placed layout of run `rc1`, the first sign-off
+run of release 1.4, whose floorplan is release 1.3's: the SRAM rows
+along the north and south edges with their pin strips (blue), the six
+lanes in columns either side of the hub (large green region), the
+sample broadcast's halves in the narrow columns beside the hub, and the
+host interface's bus logic in the channel mouth north-west of the hub
+(dark green).
 
 ## Targets and results
 
@@ -82,6 +83,41 @@ an input of a gate that the setup repair rebuilt, below the flow's
 repair (0.59 ns) on the register file's read decode (run record
 *Release 1.3*).
 
+## Release 1.4, not yet signed off
+
+Release 1.4 is a layout release of revision 3 that turns margin into
+power and area: the RTL, the testbench and `ID` stay at release 1.3's,
+and so do the outline, the pins and the supply pins. Its budget, the
+planned savings and the targets are in the specification, Section 12.7,
+and the trials in the run records *Placement recovery*, *Clock trees
+sized to their budgets* and *Release 1.4*. Its first sign-off run,
+`rc1` (`make signoff` from a clean checkout of `b53675c`), ended with
+SIGNOFF FAIL on one check, 28 passed: 8 register clock pins reached
+161.95 ps of clock slew at the typical corner against 150 ps. A
+tighter limit for the clock repair after routing left the worst pin
+where it was (run `rc2`), so the leaf drivers of these pins are still
+to be sized. Release 1.4 is therefore not released, and release 1.3
+above remains the signed-off release. The figures of
+`rc1` against release 1.3's `cl8` are given below.
+
+| Figure | Target | `cl8` | `rc1` |
+|---|---|---|---|
+| Power, workload, typical corner | at most 26.9 mW | 29.88 mW | 26.19 mW |
+| Clock network power | reported | 10.24 mW | 6.73 mW |
+| Placed cells, SRAMs and spares left out | at most 60,716 | 67,462 | 65,376 (missed) |
+| Final cells, same definition | fall at least as far as placed | 73,411 | 72,980 (missed) |
+| Standard-cell area, final | at most 1,376,094 um2 (-5%) | 1,448,521 um2 | 1,432,921 um2, -1.1% (missed) |
+| Setup, slow corner | at least 0.55 ns | +0.754 ns | +0.630 ns |
+| Hold, fast and slow corners | at least 0.05 ns | +0.078, +0.215 ns | +0.061, +0.200 ns |
+| Clock slew, typical corner | at most 150 ps | 63.7 ps | 161.95 ps at 8 pins (failed) |
+| Worst slew | at most 0.6 ns | 0.545 ns | 0.417 ns |
+| Static IR drop | at most 0.5% | 0.325% | 0.316% |
+| First global route overflow | at most 11 tracks | 11 | 4 |
+| Mutants, coverage, gate simulation | as in release 1.3 | passed | passed, same figures |
+
+The cell and area targets are missed after three attempts each; they
+stand in `signoff/pending` with their best figures and causes.
+
 ## Releases
 
 Each release suits the front ends of the following table; release 1.3
@@ -119,9 +155,12 @@ It runs the sign-off command's lock, design, bench, mutants and coverage
 checks, the flow through placement with the floorplan check, the
 equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
-eight lanes, and the top-level bench with the rule checkers. From a clean clone of the release commit `d3226ca`, with an empty
-HOME, `.ci/run` passed 9 of 9 steps in 1,301 s (run `ci10`), while the
-release run `rl4` shared the machine.
+eight lanes, and the top-level bench with the rule checkers. The
+simulations that read no layout run beside the sign-off and layout
+steps. From a clean clone of `1fb1156`, with an empty HOME, `.ci/run`
+passed 9 of 9 steps in 708 s (run `ci12`), while the sign-off run `rc1`
+shared the machine; with every step in series it took 1,301 s (run
+`ci10`, release 1.3).
 
 `make gds` builds the routed and filled block, `make views` the hand-off
 views with their manifest, and `make signoff` the whole sign-off: the
