@@ -331,6 +331,8 @@ proc scale_spef_capacitance {source target factor} {
   }
 }
 
+# A typical scene, where the route stage has added one (flow/clock_sizing.tcl),
+# gets the nominal extraction, as sign-off's typical corner does.
 proc corner_parasitics {} {
   global build_dir rcx_rules rc_corner_scale
   extract_parasitics -ext_model_file $rcx_rules
@@ -342,6 +344,9 @@ proc corner_parasitics {} {
     foreach mode {func shift} {
       read_spef -corner ${mode}_$corner $spef
     }
+  }
+  if {[info exists ::cs::scene] && [info exists ::cs::defined]} {
+    read_spef -corner $::cs::scene $nominal
   }
   file delete $nominal
 }

@@ -6,9 +6,15 @@
 # Scenes
 # Shift times clk and hclk together from one tester source, so the paths
 # between them and from the reset ports need hold repair there too.
-proc load_modes {} {
-  global slow_libs fast_libs func_sdc shift_sdc rc_file dont_use_cells
-  foreach lib [concat $slow_libs $fast_libs] {
+# With "typical", the typical libraries are read too, for a scene that the
+# route stage adds (flow/clock_sizing.tcl); libraries can only be read
+# before the first scene. They are read between the slow and the fast
+# ones: a cell in several libraries takes its pins from the first and,
+# where no scene names a library, its delays from the last, which stays
+# the fast one as without them.
+proc load_modes {{libraries {}}} {
+  global slow_libs fast_libs typ_libs func_sdc shift_sdc rc_file dont_use_cells
+  foreach lib [concat $slow_libs [expr {$libraries eq "typical" ? $typ_libs : {}}] $fast_libs] {
     read_liberty $lib
   }
   read_sdc -mode func $func_sdc

@@ -10,7 +10,8 @@ source flow/modes.tcl
 read_db $build_dir/cts.odb
 set netlist_cells [cell_names]
 set ::clock_tree_built 1
-load_modes
+load_modes typical
+source flow/clock_sizing.tcl
 limit_routing_layers
 
 # Congested gcells and tracks over capacity in a congestion report
@@ -134,6 +135,7 @@ puts $report [format "%-16s %d nets" "antennas left" [check_antennas]]
 set route_args [list -droute_end_iter $droute_end_iter -droute_time_limit $droute_time_limit]
 detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_args -verbose 1
 set_extraction_rules_file $rcx_rules
+cs::typical_scene
 corner_parasitics
 scene_slacks $report "detailed route"
 
@@ -151,6 +153,62 @@ set repair_extraction [list -ext_model_file [scaled_rules [dict get $rc_corner_s
 repair_clock_tree -max_slew $routed_clock_slew -rounds 3 -route_args $route_args -extract_args $repair_extraction
 corner_parasitics
 scene_slacks $report "clock repair"
+
+# Places of every cell, so that the wires of the cells that legalization
+# moves can be taken up and routed again
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# Legal placement after an ECO, and the nets of every cell that moved or
+# was sized routed again; global_route -start_incremental is open
+proc route_again {before sized} {
+  global netlist_cells max_displacement build_dir route_args
+  puts "Added cells given the group of their place: [join_regions $netlist_cells]"
+  detailed_placement -max_displacement $max_displacement
+  set rerouted {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] && $name ni $sized} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Nets routed again: [dict size $rerouted]"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_args -verbose 1
+}
+
+# Clock drivers against sign-off's clock-slew limit, at the typical corner
+# (flow/clock_sizing.tcl), before the repair on extracted wires, which then
+# sees the clock arrivals that the sized buffers give
+set before [cell_places]
+global_route -start_incremental
+set sized [cs::size $routed_clock_pin_slew 4]
+puts "Clock buffers sized: [llength $sized]"
+if {[llength $sized]} {
+  route_again $before $sized
+  corner_parasitics
+} else {
+  global_route -end_incremental
+}
+lassign [cs::worst] pin slew
+puts $report [format "%-16s %d buffers, worst register clock pin %.3f ns typical at %s" "clock sizing" [llength $sized] $slew $pin]
+scene_slacks $report "clock sizing"
 
 # Repair on extracted wires
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
@@ -204,45 +262,17 @@ proc split_slow_wires {} {
   return $count
 }
 
-# Places of every cell, so that the wires of the cells that legalization
-# moves can be taken up and routed again
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-  }
-  return $places
-}
-
+# Long wires, and clock pins that the repair on extracted wires took over
+# the clock-slew bound again
 corner_parasitics
 set before [cell_places]
 global_route -start_incremental
 set split [split_slow_wires]
 puts "Loads given a buffer of their own on long wires: $split"
-if {$split} {
-  puts "Added cells given the group of their place: [join_regions $netlist_cells]"
-  detailed_placement -max_displacement $max_displacement
-  set rerouted {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set rerouted [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "Nets routed again: [dict size $rerouted]"
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/route_drc.rpt {*}$route_args -verbose 1
+set resized [cs::size $routed_clock_pin_slew 4]
+puts "Clock buffers sized after the repair: [llength $resized]"
+if {$split || [llength $resized]} {
+  route_again $before $resized
 } else {
   global_route -end_incremental
 }
@@ -267,6 +297,9 @@ puts $report [format "%-16s %d nets" "antennas" [check_antennas -report_file $bu
 # Timing on extracted wires
 corner_parasitics
 scene_slacks $report "routed repair"
+lassign [cs::worst] pin slew
+puts $report [format "%-16s %d buffers sized after the repair, worst register clock pin %.3f ns typical at %s" \
+  "clock slew" [llength $resized] $slew $pin]
 close $report
 
 set report $build_dir/route_timing.rpt

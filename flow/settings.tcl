@@ -31,6 +31,9 @@ set slow_libs       [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                           $sram_lib_dir/${sram_master}_slow_1p08V_125C.lib]
 set fast_libs       [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                           $sram_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
+# Typical corner: sign-off's clock-slew limit is read there (flow/clock_sizing.tcl)
+set typ_libs        [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                          $sram_lib_dir/${sram_master}_typ_1p20V_25C.lib]
 set rc_file         $platform_dir/setRC.tcl
 
 set site            CoreSite
@@ -447,6 +450,13 @@ set rc_corner_scale      {slow 1.12 fast 0.88}
 set routed_setup_margin  0.55
 set routed_hold_margin   0.05
 set routed_clock_slew    0.45
+
+# Slew bound on register clock pins at the typical corner on extracted
+# wires (ns), to which the route stage sizes tree buffers
+# (flow/clock_sizing.tcl). Sign-off's limit is 150 ps there; on rc1's
+# layout the flow read 0.167 ns at the pin where sign-off read 0.162 ns,
+# and the bound keeps 15 ps for the wires that the later repairs change.
+set routed_clock_pin_slew 0.135
 
 # Slew limit of the repairs on global routes, below the SDC's 0.6 ns: their
 # estimates carry no corner and read up to 0.29 ns less slew than sign-off.
