@@ -586,7 +586,8 @@ fix on the release 1.4 layouts.
        2; ``make signoff``. Run ``rc1``: 83, 85 and 43 reset nets, and 44
        on extracted wires (``cl8``: 56); 6 SRAM inputs over their aim
        after the tree (worst 0.439 ns against 0.404 ns), none after
-       routing
+       routing. Run ``rc3`` (release 1.4's record) has ``rc1``'s
+       placement and trees and signed off
    * - A2
      - The SRAM inputs at the fast corner are the tightest hold set.
        34 of their 450 inputs hold less than 0.1 ns (worst +0.082 ns,
@@ -613,7 +614,13 @@ fix on the release 1.4 layouts.
        0.10 ns; sign-off's worst fast hold +0.061 ns at a correlation
        SRAM address pin, above the routed margin of 0.05 ns and below
        ``cl8``'s +0.078 ns, with 715 hold cells ahead of SRAM inputs; the
-       SRAM clock pins' arrival against their strips was not read
+       SRAM clock pins' arrival against their strips was not read. Run
+       ``rc3``: worst fast hold +0.062 ns at ``u_corr_ram1`` pin
+       ``A_ADDR[1]``; each SRAM clock pin arrives 0.08 to 0.12 ns
+       before its strip's mean at the fast corner, 0.001 to 0.069 ns
+       later against it than in ``cl8``, so the fix's aim of no later
+       arrival is missed, with hold still above the routed margin
+       (``make clock-report``)
    * - A3
      - The block's worst drop (VSS 3.79 mV, 0.316%) lies at an ungated
        clock leaf (``sg13g2_buf_8``, 20.9 uA) in the rows from 620 to
@@ -635,7 +642,10 @@ fix on the release 1.4 layouts.
        ``make current-density``. Run ``rc1``: the ungated trees hold
        four ``buf_16``, none in those rows, where only two gated roots
        stand; static drop 0.316% (``cl8`` 0.325%), current density
-       passed; the grid budget after the tree was not computed
+       passed; the grid budget after the tree was not computed. Run
+       ``rc3``: static drop 0.316% on VDD, worst at
+       ``clkbuf_5_2__f_clk``, an ungated ``buf_2`` at (822, 703) um in
+       those rows; current density passed
    * - A4
      - The placed-cell target of 61,200 is 90% of 68,044, which
        contains the six SRAMs and 576 spare cells, but it is measured
@@ -655,7 +665,9 @@ fix on the release 1.4 layouts.
        ``runs/runs.csv`` (the target check does not read the census).
        Run ``rc1``: 65,376
        placed and 72,980 final cells, 2,086 and 431 fewer than
-       ``cl8``; both targets missed and listed in ``signoff/pending``
+       ``cl8``; both targets missed and listed in ``signoff/pending``.
+       Run ``rc3``: 65,376 placed and 72,999 final cells, missed as in
+       ``rc1``
 
 The power target was worked against S1 without a fault. The ungated
 tree's leaf switching (2.60 mW) is fixed by the register clock pins, but

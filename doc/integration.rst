@@ -7,17 +7,18 @@
 gnss_acq integration notes
 =====================================================================
 
-These notes describe release 1.3 of ``gnss_acq``, which is revision 3
-of the block, made as a full-layer release from new RTL (Section 7.1).
-Revision 3 adds the register field ``FE_SENSE`` (offset 0x038, bits
-1:0), which selects a negation of Q ahead of the mixer (``Q_PRE``, bit
-0) and after it (``Q_POST``, bit 1), so that one block serves each of
-the four front ends of the specification's Section 3.5. Its reset value
-is 1, the sense that revision 2 served with a fixed negation, and
-``ID`` reads 0x4741_0603 with six lanes. Pins, pin shapes, supply pins,
-port budgets, clocks and the outline are those of releases 1.1 and
-1.2. Every other layer is new, so the chip must take every view of
-Section 1 anew.
+These notes describe release 1.4 of ``gnss_acq``, a layout release of
+revision 3 (Section 7.1). Its RTL, register map, ``ID`` (0x4741_0603
+with six lanes), pins, pin shapes, supply pins, port budgets, clocks and
+outline are release 1.3's. The layout is new, with smaller clock trees
+for lower power, so the chip must take every view of Section 1 anew,
+and its clock tree must deliver ``clk`` about 0.35 ns earlier against
+the block's registers at the slow corner than for release 1.3 (Section
+3.1). Revision 3 added the register field ``FE_SENSE`` (offset 0x038,
+bits 1:0), which selects a negation of Q ahead of the mixer (``Q_PRE``,
+bit 0) and after it (``Q_POST``, bit 1), so that one block serves each
+of the four front ends of the specification's Section 3.5; its reset
+value is 1, the sense that revision 2 served with a fixed negation.
 
 1. Views
 ========
@@ -111,51 +112,51 @@ every data port of each mode. It was seen to fail on two copies of the
 views of run ``cl1``, one with a digit of a LEF pin rectangle changed
 and one with a ``source`` line appended to the functional SDC.
 
-The views of release 1.3 are those of run ``cl8``, written by ``make
-signoff`` in a clean checkout of commit ``5dc6bbb`` from its own final
-DEF (SHA-256 ``52bd6049``), so the manifest marks every file ``clean``.
-The view check passed 19 of 19 items on them. Release 1.2's views were
-written from the ECO's final DEF (SHA-256 ``75468d7d``) by run ``ec1``.
-For the comparison below they were built again from ``80d62bf``, whose
-build gives the same final DEF. The views of the two releases compare
-file by file as given in the following table.
+The views of release 1.4 are those of run ``rc3``, written by ``make
+signoff`` in a clean checkout of commit ``db316bc`` from its own final
+DEF, so the manifest marks every file ``clean``. The view check passed
+19 of 19 items on them. Release 1.3's views were built again from
+``d3226ca`` in its release run ``rl4``, which gave ``cl8``'s final DEF.
+The views of the two releases compare file by file as given in the
+following table.
 
-.. list-table:: Views of release 1.3 (run ``cl8``) against release 1.2 (``ec1``)
+.. list-table:: Views of release 1.4 (run ``rc3``) against release 1.3 (``rl4``)
    :header-rows: 1
 
    * - View
-     - Release 1.3
+     - Release 1.4
    * - ``gnss_acq.gds``
-     - new placement and routing on every layer, and fill of its own
-       (Section 9)
+     - new placement and routing on every layer, and new fill of the
+       same kind (Section 9)
    * - ``gnss_acq.lef``
      - the same header, pins, pin shapes and obstructions, with new
-       antenna figures on 90 signal pins, and ``VDD`` and ``VSS`` last
-       among the pins, as in release 1.1
+       antenna figures on some signal pins (106 lines differ, all of
+       them antenna figures)
    * - ``gnss_acq.v``, ``gnss_acq_pg.v``
-     - a new netlist of 199,943 instances (73,987 standard cells, 6
-       SRAMs and 125,950 fill cells) against 205,863 (80,718, 6 and
-       125,139)
+     - a new netlist of 198,187 instances (73,575 standard cells, 6
+       SRAMs and 124,606 fill cells) against 199,943 (73,987, 6 and
+       125,950)
    * - ``gnss_acq_slow.lib``, ``gnss_acq_fast.lib``
-     - the same 155 pins and the same 293 arcs by kind, with new values
+     - the same pins and the same 293 arcs by kind, with new values
+       (Section 3.1 for the clock arcs)
    * - ``gnss_acq_slow.spef``, ``gnss_acq_fast.spef``
-     - extracted from the new layout, 74,175 nets against 80,899
+     - extracted from the new layout, 73,763 nets against 74,175
    * - ``gnss_acq_func.sdc``, ``gnss_acq_shift.sdc``
      - other reference registers (Section 1.2), every other line equal
    * - ``gnss_acq_scan_chains.tsv``
-     - new chains of 13,352 flops and 2 lockup latches, against 13,348
-       and 6 (Section 6)
+     - equal byte for byte (Section 6)
 
 The two LEF files were compared with ``make lef-compare`` against
-release 1.2's LEF (run ``cl8``), which reported::
+release 1.3's LEF (run ``rl4``), which reported for run ``rc3``::
 
+   Item              first     second
    size (um)    3771.84x941.22 3771.84x941.22
    signal pins         155        155   shapes 155 and 155, 0 pins changed
    supply pins           2          2   shapes 26 and 26, 0 pins changed
    lef_compare: size, signal pins and supply pins equal
 
 The comparison does not cover obstructions, which a separate diff of
-the two files found equal (12 lines), as it found the header.
+the two files found equal, as it found the header.
 
 1.2 Constraints
 ---------------
@@ -176,10 +177,9 @@ picks again in each corner's session with its own parasitics, so the
 two need not agree. The registers of the slow corner are given in the
 following table, with the mean of early and late arrival. The views'
 arrivals come from flat timing of the views (Section 4.2). Sign-off's
-registers are those of the timing output of run ``cl8``, timed flat on
-the views' netlist and SDC with run ``cl8``'s parasitics.
+registers are those of the timing output of run ``rc3``.
 
-.. list-table:: Reference registers, slow corner (run ``cl8``)
+.. list-table:: Reference registers, slow corner (run ``rc3``)
    :header-rows: 1
 
    * - Clock
@@ -187,28 +187,25 @@ the views' netlist and SDC with run ``cl8``'s parasitics.
      - Arrival (ns)
      - Sign-off
    * - ``clk``
-     - ``u_nco_rf.gen_entry[1].value[27]``
-     - 2.459
-     - ``u_epoch_store.gen_slot[0].gen_channel[6].value[142]``
+     - ``gen_lane[4].u_corr_lane.gold[3]``
+     - 2.806
+     - ``gen_lane[5].u_corr_lane.shadow[106]``
    * - ``hclk``
-     - ``u_host_if.u_host_bus.buffer_data[26]``
-     - 1.118
-     - ``scan_lockup_7_1`` (gate pin)
+     - ``u_host_if.u_host_bus.state[2]``
+     - 1.142
+     - ``u_host_if.u_host_bus.u_reset_flag_sync.stage1``
 
-The arrival at sign-off's registers was not timed for release 1.3.
+The arrival at sign-off's registers was not timed for release 1.4.
 Sign-off's clock check gives the mean arrivals that both picks aim at,
-2.457 ns (``clk``) and 1.114 ns (``hclk``), within 4 ps of the views'
-registers. Note that at the slow corner sign-off counts the AHB-Lite
-budgets from the gate pin of a lockup latch, which is an ``hclk`` sink
-of the block like its registers. At the fast corner it picks
-``gen_lane[2].u_corr_lane.shadow[4]`` and
-``u_host_if.u_host_bus.buffer_data[15]``.
+2.800 ns (``clk``) and 1.138 ns (``hclk``), within 6 ps of the views'
+registers. At the fast corner sign-off picks
+``gen_lane[1].u_corr_lane.code_low[10]`` and
+``u_host_if.u_host_bus.hrdata[10]``.
 
-Release 1.2's views counted from
-``u_epoch_store.gen_slot[0].gen_channel[6].value[76]`` and
-``u_host_if.u_host_bus.command_addr[1]`` (run ``ec1``). The new clock
-trees move the reference means by -0.042 ns (``clk``) and -0.202 ns
-(``hclk``) at the slow corner (Section 3.1).
+Release 1.3's views counted from ``u_nco_rf.gen_entry[1].value[27]``
+(2.459 ns) and ``u_host_if.u_host_bus.buffer_data[26]`` (1.118 ns; run
+``cl8``). The new clock trees move the reference means by +0.347 ns
+(``clk``) and +0.024 ns (``hclk``) at the slow corner (Section 3.1).
 
 2. Placement in the chip
 ========================
@@ -268,7 +265,9 @@ chip's straps may run anywhere over it, and the chip's IR drop down to
 the TopMetal1 pins counts against the chip's own budget (Section 5).
 With 13 columns, each TopMetal2 strap of the chip meets each net 13
 times across the block. The block's current follows from the power of
-Section 5 at 1.2 V. Release 1.3's 29.9 mW (run ``cl8``) gives 24.9 mA a rail, 1.9 mA a column on average, against 25.2 mA for release 1.2 (``ec1``).
+Section 5 at 1.2 V. Release 1.4's 26.2 mW (run ``rc3``) gives 21.8 mA a
+rail, 1.7 mA a column on average, against 24.9 mA for release 1.3
+(``cl8``).
 
 3. Clocks and resets
 ====================
@@ -303,10 +302,10 @@ flat columns time the views' netlist and SPEF over every register and
 SRAM clock pin, and the reference columns give the register that the
 port budgets count from (Section 1.2), early and late. The fourth
 source is ``make clock-report`` on the final database with run
-``cl8``'s parasitics, over the clock pins of every register, latch and
+``rc3``'s parasitics, over the clock pins of every register, latch and
 SRAM, without derates, as sign-off gives its arrival figures.
 
-.. list-table:: Clock latency from pin to register, ns (run ``cl8``)
+.. list-table:: Clock latency from pin to register, ns (run ``rc3``)
    :header-rows: 1
 
    * - Corner
@@ -318,61 +317,63 @@ SRAM, without derates, as sign-off gives its arrival figures.
      - Sign-off parasitics, min / mean / max
    * - slow
      - ``clk``
-     - 2.003 to 2.479
-     - 2.005 to 2.716
-     - 2.336 to 2.582
-     - 2.459
-     - 2.116 / 2.457 / 2.587
+     - 2.391 to 2.852
+     - 2.402 to 3.139
+     - 2.665 to 2.946
+     - 2.806
+     - 2.529 / 2.800 / 2.993
    * - slow
      - ``hclk``
-     - 1.020 to 1.063
-     - 1.036 to 1.191
-     - 1.062 to 1.174
-     - 1.118
-     - 1.089 / 1.115 / 1.131
+     - 0.969 to 1.006
+     - 1.068 to 1.219
+     - 1.084 to 1.199
+     - 1.142
+     - 1.120 / 1.138 / 1.157
    * - fast
      - ``clk``
-     - 0.854 to 1.074
-     - 0.851 to 1.172
-     - 0.982 to 1.085
-     - 1.034
-     - 0.896 / 1.043 / 1.117
+     - 0.979 to 1.159
+     - 0.980 to 1.273
+     - 1.086 to 1.200
+     - 1.143
+     - 1.030 / 1.141 / 1.207
    * - fast
      - ``hclk``
-     - 0.445 to 0.458
-     - 0.451 to 0.512
-     - 0.458 to 0.506
-     - 0.482
-     - 0.474 / 0.482 / 0.487
+     - 0.421 to 0.447
+     - 0.455 to 0.531
+     - 0.459 to 0.508
+     - 0.484
+     - 0.478 / 0.497 / 0.505
 
 The chip must clock its registers at the block's ports as late as the
 block's reference register, so its tree delivers ``clk`` to the block's
-pin about 2.46 ns ahead of those registers at the slow corner and
-1.03 ns ahead at the fast one (``hclk`` 1.12 and 0.48 ns). The latency
-of ``clk`` changes by 1.425 ns between the corners, which the chip's own
+pin about 2.81 ns ahead of those registers at the slow corner and
+1.14 ns ahead at the fast one (``hclk`` 1.14 and 0.48 ns). The latency
+of ``clk`` changes by 1.663 ns between the corners, which the chip's own
 tree must follow to within the port margins of Section 4.2, so the chip
 is timed at both corners with the models.
 
-The latencies differ from release 1.2's, because the clock trees are
-built anew. At the slow corner the reference mean of ``clk`` is 2.459
-against 2.501 ns (run ``ec1``), and that of ``hclk`` 1.118 against
-1.320 ns, so the chip's ``hclk`` tree must deliver the clock about
-0.20 ns later than for release 1.2 (0.07 ns at the fast corner, 0.482
-against 0.554 ns). The spread of ``clk`` with sign-off's parasitics is
-0.471 ns against 0.804 ns. The clock check of sign-off read a worst
-clock slew of 63.7 ps at the typical corner (limit 150 ps, run ``cl8``).
+The latencies differ from release 1.3's, because the clock trees are
+built of smaller buffers (Section 7.1). At the slow corner the reference
+mean of ``clk`` is 2.806 against 2.459 ns (run ``cl8``), so the chip's
+``clk`` tree must deliver the clock about 0.35 ns earlier than for
+release 1.3 (0.11 ns at the fast corner, 1.143 against 1.034 ns); that
+of ``hclk`` is 1.142 against 1.118 ns (0.484 against 0.482 ns). The
+spread of ``clk`` with sign-off's parasitics is 0.464 ns against
+0.471 ns. The clock check of sign-off read a worst clock slew of
+120.3 ps at the typical corner (limit 150 ps, run ``rc3``; release 1.3
+63.7 ps).
 
 The model's clock-tree paths do not span the flat latencies. The
-latest model arrival of ``clk`` lies 0.237 ns (slow corner) before the
-latest flat one, ``u_dump_path.gen_ram[0].wdata_q[52]``, and the
-earliest ends of the two agree within 3 ps. Which sinks the model
-writer counts was not established. A chip tree balanced to the middle
-of the model's range clocks its registers 0.22 ns (``clk``) and
-0.08 ns (``hclk``) ahead of the reference register at the slow corner,
-and 0.07 and 0.03 ns at the fast one, which input hold and output setup
-at the ports then lose. The hold margins of Section 4.2 cover that at
-both corners, although the AHB-Lite inputs, with 0.078 ns of hold at the
-fast corner, would keep only about 0.05 ns.
+latest model arrival of ``clk`` lies 0.287 ns (slow corner) before the
+latest flat one, and the earliest ends of the two agree within 11 ps.
+Which sinks the model writer counts was not established. A chip tree
+balanced to the middle of the model's range clocks its registers
+0.18 ns (``clk``) and 0.15 ns (``hclk``) ahead of the reference
+register at the slow corner, and 0.07 and 0.05 ns at the fast one,
+which input hold and output setup at the ports then lose. The hold
+margins of Section 4.2 cover that at both corners, although the
+AHB-Lite inputs, with 0.075 ns of hold at the fast corner, would keep
+only about 0.03 ns.
 
 4. Port timing
 ==============
@@ -451,10 +452,10 @@ than 20 ps. It was seen to fail on a table with one slack changed by
 The worst slack of each port group is given in the following table,
 from ``make integration-timing`` on the views of Section 1.1. The column
 of sign-off parasitics times the block flat in the same way with the
-parasitics that run ``cl8`` extracted for each corner (the block side
+parasitics that run ``rc3`` extracted for each corner (the block side
 of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
 
-.. list-table:: Worst slack of each port group, ns (run ``cl8``)
+.. list-table:: Worst slack of each port group, ns (run ``rc3``)
    :header-rows: 1
 
    * - Corner
@@ -468,188 +469,191 @@ of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
    * - slow
      - front end in
      - setup
-     - 5.499
-     - 2.918
-     - 2.916
-     - 2.922
-     - +2.0
+     - 6.085
+     - 3.140
+     - 3.137
+     - 3.154
+     - +2.3
    * - slow
      - front end in
      - hold
-     - -1.662
-     - 0.674
-     - 0.676
-     - 0.672
-     - -2.1
+     - -2.279
+     - 0.386
+     - 0.390
+     - 0.381
+     - -3.9
    * - slow
      - ``trim_word`` out
      - setup
-     - 0.702
-     - 3.284
-     - 3.288
-     - 3.284
-     - -3.8
+     - 0.425
+     - 3.371
+     - 3.376
+     - 3.376
+     - -4.8
    * - slow
      - ``trim_word`` out
      - hold
-     - 2.919
-     - 0.583
-     - 0.580
-     - 0.580
-     - +3.1
+     - 3.411
+     - 0.746
+     - 0.742
+     - 0.746
+     - +3.8
    * - slow
      - AHB-Lite in
      - setup
-     - 6.508
-     - 5.333
-     - 5.334
-     - 5.390
-     - -0.7
+     - 6.660
+     - 5.462
+     - 5.458
+     - 5.522
+     - +4.0
    * - slow
      - AHB-Lite in
      - hold
-     - -0.779
-     - 0.283
-     - 0.283
-     - 0.280
-     - -0.2
+     - -0.759
+     - 0.326
+     - 0.331
+     - 0.327
+     - -5.8
    * - slow
      - ``hresetn``
      - setup
-     - 9.332
-     - 8.158
-     - 8.159
-     - 8.170
-     - -1.0
+     - 9.408
+     - 8.210
+     - 8.205
+     - 8.213
+     - +4.3
    * - slow
      - ``hresetn``
      - hold
-     - 0.505
-     - 1.567
-     - 1.566
-     - 1.559
-     - +0.8
+     - 0.463
+     - 1.547
+     - 1.552
+     - 1.544
+     - -5.0
    * - slow
      - AHB-Lite out
      - setup
-     - 8.320
-     - 9.494
-     - 9.495
-     - 9.496
-     - -1.5
+     - 8.229
+     - 9.428
+     - 9.436
+     - 9.437
+     - -7.8
    * - slow
      - AHB-Lite out
      - hold
-     - 1.583
-     - 0.521
-     - 0.520
-     - 0.520
-     - +0.9
+     - 1.606
+     - 0.522
+     - 0.516
+     - 0.518
+     - +5.9
    * - fast
      - front end in
      - setup
-     - 4.957
-     - 3.872
-     - 3.870
-     - 3.872
-     - +1.3
+     - 5.109
+     - 3.909
+     - 3.906
+     - 3.911
+     - +2.6
    * - fast
      - front end in
      - hold
-     - -0.780
-     - 0.202
-     - 0.203
-     - 0.202
-     - -1.6
+     - -0.944
+     - 0.142
+     - 0.145
+     - 0.142
+     - -2.7
    * - fast
      - ``trim_word`` out
      - setup
-     - 2.874
-     - 3.959
-     - 3.961
-     - 3.960
-     - -1.9
+     - 2.860
+     - 4.060
+     - 4.064
+     - 4.064
+     - -3.6
    * - fast
      - ``trim_word`` out
      - hold
-     - 1.217
-     - 0.236
-     - 0.234
-     - 0.234
-     - +1.6
+     - 1.318
+     - 0.232
+     - 0.229
+     - 0.230
+     - +2.9
    * - fast
      - AHB-Lite in
      - setup
-     - 8.971
-     - 8.465
-     - 8.465
-     - 8.483
-     - +0.3
+     - 9.042
+     - 8.534
+     - 8.531
+     - 8.551
+     - +3.5
    * - fast
      - AHB-Lite in
      - hold
-     - -0.380
+     - -0.384
+     - 0.075
+     - 0.080
      - 0.078
-     - 0.078
-     - 0.077
-     - -0.4
+     - -4.3
    * - fast
      - ``hresetn``
      - setup
-     - 10.075
-     - 9.569
-     - 9.569
-     - 9.573
-     - +0.0
+     - 10.093
+     - 9.585
+     - 9.582
+     - 9.583
+     - +3.7
    * - fast
      - ``hresetn``
      - hold
-     - 0.089
-     - 0.546
-     - 0.546
-     - 0.544
-     - -0.3
+     - 0.064
+     - 0.523
+     - 0.527
+     - 0.525
+     - -4.3
    * - fast
      - AHB-Lite out
      - setup
-     - 9.533
-     - 10.038
-     - 10.039
-     - 10.039
-     - -0.9
+     - 9.518
+     - 10.026
+     - 10.031
+     - 10.032
+     - -5.3
    * - fast
      - AHB-Lite out
      - hold
-     - 0.637
-     - 0.180
-     - 0.179
-     - 0.179
-     - +0.7
+     - 0.655
+     - 0.196
+     - 0.191
+     - 0.192
+     - +4.2
 
-The models give the flat figures to within 3.8 ps at both corners
+The models give the flat figures to within 7.8 ps at both corners
+(release 1.3: 3.8 ps)
 (0 rows over the target's 20 ps), with the driving cell left out of the
 views and added once at the top (Section 1). The model's arcs carry no
 derates, so the chip must derate them as its own cells. Flat timing on
-the views and on the sign-off parasitics agree to within 6 ps in every
+the views and on the sign-off parasitics agree to within 20 ps in every
 row but AHB-Lite input setup at the slow corner, where sign-off's
-parasitics read 56 ps better, with more than 5 ns of slack left.
+parasitics read 64 ps better, with more than 5 ns of slack left.
 
-Against release 1.2 (run ``ec1``), the front-end inputs gained 0.360 ns
-of setup at the slow corner and 0.132 ns at the fast one, and the
-AHB-Lite inputs 0.610 and 0.171 ns, while AHB-Lite input hold fell from
-0.386 to 0.283 ns (slow) and from 0.126 to 0.078 ns (fast), because the
-``hclk`` tree and its reference register are new (Section 3.1). The
-worst slacks of the whole block, flat on the views, are setup +0.682 ns
-and hold +0.229 ns at the slow corner and setup +3.191 ns and hold
-+0.078 ns at the fast one (+0.755, +0.215, +3.192 and +0.077 ns with
-the sign-off parasitics). Sign-off of run ``cl8`` read setup +0.754 ns
-at the slow corner and hold +0.078 ns at the fast one, against +0.528
-and +0.066 ns for release 1.2 (``ec1``).
+Against release 1.3 (run ``cl8``), the later clock trees of release 1.4
+(Section 3.1) move every budget: at the slow corner the front-end
+inputs gain 0.222 ns of setup and lose 0.288 ns of hold (0.386 ns
+left), ``trim_word`` gains 0.087 ns of setup, and the AHB-Lite inputs
+gain 0.129 ns of setup and 0.043 ns of hold; at the fast corner the
+front-end inputs keep 0.142 ns of hold (0.202 ns in release 1.3) and
+the AHB-Lite inputs 0.075 ns (0.078 ns). The worst slacks of the whole
+block, flat on the views, are setup +0.582 ns and hold +0.200 ns at the
+slow corner and setup +3.070 ns and hold +0.062 ns at the fast one
+(+0.648, +0.201, +3.072 and +0.062 ns with the sign-off parasitics).
+Sign-off of run ``rc3`` read setup +0.648 ns at the slow corner and hold
++0.062 ns at the fast one, against +0.754 and +0.078 ns for release 1.3
+(``cl8``).
 
 The at-pin column shows what the chip sees if it counts the budgets
 from its clock edge at the block's pin. The front-end inputs then miss
-hold by 1.66 ns at the slow corner and 0.78 ns at the fast one, and the
-AHB-Lite inputs by 0.78 and 0.38 ns, while ``trim_word`` keeps 0.70 ns
+hold by 2.28 ns at the slow corner and 0.94 ns at the fast one, and the
+AHB-Lite inputs by 0.76 and 0.38 ns, while ``trim_word`` keeps 0.43 ns
 of setup at the slow corner, because the block's registers are clocked
 one reference latency later (Section 3.1). The budgets hold only when
 the chip's registers are clocked with the block's reference register.
@@ -664,11 +668,12 @@ the chip's budget, because the two drops add. The block's grid is
 designed to a static drop of 0.5% (specification, Section 12.3), so
 that 2.5% of the limit is left for the dynamic drop, which no check of
 the block measures, and for the chip's share from TopMetal2 down.
-The sign-off run of release 1.3 read 0.325% (3.90 mV on VDD, 0.316% on
-VSS) at the typical corner on the workload's activity (run ``cl8``),
-against 0.24% in release 1.2 (run ``ec1``). The block draws 29.9 mW on
-the workload at the typical corner (run ``cl8``), from a 1.2 V supply,
-against 30.2 mW in release 1.2. The chip's grid should bring each rail
+The sign-off run of release 1.4 read 0.316% (3.79 mV on VDD, 0.267% on
+VSS) at the typical corner on the workload's activity (run ``rc3``),
+against 0.325% in release 1.3 (run ``cl8``). The block draws 26.2 mW on
+the workload at the typical corner (run ``rc3``), from a 1.2 V supply,
+against 29.9 mW in release 1.3; the clock network draws 6.75 mW of it
+(10.24 mW). The chip's grid should bring each rail
 to the 13 strap columns of Section 2.2 with its own drop within its
 share.
 
@@ -685,14 +690,19 @@ by ``clk``) to the segment and back through ``scan_lockup_7_1`` (clocked
 by ``hclk``) to ``clk`` flops, which gives two lockup latches in all.
 The chains are ordered at placement, both ends of each chain within the
 westmost lane column, and the routed database gets no scan change
-(specification, Section 12.4). The target check of run ``cl8`` found the farthest chain end 49.9 um from the west edge (limit 269.6 um) and 2 lockup latches for 2 clock changes. The flow writes the chain
+(specification, Section 12.4). The target check of run ``rc3`` found
+the farthest chain end 51.8 um from the west edge (limit 269.6 um) and 2
+lockup latches for 2 clock changes. The flow writes the chain
 order into the build's ``scan_chains_final.tsv``, one row for each flop
 or latch from ``scan_in`` to ``scan_out``, which is the input for
 pattern generation. The chains of release 1.2 were release 1.1's, with
 1,668 or 1,669 flops and six lockup latches in chains 4 to 7, so
 patterns must be generated anew from the scan order view of release
-1.3. ``make scan-sim`` shifts patterns through every chain of the final
-netlist. It passed on the final netlist of run ``cl8``.
+1.3. Release 1.4's scan order view is release 1.3's byte for byte (runs
+``rc3`` and ``cl8``), so the chains shift as before; patterns are still
+generated on release 1.4's netlist, whose gates are new. ``make scan-sim`` shifts patterns through
+every chain of the final netlist. It passed on the final netlist of run
+``rc3``.
 
 7. Changes after RTL freeze
 ===========================
@@ -704,9 +714,70 @@ RTL after that freeze, for a register field that an ECO on spare gates
 could not make, so release 1.3 is built from synthesis to GDS as a
 full-layer release, and its RTL is frozen again at its own commit. The
 outline, the pins, the supply pins and the limits stay as they were, so
-the chip keeps the macro's place, footprint and connections.
+the chip keeps the macro's place, footprint and connections. Release
+1.4 keeps release 1.3's RTL, which is locked, and changes the layout
+alone.
 
-7.1 Release 1.3
+7.1 Release 1.4
+---------------
+
+Release 1.4 is revision 3 with a new layout for lower power
+(specification, Section 12.7; release notes, Section 1). The clock
+trees are built of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` with an
+``sg13g2_buf_16`` at each root, the placer's inverters are taken out
+and ties stand at their pins. For the chip the following changes, all
+from run ``rc3`` against release 1.3's ``cl8``:
+
+.. list-table:: Release 1.4 against release 1.3, for the chip
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (``cl8``)
+     - Release 1.4 (``rc3``)
+   * - function, register map, ``ID``, pins, supply pins, outline
+     - revision 3
+     - unchanged; LEF size and pins equal (``make lef-compare``)
+   * - power, workload run, typical corner
+     - 29.9 mW, clock network 10.24 mW
+     - 26.2 mW, clock network 6.75 mW (Section 5)
+   * - static drop, typical corner
+     - 0.325%
+     - 0.316%
+   * - ``clk`` latency, reference mean, slow / fast corner
+     - 2.459 / 1.034 ns
+     - 2.806 / 1.143 ns: the chip's tree delivers ``clk`` earlier
+       (Section 3.1)
+   * - ``hclk`` latency, reference mean, slow / fast corner
+     - 1.118 / 0.482 ns
+     - 1.142 / 0.484 ns
+   * - tightest port slack, slow / fast corner
+     - AHB-Lite in hold +0.283 / +0.078 ns
+     - AHB-Lite in hold +0.326 / +0.075 ns; front-end in hold
+       +0.386 ns at the slow corner (+0.674 ns) (Section 4.2)
+   * - Liberty models
+     - 155 pins, 293 arcs
+     - the same pins and arcs by kind, new values; models within
+       7.8 ps of flat timing (3.8 ps)
+   * - clock slew inside the block, typical corner
+     - 63.7 ps
+     - 120.3 ps (limit 150 ps)
+   * - worst setup / hold inside the block at sign-off
+     - +0.754 / +0.078 ns
+     - +0.648 / +0.062 ns
+   * - scan order
+     - 8 chains of 1,669 flops, 2 lockup latches
+     - the same file byte for byte (Section 6)
+   * - spare gates
+     - 288 in 36 clusters
+     - 288 in 36 clusters at new places (``spare_cells.tsv`` of the
+       build); Section 8 gives release 1.3's places
+
+The spare places of Section 8 and the fill tables of Section 9 are
+release 1.3's (run ``cl8``); they were not tabulated again for release
+1.4. The density rules apart were run on release 1.4's GDS (run
+``dn6``, run record *Release 1.4*).
+
+7.2 Release 1.3
 ---------------
 
 Release 1.3 is revision 3 (specification, Sections 3.5 and 14.1, and
@@ -776,7 +847,7 @@ clocks and the port budgets are those of release 1.2. The clock
 latencies and port slacks of Sections 3.1 and 4.2 are this layout's
 own.
 
-7.2 Release 1.2
+7.3 Release 1.2
 ---------------
 
 Release 1.2 was revision 2, for the conjugate of the low-side front

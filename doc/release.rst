@@ -19,6 +19,9 @@ writes (integration notes, Section 1).
    * - Release
      - Commit
      - Sign-off
+   * - 1.4
+     - the commit of run ``rl5``
+     - SIGNOFF PASS, run ``rc3`` (``--record``, at ``db316bc``); ``rl5`` (``--release``)
    * - 1.3
      - ``d3226ca``
      - SIGNOFF PASS, runs ``cl8`` (``--record``, at ``5dc6bbb``) and ``rl4`` (``--release``)
@@ -32,11 +35,197 @@ writes (integration notes, Section 1).
      - ``15e638a``
      - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
 
-Release 1.4, a layout release of revision 3 for lower power and area,
-is in work and not yet signed off: its first sign-off run ``rc1`` failed
-the clock-slew limit at 8 pins (README, and run record *Release 1.4*).
+1. Release 1.4
+==============
 
-1. Release 1.3
+Release 1.4 is the commit on ``main`` at which run ``rl5`` ran. It is
+a layout release of revision 3 for lower power: the RTL, the testbench,
+its case images, ``design.json`` and ``ID`` (0x4741_0603) are release
+1.3's, and so are the outline, the signal pins, the supply pins and the
+limits. Only the layout scripts and their settings changed; synthesis
+is release 1.3's.
+Firmware and the chip's floorplan see no change; the chip's timing and
+power budgets see the figures below (integration notes, Section 7.1).
+
+1.1 Changes from release 1.3
+----------------------------
+
+- Power and area budget. ``make power-budget`` tables sign-off's power
+  and the standard-cell area by kind, unit, clock-tree level and clock
+  of each register; the specification's Section 12.7 holds release
+  1.3's budget, the planned savings S1 to S6 and the targets of this
+  release, which the design review's Section 5 worked over before any
+  layout run (findings A1 to A4).
+- Clock trees. The trees are built of ``sg13g2_buf_2`` and
+  ``sg13g2_buf_4`` with an ``sg13g2_buf_16`` at each root, aimed at
+  0.20 ns of slew at the slow corner, in place of trees of ``buf_8`` and
+  ``buf_16`` leaves aimed at the libraries' default (run records
+  *Clock trees sized to their budgets* and *Release 1.4*, Section 5).
+  The route stage sizes the tree buffers behind any register clock pin
+  over 0.135 ns at the typical corner, where sign-off's clock-slew limit
+  is read (``flow/clock_sizing.tcl``; 6 buffers in this layout).
+- Placement. The placer's inverter pairs are taken out of the netlist
+  buffering, ties stand at their pins (1,272), and the repair keeps its
+  buffering against switching neighbours (finding A1; run record
+  *Placement recovery*).
+- Records and tools. Runs ``p0`` to ``p8``, ``k1`` to ``k3``, ``sy1`` to
+  ``sy6``, ``nd1``, ``ld1``, ``ld2``, ``lp1``, ``sp1``, ``sp2``, ``fa``
+  to ``fe``, ``g0`` to ``g2``, ``rc1``, ``rc2``, ``t1``, ``t2``,
+  ``rc3``, ``dn6`` and ``rl5``; new make targets ``power-budget``,
+  ``repair-trees``, ``clock-power`` and ``hold-cells``. CI runs its
+  simulations beside the sign-off and layout steps.
+
+1.2 Sign-off
+------------
+
+``make signoff`` with ``--record`` from a clean checkout of ``db316bc``
+beside the lock folder (run ``rc3``) passed all eleven of its steps, with
+SIGNOFF PASS (29 checks passed, 5 not applicable; the lock
+check 3 of 3), and its figures are the record of release 1.4
+(``runs/signoff.csv``). Its final DEF is that of the trial ``t2`` byte
+for byte. The first run of the release, ``rc1``, had failed the clock
+slew at 8 pins (161.95 ps against 150 ps); the sizing of the tree
+buffers at the route stage mended it (run record *Release 1.4*,
+Sections 6 and 7). The density rules, run apart on ``rc3``'s GDS (run
+``dn6``), are recorded in the run record *Release 1.4*, Section 8. At
+the release commit, ``make signoff`` from a clean checkout with
+``--release`` (run ``rl5``) repeats the sign-off; its result is
+recorded in the same run record. The main figures are given in the
+following table beside release 1.3's.
+
+.. list-table:: Sign-off figures, release 1.3 and release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 1.3 (``cl8``)
+     - 1.4 (``rc3``)
+     - Cause
+   * - power, workload run, typical corner
+     - at most 26.9 mW
+     - 29.88 mW
+     - 26.21 mW
+     - clock network 10.24 to 6.75 mW: trees of ``buf_2`` and ``buf_4``
+   * - setup slack, ``clk``, slow corner
+     - at least 0.55 ns
+     - +0.754 ns
+     - +0.648 ns
+     - not traced path by path; above the routed margin
+   * - hold slack, slow / fast corner
+     - at least 0.05 ns
+     - +0.215 / +0.078 ns
+     - +0.201 / +0.062 ns
+     - hold repaired to the flow's margins (0.10 ns after the tree, 0.05 ns routed)
+   * - worst setup with grounded fill, slow corner
+     - 0
+     - +0.560 ns
+     - +0.160 ns
+     - grounded fill costs up to 0.490 ns (allowance 0.50 ns)
+   * - scan shift setup / hold
+     - 0
+     - +17.02 / +0.078 ns
+     - +17.02 / +0.062 ns
+     - as hold
+   * - update loop, setup slow / hold fast
+     - reported
+     - +0.797 / +0.223 ns
+     - +0.791 / +0.121 ns
+     - three repair buffers on the register file's decode remain
+   * - worst slew, slow corner
+     - 0.6 ns
+     - 0.545 ns
+     - 0.376 ns
+     - ``rc1``'s worst, 0.417 ns at a clock gate's clock input, hangs on ``clkbuf_leaf_115_clk``, which is now sized
+   * - clock slew, typical corner
+     - 150 ps
+     - 63.7 ps
+     - 120.3 ps
+     - trees aimed at 0.20 ns slow
+   * - clock latency ``clk``, slow corner, mean
+     - reported
+     - 2.457 ns
+     - 2.800 ns
+     - smaller tree buffers
+   * - static IR drop
+     - 3% (design target 0.5%)
+     - 0.325%
+     - 0.316%
+     - worst at ``clkbuf_5_2__f_clk``, (822, 703) um, in the rows without stacks
+   * - router overflow, first global route
+     - at most 11 tracks (target 0)
+     - 11
+     - 4
+     - single tracks in the same hub rows; the fall is not traced
+   * - worst recovery slack of the reset trees, slow corner
+     - 0
+     - +3.108 ns
+     - +3.081 ns
+     - 
+   * - mutants caught, all / control
+     - 85% / 70%
+     - 90% / 85%
+     - 90% / 85%
+     - same RTL and bench
+   * - coverage, lines / branches
+     - 90% / 90%
+     - 99.19% / 98.47%
+     - 99.19% / 98.47%
+     - same RTL and bench
+   * - DRC markers / LVS
+     - 0 / clean
+     - 0 / clean
+     - 0 / clean
+     - 
+   * - cells: synthesized / placed / final, SRAMs, spares and fill left out
+     - placed at most 60,716
+     - 52,744 / 67,462 / 73,411
+     - 52,744 / 65,376 / 72,999
+     - placer inverters out; repair buffering of fan-out and long nets stays
+   * - standard-cell area of the final layout
+     - at most 1,376,094 um2
+     - 1,448,521 um2
+     - 1,433,127 um2 (-1.1%)
+     - registers hold 59% of the area; more hold cells
+   * - hold cells / clock-tree cells / ties
+     - reported
+     - 1,988 / 2,453 / 1,368
+     - 2,552 / 2,671 / 1,272
+     - hold cells follow the later clock arrival through the 5% derates
+
+1.3 Known limitations and open items
+------------------------------------
+
+- Targets of the release missed. The placed cells (65,376 against at
+  most 60,716), the final cells (72,999, 412 fewer than ``cl8`` against
+  2,086 fewer placed) and the standard-cell area (1.1% below release
+  1.3's against 5%) are missed after three attempts each; they stand in
+  ``signoff/pending`` with what limits them (specification, Section
+  12.7.3; run records *Placement recovery* and *Release 1.4*).
+- Global route overflows. The first global route overflows by 4 tracks
+  (Metal3 3, Metal5 1), against 11 in release 1.3; the target is 0. The
+  detailed route ends clean. The row stands in ``signoff/pending``.
+- Fill in the timing. Grounded fill costs up to 0.490 ns of setup, at
+  the edge of the 0.50 ns allowance; the worst setup with fill is
+  +0.160 ns (release 1.3: 0.312 ns and +0.560 ns).
+- Update loop. Its setup slack stays at +0.791 ns (release 1.3:
+  +0.797 ns): the worst path still passes three repair buffers on the
+  register file's decode (0.48 ns), and launches 0.42 ns later than it
+  captures. The design review's request to place or size that decode
+  so that the loop does not pay for repair is not met.
+- SRAM clock pins. At the fast corner each SRAM clock pin now arrives
+  0.08 to 0.12 ns before the mean of its pin strip's registers, 0.001 to
+  0.069 ns later against them than in release 1.3 (design review,
+  finding A2, asked for no later); the SRAM inputs hold +0.062 ns at
+  sign-off, above the routed margin of 0.05 ns.
+- Clock latency. The mean ``clk`` latency at the slow corner rose from
+  2.457 to 2.800 ns; the chip's clock tree must deliver ``clk`` that
+  much earlier against its own registers (integration notes,
+  Section 3.1).
+- Density of TopMetal2, tests and bench run time stand as in release
+  1.3 (Section 2.3).
+
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit ``d3226ca`` on ``main``. It is revision 3 of
@@ -48,7 +237,7 @@ ends of the specification's Section 3.5. Its reset value is revision
 release 1.2's front end, and ``ID`` reads 0x4741_0603. The outline, the
 pins, the supply pins and the limits are those of release 1.2.
 
-1.1 Changes from release 1.2
+2.1 Changes from release 1.2
 ----------------------------
 
 - Function. ``FE_SENSE`` at 0x038 (bits 1:0, reset value 1), copied
@@ -87,7 +276,7 @@ pins, the supply pins and the limits are those of release 1.2.
   ``bench1`` to ``bench11``, ``b1``, ``i1``, ``i2``, ``cl8``, ``dn4``
   and ``rl4`` (run record *Release 1.3*).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff`` with ``--record`` from a clean checkout of ``5dc6bbb``
@@ -198,10 +387,10 @@ and 1.2.
      - 296 / 37
      - 288 / 36
 
-1.3 Known limitations and open items
+2.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.2 (Section 2.3) that a full-layer release
+The items of release 1.2 (Section 3.3) that a full-layer release
 could mend are closed: the reset trees are designed, the flow stops on
 its own slew, capacitance and fan-out violations, the front end's sense
 is selected by ``FE_SENSE`` (design review, case E1), and no chain is
@@ -232,7 +421,7 @@ mended on the routed database. The following stand.
   sign-off command notes that its gate-level and mutant checks slow down.
 
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit ``80d62bf`` on ``main``. It is revision 2 of the
@@ -243,7 +432,7 @@ spare gates (specification, Section 14.1). Revision 1 (release 1.1)
 suits the low-side front end, and revision 2 (release 1.2) the
 high-side one; firmware tells them apart by ``ID`` bits 7:0.
 
-2.1 Changes from release 1.1
+3.1 Changes from release 1.1
 ----------------------------
 
 - Function. Q's sign bit (``fe_data[1]``) is inverted ahead of the
@@ -270,7 +459,7 @@ high-side one; firmware tells them apart by ``ID`` bits 7:0.
 - Records. Runs ``e1`` to ``e4``, ``ec1``, ``dn3``, ``cl7`` and ``rl3``
   (run record *ECO of revision 2*).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``make eco-signoff`` with ``--record`` in the working tree at
@@ -355,7 +544,7 @@ the touched nets (run record *ECO of revision 2*, Section 8).
      - not applicable
      - 0 / 0 / 0 / 0, 38
 
-2.3 Known limitations and open items
+3.3 Known limitations and open items
 ------------------------------------
 
 The items of release 1.1 (Section 3.3) stand: the first global route
@@ -388,13 +577,13 @@ left to a full-layer release. Release 1.2 adds the following.
   was judged equivalent in ``ec1``. No survivor lies in the patched
   lines.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release 1.0
 (frozen at ``87715ae``); the layout, its flow and the documents changed.
 
-3.1 Changes from release 1.0
+4.1 Changes from release 1.0
 ----------------------------
 
 - Power grid. The core grid is sized from its static-drop budget
@@ -421,7 +610,7 @@ Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release
   ``c1`` to ``c4``, ``dn2`` and ``rl2`` (run records *Runs g1 to g6, s1 to
   s8 and cl2* and *Release 1.1*).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The released layout is that of run ``cl5``: ``make signoff`` from a clean
@@ -505,7 +694,7 @@ following table beside release 1.0's.
      - 52,704 / 73,382 / 80,461
      - 52,704 / 73,378 / 80,724
 
-3.3 Known limitations and open items
+4.3 Known limitations and open items
 ------------------------------------
 
 The items of release 1.0 (Section 4.3) stand, except where this list
@@ -546,7 +735,7 @@ changes them.
   release 1.0's figures; release 1.1's boundary timing report is given
   beside them.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of ``gnss_acq`` is commit ``15e638a`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
@@ -555,7 +744,7 @@ the routed block and its hand-off views and signs them off. No build
 output is committed: the views are rebuilt from the release commit and
 listed with their checksums in the manifest that ``make views`` writes.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items in the following table.
@@ -590,7 +779,7 @@ sign-off netlist with and without supply pins, SPEF for each corner, SDC
 for each mode, the scan chain order and the manifest (integration notes,
 Section 1).
 
-4.2 Sign-off of the release
+5.2 Sign-off of the release
 ---------------------------
 
 The released layout is that of run ``cl1`` (commit ``1d7d128``), which
@@ -657,7 +846,7 @@ of ``cl1`` are given in the following table.
      - 93,000
      - 48,863 (52,704 with them, 73,382 placed, 80,461 routed)
 
-4.3 Known limitations and open items
+5.3 Known limitations and open items
 ------------------------------------
 
 The release is open on the points below. Each is also stated where it

@@ -1016,6 +1016,22 @@ reports the trees of a routed layout by region. In run ``cl1`` the
 the pin at the slow corner, 2.493 ns on average, through 2,617 buffers
 and 216 clock gates, and the 129 ``hclk`` pins 1.133 to 1.248 ns.
 
+From release 1.4 on the trees are built of ``sg13g2_buf_2`` and
+``sg13g2_buf_4`` with an ``sg13g2_buf_16`` at each root, aimed at
+0.20 ns of slew at the slow corner (Section 12.7.2, saving S1). The
+tree builder meets that aim on its estimates only, and routed branches
+under a ``buf_2`` with a long span reached 0.27 ns at the slow corner
+and 161.95 ps at the typical one, where sign-off's limit of 150 ps is
+read (run ``rc1``). The route stage therefore adds a scene of the
+typical corner on the nominal extraction, sizes each tree buffer that
+drives a register clock pin over 0.135 ns there, and each buffer up the
+tree whose input is over too, to the next drive, and routes the
+touched nets again, before and after the repair on extracted wires
+(``flow/clock_sizing.tcl``). In run ``rc3`` it sized 6 buffers, and
+sign-off read 120.3 ps. The 13,234 ``clk`` pins then arrive 2.53 to
+2.99 ns after the pin at the slow corner, 2.80 ns on average, through
+2,637 buffers and 216 clock gates (``make clock-report``).
+
 12.2.1 Reset trees
 ~~~~~~~~~~~~~~~~~~
 
@@ -2106,9 +2122,9 @@ spares left out, and the final column is reported beside them. The
 standard-cell area leaves out SRAMs, spares and fill, as in the table of
 kinds. Every mission target and locked limit of the README's table of
 targets holds as well, with the mutants, coverage and gate simulation
-on the final netlist. The column of release 1.4 gives its first
-sign-off run, ``rc1`` (run record *Release 1.4*), which is not yet
-signed off.
+on the final netlist. The column of release 1.4 gives its record run,
+``rc3`` (run record *Release 1.4*, Section 8), which signed off; the
+first run, ``rc1``, had failed the clock slew at 8 pins (161.95 ps).
 
 .. list-table:: Targets of release 1.4 against release 1.3
    :header-rows: 1
@@ -2120,7 +2136,7 @@ signed off.
    * - power, workload, typical corner
      - 29.88 mW
      - at most 26.9 mW
-     - 26.19 mW (``rc1``)
+     - 26.21 mW (``rc3``)
    * - placed standard cells, SRAMs and spares left out
      - 67,462
      - at most 60,716 (design review, finding A4)
@@ -2128,40 +2144,40 @@ signed off.
    * - final standard cells, SRAMs and spares left out
      - 73,411
      - at least as many fewer as placed (finding A4)
-     - 72,980
+     - 72,999, missed
    * - standard-cell area of the final layout
      - 1,448,521 um2
      - at least 5% less, at most 1,376,094 um2
-     - 1,432,921 um2, 1.1% less, missed
+     - 1,433,127 um2, 1.1% less, missed
    * - clock-tree power, ungated and gated
      - 9.73 mW (7.46, 2.27)
      - reported
-     - 6.20 mW (4.32, 1.88)
+     - 6.22 mW (4.35, 1.88)
    * - repair and port buffers, ties, hold cells
      - 17,266, 1,368, 1,988
      - reported
-     - 16,255, 1,272, 2,534
+     - 16,256, 1,272, 2,552
    * - sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF FAIL, clock slew at 8 pins
+     - SIGNOFF PASS, 29 checks passed
    * - setup, slow corner
      - +0.754 ns, +0.560 ns with grounded fill
      - at least 0.55 ns (margin 0.05 ns and fill allowance 0.50 ns), at
        least 0 with grounded fill
-     - +0.630 ns; with fill not measured (disk full)
+     - +0.648 ns; +0.160 ns with grounded fill
    * - hold, fast and slow corners
      - +0.078 ns, +0.215 ns
      - at least 0.05 ns
-     - +0.061 ns, +0.200 ns
+     - +0.062 ns, +0.201 ns
    * - clock slew, typical corner
      - 63.7 ps
      - at most 150 ps
-     - 161.95 ps, failed at 8 pins
+     - 120.3 ps
    * - worst slew
      - 0.545 ns
      - at most 0.6 ns
-     - 0.417 ns
+     - 0.376 ns
    * - static drop
      - 0.325%
      - at most 0.5%

@@ -330,3 +330,179 @@ stopped with the run ``rc2``, before they finished. CI ran beside
 ``ci12``): 9 of 9 steps passed in 708 s, the simulations in two groups
 beside the sign-off and layout steps (``ci11`` at ``9efb036``: 480 s on
 a quieter machine).
+
+7. Clock drivers sized on extracted wires
+=========================================
+
+Sign-off's clock-slew limit is read at the typical corner, which the
+flow did not time. The 8 pins of ``rc1`` over it were read again on
+``rc1``'s signed layout (its DEF, the typical libraries and sign-off's
+typical SPEF). All hang on ``clkbuf_leaf_222_clk``, a leaf of ``buf_2``
+of the ungated ``clk`` tree with 8 loads over 249 by 49 um, whose input
+reached 0.416 ns at the slow corner: its parent,
+``clkbuf_leaf_115_clk``, is a ``buf_2`` with 6 loads over 501 by 98 um.
+Below the limit, at 0.134 to 0.150 ns, stood three more leaves of
+``buf_2``, one of them under a ``buf_2`` parent with 0.36 ns at its
+output and a span of 263 by 363 um. The tree builder aims at 0.20 ns
+slow on its estimates; routed, these branches reached 0.22 to 0.27 ns
+slow, and the typical slew there is 0.61 of the slow one. The tighter
+clock repair of ``rc2`` changed 7 clock cells and left the worst pin
+where it was; that repair judges each round by its clock's worst slack
+(its own help text), not by the slew.
+
+The route stage now sizes the tree buffers against the limit itself
+(``flow/clock_sizing.tcl``). After the clock repair it adds a scene of
+the functional mode with the typical libraries, which the nominal
+extraction feeds, walks from each register clock pin over a bound of
+0.135 ns there to its tree buffer and on up while that buffer's input
+is over too, gives each one found the next larger buffer, legalizes,
+routes the touched nets again and extracts. The repair on extracted
+wires then works with the new arrivals, and a second pass after it
+sizes what that repair took over the bound again.
+
+.. list-table:: Clock sizing on ``g2``'s clock trees (``g2`` and ``rc1`` share their layout)
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Buffers sized
+     - Worst clock pin, flow, typical
+     - Setup / hold, flow, after the routed repair
+   * - ``g2``
+     - none
+     - 0
+     - 0.167 ns
+     - +0.572 / +0.061 ns
+   * - ``t1``
+     - sizing, typical libraries read last
+     - 6 (as ``t2``, with leaf 243 and ``clkbuf_6_16__f_clk`` for 237 and ``clkbuf_6_15__f_clk``)
+     - 0.130 ns
+     - +0.571 / +0.062 ns, slow hold +0.085 ns
+   * - ``t2``
+     - sizing, typical libraries read between slow and fast
+     - 6 (leaves 222, 116, 249, 237, parents 115, ``clkbuf_6_15__f_clk``)
+     - 0.126 ns
+     - +0.582 / +0.062 ns, slow hold +0.200 ns
+
+In ``t1`` the global repair's fast hold already read 0.099 ns in place
+of 0.100 ns, and the detailed route started from another layout: a
+cell that several libraries hold takes its delays from the last one
+read where no scene names a library, and that had become the typical
+one. In ``t2`` the typical libraries are read between the slow and the
+fast ones, and every row of the route report up to the clock repair is
+``g2``'s to the last digit. Without the typical scene, a calibration on
+``g2``'s routed database gave the same worst slacks in all four scenes
+as with it. The flow reads the worst pin 5 ps higher than sign-off
+(0.167 against 0.162 ns), so the bound keeps 15 ps for the later
+repairs.
+
+``signoff run signoff/gnss_acq.toml --only clocks,slack,electrical,power
+-j 8`` on ``t2``'s layout::
+
+   PASS  electrical   19 of 19 items passed, 102 s
+   PASS  slack        42 of 42 items passed, 103 s
+   FAIL  clocks       16 of 17 items passed, 212 s
+           fail pending/*: nothing fails under the pending row gnss_acq:clocks: remove the row
+   PASS  power        4 of 4 items passed, 249 s
+   figures: power_mw=26.215 period_ns=7.142 setup_slack_ns=0.64841 hold_slack_ns=0.06178
+
+The clock slew read 120.3 ps, worst at
+``u_dump_path.gen_half_dump[1].lane_hot[2]``, 0 of 13,354 pins over;
+the clocks check failed only because the pending row of the clock slew
+still stood, and the row was removed. Power rose by 0.02 mW to
+26.215 mW, the clock network's by 0.02 mW to 6.745 mW; the mean ``clk``
+arrival at the slow corner stayed at 2.800 ns.
+
+8. Record run and density
+=========================
+
+Run ``rc3`` is ``make signoff`` with ``--record`` from a clean checkout
+of ``db316bc`` under the work folder, beside the lock folder, with
+``THREADS=8`` and ``SIGNOFF_THREADS=6`` (``build/`` a link to an empty
+folder). All eleven steps passed::
+
+   flow         PASS    247 s
+   views        PASS     35 s
+   signoff      PASS   4381 s
+   targets      PASS      9 s
+   current      PASS      2 s
+   fill-timing  PASS     45 s
+   reset-trees  PASS      9 s
+   census       PASS      2 s
+   outline      PASS      2 s
+   scan-sim     PASS      5 s
+   reset-x-sim  PASS      1 s
+   SIGNOFF PASS gnss_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The lock check passed 3 of 3 items, and the record of
+``runs/signoff.csv`` was written from this run. The final DEF equals
+``t2``'s byte for byte, so every sign-off figure of Section 7 stands:
+power 26.215 mW, setup +0.648 ns, hold +0.062 ns fast and +0.201 ns
+slow, clock slew 120.3 ps, worst slew 0.376 ns at ``rebuffer34306/A``,
+static drop 0.316% (3.79 mV on VDD at ``clkbuf_5_2__f_clk``, 0.267% on
+VSS), DRC 0 markers of 862 rules, LVS 10 of 10, mutants 90% and 85%
+with release 1.3's six survivors, coverage 99.19% and 98.47%, gate
+simulation of all seven runs on both netlists from four starts. The
+project's own steps and the make targets run on the same build after
+it read as follows.
+
+.. list-table:: Project checks of ``rc3``
+   :header-rows: 1
+
+   * - Check
+     - ``cl8``
+     - ``rc3``
+   * - ``make fill-timing``: worst setup with grounded fill, largest change
+     - +0.560 ns, 0.312 ns
+     - +0.160 ns, 0.490 ns (at ``u_dump_path.gen_half_peak[1].mag0_q[12]``; the largest change at a byte gate's ``GATE`` pin of the sample ring)
+   * - ``make reset-trees``: worst recovery slow, removal fast, removal in shift
+     - +3.108, +0.470, +0.244 ns
+     - +3.081, +0.441, +0.341 ns; 19 trees, no repeater outside a tree
+   * - ``make cell-census``: synthesized, placed, final (SRAMs, spares and fill left out)
+     - 52,744, 67,462, 73,411
+     - 52,744, 65,376, 72,999; hold cells 2,552, clock tree 2,671, repair buffers 15,949 and gates 1,079 in the final column
+   * - ``make power-budget``: standard-cell area of the final layout
+     - 1,448,521 um2
+     - 1,433,127 um2 (-1.1%)
+   * - ``make loop-slack-routed``: setup slow, hold fast
+     - +0.797, +0.223 ns
+     - +0.791, +0.121 ns
+   * - ``make integration-timing``: rows over 20 ps, largest difference
+     - 0, 3.8 ps
+     - 0, 7.8 ps
+   * - ``make lef-compare`` against ``rl4``'s LEF
+     - (against release 1.2's) equal
+     - size, 155 signal pins and 2 supply pins equal, 0 pins changed
+   * - target check, scan chain ends
+     - 49.9 um from the west edge
+     - 51.8 um; ``scan_chains_final.tsv`` equal to ``cl8``'s byte for byte
+   * - ``make clock-report``: ``clk`` pins at the slow corner, min / mean / max
+     - 2.116 / 2.457 / 2.587 ns
+     - 2.529 / 2.800 / 2.993 ns
+
+The update loop's worst path runs from
+``u_nco_rf.write_addr_q[0][3]`` through three repair buffers on the
+register file's decode (``load_slew29837``, ``fanout38204``,
+``load_slew29838``, 0.48 ns) into the carrier adder, and launches at
+2.987 ns against a capture at 2.565 ns; the decode was neither placed
+nor sized for the loop in this release. At the fast corner each SRAM
+clock pin arrives 0.082 to 0.116 ns before the mean of its pin strip's
+registers (``cl8``: 0.105 to 0.151 ns), later against them by 0.001 to
+0.069 ns (design review, finding A2).
+
+Run ``dn6`` is the sign-off command with ``[decks] density`` set to
+true in a copy of the configuration outside the repository, ``--only
+drc -j 2``, on ``rc3``'s GDS and DEF (6,797 s, beside ``rc3`` and
+``ci13``). It flagged TM2.c alone, the global TopMetal2 density that
+the block leaves to the chip::
+
+   FAIL  drc          3 of 4 items passed, 6797 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1885.92, 470.61) in gnss_acq
+
+The global densities, in percent against their minimum: Activ 37.51
+(35), GatPoly 22.42 (15), Metal1 49.63 (35), Metal2 48.96 (35), Metal3
+46.12 (35), Metal4 52.83 (35), Metal5 52.63 (35), TopMetal1 36.09 (25),
+TopMetal2 0.00 (25).
+
+CI ran from a clean clone of ``db316bc`` with an empty HOME beside
+``rc3`` (run ``ci13``): 9 of 9 steps passed in 597 s.

@@ -165,3 +165,6 @@ g1,gds,0.617,0.000,0.085,1,0,1976097,65958
 g2,gds,0.572,0.000,0.061,4,0,1997229,65958
 rc1,gds,0.572,0.000,0.061,4,0,1997229,65958
 rc2,route,0.574,0.000,0.061,4,0,n/a,65958
+t1,gds,0.571,0.000,0.062,4,0,1993488,65958
+t2,gds,0.582,0.000,0.062,4,0,1997436,65958
+rc3,gds,0.582,0.000,0.062,4,0,1997436,65958
