@@ -7,7 +7,7 @@
 gnss_acq integration notes
 =====================================================================
 
-These notes describe release 1.4 of ``gnss_acq``, a layout release of
+These notes describe release 1.4 of ``gnss_acq`` (commit ``1b208fe``), a layout release of
 revision 3 (Section 7.1). Its RTL, register map, ``ID`` (0x4741_0603
 with six lanes), pins, pin shapes, supply pins, port budgets, clocks and
 outline are release 1.3's. The layout is new, with smaller clock trees
@@ -112,10 +112,12 @@ every data port of each mode. It was seen to fail on two copies of the
 views of run ``cl1``, one with a digit of a LEF pin rectangle changed
 and one with a ``source`` line appended to the functional SDC.
 
-The views of release 1.4 are those of run ``rc3``, written by ``make
-signoff`` in a clean checkout of commit ``db316bc`` from its own final
-DEF, so the manifest marks every file ``clean``. The view check passed
-19 of 19 items on them. Release 1.3's views were built again from
+The views of release 1.4 are those of its release run ``rl5``, written
+by ``make signoff`` in a clean checkout of the release commit
+``1b208fe`` from its own final DEF, which equals that of the record run
+``rc3`` byte for byte, so the manifest names ``1b208fe`` and marks every
+file ``clean``. The view check passed 19 of 19 items on them, as on
+``rc3``'s. The figures of these notes come from ``rc3``. Release 1.3's views were built again from
 ``d3226ca`` in its release run ``rl4``, which gave ``cl8``'s final DEF.
 The views of the two releases compare file by file as given in the
 following table.

@@ -20,7 +20,7 @@ writes (integration notes, Section 1).
      - Commit
      - Sign-off
    * - 1.4
-     - the commit of run ``rl5``
+     - ``1b208fe``
      - SIGNOFF PASS, run ``rc3`` (``--record``, at ``db316bc``); ``rl5`` (``--release``)
    * - 1.3
      - ``d3226ca``
@@ -38,7 +38,7 @@ writes (integration notes, Section 1).
 1. Release 1.4
 ==============
 
-Release 1.4 is the commit on ``main`` at which run ``rl5`` ran. It is
+Release 1.4 is commit ``1b208fe`` on ``main``. It is
 a layout release of revision 3 for lower power: the RTL, the testbench,
 its case images, ``design.json`` and ``ID`` (0x4741_0603) are release
 1.3's, and so are the outline, the signal pins, the supply pins and the
@@ -89,8 +89,10 @@ buffers at the route stage mended it (run record *Release 1.4*,
 Sections 6 and 7). The density rules, run apart on ``rc3``'s GDS (run
 ``dn6``), are recorded in the run record *Release 1.4*, Section 8. At
 the release commit, ``make signoff`` from a clean checkout with
-``--release`` (run ``rl5``) repeats the sign-off; its result is
-recorded in the same run record. The main figures are given in the
+``--release`` (run ``rl5``) passed all eleven steps, with SIGNOFF PASS
+(30 checks passed, the record's 18 figures within their bounds, the
+lock check 3 of 3), and rebuilt ``rc3``'s final DEF byte for byte; CI
+at that commit passed 9 of 9 steps in 641 s (run ``ci14``). The main figures are given in the
 following table beside release 1.3's.
 
 .. list-table:: Sign-off figures, release 1.3 and release 1.4

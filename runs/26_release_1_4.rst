@@ -506,3 +506,35 @@ TopMetal2 0.00 (25).
 
 CI ran from a clean clone of ``db316bc`` with an empty HOME beside
 ``rc3`` (run ``ci13``): 9 of 9 steps passed in 597 s.
+
+9. Release run
+==============
+
+Run ``rl5`` is ``make signoff`` with ``--release`` from a clean checkout
+of the release commit ``1b208fe`` under the work folder, beside the lock
+folder, with the same thread counts as ``rc3``. All eleven steps passed::
+
+   flow         PASS    393 s
+   views        PASS     45 s
+   signoff      PASS   1640 s
+   targets      PASS     11 s
+   current      PASS      2 s
+   fill-timing  PASS     60 s
+   reset-trees  PASS     12 s
+   census       PASS      3 s
+   outline      PASS      3 s
+   scan-sim     PASS      6 s
+   reset-x-sim  PASS      2 s
+   SIGNOFF PASS gnss_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check passed 18 of 18 items, the lock check 3 of 3. The
+final DEF equals ``rc3``'s byte for byte (the GDS differs in its header's
+time stamp), and the sign-off figures are ``rc3``'s: 26.215 mW, setup
++0.64841 ns, hold +0.06178 ns, clock slew 120.3 ps, static drop 0.316%.
+Its views, with a manifest that names ``1b208fe`` and marks every file
+``clean``, are the release's views. The sign-off step took 1,640 s
+against 4,381 s in ``rc3``, which shared the machine with ``dn6``,
+``ci13`` and the make targets of Section 8.
+
+CI ran from a clean clone of ``1b208fe`` with an empty HOME beside
+``rl5`` (run ``ci14``): 9 of 9 steps passed in 641 s.

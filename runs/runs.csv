@@ -168,3 +168,4 @@ rc2,route,0.574,0.000,0.061,4,0,n/a,65958
 t1,gds,0.571,0.000,0.062,4,0,1993488,65958
 t2,gds,0.582,0.000,0.062,4,0,1997436,65958
 rc3,gds,0.582,0.000,0.062,4,0,1997436,65958
+rl5,gds,0.582,0.000,0.062,4,0,1997436,65958

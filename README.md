@@ -27,13 +27,13 @@ Release 1.4 is revision 3 of the block, release 1.3's RTL with a new
 layout for lower power. Its figures come from the sign-off command on
 the routed block with extracted parasitics, in run `rc3` (`make signoff`
 with `--record` from a clean checkout of `db316bc`, beside the lock
-folder) and the release run `rl5` (`--release` at the release
-commit); release 1.3's figure (run `cl8`) stands in parentheses. The
+folder) and the release run `rl5` (`--release` from a clean checkout
+of the release commit `1b208fe`, SIGNOFF PASS); release 1.3's figure (run `cl8`) stands in parentheses. The
 runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 11 of 11 steps of `make signoff` from a clean checkout; the release run repeats it at the release commit | `rc3` at `db316bc`, `rl5` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 11 of 11 steps of `make signoff` from a clean checkout; release run 30 passed, the record's 18 figures within bounds, 11 of 11 steps, final DEF rebuilt byte for byte | `rc3` at `db316bc`, `rl5` at `1b208fe` |
 | Compute clock, slow corner, OCV 5% | 7.142 ns | setup slack +0.648 ns (+0.754 ns) | `rc3` |
 | Hold, slow and fast corners | met | +0.201 ns slow, +0.062 ns fast (+0.215, +0.078 ns) | `rc3` |
 | Fabric clock | 20 ns | met in sign-off slack | `rc3` |
@@ -133,7 +133,7 @@ bench's known weaknesses are in `doc/verification.rst`.
 
 | Release | Commit | Revision | Front end | `ID`, six lanes |
 |---|---|---|---|---|
-| 1.4 | the commit of run `rl5` | 3 | as release 1.3 | 0x4741_0603 |
+| 1.4 | `1b208fe` | 3 | as release 1.3 | 0x4741_0603 |
 | 1.3 | `d3226ca` | 3 | any of the four senses, set by `FE_SENSE` (reset value 1, release 1.2's) | 0x4741_0603 |
 | 1.2 | `80d62bf` | 2 | high-side injection, spectrum inverted, IF at -fs/4 | 0x4741_0602 |
 | 1.1 | `a5e9bbb` | 1 | low-side injection, IF at +fs/4 | 0x4741_0601 |
@@ -165,9 +165,9 @@ equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
 eight lanes, and the top-level bench with the rule checkers. The
 simulations that read no layout run beside the sign-off and layout
-steps. From a clean clone of `db316bc`, with an empty HOME, `.ci/run`
-passed 9 of 9 steps in 597 s (run `ci13`), while the sign-off run `rc3`
-shared the machine; with every step in series it took 1,301 s (run
+steps. From a clean clone of the release commit `1b208fe`, with an
+empty HOME, `.ci/run` passed 9 of 9 steps in 641 s (run `ci14`), while
+the release run `rl5` shared the machine (`ci13` at `db316bc`: 597 s); with every step in series it took 1,301 s (run
 `ci10`, release 1.3).
 
 `make gds` builds the routed and filled block, `make views` the hand-off
