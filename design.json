@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.142,
-      "target_ns": 7.142
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "hclk",

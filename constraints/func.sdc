@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------
 
 set sdc_mode    func
-set clk_period  7.142
+set clk_period  6.666
 set hclk_period 20.0
 
 source constraints/clocks.sdc

@@ -44,7 +44,7 @@ tests=$(python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.lo
 failed=0
 for test in $tests; do
   log=$out/$test.log
-  timeout 600 "$out/obj/Vgnss_acq_tb" +test=$test +period_ns=7.142 > "$log" 2>&1
+  timeout 600 "$out/obj/Vgnss_acq_tb" +test=$test +period_ns=6.666 > "$log" 2>&1
   last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "PASS $test (NUM_LANES = $lanes)"

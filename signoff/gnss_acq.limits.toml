@@ -15,10 +15,11 @@ top_layer = "Metal5"              # TopMetal2 is left to the chip
 top_supply_layer = "TopMetal1"
 
 # Clocks by mode
+# clk is the 150 MHz speed grade; the 140 MHz grade of releases 1.0 to 1.4 had 7.142 ns
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.142
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

@@ -65,7 +65,7 @@ failed=0
 for test in $tests; do
   log=$out/$test.log
   code=0
-  timeout 600 "$out/obj/Vgnss_acq_tb" +test="$test" +period_ns=7.142 > "$log" 2>&1 || code=$?
+  timeout 600 "$out/obj/Vgnss_acq_tb" +test="$test" +period_ns=6.666 > "$log" 2>&1 || code=$?
   last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "Assertion failed" "$log"; then
     echo "PASS $test"
