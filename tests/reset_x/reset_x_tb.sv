@@ -6,7 +6,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD   = 7.142;
+  localparam real CLK_PERIOD   = 6.666;
   localparam real HCLK_PERIOD  = 20.0;
   localparam real HCLK_PHASE   = 3.317;
   localparam int  RESET_CYCLES = 8;

@@ -10,7 +10,7 @@ module nco_rf_tb;
   localparam int      READ_PORTS     = 4;
   localparam int      WRITE_PORTS    = 2;
   localparam int      RANDOM_CYCLES  = 20000;
-  localparam realtime PERIOD         = 7.142ns;
+  localparam realtime PERIOD         = 6.666ns;
   localparam int      WATCHDOG_STEPS = (RANDOM_CYCLES + 2000) / 100;
 
   logic        clk = 1'b0;

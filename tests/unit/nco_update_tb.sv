@@ -6,7 +6,7 @@
 
 module nco_update_tb;
 
-  localparam realtime PERIOD         = 7.142ns;
+  localparam realtime PERIOD         = 6.666ns;
   localparam int      CHANNELS       = 8;
   localparam int      SLOTS          = 2 * CHANNELS;
   localparam int      SAMPLES_PER_MS = 2046;
