@@ -11,7 +11,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 SEED=${SEED:-1}
-PERIOD=${PERIOD:-7.142}
+PERIOD=${PERIOD:-6.666}
 OUT=${OUT:-build/bench_sim}
 TESTS=("$@")
 if [ ${#TESTS[@]} -eq 0 ]; then
