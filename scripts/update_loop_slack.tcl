@@ -80,6 +80,7 @@ if {![llength $starts] || ![llength $ends]} {
 set out [open $report w]
 puts $out [format "%-8s %-6s %10s   %s" corner check slack endpoint]
 set failed 0
+set worst_paths {}
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set paths [find_timing_paths -from $starts -to $ends -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
@@ -92,11 +93,48 @@ foreach corner {slow fast} {
     set slack [get_property $path slack]
     set endpoint [get_full_name [get_property $path endpoint]]
     puts $out [format "%-8s %-6s %10.3f   %s" $corner $check $slack $endpoint]
+    dict set worst_paths $corner $check $path
   }
 }
 puts $out ""
 puts $out "[llength $starts] start and [llength $ends] end registers"
+
+# Repair buffers on the worst setup paths
+# Cells that the repairs add carry these name prefixes (scripts/cell_census.py).
+set repair_prefixes {rebuffer load_slew fanout max_cap max_length split wire long_wire}
+foreach corner {slow fast} {
+  if {![dict exists $worst_paths $corner setup]} {
+    continue
+  }
+  set found {}
+  foreach pin [[[dict get $worst_paths $corner setup] path] pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    foreach prefix $repair_prefixes {
+      if {[string match $prefix* $cell] && $cell ni $found} {
+        lappend found $cell
+      }
+    }
+  }
+  puts $out [format "%-8s repair buffers on the worst setup path: %d %s" $corner [llength $found] [join $found " "]]
+}
 close $out
+
+# Clock latency at both ends of the worst setup path
+foreach corner {slow fast} {
+  with_output_to_variable text {
+    report_checks -from $starts -to $ends -path_delay max -scenes $corner -digits 3
+  }
+  set latencies [regexp -all -inline {(\d+\.\d+) +\d+\.\d+ +clock network delay} $text]
+  if {[llength $latencies] != 4} {
+    error "no launch and capture latency in the loop's $corner report"
+  }
+  set launch [lindex $latencies 1]
+  set capture [lindex $latencies 3]
+  set out [open $report a]
+  puts $out [format "%-8s launch latency %.3f ns, capture latency %.3f ns, skew %+.3f ns" $corner $launch $capture \
+    [expr {$capture - $launch}]]
+  close $out
+}
 
 report_checks -from $starts -to $ends -path_delay max -scenes slow -digits 3 >> $report
 report_checks -from $starts -to $ends -path_delay min -scenes fast -digits 3 >> $report
