@@ -102,10 +102,21 @@ Each component is sign and magnitude, as in the following table.
    * - 11
      - -3
 
-The nominal rate is 16.368 Msps, one sample every 8.55 cycles on
-average. Two valid cycles must be at least 8 cycles apart. The input
-sample index ``n`` counts accepted samples from 0 after the compute
-reset.
+The nominal rate is 16.368 Msps. With ``clk`` at 150 MHz a valid comes
+every 9.16 cycles on average, 9 or 10 cycles apart, and at 140 MHz every
+8.55 cycles, 8 or 9 apart. Two valid cycles must be at least 8 cycles
+apart at either frequency, so that decimated samples come at least 64
+cycles apart and leave the register file its idle cycles (Section 5.5).
+The front end itself counts accepted and decimated samples, not cycles,
+and has no time-out. The input sample index ``n`` counts accepted
+samples from 0 after the compute reset.
+
+The unit testbench ``front_end_tb`` checks the port register, mixer,
+filter, decimator and the sample ring's writes against these rules, for
+every decimated sample, every SRAM word written and words read back. It
+runs valids from a 16.368 Msps phase accumulator at 6.666 ns (spacings
+9 and 10) and at 7.142 ns (8 and 9), every valid exactly 8 cycles apart
+past the ring's wrap, and random spacings of 8 to 12 cycles.
 
 The port register holds ``fe_data`` as delivered. The sense of the
 front end's samples is set by ``FE_SENSE`` (Section 3.5), which can
@@ -2344,3 +2355,111 @@ are the same in all three.
 
 The ECO of revision 2 and its configuration stand at release 1.2's
 commit, which still builds it (run record *ECO of revision 2*).
+
+15. Speed grade of 150 MHz
+==========================
+
+Release 1.5 is the faster speed grade of revision 3. ``clk`` runs at
+150 MHz (6.666 ns) at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.2 ns of setup uncertainty. The fabric clock, the port budgets of
+2.5 ns and 9 ns, scan shift at 25 MHz, hold at both corners, the
+outline, the pins, the layers and the static drop are those of the
+140 MHz grade of releases 1.0 to 1.4. Throughput in cycles is
+unchanged, so a pass of at most 2,080 cycles tests 64 code-Doppler
+cells every 13.9 us (14.9 us at 140 MHz).
+
+15.1 Path classes at 6.666 ns
+-----------------------------
+
+The ceiling of the grade was derived from release 1.4's routed layout
+(run ``rc3``) timed again at 6.666 ns by the sign-off command, with its
+own extraction (run ``h0``, ``scripts/grade_classes.tcl``). Every class
+met timing, so the grade needs no change of the RTL and no cycle of
+latency. The worst slack of each class at the slow corner, the ceiling
+that it sets (the period at which the class has no slack left) and the
+planned fix are given in the following table.
+
+.. list-table:: Path classes of release 1.4's layout at 6.666 ns, slow corner (run ``h0``)
+   :header-rows: 1
+
+   * - Class
+     - Worst setup, ns
+     - Ceiling, ns
+     - What bounds it
+     - Planned fix
+   * - SRAM reads
+     - +0.548
+     - 6.12
+     - clock to output of 5.15 to 5.31 ns, 5.41 to 5.58 ns with OCV;
+       capture register beside the pins, 0.2 ns of wire and setup
+     - none; SRAM clock pins kept at or ahead of their capture
+       registers' arrival
+   * - update loop
+     - +0.315
+     - 6.35
+     - launch at 3.0 ns against capture at 2.565 ns, and three repair
+       buffers of 0.48 ns on the register file's decode
+     - write data registers' clocks padded to the loop's latest
+       launch before the repairs (Section 15.2)
+   * - dump path peak search
+     - +0.172
+     - 6.49
+     - 21 logic levels and 1,670 um of wire from ``lane_hot`` to
+       ``mag0_q``
+     - timing repair at 6.666 ns in the flow
+   * - sample ring byte gates
+     - +0.196
+     - 6.47
+     - ``dec_valid`` to the gates' enables over 3,446 um, 14 buffers
+     - timing repair; fill effect reduced (Section 15.3)
+   * - host registers into the pass control
+     - +0.309
+     - 6.36
+     - 31 logic levels from ``acq_step`` to ``lane_rate``
+     - timing repair
+   * - lanes
+     - +0.644
+     - 6.02
+     - the lanes' own logic
+     - none
+   * - sample broadcast and load field
+     - +1.547
+     - 5.12
+     - registered every 800 um
+     - none
+   * - reset trees, recovery
+     - +2.605
+     - 4.06
+     - 19 designed trees, at most 9 cells in series
+     - none
+   * - host crossings, bound of one ``clk`` period
+     - +3.184
+     - 3.48
+     - two-flop synchronizers and held words
+     - none
+
+Removal of the reset trees holds +1.230 ns at the slow corner and
++0.440 ns at the fast one. Hold at the SRAM inputs is the tightest hold
+class, at +0.224 ns at the slow corner and +0.062 ns at the fast one.
+
+The SRAM read and the SRAM input hold both bound the SRAM clock pins'
+arrival from the same side. A later SRAM clock takes read setup from
+the capture register and gives it to the inputs' hold requirement
+(``A_DIN`` holds 1.05 ns at the slow corner). In ``h0`` the six clock
+pins arrive at 2.68 to 2.79 ns at the slow corner, 0.15 to 0.26 ns
+before the mean register arrival of 2.94 ns, and at 1.09 to 1.11 ns at
+the fast corner against a mean of 1.20 ns. That order serves both, so
+the SRAMs stay on leaves of the register tree as in release 1.4. The
+limit on the other side is the SRAM inputs' setup, which holds more
+than 4.4 ns.
+
+The clock trees' latency is 2.94 ns on average at the slow corner, and
+OCV costs up to 5% of the part of a path's clock that launch and
+capture do not share, about 0.15 ns where they part at the root.
+Shorter trees need larger buffers, whose power release 1.4 saved, so the
+trees are kept.
+
+At 150 MHz the power on the workload rises with the clock. Release 1.4's
+energy per cycle gives 26.21 mW x 150/140 = 28.08 mW, and the limit of
+the grade is 29.5 mW with 5% for the repairs at the shorter period. The
+area may grow by at most 5% over release 1.4's, for the same reason.
