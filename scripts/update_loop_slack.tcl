@@ -120,6 +120,8 @@ foreach corner {slow fast} {
 close $out
 
 # Clock latency at both ends of the worst setup path
+set early_derate 0.95
+set late_derate  1.05
 foreach corner {slow fast} {
   with_output_to_variable text {
     report_checks -from $starts -to $ends -path_delay max -scenes $corner -digits 3
@@ -130,9 +132,16 @@ foreach corner {slow fast} {
   }
   set launch [lindex $latencies 1]
   set capture [lindex $latencies 3]
+  if {![regexp {(-?\d+\.\d+) +\d+\.\d+ +clock reconvergence pessimism} $text -> credit]} {
+    set credit 0.0
+  }
+
+  # The setup check takes the launch clock late and the capture clock
+  # early; without the derates the two ends differ by the tree's skew alone.
+  set skew [expr {$capture / $early_derate - $launch / $late_derate}]
   set out [open $report a]
-  puts $out [format "%-8s launch latency %.3f ns, capture latency %.3f ns, skew %+.3f ns" $corner $launch $capture \
-    [expr {$capture - $launch}]]
+  puts $out [format "%-8s launch latency %.3f ns, capture latency %.3f ns, pessimism credit %.3f ns, skew without derates %+.3f ns" \
+    $corner $launch $capture $credit $skew]
   close $out
 }
 
