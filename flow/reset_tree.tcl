@@ -169,6 +169,7 @@ proc rt::numbers {text} {
 
 proc rt::read_kit {} {
   global slow_libs rc_file rc_corner_scale reset_tree_cells reset_tree_slew_limit repair_slew_margin
+  global reset_tree_hold_length reset_tree_hold_slew
   variable tables
   variable figures
   set handle [open [lindex $slow_libs 0] r]
@@ -215,13 +216,18 @@ proc rt::read_kit {} {
     error "reset tree: no RESET_B pin in the libraries"
   }
   set slew [expr {$reset_tree_slew_limit * (1.0 - $repair_slew_margin / 100.0)}]
+  if {$reset_tree_hold_slew > $slew} {
+    error "reset tree: the hold slew $reset_tree_hold_slew ns is above the design slew [format %.3f $slew] ns"
+  }
   set figures [dict create fanout [expr {int($fanout)}] slew $slew reset_pin $reset_pin \
-    resistance $resistance capacitance [expr {$capacitance * [dict get $rc_corner_scale slow]}]]
+    resistance $resistance capacitance [expr {$capacitance * [dict get $rc_corner_scale slow]}] \
+    hold_length $reset_tree_hold_length hold_slew $reset_tree_hold_slew]
 
   # Largest load of each cell within the slew, and the trunk step: the
-  # longest wire at whose end the trunk cell still meets the slew while it
-  # drives three such wires into inputs of its own kind, the spine onward
-  # and a branch to each side
+  # longest wire at whose end the trunk cell still meets the slew of its
+  # stage while it drives three such wires into inputs of its own kind,
+  # the spine onward and a branch to each side. Synchronizers are placed
+  # by the step at the design slew.
   foreach cell $reset_tree_cells {
     set low 0.0
     set high 10.0
@@ -237,18 +243,30 @@ proc rt::read_kit {} {
   }
   global reset_tree_trunk_cell
   set pin [dict get $tables $reset_tree_trunk_cell capacitance]
-  set low 0.0
-  set high 10000.0
-  for {set i 0} {$i < 50} {incr i} {
-    set middle [expr {($low + $high) / 2}]
-    if {[stage_slew $reset_tree_trunk_cell [expr {3 * ([dict get $figures capacitance] * $middle + $pin)}] $middle] <= $slew} {
-      set low $middle
-    } else {
-      set high $middle
+  foreach {name held} {synchronizer_step 0 step 1} {
+    set low 0.0
+    set high 10000.0
+    for {set i 0} {$i < 50} {incr i} {
+      set middle [expr {($low + $high) / 2}]
+      set aim [expr {$held ? [limit [expr {3 * $middle}]] : $slew}]
+      if {[stage_slew $reset_tree_trunk_cell [expr {3 * ([dict get $figures capacitance] * $middle + $pin)}] $middle] <= $aim} {
+        set low $middle
+      } else {
+        set high $middle
+      }
     }
+    dict set figures $name [expr {floor($low)}]
   }
-  dict set figures step [expr {floor($low)}]
   return $figures
+}
+
+# Slew at the far end of a stage with this much wire (um). A long stage
+# couples half or more of its load to the signal wires beside it, and its
+# driver holds the far end through a time constant of that end's slew
+# over ln 9. Such stages are held to the tighter slew, so that an edge on
+# a neighbour moves them less.
+proc rt::limit {wire} {
+  return [expr {$wire >= [figure hold_length] ? [figure hold_slew] : [figure slew]}]
 }
 
 # Bilinear in input slew and load, carried on past the table's edges
@@ -348,12 +366,13 @@ proc rt::estimate {x y pins} {
 proc rt::size_for {x y pins} {
   global reset_tree_cells
   variable tables
-  lassign [estimate $x $y $pins] load far
+  lassign [estimate $x $y $pins] load far wire
   if {$far > [figure step] + 1.0} {
     return ""
   }
+  set aim [limit $wire]
   foreach cell $reset_tree_cells {
-    if {$load <= [dict get $tables $cell load] && [stage_slew $cell $load $far] <= [rt::figure slew]} {
+    if {$load <= [dict get $tables $cell load] && [stage_slew $cell $load $far] <= $aim} {
       return $cell
     }
   }
@@ -518,12 +537,13 @@ proc rt::drives {x y items fanout} {
   if {[llength $items] > $fanout} {
     return 0
   }
-  lassign [estimate $x $y $items] load far
+  lassign [estimate $x $y $items] load far wire
   return [expr {$load <= [dict get $tables $reset_tree_trunk_cell load]
-                && [stage_slew $reset_tree_trunk_cell $load $far] <= [figure slew]}]
+                && [stage_slew $reset_tree_trunk_cell $load $far] <= [limit $wire]}]
 }
 
 proc rt::drive {tree driver items} {
+  global reset_tree_trunk_cell
   lassign [centre $driver] x y
   set items [lsort -real -index 4 [lmap item $items {
     linsert $item end [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
@@ -672,7 +692,7 @@ proc rt::resize {tree root} {
     }
     set cell [size_for $x $y $pins]
     if {$cell eq ""} {
-      error "reset tree $tree: no tree cell drives [$inst getName] within [format %.3f [figure slew]] ns"
+      error "reset tree $tree: no tree cell drives [$inst getName] within [format %.3f [limit [lindex [estimate $x $y $pins] 2]]] ns"
     }
     set longest [expr {max($longest, [lindex [estimate $x $y $pins] 1])}]
     if {$cell ne [[$inst getMaster] getName]} {
@@ -720,7 +740,7 @@ proc rt::centre_synchronizers {place_free} {
     }
     lassign [centre [[$net getFirstOutput] getInst]] sx sy
     set far [expr {max(abs($sx - $x1), abs($x2 - $sx)) + max(abs($sy - $y1), abs($y2 - $sy))}]
-    if {$far <= [figure step]} {
+    if {$far <= [figure synchronizer_step]} {
       continue
     }
     lassign [$place_free [dbu [expr {($x1 + $x2) / 2}]] [dbu [expr {($y1 + $y2) / 2}]] [[lindex $cells 0] getGroup]] x y
@@ -747,9 +767,9 @@ proc rt::build_all {handle} {
   variable wires
   variable tables
   set figures [read_kit]
-  puts $handle [format "Reset trees: slew %.3f ns, wire %.4f fF/um and %.3f ohm/um, fan-out %d, step %.0f um, RESET_B %.2f fF" \
-    [figure slew] [expr {[figure capacitance] * 1000}] [expr {[figure resistance] * 1000}] [figure fanout] [figure step] \
-    [expr {[figure reset_pin] * 1000}]]
+  puts $handle [format "Reset trees: slew %.3f ns, %.3f ns on stages of %.0f um of wire or more, wire %.4f fF/um and %.3f ohm/um, fan-out %d, step %.0f um, RESET_B %.2f fF" \
+    [figure slew] [figure hold_slew] [figure hold_length] [expr {[figure capacitance] * 1000}] [expr {[figure resistance] * 1000}] \
+    [figure fanout] [figure step] [expr {[figure reset_pin] * 1000}]]
   foreach cell $reset_tree_cells {
     set input [dict get $tables $cell capacitance]
     puts $handle [format "  %-14s input %.2f fF, load %.0f fF, wire %.0f um into its own input, %.0f um into eight reset pins" \

@@ -308,6 +308,15 @@ set reset_tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set reset_tree_trunk_cell sg13g2_buf_16
 set reset_tree_slew_limit 0.6
 
+# Stages with this much wire or more (um) keep the hold slew (ns) at their
+# far end, so that their drivers hold them against switching neighbours.
+# Sized to the design slew alone, such stages took the smallest cell that
+# met it, and the repairs counted 44 tree nets open to a flip on extracted
+# wires (run h_reset), each of those that they named 320 um long or more
+# and at 0.23 ns or more. At 0.20 ns they counted one (run h_reset_hold).
+set reset_tree_hold_length 250
+set reset_tree_hold_slew   0.20
+
 # Read multiplexers of the register file get room on each side: its four
 # read ports put four and-or gates on every entry bit, and their wires
 # overflowed Metal3 and Metal5 across the file. At 12 sites the global
