@@ -63,12 +63,13 @@ foreach pin [all_registers -clock_pins] {
     lappend starts $pin
   }
 }
-# The loop closes at the register file's write registers and entries, so
-# the other registers of the update (staged rates, Gold states) are no ends.
+# The loop closes at the register file's write registers and entries and at
+# the code step's carry, so the other registers of the update (staged
+# rates, Gold states) are no ends.
 set ends {}
 foreach pin [all_registers -data_pins] {
   set name [string map {\\ {}} [get_full_name $pin]]
-  if {[string match {u_nco_rf.*} $name] && [regexp {/D$} $name]} {
+  if {([string match {u_nco_rf.*} $name] || [string match {u_nco_update.gold_step*} $name]) && [regexp {/D$} $name]} {
     lappend ends $pin
   }
 }
