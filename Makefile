@@ -64,7 +64,7 @@ $(eval $(call stage_inputs,floorplan,$(B)/synth.v flow/floorplan.tcl $(FLOW_BASE
 $(eval $(call stage_inputs,scan,$(B)/floorplan.odb flow/scan_swap.tcl $(FLOW_BASE),$(PNR) -version))
 $(eval $(call stage_inputs,pdn,$(B)/scan.odb flow/pdn.tcl $(FLOW_BASE),$(PNR) -version))
 $(eval $(call stage_inputs,place,$(B)/pdn.odb flow/place.tcl flow/reset_tree.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
-$(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/clock_structure.tcl flow/loop_clock.tcl flow/reset_tree.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version && echo "CLOCK_STRUCTURE=$$$${CLOCK_STRUCTURE:-}"))
+$(eval $(call stage_inputs,cts,$(B)/placed.odb flow/cts.tcl flow/clock_structure.tcl flow/reset_tree.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version && echo "CLOCK_STRUCTURE=$$$${CLOCK_STRUCTURE:-}"))
 $(eval $(call stage_inputs,route,$(B)/cts.odb flow/route.tcl flow/clock_sizing.tcl flow/reset_tree.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,finish,$(B)/routed.odb $(B)/scan_chains.tsv flow/finish.tcl flow/final_limits.tcl flow/reset_tree.tcl flow/modes.tcl $(FLOW_BASE) $(SDC_FILES),$(PNR) -version))
 $(eval $(call stage_inputs,fill,$(B)/merged.gds scripts/fill_gds.py flow/settings.tcl,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)'))

@@ -295,12 +295,6 @@ proc remove_unloaded_repeaters {} {
     }
     foreach entry $unloaded {
       lassign $entry inst net
-      $inst setDoNotTouch 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          [$iterm getNet] setDoNotTouch 0
-        }
-      }
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
         odb::dbNet_destroy $net

@@ -217,51 +217,12 @@ if {$clock_structure eq "designed"} {
   detailed_placement -max_displacement $max_displacement
   estimate_parasitics -placement
 }
-
-# Update loop capture clocks
-# Every path of the one-cycle NCO update ends at the register file's write
-# data registers or at the code step's carry. On the loop's worst path of
-# run h1 the capture clock came 0.059 ns before the launch without the
-# derates, which the loop paid in setup. The capture leaves are padded to
-# the latest launch, ahead of the repairs.
-source flow/loop_clock.tcl
-set handle [open $build_dir/cts_loop_clock.rpt w]
-puts "Update loop capture pads: [lc::balance $loop_launch_registers $loop_capture_registers \
-  $clock_pad_cell $clock_pad_delay $loop_clock_tolerance $clock_balance_rounds $handle]"
-close $handle
-estimate_parasitics -placement
-
 set report [open $build_dir/cts_timing.rpt w]
 scene_slacks $report "tree"
 
-# SRAM clock pins ahead of their own leaf buffers
-# The builder gives each SRAM clock pin a leaf buffer of its own, which
-# put the pin up to 0.16 ns behind its capture registers at the slow
-# corner (run h3), and the read took it from its setup. An earlier SRAM
-# clock gains read setup and the inputs' hold together, against input
-# setup of more than 4.4 ns, so each pin joins the net ahead of its
-# buffer, whose fan-out stays as it was.
-set lifted 0
-foreach name [concat $north_row $south_row] {
-  set term [[[ord::get_db_block] findInst $name] findITerm A_CLK]
-  set leaf [$term getNet]
-  set buffer [[$leaf getFirstOutput] getInst]
-  if {[llength [$leaf getITerms]] != 2 || ![regexp {^sg13g2_buf_\d+$} [[$buffer getMaster] getName]]} {
-    continue
-  }
-  set feed [[$buffer findITerm A] getNet]
-  $term disconnect
-  $term connect $feed
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $leaf
-  incr lifted
-}
-puts "SRAM clock pins put ahead of their leaf buffers: $lifted"
-estimate_parasitics -placement
-
 # SRAM clock pins
-# Each SRAM clock pin hangs on the register tree, with its arrival
-# listed.
+# Each SRAM clock pin hangs on a leaf of the register tree, with its
+# arrival listed.
 set handle [open $build_dir/cts_sram_clocks.rpt w]
 foreach name [concat $north_row $south_row] {
   set term [[[ord::get_db_block] findInst $name] findITerm A_CLK]

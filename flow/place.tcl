@@ -29,26 +29,6 @@ if {![llength $padded]} {
 set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
 puts "Cells padded by $padding_sites sites each side: [llength $padded]"
 
-# Fan-out buffers of the update loop
-# The timing-driven placement takes synthesis's buffers out of the register
-# file's decode and the repairs then buffer the decode again by fan-out and
-# slew, which put three repair buffers (0.48 ns) on the loop's worst path
-# in release 1.4. Synthesis's buffers under the loop's modules are kept, so
-# that the placer places them among their loads.
-set loop_buffers 0
-foreach prefix $loop_modules {
-  foreach inst [instances_under $prefix] {
-    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr loop_buffers
-    }
-  }
-}
-if {!$loop_buffers} {
-  error "no synthesis buffers under $loop_modules"
-}
-puts "Update loop buffers kept: $loop_buffers"
-
 # Global placement
 set options [list -density $place_density -random_seed $place_seed]
 if {$timing_driven} {
@@ -126,9 +106,6 @@ proc collapse_inverter_trees {kept} {
         }
         set inst [$iterm getInst]
         if {![added_inverter $inst $kept]} {
-          if {[$inst isDoNotTouch]} {
-            set held 1
-          }
           if {$parity} {
             lappend inverted $iterm
           } else {
@@ -190,37 +167,6 @@ proc collapse_inverter_trees {kept} {
 
 lassign [collapse_inverter_trees $netlist_cells] trees removed
 puts "Placer inverter trees taken out: $trees, inverters removed: $removed"
-
-# SRAM capture registers at their pins
-# The placer draws a capture register along its strip towards the logic
-# that it feeds, up to 215 um from its read-data pin, and repair then
-# buffered the read data. Each one goes to its pin's place, for the
-# legalizer to set it in the strip's nearest row, and the read-data nets
-# are held, so that the wire of the 5.3 ns read stays short.
-set captured 0
-foreach name [concat $north_row $south_row] {
-  set sram [[ord::get_db_block] findInst $name]
-  foreach iterm [$sram getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ni {D}} {
-      error "$name/[[$iterm getMTerm] getName] drives [llength $loads] pins, not one register's D"
-    }
-    set register [[lindex $loads 0] getInst]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      error "no place for $name/[[$iterm getMTerm] getName]"
-    }
-    set box [$register getBBox]
-    $register setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
-    $net setDoNotTouch 1
-    incr captured
-  }
-}
-puts "SRAM capture registers put at their pins: $captured"
 
 # Nearest place to a point outside the regions of other groups, looked
 # for across each region edge and then across the next one

@@ -321,9 +321,6 @@ set reset_tree_hold_slew   0.20
 # read ports put four and-or gates on every entry bit, and their wires
 # overflowed Metal3 and Metal5 across the file. At 12 sites the global
 # repair strung the sample ring's reset through 60 buffers round the file.
-# Modules of the NCO update loop, whose synthesis buffers stay in place
-set loop_modules       {u_nco_rf. u_nco_update.}
-
 set padded_prefix      u_nco_rf.
 set padded_masters     {sg13g2_a22oi_* sg13g2_a221oi_* sg13g2_nand4_*}
 set padding_sites      8
@@ -411,13 +408,6 @@ set clock_pad_cell          sg13g2_buf_2
 set clock_pad_delay         0.10
 set clock_balance_tolerance 0.04
 set clock_balance_rounds    4
-
-# Update loop's registers: its launches, and the registers that capture
-# the loop's adders, the write data and the code step's carry
-# (flow/loop_clock.tcl)
-set loop_launch_registers   {u_nco_update.read_channel* u_nco_rf.write_addr_q* u_nco_rf.write_en_q* u_nco_rf.gen_entry*value*}
-set loop_capture_registers  {u_nco_rf.write_data_q* u_nco_update.gold_step*}
-set loop_clock_tolerance    0.02
 
 # Slew kept in hand by every repair after the tree, in percent of the limit.
 # On extracted wires the residual to sign-off is 3% of the limit, but the
