@@ -284,11 +284,11 @@ path-classes: $(B)/final.odb
 	  $(B)/path_classes/shift_slow.rpt $(B)/path_classes/shift_fast.rpt > $(B)/path_classes.rpt
 	@grep -h "worst endpoints" $(B)/path_classes/*.rpt
 
-# Setup and hold of the worst endpoints with the GDS's metal fill in the
+# Setup and hold of every endpoint with the GDS's metal fill in the
 # extraction, grounded and floating, against the extraction without it
 FILL_GDS ?= $(B)/final.gds
 fill-timing: $(B)/final.odb $(FILL_GDS) | $(LOGS)
-	@rm -f $(B)/fill_shapes.txt $(B)/fill_timing.rpt $(B)/fill_timing.tsv
+	@rm -f $(B)/fill_shapes.txt $(B)/fill_timing.rpt $(B)/fill_timing.tsv $(B)/fill_timing_nets.tsv
 	$(PYTHON_EXE) scripts/fill_shapes.py $(FILL_GDS) $(B)/fill_shapes.txt > $(LOGS)/fill_shapes.log 2>&1 || { cat $(LOGS)/fill_shapes.log; exit 1; }
 	LAYOUT=$(B)/final.odb FILL_SHAPES=$(B)/fill_shapes.txt REPORT=$(B)/fill_timing.rpt PYTHON_EXE=$(PYTHON_EXE) \
 	  $(PNR_RUN) scripts/fill_timing.tcl > $(LOGS)/fill_timing.log 2>&1 || { tail -20 $(LOGS)/fill_timing.log; exit 1; }

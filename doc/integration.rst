@@ -950,12 +950,15 @@ TopMetal1. The GDS stage (``make gds``) streams the routed block to
 ``merged.gds`` and then adds the kit's filler shapes (datatype 22) to
 its top cell, which gives ``final.gds`` (``scripts/fill_gds.py``). The
 free area of each layer is cut into fillers on a fixed grid, at most
-5 um square (8 um on TopMetal1). Each filler keeps the rules' spacing
-from the drawn shapes and pins of its layer, 0.42 um on Metal1 to
-Metal5 (MFil.c) and 3 um on TopMetal1 (TM1Fil.c), and the same spacing
-from the block's edge. Activ fillers keep 1.1 um from every cell outline
-(AFil.c), so none lies over a cell. Only Metal5 fillers lie over the
-SRAMs, which draw nothing on that layer. The fillers are floating.
+5 um square (8 um on TopMetal1). Each filler keeps its spacing from the
+drawn shapes and pins of its layer, and the same spacing from the
+block's edge. The spacing is the rule's 0.42 um on Metal1 to Metal3
+(MFil.c) and 3 um on TopMetal1 (TM1Fil.c). Metal4 and Metal5 keep
+1.05 um, because fill beside their long wires slowed the clock tree and
+the data paths (specification, Section 12.5). Activ fillers keep 1.1 um
+from every cell outline (AFil.c), so none lies over a cell. Only Metal5
+fillers lie over the SRAMs, which draw nothing on that layer. The
+fillers are floating.
 
 Release 1.3 fills its own GDS in this way, while release 1.2 kept
 release 1.1's fillers, less the 414 that came within their layer's
@@ -1078,9 +1081,10 @@ The timing views and the parasitics are extracted from the routed
 database, which holds no fill, so they leave out the capacitance of the
 fillers to the wires beside them. ``make fill-timing``, a step of ``make
 signoff``, extracts the layout again with the GDS's fillers, once
-grounded and once floating, and compares the worst 100 endpoints of each
-check (specification, Section 12.5). On release 1.3 (run ``cl8``) grounded fill cost at most 0.312 ns of
-setup at the slow corner, and the worst setup with fill was +0.560 ns.
+grounded and once floating, and compares every endpoint of each check
+(specification, Section 12.5). On release 1.3 (run ``cl8``), over the
+100 worst endpoints, grounded fill cost at most 0.312 ns of setup at the
+slow corner, and the worst setup with fill was +0.560 ns.
 Hold at the fast corner with fill was +0.087 ns. Release 1.2 read
 0.498 ns, +0.175 ns and +0.067 ns (run ``ec1``). The routed
 setup margin of the flow holds a fill allowance of 0.50 ns for it. A

@@ -162,3 +162,7 @@ their slew*) start from ``cl8``'s placed layout at 4 threads. ``k1`` and
 ``k2`` stopped after the tree stage, and give its slacks after repair
 (``hold_ns`` at the fast corner). ``k3`` is read the same way as
 ``cl8``, with ``overflow`` the router's own at the first global route.
+
+``h_fill`` (record *Run h_fill: fill timing over every endpoint*) holds
+hard links to the layout of ``h1`` and ran only the fill and
+``make fill-timing`` on it, so its row holds no figure of its own.

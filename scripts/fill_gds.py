@@ -29,13 +29,19 @@ TILE = 400.0
 # MFil.b 0.6 um), wider than the manual's 0.42 um. TopMetal1 fillers stop
 # at 8 um, 4 um apart, to keep the layer well below TM1.d. GatPoly and
 # TopMetal2 are not filled.
+# Metal4 and Metal5 keep 1.05 um from drawn shapes, not MFil.c's 0.42 um,
+# because they carry the long clock tree and repaired nets. At 0.42 um
+# grounded fill took up to 0.59 ns from a setup path of the 150 MHz
+# layout. At 1.05 um the extraction rules leave a wire about a third of
+# the capacitance that a filler beside it adds, and both layers keep over
+# 42% density.
 LAYERS = {
     "Activ":     (1,   1.10, (1.0, 5.0),  1.0, 1.00),
     "Metal1":    (8,   0.42, (1.0, 5.0),  0.6, 1.00),
     "Metal2":    (10,  0.42, (1.0, 5.0),  0.6, 1.00),
     "Metal3":    (30,  0.42, (1.0, 5.0),  0.6, 1.00),
-    "Metal4":    (50,  0.42, (1.0, 5.0),  0.6, 1.00),
-    "Metal5":    (67,  0.42, (1.0, 5.0),  0.6, 1.00),
+    "Metal4":    (50,  1.05, (1.0, 5.0),  0.6, 1.00),
+    "Metal5":    (67,  1.05, (1.0, 5.0),  0.6, 1.00),
     "TopMetal1": (126, 3.00, (5.0, 8.0),  4.0, 4.90),
 }
 

@@ -1,13 +1,14 @@
 # ------------------------------------------------------------------
 # fill_timing.tcl
-# Worst endpoints with and without the GDS's metal fill
+# Endpoint slack with and without the GDS's metal fill
 # ------------------------------------------------------------------
 # LAYOUT names the final database, FILL_SHAPES the filler rectangles that
 # scripts/fill_shapes.py read from the filled GDS, REPORT the output; a
-# table of every endpoint compared goes beside it. The fill is extracted
-# twice in the session's copy of the layout: as one grounded special net,
-# which bounds its capacitance from above, and as one floating net for
-# each filler, folded into the signal nets by scripts/fill_series.py.
+# table of every endpoint compared and one of every net's capacitance go
+# beside it. The fill is extracted twice in the session's copy of the
+# layout: as one grounded special net, which bounds its capacitance from
+# above, and as one floating net for each filler, folded into the signal
+# nets by scripts/fill_series.py.
 
 source flow/settings.tcl
 source flow/common.tcl
@@ -22,6 +23,7 @@ set layout      $::env(LAYOUT)
 set fill_shapes $::env(FILL_SHAPES)
 set report      $::env(REPORT)
 set table       [file rootname $report].tsv
+set net_table   [file rootname $report]_nets.tsv
 foreach file [list $layout $fill_shapes] {
   if {![file isfile $file] || [file size $file] == 0} {
     error "missing or empty input: $file"
@@ -32,11 +34,19 @@ set scenes      {func_slow func_fast}
 set fill_net    metal_fill
 set fill_prefix metal_fill_
 
+# Fill allowance within routed_setup_margin (0.05 ns and 0.50 ns for the
+# fill) and the setup target with grounded fill; the step fails where the
+# measurement misses either
+set setup_target   0.05
+set fill_allowance [expr {$routed_setup_margin - $setup_target}]
+set trace_count    5
+
 read_db $layout
 set ::clock_tree_built 1
 load_modes
 
 # Total capacitance of each net in a SPEF of 1 PF units, by net name
+# without the SPEF's escapes, as the timer names it
 proc spef_totals {file} {
   set handle [open $file r]
   set names {}
@@ -48,7 +58,7 @@ proc spef_totals {file} {
     if {[regexp {^\*D_NET (\S+) (\S+)} $line -> key value]} {
       dict set totals [expr {[dict exists $names $key] ? [dict get $names $key] : $key}] $value
     } elseif {[regexp {^(\*\d+) (\S+)$} $line -> key name]} {
-      dict set names $key $name
+      dict set names $key [string map {\\ ""} $name]
     }
   }
   close $handle
@@ -82,30 +92,42 @@ proc read_corner_parasitics {nominal} {
   return $totals
 }
 
-# Ports and pins by name; a top-level port has no instance part
-proc endpoints {names} {
-  set objects {}
-  foreach name $names {
-    lappend objects {*}[expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
-  }
-  return $objects
+# Port or pin by name; a top-level port has no instance part
+proc endpoint {name} {
+  return [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
 }
 
-# Worst slack of each endpoint, worst first, among the given pins or of
-# the whole scene
-proc endpoint_slacks {scene side {pins {}}} {
-  set options [list -path_delay $side -scenes $scene -endpoint_path_count 1 -group_path_count 100000 -sort_by_slack]
-  if {[llength $pins]} {
-    lappend options -to $pins
-  }
-  set slacks {}
-  foreach end [find_timing_paths {*}$options] {
+# Every timed endpoint of a check, worst first: slack, arrival at the
+# launching output, data arrival, capture clock arrival (ns) and the
+# startpoint. The path limit lies above the design's endpoint count, so
+# no group can be cut short.
+proc endpoint_times {scene side} {
+  set limit [expr {[sta::endpoint_count] + 1}]
+  set ends [find_timing_paths -path_delay $side -scenes $scene -endpoint_path_count 1 \
+    -group_path_count $limit -sort_by_slack]
+  set groups {}
+  set times {}
+  foreach end $ends {
+    dict incr groups [$end path_group_name]
     set name [get_full_name [$end pin]]
-    if {![dict exists $slacks $name]} {
-      dict set slacks $name [expr {[$end slack] * 1e9}]
+    set slack [expr {[$end slack] * 1e9}]
+    if {[dict exists $times $name] && [lindex [dict get $times $name] 0] <= $slack} {
+      continue
+    }
+    set start [[$end path] start_path]
+    dict set times $name [list $slack [expr {[$start arrival] * 1e9}] \
+      [expr {[$end data_arrival_time] * 1e9}] [expr {[$end target_clk_arrival] * 1e9}] \
+      [get_full_name [$start pin]]]
+  }
+  dict for {group number} $groups {
+    if {$number >= $limit} {
+      error "$scene $side: path group $group reached the path limit of $limit"
     }
   }
-  return $slacks
+  if {![dict size $times]} {
+    error "$scene has no timed $side endpoint"
+  }
+  return [lsort -stride 2 -real -index {1 0} $times]
 }
 
 # Capacitance against the bare extraction: totals, nets that gained or
@@ -142,33 +164,146 @@ proc capacitance_change {view totals} {
   return [list $gained $lost $sum_bare $sum_view $largest_gain $largest_net]
 }
 
-# The chosen endpoints again; one table row each, one summary per check
+# Every endpoint again; one table row each, the summary of the worst
+# endpoints and that of all of them for each check
 proc compare_endpoints {view} {
-  global scenes count chosen rows summary
+  global scenes count chosen timed rows summary totals_of fill_allowance
   foreach scene $scenes {
     foreach {check side} {setup max hold min} {
       set reference [dict get $chosen $scene $check]
-      set names [lrange [dict keys $reference] 0 [expr {$count - 1}]]
-      set with [endpoint_slacks $scene $side [endpoints $names]]
+      set with [endpoint_times $scene $side]
+      if {[dict size $with] < [dict size $reference]} {
+        error "$scene $check: [dict size $with] endpoints with $view fill, [dict size $reference] without"
+      }
+      set scene_without [lindex [dict get $reference [lindex [dict keys $reference] 0]] 0]
+      set scene_with [lindex [dict get $with [lindex [dict keys $with] 0]] 0]
       set changes {}
-      foreach name $names {
+      set within 0
+      set largest_within ""
+      set largest_within_at ""
+      dict for {name values} $reference {
         if {![dict exists $with $name]} {
           error "$check endpoint $name of $scene has no path with $view fill"
         }
-        set change [expr {[dict get $with $name] - [dict get $reference $name]}]
+        set without [lindex $values 0]
+        set slack [lindex [dict get $with $name] 0]
+        set change [expr {$slack - $without}]
         lappend changes $change
-        lappend rows [list $view $scene $check $name [format %.4f [dict get $reference $name]] \
-          [format %.4f [dict get $with $name]] [format %.4f $change]]
+        lappend rows [list $view $scene $check $name [format %.4f $without] [format %.4f $slack] [format %.4f $change]]
+        if {$without <= $scene_without + $fill_allowance} {
+          incr within
+          if {$largest_within eq "" || $change < $largest_within} {
+            set largest_within $change
+            set largest_within_at $name
+          }
+        }
       }
+      dict set timed $view $scene $check $with
+
+      # Worst endpoints
+      set names [lrange [dict keys $reference] 0 [expr {$count - 1}]]
+      set worst_changes [lrange $changes 0 [expr {$count - 1}]]
       set worst [lindex $names 0]
-      set largest [lindex [lsort -real -increasing $changes] 0]
-      set largest_at [lindex $names [lsearch -exact -real $changes $largest]]
-      set mean [expr {[::tcl::mathop::+ {*}$changes] / [llength $changes]}]
-      set scene_worst [lindex [dict values [endpoint_slacks $scene $side]] 0]
-      dict set summary $view $scene $check [list [llength $names] $worst [dict get $reference $worst] \
-        [dict get $with $worst] $mean $largest $largest_at $scene_worst]
+      set largest [lindex [lsort -real -increasing $worst_changes] 0]
+      set largest_at [lindex $names [lsearch -exact -real $worst_changes $largest]]
+      set mean [expr {[::tcl::mathop::+ {*}$worst_changes] / [llength $worst_changes]}]
+      dict set summary $view $scene $check [list [llength $names] $worst [lindex [dict get $reference $worst] 0] \
+        [lindex [dict get $with $worst] 0] $mean $largest $largest_at $scene_with]
+
+      # All endpoints
+      set largest_all [lindex [lsort -real -increasing $changes] 0]
+      set largest_all_at [lindex [dict keys $reference] [lsearch -exact -real $changes $largest_all]]
+      set mean_all [expr {[::tcl::mathop::+ {*}$changes] / [llength $changes]}]
+      dict set totals_of $view $scene $check [list [llength $changes] [dict size $with] $within $mean_all \
+        $largest_all $largest_within $scene_without $scene_with $largest_all_at $largest_within_at]
     }
   }
+}
+
+# Parts of the setup change of the endpoints that lost most, and the nets
+# of their paths that gained most capacitance with the fill
+proc trace_paths {view scene totals} {
+  global bare chosen timed trace_count rc_corner_scale
+  set factor [dict get $rc_corner_scale [lindex [split $scene _] end]]
+  set reference [dict get $chosen $scene setup]
+  set with [dict get $timed $view $scene setup]
+  set changes {}
+  dict for {name values} $reference {
+    lappend changes [list $name [expr {[lindex [dict get $with $name] 0] - [lindex $values 0]}]]
+  }
+  set traced {}
+  foreach item [lrange [lsort -real -increasing -index 1 $changes] 0 [expr {$trace_count - 1}]] {
+    lassign $item name change
+    lassign [dict get $reference $name] slack launch data capture start
+    lassign [dict get $with $name] slack_with launch_with data_with capture_with start_with
+    set launch_change [expr {$launch_with - $launch}]
+    set data_change [expr {($data_with - $launch_with) - ($data - $launch)}]
+    set capture_change [expr {$capture_with - $capture}]
+    set other [expr {$change - ($capture_change - $launch_change - $data_change)}]
+
+    # Nets of the data path, the launch clock path and the capture clock
+    # path; a net of both clock paths is common to them
+    set end [lindex [find_timing_paths -path_delay max -scenes $scene -to [endpoint $name] \
+      -endpoint_path_count 1 -group_path_count 1 -sort_by_slack] 0]
+    set pins [[$end path] pins]
+    set split [lsearch -exact [lmap pin $pins {get_full_name $pin}] $start_with]
+    if {$split < 0} {
+      error "the setup path to $name does not pass its startpoint $start_with"
+    }
+    set capture_pins {}
+    if {[$end target_clk_path] ne "NULL"} {
+      set capture_pins [[$end target_clk_path] pins]
+    }
+    set parts [dict create data [lrange $pins 0 $split] launch [lrange $pins [expr {$split + 1}] end] \
+      capture $capture_pins]
+    set part_nets {}
+    dict for {part part_pins} $parts {
+      set names {}
+      foreach pin $part_pins {
+        if {[$pin net] ne "NULL"} {
+          lappend names [get_full_name [$pin net]]
+        }
+      }
+      dict set part_nets $part [lsort -unique $names]
+    }
+    set nets {}
+    dict for {part part_names} $part_nets {
+      foreach net_name $part_names {
+        if {[dict exists $nets $net_name]} {
+          continue
+        }
+        if {![dict exists $bare $net_name]} {
+          error "net $net_name of the path to $name is not in the extraction"
+        }
+        set net_part $part
+        if {$part ne "data" && $net_name in [dict get $part_nets launch] && $net_name in [dict get $part_nets capture]} {
+          set net_part common
+        }
+        set gain [expr {([dict get $totals $net_name] - [dict get $bare $net_name]) * $factor * 1000.0}]
+        set net [get_nets $net_name]
+        set driver port
+        foreach net_pin [get_pins -quiet -of_objects $net] {
+          if {[$net_pin is_driver]} {
+            set driver [get_property [get_property $net_pin instance] ref_name]
+          }
+        }
+        set wire [[sta::sta_to_db_net $net] getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+        dict set nets $net_name [list $net_name $net_part $gain $driver $length]
+      }
+    }
+    set top {}
+    foreach part {launch data capture common} {
+      set members [lsearch -all -inline -exact -index 1 [dict values $nets] $part]
+      if {[llength $members]} {
+        set sum [::tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]]
+        lappend top [list $part $sum {*}[lindex [lsort -real -decreasing -index 2 $members] 0]]
+      }
+    }
+    lappend traced [list $name $change $launch_change $data_change $capture_change $other \
+      [expr {$start_with ne $start}] $top]
+  }
+  return $traced
 }
 
 # ------------------------------------------------------------------
@@ -179,7 +314,7 @@ set bare [read_corner_parasitics [nominal_extraction bare]]
 set chosen {}
 foreach scene $scenes {
   foreach {check side} {setup max hold min} {
-    set worst [endpoint_slacks $scene $side]
+    set worst [endpoint_times $scene $side]
     if {[dict size $worst] < $count} {
       error "$scene has fewer than $count $check endpoints"
     }
@@ -239,8 +374,12 @@ if {[llength [$wire getWires]] != [llength $shapes]} {
 
 set rows {}
 set summary {}
-set change(grounded) [capacitance_change grounded [read_corner_parasitics [nominal_extraction grounded]]]
+set totals_of {}
+set timed {}
+set totals(grounded) [read_corner_parasitics [nominal_extraction grounded]]
+set change(grounded) [capacitance_change grounded $totals(grounded)]
 compare_endpoints grounded
+set traced [trace_paths grounded func_slow $totals(grounded)]
 odb::dbNet_destroy $net
 
 # ------------------------------------------------------------------
@@ -290,7 +429,8 @@ file delete $floating
 if {![regexp {(\d+) fillers, (\d+) couplings} $folding -> filler_count coupling_count] || !$coupling_count} {
   error "no coupling of a signal net to a filler: $folding"
 }
-set change(floating) [capacitance_change floating [read_corner_parasitics $series]]
+set totals(floating) [read_corner_parasitics $series]
+set change(floating) [capacitance_change floating $totals(floating)]
 compare_endpoints floating
 
 # ------------------------------------------------------------------
@@ -301,6 +441,18 @@ set handle [open $table w]
 puts $handle [join {fill scene check endpoint without with change} "\t"]
 foreach row $rows {
   puts $handle [join $row "\t"]
+}
+close $handle
+
+set slow_scale [dict get $rc_corner_scale slow]
+set handle [open $net_table w]
+puts $handle [join {net without_fF grounded_fF floating_fF} "\t"]
+dict for {name value} $bare {
+  set line [list $name]
+  foreach total [list $value [dict get $totals(grounded) $name] [dict get $totals(floating) $name]] {
+    lappend line [format %.3f [expr {$total * $slow_scale * 1000.0}]]
+  }
+  puts $handle [join $line "\t"]
 }
 close $handle
 
@@ -320,6 +472,7 @@ puts $handle [format "%-14s %d signal-to-filler couplings to %d fillers" couplin
 dict for {view text} $views {
   puts $handle [format "%-14s %s" $view $text]
 }
+puts $handle [format "%-14s %.2f ns of the routed setup margin" allowance $fill_allowance]
 puts $handle ""
 puts $handle "Capacitance of all nets at each corner's scaling"
 puts $handle [format "%-9s %-6s %5s %6s %11s %11s %10s %7s %11s  %s" fill corner scale gained without_pF with_pF \
@@ -349,6 +502,59 @@ dict for {view scenes_of} $summary {
 puts $handle ""
 puts $handle "without: slack of the worst endpoint without fill; with: the same endpoint with fill; mean and"
 puts $handle "largest: change of slack over the endpoints; scene_with: worst slack of the scene with fill"
+
+puts $handle ""
+puts $handle "Slack (ns) of every timed endpoint of each check, without fill and with fill"
+puts $handle [format "%-9s %-10s %-6s %9s %9s %9s %9s %9s %9s %9s %9s  %s" fill scene check endpoints with_fill \
+  within mean largest largest_in without scene_with "endpoint of the largest change, then that within the allowance"]
+dict for {view scenes_of} $totals_of {
+  dict for {scene checks} $scenes_of {
+    dict for {check values} $checks {
+      lassign $values number number_with within mean largest largest_within without with largest_at within_at
+      puts $handle [format "%-9s %-10s %-6s %9d %9d %9d %9.4f %9.4f %9.4f %9.4f %9.4f  %s" $view $scene $check \
+        $number $number_with $within $mean $largest $largest_within $without $with $largest_at]
+      puts $handle [format "%-9s %-10s %-6s %9s %9s %9s %9s %9s %9s %9s %9s  %s" "" "" "" "" "" "" "" "" "" "" "" $within_at]
+    }
+  }
+}
+puts $handle ""
+puts $handle "endpoints: endpoints without fill, all compared; with_fill: endpoints found with fill; within: those"
+puts $handle "whose slack without fill lies within the allowance of the worst; mean, largest and largest_in: change"
+puts $handle "of slack over all of them and over those within; without, scene_with: worst slack of the scene"
+
+# Setup target
+# Every endpoint is compared, so the largest setup change is the fill
+# allowance that the routed setup margin needs.
+lassign [dict get $totals_of grounded func_slow setup] number number_with within mean largest
+set scene_with [lindex [dict get $totals_of grounded func_slow setup] 7]
+set needed [expr {ceil(max(0.0, -$largest) * 100.0 - 1e-6) / 100.0}]
+puts $handle ""
+puts $handle "Setup at the slow corner with grounded fill, over all $number endpoints"
+puts $handle [format "%-22s %9.4f ns, target at least %.2f ns, %s" "worst slack" $scene_with $setup_target \
+  [expr {$scene_with >= $setup_target ? "met" : "missed"}]]
+puts $handle [format "%-22s %9.4f ns" "largest change" [expr {-$largest}]]
+puts $handle [format "%-22s %9.2f ns, %.2f ns kept, %s" "allowance needed" $needed $fill_allowance \
+  [expr {$needed <= $fill_allowance ? "covered" : "not covered"}]]
+
+puts $handle ""
+puts $handle "Setup paths of the $trace_count largest changes with grounded fill, func_slow: change of slack and of"
+puts $handle "its parts (ns), then for each part of the path the capacitance that its nets gained (fF, slow"
+puts $handle "corner) and the net that gained most"
+puts $handle [format "%-9s %9s %9s %9s %9s %9s  %s" "" change launch data capture other endpoint]
+foreach item $traced {
+  lassign $item name setup_change launch_change data_change capture_change other moved top
+  puts $handle [format "%-9s %9.4f %9.4f %9.4f %9.4f %9.4f  %s%s" "" $setup_change $launch_change $data_change \
+    $capture_change $other $name [expr {$moved ? " (other startpoint with fill)" : ""}]]
+  foreach entry $top {
+    lassign $entry part sum net_name - gain driver length
+    puts $handle [format "%-9s %9s %9.2f %9.2f %9.1f %-16s  %s" "" $part $sum $gain $length $driver $net_name]
+  }
+}
+puts $handle ""
+puts $handle "launch: change of the arrival at the launching register's output, its clock path included; data:"
+puts $handle "from there to the endpoint; capture: of the capture clock arrival; other: setup time and clock"
+puts $handle "reconvergence; change = capture - launch - data + other. Part lines: the part's nets in all, the"
+puts $handle "net of the largest gain, its routed length (um), driver and name; common: nets of both clock paths."
 close $handle
 
 # Slack with fill
@@ -365,4 +571,13 @@ dict for {scene checks} [dict get $summary grounded] {
 }
 if {[llength $negative]} {
   error "slack with grounded fill is negative: [join $negative {, }]"
+}
+
+# Setup target and allowance
+if {$scene_with < $setup_target} {
+  error "worst setup with grounded fill [format %.4f $scene_with] ns is under the target of $setup_target ns"
+}
+if {$needed > $fill_allowance} {
+  error "fill takes up to [format %.4f [expr {-$largest}]] ns from a setup endpoint, more than the allowance of\
+    [format %.2f $fill_allowance] ns in the routed setup margin"
 }
