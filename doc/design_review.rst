@@ -685,3 +685,104 @@ endpoints whose fill effect has never been measured down to the routed
 margin. The first global route overflow and the slew of shared tie nets
 (S3) could not be judged before a placement of the new flow and are not
 covered here.
+
+6. Release 1.5 review
+=====================
+
+Release 1.5 is the 150 MHz speed grade of revision 3 (specification,
+Section 15). The plan was reviewed from the requirements, the
+specification (Sections 6.2, 12, 13 and 15) and the release 1.4 record,
+with the sign-off reports of release 1.4's layout timed at 6.666 ns (run
+``h0``) and of a first layout at 6.666 ns with only the period changed
+(run ``h1``) as the source of every figure. The plan's first pad step
+had been run to the tree (run ``h2``) when the review started, and its
+layout was stopped there. No tool was run for the review.
+
+Four faults were shown with a failing case, and they are listed in the
+following table. The last column names the check that shows each fix on
+the release 1.5 layouts.
+
+.. list-table:: Release 1.5 findings
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - Section 15.1 took its ceilings at zero slack and without the
+       metal fill. On ``rc3`` grounded fill took 0.488 ns from the worst
+       endpoint (``u_dump_path.gen_half_peak[1].mag0_q[12]``), which at
+       6.666 ns leaves about -0.316 ns, and the byte gates' largest
+       change of 0.490 ns leaves them at about -0.29 ns. Against the
+       routed margin of 0.55 ns five of the nine classes miss. ``make
+       fill-timing`` timed only the 100 worst endpoints (+0.566 to
+       +0.717 ns in ``h1``), so 561 of the 661 endpoints under 1.05 ns
+       were never timed with fill, and it failed only below 0 ns.
+     - high
+     - The ceilings are given at the routed margin, and the grade is
+       stated to rest on timing repair at 6.666 ns. ``make
+       fill-timing`` times every endpoint with fill and fails where the
+       worst setup with grounded fill is under 0.05 ns.
+     - ``make fill-timing`` on each release 1.5 layout, with the count
+       of endpoints compared and the worst slack with grounded fill in
+       the run record
+   * - B2
+     - Padding the write data registers' clocks cannot recover the gap
+       that it was sized from, because most of that gap is OCV. On the
+       loop's worst path of ``h0`` (+0.315 ns) launch and capture differ
+       by 0.422 ns, of which 0.145 ns is skew without the derates, the
+       pessimism credit returns 0.165 ns and 0.112 ns is the derate on
+       the clock that the two ends do not share. With the step's floor
+       rounding and 0.05 ns tolerance only one leaf was padded, and
+       ``u_nco_update.gold_step``, which takes the adder's carry in the
+       same cycle (+0.469 ns), was neither padded nor an end of the loop
+       report.
+     - medium
+     - The loop budget is stated without the derates and with the
+       pessimism credit. Pads cover each capture leaf's whole lead on
+       the latest launch, at a tolerance of 0.02 ns, ``gold_step`` is
+       a capture register of the loop and an end of its report, and
+       the loop is closed by the repairs at 6.666 ns.
+     - ``make loop-slack-routed`` at both corners, with the skew without
+       derates, the pessimism credit and the repair buffers on the
+       worst path
+   * - B3
+     - The worst setup endpoint of ``h1`` is the SRAM read into
+       ``u_dump_path.gen_ram[0].capture_data_q[33]``, 0.010 ns over the
+       routed margin, and the plan gave SRAM reads no fix. That register
+       stands 215 um west and 32 um south of its pin, behind a repair
+       buffer (``rebuffer30726``, 0.140 ns), although Section 12.2 puts
+       every capture register beside its pin. 40 of the 384 capture
+       registers lie more than 100 um from their pins.
+     - medium
+     - Each capture register is put at its read-data pin after global
+       placement and legalized into the strip's nearest row, and the
+       read-data nets are held against repair buffers.
+     - the grade class report of each release 1.5 layout (SRAM read
+       setup, SRAM input hold at both corners) and the distance of
+       every capture register from its pin in the run record
+   * - B4
+     - Section 15 stated 64 code-Doppler cells every 13.9 us. With
+       ``NUM_LANES`` = 6 a pass tests 48 cells, and back-to-back passes
+       start 2,058 cycles apart, 13.72 us at 6.666 ns; 2,080 cycles
+       (13.87 us) is the bound.
+     - low
+     - The section gives 48 cells every 2,058 cycles (13.72 us) within
+       the bound of 2,080 cycles.
+     - bench ``workload`` at 6.666 ns (``FIGURE pass_cycles``)
+
+Several items were worked through without a fault: the reset trees
+(recovery +2.755 ns at the slow corner, removal +0.482 ns at the fast
+corner in the functional mode and +0.296 ns in shift), scan shift (setup
++16.9 ns, hold +0.067 ns), the clock slew (120.05 ps at the typical
+corner, worst slew 0.453 ns), the dump (last sum word 14 cycles and the
+peak word 15 cycles after the last sample), SRAM input hold (+0.179 ns
+at the slow corner, +0.067 ns at the fast one, +0.057 ns there with
+grounded fill) and power (28.04 mW against 29.5 mW). The SRAMs' access
+energies of their Liberty views (49.6 pJ a read, 63.4 pJ a write) would
+add about 1 mW to the 0.03 mW that the power analysis gives them. Static
+drop was not run on ``h1`` and was estimated at 0.34% to 0.37% from
+``rc3``.

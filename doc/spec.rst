@@ -1471,10 +1471,18 @@ to a copy of the final layout and extracts it again with the same rules
 and corner scaling, in two ways. As one grounded net, every filler
 counts as ground, which bounds its capacitance from above. As one
 floating net for each filler, a signal net's coupling to a filler is
-taken in series with the rest of that filler's capacitance. The 100
-worst setup and hold endpoints of the functional mode at each corner are
-timed without fill and again with it. The effect on the release 1.0
-layout (run ``rl1``) is given in the following table, in ns.
+taken in series with the rest of that filler's capacitance. Every timed
+setup and hold endpoint of the functional mode at each corner is timed
+without fill and again with it, since fill can bring an endpoint well
+behind the worst down to it. The check fails where an endpoint has no
+path with fill, fewer endpoints are found with fill than without, the
+worst setup with grounded fill is under 0.05 ns, or fill takes more
+from any setup endpoint than the fill allowance. Its
+report keeps the summary of the 100 worst endpoints and adds the
+largest change over all of them, the largest among those within the
+fill allowance of the worst, and the parts of the five largest setup
+changes. The effect on the release 1.0 layout (run ``rl1``), measured
+over the 100 worst endpoints, is given in the following table, in ns.
 
 .. list-table:: Effect of the metal fill on the release 1.0 layout
    :header-rows: 1
@@ -1519,6 +1527,45 @@ slack cover. The method times coupling to fill as grounded, as the flow
 times all coupling, so no crosstalk is counted, and the fillers of 1 to
 8 um lie at the edge of the extraction rules' tables. The figures of the signed-off layout are in the run record
 *Release 1.1*.
+
+Timed over every endpoint, the 150 MHz layout (run ``h_fill``, on the
+layout of ``h1``) lost up to 0.592 ns of setup to grounded fill at the
+rule spacing, where the 100 worst endpoints showed 0.446 ns. The largest
+changes lie on paths into clock gates and the sample ring. Between 0.12
+and 0.36 ns of each comes from clock branches that are not common to
+launch and capture, and the rest from the data path. The long clock tree
+wires, on Metal4 and Metal5 and driven by ``sg13g2_buf_2`` and
+``sg13g2_buf_4``, gained up to 93% of their capacitance, most of it from
+the fillers of those two layers. Their fillers therefore keep 1.05 um
+from drawn shapes, where the extraction rules leave about a third of the
+capacitance that a filler adds beside a wire. The effect is given in the
+following table, in ns and over 40,678 setup endpoints.
+
+.. list-table:: Setup at the slow corner with grounded fill, 150 MHz layout
+   :header-rows: 1
+
+   * - Fill spacing on Metal4 and Metal5
+     - Worst with fill
+     - Largest change
+     - Largest change within 0.50 ns of the worst
+     - Capacitance added
+   * - 0.42 um
+     - +0.207
+     - -0.592
+     - -0.567
+     - 14.5%
+   * - 1.05 um
+     - +0.319
+     - -0.422
+     - -0.378
+     - 10.9%
+
+The fill allowance must be at least the largest change over every
+endpoint, which ``make fill-timing`` reports as the allowance needed, so
+0.50 ns stays. Hold at the fast corner lost up to 0.0745 ns at the rule
+spacing, more than the routed hold margin, and 0.041 ns with 1.05 um.
+With 1.05 um the global density of Metal4 and Metal5 is 42.5% and 43.5%
+and the lowest 800 um window 32.1% and 32.4%.
 
 12.6 Spare cells
 ----------------
@@ -2365,8 +2412,9 @@ Release 1.5 is the faster speed grade of revision 3. ``clk`` runs at
 2.5 ns and 9 ns, scan shift at 25 MHz, hold at both corners, the
 outline, the pins, the layers and the static drop are those of the
 140 MHz grade of releases 1.0 to 1.4. Throughput in cycles is
-unchanged, so a pass of at most 2,080 cycles tests 64 code-Doppler
-cells every 13.9 us (14.9 us at 140 MHz).
+unchanged. With six lanes a pass tests 48 code-Doppler cells, and
+back-to-back passes start 2,058 cycles apart (Section 6.2), 13.72 us at
+6.666 ns, within the bound of 2,080 cycles (13.87 us).
 
 15.1 Path classes at 6.666 ns
 -----------------------------
@@ -2374,67 +2422,68 @@ cells every 13.9 us (14.9 us at 140 MHz).
 The ceiling of the grade was derived from release 1.4's routed layout
 (run ``rc3``) timed again at 6.666 ns by the sign-off command, with its
 own extraction (run ``h0``, ``scripts/grade_classes.tcl``). Every class
-met timing, so the grade needs no change of the RTL and no cycle of
-latency. The worst slack of each class at the slow corner, the ceiling
-that it sets (the period at which the class has no slack left) and the
-planned fix are given in the following table.
+has positive slack, so the grade needs no change of the RTL and no cycle
+of latency, but five classes lie under the routed setup margin of
+0.55 ns (Section 12.5), which keeps 0.50 ns for the metal fill. The grade
+therefore rests on timing repair at 6.666 ns in the flow. The worst
+slack of each class at the slow corner, the period at which the class
+would keep exactly the routed margin, and the planned fix are given in
+the following table.
 
 .. list-table:: Path classes of release 1.4's layout at 6.666 ns, slow corner (run ``h0``)
    :header-rows: 1
 
    * - Class
      - Worst setup, ns
-     - Ceiling, ns
+     - Period at the routed margin, ns
      - What bounds it
      - Planned fix
    * - SRAM reads
      - +0.548
-     - 6.12
+     - 6.67
      - clock to output of 5.15 to 5.31 ns, 5.41 to 5.58 ns with OCV;
-       capture register beside the pins, 0.2 ns of wire and setup
-     - none; SRAM clock pins kept at or ahead of their capture
-       registers' arrival
+       capture register, wire and setup
+     - capture registers at their pins (Section 15.4)
    * - update loop
      - +0.315
-     - 6.35
-     - launch at 3.0 ns against capture at 2.565 ns, and three repair
-       buffers of 0.48 ns on the register file's decode
-     - write data registers' clocks padded to the loop's latest
-       launch before the repairs (Section 15.2)
+     - 6.90
+     - skew, OCV on the clock that launch and capture do not share, and
+       three repair buffers of 0.48 ns on the register file's decode
+     - Section 15.2, then timing repair
    * - dump path peak search
      - +0.172
-     - 6.49
+     - 7.04
      - 21 logic levels and 1,670 um of wire from ``lane_hot`` to
        ``mag0_q``
-     - timing repair at 6.666 ns in the flow
+     - timing repair at 6.666 ns
    * - sample ring byte gates
      - +0.196
-     - 6.47
+     - 7.02
      - ``dec_valid`` to the gates' enables over 3,446 um, 14 buffers
-     - timing repair; fill effect reduced (Section 15.3)
+     - timing repair; fill effect (Section 15.3)
    * - host registers into the pass control
      - +0.309
-     - 6.36
+     - 6.91
      - 31 logic levels from ``acq_step`` to ``lane_rate``
      - timing repair
    * - lanes
      - +0.644
-     - 6.02
+     - 6.57
      - the lanes' own logic
      - none
    * - sample broadcast and load field
      - +1.547
-     - 5.12
+     - 5.67
      - registered every 800 um
      - none
    * - reset trees, recovery
      - +2.605
-     - 4.06
+     - 4.61
      - 19 designed trees, at most 9 cells in series
      - none
    * - host crossings, bound of one ``clk`` period
      - +3.184
-     - 3.48
+     - 4.03
      - two-flop synchronizers and held words
      - none
 
@@ -2453,11 +2502,13 @@ the SRAMs stay on leaves of the register tree as in release 1.4. The
 limit on the other side is the SRAM inputs' setup, which holds more
 than 4.4 ns.
 
-The clock trees' latency is 2.94 ns on average at the slow corner, and
-OCV costs up to 5% of the part of a path's clock that launch and
-capture do not share, about 0.15 ns where they part at the root.
-Shorter trees need larger buffers, whose power release 1.4 saved, so the
-trees are kept.
+The clock trees' latency is 2.94 ns on average at the slow corner. A
+setup check takes the launch clock 5% late and the capture clock 5%
+early, so the part of the two clocks that they do not share costs 10% of
+its length, about 0.29 ns where they part at the root, and the
+pessimism credit returns the same on the part that they share. Shorter
+trees need larger buffers, whose power release 1.4 saved, so the trees
+are kept.
 
 At 150 MHz the power on the workload rises with the clock. Release 1.4's
 energy per cycle gives 26.21 mW x 150/140 = 28.08 mW, and the limit of

@@ -169,3 +169,14 @@ t1,gds,0.571,0.000,0.062,4,0,1993488,65958
 t2,gds,0.582,0.000,0.062,4,0,1997436,65958
 rc3,gds,0.582,0.000,0.062,4,0,1997436,65958
 rl5,gds,0.582,0.000,0.062,4,0,1997436,65958
+h0,gds,0.172,0.000,0.062,4,0,1997436,65958
+h1,gds,0.566,0.000,0.073,8,0,2000341,65731
+h2,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+h4,place,-0.938,-17.092,n/a,n/a,n/a,1920731,67333
+h3,gds,0.552,0.000,0.066,8,0,2019539,66758
+h5,gds,0.490,0.000,0.041,19,0,2021833,66772
+h6,gds,0.204,0.000,0.046,12,0,2020397,66772
+h7,gds,0.310,0.000,0.002,11,0,2032826,66758
+h_reset,gds,0.566,0.000,0.073,8,0,2000341,65731
+h_reset_hold,gds,0.552,0.000,0.072,6,0,1999588,65964
+h_fill,gds,n/a,n/a,n/a,n/a,n/a,n/a,n/a
