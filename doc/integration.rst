@@ -307,7 +307,7 @@ source is ``make clock-report`` on the final database with run
 ``rc3``'s parasitics, over the clock pins of every register, latch and
 SRAM, without derates, as sign-off gives its arrival figures.
 
-.. list-table:: Clock latency from pin to register, ns (run ``rc3``)
+.. list-table:: Clock latency from pin to register, ns (run ``hc1``)
    :header-rows: 1
 
    * - Corner
@@ -319,63 +319,60 @@ SRAM, without derates, as sign-off gives its arrival figures.
      - Sign-off parasitics, min / mean / max
    * - slow
      - ``clk``
-     - 2.391 to 2.852
-     - 2.402 to 3.139
-     - 2.665 to 2.946
-     - 2.806
-     - 2.529 / 2.800 / 2.993
+     - 2.431 to 2.895
+     - 2.473 to 3.220
+     - 2.740 to 3.029
+     - 2.885
+     - 2.598 / 2.882 / 3.062
    * - slow
      - ``hclk``
-     - 0.969 to 1.006
-     - 1.068 to 1.219
-     - 1.084 to 1.199
-     - 1.142
-     - 1.120 / 1.138 / 1.157
+     - 0.929 to 1.017
+     - 1.031 to 1.232
+     - 1.079 to 1.193
+     - 1.136
+     - 1.079 / 1.133 / 1.168
    * - fast
      - ``clk``
-     - 0.979 to 1.159
-     - 0.980 to 1.273
-     - 1.086 to 1.200
-     - 1.143
-     - 1.030 / 1.141 / 1.207
+     - 1.008 to 1.189
+     - 1.017 to 1.314
+     - 1.112 to 1.229
+     - 1.171
+     - 1.070 / 1.197 / 1.251
    * - fast
      - ``hclk``
-     - 0.421 to 0.447
-     - 0.455 to 0.531
-     - 0.459 to 0.508
-     - 0.484
-     - 0.478 / 0.497 / 0.505
+     - 0.409 to 0.442
+     - 0.445 to 0.526
+     - 0.470 to 0.520
+     - 0.495
+     - 0.466 / 0.493 / 0.500
 
 The chip must clock its registers at the block's ports as late as the
 block's reference register, so its tree delivers ``clk`` to the block's
-pin about 2.81 ns ahead of those registers at the slow corner and
-1.14 ns ahead at the fast one (``hclk`` 1.14 and 0.48 ns). The latency
-of ``clk`` changes by 1.663 ns between the corners, which the chip's own
+pin about 2.89 ns ahead of those registers at the slow corner and
+1.17 ns ahead at the fast one (``hclk`` 1.14 and 0.50 ns). The latency
+of ``clk`` changes by 1.714 ns between the corners, which the chip's own
 tree must follow to within the port margins of Section 4.2, so the chip
 is timed at both corners with the models.
 
-The latencies differ from release 1.3's, because the clock trees are
-built of smaller buffers (Section 7.1). At the slow corner the reference
-mean of ``clk`` is 2.806 against 2.459 ns (run ``cl8``), so the chip's
-``clk`` tree must deliver the clock about 0.35 ns earlier than for
-release 1.3 (0.11 ns at the fast corner, 1.143 against 1.034 ns); that
-of ``hclk`` is 1.142 against 1.118 ns (0.484 against 0.482 ns). The
-spread of ``clk`` with sign-off's parasitics is 0.464 ns against
-0.471 ns. The clock check of sign-off read a worst clock slew of
-120.3 ps at the typical corner (limit 150 ps, run ``rc3``; release 1.3
-63.7 ps).
+At the slow corner the reference mean of ``clk`` is 2.885 against
+2.806 ns in release 1.4 (run ``rc3``), so the chip's ``clk`` tree must
+deliver the clock about 0.08 ns earlier than for release 1.4 (0.03 ns
+at the fast corner, 1.171 against 1.143 ns). The reference register
+is ``u_nco_update.pending[1]``. The spread of ``clk`` with sign-off's
+parasitics is 0.464 ns, as in release 1.4. The clock check of sign-off
+passed at the typical corner (limit 150 ps, run ``hc1``).
 
 The model's clock-tree paths do not span the flat latencies. The
-latest model arrival of ``clk`` lies 0.287 ns (slow corner) before the
-latest flat one, and the earliest ends of the two agree within 11 ps.
+latest model arrival of ``clk`` lies 0.325 ns (slow corner) before the
+latest flat one, and the earliest ends of the two agree within 42 ps.
 Which sinks the model writer counts was not established. A chip tree
 balanced to the middle of the model's range clocks its registers
-0.18 ns (``clk``) and 0.15 ns (``hclk``) ahead of the reference
-register at the slow corner, and 0.07 and 0.05 ns at the fast one,
+0.22 ns (``clk``) and 0.16 ns (``hclk``) ahead of the reference
+register at the slow corner, and 0.07 ns for both at the fast one,
 which input hold and output setup at the ports then lose. The hold
-margins of Section 4.2 cover that at both corners, although the
-AHB-Lite inputs, with 0.075 ns of hold at the fast corner, would keep
-only about 0.03 ns.
+margins of Section 4.2 cover that at the slow corner, but the AHB-Lite
+inputs, with 0.081 ns of hold at the fast corner, would keep only about
+0.01 ns, so the chip should balance its tree to the reference register.
 
 4. Port timing
 ==============
@@ -457,7 +454,7 @@ of sign-off parasitics times the block flat in the same way with the
 parasitics that run ``rc3`` extracted for each corner (the block side
 of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
 
-.. list-table:: Worst slack of each port group, ns (run ``rc3``)
+.. list-table:: Worst slack of each port group, ns (run ``hc1``)
    :header-rows: 1
 
    * - Corner
@@ -471,192 +468,181 @@ of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
    * - slow
      - front end in
      - setup
-     - 6.085
-     - 3.140
-     - 3.137
-     - 3.154
-     - +2.3
+     - 5.540
+     - 2.511
+     - 2.505
+     - 2.497
+     - +5.7
    * - slow
      - front end in
      - hold
-     - -2.279
-     - 0.386
-     - 0.390
-     - 0.381
-     - -3.9
+     - -2.363
+     - 0.377
+     - 0.384
+     - 0.388
+     - -6.5
    * - slow
      - ``trim_word`` out
      - setup
-     - 0.425
-     - 3.371
-     - 3.376
-     - 3.376
-     - -4.8
+     - -0.180
+     - 2.849
+     - 2.857
+     - 2.866
+     - -8.7
    * - slow
      - ``trim_word`` out
      - hold
-     - 3.411
+     - 3.486
      - 0.746
-     - 0.742
-     - 0.746
-     - +3.8
+     - 0.739
+     - 0.733
+     - +6.5
    * - slow
      - AHB-Lite in
      - setup
-     - 6.660
-     - 5.462
-     - 5.458
-     - 5.522
-     - +4.0
+     - 6.700
+     - 5.508
+     - 5.503
+     - 5.558
+     - +4.5
    * - slow
      - AHB-Lite in
      - hold
-     - -0.759
-     - 0.326
-     - 0.331
-     - 0.327
-     - -5.8
+     - -0.765
+     - 0.314
+     - 0.320
+     - 0.319
+     - -5.5
    * - slow
      - ``hresetn``
      - setup
-     - 9.408
-     - 8.210
-     - 8.205
-     - 8.213
-     - +4.3
+     - 9.402
+     - 8.209
+     - 8.206
+     - 8.215
+     - +3.4
    * - slow
      - ``hresetn``
      - hold
-     - 0.463
-     - 1.547
-     - 1.552
-     - 1.544
+     - 0.549
+     - 1.628
+     - 1.632
+     - 1.621
+     - -4.2
+   * - slow
+     - AHB-Lite out
+     - setup
+     - 8.233
+     - 9.426
+     - 9.433
+     - 9.435
+     - -7.3
+   * - slow
+     - AHB-Lite out
+     - hold
+     - 1.615
+     - 0.536
+     - 0.530
+     - 0.531
+     - +5.7
+   * - fast
+     - front end in
+     - setup
+     - 4.596
+     - 3.366
+     - 3.362
+     - 3.360
+     - +4.2
+   * - fast
+     - front end in
+     - hold
+     - -0.980
+     - 0.133
+     - 0.138
+     - 0.138
      - -5.0
-   * - slow
-     - AHB-Lite out
-     - setup
-     - 8.229
-     - 9.428
-     - 9.436
-     - 9.437
-     - -7.8
-   * - slow
-     - AHB-Lite out
-     - hold
-     - 1.606
-     - 0.522
-     - 0.516
-     - 0.518
-     - +5.9
-   * - fast
-     - front end in
-     - setup
-     - 5.109
-     - 3.909
-     - 3.906
-     - 3.911
-     - +2.6
-   * - fast
-     - front end in
-     - hold
-     - -0.944
-     - 0.142
-     - 0.145
-     - 0.142
-     - -2.7
    * - fast
      - ``trim_word`` out
      - setup
-     - 2.860
-     - 4.060
-     - 4.064
-     - 4.064
-     - -3.6
+     - 2.314
+     - 3.543
+     - 3.550
+     - 3.553
+     - -6.6
    * - fast
      - ``trim_word`` out
      - hold
-     - 1.318
-     - 0.232
-     - 0.229
-     - 0.230
-     - +2.9
+     - 1.366
+     - 0.254
+     - 0.249
+     - 0.247
+     - +4.9
    * - fast
      - AHB-Lite in
      - setup
-     - 9.042
-     - 8.534
-     - 8.531
-     - 8.551
-     - +3.5
+     - 9.065
+     - 8.545
+     - 8.542
+     - 8.558
+     - +3.4
    * - fast
      - AHB-Lite in
      - hold
-     - -0.384
-     - 0.075
-     - 0.080
-     - 0.078
-     - -4.3
+     - -0.389
+     - 0.081
+     - 0.085
+     - 0.085
+     - -4.1
    * - fast
      - ``hresetn``
      - setup
-     - 10.093
-     - 9.585
-     - 9.582
-     - 9.583
-     - +3.7
+     - 10.072
+     - 9.553
+     - 9.549
+     - 9.551
+     - +3.6
    * - fast
      - ``hresetn``
      - hold
-     - 0.064
-     - 0.523
-     - 0.527
-     - 0.525
-     - -4.3
+     - 0.107
+     - 0.577
+     - 0.581
+     - 0.578
+     - -4.0
    * - fast
      - AHB-Lite out
      - setup
-     - 9.518
-     - 10.026
-     - 10.031
-     - 10.032
-     - -5.3
+     - 9.526
+     - 10.045
+     - 10.050
+     - 10.051
+     - -5.2
    * - fast
      - AHB-Lite out
      - hold
      - 0.655
-     - 0.196
-     - 0.191
-     - 0.192
-     - +4.2
+     - 0.185
+     - 0.181
+     - 0.181
+     - +4.0
 
-The models give the flat figures to within 7.8 ps at both corners
-(release 1.3: 3.8 ps)
-(0 rows over the target's 20 ps), with the driving cell left out of the
-views and added once at the top (Section 1). The model's arcs carry no
-derates, so the chip must derate them as its own cells. Flat timing on
-the views and on the sign-off parasitics agree to within 20 ps in every
-row but AHB-Lite input setup at the slow corner, where sign-off's
-parasitics read 64 ps better, with more than 5 ns of slack left.
-
-Against release 1.3 (run ``cl8``), the later clock trees of release 1.4
-(Section 3.1) move every budget: at the slow corner the front-end
-inputs gain 0.222 ns of setup and lose 0.288 ns of hold (0.386 ns
-left), ``trim_word`` gains 0.087 ns of setup, and the AHB-Lite inputs
-gain 0.129 ns of setup and 0.043 ns of hold; at the fast corner the
-front-end inputs keep 0.142 ns of hold (0.202 ns in release 1.3) and
-the AHB-Lite inputs 0.075 ns (0.078 ns). The worst slacks of the whole
-block, flat on the views, are setup +0.582 ns and hold +0.200 ns at the
-slow corner and setup +3.070 ns and hold +0.062 ns at the fast one
-(+0.648, +0.201, +3.072 and +0.062 ns with the sign-off parasitics).
-Sign-off of run ``rc3`` read setup +0.648 ns at the slow corner and hold
-+0.062 ns at the fast one, against +0.754 and +0.078 ns for release 1.3
-(``cl8``).
+Against release 1.4 (run ``rc3``), the clock arrives about 0.08 ns
+later at the reference register and the period is 0.476 ns shorter, so
+every setup budget of ``clk`` loses up to 0.48 ns and every hold budget
+keeps its figure within the change of latency. The worst slacks of the
+whole block, flat on the views, are setup +0.558 ns and hold +0.211 ns
+at the slow corner and setup +2.828 ns and hold +0.072 ns at the fast
+one (+0.562 and +0.200 ns at the slow corner with the sign-off
+parasitics). Sign-off of run ``hc1`` read setup +0.562 ns at the slow
+corner and hold +0.069 ns at the fast one, against +0.648 and +0.062 ns
+for release 1.4 (``rc3``). The views and flat timing agree within
+8.7 ps on every row.
 
 The at-pin column shows what the chip sees if it counts the budgets
 from its clock edge at the block's pin. The front-end inputs then miss
-hold by 2.28 ns at the slow corner and 0.94 ns at the fast one, and the
-AHB-Lite inputs by 0.76 and 0.38 ns, while ``trim_word`` keeps 0.43 ns
-of setup at the slow corner, because the block's registers are clocked
+hold by 2.36 ns at the slow corner and 0.98 ns at the fast one, the
+AHB-Lite inputs by 0.77 and 0.39 ns, and ``trim_word`` misses setup by
+0.18 ns at the slow corner, because the block's registers are clocked
 one reference latency later (Section 3.1). The budgets hold only when
 the chip's registers are clocked with the block's reference register.
 
@@ -670,12 +656,14 @@ the chip's budget, because the two drops add. The block's grid is
 designed to a static drop of 0.5% (specification, Section 12.3), so
 that 2.5% of the limit is left for the dynamic drop, which no check of
 the block measures, and for the chip's share from TopMetal2 down.
-The sign-off run of release 1.4 read 0.316% (3.79 mV on VDD, 0.267% on
-VSS) at the typical corner on the workload's activity (run ``rc3``),
-against 0.325% in release 1.3 (run ``cl8``). The block draws 26.2 mW on
-the workload at the typical corner (run ``rc3``), from a 1.2 V supply,
-against 29.9 mW in release 1.3; the clock network draws 6.75 mW of it
-(10.24 mW). The chip's grid should bring each rail
+The sign-off run of release 1.5 read 0.47% on VSS (5.68 mV) and 0.36%
+on VDD (4.33 mV) at the typical corner on the workload's activity (run
+``hc1``), against 0.316% in release 1.4 (run ``rc3``). The worst lies
+at a clock leaf buffer at (778, 662) um, in the rows from 620 to 810 um
+where two tap columns carry no stacks (specification, Section 12.3).
+The block draws 28.2 mW on the workload at the typical corner with
+``clk`` at 150 MHz (run ``hc1``), from a 1.2 V supply, against 26.2 mW
+at 140 MHz in release 1.4; the clock network draws 7.4 mW of it. The chip's grid should bring each rail
 to the 13 strap columns of Section 2.2 with its own drop within its
 share.
 
@@ -866,46 +854,43 @@ Its views are those compared in Section 1.1.
 The block holds 288 spare gates for metal-only changes, in 36 clusters
 of eight over the lanes, the hub, ``host_if`` and ``fe_decim``, placed
 as the specification's Section 12.6 describes. The clusters of release
-1.3 by place are given in the following table, from the placement log
-and the spare list of run ``cl8``.
+1.5 by place are given in the following table, from the placement log
+and the spare list of run ``hc1``. Release 1.3's layout (run ``cl8``)
+gave the hub 23 clusters and ``lane_5`` one.
 
-.. list-table:: Spare clusters by place (run ``cl8``)
+.. list-table:: Spare clusters by place (run ``hc1``)
    :header-rows: 1
 
    * - Place
      - Tiles with cells
      - Clusters
      - Gates
-   * - ``lane_0`` to ``lane_4``
+   * - ``lane_0`` to ``lane_5``
      - 3 each
      - 2 each
      - 16 each
-   * - ``lane_5``
-     - 3
-     - 1
-     - 8
    * - hub
      - 24
-     - 23
-     - 184
+     - 22
+     - 176
    * - ``host_if``
      - 6
      - 1
      - 8
    * - ``fe_decim``
-     - 3
+     - 2
      - 1
      - 8
    * - total
-     - 51
+     - 50
      - 36
      - 288
 
 Every place first takes its own fullest tile (280 um on a side in this
 layout's settings), and the other clusters go to the fullest tiles of
-all places. The hub's tiles hold the most cells, so it takes 23
-clusters. The emptiest tile chosen holds 204 cells (``fe_decim``), and
-the fullest tile left out 901 (``lane_5``). The gates of a cluster lie
+all places. The hub's tiles hold the most cells, so it takes 22
+clusters. The emptiest tile chosen holds 179 cells (``fe_decim``), and
+the fullest tile left out 867 (``lane_0``). The gates of a cluster lie
 within 40 um of each other.
 
 The placement stage lists the gates in the build's ``spare_cells.tsv``,
@@ -960,57 +945,56 @@ from every cell outline (AFil.c), so none lies over a cell. Only Metal5
 fillers lie over the SRAMs, which draw nothing on that layer. The
 fillers are floating.
 
-Release 1.3 fills its own GDS in this way, while release 1.2 kept
-release 1.1's fillers, less the 414 that came within their layer's
-spacing of the ECO's new wires. The fillers of each release are given by
-layer in the following table, from the fill log of run ``cl8`` and the
-fill report of the ECO (run ``ec1``'s layout).
+Releases 1.3 to 1.5 fill their own GDS in this way, release 1.5 with
+the wider spacing on Metal4 and Metal5. The fillers of release 1.3 and
+release 1.5 are given by layer in the following table, from the fill
+logs of runs ``cl8`` and ``hc1``.
 
-.. list-table:: Fillers by layer, release 1.2 (``ec1``) and release 1.3 (``cl8``)
+.. list-table:: Fillers by layer, release 1.3 (``cl8``) and release 1.5 (``hc1``)
    :header-rows: 1
 
    * - Layer
-     - Fillers, 1.2
-     - Area, 1.2 (um2)
      - Fillers, 1.3
      - Area, 1.3 (um2)
-     - Area, 1.3 (% of the die)
+     - Fillers, 1.5
+     - Area, 1.5 (um2)
+     - Area, 1.5 (% of the die)
    * - Activ
-     - 6,078
-     - 133,197.8
      - 6,417
      - 139,293.7
+     - 6,417
+     - 139,293.2
      - 3.92
    * - Metal1
-     - 82,465
-     - 748,198.6
      - 83,876
      - 778,355.5
-     - 21.92
+     - 83,622
+     - 785,596.9
+     - 22.13
    * - Metal2
-     - 112,997
-     - 1,211,722.9
      - 112,761
      - 1,299,571.3
-     - 36.61
+     - 112,059
+     - 1,317,729.2
+     - 37.12
    * - Metal3
-     - 67,570
-     - 668,229.1
      - 85,916
      - 946,533.8
-     - 26.66
+     - 89,439
+     - 1,032,025.8
+     - 29.07
    * - Metal4
-     - 86,975
-     - 1,101,639.9
      - 94,481
      - 1,320,890.6
-     - 37.21
+     - 70,489
+     - 1,026,964.5
+     - 28.93
    * - Metal5
-     - 61,742
-     - 843,089.6
      - 86,595
      - 1,281,393.5
-     - 36.09
+     - 63,083
+     - 1,069,674.1
+     - 30.13
    * - TopMetal1
      - 19,400
      - 1,228,551.4
@@ -1019,8 +1003,8 @@ fill report of the ECO (run ``ec1``'s layout).
      - 34.61
 
 TopMetal1 holds the same fillers, since its straps and their places are
-unchanged. On Metal3 to Metal5 the fill of release 1.3 covers 219,000 to
-438,000 um2 more than that of release 1.2.
+unchanged. The wider spacing takes 294,000 um2 of fill from Metal4 and
+212,000 um2 from Metal5.
 
 The kit's density rules, run apart with the sign-off command on the
 GDS of release 1.3 (run ``dn4``, on the GDS of run ``cl8``), flagged

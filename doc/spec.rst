@@ -2514,3 +2514,69 @@ At 150 MHz the power on the workload rises with the clock. Release 1.4's
 energy per cycle gives 26.21 mW x 150/140 = 28.08 mW, and the limit of
 the grade is 29.5 mW with 5% for the repairs at the shorter period. The
 area may grow by at most 5% over release 1.4's, for the same reason.
+
+15.2 Update loop
+----------------
+
+The loop's budget is stated without the derates. On its worst path in
+``h0`` (+0.315 ns) launch and capture differ by 0.422 ns as timed, of
+which 0.145 ns is skew of the tree, 0.112 ns the derate on the 1.19 and
+1.05 ns of clock that the two ends do not share, and the pessimism
+credit returns 0.165 ns. The flow closes the loop by its repairs at
+6.666 ns. ``make loop-slack-routed`` reports the loop's worst slack at
+both corners on sign-off's parasitics, with the launch and capture
+latency, the pessimism credit, the skew without derates and the repair
+buffers on the worst setup path. The loop's ends are the register
+file's registers and the code step's carry (``u_nco_update.gold_step``).
+
+The loop's repair buffers come from the read multiplexers, whose wires
+span the register file. Three layouts tried to keep them off the loop
+(run record *Release 1.5*, Section 4): synthesis's buffers kept through
+placement, the loop's nets held against the repairs, and kept buffers
+with the capture registers' clocks padded to the loop's latest launch.
+Holding the nets left the loop at -0.938 ns at placement, and the other
+two still put two repair buffers on its worst path, so the released
+flow has none of them and the item stays open. Without an RTL change
+of the read structure, the multiplexers' wires need repeaters at
+6.666 ns.
+
+15.3 Metal fill
+---------------
+
+On the first layout at 6.666 ns (run ``h1``) grounded fill took up to
+0.592 ns from a setup endpoint, on paths whose clocks run on long Metal4
+and Metal5 branches that launch and capture do not share (Section 12.5).
+Fillers on those layers keep 1.05 um from drawn shapes since, and ``make
+fill-timing`` compares every endpoint. The fill allowance of 0.50 ns in
+the routed setup margin stays, since the largest change measured on the
+release layout is under it.
+
+15.4 SRAM reads
+---------------
+
+The SRAM read is the worst setup class at 6.666 ns, at the routed margin
+in every layout of the grade. Two changes were tried: the capture
+registers put at their read-data pins with those nets held, and each
+SRAM clock pin moved ahead of the leaf buffer that the tree builder
+gives it alone. The first did not improve the read (+0.538 ns in run
+``h3`` against +0.560 ns in ``h1``), since the capture registers already
+stand in the pin strip and the SRAM clock's arrival sets the read. The second made the route
+stage's clock sizing upsize the shared drivers, which moved the
+latency of their other leaves and cost up to 0.36 ns of setup elsewhere.
+The released flow keeps the SRAM clock pins on leaves of the register
+tree. At the slow corner they arrive 0.09 to 0.23 ns before the mean
+register arrival, which serves the read's setup and the inputs' hold
+together, and the inputs' setup keeps more than 4.4 ns.
+
+15.5 Front end and workload
+---------------------------
+
+At 150 MHz a sample valid comes every 9 or 10 ``clk`` cycles (Section
+3.1), and the unit bench ``front_end_tb`` runs that cadence. The
+top-level testbench drives valids with the step of 140 MHz, one every
+8.55 cycles, so at 6.666 ns its workload presents 17.54 Msps, 7.2% more
+than the front end delivers. Only the front end and the sample ring
+(``fe_decim`` and ``sample_ring``, 1.45 mW with their added cells in run
+``h8``) work at the sample rate, so the workload overstates the block's
+power by at most 0.11 mW. Passes, dumps and the register file run on
+their own schedule in cycles and are not affected.
