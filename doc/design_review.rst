@@ -786,3 +786,30 @@ energies of their Liberty views (49.6 pJ a read, 63.4 pJ a write) would
 add about 1 mW to the 0.03 mW that the power analysis gives them. Static
 drop was not run on ``h1`` and was estimated at 0.34% to 0.37% from
 ``rc3``.
+
+The fixes were judged on the release 1.5 layout (run ``hc1``, whose
+final DEF is the trial ``h8``'s) as follows. B1: ``make fill-timing``
+compared all 40,678 setup endpoints and read +0.299 ns with grounded
+fill and a largest change of 0.482 ns, within the 0.50 ns allowance,
+after Metal4 and Metal5 fillers moved to 1.05 um from drawn shapes.
+B2: the loop signed off at +0.644 ns at the slow corner with +0.027 ns
+of skew without derates and a pessimism credit of 0.226 ns, but its
+worst path still runs through four repair buffers; the pads, kept
+buffers and held nets were tried and left out (run record *Release
+1.5*, Section 4), and the item stays in ``signoff/pending``. B3:
+capture registers at their pins did not gain read setup (``h3``), and
+moving the SRAM clock pins ahead of their leaf buffers made the route
+stage's clock sizing upsize shared drivers (``h6``, ``h7``); neither
+is in the release, whose SRAM read signs off at +0.562 ns, 0.012 ns over
+the routed margin, with the SRAM clock pins 0.09 to 0.23 ns ahead of
+the mean register arrival at the slow corner and SRAM input hold
++0.200 ns there. B4: the bench's workload measured 2,058 cycles a pass,
+13.72 us at 150 MHz.
+
+Two findings of the release 1.4 review were worked again at 6.666 ns.
+For A1 the reset trees' long stages are sized to 0.20 ns at their far
+end, and the repairs' count of tree nets at risk fell from 44 to 1 on
+extracted wires (``h_reset`` against ``h_reset_hold`` and ``hc1``). For
+A3 ``scripts/grid_budget.py`` computed 0.594% on ``hc1``'s layout and
+cell power in the rows without stacks, where sign-off read 0.47% on
+VSS.

@@ -7,18 +7,18 @@
 gnss_acq integration notes
 =====================================================================
 
-These notes describe release 1.4 of ``gnss_acq`` (commit ``1b208fe``), a layout release of
-revision 3 (Section 7.1). Its RTL, register map, ``ID`` (0x4741_0603
-with six lanes), pins, pin shapes, supply pins, port budgets, clocks and
-outline are release 1.3's. The layout is new, with smaller clock trees
-for lower power, so the chip must take every view of Section 1 anew,
-and its clock tree must deliver ``clk`` about 0.35 ns earlier against
-the block's registers at the slow corner than for release 1.3 (Section
-3.1). Revision 3 added the register field ``FE_SENSE`` (offset 0x038,
-bits 1:0), which selects a negation of Q ahead of the mixer (``Q_PRE``,
-bit 0) and after it (``Q_POST``, bit 1), so that one block serves each
-of the four front ends of the specification's Section 3.5; its reset
-value is 1, the sense that revision 2 served with a fixed negation.
+These notes describe release 1.5 of ``gnss_acq``, the 150 MHz speed
+grade of revision 3 (Section 7.1). Its RTL, register map, ``ID``
+(0x4741_0603 with six lanes), pins, pin shapes, supply pins, port
+budgets and outline are release 1.4's, and ``clk`` runs at 6.666 ns.
+The chip must take every view of Section 1 anew and time its side of
+the ports at that period, and its clock tree must deliver ``clk`` about
+0.08 ns earlier against the block's registers at the slow corner than
+for release 1.4 (Section 3.1). Revision 3 added the register field
+``FE_SENSE`` (offset 0x038, bits 1:0), which selects a negation of Q
+ahead of the mixer (``Q_PRE``, bit 0) and after it (``Q_POST``,
+bit 1), so that one block serves each of the four front ends of the
+specification's Section 3.5; its reset value is 1, the sense that revision 2 served with a fixed negation.
 
 1. Views
 ========
@@ -112,44 +112,45 @@ every data port of each mode. It was seen to fail on two copies of the
 views of run ``cl1``, one with a digit of a LEF pin rectangle changed
 and one with a ``source`` line appended to the functional SDC.
 
-The views of release 1.4 are those of its release run ``rl5``, written
-by ``make signoff`` in a clean checkout of the release commit
-``1b208fe`` from its own final DEF, which equals that of the record run
-``rc3`` byte for byte, so the manifest names ``1b208fe`` and marks every
-file ``clean``. The view check passed 19 of 19 items on them, as on
-``rc3``'s. The figures of these notes come from ``rc3``. Release 1.3's views were built again from
-``d3226ca`` in its release run ``rl4``, which gave ``cl8``'s final DEF.
-The views of the two releases compare file by file as given in the
-following table.
+The views of release 1.5 are those of its release run ``hr1``, written
+by ``make signoff`` in a clean checkout of the release commit from its
+own final DEF, which equals that of the record run ``hc1`` byte for
+byte (run record *Release 1.5*, Section 9). The figures of these notes
+come from ``hc1``. Release 1.4's views were built again from
+``1b208fe`` on ``rc3``'s layout (run ``r14``). The views of the two
+releases compare file by file as given in the following table.
 
-.. list-table:: Views of release 1.4 (run ``rc3``) against release 1.3 (``rl4``)
+.. list-table:: Views of release 1.5 (run ``hc1``) against release 1.4 (``r14``)
    :header-rows: 1
 
    * - View
-     - Release 1.4
+     - Release 1.5
    * - ``gnss_acq.gds``
-     - new placement and routing on every layer, and new fill of the
-       same kind (Section 9)
+     - new placement and routing on every layer, and fill with 1.05 um
+       from drawn shapes on Metal4 and Metal5 (Section 9)
    * - ``gnss_acq.lef``
      - the same header, pins, pin shapes and obstructions, with new
-       antenna figures on some signal pins (106 lines differ, all of
+       antenna figures on some signal pins (218 lines differ, all of
        them antenna figures)
    * - ``gnss_acq.v``, ``gnss_acq_pg.v``
-     - a new netlist of 198,187 instances (73,575 standard cells, 6
-       SRAMs and 124,606 fill cells) against 199,943 (73,987, 6 and
-       125,950)
+     - a new netlist of 198,900 instances (73,665 standard cells, 6
+       SRAMs and 125,229 fill cells) against 198,187 (73,575, 6 and
+       124,606)
    * - ``gnss_acq_slow.lib``, ``gnss_acq_fast.lib``
-     - the same pins and the same 293 arcs by kind, with new values
+     - the same pins and the same arcs by kind, with new values
        (Section 3.1 for the clock arcs)
    * - ``gnss_acq_slow.spef``, ``gnss_acq_fast.spef``
-     - extracted from the new layout, 73,763 nets against 74,175
+     - extracted from the new layout, 73,852 nets against 73,763
    * - ``gnss_acq_func.sdc``, ``gnss_acq_shift.sdc``
-     - other reference registers (Section 1.2), every other line equal
+     - ``clk`` at 6.666 ns and the crossings' bound of one ``clk``
+       period with it, other reference registers (Section 1.2), every
+       other line equal
    * - ``gnss_acq_scan_chains.tsv``
      - equal byte for byte (Section 6)
 
-The two LEF files were compared with ``make lef-compare`` against
-release 1.3's LEF (run ``rl4``), which reported for run ``rc3``::
+The two LEF files were compared with ``scripts/lef_compare.py``, the
+script of ``make lef-compare``, against release 1.4's LEF (run
+``r14``), which reported for run ``hc1``::
 
    Item              first     second
    size (um)    3771.84x941.22 3771.84x941.22
@@ -179,9 +180,9 @@ picks again in each corner's session with its own parasitics, so the
 two need not agree. The registers of the slow corner are given in the
 following table, with the mean of early and late arrival. The views'
 arrivals come from flat timing of the views (Section 4.2). Sign-off's
-registers are those of the timing output of run ``rc3``.
+registers are those of the timing output of run ``hc1``.
 
-.. list-table:: Reference registers, slow corner (run ``rc3``)
+.. list-table:: Reference registers, slow corner (run ``hc1``)
    :header-rows: 1
 
    * - Clock
@@ -189,25 +190,25 @@ registers are those of the timing output of run ``rc3``.
      - Arrival (ns)
      - Sign-off
    * - ``clk``
-     - ``gen_lane[4].u_corr_lane.gold[3]``
-     - 2.806
-     - ``gen_lane[5].u_corr_lane.shadow[106]``
+     - ``u_nco_update.pending[1]``
+     - 2.885
+     - ``gen_lane[5].u_corr_lane.dump_word[51]``
    * - ``hclk``
-     - ``u_host_if.u_host_bus.state[2]``
-     - 1.142
-     - ``u_host_if.u_host_bus.u_reset_flag_sync.stage1``
+     - ``u_host_if.u_host_bus.buffer_data[18]``
+     - 1.136
+     - ``u_host_if.u_host_bus.hrdata[2]``
 
-The arrival at sign-off's registers was not timed for release 1.4.
+The arrival at sign-off's registers was not timed for release 1.5.
 Sign-off's clock check gives the mean arrivals that both picks aim at,
-2.800 ns (``clk``) and 1.138 ns (``hclk``), within 6 ps of the views'
+2.882 ns (``clk``) and 1.133 ns (``hclk``), within 3 ps of the views'
 registers. At the fast corner sign-off picks
-``gen_lane[1].u_corr_lane.code_low[10]`` and
-``u_host_if.u_host_bus.hrdata[10]``.
+``gen_lane[2].u_corr_lane.dump_word[4]`` and
+``u_host_if.u_host_bus.buffer_data[0]``.
 
-Release 1.3's views counted from ``u_nco_rf.gen_entry[1].value[27]``
-(2.459 ns) and ``u_host_if.u_host_bus.buffer_data[26]`` (1.118 ns; run
-``cl8``). The new clock trees move the reference means by +0.347 ns
-(``clk``) and +0.024 ns (``hclk``) at the slow corner (Section 3.1).
+Release 1.4's views counted from ``gen_lane[4].u_corr_lane.gold[3]``
+(2.806 ns) and ``u_host_if.u_host_bus.state[2]`` (1.142 ns; run
+``rc3``). The reference means move by +0.079 ns (``clk``) and
+-0.006 ns (``hclk``) at the slow corner (Section 3.1).
 
 2. Placement in the chip
 ========================
@@ -304,7 +305,7 @@ flat columns time the views' netlist and SPEF over every register and
 SRAM clock pin, and the reference columns give the register that the
 port budgets count from (Section 1.2), early and late. The fourth
 source is ``make clock-report`` on the final database with run
-``rc3``'s parasitics, over the clock pins of every register, latch and
+``hc1``'s parasitics, over the clock pins of every register, latch and
 SRAM, without derates, as sign-off gives its arrival figures.
 
 .. list-table:: Clock latency from pin to register, ns (run ``hc1``)
@@ -451,7 +452,7 @@ than 20 ps. It was seen to fail on a table with one slack changed by
 The worst slack of each port group is given in the following table,
 from ``make integration-timing`` on the views of Section 1.1. The column
 of sign-off parasitics times the block flat in the same way with the
-parasitics that run ``rc3`` extracted for each corner (the block side
+parasitics that run ``hc1`` extracted for each corner (the block side
 of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
 
 .. list-table:: Worst slack of each port group, ns (run ``hc1``)
@@ -680,19 +681,19 @@ by ``clk``) to the segment and back through ``scan_lockup_7_1`` (clocked
 by ``hclk``) to ``clk`` flops, which gives two lockup latches in all.
 The chains are ordered at placement, both ends of each chain within the
 westmost lane column, and the routed database gets no scan change
-(specification, Section 12.4). The target check of run ``rc3`` found
-the farthest chain end 51.8 um from the west edge (limit 269.6 um) and 2
+(specification, Section 12.4). The target check of run ``hc1`` found
+the farthest chain end 58.1 um from the west edge (limit 269.0 um) and 2
 lockup latches for 2 clock changes. The flow writes the chain
 order into the build's ``scan_chains_final.tsv``, one row for each flop
 or latch from ``scan_in`` to ``scan_out``, which is the input for
 pattern generation. The chains of release 1.2 were release 1.1's, with
 1,668 or 1,669 flops and six lockup latches in chains 4 to 7, so
 patterns must be generated anew from the scan order view of release
-1.3. Release 1.4's scan order view is release 1.3's byte for byte (runs
-``rc3`` and ``cl8``), so the chains shift as before; patterns are still
-generated on release 1.4's netlist, whose gates are new. ``make scan-sim`` shifts patterns through
-every chain of the final netlist. It passed on the final netlist of run
-``rc3``.
+1.3. The scan order views of releases 1.4 and 1.5 are release 1.3's
+byte for byte (runs ``rc3``, ``hc1`` and ``cl8``), so the chains shift
+as before; patterns are generated on the release's own netlist, whose
+gates are new. ``make scan-sim`` shifts patterns through every chain of
+the final netlist. It passed on the final netlist of run ``hc1``.
 
 7. Changes after RTL freeze
 ===========================
@@ -706,13 +707,58 @@ full-layer release, and its RTL is frozen again at its own commit. The
 outline, the pins, the supply pins and the limits stay as they were, so
 the chip keeps the macro's place, footprint and connections. Release
 1.4 keeps release 1.3's RTL, which is locked, and changes the layout
-alone.
+alone, and release 1.5 runs the same RTL at 150 MHz.
 
-7.1 Release 1.4
+7.1 Release 1.5
+---------------
+
+Release 1.5 is the 150 MHz speed grade of revision 3 (specification,
+Section 15; release notes, Section 1). ``clk`` is constrained at
+6.666 ns, and the views, the timing models and the SDC carry that
+period. For the chip the following changes, all from run ``hc1``
+against release 1.4's ``rc3``:
+
+.. list-table:: Release 1.5 against release 1.4, for the chip
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (``rc3``)
+     - Release 1.5 (``hc1``)
+   * - ``clk`` at the slow corner
+     - 140 MHz (7.142 ns)
+     - 150 MHz (6.666 ns)
+   * - function, register map, ``ID``, pins, supply pins, outline,
+       port budgets
+     - revision 3
+     - unchanged; LEF size and pins equal (``make lef-compare``)
+   * - reference latency of ``clk``, slow / fast corner (mean)
+     - 2.806 / 1.143 ns
+     - 2.885 / 1.171 ns (Section 3.1)
+   * - worst port slack, setup / hold, flat on the views
+     - +0.582 / +0.062 ns
+     - +0.558 / +0.072 ns (Section 4.2)
+   * - power, workload run, typical corner
+     - 26.2 mW
+     - 28.2 mW (Section 5)
+   * - static drop, worst rail
+     - 0.316%
+     - 0.47% (Section 5)
+   * - spare clusters
+     - release 1.3's places
+     - 22 in the hub, 2 in each lane (Section 8)
+   * - fill on Metal4 and Metal5
+     - 0.42 um from drawn shapes
+     - 1.05 um (Section 9)
+
+The chip's ``clk`` tree must deliver the clock 0.08 ns earlier against
+the block's registers than for release 1.4, and its own paths to the
+block's ports must meet the budgets of Section 4.1 at 6.666 ns.
+
+7.2 Release 1.4
 ---------------
 
 Release 1.4 is revision 3 with a new layout for lower power
-(specification, Section 12.7; release notes, Section 1). The clock
+(specification, Section 12.7; release notes, Section 2). The clock
 trees are built of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` with an
 ``sg13g2_buf_16`` at each root, the placer's inverters are taken out
 and ties stand at their pins. For the chip the following changes, all
@@ -760,14 +806,13 @@ from run ``rc3`` against release 1.3's ``cl8``:
    * - spare gates
      - 288 in 36 clusters
      - 288 in 36 clusters at new places (``spare_cells.tsv`` of the
-       build); Section 8 gives release 1.3's places
+       build)
 
-The spare places of Section 8 and the fill tables of Section 9 are
-release 1.3's (run ``cl8``); they were not tabulated again for release
-1.4. The density rules apart were run on release 1.4's GDS (run
-``dn6``, run record *Release 1.4*).
+The spare places and fill tables of release 1.4 were not tabulated;
+Sections 8 and 9 give release 1.5's. The density rules apart were run
+on release 1.4's GDS (run ``dn6``, run record *Release 1.4*).
 
-7.2 Release 1.3
+7.3 Release 1.3
 ---------------
 
 Release 1.3 is revision 3 (specification, Sections 3.5 and 14.1, and
@@ -837,7 +882,7 @@ clocks and the port budgets are those of release 1.2. The clock
 latencies and port slacks of Sections 3.1 and 4.2 are this layout's
 own.
 
-7.3 Release 1.2
+7.4 Release 1.2
 ---------------
 
 Release 1.2 was revision 2, for the conjugate of the low-side front

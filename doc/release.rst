@@ -19,6 +19,9 @@ writes (integration notes, Section 1).
    * - Release
      - Commit
      - Sign-off
+   * - 1.5
+     - the commit that records run ``hr1`` (Section 1.2)
+     - SIGNOFF PASS, run ``hc1`` (``--record``, at ``f2dd839``); ``hr1`` (``--release``)
    * - 1.4
      - ``1b208fe``
      - SIGNOFF PASS, run ``rc3`` (``--record``, at ``db316bc``); ``rl5`` (``--release``)
@@ -35,7 +38,131 @@ writes (integration notes, Section 1).
      - ``15e638a``
      - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is the commit on ``main`` whose message records run ``hr1``. It is the 150 MHz speed
+grade of revision 3: ``clk`` runs at 6.666 ns in the functional mode,
+and the RTL, the testbench, its case images, ``ID`` (0x4741_0603), the
+registers, the outline, the signal pins, the supply pins and the port
+budgets are release 1.4's. ``design.json``, the functional constraints
+and the locked limits give the new period. Firmware sees no change; the
+chip's clock, timing and power budgets see the figures below
+(integration notes, Section 7.1).
+
+1.1 Changes from release 1.4
+----------------------------
+
+- Speed grade. ``clk`` at 150 MHz with the repairs of the flow working
+  to the same margins; the grade's path classes, their ceilings and the
+  planned fixes are in the specification, Section 15, and its review in
+  the design review, Section 6 (findings B1 to B4).
+- Reset trees. Stages of 250 um of wire and more are sized to 0.20 ns
+  at their far end, so that switching neighbours can move fewer of
+  them: the repairs' count of tree nets at risk fell from 44 to 1 on
+  extracted wires (run record *Release 1.5*, Section 5).
+- Metal fill. Metal4 and Metal5 fillers keep 1.05 um from drawn shapes,
+  and ``make fill-timing`` compares every endpoint and fails under
+  0.05 ns of setup with grounded fill or over the fill allowance (run
+  record *Run h_fill*).
+- Checks and records. ``scripts/grade_classes.tcl`` times each path
+  class of the grade; the update loop report gives the repair buffers,
+  latencies, pessimism credit and skew of its worst path and counts the
+  code step's carry as an end; the unit bench ``front_end_tb`` runs the
+  front end at the 150 MHz cadence and at 8 cycles a sample. Runs
+  ``h0`` to ``h9``, ``h_reset``, ``h_reset_hold``, ``h_fill``, ``hc1``,
+  ``dn7`` and ``hr1``.
+
+1.2 Sign-off
+------------
+
+``make signoff`` with ``--record`` from a clean checkout of ``f2dd839``
+beside the lock folder (run ``hc1``) passed all eleven of its steps, with SIGNOFF PASS (29 checks passed, 5 not applicable; the lock check 3 of 3), in 5,003 s beside CI and the density run. Its figures are the record
+of release 1.5 (``runs/signoff.csv``), and its final DEF is that of the
+trial ``h8`` byte for byte. The density rules, run apart on ``hc1``'s
+GDS (run ``dn7``), are recorded in the run record *Release 1.5*, Section 8. At the release commit, ``make signoff`` from a
+clean checkout with ``--release`` (run ``hr1``) is recorded in the run record *Release 1.5*, Section 9. The main figures
+are given in the following table beside release 1.4's.
+
+.. list-table:: Sign-off figures, release 1.4 and release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 1.4 (``rc3``, 140 MHz)
+     - 1.5 (``hc1``, 150 MHz)
+     - Cause
+   * - setup slack, ``clk``, slow corner
+     - at least 0.55 ns
+     - +0.648 ns
+     - +0.562 ns
+     - period 0.476 ns shorter; the repairs close every class to the
+       routed margin, the worst at an SRAM read of ``u_corr_ram0``
+   * - hold slack, fast / slow corner
+     - at least 0.05 ns
+     - +0.062 / +0.201 ns
+     - +0.069 / +0.200 ns
+     - hold repaired to the flow's margins
+   * - worst setup with grounded fill, slow corner
+     - at least 0.05 ns over every endpoint
+     - +0.160 ns (100 worst endpoints)
+     - +0.299 ns over 40,678 endpoints
+     - fillers on Metal4 and Metal5 at 1.05 um
+   * - update loop, setup slow / hold fast
+     - reported; no repair buffer on its worst path
+     - +0.791 / +0.121 ns, 3 repair buffers
+     - +0.644 / +0.170 ns, 4 repair buffers
+     - the read multiplexers' wires span the register file (open)
+   * - power, workload run, typical corner
+     - at most 29.5 mW
+     - 26.21 mW
+     - 28.18 mW
+     - 7.1% more cycles a second; 28.08 mW at release 1.4's energy a cycle
+   * - final cells, standard-cell area
+     - at most 5% above release 1.4's
+     - 72,999, 1,433,127 um2
+     - 73,089, 1,435,279 um2
+     - repairs at the shorter period and the stronger reset trees
+   * - static IR drop, worst rail
+     - at most 0.5%
+     - 0.316% (VDD)
+     - 0.47% (VSS)
+     - a clock leaf in the rows where two tap columns carry no stacks
+   * - reset-tree nets at risk, extracted wires
+     - fewer
+     - 44
+     - 1
+     - long stages sized to 0.20 ns at their far end
+   * - first global route overflow
+     - at most 4 tracks
+     - 4
+     - 6
+     - added repair cells at the shorter period and the larger tree cells (open)
+   * - recovery slow / removal fast
+     - at least 0
+     - +3.081 / +0.441 ns
+     - +2.550 / +0.474 ns
+     - trees of up to 13 cells in series
+
+1.3 Open items
+--------------
+
+- The update loop's worst path runs through four repair buffers on the
+  register file's read multiplexers (``signoff/pending``,
+  ``update_loop_slack``). Kept synthesis buffers, held nets and capture
+  pads were tried (runs ``h3``, ``h4``, ``h9``); without an RTL change
+  of the read structure the multiplexers' wires need repeaters at
+  6.666 ns. Its skew without derates is +0.027 ns in favour of the
+  loop, by placement rather than by design.
+- The first global route overflows by 6 tracks against 4
+  (``congestion_nets``).
+- The grid budget after the tree (design review A3), computed by
+  ``scripts/grid_budget.py`` on this layout, gives 0.594% in the rows
+  without stacks; sign-off's static drop reads 0.47% there.
+- Sign-off's SRAM read class lies 0.012 ns above the routed margin; the
+  grade class script reads 0.015 ns less at the same endpoint.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is commit ``1b208fe`` on ``main``. It is
@@ -47,7 +174,7 @@ is release 1.3's.
 Firmware and the chip's floorplan see no change; the chip's timing and
 power budgets see the figures below (integration notes, Section 7.1).
 
-1.1 Changes from release 1.3
+2.1 Changes from release 1.3
 ----------------------------
 
 - Power and area budget. ``make power-budget`` tables sign-off's power
@@ -75,7 +202,7 @@ power budgets see the figures below (integration notes, Section 7.1).
   ``repair-trees``, ``clock-power`` and ``hold-cells``. CI runs its
   simulations beside the sign-off and layout steps.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff`` with ``--record`` from a clean checkout of ``db316bc``
@@ -194,7 +321,7 @@ following table beside release 1.3's.
      - 2,552 / 2,671 / 1,272
      - hold cells follow the later clock arrival through the 5% derates
 
-1.3 Known limitations and open items
+2.3 Known limitations and open items
 ------------------------------------
 
 - Targets of the release missed. The placed cells (65,376 against at
@@ -224,10 +351,10 @@ following table beside release 1.3's.
   much earlier against its own registers (integration notes,
   Section 3.1).
 - Density of TopMetal2, tests and bench run time stand as in release
-  1.3 (Section 2.3).
+  1.3 (Section 3.3).
 
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is commit ``d3226ca`` on ``main``. It is revision 3 of
@@ -239,7 +366,7 @@ ends of the specification's Section 3.5. Its reset value is revision
 release 1.2's front end, and ``ID`` reads 0x4741_0603. The outline, the
 pins, the supply pins and the limits are those of release 1.2.
 
-2.1 Changes from release 1.2
+3.1 Changes from release 1.2
 ----------------------------
 
 - Function. ``FE_SENSE`` at 0x038 (bits 1:0, reset value 1), copied
@@ -278,7 +405,7 @@ pins, the supply pins and the limits are those of release 1.2.
   ``bench1`` to ``bench11``, ``b1``, ``i1``, ``i2``, ``cl8``, ``dn4``
   and ``rl4`` (run record *Release 1.3*).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``make signoff`` with ``--record`` from a clean checkout of ``5dc6bbb``
@@ -389,10 +516,10 @@ and 1.2.
      - 296 / 37
      - 288 / 36
 
-2.3 Known limitations and open items
+3.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.2 (Section 3.3) that a full-layer release
+The items of release 1.2 (Section 4.3) that a full-layer release
 could mend are closed: the reset trees are designed, the flow stops on
 its own slew, capacitance and fan-out violations, the front end's sense
 is selected by ``FE_SENSE`` (design review, case E1), and no chain is
@@ -423,7 +550,7 @@ mended on the routed database. The following stand.
   sign-off command notes that its gate-level and mutant checks slow down.
 
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit ``80d62bf`` on ``main``. It is revision 2 of the
@@ -434,7 +561,7 @@ spare gates (specification, Section 14.1). Revision 1 (release 1.1)
 suits the low-side front end, and revision 2 (release 1.2) the
 high-side one; firmware tells them apart by ``ID`` bits 7:0.
 
-3.1 Changes from release 1.1
+4.1 Changes from release 1.1
 ----------------------------
 
 - Function. Q's sign bit (``fe_data[1]``) is inverted ahead of the
@@ -461,7 +588,7 @@ high-side one; firmware tells them apart by ``ID`` bits 7:0.
 - Records. Runs ``e1`` to ``e4``, ``ec1``, ``dn3``, ``cl7`` and ``rl3``
   (run record *ECO of revision 2*).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 ``make eco-signoff`` with ``--record`` in the working tree at
@@ -546,10 +673,10 @@ the touched nets (run record *ECO of revision 2*, Section 8).
      - not applicable
      - 0 / 0 / 0 / 0, 38
 
-3.3 Known limitations and open items
+4.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.1 (Section 3.3) stand: the first global route
+The items of release 1.1 (Section 5.3) stand: the first global route
 overflows by 274 tracks, the reset trees are serial buffer chains,
 TopMetal2's density is left to the chip, and the flow does not stop on
 slew in its own report. They need a change of the base layers and are
@@ -579,13 +706,13 @@ left to a full-layer release. Release 1.2 adds the following.
   was judged equivalent in ``ec1``. No survivor lies in the patched
   lines.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release 1.0
 (frozen at ``87715ae``); the layout, its flow and the documents changed.
 
-4.1 Changes from release 1.0
+5.1 Changes from release 1.0
 ----------------------------
 
 - Power grid. The core grid is sized from its static-drop budget
@@ -612,7 +739,7 @@ Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release
   ``c1`` to ``c4``, ``dn2`` and ``rl2`` (run records *Runs g1 to g6, s1 to
   s8 and cl2* and *Release 1.1*).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The released layout is that of run ``cl5``: ``make signoff`` from a clean
@@ -696,10 +823,10 @@ following table beside release 1.0's.
      - 52,704 / 73,382 / 80,461
      - 52,704 / 73,378 / 80,724
 
-4.3 Known limitations and open items
+5.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.0 (Section 4.3) stand, except where this list
+The items of release 1.0 (Section 6.3) stand, except where this list
 changes them.
 
 - Global route overflows. The first global route overflows by 274
@@ -737,7 +864,7 @@ changes them.
   release 1.0's figures; release 1.1's boundary timing report is given
   beside them.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of ``gnss_acq`` is commit ``15e638a`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
@@ -746,7 +873,7 @@ the routed block and its hand-off views and signs them off. No build
 output is committed: the views are rebuilt from the release commit and
 listed with their checksums in the manifest that ``make views`` writes.
 
-5.1 Contents
+6.1 Contents
 ------------
 
 The release contains the items in the following table.
@@ -781,7 +908,7 @@ sign-off netlist with and without supply pins, SPEF for each corner, SDC
 for each mode, the scan chain order and the manifest (integration notes,
 Section 1).
 
-5.2 Sign-off of the release
+6.2 Sign-off of the release
 ---------------------------
 
 The released layout is that of run ``cl1`` (commit ``1d7d128``), which
@@ -848,7 +975,7 @@ of ``cl1`` are given in the following table.
      - 93,000
      - 48,863 (52,704 with them, 73,382 placed, 80,461 routed)
 
-5.3 Known limitations and open items
+6.3 Known limitations and open items
 ------------------------------------
 
 The release is open on the points below. Each is also stated where it

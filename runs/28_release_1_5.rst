@@ -198,3 +198,87 @@ model feeds the rails at the tap columns only, with the TopMetal1
 straps ideal, and reads more than sign-off's static drop of the same
 layouts (Section 7), so sign-off's figure stands against the design
 target of 0.5%.
+
+7. Record run (run hc1)
+=======================
+
+Run ``hc1`` is ``make signoff`` with ``--record`` from a clean checkout
+of ``f2dd839`` beside the lock folder, at 8 threads for the flow and 4
+for the sign-off command. It passed all eleven steps in 5,003 s, beside
+CI (``ci16``) and the density run (``dn7``), and its final DEF is
+``h8``'s byte for byte::
+
+   SIGNOFF PASS gnss_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_pass_cycles=2058 bench_dump_cycles=15 bench_host_read_cycles_per_pass=233 ...
+     power_mw=28.179 period_ns=6.666 setup_slack_ns=0.56205 hold_slack_ns=0.068582
+   signoff: 11 passed, 0 failed
+
+The main figures against release 1.4's record are given in the
+following table, from the sign-off command and the project's scripts on
+the final layout.
+
+.. list-table:: Record runs of release 1.4 and release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - ``rc3`` (7.142 ns)
+     - ``hc1`` (6.666 ns)
+   * - setup, hold (fast), hold (slow)
+     - +0.648, +0.062, +0.201 ns
+     - +0.562, +0.069, +0.200 ns
+   * - worst setup with grounded fill; largest change
+     - +0.160 ns; 0.490 ns (100 worst endpoints)
+     - +0.299 ns; 0.482 ns (40,678 endpoints)
+   * - update loop, setup slow / hold fast
+     - +0.791 / +0.121 ns
+     - +0.644 / +0.170 ns
+   * - clock slew (typical), worst slew, port skew ``clk``
+     - 120.3 ps, 0.376 ns, 0.147 ns
+     - 117.3 ps, 0.477 ns, 0.105 ns
+   * - clock latency, mean at the slow corner
+     - 2.800 ns
+     - 2.882 ns
+   * - static drop, worst rail
+     - 0.316% (VDD)
+     - 0.47% (VSS, 5.68 mV), VDD 0.36%
+   * - power, workload, typical corner
+     - 26.21 mW
+     - 28.18 mW
+   * - recovery slow, removal fast (functional, shift)
+     - +3.081, +0.441, +0.341 ns
+     - +2.550, +0.474, +0.238 ns
+   * - final cells, standard-cell area (spares, SRAMs, fill left out)
+     - 72,999, 1,433,127 um2
+     - 73,089, 1,435,279 um2
+   * - hold cells, clock tree cells, reset tree cells
+     - 2,552, 2,671, 2,021
+     - 2,269, 2,676, 2,057
+   * - first global route
+     - 4 tracks
+     - 6 tracks
+   * - pass, dump, host read cost per pass
+     - 2,058, 15 cycles, 256 ``hclk`` cycles
+     - 2,058, 15 cycles, 233 ``hclk`` cycles
+   * - mutants, coverage
+     - 90%, 85%; 99.19%, 98.47%
+     - 90%, 85%; 99.19%, 98.47%
+
+The host's read cost per pass falls from 256 to 233 ``hclk`` cycles,
+because a pass of 2,058 cycles lasts 13.72 us at 150 MHz and the bench
+counts the fabric cycles that it spends reading within one pass.
+Integration timing on the views put every port row within 8.7 ps of
+flat timing, and the LEF equals release 1.4's in size, signal pins and
+supply pins (``scripts/lef_compare.py`` against the LEF of release
+1.4's commit rebuilt in run ``r14``)::
+
+   size (um)    3771.84x941.22 3771.84x941.22
+   signal pins         155        155   shapes 155 and 155, 0 pins changed
+   supply pins           2          2   shapes 26 and 26, 0 pins changed
+   lef_compare: size, signal pins and supply pins equal
+
+The worst static drop is on VSS at the clock leaf ``clkbuf_leaf_98_clk``
+at (778, 662) um, in the rows where the tap columns at 528.91 and
+818.76 um carry no stacks; it stays under the design target of 0.5%.
+The grade class script reads the SRAM read 0.015 ns below sign-off's
+figure at the same endpoint (+0.547 against +0.562 ns); the cause was
+not traced.

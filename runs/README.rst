@@ -166,3 +166,10 @@ their slew*) start from ``cl8``'s placed layout at 4 threads. ``k1`` and
 ``h_fill`` (record *Run h_fill: fill timing over every endpoint*) holds
 hard links to the layout of ``h1`` and ran only the fill and
 ``make fill-timing`` on it, so its row holds no figure of its own.
+
+``h0`` is release 1.4's flow rebuilt from its commit and timed by the
+sign-off command at 6.666 ns, so its ``wns_ns`` is sign-off's at that
+period and the rest are ``rc3``'s. ``h2`` stopped after the tree and
+``h4`` after placement, with the placement's slack. ``r14`` (release 1.4's
+views rebuilt from ``1b208fe``) and ``dn7`` (density rules on ``hc1``'s
+GDS) have no row.

@@ -180,3 +180,6 @@ h7,gds,0.310,0.000,0.002,11,0,2032826,66758
 h_reset,gds,0.566,0.000,0.073,8,0,2000341,65731
 h_reset_hold,gds,0.552,0.000,0.072,6,0,1999588,65964
 h_fill,gds,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+h8,gds,0.552,0.000,0.072,6,0,1999588,65964
+h9,gds,0.554,0.000,0.072,10,0,2008647,66813
+hc1,gds,0.552,0.000,0.072,6,0,1999588,65964
