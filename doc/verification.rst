@@ -77,6 +77,17 @@ of ``make ci``. The same-cycle write test of the register file drives
 both write ports at one entry (port 0 wins) and reads it in the next
 cycle (``nco_rf`` bench, task ``directed_collision``).
 
+The ``front_end_tb`` bench runs ``fe_decim`` and ``sample_ring`` with
+the SRAM models at the 150 MHz grade's cadence: valids from a
+16.368 Msps phase accumulator at 6.666 ns (9 or 10 cycles apart, both
+required), every valid exactly 8 cycles apart past the ring's wrap,
+random spacings of 8 to 12 cycles and the 140 MHz cadence (8 or 9). It
+checks every decimated sample, every SRAM word written and words read
+back 4 to 11 cycles apart against the rules of the specification's
+Sections 3 and 4, and the model's outputs for its vectors. It was seen
+to fail on one flipped bit of an expected output or ring word, on one
+flipped model output and on a spacing of 7 cycles.
+
 3. Rule checkers
 ================
 
@@ -191,6 +202,12 @@ The benches are known to be weak in the following points.
   -2d, not -2d - e.
 - The bench takes 81 s on the RTL, over the 40 s after which the
   sign-off command notes that its gate-level and mutant checks slow down.
+- The top-level bench is locked at release 1.3's content and drives
+  valids with the 140 MHz step, one every 8.55 cycles, also at 6.666 ns;
+  the 150 MHz cadence runs only in the unit bench ``front_end_tb``,
+  which leaves out the NCO update that sets the limit of 8 cycles
+  (specification, Section 3.1). Read from the RTL, the front end and
+  the ring alone accept a valid every cycle.
 
 6. Own scripts
 ==============
