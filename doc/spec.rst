@@ -367,7 +367,9 @@ samples, 4.004 ms.
 A word is written once its eighth sample has arrived. A pass read has
 priority over a ring write on the same SRAM, and a pending write waits
 for the next free cycle. It is always written before the next word is
-complete, because a pass reads each SRAM at most once in 8 cycles.
+complete, because a pass's reads come at least 4 cycles apart (the
+first two words of a pass 4 cycles apart, later words one at each word
+end, 8 cycles apart), so a write waits at most once.
 
 The ring keeps the count of samples written to SRAM (``committed``,
 the index of the first sample whose word is not yet written).
