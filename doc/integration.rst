@@ -113,9 +113,10 @@ views of run ``cl1``, one with a digit of a LEF pin rectangle changed
 and one with a ``source`` line appended to the functional SDC.
 
 The views of release 1.5 are those of its release run ``hr1``, written
-by ``make signoff`` in a clean checkout of the release commit from its
-own final DEF, which equals that of the record run ``hc1`` byte for
-byte (run record *Release 1.5*, Section 9). The figures of these notes
+by ``make signoff`` in a clean checkout of the release commit
+``3200da8`` from its own final DEF, which equals that of the record run ``hc1`` byte for
+byte, so the manifest names ``3200da8`` (run record *Release 1.5*,
+Section 9). The figures of these notes
 come from ``hc1``. Release 1.4's views were built again from
 ``1b208fe`` on ``rc3``'s layout (run ``r14``). The views of the two
 releases compare file by file as given in the following table.
@@ -1100,6 +1101,10 @@ densities that the deck reported are given in the following table.
      - 25
      - 0.00
      - 0.00
+
+On release 1.5's GDS (run ``dn7``, on the GDS of run ``hc1``) the rules
+again flagged TM2.c alone, with the fillers of Metal4 and Metal5 at
+1.05 um.
 
 TopMetal2 carries nothing of the block, so the chip must bring it to the
 minimum of TM2.c (25%) with its own routing, grid and fill, over the

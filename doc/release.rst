@@ -20,7 +20,7 @@ writes (integration notes, Section 1).
      - Commit
      - Sign-off
    * - 1.5
-     - the commit that records run ``hr1`` (Section 1.2)
+     - ``3200da8``
      - SIGNOFF PASS, run ``hc1`` (``--record``, at ``f2dd839``); ``hr1`` (``--release``)
    * - 1.4
      - ``1b208fe``
@@ -41,7 +41,7 @@ writes (integration notes, Section 1).
 1. Release 1.5
 ==============
 
-Release 1.5 is the commit on ``main`` whose message records run ``hr1``. It is the 150 MHz speed
+Release 1.5 is commit ``3200da8`` on ``main``. It is the 150 MHz speed
 grade of revision 3: ``clk`` runs at 6.666 ns in the functional mode,
 and the RTL, the testbench, its case images, ``ID`` (0x4741_0603), the
 registers, the outline, the signal pins, the supply pins and the port
@@ -80,8 +80,8 @@ chip's clock, timing and power budgets see the figures below
 beside the lock folder (run ``hc1``) passed all eleven of its steps, with SIGNOFF PASS (29 checks passed, 5 not applicable; the lock check 3 of 3), in 5,003 s beside CI and the density run. Its figures are the record
 of release 1.5 (``runs/signoff.csv``), and its final DEF is that of the
 trial ``h8`` byte for byte. The density rules, run apart on ``hc1``'s
-GDS (run ``dn7``), are recorded in the run record *Release 1.5*, Section 8. At the release commit, ``make signoff`` from a
-clean checkout with ``--release`` (run ``hr1``) is recorded in the run record *Release 1.5*, Section 9. The main figures
+GDS (run ``dn7``), flagged TM2.c alone (run record *Release 1.5*, Section 10). At the release commit, ``make signoff`` from a
+clean checkout with ``--release`` (run ``hr1``) passed all eleven steps, with SIGNOFF PASS (30 checks passed, the record's 18 figures within their bounds, the lock check 3 of 3), and rebuilt ``hc1``'s final DEF byte for byte; CI at that commit passed 9 of 9 steps in 850 s (run ``ci17``). The main figures
 are given in the following table beside release 1.4's.
 
 .. list-table:: Sign-off figures, release 1.4 and release 1.5

@@ -282,3 +282,62 @@ at (778, 662) um, in the rows where the tap columns at 528.91 and
 The grade class script reads the SRAM read 0.015 ns below sign-off's
 figure at the same endpoint (+0.547 against +0.562 ns); the cause was
 not traced.
+
+8. First global route (run h10)
+===============================
+
+``make congestion-nets`` on ``hc1``'s tree-stage layout placed five of
+its six overflowed gcells at x 400 to 450 um in the rows from 756 to
+806 um, below the west correlation SRAM, where the SRAM's pin strip, its
+front region and the dump words of lanes 1 and 2 meet (nets between
+the strip and the SRAM 0.60 of the worst gcell's tracks, front to strip
+0.56, lanes to the front region 0.40), and the sixth in the hub at
+1,300 um. Run ``h10`` kept cells out of a box over the five gcells
+(396 to 454 um, 745 to 812 um). The first global route fell to 5 tracks
+(Metal3 5), which moved beside the box (374, 562 and 626 um), and the
+flow's final setup fell to +0.332 ns, so the box was left out. The
+overflow stays open with 6 tracks.
+
+9. Release run (run hr1)
+========================
+
+Run ``hr1`` is ``make signoff`` with ``--release`` from a clean
+checkout of the release commit ``3200da8`` beside the lock folder. It
+passed all eleven steps in 3,395 s, and its final DEF equals ``hc1``'s
+byte for byte::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gnss_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: 11 passed, 0 failed
+
+The views' manifest names ``3200da8`` and lists 11 files, every
+expected view present. CI at the release commit (run ``ci17``, from a
+clean clone with an empty HOME) passed 9 of 9 steps, ``make ci`` in
+849 s, beside ``hr1``.
+
+10. Density rules apart (run dn7)
+=================================
+
+Run ``dn7`` is the sign-off command with ``[decks] density`` set to true
+in a scratch copy of the configuration, ``--only drc -j 2``, on
+``hc1``'s GDS and DEF (8,179 s, beside ``hc1``, ``ci16``, ``hr1`` and
+``ci17``). It flagged TM2.c alone, the global TopMetal2 density that the
+block leaves to the chip, as on release 1.4 (run ``dn6``)::
+
+   FAIL  drc          3 of 4 items passed, 8179 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1885.92, 470.61) in gnss_acq
+
+The wider fill spacing on Metal4 and Metal5 broke no density rule of
+those layers.
+
+11. Not done
+============
+
+- The update loop's repair buffers and the first global route's 6
+  tracks stay open (``signoff/pending``); the overflow had one attempt
+  of its own in this release (``h10``).
+- The cause of the 0.015 ns between the grade class script and
+  sign-off at the worst SRAM read was not traced.
+- The 18 reset-tree nets at risk that the repairs did not name on
+  ``h1``'s layout were not identified; on the release layout one is
+  counted.

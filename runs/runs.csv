@@ -183,3 +183,5 @@ h_fill,gds,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 h8,gds,0.552,0.000,0.072,6,0,1999588,65964
 h9,gds,0.554,0.000,0.072,10,0,2008647,66813
 hc1,gds,0.552,0.000,0.072,6,0,1999588,65964
+h10,gds,0.332,0.000,0.072,5,0,2012051,66164
+hr1,gds,0.552,0.000,0.072,6,0,1999588,65964

@@ -27,12 +27,12 @@ and testbench with `clk` at 6.666 ns. Its figures come from the sign-off
 command on the routed block with extracted parasitics, in run `hc1`
 (`make signoff` with `--record` from a clean checkout of `f2dd839`,
 beside the lock folder) and the release run `hr1` (`--release` from a
-clean checkout of the release commit); release 1.4's figure (run `rc3`,
+clean checkout of the release commit `3200da8`, SIGNOFF PASS); release 1.4's figure (run `rc3`,
 at 140 MHz) stands in parentheses. The runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 11 of 11 steps of `make signoff` from a clean checkout; release run: see `doc/release.rst`, Section 1.2 | `hc1`, `hr1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 11 of 11 steps of `make signoff` from a clean checkout; release run 30 passed, the record's 18 figures within bounds, 11 of 11 steps, final DEF rebuilt byte for byte | `hc1`, `hr1` |
 | Compute clock, slow corner, OCV 5% | 6.666 ns (150 MHz) | setup slack +0.562 ns (+0.648 ns at 7.142 ns) | `hc1` |
 | Setup at the routed margin | at least 0.55 ns | +0.562 ns | `hc1` |
 | Hold, slow and fast corners | at least 0.05 ns | +0.200 ns slow, +0.069 ns fast (+0.201, +0.062 ns) | `hc1` |
@@ -59,7 +59,7 @@ at 140 MHz) stands in parentheses. The runs are recorded in `runs/`.
 | Mutants | 85% of 30, 70% of 20 | 90%, 85%; the same six survivors as release 1.4, caught by rule checkers and unit benches | `hc1` |
 | Coverage | 90% of lines and branches | 99.19%, 98.47% | `hc1` |
 | Gate simulation | bench on both netlists | all seven runs passed on both netlists, from three random starts and all ones | `hc1` |
-| LVS and DRC | clean | LVS 10 of 10; DRC 3 of 3 items; density rules apart in `dn7` | `hc1`, `dn7` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 3 of 3 items; density rules apart in `dn7`: TM2.c alone | `hc1`, `dn7` |
 | Global route | overflow no worse than 4 tracks | 6 tracks at the first global route (4), detailed route clean; missed, `signoff/pending` | `hc1` |
 
 Two targets of the grade are missed and stand in `signoff/pending` with
@@ -114,7 +114,7 @@ the surviving mutants and the bench's known weaknesses are in
 
 | Release | Commit | Revision | `clk` grade | Front end | `ID`, six lanes |
 |---|---|---|---|---|---|
-| 1.5 | given in `doc/release.rst` | 3 | 150 MHz (6.666 ns) | as release 1.3 | 0x4741_0603 |
+| 1.5 | `3200da8` | 3 | 150 MHz (6.666 ns) | as release 1.3 | 0x4741_0603 |
 | 1.4 | `1b208fe` | 3 | 140 MHz (7.142 ns) | as release 1.3 | 0x4741_0603 |
 | 1.3 | `d3226ca` | 3 | 140 MHz | any of the four senses, set by `FE_SENSE` (reset value 1, release 1.2's) | 0x4741_0603 |
 | 1.2 | `80d62bf` | 2 | 140 MHz | high-side injection, spectrum inverted, IF at -fs/4 | 0x4741_0602 |
@@ -151,9 +151,9 @@ equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
 eight lanes, and the top-level bench with the rule checkers. The
 simulations that read no layout run beside the sign-off and layout
-steps. From a clean clone of `f2dd839`, with an empty HOME, `.ci/run`
-passed 9 of 9 steps in 748 s (run `ci16`), while the record run `hc1`
-shared the machine; with every step in series it took 1,301 s (run
+steps. From a clean clone of the release commit `3200da8`, with an
+empty HOME, `.ci/run` passed 9 of 9 steps in 850 s (run `ci17`), while
+the release run `hr1` shared the machine (`ci16` at `f2dd839`: 748 s); with every step in series it took 1,301 s (run
 `ci10`, release 1.3).
 
 `make gds` builds the routed and filled block, `make views` the hand-off
