@@ -226,8 +226,9 @@ module fll #(
   // The block whose last ms was e ends once the last tracking pass of ms e
   // has been processed. Where that pass is not processed before the step of
   // ms e + 2 (ms e not tracked, or the pass stale), the block ends at that
-  // step instead.
-  assign block_end_step  = epoch_step && !fit_clear_apply && ((tau[9:0] & block_mask) == '0) && tau_past_block && !block_closed;
+  // step instead. A clear taking effect at that step comes after the block
+  // end, which keeps the old block length, block count and sums.
+  assign block_end_step  = epoch_step && ((tau[9:0] & block_mask) == '0) && tau_past_block && !block_closed;
   assign block_end_start = block_end_step || block_end_early;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,6 +270,7 @@ module fll #(
   logic               block_clk;
   logic               job_clk;
   logic               trim_scale;
+  logic [3:0]         job_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -317,9 +319,11 @@ module fll #(
     if (!rst_n) begin
       job_trim_sum  <= '0;
       job_temp_code <= '0;
+      job_shift     <= 4'd10;
     end else if (block_end_start) begin
       job_trim_sum  <= block_trim_sum;
       job_temp_code <= block_temp_code;
+      job_shift     <= block_shift;
     end else begin
       job_trim_sum  <= job_trim_sum >>> 1;
     end
@@ -333,8 +337,6 @@ module fll #(
     if (!rst_n) begin
       block_end_req <= 1'b0;
       job_block     <= '0;
-    end else if (fit_clear_apply) begin
-      block_end_req <= 1'b0;
     end else if (block_end_start) begin
       block_end_req <= 1'b1;
       if (block_count_over) begin
@@ -458,7 +460,7 @@ module fll #(
   assign pass_end        = (pass_end_full > 5'(CHANNELS)) ? 4'(CHANNELS) : pass_end_full[3:0];
   assign lane_of_channel = channel - pass_first;
   assign channel_ram     = (lane_of_channel >= 4'(HALF));
-  assign scale_done      = (scale_count == block_shift);
+  assign scale_done      = (scale_count == job_shift);
   assign trim_scale      = (state == S_BLOCK_SCALE_TRIM) && !scale_done;
 
   // end of the last pass of a block's last ms
@@ -528,7 +530,7 @@ module fll #(
         block_good[ch] <= good_next;
       end
 
-      if (fit_clear_apply || (state == S_BLOCK_DONE)) begin
+      if (state == S_BLOCK_DONE) begin
         block_final <= '0;
       end else if (commit && job_in_fit && job_block_last) begin
         block_final[ch] <= good_next;
@@ -895,17 +897,19 @@ module fll #(
       irq_fit_overflow <= 1'b0;
 
       case (state)
+        // A block that ended before a clear is finished first, so its
+        // points and copy use the sums as they stood before the clear.
         S_IDLE: begin
-          if (clear_job) begin
+          if (block_end_req) begin
+            scale_count <= '0;
+            state       <= S_BLOCK_SCALE_TRIM;
+          end else if (clear_job) begin
             sum_index <= '0;
             fll_req   <= 1'b1;
             fll_write <= 1'b1;
             fll_ram   <= 1'b1;
             fll_addr  <= LIVE_BASE;
             state     <= S_CLEAR_WRITE;
-          end else if (block_end_req) begin
-            scale_count <= '0;
-            state       <= S_BLOCK_SCALE_TRIM;
           end else if (pending_valid) begin
             channel <= 4'(pending_pass) * 4'(NUM_LANES);
             state   <= S_TRACK_CHANNEL;
@@ -1226,7 +1230,7 @@ module fll #(
     wdata_next = fll_rdata;
     case (state)
       S_IDLE: begin
-        wdata_load = clear_job;
+        wdata_load = clear_job && !block_end_req;
         wdata_next = '0;
       end
       S_TRACK_WAIT_NOW: begin

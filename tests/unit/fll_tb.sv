@@ -421,6 +421,12 @@ module fll_tb;
       int rel;
       e = int'(smp_epoch_count);
       if (fit_clear_apply) begin
+        // A block whose fallback end falls at this step ends first, with
+        // the old block length, because its last ms was processed before
+        // the clear.
+        if (fallback_block(e) >= 0) begin
+          reference_block_end(fallback_block(e));
+        end
         e0 = e;
         shift_ref = firmware_clear ? int'(cfg_fit_block_shift) : 10;
         BLOCK = 1 << shift_ref;
@@ -454,6 +460,14 @@ module fll_tb;
       epoch_now = e;
     end
   end
+
+  // block whose fallback end falls at step e, or -1
+  function automatic int fallback_block(int e);
+    if ((e - e0 >= BLOCK + 1) && ((e - e0 - 1) % BLOCK == 0) && (ref_ended < (e - e0 - 1) / BLOCK - 1)) begin
+      return (e - e0 - 1) / BLOCK - 1;
+    end
+    return -1;
+  endfunction
 
   // Block end of block b. It follows the last tracking pass of the
   // block's last ms, or the step of that ms + 2 where the pass is missing
@@ -519,6 +533,32 @@ module fll_tb;
     if (int'(fit_missed) != ref_missed) begin
       $display("ERROR: %s FIT_MISSED %0d, expected %0d", where, fit_missed, ref_missed);
       errors++;
+    end
+  endtask
+
+  // pulses, counters and copy after a block end at a clear's step
+  task automatic check_clear_end(string where, int copies, int copy_block, int missed, longint sums [9]);
+    if (sums[0] == 0) begin
+      $display("ERROR: %s bench: the expected copy holds no points", where);
+      errors++;
+    end
+    if (copies_seen != copies) begin
+      $display("ERROR: %s %0d FIT_COPY pulses, expected %0d", where, copies_seen, copies);
+      errors++;
+    end
+    if (int'(fit_copy_block) != copy_block) begin
+      $display("ERROR: %s FIT_COPY_BLOCK %0d, expected %0d", where, fit_copy_block, copy_block);
+      errors++;
+    end
+    if (int'(fit_missed) != missed) begin
+      $display("ERROR: %s FIT_MISSED %0d, expected %0d", where, fit_missed, missed);
+      errors++;
+    end
+    for (int k = 0; k < 9; k++) begin
+      if (memory_sum(96 + k) != sums[k]) begin
+        $display("ERROR: %s copy sum %0d is %0d, expected %0d", where, k, memory_sum(96 + k), sums[k]);
+        errors++;
+      end
     end
   endtask
 
@@ -738,8 +778,8 @@ module fll_tb;
       end
 
       // fallback block end at the step of the last ms + 2
-      if ((e - e0 >= BLOCK + 1) && ((e - e0 - 1) % BLOCK == 0) && (ref_ended < (e - e0 - 1) / BLOCK - 1)) begin
-        reference_block_end((e - e0 - 1) / BLOCK - 1);
+      if (fallback_block(e) >= 0) begin
+        reference_block_end(fallback_block(e));
       end
 
       if (e >= last_epoch) begin
@@ -1039,7 +1079,7 @@ module fll_tb;
       run_until(e0 + 12 * BLOCK + 3);
     end
     // a clear at the fallback step of a block whose last ms is missing:
-    // that block ends with neither points nor copy
+    // that block ends without points but with its copy, ahead of the clear
     skip_ms = epoch_now;
     run_until(epoch_now + 1);
     pulse_clear();
@@ -1048,6 +1088,92 @@ module fll_tb;
     check_sums("clear at the fallback step");
     run_until(e0 + 4 * BLOCK + 3);
     cfg_ch_locked = 8'hff;
+
+    // Block ends at a clear's step. Each clear takes effect at the step of
+    // an untracked last ms + 2, where that block ends by the fallback, and
+    // the copy must hold the live sums as they stood before the clear.
+    begin
+      int     first;
+      int     copies_before;
+      int     missed_before;
+      longint live_before [9];
+      longint copy_before [9];
+
+      // 1 ms blocks, no pass
+      cfg_fit_block_shift = 4'd0;
+      pulse_clear();
+      run_until(epoch_now + 1);
+      first = e0;
+      skip_ms = first + 3;
+      cfg_fit_block_shift = 4'd1;
+      run_until(first + 4);
+      copies_before = copies_seen;
+      missed_before = int'(fit_missed);
+      live_before   = live_sum;
+      pulse_clear();
+      run_until(first + 6);
+      skip_ms = -1;
+      check_sums("1 ms blocks, clear at the fallback step");
+      check_clear_end("1 ms blocks, clear at the fallback step", copies_before + 1, 4, missed_before, live_before);
+
+      // 2 ms blocks, stale pass
+      first      = e0;
+      late_first = first + 3;
+      late_last  = first + 3;
+      cfg_fit_block_shift = 4'd0;
+      run_until(first + 4);
+      copies_before = copies_seen;
+      live_before   = live_sum;
+      pulse_clear();
+      run_until(first + 6);
+      late_first = -1;
+      late_last  = -1;
+      check_sums("2 ms blocks, clear at the fallback step");
+      check_clear_end("2 ms blocks, clear at the fallback step", copies_before + 1, 2, missed_before, live_before);
+
+      // held block end at clear
+      first = e0;
+      run_until(first + 2);
+      cfg_fit_hold = 1'b1;
+      hold_ref     = 1'b1;
+      repeat (3) @(negedge clk);
+      if (!fit_hold_effective) begin
+        $display("ERROR: FIT_HOLD not in effect after the write");
+        errors++;
+      end
+      copies_before = copies_seen;
+      for (int k = 0; k < 9; k++) begin
+        copy_before[k] = memory_sum(96 + k);
+      end
+      skip_ms = first + 2;
+      run_until(first + 3);
+      check_sums("held block before the clear");
+      if (memory_sum(80) <= copy_before[0]) begin
+        $display("ERROR: held block: live count %0d, copy count %0d", memory_sum(80), copy_before[0]);
+        errors++;
+      end
+      pulse_clear();
+      run_until(first + 5);
+      skip_ms = -1;
+      check_sums("clear at the fallback step under hold");
+      check_clear_end("clear at the fallback step under hold", copies_before, 1, missed_before + 2, copy_before);
+
+      // hold released before clear
+      first         = e0;
+      missed_before = int'(fit_missed);
+      run_until(first + 3);
+      cfg_fit_hold  = 1'b0;
+      hold_ref      = 1'b0;
+      skip_ms       = first + 2;
+      copies_before = copies_seen;
+      live_before   = live_sum;
+      pulse_clear();
+      run_until(first + 5);
+      skip_ms = -1;
+      check_sums("clear at the fallback step after the hold");
+      check_clear_end("clear at the fallback step after the hold", copies_before + 1, 3, missed_before + 2,
+                      live_before);
+    end
 
     if (overflow_seen != overflow_expect || overflow_expect == 0) begin
       $display("ERROR: %0d overflow pulses, expected %0d", overflow_seen, overflow_expect);
