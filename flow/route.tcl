@@ -262,16 +262,69 @@ proc split_slow_wires {} {
   return $count
 }
 
-# Long wires, and clock pins that the repair on extracted wires took over
-# the clock-slew bound again
+# Late registers of a near miss
+# The repair on extracted wires can leave a few registers short of the
+# routed margin on long paths across the die, where sizing no longer pays.
+# Where such a register's own paths and its hold have room, its clock pin
+# gets a pad buffer of its own, so that its clock comes later by about
+# clock_pad_delay at the slow corner and clock_pad_delay_fast at the fast
+# one. The setup room asked for covers the slow delay twice, since the
+# register may also launch into another register that is delayed.
+proc path_slack {args} {
+  with_output_to_variable text { report_checks {*}$args -format end -digits 3 }
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc delay_late_registers {} {
+  global routed_setup_margin routed_hold_margin clock_pad_cell clock_pad_delay clock_pad_delay_fast
+  with_output_to_variable text {
+    report_checks -path_delay max -scenes func_slow -group_path_count 200 -format end -digits 3 \
+      -slack_max $routed_setup_margin
+  }
+  set registers {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)/D \(} $line -> register] && [llength [get_pins -quiet $register/CLK]]} {
+      lappend registers $register
+    }
+  }
+  set delayed 0
+  foreach register [lsort -unique $registers] {
+    set clock_pin [get_pins $register/CLK]
+    set after [path_slack -path_delay max -from $clock_pin -scenes func_slow]
+    set hold  [path_slack -path_delay min -to [get_pins $register/D] -scenes func_fast]
+    set shift [path_slack -path_delay min -to [get_pins $register/SCD] -scenes shift_fast]
+    set room [expr {$after ne "" && $after >= $routed_setup_margin + 2 * $clock_pad_delay &&
+                    $hold ne "" && $hold >= $routed_hold_margin + $clock_pad_delay_fast &&
+                    $shift ne "" && $shift >= $routed_hold_margin + $clock_pad_delay_fast}]
+    puts [format "late register %s: after %s, hold %s, shift hold %s, %s" $register $after $hold $shift \
+      [expr {$room ? "delayed" : "left"}]]
+    if {$room} {
+      insert_buffer -load_pins $clock_pin -buffer_cell $clock_pad_cell -location [pin_place $clock_pin] \
+        -buffer_name late_clock -net_name late_clock
+      incr delayed
+    }
+  }
+  return $delayed
+}
+
+# Long wires, late registers, and clock pins that the repair on extracted
+# wires took over the clock-slew bound again
 corner_parasitics
 set before [cell_places]
 global_route -start_incremental
 set split [split_slow_wires]
 puts "Loads given a buffer of their own on long wires: $split"
+set delayed [delay_late_registers]
+puts "Late registers given a clock pad of their own: $delayed"
 set resized [cs::size $routed_clock_pin_slew 4]
 puts "Clock buffers sized after the repair: [llength $resized]"
-if {$split || [llength $resized]} {
+if {$split || $delayed || [llength $resized]} {
   route_again $before $resized
 } else {
   global_route -end_incremental
@@ -300,6 +353,7 @@ scene_slacks $report "routed repair"
 lassign [cs::worst] pin slew
 puts $report [format "%-16s %d buffers sized after the repair, worst register clock pin %.3f ns typical at %s" \
   "clock slew" [llength $resized] $slew $pin]
+puts $report [format "%-16s %d registers given a clock pad" "late registers" $delayed]
 close $report
 
 set report $build_dir/route_timing.rpt

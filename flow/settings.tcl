@@ -403,9 +403,13 @@ set clock_trunk_units {
 }
 # Taps of registers, and gates on taps of gates, that come earlier than
 # the latest by more than the tolerance get pad buffers, the pad delay
-# (ns, slow corner) taken at first and then measured, over up to the rounds
+# (ns, slow corner) taken at first and then measured, over up to the rounds.
+# The route stage pads late registers with the same cell, and asks their
+# hold for the pad's delay at the fast corner, 0.055 ns on the 13 pads of
+# run m5.
 set clock_pad_cell          sg13g2_buf_2
 set clock_pad_delay         0.10
+set clock_pad_delay_fast    0.06
 set clock_balance_tolerance 0.04
 set clock_balance_rounds    4
 
