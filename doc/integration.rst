@@ -277,7 +277,7 @@ rail, 1.7 mA a column on average, against 24.9 mA for release 1.3
 ====================
 
 ``clk`` and ``hclk`` each enter on one west pin and drive the block's
-own trees. The chip must deliver ``clk`` at 140 MHz and ``hclk`` at
+own trees. The chip must deliver ``clk`` at 150 MHz and ``hclk`` at
 50 MHz, asynchronous to each other, and in scan shift both at 25 MHz
 from one source. The clock latency inside the block, from pin to
 register, is given in Section 3.1.
@@ -403,10 +403,10 @@ the functional mode are given in the following table.
      - Inside (ns)
    * - ``fe_data``, ``fe_valid``, ``temp_code`` in, ``trim_word`` out
      - ``clk``
-     - 7.142
+     - 6.666
      - 2.5
      - 0.2
-     - 4.442
+     - 3.966
    * - AHB-Lite in (``hresetn`` included), ``hreadyout``, ``hresp``,
        ``hrdata``, ``irq`` out
      - ``hclk``
@@ -416,10 +416,10 @@ the functional mode are given in the following table.
      - 10.4
    * - ``scan_in`` in, ``scan_out`` out
      - ``clk``
-     - 7.142
+     - 6.666
      - 2.5
      - 0.2
-     - 4.442
+     - 3.966
 
 The time inside is the period less the budget and the setup
 uncertainty, and it holds the block's port register and buffers, with

@@ -28,7 +28,7 @@ with 9 ns outside, both from the mean clock arrival at the registers.
      - 1
      -
      - west
-     - compute clock, 140 MHz
+     - compute clock, 150 MHz (6.666 ns); 140 MHz in releases 1.0 to 1.4
    * - ``hclk``
      - in
      - 1
@@ -368,8 +368,8 @@ acts on a write of 1 (``ACQ_START``, ``FIT_CONTROL.CLEAR``,
      - 0
      - 0 ``CLEAR``: a write of 1 clears the fit sums, the block count
        and ``tau`` at the next epoch step, and reads 1 until done.
-       1 ``HOLD``: the fit copy is held. Every write sets ``HOLD``, a
-       clear included.
+       1 ``HOLD``: the fit copy is held. Every write, a clear
+       included, writes ``HOLD`` from bit 1.
    * - 0x090
      - ``FIT_COPY_BLOCK``
      - RO
@@ -498,8 +498,10 @@ No port accepts a transfer while the logic behind it is in reset.
 
 While ``rst_n`` is low, and for two ``clk`` cycles after it rises,
 ``fe_valid`` is ignored, ``trim_word`` is 0, and every compute
-register is at its reset value. ``host_if`` sees a compute reset of
-any length, a single ``clk`` cycle included. While it sees it, the
+register is at its reset value. ``fe_valid`` is ignored at the first
+two rising edges of ``clk`` after ``rst_n`` rises and taken from the
+third. ``host_if`` sees a compute reset of any length, a single
+``clk`` cycle included. While it sees it, the
 transfer in flight ends with ERROR, and every new transfer gets ERROR
 at once, without crossing. Once the compute reset has ended and
 ``host_if`` has seen it end, the next transfer crosses normally, so a

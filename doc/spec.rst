@@ -14,7 +14,7 @@ gnss_acq: GNSS acquisition and oscillator-discipline engine
 tracker. It takes the front end's 2-bit I/Q samples at 16.368 Msps,
 removes the fixed IF, filters and decimates them to 2.046 Msps (two
 samples per C/A chip) and keeps the newest 4 ms in a ring of four
-256x64 SRAMs. A row of ``NUM_LANES`` correlator lanes at 140 MHz
+256x64 SRAMs. A row of ``NUM_LANES`` correlator lanes at 150 MHz
 replays stored milliseconds against C/A code replicas. Each
 millisecond the block replays the newest complete millisecond for
 eight tracked channels, closes a frequency-lock loop on their prompt
@@ -49,7 +49,7 @@ The block has two clocks, each with its own reset.
      - Use
    * - ``clk``
      - compute
-     - 140 MHz (7.142 ns)
+     - 150 MHz (6.666 ns); 140 MHz (7.142 ns) in releases 1.0 to 1.4
      - every unit except the bus side of ``host_if``
    * - ``hclk``
      - fabric
@@ -644,8 +644,10 @@ While the words pass, ``dump_path`` finds the pass's largest
 ``|I| + |Q|`` over all lanes and taps. A later candidate replaces the
 held one only where it is strictly larger, and candidates are taken in
 the order lane 0, lane ``NUM_LANES/2`` (both in dump cycle 0), then by
-dump cycle, western half first, tap ``2w`` before ``2w+1``. The peak word
-is written one cycle after the last sum word.
+dump cycle, western half first, tap ``2w`` before ``2w+1``, and within a
+dump cycle the western word's taps ``2w`` and ``2w+1`` come before the
+eastern word's. The peak word is written one cycle after the last sum
+word.
 
 .. list-table:: Peak word
    :header-rows: 1
@@ -682,12 +684,14 @@ is set once as a hold begins.
 6.6 Search control
 ------------------
 
-A write of ``ACQ_START.START`` starts a search. ``ACQ_OFFSET`` is taken
-at the start. ``ACQ_PRN``, ``ACQ_CARRIER_BASE``, ``ACQ_CARRIER_STEP`` and
-``ACQ_CODE_RATE`` are read as each pass is chosen, and ``ACQ_COUNT`` is
-compared with the number of passes chosen, so lowering it ends the
-search early. Firmware must not change these registers during a
-search. The search waits until two milliseconds are complete.
+A write of ``ACQ_START.START`` starts a search, and ``ACQ_OFFSET`` is
+taken at the start. ``ACQ_PRN``, ``ACQ_CARRIER_BASE``,
+``ACQ_CARRIER_STEP`` and ``ACQ_CODE_RATE`` are read as each pass is
+chosen, and firmware must not change these four registers during a
+search. ``ACQ_COUNT`` is compared with the number of passes chosen, so
+a lowered ``ACQ_COUNT`` ends the search at the new count, or, where
+more passes were already chosen, once those passes are written. The
+search waits until two milliseconds are complete.
 
 A stop (``ACQ_START.STOP``) lets a pass already chosen complete and
 then ends the search. A stop while the search is held on a full ring
@@ -757,6 +761,10 @@ the channel was enabled in both, so in the first millisecond after it
 is enabled no rate is staged. The sums of a stopped channel are still
 computed and written.
 
+The loop's accuracy and settling time are not specified, also near a
+carrier rate of zero, where the 3-bit carrier phase of a millisecond's
+replay moves by less than an octant.
+
 8.2 Fit points
 --------------
 
@@ -810,6 +818,17 @@ stops at 65,535.
 
 At each block end, once every point of the block is added, the nine
 sums are copied to a second set of nine words, which firmware reads.
+``FIT_BLOCK`` counts up at the epoch step of ``e + 1``, which opens the
+next block, where ``e`` is the block's last millisecond. The block ends
+once ``fll`` has processed the last tracking pass of millisecond ``e``,
+before the epoch step of ``e + 2``. Where millisecond ``e`` was not
+tracked, or its last pass was not processed before that step, the block
+ends at the epoch step of ``e + 2``. The points are added first, then
+the copy is written, and ``FIT_COPY_BLOCK`` and ``IRQ_STATUS.FIT_COPY``
+are set as it ends. A clear that takes effect at the epoch step of
+``e + 2`` acts after that block end, so the copy holds the sums as they
+stood before the clear, and a block end under hold is still counted in
+``FIT_MISSED``.
 While firmware holds the copy (``FIT_CONTROL.HOLD`` = 1) the copy is not
 updated. A hold set while a copy is being written takes effect, and
 reads back as 1, when that copy ends. ``FIT_COPY_BLOCK`` gives the block
@@ -889,9 +908,10 @@ copying.
 Each crossing of a correlation-SRAM read moves the whole 64-bit word.
 The other half is kept in an ``hclk`` register and answers, with no
 wait state, exactly one read of that half as the next transfer. Any
-other transfer, any error response and a reset of either domain
-invalidate it. IDLE and BUSY cycles and transfers with ``hsel`` low
-are not transfers to the block and leave it valid. Control, status
+other transfer, any error response, a fabric reset and a compute reset
+once ``host_if`` sees it (Section 11.1) invalidate it. IDLE and BUSY
+cycles and transfers with ``hsel`` low are not transfers to the block
+and leave it valid. Control, status
 and register-file reads always cross.
 
 ``irq`` is a registered level in ``hclk``: the OR of the enabled bits
@@ -905,8 +925,9 @@ of ``IRQ_STATUS``, synchronized from ``clk``.
 
 While the compute domain is in reset (``rst_n`` low, and two ``clk``
 cycles after it rises), ``fe_decim`` ignores ``fe_valid``, every unit is
-held at its reset state, and ``trim_word`` is 0. The reset
-asynchronously sets a flag that is synchronized into ``hclk`` and
+held at its reset state, and ``trim_word`` is 0. ``fe_valid`` is
+ignored at the first two rising edges of ``clk`` after ``rst_n`` rises
+and taken from the third. The reset asynchronously sets a flag that is synchronized into ``hclk`` and
 cleared only after ``host_if`` has seen it, so even a reset of one
 ``clk`` cycle is seen. While the flag is seen, ``host_if`` ends the
 transfer in flight and every new transfer with ERROR. It clears the
@@ -1568,6 +1589,21 @@ endpoint, which ``make fill-timing`` reports as the allowance needed, so
 spacing, more than the routed hold margin, and 0.041 ns with 1.05 um.
 With 1.05 um the global density of Metal4 and Metal5 is 42.5% and 43.5%
 and the lowest 800 um window 32.1% and 32.4%.
+
+The repair on extracted wires sizes and buffers data paths only. Where
+it leaves a register's input under the routed setup margin, and the
+register's own paths and its hold have room, the route stage gives that
+register's clock pin a pad buffer of its own (``sg13g2_buf_2``, the cell
+of the tree's pads), which delays its clock by about 0.10 ns at the slow
+corner and 0.055 ns at the fast one. A register qualifies when every
+setup path that it launches keeps the routed margin and twice the slow
+delay, and hold at its data and scan inputs keeps the routed hold margin
+and the fast delay. The pads are routed with the long-wire buffers of
+the same step, ahead of the final timing. On the layout of release 1.6
+(run ``m5``) the peak search into ``corr_ram0``'s write registers and one
+SRAM read ended up to 0.035 ns short of the margin, and 13 registers got
+pads. Setup at their inputs rose by about 0.13 ns, and the layout's
+worst setup in the flow from +0.515 to +0.554 ns.
 
 12.6 Spare cells
 ----------------
@@ -2403,7 +2439,8 @@ are the same in all three.
      - RTL change after the freeze, full-layer layout
 
 The ECO of revision 2 and its configuration stand at release 1.2's
-commit, which still builds it (run record *ECO of revision 2*).
+commit, which still builds it (run record *ECO of revision 2*). Its
+scripts and patches are also kept in ``eco/``, outside the build.
 
 15. Speed grade of 150 MHz
 ==========================
