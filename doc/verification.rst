@@ -88,6 +88,18 @@ Sections 3 and 4, and the model's outputs for its vectors. It was seen
 to fail on one flipped bit of an expected output or ring word, on one
 flipped model output and on a spacing of 7 cycles.
 
+The ``fll_tb`` bench drives ``fll`` and ``trim_eval`` through 9,476
+milliseconds against a reference of the loop and the fit in the bench.
+Where a clear takes effect at the epoch step at which a block ends for
+want of its last pass, the reference ends that block first, with the
+old block length (specification, Section 8.3). Four directed cases
+drive it: 1 ms blocks with the block's millisecond untracked, 2 ms
+blocks with the block's last pass stale, a block end at the clear under
+hold, and a hold released just before such a clear. Each checks the
+``FIT_COPY`` pulses, ``FIT_COPY_BLOCK``, ``FIT_MISSED`` and the nine copy
+words. On the RTL of release 1.5 the bench failed with 48 errors, and it
+passes on release 1.6's RTL.
+
 3. Rule checkers
 ================
 
@@ -208,6 +220,16 @@ The benches are known to be weak in the following points.
   which leaves out the NCO update that sets the limit of 8 cycles
   (specification, Section 3.1). Read from the RTL, the front end and
   the ring alone accept a valid every cycle.
+- In ``fll_tb``'s first two cases of a block end at a clear, the block
+  has no points, so a lost copy shows in ``FIT_COPY_BLOCK`` and the
+  pulse count only; the held cases show it in the sums. A block end
+  requested after an on-time pass but not yet started when a clear
+  takes effect is not driven, because the bench does not model a pass
+  whose processing runs into the next step at a block end.
+- ``scripts/unit_bench.sh`` passes no parameters, so ``fll_tb`` at
+  ``NUM_LANES`` = 6 was run by hand with the same simulator command
+  (passed), not in CI. The locked top-level bench has no case of a clear
+  at a block's fallback step.
 
 6. Own scripts
 ==============
