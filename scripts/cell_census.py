@@ -39,7 +39,7 @@ ADDED_NAMES = [
                           "split*", "wire*", "long_wire*"], {"buffer", "inverter"}),
     ("repair gates",     ["remap*"], {"logic", "buffer", "inverter"}),
     ("hold delay cells", ["hold*"], {"buffer"}),
-    ("clock tree",       ["clkbuf_*", "clkload*", "ck_*"], {"buffer", "inverter"}),
+    ("clock tree",       ["clkbuf_*", "clkload*", "ck_*", "late_clock*"], {"buffer", "inverter"}),
 ]
 
 
