@@ -1599,8 +1599,8 @@ corner and 0.055 ns at the fast one. A register qualifies when every
 setup path that it launches keeps the routed margin and twice the slow
 delay, and hold at its data and scan inputs keeps the routed hold margin
 and the fast delay. The pads are routed with the long-wire buffers of
-the same step, ahead of the final timing. On the layout of release 1.6
-(run ``m5``) the peak search into ``corr_ram0``'s write registers and one
+the same step, ahead of the final timing. On the layout of the fit's
+mend (run ``m5``) the peak search into ``corr_ram0``'s write registers and one
 SRAM read ended up to 0.035 ns short of the margin, and 13 registers got
 pads. Setup at their inputs rose by about 0.13 ns, and the layout's
 worst setup in the flow from +0.515 to +0.554 ns.

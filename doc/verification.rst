@@ -152,6 +152,14 @@ revision 3's RTL (run record *Revision 3 tests*, Section 3).
      - ``fll`` moves its epoch-store address outside the tracking states
      - rule ``a_address_at_channel``, runs with fit blocks
 
+On the RTL with the fit's block end mended (run ``mc1``) the check
+caught 90% of 30 and 80% of 20. The mutants are drawn by line, and the
+lines of ``fll`` moved, so mutant 97 now keeps ``es_fll_ch``, the
+channel of ``fll``'s epoch-store reads, at its reset value (the test
+``channel >= pass_end`` stuck at 1 in that register's logic); it has no
+test that catches it yet. Mutant 30 above is mutant 29 there, and
+mutant 99 was counted a survivor again.
+
 Mutant 99 (``u_nco_update.read_cycle`` is never reset) was judged
 equivalent by the command in runs ``cl3`` and ``cl4`` and counted a
 survivor in ``cl5``. That register loads ``read_issue`` at every clock

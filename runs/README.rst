@@ -173,3 +173,13 @@ period and the rest are ``rc3``'s. ``h2`` stopped after the tree and
 ``h4`` after placement, with the placement's slack. ``r14`` (release 1.4's
 views rebuilt from ``1b208fe``) and ``dn7`` (density rules on ``hc1``'s
 GDS) have no row.
+
+The runs ``m1`` to ``m5`` and ``mc1`` (record *Fit block end at a clear*) are read
+the same way as ``hc1``, at 8 threads, with ``wns_ns`` and ``hold_ns``
+from the flow's final report and ``area_um2`` its design area. ``m2``
+to ``m5`` started from copies of ``m1``'s build folder and ran again
+from the stage whose inputs changed. ``m3`` was stopped in the route
+stage, so its row holds only the figures of the stages before.
+``mc1`` rebuilt ``m5``'s final DEF byte for byte. ``r15`` (release
+1.5's views rebuilt from ``3200da8``) and ``dn8`` (density rules on
+``mc1``'s GDS) have no row.

@@ -185,3 +185,9 @@ h9,gds,0.554,0.000,0.072,10,0,2008647,66813
 hc1,gds,0.552,0.000,0.072,6,0,1999588,65964
 h10,gds,0.332,0.000,0.072,5,0,2012051,66164
 hr1,gds,0.552,0.000,0.072,6,0,1999588,65964
+m1,gds,0.515,0.000,0.066,8,0,1997436,65958
+m2,gds,0.521,0.000,0.066,8,0,1997075,65958
+m3,route,n/a,n/a,n/a,8,n/a,n/a,65958
+m4,gds,0.521,0.000,0.066,8,0,1997075,65958
+m5,gds,0.554,0.000,0.066,8,0,1997554,65958
+mc1,gds,0.554,0.000,0.066,8,0,1997554,65958

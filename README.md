@@ -13,7 +13,7 @@ fabric clock.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placed layout of release 1.5 (run `hc1`), whose
+The picture shows the placed layout of the design on `main` (run `mc1`), whose
 floorplan is release 1.3's: the SRAM rows along the north and south
 edges with their pin strips (blue), the six lanes in columns either side
 of the hub (large green region), the sample broadcast's halves in the
@@ -22,83 +22,89 @@ channel mouth north-west of the hub (dark green).
 
 ## Targets and results
 
-Release 1.5 is the 150 MHz speed grade of revision 3: release 1.4's RTL
-and testbench with `clk` at 6.666 ns. Its figures come from the sign-off
-command on the routed block with extracted parasitics, in run `hc1`
-(`make signoff` with `--record` from a clean checkout of `f2dd839`,
-beside the lock folder) and the release run `hr1` (`--release` from a
-clean checkout of the release commit `3200da8`, SIGNOFF PASS); release 1.4's figure (run `rc3`,
-at 140 MHz) stands in parentheses. The runs are recorded in `runs/`.
+The design on `main` is the 150 MHz grade of revision 3 with a mend of
+the fit: a block that ended before a clear keeps its block end and its
+copy (specification, Section 8.3). Its layout, run `mc1` (`make signoff`
+with `--record` from a clean checkout of `74dedcc`, beside the lock
+folder), is **not signed off**: the sign-off command gave SIGNOFF PASS,
+but two of the project's own steps failed. Metal fill takes up to
+0.594 ns from one setup endpoint, over the fill allowance of 0.50 ns,
+and the cell census did not class the 13 new clock pads (its rules were
+mended after the run and class every cell of the layout). The last
+signed-off release is release 1.5 (`3200da8`), which has the fit's
+fault. The figures below are `mc1`'s, from the sign-off command on the
+routed block with extracted parasitics, with release 1.5's (run `hc1`)
+in parentheses. The runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 11 of 11 steps of `make signoff` from a clean checkout; release run 30 passed, the record's 18 figures within bounds, 11 of 11 steps, final DEF rebuilt byte for byte | `hc1`, `hr1` |
-| Compute clock, slow corner, OCV 5% | 6.666 ns (150 MHz) | setup slack +0.562 ns (+0.648 ns at 7.142 ns) | `hc1` |
-| Setup at the routed margin | at least 0.55 ns | +0.562 ns | `hc1` |
-| Hold, slow and fast corners | at least 0.05 ns | +0.200 ns slow, +0.069 ns fast (+0.201, +0.062 ns) | `hc1` |
-| Fabric clock | 20 ns | met in sign-off slack | `hc1` |
-| Scan shift, 25 MHz | met | setup +16.985 ns, hold +0.069 ns | `hc1` |
-| Fill in the timing | worst setup with grounded fill at least 0.05 ns over every endpoint | +0.299 ns over all 40,678 setup endpoints (+0.160 ns over the 100 worst); largest change 0.482 ns within the 0.50 ns allowance | `hc1`, `make fill-timing` |
-| Update loop slack, reported alone | both corners; setup at least 0.55 ns, no repair buffer on its path | setup +0.644 ns slow, hold +0.170 ns fast (+0.791, +0.121 ns); 4 repair buffers on its worst path (missed, `signoff/pending`); skew without derates +0.027 ns | `hc1`, `make loop-slack-routed` |
-| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack; port-register skew 0.105 ns (`clk`), 0.054 ns (`hclk`), slow corner | `hc1` |
-| Boundary timing from the views | within 20 ps of flat timing | all port rows within 8.7 ps | `hc1`, `make integration-timing` |
-| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`), 13.72 us at 150 MHz | bench `workload`, `hc1` |
-| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload`, `hc1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 9 of 11 steps of `make signoff` from a clean checkout, fill timing and the cell census failed; not signed off | `mc1` |
+| Compute clock, slow corner, OCV 5% | 6.666 ns (150 MHz) | setup slack +0.573 ns (+0.562 ns) | `mc1` |
+| Setup at the routed margin | at least 0.55 ns | +0.573 ns, with 13 late registers given a clock pad | `mc1` |
+| Hold, slow and fast corners | at least 0.05 ns | +0.195 ns slow, +0.067 ns fast (+0.200, +0.069 ns) | `mc1` |
+| Fabric clock | 20 ns | met in sign-off slack | `mc1` |
+| Scan shift, 25 MHz | met | setup +17.011 ns, hold +0.067 ns | `mc1` |
+| Fill in the timing | worst setup with grounded fill at least 0.05 ns over every endpoint | +0.291 ns over all 40,690 setup endpoints; largest change 0.594 ns, over the 0.50 ns allowance (0.482 ns); missed, `signoff/pending` | `mc1`, `make fill-timing` |
+| Update loop slack, reported alone | both corners; setup at least 0.55 ns, no repair buffer on its path | setup +0.623 ns slow, hold +0.173 ns fast (+0.644, +0.170 ns); 5 repair buffers on its worst path (4), missed, `signoff/pending`; skew without derates -0.045 ns | `mc1`, `make loop-slack-routed` |
+| Port budgets, 2.5 ns and 9 ns | met | met in sign-off slack | `mc1` |
+| Boundary timing from the views | within 20 ps of flat timing | no port row over 20 ps | `mc1`, `make integration-timing` |
+| Pass period | at most 2,080 cycles | 2,058 cycles (`FIGURE pass_cycles`), 13.72 us at 150 MHz | bench `workload`, `mc1` |
+| Dump latency | at most 20 cycles | 15 cycles (`FIGURE dump_cycles`) | bench `workload`, `mc1` |
 | Same-cycle writes of both register-file ports to one entry | port 0 wins, then an immediate read | passed: port 0's value read in the next cycle and from the array after | `nco_rf` unit bench, task `directed_collision`, in `make ci` |
-| Power, workload run, typical corner | at most 29.5 mW | 28.18 mW (26.21 mW at 140 MHz) | `hc1`, `make power-budget` |
-| Standard cells and area, final layout | at most 5% above release 1.4's | 73,089 cells (+0.12%) and 1,435,279 um2 (+0.15%), spares, SRAMs and fill left out (72,999 and 1,433,127 um2) | `hc1`, `make cell-census`, `make power-budget` |
+| Fit block end at a clear | a block that ended before a clear keeps its copy | passed in four cases, failed with 48 errors on release 1.5's RTL | `fll` unit bench, in `make ci` |
+| Power, workload run, typical corner | at most 29.5 mW | 28.09 mW (28.18 mW) | `mc1` |
+| Standard cells and area, final layout | at most 5% above release 1.4's | 71,982 cells (73,089), spares, SRAMs and fill left out, 1.4% under release 1.4's 72,999; sign-off's cell area 1,438,470 um2 (1,440,500 um2) | `mc1`, `make cell-census` after its rules were mended |
 | Lanes (`NUM_LANES`) | 6 to 8 | 6, nearest to the planned size | specification, Section 13 |
-| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.0% | `hc1`, `scripts/outline.py` |
-| Pins | south, north, west by group | as required; size, 155 signal pins and 2 supply pins equal to release 1.4's LEF, shape by shape | `hc1`, target check, `make lef-compare` |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `hc1`, target check |
-| Static IR drop | 3% per rail; design target 0.5% | 0.47% on VSS, 0.36% on VDD (0.316%) | `hc1` |
-| Slew, capacitance, fan-out | within limits | worst slew 0.477 ns (0.6; 0.376 ns), capacitance 31.2 fF (64), fan-out 8 (8), clock slew 117.3 ps (150; 120.3 ps) | `hc1` |
-| Reset trees | recovery and removal met, no repair buffer on a reset net | 19 trees, 2,057 cells, at most 13 in series, no repeater outside a tree; recovery +2.550 ns slow, removal +0.474 ns fast, +0.238 ns in shift (+3.081, +0.441, +0.341 ns); tree nets at risk from switching neighbours 1 (44) | `hc1`, `make reset-trees` |
-| Scan | eight balanced chains, lockup latches, ends at the west edge | 8 chains of 1,669 flops, 2 lockup latches, ends within 58.1 um of the west edge; shift simulated | `hc1`, `make scan-sim` |
-| No unknown output after reset | four-state run | none, RTL and final netlist | `hc1`, `make reset-x-sim` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 85%; the same six survivors as release 1.4, caught by rule checkers and unit benches | `hc1` |
-| Coverage | 90% of lines and branches | 99.19%, 98.47% | `hc1` |
-| Gate simulation | bench on both netlists | all seven runs passed on both netlists, from three random starts and all ones | `hc1` |
-| LVS and DRC | clean | LVS 10 of 10; DRC 3 of 3 items; density rules apart in `dn7`: TM2.c alone | `hc1`, `dn7` |
-| Global route | overflow no worse than 4 tracks | 6 tracks at the first global route (4), detailed route clean; missed, `signoff/pending` | `hc1` |
+| Outline, fixed at RTL freeze | 4:1, 52% starting utilization | 3771.84 x 941.22 um (4.007:1), 52.0% | `mc1`, `scripts/outline.py` |
+| Pins | south, north, west by group | as required; size, 155 signal pins and 2 supply pins equal to release 1.5's LEF, shape by shape | `mc1`, target check, `make lef-compare` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required, nothing on TopMetal2 | `mc1`, target check |
+| Static IR drop | 3% per rail; design target 0.5% | 0.37% on VDD, 0.34% on VSS (0.47% on VSS) | `mc1` |
+| Slew, capacitance, fan-out | within limits | worst slew 0.526 ns (0.6; 0.477 ns), capacitance 31.8 fF (64), fan-out 8 (8), clock slew 127.6 ps (150; 117.3 ps) | `mc1` |
+| Reset trees | recovery and removal met, no repair buffer on a reset net | 19 trees, 2,065 cells, at most 12 in series, no repeater outside a tree; recovery +2.748 ns slow, removal +0.390 ns fast, +0.224 ns in shift (+2.550, +0.474, +0.238 ns) | `mc1`, `make reset-trees` |
+| Scan | eight balanced chains, lockup latches, ends at the west edge | 8 chains of 1,669 or 1,670 flops, 2 lockup latches, restitched with the fit's 4 new flops; shift simulated | `mc1`, `make scan-sim` |
+| No unknown output after reset | four-state run | none, RTL and final netlist | `mc1`, `make reset-x-sim` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% (90%, 85%); survivors listed in the verification notes, one of them in `fll` without a test that catches it yet | `mc1` |
+| Coverage | 90% of lines and branches | 99.19%, 98.46% (99.19%, 98.47%) | `mc1` |
+| Gate simulation | bench on both netlists | all seven runs passed on both netlists | `mc1` |
+| LVS and DRC | clean | LVS 10 of 10; DRC 3 of 3 items; density rules apart: TM2.c alone in the density deck's report of `dn8` | `mc1`, `dn8` |
+| Global route | overflow no worse than 4 tracks | 8 tracks at the first global route (6), detailed route clean; missed, `signoff/pending` | `mc1` |
 
-Two targets of the grade are missed and stand in `signoff/pending` with
-their figures. The update loop's worst path still runs through four
-repair buffers on the register file's read multiplexers, whose wires
-span the file; three layouts that kept them off failed or left two
-(run record *Release 1.5*, Section 4). The first global route overflows
-by 6 tracks against release 1.4's 4. The kit's density rules are not
+Three targets are missed on this layout and stand in `signoff/pending`
+with their figures. Metal fill takes up to 0.594 ns from a setup
+endpoint of the sample ring (`u_sample_ring.ms_sample[9]`), over the
+fill allowance of 0.50 ns, on paths whose launch and capture clocks run
+on long Metal4 and Metal5 branches that they do not share; with that
+fill every endpoint still keeps +0.291 ns. The update loop's worst path
+still runs through repair buffers on the register file's read
+multiplexers, whose wires span the file; three layouts of release 1.5
+that kept them off failed or left two (run record *Release 1.5*,
+Section 4). The first global route overflows by 8 tracks against
+release 1.4's 4 and release 1.5's 6. The kit's density rules are not
 part of the sign-off configuration, because their TopMetal2 rule
 (TM2.c) needs 25% on a layer that the block leaves to the chip; run
-apart on the GDS, they flag TM2.c alone (integration notes, Section 9).
+apart on this GDS, the density deck flagged TM2.c alone (integration
+notes, Section 9).
 
-Two figures moved towards their limits. The static drop on VSS rose
-from 0.267% to 0.47%, in the rows where two tap columns carry no stacks,
-against the design target of 0.5%. Grounded fill takes up to 0.482 ns
-from a setup endpoint, within the fill allowance of 0.50 ns, after
-Metal4 and Metal5 fillers moved to 1.05 um from drawn shapes.
+## `main` against release 1.5
 
-## Release 1.5 against release 1.4
+The design on `main` has release 1.5's grade, registers, `ID`, pins,
+outline and port budgets. Its fit keeps the block end of a block that ended before
+a clear, which release 1.5 dropped where the block's last millisecond
+was not tracked, and its layout was built again (run record *Fit
+block end at a clear*). The route stage now gives late registers of a
+near miss a clock pad of their own (specification, Section 12.5). The scan chains were
+stitched again, so the scan order view is new.
 
-Release 1.5 runs `clk` at 150 MHz, 7% faster than release 1.4, with the
-same RTL, `ID`, registers, pins, outline and port budgets. The grade's
-path classes, its review and the trials are in the specification,
-Section 15, the design review, Section 6, and the run records *Release
-1.5* and *Run h_fill*.
-
-| Figure | Target | `rc3` (140 MHz) | `hc1` (150 MHz) |
+| Figure | Target | `hc1` (release 1.5) | `mc1` (`main`) |
 |---|---|---|---|
-| Period of `clk` | 6.666 ns | 7.142 ns | 6.666 ns |
-| Setup, slow corner | at least 0.55 ns | +0.648 ns | +0.562 ns |
-| Worst setup with grounded fill | at least 0.05 ns | +0.160 ns (100 worst endpoints) | +0.299 ns (every endpoint) |
-| Hold, fast and slow corners | at least 0.05 ns | +0.062, +0.201 ns | +0.069, +0.200 ns |
-| Power, workload, typical corner | at most 29.5 mW | 26.21 mW | 28.18 mW |
-| Final cells, spares, SRAMs and fill left out | at most 76,648 | 72,999 | 73,089 |
-| Standard-cell area, final | at most 1,504,783 um2 | 1,433,127 um2 | 1,435,279 um2 |
-| Reset-tree nets at risk from switching neighbours | fewer | 44 on extracted wires | 1 |
-| First global route | at most 4 tracks | 4 | 6 (missed) |
-| Static IR drop | at most 0.5% | 0.316% | 0.47% |
-| Pass period at 150 MHz | at most 2,080 cycles | 2,058 cycles, 14.70 us | 2,058 cycles, 13.72 us |
+| Setup, slow corner | at least 0.55 ns | +0.562 ns | +0.573 ns |
+| Hold, fast and slow corners | at least 0.05 ns | +0.069, +0.200 ns | +0.067, +0.195 ns |
+| Worst setup with grounded fill | at least 0.05 ns | +0.299 ns | +0.291 ns (largest change 0.594 ns, over the allowance) |
+| Power, workload, typical corner | at most 29.5 mW | 28.18 mW | 28.09 mW |
+| Final cells, spares, SRAMs and fill left out | at most 76,648 | 73,089 | 71,982 |
+| First global route | at most 4 tracks | 6 (missed) | 8 (missed) |
+| Static IR drop | at most 0.5% | 0.47% | 0.37% |
+| Fill in the timing, largest change | at most 0.50 ns | 0.482 ns | 0.594 ns (missed) |
 
 ## Releases
 
@@ -107,7 +113,8 @@ table; releases 1.3 to 1.5 serve all four senses of a front end through
 `FE_SENSE` (specification, Section 3.5), and its reset value is release
 1.2's sense. Releases 1.4 and 1.5 are release 1.3's revision with new
 layouts: the same function, registers and pins, with less power (1.4)
-and a faster grade (1.5). The release history with each release's
+and a faster grade (1.5). The design on `main` keeps `ID` 0x4741_0603,
+so firmware will not tell it from release 1.5 by `ID`. The release history with each release's
 figures and open items is in `doc/release.rst`, and the verification,
 the surviving mutants and the bench's known weaknesses are in
 `doc/verification.rst`.
@@ -132,6 +139,8 @@ of the 140 MHz grade.
 Release 1.3's layout, with its larger clock trees, is built so from
 `d3226ca` (run `rl4`). At `80d62bf` that builds release 1.1's layout and
 then applies the revision 2 ECO to it (`make eco`), and signs off both.
+The ECO's scripts and patches are kept in `eco/`, outside the build and
+CI; they run at `80d62bf`.
 
 ## Test and build
 
@@ -151,10 +160,11 @@ equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
 eight lanes, and the top-level bench with the rule checkers. The
 simulations that read no layout run beside the sign-off and layout
-steps. From a clean clone of the release commit `3200da8`, with an
-empty HOME, `.ci/run` passed 9 of 9 steps in 850 s (run `ci17`), while
-the release run `hr1` shared the machine (`ci16` at `f2dd839`: 748 s); with every step in series it took 1,301 s (run
-`ci10`, release 1.3).
+steps. From a clean clone of `13f3549`, with an empty HOME, `.ci/run`
+passed 9 of 9 steps in 1,681 s (run `ci19`), while the record run `mc1`
+and the density run `dn8` shared the machine; at release 1.5's commit
+`3200da8` it took 850 s beside one sign-off run (`ci17`), and with every
+step in series 1,301 s (run `ci10`, release 1.3).
 
 `make gds` builds the routed and filled block, `make views` the hand-off
 views with their manifest, and `make signoff` the whole sign-off: the
