@@ -156,8 +156,10 @@ On the RTL with the fit's block end mended (run ``mc1``) the check
 caught 90% of 30 and 80% of 20. The mutants are drawn by line, and the
 lines of ``fll`` moved, so mutant 97 now keeps ``es_fll_ch``, the
 channel of ``fll``'s epoch-store reads, at its reset value (the test
-``channel >= pass_end`` stuck at 1 in that register's logic); it has no
-test that catches it yet. Mutant 30 above is mutant 29 there, and
+``channel >= pass_end`` stuck at 1 in that register's logic). Applied by
+hand to a copy of the RTL, it fails the ``fll`` unit bench from its
+first staged rate (``ERROR: ms 1 rate ch 1 01240000, expected ch 1
+01241111``), so the unit bench is its test. Mutant 30 above is mutant 29 there, and
 mutant 99 was counted a survivor again.
 
 Mutant 99 (``u_nco_update.read_cycle`` is never reset) was judged

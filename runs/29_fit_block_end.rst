@@ -187,7 +187,11 @@ flops and hold 1,669 or 1,670 flops each. The mutant check drew a new
 survivor of the control set at ``rtl/fll.sv:937`` (mutant 97: the test
 ``channel >= pass_end`` stuck at 1 in the logic of ``es_fll_ch``, so
 that register keeps its reset value), because the lines of ``fll``
-moved; it has no test that catches it yet.
+moved. Applied by hand to a copy of the RTL it fails the ``fll`` unit
+bench from the first staged rate::
+
+   ERROR: ms 1 rate ch 1 01240000, expected ch 1 01241111
+   BENCH FAIL: 52846 errors
 
 6. Fill timing (run mc1)
 ========================
@@ -227,8 +231,6 @@ again on ``mc1``'s layout after that change, it classed every cell:
 - No release was made: the fill allowance is missed, and the sign-off
   run was not repeated after the census rules changed.
 - The fill allowance had no attempt on this layout.
-- Mutant 97 of the control set survives in ``fll`` with no test that
-  catches it.
 - The update loop's repair buffers and the first global route's 8
   tracks stay open (``signoff/pending``).
 - The density run ``dn8`` (the sign-off command with ``[decks] density``

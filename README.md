@@ -63,7 +63,7 @@ in parentheses. The runs are recorded in `runs/`.
 | Reset trees | recovery and removal met, no repair buffer on a reset net | 19 trees, 2,065 cells, at most 12 in series, no repeater outside a tree; recovery +2.748 ns slow, removal +0.390 ns fast, +0.224 ns in shift (+2.550, +0.474, +0.238 ns) | `mc1`, `make reset-trees` |
 | Scan | eight balanced chains, lockup latches, ends at the west edge | 8 chains of 1,669 or 1,670 flops, 2 lockup latches, restitched with the fit's 4 new flops; shift simulated | `mc1`, `make scan-sim` |
 | No unknown output after reset | four-state run | none, RTL and final netlist | `mc1`, `make reset-x-sim` |
-| Mutants | 85% of 30, 70% of 20 | 90%, 80% (90%, 85%); survivors listed in the verification notes, one of them in `fll` without a test that catches it yet | `mc1` |
+| Mutants | 85% of 30, 70% of 20 | 90%, 80% (90%, 85%); the survivors caught by rule checkers and unit benches, one of them now in `fll` (its unit bench) | `mc1` |
 | Coverage | 90% of lines and branches | 99.19%, 98.46% (99.19%, 98.47%) | `mc1` |
 | Gate simulation | bench on both netlists | all seven runs passed on both netlists | `mc1` |
 | LVS and DRC | clean | LVS 10 of 10; DRC 3 of 3 items; density rules apart: TM2.c alone in the density deck's report of `dn8` | `mc1`, `dn8` |
