@@ -212,6 +212,15 @@ fill every setup endpoint keeps +0.291 ns, but the allowance is the
 assumption of the routed margin, so the item stands open in
 ``signoff/pending`` and the layout is not signed off.
 
+Run ``m6`` filled a copy of ``mc1``'s layout with Metal4 and Metal5
+fillers 1.50 um from drawn shapes and ran ``make fill-timing`` alone.
+The largest change fell only to 0.559 ns at the same endpoint, of which
+0.485 ns is on the data path from the launching register (0.253 ns on
+the launch clock, 0.180 ns on the capture clock), so the data wires of
+the sample ring's enables, which cross the die, take most of the
+change, and the spacing of two layers is no fix. The trial is not in
+the flow.
+
 7. Cell census (run mc1)
 ========================
 
@@ -230,7 +239,8 @@ again on ``mc1``'s layout after that change, it classed every cell:
 
 - No release was made: the fill allowance is missed, and the sign-off
   run was not repeated after the census rules changed.
-- The fill allowance had no attempt on this layout.
+- The fill allowance had one trial on this layout (``m6``), which did
+  not bring it within the allowance.
 - The update loop's repair buffers and the first global route's 8
   tracks stay open (``signoff/pending``).
 - The density run ``dn8`` (the sign-off command with ``[decks] density``

@@ -180,6 +180,7 @@ from the flow's final report and ``area_um2`` its design area. ``m2``
 to ``m5`` started from copies of ``m1``'s build folder and ran again
 from the stage whose inputs changed. ``m3`` was stopped in the route
 stage, so its row holds only the figures of the stages before.
-``mc1`` rebuilt ``m5``'s final DEF byte for byte. ``r15`` (release
+``mc1`` rebuilt ``m5``'s final DEF byte for byte. ``m6`` is a copy of ``mc1``'s layout filled again
+with other fill spacing, so its row holds ``mc1``'s figures. ``r15`` (release
 1.5's views rebuilt from ``3200da8``) and ``dn8`` (density rules on
 ``mc1``'s GDS) have no row.

@@ -191,3 +191,4 @@ m3,route,n/a,n/a,n/a,8,n/a,n/a,65958
 m4,gds,0.521,0.000,0.066,8,0,1997075,65958
 m5,gds,0.554,0.000,0.066,8,0,1997554,65958
 mc1,gds,0.554,0.000,0.066,8,0,1997554,65958
+m6,fill,0.554,0.000,0.066,8,0,1997554,65958
