@@ -160,9 +160,10 @@ equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
 eight lanes, and the top-level bench with the rule checkers. The
 simulations that read no layout run beside the sign-off and layout
-steps. From a clean clone of `13f3549`, with an empty HOME, `.ci/run`
-passed 9 of 9 steps in 1,681 s (run `ci19`), while the record run `mc1`
-and the density run `dn8` shared the machine; at release 1.5's commit
+steps. From a clean clone of `e2711c9`, with an empty HOME, `.ci/run`
+passed 9 of 9 steps in 1,771 s (run `ci20`), while the density run `dn8`
+and a fill trial shared the machine (`ci19` at `13f3549`: 1,681 s beside
+the record run `mc1`); at release 1.5's commit
 `3200da8` it took 850 s beside one sign-off run (`ci17`), and with every
 step in series 1,301 s (run `ci10`, release 1.3).
 
