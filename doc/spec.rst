@@ -1590,6 +1590,50 @@ spacing, more than the routed hold margin, and 0.041 ns with 1.05 um.
 With 1.05 um the global density of Metal4 and Metal5 is 42.5% and 43.5%
 and the lowest 800 um window 32.1% and 32.4%.
 
+On the layout of the fit's mend (run ``mc1``) grounded fill took up to
+0.594 ns from the sample ring's epoch counters, whose paths start at the
+front end's decimated valid. That wire runs 550 um on Metal3 through the
+open rows above the south SRAMs, and its capacitance rose from 56.6 to
+111.8 fF, most of it from the Metal2 and Metal3 fillers beside and under
+it. Metal2 and Metal3 fillers therefore keep 0.80 um from drawn shapes.
+The trials on ``mc1``'s layout are given in the following table, in ns
+over 40,690 setup endpoints. The global density of the two layers is
+the fillers' area in each GDS added to the drawn area that the density
+rules read on ``mc1``'s GDS (run ``dn8``).
+
+.. list-table:: Setup at the slow corner with grounded fill, layout of run mc1
+   :header-rows: 1
+
+   * - Spacing on Metal2 and Metal3 (run)
+     - Worst with fill
+     - Largest change
+     - Capacitance added
+     - Density, Metal2 and Metal3
+   * - 0.42 and 0.42 um (``mc1``)
+     - +0.291
+     - -0.594
+     - 10.6%
+     - 49.1%, 45.8%
+   * - 0.42 and 1.05 um (``m8``)
+     - +0.349
+     - -0.503
+     - 8.8%
+     - 49.1%, 35.6%
+   * - 0.80 and 0.80 um (``m9``)
+     - +0.360
+     - -0.475
+     - 7.8%
+     - 40.7%, 38.4%
+   * - 1.05 and 1.05 um (``m7``)
+     - +0.378
+     - -0.446
+     - 7.1%
+     - 36.0%, 35.6%
+
+At 1.05 um both layers come within 1% of the 35% that M2.j and M3.j
+require, so 0.80 um is kept. Hold with fill keeps +0.066 ns at the fast
+corner.
+
 The repair on extracted wires sizes and buffers data paths only. Where
 it leaves a register's input under the routed setup margin, and the
 register's own paths and its hold have room, the route stage gives that

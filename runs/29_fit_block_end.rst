@@ -234,13 +234,74 @@ The pads are clock tree cells, and the census now classes them so. Run
 again on ``mc1``'s layout after that change, it classed every cell:
 71,982 cells with spares, SRAMs and fill left out.
 
-8. Not done
+8. Fill on Metal2 and Metal3 (runs m7 to m10)
+=============================================
+
+The five largest changes of ``mc1`` start at the front end's decimated
+valid (``u_fe_decim.dec_valid``), which steps the sample ring's epoch
+counters and ring position, and the slack of those paths without fill
+is 1.35 to 2.55 ns. The data part of the largest change is 0.505 ns, and
+144 fF of the nets' gain lies on that data path. Its largest gain is
+``net22857`` (``load_slew22857``, ``sg13g2_buf_4``), which runs 545 um
+on Metal3 at y = 135 um, in the open rows above the south SRAMs, and
+grew from 56.6 to 111.8 fF with fill. The Metal4 and Metal5 spacing of
+``m6`` left it at 111.0 fF, so the gain comes from the fillers of
+Metal2 and Metal3 beside and under the wire.
+
+Runs ``m7`` to ``m10`` filled copies of ``mc1``'s layout with wider
+Metal2 and Metal3 spacing and ran ``make fill-timing`` alone. The
+density is the fillers' area in each GDS added to the drawn area that
+the density rules read on ``mc1``'s GDS (``dn8``).
+
+.. list-table:: Metal2 and Metal3 fill spacing on mc1's layout
+   :header-rows: 1
+
+   * - Run
+     - Metal2, Metal3
+     - Largest setup change
+     - Worst setup with fill
+     - Density, Metal2 and Metal3
+   * - ``mc1``
+     - 0.42, 0.42 um
+     - 0.594 ns
+     - +0.291 ns
+     - 49.1%, 45.8%
+   * - ``m8``
+     - 0.42, 1.05 um
+     - 0.503 ns
+     - +0.349 ns
+     - 49.1%, 35.6%
+   * - ``m10``
+     - 0.70, 0.90 um
+     - 0.473 ns
+     - +0.363 ns
+     - 42.3%, 36.7%
+   * - ``m9``
+     - 0.80, 0.80 um
+     - 0.475 ns
+     - +0.360 ns
+     - 40.7%, 38.4%
+   * - ``m7``
+     - 1.05, 1.05 um
+     - 0.446 ns
+     - +0.378 ns
+     - 36.0%, 35.6%
+
+``m9`` reported the allowance covered::
+
+   allowance needed            0.48 ns, 0.50 ns kept, covered
+
+Hold with fill kept +0.066 ns at the fast corner and +0.156 ns at the
+slow one. At 1.05 um both layers come within 1% of the 35% of M2.j and
+M3.j, so the fill script keeps 0.80 um on both. The layout is
+unchanged, so the flow's figures are ``mc1``'s. Run ``dn9`` runs the
+sign-off command's density rules on ``m9``'s GDS.
+
+9. Not done
 ===========
 
-- No release was made: the fill allowance is missed, and the sign-off
-  run was not repeated after the census rules changed.
-- The fill allowance had one trial on this layout (``m6``), which did
-  not bring it within the allowance.
+- No release was made from ``mc1``: its fill missed the allowance, and
+  the sign-off run was not repeated after the census rules changed.
 - The update loop's repair buffers and the first global route's 8
   tracks stay open (``signoff/pending``).
 - The density run ``dn8`` (the sign-off command with ``[decks] density``

@@ -192,3 +192,7 @@ m4,gds,0.521,0.000,0.066,8,0,1997075,65958
 m5,gds,0.554,0.000,0.066,8,0,1997554,65958
 mc1,gds,0.554,0.000,0.066,8,0,1997554,65958
 m6,fill,0.554,0.000,0.066,8,0,1997554,65958
+m7,fill,0.554,0.000,0.066,8,0,1997554,65958
+m8,fill,0.554,0.000,0.066,8,0,1997554,65958
+m9,fill,0.554,0.000,0.066,8,0,1997554,65958
+m10,fill,0.554,0.000,0.066,8,0,1997554,65958

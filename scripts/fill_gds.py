@@ -35,11 +35,16 @@ TILE = 400.0
 # layout. At 1.05 um the extraction rules leave a wire about a third of
 # the capacitance that a filler beside it adds, and both layers keep over
 # 42% density.
+# Metal2 and Metal3 keep 0.80 um. The front end's decimated valid runs
+# 550 um on Metal3 through the open rows above the south SRAMs to the
+# sample ring, and fill at 0.42 um nearly doubled that wire's capacitance
+# and took 0.594 ns from one setup path. At 1.05 um both layers fell to 36% density against the 35%
+# of M2.j and M3.j; at 0.80 um they keep 38% and more.
 LAYERS = {
     "Activ":     (1,   1.10, (1.0, 5.0),  1.0, 1.00),
     "Metal1":    (8,   0.42, (1.0, 5.0),  0.6, 1.00),
-    "Metal2":    (10,  0.42, (1.0, 5.0),  0.6, 1.00),
-    "Metal3":    (30,  0.42, (1.0, 5.0),  0.6, 1.00),
+    "Metal2":    (10,  0.80, (1.0, 5.0),  0.6, 1.00),
+    "Metal3":    (30,  0.80, (1.0, 5.0),  0.6, 1.00),
     "Metal4":    (50,  1.05, (1.0, 5.0),  0.6, 1.00),
     "Metal5":    (67,  1.05, (1.0, 5.0),  0.6, 1.00),
     "TopMetal1": (126, 3.00, (5.0, 8.0),  4.0, 4.90),
