@@ -7,18 +7,25 @@
 gnss_acq integration notes
 =====================================================================
 
-These notes describe release 1.5 of ``gnss_acq``, the 150 MHz speed
-grade of revision 3 (Section 7.1). Its RTL, register map, ``ID``
-(0x4741_0603 with six lanes), pins, pin shapes, supply pins, port
-budgets and outline are release 1.4's, and ``clk`` runs at 6.666 ns.
-The chip must take every view of Section 1 anew and time its side of
-the ports at that period, and its clock tree must deliver ``clk`` about
-0.08 ns earlier against the block's registers at the slow corner than
-for release 1.4 (Section 3.1). Revision 3 added the register field
-``FE_SENSE`` (offset 0x038, bits 1:0), which selects a negation of Q
-ahead of the mixer (``Q_PRE``, bit 0) and after it (``Q_POST``,
-bit 1), so that one block serves each of the four front ends of the
-specification's Section 3.5; its reset value is 1, the sense that revision 2 served with a fixed negation.
+These notes describe release 1.6 of ``gnss_acq``, the 150 MHz speed
+grade of revision 3 with a mend of the fit in ``fll`` (Section 7.1).
+Its register map, ``ID`` (0x4741_0603 with six lanes), pins, pin
+shapes, supply pins, port budgets and outline are release 1.5's, and
+``clk`` runs at 6.666 ns. A fit block that ended before a clear now
+keeps its block end and its copy (specification, Section 8.3).
+Firmware sees the difference only after such a clear, in the copy,
+``FIT_COPY_BLOCK``, ``IRQ_STATUS.FIT_COPY`` and, under hold,
+``FIT_MISSED``, and ``ID`` does not tell release 1.6 from release 1.5.
+The block was laid out again from synthesis, so the chip must take
+every view of Section 1 anew, and its clock tree must deliver ``clk``
+about 0.03 ns and ``hclk`` about 0.12 ns earlier against the block's
+registers at the slow corner than for release 1.5 (Section 3.1).
+
+Revision 3 added the register field ``FE_SENSE`` (offset 0x038, bits
+1:0), which selects a negation of Q ahead of the mixer (``Q_PRE``,
+bit 0) and after it (``Q_POST``, bit 1), so that one block serves each
+of the four front ends of the specification's Section 3.5. Its reset
+value is 1, the sense that revision 2 served with a fixed negation.
 
 1. Views
 ========
@@ -112,46 +119,48 @@ every data port of each mode. It was seen to fail on two copies of the
 views of run ``cl1``, one with a digit of a LEF pin rectangle changed
 and one with a ``source`` line appended to the functional SDC.
 
-The views of release 1.5 are those of its release run ``hr1``, written
-by ``make signoff`` in a clean checkout of the release commit
-``3200da8`` from its own final DEF, which equals that of the record run ``hc1`` byte for
-byte, so the manifest names ``3200da8`` (run record *Release 1.5*,
-Section 9). The figures of these notes
-come from ``hc1``. Release 1.4's views were built again from
-``1b208fe`` on ``rc3``'s layout (run ``r14``). The views of the two
-releases compare file by file as given in the following table.
+The views of release 1.6 are those of its release run ``mr1``, ``make
+signoff`` with ``--release`` in a clean checkout of the release commit,
+written from that run's own final DEF, so the manifest names the
+release commit. The record run ``mc2`` rebuilt the final DEF of run
+``mc1`` byte for byte, and its GDS carries the Metal2 and Metal3 fill
+of Section 9, filler for filler that of run ``m9``, which was laid on a
+copy of ``mc1``'s layout. The figures of these notes come from ``mc1``
+and its views, and those of the fill from ``m9``. Release
+1.5's views were built again from ``3200da8`` (run ``r15``), whose flow
+gave ``hc1``'s figures. The views of the two releases compare file by
+file as given in the following table.
 
-.. list-table:: Views of release 1.5 (run ``hc1``) against release 1.4 (``r14``)
+.. list-table:: Views of release 1.6 (run ``mc1``) against release 1.5 (``r15``)
    :header-rows: 1
 
    * - View
-     - Release 1.5
+     - Release 1.6
    * - ``gnss_acq.gds``
-     - new placement and routing on every layer, and fill with 1.05 um
-       from drawn shapes on Metal4 and Metal5 (Section 9)
+     - new placement and routing on every layer, and fill with 0.80 um
+       from drawn shapes on Metal2 and Metal3 (run ``m9``, Section 9)
    * - ``gnss_acq.lef``
      - the same header, pins, pin shapes and obstructions, with new
-       antenna figures on some signal pins (218 lines differ, all of
+       antenna figures on some signal pins (180 lines differ, all of
        them antenna figures)
    * - ``gnss_acq.v``, ``gnss_acq_pg.v``
-     - a new netlist of 198,900 instances (73,665 standard cells, 6
-       SRAMs and 125,229 fill cells) against 198,187 (73,575, 6 and
-       124,606)
+     - a new netlist of 197,179 instances (72,558 standard cells, 6
+       SRAMs and 124,615 fill cells) against 198,900 (73,665, 6 and
+       125,229)
    * - ``gnss_acq_slow.lib``, ``gnss_acq_fast.lib``
-     - the same pins and the same arcs by kind, with new values
+     - the same 155 pins and 293 arcs by kind, with new values
        (Section 3.1 for the clock arcs)
    * - ``gnss_acq_slow.spef``, ``gnss_acq_fast.spef``
-     - extracted from the new layout, 73,852 nets against 73,763
+     - extracted from the new layout, 72,746 nets against 73,852
    * - ``gnss_acq_func.sdc``, ``gnss_acq_shift.sdc``
-     - ``clk`` at 6.666 ns and the crossings' bound of one ``clk``
-       period with it, other reference registers (Section 1.2), every
-       other line equal
+     - other reference registers (Section 1.2), every other line equal
    * - ``gnss_acq_scan_chains.tsv``
-     - equal byte for byte (Section 6)
+     - a new order, with the four flops of ``u_fll.job_shift``
+       (Section 6)
 
 The two LEF files were compared with ``scripts/lef_compare.py``, the
-script of ``make lef-compare``, against release 1.4's LEF (run
-``r14``), which reported for run ``hc1``::
+script of ``make lef-compare``, against release 1.5's LEF (run
+``r15``), which reported for run ``mc1``::
 
    Item              first     second
    size (um)    3771.84x941.22 3771.84x941.22
@@ -159,8 +168,9 @@ script of ``make lef-compare``, against release 1.4's LEF (run
    supply pins           2          2   shapes 26 and 26, 0 pins changed
    lef_compare: size, signal pins and supply pins equal
 
-The comparison does not cover obstructions, which a separate diff of
-the two files found equal, as it found the header.
+The comparison does not cover obstructions. A line-by-line diff of the
+two files found every line outside the antenna figures equal, the
+header and the obstructions included.
 
 1.2 Constraints
 ---------------
@@ -181,9 +191,9 @@ picks again in each corner's session with its own parasitics, so the
 two need not agree. The registers of the slow corner are given in the
 following table, with the mean of early and late arrival. The views'
 arrivals come from flat timing of the views (Section 4.2). Sign-off's
-registers are those of the timing output of run ``hc1``.
+registers are those of the timing output of run ``mc1``.
 
-.. list-table:: Reference registers, slow corner (run ``hc1``)
+.. list-table:: Reference registers, slow corner (run ``mc1``)
    :header-rows: 1
 
    * - Clock
@@ -191,25 +201,26 @@ registers are those of the timing output of run ``hc1``.
      - Arrival (ns)
      - Sign-off
    * - ``clk``
-     - ``u_nco_update.pending[1]``
-     - 2.885
-     - ``gen_lane[5].u_corr_lane.dump_word[51]``
+     - ``u_nco_rf.gen_entry[19].value[18]``
+     - 2.917
+     - ``u_host_if.u_host_regs.u_acq_code_rate.q[31]``
    * - ``hclk``
-     - ``u_host_if.u_host_bus.buffer_data[18]``
-     - 1.136
-     - ``u_host_if.u_host_bus.hrdata[2]``
+     - ``u_host_if.u_host_bus.state[2]``
+     - 1.254
+     - ``scan_lockup_7_1``
 
-The arrival at sign-off's registers was not timed for release 1.5.
+The arrival at sign-off's registers was not timed for release 1.6.
 Sign-off's clock check gives the mean arrivals that both picks aim at,
-2.882 ns (``clk``) and 1.133 ns (``hclk``), within 3 ps of the views'
-registers. At the fast corner sign-off picks
-``gen_lane[2].u_corr_lane.dump_word[4]`` and
-``u_host_if.u_host_bus.buffer_data[0]``.
+2.912 ns (``clk``) and 1.250 ns (``hclk``), within 5 ps of the views'
+registers. Note that sign-off's pick for ``hclk`` is
+``scan_lockup_7_1``, the lockup latch of chain 7 that ``hclk`` clocks
+(Section 6). At the fast corner sign-off picks ``u_nco_rf.gen_entry[8].value[18]`` and
+``u_host_if.u_host_bus.hrdata[14]``.
 
-Release 1.4's views counted from ``gen_lane[4].u_corr_lane.gold[3]``
-(2.806 ns) and ``u_host_if.u_host_bus.state[2]`` (1.142 ns; run
-``rc3``). The reference means move by +0.079 ns (``clk``) and
--0.006 ns (``hclk``) at the slow corner (Section 3.1).
+Release 1.5's views counted from ``u_nco_update.pending[1]``
+(2.885 ns) and ``u_host_if.u_host_bus.buffer_data[18]`` (1.136 ns; run
+``hc1``). The reference means move by +0.032 ns (``clk``) and
++0.118 ns (``hclk``) at the slow corner (Section 3.1).
 
 2. Placement in the chip
 ========================
@@ -220,7 +231,7 @@ subsystem (north). The front-end, temperature and trim pins are on the
 south edge, AHB-Lite and ``irq`` on the north edge, and clocks, resets
 and scan on the west edge. The pin order along each edge follows the
 bus order of the interface specification. The outline, 3771.84 x
-941.22 um, is that of releases 1.0 to 1.2, so the chip keeps the
+941.22 um, is that of every release from 1.0 on, so the chip keeps the
 macro's place.
 
 TopMetal2 is free over the whole block for the chip's own routing and
@@ -236,9 +247,10 @@ rules (Section 9).
 
 The pin tables below are generated by ``scripts/pin_table.py`` (``make
 pin-table``) from the final DEF of release 1.3 (run ``cl8``), into a
-file of their own that this section includes. The final DEFs of releases 1.1 and 1.2 give the same tables. Every signal
-pin is a 0.2 um wide rectangle that reaches 0.72 um into the die from
-its edge.
+file of their own that this section includes. The final DEFs of
+releases 1.1 and 1.2 and of run ``mc1`` (release 1.6) give the same
+tables. Every signal pin is a 0.2 um wide rectangle that reaches
+0.72 um into the die from its edge.
 
 .. include:: integration_pins.rst
 
@@ -256,6 +268,8 @@ um; the table of Section 2.1 gives the first and last strap of each
 net. These places were frozen at release 1.1, and the new floorplan of
 release 1.3 takes each column to its frozen place, so the straps of
 release 1.3 are those of releases 1.1 and 1.2 rectangle for rectangle.
+Release 1.6 keeps them, with its 26 supply pin shapes equal to release
+1.5's (Section 1.1).
 
 The straps of a net are the shapes of one pin, and the chip should feed
 every one of them, because the IR-drop limit of Section 5 is counted
@@ -269,9 +283,9 @@ chip's straps may run anywhere over it, and the chip's IR drop down to
 the TopMetal1 pins counts against the chip's own budget (Section 5).
 With 13 columns, each TopMetal2 strap of the chip meets each net 13
 times across the block. The block's current follows from the power of
-Section 5 at 1.2 V. Release 1.4's 26.2 mW (run ``rc3``) gives 21.8 mA a
-rail, 1.7 mA a column on average, against 24.9 mA for release 1.3
-(``cl8``).
+Section 5 at 1.2 V. Release 1.6's 28.09 mW (run ``mc1``) gives 23.4 mA
+a rail, 1.8 mA a column on average, against 23.5 mA for release 1.5
+(``hc1``).
 
 3. Clocks and resets
 ====================
@@ -306,10 +320,10 @@ flat columns time the views' netlist and SPEF over every register and
 SRAM clock pin, and the reference columns give the register that the
 port budgets count from (Section 1.2), early and late. The fourth
 source is ``make clock-report`` on the final database with run
-``hc1``'s parasitics, over the clock pins of every register, latch and
-SRAM, without derates, as sign-off gives its arrival figures.
+``mc1``'s sign-off parasitics, over the clock pins of every register,
+latch and SRAM, without derates, as sign-off gives its arrival figures.
 
-.. list-table:: Clock latency from pin to register, ns (run ``hc1``)
+.. list-table:: Clock latency from pin to register, ns (run ``mc1``)
    :header-rows: 1
 
    * - Corner
@@ -321,59 +335,71 @@ SRAM, without derates, as sign-off gives its arrival figures.
      - Sign-off parasitics, min / mean / max
    * - slow
      - ``clk``
-     - 2.431 to 2.895
-     - 2.473 to 3.220
-     - 2.740 to 3.029
-     - 2.885
-     - 2.598 / 2.882 / 3.062
+     - 2.475 to 3.090
+     - 2.477 to 3.383
+     - 2.771 to 3.063
+     - 2.917
+     - 2.603 / 2.912 / 3.224
    * - slow
      - ``hclk``
-     - 0.929 to 1.017
-     - 1.031 to 1.232
-     - 1.079 to 1.193
-     - 1.136
-     - 1.079 / 1.133 / 1.168
+     - 0.967 to 1.139
+     - 1.074 to 1.368
+     - 1.191 to 1.317
+     - 1.254
+     - 1.124 / 1.251 / 1.295
    * - fast
      - ``clk``
-     - 1.008 to 1.189
-     - 1.017 to 1.314
-     - 1.112 to 1.229
-     - 1.171
-     - 1.070 / 1.197 / 1.251
+     - 1.072 to 1.272
+     - 1.067 to 1.389
+     - 1.181 to 1.305
+     - 1.243
+     - 1.121 / 1.235 / 1.325
    * - fast
      - ``hclk``
-     - 0.409 to 0.442
-     - 0.445 to 0.526
-     - 0.470 to 0.520
-     - 0.495
-     - 0.466 / 0.493 / 0.500
+     - 0.428 to 0.501
+     - 0.465 to 0.591
+     - 0.505 to 0.558
+     - 0.532
+     - 0.487 / 0.541 / 0.560
 
 The chip must clock its registers at the block's ports as late as the
 block's reference register, so its tree delivers ``clk`` to the block's
-pin about 2.89 ns ahead of those registers at the slow corner and
-1.17 ns ahead at the fast one (``hclk`` 1.14 and 0.50 ns). The latency
-of ``clk`` changes by 1.714 ns between the corners, which the chip's own
+pin about 2.92 ns ahead of those registers at the slow corner and
+1.24 ns ahead at the fast one (``hclk`` 1.25 and 0.53 ns). The latency
+of ``clk`` changes by 1.674 ns between the corners, which the chip's own
 tree must follow to within the port margins of Section 4.2, so the chip
 is timed at both corners with the models.
 
-At the slow corner the reference mean of ``clk`` is 2.885 against
-2.806 ns in release 1.4 (run ``rc3``), so the chip's ``clk`` tree must
-deliver the clock about 0.08 ns earlier than for release 1.4 (0.03 ns
-at the fast corner, 1.171 against 1.143 ns). The reference register
-is ``u_nco_update.pending[1]``. The spread of ``clk`` with sign-off's
-parasitics is 0.464 ns, as in release 1.4. The clock check of sign-off
-passed at the typical corner (limit 150 ps, run ``hc1``).
+At the slow corner the reference mean of ``clk`` is 2.917 against
+2.885 ns in release 1.5 (run ``hc1``), so the chip's ``clk`` tree must
+deliver the clock about 0.03 ns earlier than for release 1.5 (0.07 ns
+at the fast corner, 1.243 against 1.171 ns). The reference means of
+``hclk`` are 1.254 and 0.532 ns against 1.136 and 0.495 ns, so ``hclk``
+must come 0.12 ns earlier at the slow corner and 0.04 ns earlier at the
+fast one. The reference registers are ``u_nco_rf.gen_entry[19].value[18]``
+and ``u_host_if.u_host_bus.state[2]``. The spread of ``clk`` with
+sign-off's parasitics is 0.621 ns against 0.464 ns in release 1.5, and
+its latest pin is ``u_dump_path.kind_q``. The clock check of sign-off
+passed at the typical corner with a worst clock slew of 127.6 ps (limit
+150 ps, run ``mc1``).
+
+The route stage gives 13 registers of ``u_dump_path`` a clock pad of
+their own (``late_clock``, ``sg13g2_buf_2``), which clocks them about
+0.10 ns later at the slow corner (specification, Section 12.5). They
+are four write registers of ``corr_ram0``, one capture register of
+``corr_ram1`` and eight of the held peak. None of them is a port
+register, so the port budgets do not see them.
 
 The model's clock-tree paths do not span the flat latencies. The
-latest model arrival of ``clk`` lies 0.325 ns (slow corner) before the
-latest flat one, and the earliest ends of the two agree within 42 ps.
+latest model arrival of ``clk`` lies 0.293 ns (slow corner) before the
+latest flat one, and the earliest ends of the two agree within 5 ps.
 Which sinks the model writer counts was not established. A chip tree
 balanced to the middle of the model's range clocks its registers
-0.22 ns (``clk``) and 0.16 ns (``hclk``) ahead of the reference
+0.13 ns (``clk``) and 0.20 ns (``hclk``) ahead of the reference
 register at the slow corner, and 0.07 ns for both at the fast one,
 which input hold and output setup at the ports then lose. The hold
 margins of Section 4.2 cover that at the slow corner, but the AHB-Lite
-inputs, with 0.081 ns of hold at the fast corner, would keep only about
+inputs, with 0.080 ns of hold at the fast corner, would keep only about
 0.01 ns, so the chip should balance its tree to the reference register.
 
 4. Port timing
@@ -453,10 +479,10 @@ than 20 ps. It was seen to fail on a table with one slack changed by
 The worst slack of each port group is given in the following table,
 from ``make integration-timing`` on the views of Section 1.1. The column
 of sign-off parasitics times the block flat in the same way with the
-parasitics that run ``hc1`` extracted for each corner (the block side
+parasitics that run ``mc1`` extracted for each corner (the block side
 of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
 
-.. list-table:: Worst slack of each port group, ns (run ``hc1``)
+.. list-table:: Worst slack of each port group, ns (run ``mc1``)
    :header-rows: 1
 
    * - Corner
@@ -470,181 +496,181 @@ of ``scripts/integration_timing.tcl`` with ``SPEF`` set to them).
    * - slow
      - front end in
      - setup
-     - 5.540
-     - 2.511
-     - 2.505
-     - 2.497
-     - +5.7
+     - 5.542
+     - 2.479
+     - 2.477
+     - 2.482
+     - +2.3
    * - slow
      - front end in
      - hold
-     - -2.363
-     - 0.377
-     - 0.384
+     - -2.383
      - 0.388
-     - -6.5
+     - 0.391
+     - 0.390
+     - -2.7
    * - slow
      - ``trim_word`` out
      - setup
-     - -0.180
-     - 2.849
-     - 2.857
-     - 2.866
-     - -8.7
+     - -0.231
+     - 2.831
+     - 2.836
+     - 2.825
+     - -4.5
    * - slow
      - ``trim_word`` out
      - hold
-     - 3.486
-     - 0.746
+     - 3.511
+     - 0.740
      - 0.739
-     - 0.733
-     - +6.5
+     - 0.735
+     - +0.8
    * - slow
      - AHB-Lite in
      - setup
-     - 6.700
-     - 5.508
-     - 5.503
-     - 5.558
-     - +4.5
+     - 7.454
+     - 6.137
+     - 6.133
+     - 6.176
+     - +4.6
    * - slow
      - AHB-Lite in
      - hold
-     - -0.765
-     - 0.314
-     - 0.320
-     - 0.319
+     - -0.864
+     - 0.327
+     - 0.333
+     - 0.330
      - -5.5
    * - slow
      - ``hresetn``
      - setup
-     - 9.402
-     - 8.209
-     - 8.206
-     - 8.215
+     - 9.398
+     - 8.081
+     - 8.077
+     - 8.096
      - +3.4
    * - slow
      - ``hresetn``
      - hold
-     - 0.549
+     - 0.445
+     - 1.636
+     - 1.640
      - 1.628
-     - 1.632
-     - 1.621
-     - -4.2
+     - -4.3
    * - slow
      - AHB-Lite out
      - setup
-     - 8.233
-     - 9.426
-     - 9.433
-     - 9.435
+     - 8.153
+     - 9.470
+     - 9.477
+     - 9.484
      - -7.3
    * - slow
      - AHB-Lite out
      - hold
-     - 1.615
-     - 0.536
-     - 0.530
-     - 0.531
-     - +5.7
+     - 1.759
+     - 0.568
+     - 0.562
+     - 0.564
+     - +5.8
    * - fast
      - front end in
      - setup
-     - 4.596
-     - 3.366
-     - 3.362
-     - 3.360
-     - +4.2
+     - 4.617
+     - 3.312
+     - 3.310
+     - 3.311
+     - +2.2
    * - fast
      - front end in
      - hold
-     - -0.980
-     - 0.133
-     - 0.138
-     - 0.138
-     - -5.0
+     - -1.013
+     - 0.168
+     - 0.171
+     - 0.170
+     - -2.7
    * - fast
      - ``trim_word`` out
      - setup
-     - 2.314
-     - 3.543
-     - 3.550
-     - 3.553
-     - -6.6
+     - 2.273
+     - 3.578
+     - 3.581
+     - 3.578
+     - -3.4
    * - fast
      - ``trim_word`` out
      - hold
-     - 1.366
-     - 0.254
-     - 0.249
-     - 0.247
-     - +4.9
+     - 1.407
+     - 0.226
+     - 0.225
+     - 0.221
+     - +1.6
    * - fast
      - AHB-Lite in
      - setup
-     - 9.065
-     - 8.545
-     - 8.542
-     - 8.558
-     - +3.4
+     - 9.348
+     - 8.789
+     - 8.786
+     - 8.800
+     - +3.1
    * - fast
      - AHB-Lite in
      - hold
-     - -0.389
-     - 0.081
-     - 0.085
-     - 0.085
-     - -4.1
+     - -0.425
+     - 0.080
+     - 0.084
+     - 0.082
+     - -3.7
    * - fast
      - ``hresetn``
      - setup
-     - 10.072
-     - 9.553
-     - 9.549
-     - 9.551
-     - +3.6
+     - 10.086
+     - 9.527
+     - 9.524
+     - 9.530
+     - +3.2
    * - fast
      - ``hresetn``
      - hold
-     - 0.107
-     - 0.577
-     - 0.581
-     - 0.578
-     - -4.0
+     - 0.059
+     - 0.564
+     - 0.568
+     - 0.564
+     - -3.7
    * - fast
      - AHB-Lite out
      - setup
-     - 9.526
-     - 10.045
-     - 10.050
-     - 10.051
-     - -5.2
+     - 9.476
+     - 10.034
+     - 10.039
+     - 10.041
+     - -4.9
    * - fast
      - AHB-Lite out
      - hold
-     - 0.655
-     - 0.185
-     - 0.181
-     - 0.181
-     - +4.0
+     - 0.715
+     - 0.210
+     - 0.206
+     - 0.207
+     - +3.7
 
-Against release 1.4 (run ``rc3``), the clock arrives about 0.08 ns
-later at the reference register and the period is 0.476 ns shorter, so
-every setup budget of ``clk`` loses up to 0.48 ns and every hold budget
-keeps its figure within the change of latency. The worst slacks of the
-whole block, flat on the views, are setup +0.558 ns and hold +0.211 ns
-at the slow corner and setup +2.828 ns and hold +0.072 ns at the fast
-one (+0.562 and +0.200 ns at the slow corner with the sign-off
-parasitics). Sign-off of run ``hc1`` read setup +0.562 ns at the slow
-corner and hold +0.069 ns at the fast one, against +0.648 and +0.062 ns
-for release 1.4 (``rc3``). The views and flat timing agree within
-8.7 ps on every row.
+Against release 1.5 (run ``hc1``), with the same period and budgets,
+every row moves by 0.13 ns or less except the setup of the AHB-Lite
+inputs, which gains 0.63 ns at the slow corner and 0.24 ns at the fast
+one. The tightest row, the hold of the AHB-Lite inputs at the fast
+corner, reads +0.080 against +0.081 ns. The worst slacks of the whole
+block, flat on the views, are setup +0.554 ns and hold +0.196 ns at the
+slow corner and setup +2.829 ns and hold +0.066 ns at the fast one
+(+0.573 and +0.195 ns at the slow corner with the sign-off parasitics).
+Sign-off of run ``mc1`` read setup +0.573 ns at the slow corner and hold
++0.067 ns at the fast one, against +0.562 and +0.069 ns for release 1.5
+(``hc1``). The views and flat timing agree within 7.3 ps on every row.
 
 The at-pin column shows what the chip sees if it counts the budgets
 from its clock edge at the block's pin. The front-end inputs then miss
-hold by 2.36 ns at the slow corner and 0.98 ns at the fast one, the
-AHB-Lite inputs by 0.77 and 0.39 ns, and ``trim_word`` misses setup by
-0.18 ns at the slow corner, because the block's registers are clocked
+hold by 2.38 ns at the slow corner and 1.01 ns at the fast one, the
+AHB-Lite inputs by 0.86 and 0.43 ns, and ``trim_word`` misses setup by
+0.23 ns at the slow corner, because the block's registers are clocked
 one reference latency later (Section 3.1). The budgets hold only when
 the chip's registers are clocked with the block's reference register.
 
@@ -658,22 +684,23 @@ the chip's budget, because the two drops add. The block's grid is
 designed to a static drop of 0.5% (specification, Section 12.3), so
 that 2.5% of the limit is left for the dynamic drop, which no check of
 the block measures, and for the chip's share from TopMetal2 down.
-The sign-off run of release 1.5 read 0.47% on VSS (5.68 mV) and 0.36%
-on VDD (4.33 mV) at the typical corner on the workload's activity (run
-``hc1``), against 0.316% in release 1.4 (run ``rc3``). The worst lies
-at a clock leaf buffer at (778, 662) um, in the rows from 620 to 810 um
-where two tap columns carry no stacks (specification, Section 12.3).
-The block draws 28.2 mW on the workload at the typical corner with
-``clk`` at 150 MHz (run ``hc1``), from a 1.2 V supply, against 26.2 mW
-at 140 MHz in release 1.4; the clock network draws 7.4 mW of it. The chip's grid should bring each rail
-to the 13 strap columns of Section 2.2 with its own drop within its
-share.
+The sign-off run of release 1.6's layout read 0.37% on VDD (4.45 mV)
+and 0.34% on VSS (4.04 mV) at the typical corner on the workload's
+activity (run ``mc1``), against 0.47% in release 1.5 (run ``hc1``). The
+worst lies at a clock leaf buffer at (737, 635) um, in the rows from
+620 to 810 um where two tap columns carry no stacks (specification,
+Section 12.3). The block draws 28.1 mW on the workload at the typical
+corner with ``clk`` at 150 MHz (run ``mc1``), from a 1.2 V supply,
+against 28.2 mW in release 1.5, and the clock network draws 7.3 mW of
+it. The chip's grid should bring each rail to the 13 strap columns of
+Section 2.2 with its own drop within its share.
 
 6. Test
 =======
 
-Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,669
-flops each, 13,352 in all. In ``scan_mode`` the compute reset comes
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 13,356
+flops in all. Chains 0, 2, 4 and 6 hold 1,670 flops each and chains 1,
+3, 5 and 7 hold 1,669. In ``scan_mode`` the compute reset comes
 straight from ``rst_n``. Every change of clock along a chain passes
 through a lockup latch, clocked with the flops ahead of it. Chains 0 to
 6 hold ``clk`` flops alone. Chain 7 holds the 125 ``hclk`` flops as one
@@ -682,19 +709,20 @@ by ``clk``) to the segment and back through ``scan_lockup_7_1`` (clocked
 by ``hclk``) to ``clk`` flops, which gives two lockup latches in all.
 The chains are ordered at placement, both ends of each chain within the
 westmost lane column, and the routed database gets no scan change
-(specification, Section 12.4). The target check of run ``hc1`` found
-the farthest chain end 58.1 um from the west edge (limit 269.0 um) and 2
-lockup latches for 2 clock changes. The flow writes the chain
-order into the build's ``scan_chains_final.tsv``, one row for each flop
-or latch from ``scan_in`` to ``scan_out``, which is the input for
-pattern generation. The chains of release 1.2 were release 1.1's, with
-1,668 or 1,669 flops and six lockup latches in chains 4 to 7, so
-patterns must be generated anew from the scan order view of release
-1.3. The scan order views of releases 1.4 and 1.5 are release 1.3's
-byte for byte (runs ``rc3``, ``hc1`` and ``cl8``), so the chains shift
-as before; patterns are generated on the release's own netlist, whose
-gates are new. ``make scan-sim`` shifts patterns through every chain of
-the final netlist. It passed on the final netlist of run ``hc1``.
+(specification, Section 12.4). The target check of run ``mc1`` found
+the farthest chain end 47.5 um from the west edge (limit 268.7 um) and
+2 lockup latches for 2 clock changes. The flow writes the chain order
+into the build's ``scan_chains_final.tsv``, one row for each flop or
+latch from ``scan_in`` to ``scan_out``, which is the input for pattern
+generation.
+
+The scan order views of releases 1.3 to 1.5 were equal byte for byte
+(runs ``cl8``, ``rc3`` and ``hc1``). Release 1.6 adds the four flops of
+``u_fll.job_shift`` to chain 2, and the chains were ordered again at
+placement, so the order of every chain is new and patterns must be
+generated anew from the scan order view of release 1.6, on its own
+netlist. ``make scan-sim`` shifts patterns through every chain of the
+final netlist. It passed on the final netlist of run ``mc1``.
 
 7. Changes after RTL freeze
 ===========================
@@ -708,13 +736,88 @@ full-layer release, and its RTL is frozen again at its own commit. The
 outline, the pins, the supply pins and the limits stay as they were, so
 the chip keeps the macro's place, footprint and connections. Release
 1.4 keeps release 1.3's RTL, which is locked, and changes the layout
-alone, and release 1.5 runs the same RTL at 150 MHz.
+alone, and release 1.5 runs the same RTL at 150 MHz. Release 1.6 mends
+a fault of the fit in ``fll`` and is built again from synthesis to GDS
+within the same outline and pins.
 
-7.1 Release 1.5
+7.1 Release 1.6
+---------------
+
+Release 1.6 is release 1.5 with a mend of the fit in ``fll``, so that
+a block that ended before a clear keeps its block end and its copy
+(specification, Section 8.3, and run record *Fit block end at a
+clear*).
+The mend adds a 4-bit register, ``job_shift``, which keeps the old
+block length for the block end, and with it four scan flops. The route
+stage gives 13 late registers a clock pad of their own (specification,
+Section 12.5), and Metal2 and Metal3 fillers keep 0.80 um from drawn
+shapes (Section 9). For the chip the following changes, all from run
+``mc1`` against release 1.5's ``hc1`` unless another run is named:
+
+.. list-table:: Release 1.6 against release 1.5, for the chip
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5 (``hc1``)
+     - Release 1.6 (``mc1``)
+   * - fit block end at a clear
+     - dropped, with its copy, where the block ended at the epoch step
+       of ``e + 2``
+     - kept, with its copy, ``FIT_COPY_BLOCK``, ``IRQ_STATUS.FIT_COPY``
+       and, under hold, ``FIT_MISSED``
+   * - register map, ``ID``, pins, supply pins, outline, port budgets,
+       ``clk`` at 150 MHz
+     - revision 3
+     - unchanged; LEF size and pins equal (``make lef-compare``)
+   * - reference latency of ``clk``, slow / fast corner (mean)
+     - 2.885 / 1.171 ns
+     - 2.917 / 1.243 ns (Section 3.1)
+   * - reference latency of ``hclk``, slow / fast corner (mean)
+     - 1.136 / 0.495 ns
+     - 1.254 / 0.532 ns (Section 3.1)
+   * - worst slack, setup slow / hold fast, flat on the views
+     - +0.558 / +0.072 ns
+     - +0.554 / +0.066 ns (Section 4.2)
+   * - worst setup slow / hold fast inside the block at sign-off
+     - +0.562 / +0.069 ns
+     - +0.573 / +0.067 ns
+   * - registers with a clock pad of their own
+     - none
+     - 13 in ``u_dump_path`` (Section 3.1)
+   * - clock slew inside the block, typical corner
+     - 117.3 ps
+     - 127.6 ps (limit 150 ps)
+   * - power, workload run, typical corner
+     - 28.2 mW
+     - 28.1 mW (Section 5)
+   * - static drop, worst rail
+     - 0.47% (VSS)
+     - 0.37% (VDD) (Section 5)
+   * - scan order
+     - 8 chains of 1,669 flops, 2 lockup latches
+     - 8 chains of 1,669 or 1,670 flops, 2 lockup latches, new order
+       (Section 6)
+   * - spare clusters
+     - 22 in the hub, 2 in each lane
+     - 20 in the hub, 3 in ``lane_4`` and ``lane_5``, 2 in the other
+       lanes (Section 8)
+   * - fill on Metal2 and Metal3
+     - 0.42 um from drawn shapes
+     - 0.80 um (run ``m9``, Section 9)
+   * - largest setup change with grounded fill, worst setup with fill
+     - 0.482 ns, +0.299 ns
+     - 0.475 ns, +0.360 ns (run ``m9``, Section 9)
+
+The chip's ``clk`` tree must deliver the clock 0.03 ns earlier at the
+slow corner and 0.07 ns earlier at the fast corner against the block's
+registers than for release 1.5, and its ``hclk`` tree 0.12 and 0.04 ns
+earlier. Firmware written for release 1.5 runs unchanged.
+
+7.2 Release 1.5
 ---------------
 
 Release 1.5 is the 150 MHz speed grade of revision 3 (specification,
-Section 15; release notes, Section 1). ``clk`` is constrained at
+Section 15; release notes, Section 2). ``clk`` is constrained at
 6.666 ns, and the views, the timing models and the SDC carry that
 period. For the chip the following changes, all from run ``hc1``
 against release 1.4's ``rc3``:
@@ -755,11 +858,11 @@ The chip's ``clk`` tree must deliver the clock 0.08 ns earlier against
 the block's registers than for release 1.4, and its own paths to the
 block's ports must meet the budgets of Section 4.1 at 6.666 ns.
 
-7.2 Release 1.4
+7.3 Release 1.4
 ---------------
 
 Release 1.4 is revision 3 with a new layout for lower power
-(specification, Section 12.7; release notes, Section 2). The clock
+(specification, Section 12.7; release notes, Section 3). The clock
 trees are built of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` with an
 ``sg13g2_buf_16`` at each root, the placer's inverters are taken out
 and ties stand at their pins. For the chip the following changes, all
@@ -809,11 +912,10 @@ from run ``rc3`` against release 1.3's ``cl8``:
      - 288 in 36 clusters at new places (``spare_cells.tsv`` of the
        build)
 
-The spare places and fill tables of release 1.4 were not tabulated;
-Sections 8 and 9 give release 1.5's. The density rules apart were run
+The spare places and fill tables of release 1.4 were not tabulated. The density rules apart were run
 on release 1.4's GDS (run ``dn6``, run record *Release 1.4*).
 
-7.3 Release 1.3
+7.4 Release 1.3
 ---------------
 
 Release 1.3 is revision 3 (specification, Sections 3.5 and 14.1, and
@@ -883,7 +985,7 @@ clocks and the port budgets are those of release 1.2. The clock
 latencies and port slacks of Sections 3.1 and 4.2 are this layout's
 own.
 
-7.4 Release 1.2
+7.5 Release 1.2
 ---------------
 
 Release 1.2 was revision 2, for the conjugate of the low-side front
@@ -900,44 +1002,48 @@ Its views are those compared in Section 1.1.
 The block holds 288 spare gates for metal-only changes, in 36 clusters
 of eight over the lanes, the hub, ``host_if`` and ``fe_decim``, placed
 as the specification's Section 12.6 describes. The clusters of release
-1.5 by place are given in the following table, from the placement log
-and the spare list of run ``hc1``. Release 1.3's layout (run ``cl8``)
-gave the hub 23 clusters and ``lane_5`` one.
+1.6 by place are given in the following table, from the placement log
+and the spare list of run ``mc1``. Release 1.5's layout (run ``hc1``)
+gave the hub 22 clusters and each lane 2.
 
-.. list-table:: Spare clusters by place (run ``hc1``)
+.. list-table:: Spare clusters by place (run ``mc1``)
    :header-rows: 1
 
    * - Place
      - Tiles with cells
      - Clusters
      - Gates
-   * - ``lane_0`` to ``lane_5``
+   * - ``lane_0`` to ``lane_3``
      - 3 each
      - 2 each
      - 16 each
+   * - ``lane_4``, ``lane_5``
+     - 3 each
+     - 3 each
+     - 24 each
    * - hub
      - 24
-     - 22
-     - 176
+     - 20
+     - 160
    * - ``host_if``
      - 6
      - 1
      - 8
    * - ``fe_decim``
-     - 2
+     - 3
      - 1
      - 8
    * - total
-     - 50
+     - 51
      - 36
      - 288
 
 Every place first takes its own fullest tile (280 um on a side in this
 layout's settings), and the other clusters go to the fullest tiles of
-all places. The hub's tiles hold the most cells, so it takes 22
-clusters. The emptiest tile chosen holds 179 cells (``fe_decim``), and
-the fullest tile left out 867 (``lane_0``). The gates of a cluster lie
-within 40 um of each other.
+all places. The hub's tiles hold the most cells, so it takes 20
+clusters. The emptiest tile chosen holds 190 cells (``fe_decim``), and
+the fullest tile left out 838 (hub). The gates of a cluster lie within
+32 um of each other.
 
 The placement stage lists the gates in the build's ``spare_cells.tsv``,
 one row for each gate, with the columns given in the following table.
@@ -968,8 +1074,9 @@ nearest to its logic. Spares and their ties are fixed and under
 dont_touch, so an ECO script lifts the mark from a gate, its tie cell
 and its tie net (``unset_dont_touch``) before it rewires them.
 
-Revision 3 is made in the RTL and uses no spare, so all 288 gates are
-free: 72 inverters, 72 NAND2, 72 NOR2, 36 MUX2 and 36 buffers. The
+Revision 3 and the fit's mend of release 1.6 are made in the RTL and
+use no spare, so all 288 gates are free: 72 inverters, 72 NAND2, 72
+NOR2, 36 MUX2 and 36 buffers. The
 spares of release 1.2, and the 13 that its ECO used, belong to release
 1.1's layout and have no meaning on this one.
 
@@ -983,20 +1090,25 @@ its top cell, which gives ``final.gds`` (``scripts/fill_gds.py``). The
 free area of each layer is cut into fillers on a fixed grid, at most
 5 um square (8 um on TopMetal1). Each filler keeps its spacing from the
 drawn shapes and pins of its layer, and the same spacing from the
-block's edge. The spacing is the rule's 0.42 um on Metal1 to Metal3
-(MFil.c) and 3 um on TopMetal1 (TM1Fil.c). Metal4 and Metal5 keep
-1.05 um, because fill beside their long wires slowed the clock tree and
-the data paths (specification, Section 12.5). Activ fillers keep 1.1 um
+block's edge. The spacing is the rule's 0.42 um on Metal1 (MFil.c)
+and 3 um on TopMetal1 (TM1Fil.c). Metal4 and Metal5 keep 1.05 um,
+because fill beside their long wires slowed the clock tree and the data
+paths. Metal2 and Metal3 keep 0.80 um, because fill beside and under
+the front end's decimated valid, a long Metal3 wire above the south
+SRAMs, took up to 0.594 ns of setup from the sample ring on the layout
+of run ``mc1`` (specification, Section 12.5). Activ fillers keep 1.1 um
 from every cell outline (AFil.c), so none lies over a cell. Only Metal5
 fillers lie over the SRAMs, which draw nothing on that layer. The
 fillers are floating.
 
-Releases 1.3 to 1.5 fill their own GDS in this way, release 1.5 with
-the wider spacing on Metal4 and Metal5. The fillers of release 1.3 and
-release 1.5 are given by layer in the following table, from the fill
-logs of runs ``cl8`` and ``hc1``.
+Releases 1.3 to 1.6 fill their own GDS in this way, release 1.5 with
+the wider spacing on Metal4 and Metal5 and release 1.6 on Metal2 and
+Metal3 as well. The fillers of releases 1.3, 1.5 and 1.6 are given by
+layer in the following table, from the fill logs of runs ``cl8``,
+``hc1`` and ``m9``. Run ``m9`` filled a copy of ``mc1``'s layout with
+the spacing of release 1.6.
 
-.. list-table:: Fillers by layer, release 1.3 (``cl8``) and release 1.5 (``hc1``)
+.. list-table:: Fillers by layer, releases 1.3 (``cl8``), 1.5 (``hc1``) and 1.6 (``m9``)
    :header-rows: 1
 
    * - Layer
@@ -1004,44 +1116,60 @@ logs of runs ``cl8`` and ``hc1``.
      - Area, 1.3 (um2)
      - Fillers, 1.5
      - Area, 1.5 (um2)
-     - Area, 1.5 (% of the die)
+     - Fillers, 1.6
+     - Area, 1.6 (um2)
+     - Area, 1.6 (% of the die)
    * - Activ
      - 6,417
      - 139,293.7
      - 6,417
      - 139,293.2
+     - 6,417
+     - 139,293.1
      - 3.92
    * - Metal1
      - 83,876
      - 778,355.5
      - 83,622
      - 785,596.9
-     - 22.13
+     - 83,521
+     - 786,893.4
+     - 22.17
    * - Metal2
      - 112,761
      - 1,299,571.3
      - 112,059
      - 1,317,729.2
-     - 37.12
+     - 91,266
+     - 1,032,671.2
+     - 29.09
    * - Metal3
      - 85,916
      - 946,533.8
      - 89,439
      - 1,032,025.8
-     - 29.07
+     - 55,998
+     - 744,203.7
+     - 20.96
    * - Metal4
      - 94,481
      - 1,320,890.6
      - 70,489
      - 1,026,964.5
-     - 28.93
+     - 69,614
+     - 1,014,073.9
+     - 28.56
    * - Metal5
      - 86,595
      - 1,281,393.5
      - 63,083
      - 1,069,674.1
-     - 30.13
+     - 60,560
+     - 1,043,008.6
+     - 29.38
    * - TopMetal1
+     - 19,400
+     - 1,228,551.4
      - 19,400
      - 1,228,551.4
      - 19,400
@@ -1049,78 +1177,93 @@ logs of runs ``cl8`` and ``hc1``.
      - 34.61
 
 TopMetal1 holds the same fillers, since its straps and their places are
-unchanged. The wider spacing takes 294,000 um2 of fill from Metal4 and
-212,000 um2 from Metal5.
+unchanged. Against release 1.5 the wider spacing takes 285,000 um2 of
+fill from Metal2 and 288,000 um2 from Metal3.
 
 The kit's density rules, run apart with the sign-off command on the
 GDS of release 1.3 (run ``dn4``, on the GDS of run ``cl8``), flagged
 TM2.c alone, the global TopMetal2 density, with one marker and no
-window of any layer, as on release 1.2 (run ``dn3``). The global
-densities that the deck reported are given in the following table.
+window of any layer, as on release 1.2 (run ``dn3``). On release 1.5's
+GDS (run ``dn7``, on the GDS of run ``hc1``) the rules again flagged
+TM2.c alone. On the GDS of run ``m9``, which holds release 1.6's layout
+and fill, the density deck (run ``dn9``) flagged TM2.c alone, with one
+marker and no window of any layer. The global densities that the deck
+reported are given in the following table.
 
-.. list-table:: Global density, percent (run ``dn4``)
+.. list-table:: Global density, percent (runs ``dn3``, ``dn4`` and ``dn9``)
    :header-rows: 1
 
    * - Layer
      - Minimum
      - Release 1.2 (``dn3``)
      - Release 1.3 (``dn4``)
+     - Release 1.6 (``dn9``)
    * - Activ
      - 35
      - 37.76
      - 37.61
+     - 37.55
    * - GatPoly
      - 15
      - 22.04
      - 22.34
+     - 22.45
    * - Metal1
      - 35
      - 49.17
      - 49.54
+     - 49.64
    * - Metal2
      - 35
      - 46.47
      - 48.44
+     - 40.75
    * - Metal3
      - 35
      - 40.10
      - 44.74
+     - 38.40
    * - Metal4
      - 35
      - 47.02
      - 51.41
+     - 42.21
    * - Metal5
      - 35
      - 44.01
      - 51.11
+     - 43.49
    * - TopMetal1
      - 25
+     - 36.09
      - 36.09
      - 36.09
    * - TopMetal2
      - 25
      - 0.00
      - 0.00
+     - 0.00
 
-On release 1.5's GDS (run ``dn7``, on the GDS of run ``hc1``) the rules
-again flagged TM2.c alone, with the fillers of Metal4 and Metal5 at
-1.05 um.
+With the wider spacing Metal2 and Metal3 stand 5.75 and 3.40 points
+above the minimum of M2.j and M3.j. Only the density deck's report of
+``dn9`` is given here.
 
 TopMetal2 carries nothing of the block, so the chip must bring it to the
 minimum of TM2.c (25%) with its own routing, grid and fill, over the
-block too. Chip fill around the block must keep its
-own spacing rules to the block's shapes at the edge.
+block too. Chip fill around the block must keep its own spacing rules
+to the block's shapes at the edge.
 
 The timing views and the parasitics are extracted from the routed
 database, which holds no fill, so they leave out the capacitance of the
 fillers to the wires beside them. ``make fill-timing``, a step of ``make
 signoff``, extracts the layout again with the GDS's fillers, once
 grounded and once floating, and compares every endpoint of each check
-(specification, Section 12.5). On release 1.3 (run ``cl8``), over the
-100 worst endpoints, grounded fill cost at most 0.312 ns of setup at the
-slow corner, and the worst setup with fill was +0.560 ns.
-Hold at the fast corner with fill was +0.087 ns. Release 1.2 read
-0.498 ns, +0.175 ns and +0.067 ns (run ``ec1``). The routed
+(specification, Section 12.5). On release 1.6's layout with its fill
+(run ``m9``), over all 40,690 setup endpoints, grounded fill cost at
+most 0.475 ns of setup at the slow corner, at the sample ring's
+``ms_sample[9]``, and the worst setup with fill was +0.360 ns. Hold
+with fill was +0.066 ns at the fast corner and +0.156 ns at the slow
+one. Release 1.5 read 0.482 ns and +0.299 ns (run ``hc1``). The routed
 setup margin of the flow holds a fill allowance of 0.50 ns for it. A
-chip that times the block from its views should keep that allowance, or
-extract the block with its fill.
+chip that times the block from its views should keep that allowance,
+or extract the block with its fill.

@@ -19,6 +19,9 @@ writes (integration notes, Section 1).
    * - Release
      - Commit
      - Sign-off
+   * - 1.6
+     - the commit that records run ``mr1`` (Section 1.2)
+     - SIGNOFF PASS, run ``mc2`` (``--record``, at ``8f81f56``); ``mr1`` (``--release``)
    * - 1.5
      - ``3200da8``
      - SIGNOFF PASS, run ``hc1`` (``--record``, at ``f2dd839``); ``hr1`` (``--release``)
@@ -38,7 +41,140 @@ writes (integration notes, Section 1).
      - ``15e638a``
      - SIGNOFF PASS, runs ``cl1`` (``--record``, at ``1d7d128``) and ``rl1`` (``--release``)
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 is the commit on ``main`` whose message records run
+``mr1``. It is revision 3 at
+the 150 MHz grade with one mend of the fit: a block that ended before a
+fit clear keeps its block end, its copy, ``FIT_COPY_BLOCK``,
+``FIT_COPY`` and its ``FIT_MISSED`` count (specification, Section 8.3).
+The registers, ``ID`` (0x4741_0603), the outline, the signal pins, the
+supply pins and the port budgets are release 1.5's, and the block was
+laid out again. Firmware that clears the fit sees the copy that the
+specification gives; the chip's clock, timing and power budgets see the
+figures below (integration notes, Section 7.1).
+
+1.1 Changes from release 1.5
+----------------------------
+
+- Fit block end at a clear. Where the last millisecond of a block was
+  not tracked, ``fll`` ends the block at the second epoch step after
+  it. A clear that took effect at that step dropped the block end, so
+  the block lost its copy and, under ``HOLD``, its ``FIT_MISSED``
+  count. The block end now runs ahead of the clear's job and keeps the
+  old block length in a register of its own. The frequency-lock unit's
+  bench has four directed cases of it, which fail with 48 errors on
+  release 1.5's RTL (run record *Fit block end at a clear*, Section 1).
+- Clock pads of late registers. Where the repair on extracted wires
+  leaves a register's input under the routed setup margin, and the
+  register's own paths and hold have room, the route stage gives its
+  clock pin a pad buffer of its own (specification, Section 12.5). The
+  layout has 13 such pads.
+- Metal fill. Metal2 and Metal3 fillers keep 0.80 um from drawn shapes,
+  because fill beside and under a long Metal3 wire of the front end's
+  decimated valid took 0.594 ns of setup from the sample ring's epoch
+  counters, over the fill allowance (specification, Section 12.5; run
+  record *Fit block end at a clear*, Section 8).
+- Documents. The specification says when a block's copy is made and how
+  a clear at that step is ordered, that the frequency-lock loop's
+  accuracy and settling time are not specified, from which edge
+  ``fe_valid`` is taken after ``rst_n`` rises, and which search
+  registers must not change during a search. The interface
+  specification gives ``HOLD`` at bit 1 of ``FIT_CONTROL``, the order of
+  the peak candidates within a dump cycle and the saved half after a
+  compute reset. The integration notes give ``clk`` at 150 MHz.
+- Checks and records. The cell census classes the clock pads as clock
+  tree cells. Runs ``m1`` to ``m10``, ``mc1``, ``mc2``, ``dn8``,
+  ``dn9`` and ``mr1``.
+
+1.2 Sign-off
+------------
+
+``make signoff`` with ``--record`` from a clean checkout of ``8f81f56``
+beside the lock folder (run ``mc2``) passed all eleven of its steps,
+with SIGNOFF PASS (29 checks passed, 5 not applicable; the lock check 3
+of 3), in 8,093 s, at 8 threads for the flow and for the sign-off
+command. Its final DEF is that of run ``mc1`` byte for byte, and its
+recorded figures equal ``mc1``'s (``runs/signoff.csv`` did not change).
+Its GDS carries the fill of Section 1.1, with which ``make fill-timing``
+found a largest setup change of 0.475 ns, within the allowance of
+0.50 ns. The main figures are given in the following table beside
+release 1.5's.
+
+.. list-table:: Sign-off figures, release 1.5 and release 1.6
+   :header-rows: 1
+
+   * - Figure
+     - Limit or target
+     - 1.5 (``hc1``)
+     - 1.6 (``mc2``)
+     - Cause
+   * - setup slack, ``clk``, slow corner
+     - at least 0.55 ns
+     - +0.562 ns
+     - +0.573 ns
+     - 13 late registers with a clock pad of their own
+   * - hold slack, fast / slow corner
+     - at least 0.05 ns
+     - +0.069 / +0.200 ns
+     - +0.067 / +0.195 ns
+     - hold repaired to the flow's margins
+   * - worst setup with grounded fill; largest change
+     - at least 0.05 ns; at most 0.50 ns
+     - +0.299 ns; 0.482 ns
+     - +0.360 ns; 0.475 ns
+     - Metal2 and Metal3 fillers at 0.80 um
+   * - update loop, setup slow / hold fast
+     - reported; no repair buffer on its worst path
+     - +0.644 / +0.170 ns, 4 repair buffers
+     - +0.623 / +0.173 ns, 5 repair buffers
+     - the read multiplexers' wires span the register file (open)
+   * - power, workload run, typical corner
+     - at most 29.5 mW
+     - 28.18 mW
+     - 28.09 mW
+     - placement of the new netlist
+   * - final cells, standard-cell area
+     - at most 5% above release 1.4's
+     - 73,089, 1,440,500 um2
+     - 71,982, 1,438,470 um2
+     - fewer repair and hold cells on the new placement
+   * - static IR drop, worst rail
+     - at most 0.5%
+     - 0.47% (VSS)
+     - 0.37% (VDD)
+     - placement of the new netlist
+   * - first global route overflow
+     - at most 4 tracks
+     - 6
+     - 8
+     - the fit's new flops and the placement they gave (open)
+   * - recovery slow / removal fast
+     - at least 0
+     - +2.550 / +0.474 ns
+     - +2.748 / +0.390 ns
+     - trees of up to 12 cells in series
+
+1.3 Open items
+--------------
+
+- The update loop's worst path runs through five repair buffers on the
+  register file's read multiplexers (``signoff/pending``,
+  ``update_loop_slack``), as in release 1.5, where three attempts
+  without an RTL change of the read structure failed.
+- The first global route overflows by 8 tracks against 4
+  (``congestion_nets``).
+- ``ID`` is release 1.5's, so firmware cannot tell the mended fit from
+  release 1.5's by ``ID``.
+- The kit's density rules stay out of the sign-off configuration,
+  because TM2.c needs 25% on TopMetal2, which the block leaves to the
+  chip. Run apart on the GDS of ``m9``, whose fill is the release's
+  (run ``dn9``), the density deck flagged TM2.c alone, with Metal2 at
+  40.75% and Metal3 at 38.40%. ``dn9`` was stopped after that deck,
+  since the record run checks the others.
+
+2. Release 1.5
 ==============
 
 Release 1.5 is commit ``3200da8`` on ``main``. It is the 150 MHz speed
@@ -48,9 +184,9 @@ registers, the outline, the signal pins, the supply pins and the port
 budgets are release 1.4's. ``design.json``, the functional constraints
 and the locked limits give the new period. Firmware sees no change; the
 chip's clock, timing and power budgets see the figures below
-(integration notes, Section 7.1).
+(integration notes, Section 7.2).
 
-1.1 Changes from release 1.4
+2.1 Changes from release 1.4
 ----------------------------
 
 - Speed grade. ``clk`` at 150 MHz with the repairs of the flow working
@@ -73,7 +209,7 @@ chip's clock, timing and power budgets see the figures below
   ``h0`` to ``h9``, ``h_reset``, ``h_reset_hold``, ``h_fill``, ``hc1``,
   ``dn7`` and ``hr1``.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 ``make signoff`` with ``--record`` from a clean checkout of ``f2dd839``
@@ -144,7 +280,7 @@ are given in the following table beside release 1.4's.
      - +2.550 / +0.474 ns
      - trees of up to 13 cells in series
 
-1.3 Open items
+2.3 Open items
 --------------
 
 - The update loop's worst path runs through four repair buffers on the
@@ -162,7 +298,7 @@ are given in the following table beside release 1.4's.
 - Sign-off's SRAM read class lies 0.012 ns above the routed margin; the
   grade class script reads 0.015 ns less at the same endpoint.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is commit ``1b208fe`` on ``main``. It is
@@ -172,9 +308,9 @@ its case images, ``design.json`` and ``ID`` (0x4741_0603) are release
 limits. Only the layout scripts and their settings changed; synthesis
 is release 1.3's.
 Firmware and the chip's floorplan see no change; the chip's timing and
-power budgets see the figures below (integration notes, Section 7.1).
+power budgets see the figures below (integration notes, Section 7.3).
 
-2.1 Changes from release 1.3
+3.1 Changes from release 1.3
 ----------------------------
 
 - Power and area budget. ``make power-budget`` tables sign-off's power
@@ -202,7 +338,7 @@ power budgets see the figures below (integration notes, Section 7.1).
   ``repair-trees``, ``clock-power`` and ``hold-cells``. CI runs its
   simulations beside the sign-off and layout steps.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 ``make signoff`` with ``--record`` from a clean checkout of ``db316bc``
@@ -321,7 +457,7 @@ following table beside release 1.3's.
      - 2,552 / 2,671 / 1,272
      - hold cells follow the later clock arrival through the 5% derates
 
-2.3 Known limitations and open items
+3.3 Known limitations and open items
 ------------------------------------
 
 - Targets of the release missed. The placed cells (65,376 against at
@@ -351,10 +487,10 @@ following table beside release 1.3's.
   much earlier against its own registers (integration notes,
   Section 3.1).
 - Density of TopMetal2, tests and bench run time stand as in release
-  1.3 (Section 3.3).
+  1.3 (Section 4.3).
 
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is commit ``d3226ca`` on ``main``. It is revision 3 of
@@ -366,7 +502,7 @@ ends of the specification's Section 3.5. Its reset value is revision
 release 1.2's front end, and ``ID`` reads 0x4741_0603. The outline, the
 pins, the supply pins and the limits are those of release 1.2.
 
-3.1 Changes from release 1.2
+4.1 Changes from release 1.2
 ----------------------------
 
 - Function. ``FE_SENSE`` at 0x038 (bits 1:0, reset value 1), copied
@@ -405,7 +541,7 @@ pins, the supply pins and the limits are those of release 1.2.
   ``bench1`` to ``bench11``, ``b1``, ``i1``, ``i2``, ``cl8``, ``dn4``
   and ``rl4`` (run record *Release 1.3*).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 ``make signoff`` with ``--record`` from a clean checkout of ``5dc6bbb``
@@ -516,10 +652,10 @@ and 1.2.
      - 296 / 37
      - 288 / 36
 
-3.3 Known limitations and open items
+4.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.2 (Section 4.3) that a full-layer release
+The items of release 1.2 (Section 5.3) that a full-layer release
 could mend are closed: the reset trees are designed, the flow stops on
 its own slew, capacitance and fan-out violations, the front end's sense
 is selected by ``FE_SENSE`` (design review, case E1), and no chain is
@@ -550,7 +686,7 @@ mended on the routed database. The following stand.
   sign-off command notes that its gate-level and mutant checks slow down.
 
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit ``80d62bf`` on ``main``. It is revision 2 of the
@@ -561,7 +697,7 @@ spare gates (specification, Section 14.1). Revision 1 (release 1.1)
 suits the low-side front end, and revision 2 (release 1.2) the
 high-side one; firmware tells them apart by ``ID`` bits 7:0.
 
-4.1 Changes from release 1.1
+5.1 Changes from release 1.1
 ----------------------------
 
 - Function. Q's sign bit (``fe_data[1]``) is inverted ahead of the
@@ -588,7 +724,7 @@ high-side one; firmware tells them apart by ``ID`` bits 7:0.
 - Records. Runs ``e1`` to ``e4``, ``ec1``, ``dn3``, ``cl7`` and ``rl3``
   (run record *ECO of revision 2*).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 ``make eco-signoff`` with ``--record`` in the working tree at
@@ -673,10 +809,10 @@ the touched nets (run record *ECO of revision 2*, Section 8).
      - not applicable
      - 0 / 0 / 0 / 0, 38
 
-4.3 Known limitations and open items
+5.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.1 (Section 5.3) stand: the first global route
+The items of release 1.1 (Section 6.3) stand: the first global route
 overflows by 274 tracks, the reset trees are serial buffer chains,
 TopMetal2's density is left to the chip, and the flow does not stop on
 slew in its own report. They need a change of the base layers and are
@@ -706,13 +842,13 @@ left to a full-layer release. Release 1.2 adds the following.
   was judged equivalent in ``ec1``. No survivor lies in the patched
   lines.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release 1.0
 (frozen at ``87715ae``); the layout, its flow and the documents changed.
 
-5.1 Changes from release 1.0
+6.1 Changes from release 1.0
 ----------------------------
 
 - Power grid. The core grid is sized from its static-drop budget
@@ -739,7 +875,7 @@ Release 1.1 is commit ``a5e9bbb`` on ``main``. The RTL is unchanged from release
   ``c1`` to ``c4``, ``dn2`` and ``rl2`` (run records *Runs g1 to g6, s1 to
   s8 and cl2* and *Release 1.1*).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The released layout is that of run ``cl5``: ``make signoff`` from a clean
@@ -823,10 +959,10 @@ following table beside release 1.0's.
      - 52,704 / 73,382 / 80,461
      - 52,704 / 73,378 / 80,724
 
-5.3 Known limitations and open items
+6.3 Known limitations and open items
 ------------------------------------
 
-The items of release 1.0 (Section 6.3) stand, except where this list
+The items of release 1.0 (Section 7.3) stand, except where this list
 changes them.
 
 - Global route overflows. The first global route overflows by 274
@@ -864,7 +1000,7 @@ changes them.
   release 1.0's figures; release 1.1's boundary timing report is given
   beside them.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of ``gnss_acq`` is commit ``15e638a`` on ``main``. It holds the frozen RTL (commit ``87715ae``), the testbench,
@@ -873,7 +1009,7 @@ the routed block and its hand-off views and signs them off. No build
 output is committed: the views are rebuilt from the release commit and
 listed with their checksums in the manifest that ``make views`` writes.
 
-6.1 Contents
+7.1 Contents
 ------------
 
 The release contains the items in the following table.
@@ -908,7 +1044,7 @@ sign-off netlist with and without supply pins, SPEF for each corner, SDC
 for each mode, the scan chain order and the manifest (integration notes,
 Section 1).
 
-6.2 Sign-off of the release
+7.2 Sign-off of the release
 ---------------------------
 
 The released layout is that of run ``cl1`` (commit ``1d7d128``), which
@@ -975,7 +1111,7 @@ of ``cl1`` are given in the following table.
      - 93,000
      - 48,863 (52,704 with them, 73,382 placed, 80,461 routed)
 
-6.3 Known limitations and open items
+7.3 Known limitations and open items
 ------------------------------------
 
 The release is open on the points below. Each is also stated where it

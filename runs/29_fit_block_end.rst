@@ -7,13 +7,13 @@
 Fit block end at a clear
 ==========================
 
-The design on ``main`` is release 1.5 with one mend of the fit in
+Release 1.6 is release 1.5 with one mend of the fit in
 ``fll``: a block that ended before a clear keeps its block end. The RTL
 change adds a 4-bit register and changes the order of the sequencer's
 jobs, so the block was laid out again with release 1.5's flow at
 6.666 ns. This record gives the fault, the layouts that closed timing
-again and the sign-off run, which the project's own fill-timing step
-failed. All runs ran on one machine at 8 threads unless stated.
+again, the sign-off run ``mc1``, which the project's own fill-timing step
+failed, the fill that mended it and the record run ``mc2``. All runs ran on one machine at 8 threads unless stated.
 
 1. Fault and mend
 =================
@@ -294,21 +294,52 @@ the density rules read on ``mc1``'s GDS (``dn8``).
 Hold with fill kept +0.066 ns at the fast corner and +0.156 ns at the
 slow one. At 1.05 um both layers come within 1% of the 35% of M2.j and
 M3.j, so the fill script keeps 0.80 um on both. The layout is
-unchanged, so the flow's figures are ``mc1``'s. Run ``dn9`` runs the
-sign-off command's density rules on ``m9``'s GDS.
+unchanged, so the flow's figures are ``mc1``'s. Run ``dn9`` ran the
+sign-off command with ``[decks] density`` set to true in a scratch copy
+of the configuration (``--only drc -j 2``) on ``m9``'s GDS. Its density
+deck flagged TM2.c alone, the TopMetal2 density that the block leaves
+to the chip, and read Metal2 at 40.75% and Metal3 at 38.40% (Metal1
+49.64%, Metal4 42.21%, Metal5 43.49%). The run was stopped after that
+deck, since the record run checks the other decks.
 
-9. Not done
-===========
+9. Record run (run mc2)
+=======================
+
+Run ``mc2`` is ``make signoff`` with ``--record`` from a clean checkout
+of ``8f81f56`` beside the lock folder, at 8 threads for the flow and
+for the sign-off command, with ``dn9`` beside it for its first 45
+minutes. It passed all eleven steps in 8,093 s, and its final DEF is
+``mc1``'s byte for byte::
+
+   PASS  drc          3 of 3 items passed, 7127 s
+   PASS  mutants      2 of 2 items passed, 3790 s
+   SIGNOFF PASS gnss_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   fill-timing  PASS    128 s
+   census       PASS      7 s
+   signoff: 11 passed, 0 failed
+
+The recorded figures equal ``mc1``'s, so ``runs/signoff.csv`` did not
+change, and every figure of the table in Section 5 holds for ``mc2``
+but the fill. Its fill is ``m9``'s, filler for filler, and ``make
+fill-timing`` gave::
+
+   grounded  func_slow  setup      40690     40690       732   -0.0531   -0.4747   -0.3126    0.5542    0.3602  u_sample_ring.ms_sample[9]$_DFFE_PN0P_/D
+   allowance needed            0.48 ns, 0.50 ns kept, covered
+
+The update loop on ``mc2``'s sign-off parasitics (``scripts/update_loop_slack.tcl``
+run by hand) reads ``mc1``'s figures: +0.623 ns at the slow corner
+with 5 repair buffers on the worst path, +0.173 ns of hold at the fast
+corner. The mutant survivors are ``mc1``'s seven (90%, 80%), and
+coverage is 99.19% of lines and 98.46% of branches. The census classed
+every cell.
+
+10. Not done
+============
 
 - No release was made from ``mc1``: its fill missed the allowance, and
   the sign-off run was not repeated after the census rules changed.
 - The update loop's repair buffers and the first global route's 8
   tracks stay open (``signoff/pending``).
-- The density run ``dn8`` (the sign-off command with ``[decks] density``
-  set to true in a scratch copy of the configuration, ``--only drc
-  -j 2``, on ``mc1``'s GDS) had finished its density deck, which
-  flagged TM2.c alone (Metal4 42.21%, Metal5 43.49%, TopMetal1
-  36.09%), but its other decks were still running when this record
-  was written, so its verdict is not given.
-- The integration notes still give release 1.5's layout figures
-  (run ``hc1``), since no release of this layout was made.
+- The density runs ``dn8`` and ``dn9`` ran the density deck alone to
+  its end; neither gave a verdict of the whole DRC check, which the
+  record run gives without density.

@@ -180,7 +180,7 @@ from the flow's final report and ``area_um2`` its design area. ``m2``
 to ``m5`` started from copies of ``m1``'s build folder and ran again
 from the stage whose inputs changed. ``m3`` was stopped in the route
 stage, so its row holds only the figures of the stages before.
-``mc1`` rebuilt ``m5``'s final DEF byte for byte. ``m6`` to ``m10`` are copies of
+``mc1`` and the record run ``mc2`` rebuilt ``m5``'s final DEF byte for byte. ``m6`` to ``m10`` are copies of
 ``mc1``'s layout filled again with other fill spacing, so their rows hold
 ``mc1``'s figures. ``r15`` (release 1.5's views rebuilt from ``3200da8``)
 and ``dn8`` and ``dn9`` (density rules on the GDS of ``mc1`` and ``m9``)
