@@ -121,9 +121,9 @@ and one with a ``source`` line appended to the functional SDC.
 
 The views of release 1.6 are those of its release run ``mr1``, ``make
 signoff`` with ``--release`` in a clean checkout of the release commit,
-written from that run's own final DEF, so the manifest names the
-release commit. The record run ``mc2`` rebuilt the final DEF of run
-``mc1`` byte for byte, and its GDS carries the Metal2 and Metal3 fill
+written from that run's own final DEF, so the manifest names
+``5d5dd71`` and lists 11 files. The record run ``mc2`` and ``mr1``
+rebuilt the final DEF of run ``mc1`` byte for byte, and its GDS carries the Metal2 and Metal3 fill
 of Section 9, filler for filler that of run ``m9``, which was laid on a
 copy of ``mc1``'s layout. The figures of these notes come from ``mc1``
 and its views, and those of the fill from ``m9``. Release

@@ -20,7 +20,7 @@ writes (integration notes, Section 1).
      - Commit
      - Sign-off
    * - 1.6
-     - the commit that records run ``mr1`` (Section 1.2)
+     - ``5d5dd71``
      - SIGNOFF PASS, run ``mc2`` (``--record``, at ``8f81f56``); ``mr1`` (``--release``)
    * - 1.5
      - ``3200da8``
@@ -44,8 +44,7 @@ writes (integration notes, Section 1).
 1. Release 1.6
 ==============
 
-Release 1.6 is the commit on ``main`` whose message records run
-``mr1``. It is revision 3 at
+Release 1.6 is commit ``5d5dd71`` on ``main``. It is revision 3 at
 the 150 MHz grade with one mend of the fit: a block that ended before a
 fit clear keeps its block end, its copy, ``FIT_COPY_BLOCK``,
 ``FIT_COPY`` and its ``FIT_MISSED`` count (specification, Section 8.3).
@@ -99,8 +98,12 @@ command. Its final DEF is that of run ``mc1`` byte for byte, and its
 recorded figures equal ``mc1``'s (``runs/signoff.csv`` did not change).
 Its GDS carries the fill of Section 1.1, with which ``make fill-timing``
 found a largest setup change of 0.475 ns, within the allowance of
-0.50 ns. The main figures are given in the following table beside
-release 1.5's.
+0.50 ns. At the release commit, ``make signoff`` from a clean checkout
+with ``--release`` (run ``mr1``) passed all eleven steps, with SIGNOFF
+PASS (30 checks passed, the record's 18 figures within their bounds,
+the lock check 3 of 3), and rebuilt ``mc2``'s final DEF byte for byte;
+CI at that commit passed 9 of 9 steps in 1,737 s (run ``ci21``). The
+main figures are given in the following table beside release 1.5's.
 
 .. list-table:: Sign-off figures, release 1.5 and release 1.6
    :header-rows: 1

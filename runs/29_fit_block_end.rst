@@ -333,7 +333,27 @@ corner. The mutant survivors are ``mc1``'s seven (90%, 80%), and
 coverage is 99.19% of lines and 98.46% of branches. The census classed
 every cell.
 
-10. Not done
+10. Release run (run mr1)
+=========================
+
+Run ``mr1`` is ``make signoff`` with ``--release`` from a clean
+checkout of the release commit ``5d5dd71`` beside the lock folder, at
+8 threads for the flow and for the sign-off command. It passed all
+eleven steps in 4,207 s, and its final DEF equals ``mc2``'s byte for
+byte::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gnss_acq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: 11 passed, 0 failed
+
+As a release of over 10,000 cells it ran the kit's main DRC rules and
+not the extra ones, which ``mc2`` ran. The views' manifest names
+``5d5dd71`` and lists 11 files, every expected view present, and
+``make fill-timing`` again reported the allowance covered. CI at the
+release commit (run ``ci21``, from a clean clone with an empty HOME)
+passed 9 of 9 steps, ``make ci`` in 1,737 s, beside ``mr1``.
+
+11. Not done
 ============
 
 - No release was made from ``mc1``: its fill missed the allowance, and

@@ -197,3 +197,4 @@ m8,fill,0.554,0.000,0.066,8,0,1997554,65958
 m9,fill,0.554,0.000,0.066,8,0,1997554,65958
 m10,fill,0.554,0.000,0.066,8,0,1997554,65958
 mc2,gds,0.554,0.000,0.066,8,0,1997554,65958
+mr1,gds,0.554,0.000,0.066,8,0,1997554,65958

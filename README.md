@@ -23,14 +23,15 @@ channel mouth north-west of the hub (dark green).
 
 ## Targets and results
 
-Release 1.6 is the 150 MHz grade of revision 3 with a
+Release 1.6 (`5d5dd71`) is the 150 MHz grade of revision 3 with a
 mend of the fit: a block that ended before a clear keeps its block end
 and its copy (specification, Section 8.3). It is signed off by the
 record run `mc2` (`make signoff` with `--record` from a clean checkout
 of `8f81f56`, beside the lock folder), which passed all eleven steps
-with SIGNOFF PASS. The release run `mr1` (`--release` from a clean
-checkout of the release commit) is given in `doc/release.rst`,
-Section 1.2.
+with SIGNOFF PASS, and by the release run `mr1` (`--release` from a
+clean checkout of the release commit `5d5dd71`), which passed all
+eleven steps with SIGNOFF PASS and the record's 18 figures within their
+bounds.
 Two of the project's own design targets stay missed and stand in
 `signoff/pending`. The figures below are `mc2`'s, from the sign-off
 command on the routed block with extracted parasitics, with release
@@ -38,7 +39,7 @@ command on the routed block with extracted parasitics, with release
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 11 of 11 steps of `make signoff` from a clean checkout | `mc2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check 3 of 3), 5 not applicable; 11 of 11 steps of `make signoff` from a clean checkout; release run 30 checks passed, 11 of 11 steps | `mc2`, `mr1` |
 | Compute clock, slow corner, OCV 5% | 6.666 ns (150 MHz) | setup slack +0.573 ns (+0.562 ns) | `mc2` |
 | Setup at the routed margin | at least 0.55 ns | +0.573 ns, with 13 late registers given a clock pad | `mc2` |
 | Hold, slow and fast corners | at least 0.05 ns | +0.195 ns slow, +0.067 ns fast (+0.200, +0.069 ns) | `mc2` |
@@ -119,7 +120,7 @@ the surviving mutants and the bench's known weaknesses are in
 
 | Release | Commit | Revision | `clk` grade | Front end | `ID`, six lanes |
 |---|---|---|---|---|---|
-| 1.6 | the commit that records run `mr1` | 3 | 150 MHz (6.666 ns) | as release 1.3 | 0x4741_0603 |
+| 1.6 | `5d5dd71` | 3 | 150 MHz (6.666 ns) | as release 1.3 | 0x4741_0603 |
 | 1.5 | `3200da8` | 3 | 150 MHz (6.666 ns) | as release 1.3 | 0x4741_0603 |
 | 1.4 | `1b208fe` | 3 | 140 MHz (7.142 ns) | as release 1.3 | 0x4741_0603 |
 | 1.3 | `d3226ca` | 3 | 140 MHz | any of the four senses, set by `FE_SENSE` (reset value 1, release 1.2's) | 0x4741_0603 |
@@ -159,10 +160,9 @@ equivalence check of the placed netlist, the early sign-off run on the
 placed DEF, the model tests, the unit benches, the top-level bench at
 eight lanes, and the top-level bench with the rule checkers. The
 simulations that read no layout run beside the sign-off and layout
-steps. From a clean clone of `e2711c9`, with an empty HOME, `.ci/run`
-passed 9 of 9 steps in 1,771 s (run `ci20`), while the density run `dn8`
-and a fill trial shared the machine (`ci19` at `13f3549`: 1,681 s beside
-the record run `mc1`); at release 1.5's commit
+steps. From a clean clone of release 1.6's commit `5d5dd71`, with an
+empty HOME, `.ci/run` passed 9 of 9 steps in 1,737 s (run `ci21`),
+beside that commit's release run `mr1`; at release 1.5's commit
 `3200da8` it took 850 s beside one sign-off run (`ci17`), and with every
 step in series 1,301 s (run `ci10`, release 1.3).
 
