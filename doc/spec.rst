@@ -1752,14 +1752,15 @@ fixed once legal placement has put them on free sites.
 
 The block's power is the figure that the sign-off command gives for the
 routed block. The simulator runs the testbench's ``workload`` run on the
-final netlist without cell delays, 4.20 ms of sustained acquisition and
-tracking with ``clk`` at 140 MHz and ``hclk`` at 50 MHz, and the power
-analysis annotates the toggle activity of every pin at the typical
-corner (1.20 V, 25 C) with sign-off's extracted parasitics. A run
-without cell delays has no glitches, so glitch power is left out. The
-SRAMs' power comes from their Liberty model, which holds little power
-data and gives 0.03 mW for all six macros, an estimate that understates
-them. Both releases are measured in the same way.
+final netlist without cell delays, with ``clk`` at 150 MHz and ``hclk``
+at 50 MHz: 587,070 ``clk`` cycles (3.91 ms) of sustained acquisition and
+tracking in run ``mc2``. The power analysis annotates the toggle
+activity of every pin at the typical corner (1.20 V, 25 C) with
+sign-off's extracted parasitics. A run without cell delays has no
+glitches, so glitch power is left out. The SRAMs' power comes from their
+Liberty model, which holds little power data and gives 0.03 mW for all
+six macros, an estimate that understates them. Both releases are
+measured in the same way.
 
 ``make power-budget`` tables the figures of a sign-off run by kind, by
 unit and by clock-tree level, from sign-off's per-instance power table,
