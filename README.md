@@ -162,7 +162,8 @@ eight lanes, and the top-level bench with the rule checkers. The
 simulations that read no layout run beside the sign-off and layout
 steps. From a clean clone of release 1.6's commit `5d5dd71`, with an
 empty HOME, `.ci/run` passed 9 of 9 steps in 1,737 s (run `ci21`),
-beside that commit's release run `mr1`; at release 1.5's commit
+beside that commit's release run `mr1`, and alone at `563dfaa`, which
+changes only the specification, in 1,308 s (run `ci22`); at release 1.5's commit
 `3200da8` it took 850 s beside one sign-off run (`ci17`), and with every
 step in series 1,301 s (run `ci10`, release 1.3).
 
